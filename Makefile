@@ -1,0 +1,16 @@
+# etrog-hitbuf build. build/ is a link to a cache folder outside the checkout.
+
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all rtl bench model flow signoff clean
+all: bench
+
+include tools/tools.mk
+-include tb/bench.mk
+-include flow/flow.mk
+-include checks/checks.mk
+-include protocol/model.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,27 @@
+# hitbuf_bank: a partition of etrog-hitbuf, hardened and placed in the top.
+# The specification's limits; its port budgets follow from the top's and are
+# the project's own.
+kind = "block"
+kit = "asap7"
+# Twice the bank partition's estimate of 22,000 cells.
+cells = 44000
+
+[timing]
+
+# Core clock: 1.067 GHz. Setup uncertainty 28 ps, hold 8 ps.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.028]
+
+# Scan shift at 100 MHz.
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Partitions route signals on M1 to M6.
+[routing]
+top_layer = "M6"
