@@ -1,0 +1,48 @@
+module bank_cstore
+  import hitbuf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                scan_en,
+
+  // any-hit candidate write
+  input  logic                write_en,
+  input  logic [SLOT_W-1:0]   write_slot,
+  input  logic [CSLOT_W-1:0]  write_cslot,
+  input  logic [REC_W-1:0]    write_rec,
+
+  // response read; data in the next cycle
+  input  logic                read_en,
+  input  logic [SLOT_W-1:0]   read_slot,
+  input  logic [CSLOT_W-1:0]  read_cslot,
+  output logic [REC_W-1:0]    read_rec
+);
+
+  // pair p holds candidate slots 2p and 2p+1, low and high 64 bits apart,
+  // at address {slot, candidate slot[0]}
+  logic [1:0][REC_W-1:0] pair_rec;
+  logic                  read_pair;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    for (genvar m = 0; m < 2; m++) begin : g_macro
+      hitbuf_regfile u_regfile (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .rd_en   (read_en && (read_cslot[1] == 1'(p))),
+        .rd_addr ({read_slot, read_cslot[0]}),
+        .rd_data (pair_rec[p][64*m +: 64]),
+        .wr_en   (write_en && (write_cslot[1] == 1'(p))),
+        .wr_addr ({write_slot, write_cslot[0]}),
+        .wr_data (write_rec[64*m +: 64])
+      );
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_en) begin
+      read_pair <= read_cslot[1];
+    end
+  end
+
+  assign read_rec = pair_rec[read_pair];
+
+endmodule
