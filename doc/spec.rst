@@ -1,0 +1,727 @@
+==========================
+etrog-hitbuf specification
+==========================
+
+etrog-hitbuf is the hit-attribute and committed-hit buffer of a GPU ray
+traversal unit. One copy sits in each shader core. It takes candidate hits
+from four intersection pipes, keeps the closest committed hit of every ray in
+flight, asks the shader about non-opaque hits, and returns one record per ray
+when the ray finishes. It is built in ASAP7 for a core clock of 1.067 GHz
+(0.937 ns). The ports, the register map and the outcome of every collision
+seen at the ports are given in the interface specification. This document
+gives the function behind them, the structure, and the physical plan.
+
+Function
+========
+
+Traversal begins a ray on the ray-begin interface with its maximum distance
+tmax, and receives the ray's ID. Four intersection pipes then send candidate
+hits for the ray on four candidate ports, out of order. A crossbar steers each
+candidate by ray ID to one of four bank partitions. Each bank serves
+``RAYS_PER_BANK`` rays, 64 in this plan. The sizing accepts 32 to 64.
+
+A bank keeps a committed hit and a committed distance for each ray. An opaque
+candidate commits if it is closer than the committed hit. A non-opaque
+candidate that is closer becomes an any-hit request to the shader, whose
+response (ignore, accept or accept-and-end-search) arrives later, in any
+order. Each commit sends a distance update to traversal so that it can cull.
+
+Traversal ends a ray on the ray-end interface after its last candidate. The
+ray finishes when it has ended and has nothing pending. Its committed record
+then streams out on the return port to the shader register file, while the
+ray's other buffer half takes the next ray in the same slot.
+
+The unit sustains four candidates and four commits per cycle across the
+banks, one any-hit response and one return per cycle.
+
+Hit record
+==========
+
+A candidate is 136 bits. The field positions are in ``hitbuf_pkg``.
+
+=========== ====== =====================================================
+Bits        Width  Field
+=========== ====== =====================================================
+[135:128]   8      ray ID: [135:134] bank, [133:128] slot
+[127]       1      opaque
+[126:95]    32     t, FP32 distance along the ray
+[94:79]     16     barycentric u, UNORM16
+[78:63]     16     barycentric v, UNORM16
+[62:34]     29     primitive index
+[33:10]     24     instance index
+[9:0]       10     geometry index
+=========== ====== =====================================================
+
+Distances are compared on bits [30:0] of t as an unsigned integer. One
+distance is closer than another when it is strictly smaller. The sign bit
+takes no part, so -0.0 is taken as +0.0. +Inf is a legal t. A t with the sign
+set and a non-zero magnitude, or a NaN (exponent all ones and a non-zero
+fraction), is a protocol error. The same comparison applies to tmax, which is
+used as given.
+
+Inside a bank the record is the 128 bits [127:0]. In a committed record, bit
+127 is the hit flag and is always 1, whatever the candidate's opaque bit was.
+
+Levels and units
+================
+
+The design has three levels, each with its own sign-off configuration. The
+bank and the any-hit partition are hardened and placed in the top.
+
+=================== ============================ ===========================
+Module              Instances                    Role
+=================== ============================ ===========================
+``hitbuf``          top                          crossbar, ray-slot
+                                                 allocation, return path,
+                                                 register port
+``hitbuf_bank``     ``u_bank0`` to ``u_bank3``   rays of one bank, commit
+                                                 pipeline, memories
+``hitbuf_anyhit``   ``u_anyhit``                 any-hit requests, tags,
+                                                 responses
+=================== ============================ ===========================
+
+Top units
+---------
+
+``hitbuf_xbar`` holds one buffer per candidate port. Each buffer is searched
+by bank, so a candidate for an idle bank never waits behind one for a busy
+bank. Each bank takes its oldest entry. Candidates of one port for one bank
+leave in port order. The crossbar sends each bank one command word per cycle,
+holding an optional candidate, an optional begin {slot, tmax} and an optional
+end {slot}. A begin goes straight into the word and is never queued. An end
+waits until every candidate for its bank that was transferred in the end's
+own cycle or earlier, buffered ones included, has left the crossbar.
+
+``hitbuf_alloc`` keeps a free map of the slots below the ray limit and
+chooses the next ID one cycle ahead, so ``ray_beg_ready`` and ``ray_beg_id``
+come from flops. Banks are filled round-robin.
+
+``hitbuf_ret`` serves the four banks' return streams round-robin, one record
+per cycle, through an output register and a skid register at the port.
+
+``hitbuf_csr`` holds the register port. Its front end runs on ``reg_clk``.
+The request is synchronised into ``clk`` with two flops and the acknowledge
+is synchronised back the same way. Address, write data and read data cross as
+held words qualified by those two signals. It holds the control, status and
+error registers and the event counters.
+
+Pipeline flops are placed in the channels where a wire needs them.
+
+Bank units
+----------
+
+Every port of a partition is registered inside the partition, apart from the
+ready inputs named under Timing plan. A bank takes
+its command word into a two-entry skid buffer, so ``xb_ready`` comes from a
+flop.
+
+``bank_dreg`` is the committed-distance register file, ``RAYS_PER_BANK`` x
+32 flops with one clock gate per entry. Read port A serves candidates and read
+port B serves responses. Write port 1 takes commits and write port 2 takes
+tmax at a begin.
+
+``bank_ray`` keeps per slot: active, ended, end-search, pending-end, current
+half, a hit bit per half, two return-pending bits and four candidate-slot
+pending bits.
+
+``bank_commit`` is the commit pipeline described under Commit rules.
+
+``bank_cstore`` holds the records of non-opaque candidates that wait for a
+response, four candidate slots per ray, in four macros.
+
+``bank_cbuf`` is the committed-hit double buffer, two macros.
+
+``bank_ahq`` queues any-hit requests toward the any-hit partition. When it is
+full, stage C holds.
+
+``bank_ret`` flips a finished ray's half and streams the old half out.
+
+``du`` forms the distance updates, at most one per cycle.
+
+Any-hit units
+-------------
+
+``ah_arb`` serves the four banks' request queues round-robin, one request per
+cycle. ``ah_tags`` keeps a free list of 128 tags, an outstanding bit and a
+generation bit per tag index in flops, and the tag table in one macro.
+``ah_out`` is the 144-bit request register and its skid register. ``ah_rsp``
+takes one response per cycle, checks it, and sends it to the owning bank.
+
+Commit rules
+============
+
+A candidate reaches stage C of its bank with its ray's committed distance.
+Stage C decides:
+
+========================= ============ ========================================
+Candidate                 Closer       Outcome
+========================= ============ ========================================
+opaque                    yes          commits
+non-opaque                yes          takes a candidate slot, becomes a request
+either                    no           culled
+any, ray in end-search    either       culled
+========================= ============ ========================================
+
+Equal t is not closer, so the committed hit is kept. The committed distance
+of a new ray is its tmax, and its hit bit is 0 until the first commit.
+
+A commit writes the distance into ``bank_dreg``, writes the record with bit
+127 set into the ray's current half of ``bank_cbuf``, sets that half's hit
+bit, and sends a distance update.
+
+A candidate must see the commit of the previous cycle to the same ray.
+Compare, select and forward back fit in one cycle. While a command waits in
+stage R or stage C, every write to ``bank_dreg`` for its slot replaces the
+distance it holds, so it never compares with a stale value. The response path
+has the same forwarding from both write paths.
+
+A bank makes at most one commit per cycle. When an accept and a candidate
+would both commit in one cycle, the accept commits and the candidate holds for
+one cycle, then compares again with the new distance. A candidate that does
+not commit never holds.
+
+An accept commits only if its t is closer than the ray's committed distance
+at the moment the response reaches the commit stage.
+
+An accept-and-end-search response is an accept that also puts the ray in
+end-search. Candidates of the ray that reach stage C afterwards are culled
+and counted. The ray's other outstanding responses still resolve, and an
+accept among them still commits if it is closer at that moment. The ray sets
+its pending-end bit, which is described under Distance updates, and finishes
+as usual.
+
+A fifth closer non-opaque candidate of one ray, while all four candidate
+slots are pending, holds stage C until a slot frees.
+
+Any-hit protocol
+================
+
+A request is ``{tag[7:0], hit[135:0]}``, where hit is the candidate as it was
+received. The tag is ``{generation, index[6:0]}``. At most 128 requests are
+outstanding. When no tag is free, requests wait in the banks' queues.
+
+At issue, the tag's index is taken from the free list, its outstanding bit is
+set, its generation bit is flipped, and the tag table stores {bank, slot,
+candidate slot, t} at the index. The other 22 bits of the word are written 0.
+
+The shader answers each request exactly once, at any later time and in any
+order. ``ah_rsp_ready`` is 1 in every cycle out of reset, so responses are
+never back-pressured. The response's tag is checked against the flops before
+the table is read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Response
+     - Handling
+   * - valid tag, kind 0 ignore
+     - frees the tag and the candidate slot
+   * - valid tag, kind 1 accept
+     - commits if closer, then frees the tag and the candidate slot
+   * - valid tag, kind 2 accept-and-end-search
+     - as accept, and the ray enters end-search
+   * - valid tag, kind 3
+     - taken as an ignore, and a protocol error (code 5)
+   * - index not outstanding, or generation differs
+     - dropped without reading the table, a protocol error (code 4)
+
+A valid tag reads the table, frees the tag and sends {slot, candidate slot,
+kind, t} to the owning bank. The response then reads ``bank_cstore`` and
+``bank_dreg`` port B and reaches the commit stage. A candidate slot stays
+pending until its response has left the commit stage.
+
+The generation bit makes a duplicate response stale once its index has been
+freed, and after the index has been issued once more. A duplicate that
+arrives after its index has been issued twice more matches again and is not
+detected.
+
+Ordering
+========
+
+The order rules that traversal and the shader keep, and the outcome where
+requests meet, are given in the interface specification. The design keeps
+them as follows.
+
+A begin goes straight into its bank's command word and is never queued, so it
+reaches the bank before any candidate or end of its ray. An end waits in the
+crossbar until every candidate for its bank that was transferred in the end's
+own cycle or earlier has left, so the ray's last candidate reaches the bank
+first, even when its port is blocked.
+
+Each port's buffer hands out its candidates for one bank in port order, so
+candidates of one ray from one port are processed in that order. Candidates
+from different ports have no set order between them. Commits keep the
+strictly closest hit, so the order matters only between equal distances.
+
+Requests leave in no set order between banks, and responses may come in any
+order. Returns leave each bank in the order that its rays finish, and in no
+set order between banks.
+
+Ray slots and the ray limit
+===========================
+
+A slot is active from its begin until its end reaches the bank. It is free
+when its ray has finished and the half that its next ray would use has
+streamed out. The ray limit (``CTRL.RAY_LIMIT``) applies only when the
+allocator chooses a new ID. The allocator takes only free slots below the
+limit, and only while ``CTRL.ENABLE`` is 1. The ID offered next was chosen one
+cycle earlier.
+
+Lowering the limit does not touch rays in flight. A ray whose slot is at or
+above the new limit runs and finishes normally, and its slot is not chosen
+again while the limit stays below it. A candidate or an end is checked only
+against an active slot below ``RAYS_PER_BANK``. A slot that was never
+allocated is not active.
+
+Returns
+=======
+
+A ray finishes when it has ended, no candidate slot is pending, its pending
+end bit is clear and its last commit is written. The current half then
+flips. The old half is read from ``bank_cbuf`` in the next cycle if its hit
+bit is 1, and not read at all if it is 0. The bank streams its returns out
+oldest half first.
+
+A hit returns ``{ray ID, 1, t, u, v, primitive, instance, geometry}``, the
+committed record with bit 127 set. A ray with no hit returns ``{ray ID, 0,
+127'b0}``. A begin clears the hit bit of its half and writes nothing to the
+macros, so a miss never returns an older ray's record.
+
+Distance updates
+================
+
+Each commit sends ``{slot, t}`` on its bank's update port, with the bank in
+the ID's top two bits. The port has no ready and carries at most one update
+per cycle.
+
+An update carries ``end = 1`` to tell traversal that the ray's search has
+ended. A ray that receives an accept-and-end-search sets its pending-end bit.
+The ray's next update carries ``end = 1`` and clears the bit. That update is
+the response's own commit update if the response commits. Otherwise it is an
+end-only update, sent in the next cycle in which the bank sends no commit
+update, with the ray's committed distance as its t. The pending-end bit
+counts as pending work, so the ray finishes and its slot frees only after
+that update has left. No update of a ray leaves after its ID has been offered
+again.
+
+Memories
+========
+
+The design holds 25 macros of ``fakeregfile_128x64``, 128 words of 64 bits
+with one read and one write port, both on ``clk``. Each is placed behind
+``hitbuf_regfile``. Read data is registered one cycle after the address. No
+word is read and written in the same cycle. The tag table's read follows the
+flop check, and the slot states keep the other macros' reads and writes
+apart. The macro model asserts this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 40 32
+
+   * - Memory
+     - Macros
+     - Content
+     - Address [6:0]
+   * - candidate store, per bank
+     - 4
+     - pair p = candidate slot[1]. One macro of the pair holds record
+       [63:0] and the other [127:64]
+     - {slot[5:0], candidate slot[0]}
+   * - committed buffer, per bank
+     - 2
+     - committed record [63:0] and [127:64]
+     - {half, slot[5:0]}
+   * - tag table, any-hit partition
+     - 1
+     - {bank, slot, candidate slot, t}, 42 bits, the rest 0
+     - tag index[6:0]
+
+With ``RAYS_PER_BANK`` below 64 the maps stay the same and the upper words go
+unused. The macro has a typical view only, so it is timed with a 10% derate
+and every figure that rests on it is an estimate.
+
+Pipelines and latency
+=====================
+
+Cycles are counted in rising edges of ``clk``. A candidate's transfer is edge
+0, which loads it into its port buffer. Without contention an opaque
+candidate moves one register per edge:
+
+===== ============================ ==========================================
+Edge  Register loaded              Work in the cycle before the edge
+===== ============================ ==========================================
+0     port buffer (top)            transfer at the candidate port
+1     crossbar word (top)          search by bank, oldest entry
+2     bank skid buffer (bank)      wire to the bank
+3     stage R register (bank)      ``bank_dreg`` read port A, slot and t checks
+4     stage C and update (bank)    compare with forwarding, decide, write
+5     update output (top)          wire to the west edge
+===== ============================ ==========================================
+
+The update is therefore sampled at the port at edge 6. The specification's
+limit is 7, so one cycle is spare for a channel pipeline flop on the
+crossbar-to-bank wires.
+
+The response path is: the top's port flops, the tag check against the flops,
+the table read, a pipelined broadcast toward all four banks, the bank's input
+register, the ``bank_cstore`` and ``bank_dreg`` port B reads, and the commit
+stage. The request path is: stage C, ``bank_ahq``, the any-hit partition's
+input register, ``ah_arb`` with the tag issue and table write, and ``ah_out``.
+The return path is: the finish, the ``bank_cbuf`` read, the bank's return
+register, ``hitbuf_ret`` and its port register. The depth of these paths is
+not visible as a limit at the ports.
+
+Throughput
+==========
+
+The stated rates hold for the traffic below. Each figure is a count of events
+at the ports over a window of 1,024 consecutive cycles, divided by 1,024. The
+window opens 256 cycles after the first candidate transfer of its phase. The
+testbench holds every source valid and every sink ready through the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Figure
+     - Counts, in the window
+     - Traffic
+   * - ``cand_per_cycle``
+     - candidate transfers at the four ports
+     - each cycle, four opaque closer candidates for four different banks,
+       in any port order, one begin, one end and one return
+   * - ``commit_per_cycle``
+     - distance updates on the four update ports
+     - as above
+   * - ``ret_per_cycle``
+     - return transfers
+     - as above
+   * - ``ahrsp_per_cycle``
+     - response transfers
+     - one non-opaque closer candidate per cycle, every request answered
+   * - ``dupd_latency_cycles``
+     - edges from a candidate's transfer to its update, largest over the
+       samples
+     - single opaque closer candidates with no other traffic in flight
+   * - ``random_cand_per_cycle``
+     - candidate transfers at the four ports
+     - as for ``cand_per_cycle``, with each candidate's bank drawn uniformly
+
+The required rates are 4.0, 4.0, 1.0 and 1.0 for the first four, and at most
+7 for the latency. The random-bank rate has no requirement and is reported.
+Non-opaque candidates that need a response are limited to one per cycle by
+the any-hit bus.
+
+Clocks, modes and resets
+========================
+
+================ =========== ================================================
+Clock            Period      Use
+================ =========== ================================================
+``clk``          0.937 ns    core, every level
+``reg_clk``      10 ns       register port front end, top only, asynchronous
+                             to ``clk``
+================ =========== ================================================
+
+The mode ``func`` runs both clocks as above. The mode ``shift`` is scan
+shift, with every clock at 10 ns and ``scan_en`` at 1 by case analysis.
+
+The only crossings are between ``reg_clk`` and ``clk`` in ``hitbuf_csr``,
+through ``hitbuf_sync``. The held words are stable for the whole time their
+qualifier is high.
+
+Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
+``reg_rst_n`` to ``reg_clk``. No flop has an asynchronous reset, because no
+ASAP7 scan flop has one.
+
+``rst_n`` alone clears every ``clk``-domain state: rays, buffers, tags,
+counters, ``CTRL`` and ``ERROR``. It cancels every outstanding any-hit
+request. It holds every ``clk``-side ready and valid output at 0, so no port
+takes a transfer while the logic behind it is in reset. It clears the
+register port's ``clk``-side acknowledge.
+
+``reg_rst_n`` alone clears only the register port's ``reg_clk`` front end and
+holds ``rp_ack`` at 0.
+
+``rst_n`` lands in a flop at the top and reaches each partition through the
+partition's input register, so it acts within three cycles. Every ready and
+valid output on ``clk`` is 0 from the third rising edge after ``rst_n`` is
+first sampled low until at least the first edge after it is sampled high. A
+transfer in the first two cycles of a reset completes at the port, and what
+it delivered is then cleared with the rest of the state. The readies rise
+within 8 cycles after ``rst_n`` is sampled high. ``rp_ack`` is 0 from the
+first ``reg_clk`` edge at which ``reg_rst_n`` is sampled low.
+
+The register port's behaviour across each reset is given in the interface
+specification. The minimum lengths are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - ``rst_n``
+     - 4 ``reg_clk`` cycles, 40 ns
+     - the front end seeing the cleared acknowledge through its two-flop
+       synchroniser and acting on it (3 ``reg_clk`` cycles), and every
+       ``clk`` pipeline, about 40 cycles deep, which 40 ns (42 ``clk``
+       cycles) covers
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles, 40 ns
+     - the front end's synchronisers and state, and the ``clk`` side seeing
+       the request fall (3 ``clk`` cycles) and dropping its acknowledge
+
+Scan
+====
+
+Every flop is a scan flop (``SDFH``) after synthesis. Chains are stitched by
+location, stay inside one level and one clock, and hold at most 1,600 flops.
+Clock gates are ``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``. Macro read
+and write enables are forced off while ``scan_en`` is 1, so a chain flush
+never writes a macro. After shift, a reset precedes functional use.
+
+================== ====== ================ ================================
+Level and clock    Chains Flops (est.)     Flops per chain (est.)
+================== ====== ================ ================================
+bank, each         4      4,500            1,125
+any-hit partition  2      2,500            1,250
+top, ``clk``       3      3,900            1,300
+top, ``reg_clk``   1      100              100
+================== ====== ================ ================================
+
+The top's ``scan_in`` and ``scan_out`` carry all 22 chains. Their order is in
+the integration notes.
+
+Timing plan
+===========
+
+Setup is checked at SS, 0.63 V, 100 C with 5% OCV derates on cells and nets,
+early and late, and 28 ps of uncertainty. Hold is checked at SS and FF with
+8 ps. The macro takes a 10% derate. Every port is driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in both modes. RVT is used for
+flops and the clock tree, LVT and SLVT by need. SLVT is at most 32% of cells
+at every level.
+
+Every input lands in a flop with no logic ahead of it, and every output comes
+from a flop. The exceptions are the ready inputs of output interfaces
+(``ret_ready`` and ``ah_req_ready`` at the top, ``ret_ready`` and
+``ahq_ready`` at the partitions). They drive the enables of the output
+register and its skid register directly, because a flop on the ready would
+duplicate or lose transfers. Their budget is what the port's input delay
+leaves of the period.
+
+Port budgets
+------------
+
+Each budget is the external delay at the port, as a share of the period of
+its clock. It binds both directions of its interface. The time left inside is
+the period less the external delay and the setup uncertainty.
+
+================= ============ ============ ============ ============
+Interface         Rev A delay  Rev A inside Rev B delay  Rev B inside
+================= ============ ============ ============ ============
+candidates        375 ps       534 ps       469 ps       440 ps
+ray begin, end    375 ps       534 ps       375 ps       534 ps
+distance updates  375 ps       534 ps       375 ps       534 ps
+any-hit requests  420 ps       489 ps       420 ps       489 ps
+any-hit responses 375 ps       534 ps       515 ps       394 ps
+return            330 ps       579 ps       330 ps       579 ps
+register port     4.0 ns       5.97 ns      4.0 ns       5.97 ns
+================= ============ ============ ============ ============
+
+The two ready paths follow from this table. ``ret_ready`` has 937 - 330 - 28
+= 579 ps to the enables, and ``ah_req_ready`` has 937 - 420 - 28 = 489 ps. From
+the first layout, rev A is also timed with the rev B delays, so that the ECO
+needs no new flop.
+
+Partition port budgets
+----------------------
+
+A partition's port budget is the top's share of the path: the launching
+flop's clock-to-output or the capturing flop's setup, the top's logic where
+there is any, and the wire. The estimates below take 50 ps for a flop and
+about 1 ps per um of repeated wire at SS. They are estimates until the
+floorplan's wire lengths land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 34 16 20
+
+   * - Ports
+     - Dir.
+     - Far end in the top, and wire
+     - Budget (est.)
+     - Left inside (est.)
+   * - bank ``xb_*``
+     - in
+     - crossbar word flop, up to 150 um
+     - 250 ps
+     - 659 ps
+   * - bank ``xb_ready``
+     - out
+     - crossbar search logic, 150 um
+     - 500 ps
+     - 409 ps
+   * - bank ``du_*``
+     - out
+     - update output flop beside the bank, 30 um
+     - 100 ps
+     - 809 ps
+   * - bank ``ahq_*``
+     - out
+     - any-hit input flop, up to 150 um
+     - 200 ps
+     - 709 ps
+   * - bank ``ahq_ready``
+     - in
+     - any-hit flop, up to 150 um
+     - 200 ps
+     - 709 ps
+   * - bank ``ahs_*``
+     - in
+     - any-hit broadcast flop, up to 150 um
+     - 200 ps
+     - 709 ps
+   * - bank ``ret_*``
+     - out
+     - ``hitbuf_ret`` arbiter, up to 150 um
+     - 400 ps
+     - 509 ps
+   * - bank ``ret_ready``
+     - in
+     - ``hitbuf_ret`` grant, up to 150 um
+     - 500 ps
+     - 409 ps
+   * - any-hit ``ah_req_*``
+     - out
+     - port, 420 ps, and 135 um in rev A
+     - 555 ps
+     - 354 ps
+   * - any-hit ``ah_req_ready``
+     - in
+     - port, 420 ps, and 135 um in rev A
+     - 555 ps
+     - 354 ps
+   * - any-hit ``ah_rsp_*``
+     - both
+     - port, 375 ps and 135 um in rev A, 515 ps and 15 um in rev B
+     - 530 ps
+     - 379 ps
+
+The partitions are frozen for rev B, so each any-hit budget is the larger of
+the two revisions. Rev B shortens the request wires, so rev A binds there,
+and its longer response delay binds the responses. At the trial netlist,
+placed slow-corner timing with scan flops, clock gates, OCV and uncertainty
+must be within 5% of the period (47 ps) at every level. Long paths are fixed
+in the RTL before layout. The expected worst paths are stage C, the
+``bank_dreg`` read mux, macro read data (218 ps plus 10%) into logic, the
+crossbar search, and the crossbar and any-hit wires.
+
+The clock tree of the top runs in the channels to each partition's ``clk``
+pin and balances the partitions' internal latency. Skew is at most 100 ps and
+insertion delay at most 595 ps across the hierarchy, measured on flat timing.
+
+Floorplan
+=========
+
+The outline is a rectangle 3 tall by 2 wide, estimated at 209 x 313.5 um.
+From north to south it holds bank 0, bank 1, the middle row, bank 2 and
+bank 3. The channels (the gaps between partitions, and between a partition
+and the die edge) are at most 12 um wide and hold only repeaters, pipeline
+flops and wires.
+
+The width is a bank's 185 um plus two 12 um channels. The height is 313.5 um
+for the 3:2 outline. Six 12 um channels and four banks of 49.1 um leave 45.1
+um for the middle row.
+
+Each bank holds its six macros in its east half, in mirrored pairs whose pin
+edges face a shared gap with room for their hold buffers. ``bank_dreg`` and
+the commit pipeline sit by the west side. The middle row holds the any-hit
+partition in the east, about 98 x 45 um with its tag macro inside, and the
+top's placement region for the crossbar and allocator in the west, beside the
+candidate and ray ports. The crossbar and the any-hit partition each reach
+every bank within two bank heights.
+
+============ ===================================================== ======
+Edge         Pins                                                  Count
+============ ===================================================== ======
+west         candidates, ray begin and end at mid-height, and      772
+             the distance updates of bank b beside bank b
+north        any-hit requests and responses (rev A)                158
+east         return at mid-height, and the any-hit bus in rev B    138
+south        register port, clocks, resets, scan                   124
+============ ===================================================== ======
+
+The any-hit partition's shader-side pins sit on its north side at its east
+end, east of the M7 band centred at 5/6 of the width (x above 185.8 um). That
+strip is 23.2 um wide, about 360 M7 tracks for 158 wires. Rev A routes them
+on M7 up to the north edge. Rev B routes them a few um to the east edge at the
+same height, in the same order. ``hitbuf_ret`` sits in the east channel by
+the return port. The register port, ``reg_clk`` logic, scan, ``clk`` and
+``rst_n`` sit in the south channel.
+
+Partitions route M1 to M6, and their power grid ends in M6 straps. The top
+routes M1 to M7. M8 and M9 carry power. The shader core reserves three
+vertical M7 bands for its L1-to-texture bus. Each band is one ninth of the
+width (23.2 um), runs full height, and is centred at 1/6, 1/2 and 5/6 of the
+width (34.8, 104.5 and 174.2 um). Together they hold one third of the M7
+tracks. They are routing obstructions, so the top's M7 straps sit in the free
+width.
+
+Power grid and IR drop
+----------------------
+
+The top's grid has M7 straps in the free width and M8 and M9 above, joined
+down to each partition's M6 straps. The supply sources are points on the M9
+straps under 16 um bumps at a 50 um pitch per rail, about 24 per rail over
+the outline (est.). Each SRAM is taken at 4 mW, 100 mW for the 25.
+
+The static IR-drop limit is 2.5% per rail at SS (0.63 V), 15.75 mV. The drops
+of the levels add, so the limit is split:
+
+=============== ========= =========
+Level           Share     Limit
+=============== ========= =========
+top             1.75%     11.0 mV
+each partition  0.75%     4.7 mV
+=============== ========= =========
+
+VDD and VSS are checked apart at both levels.
+
+Sizes
+=====
+
+All figures are estimates until trial synthesis. Area uses the size of
+``SDFHx1_ASAP7_75t_R`` for flops (0.365 um2) and an average of 0.08 um2 for
+other cells. The macro is 8.36 x 33.6 um (281 um2).
+
+================ ======= ====== =========== =========== ====== ===========
+Level            Cells   Flops  Cell area   Macros      Util.  Region
+================ ======= ====== =========== =========== ====== ===========
+bank, each       22,000  4,500  3,040 um2   1,685 um2   52%    9,090 um2
+any-hit          18,000  2,500  2,150 um2   281 um2     55%    4,430 um2
+top              12,000  4,000  2,100 um2   none        47%    4,460 um2
+================ ======= ====== =========== =========== ====== ===========
+
+The four banks, the any-hit partition and the top make about 118,000 cells
+and 24,500 flops. The crossbar's search buffers may add 3,000 cells to the
+top. Placed cells also include several thousand hold buffers at macro pins
+and on scan paths, which are counted apart. The region of a partition is its
+cell and macro area divided by its starting utilization. The top's region is
+the middle row west of the any-hit partition, 99 x 45 um, and the channels
+add room. The die is 209 x 313.5 um, 65,500 um2, of which the partitions and
+the top's region take about 45,250 um2 and the channels the rest.
+
+The ECO (rev B)
+===============
+
+The shader core's revised floorplan is not yet approved, so both revisions
+are delivered. Rev B moves ``ah_req_*`` and ``ah_rsp_*`` from the north edge
+to the east edge, in the same order, and raises the candidate input delay to
+469 ps and the any-hit response input delay to 515 ps. The clock tree and
+both partition databases are frozen and no flop is added. Cells added or
+moved stay within 3% of the top's instances, about 360 (est.). The ECO is a
+script on the routed top database and is proved equivalent to the frozen RTL.
