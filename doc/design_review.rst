@@ -1,0 +1,243 @@
+==========================
+etrog-hitbuf design review
+==========================
+
+The plan was reviewed before design work, against the requirements, by
+working concrete cases through it. DR-1 to DR-19 are the findings of the
+first review, and SR-1 to SR-6 those of the second. Serious findings break
+the function or a requirement. Lesser findings cost margin or a check. Each
+row names the section that answers it and the test or run that covers it.
+A row stays "awaiting run" until that run shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 12 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Answered in
+     - Covered by
+     - State
+   * - DR-1
+     - A command held in stage R or C compares with a distance that a later
+       commit to its slot has replaced, and traversal sees t = 8 after t = 6.
+     - serious
+     - Every write to ``bank_dreg`` for a held command's slot replaces its
+       held distance, on both write paths.
+     - Specification, Commit rules
+     - bench run test=directed, sequence dr01
+     - awaiting run
+   * - DR-2
+     - A ray's end overtakes its last candidate in the crossbar, and a begin
+       followed at once by its end opens a ray that never ends.
+     - serious
+     - An end waits until its bank's earlier and same-cycle candidates have
+       left the crossbar. A begin is never queued.
+     - Specification, Ordering
+     - bench run test=directed, sequence dr02
+     - awaiting run
+   * - DR-3
+     - A ray with no hit returns an older ray's record, and a hit from an
+       accept returns as a miss.
+     - serious
+     - A hit bit per half, bit 127 set by every commit, and a miss returned
+       as zeros.
+     - Specification, Returns
+     - bench run test=directed, sequence dr03
+     - awaiting run
+   * - DR-4
+     - Head-of-line blocking in the crossbar caps candidates near 2.6 per
+       cycle under spread traffic.
+     - serious
+     - Each port buffer is searched by bank. The random-bank rate is
+       reported.
+     - Specification, Top units and Throughput
+     - bench run test=workload (``cand_per_cycle``) and bench run
+       test=random_banks (``random_cand_per_cycle``)
+     - awaiting run
+   * - DR-5
+     - Begins, ends and committing accepts take bank slots and write ports
+       that candidates need, so four candidates per cycle cannot be met.
+     - serious
+     - Begin and end ride in the command word, ``bank_dreg`` has a write
+       port for tmax, and a candidate holds only when an accept also
+       commits.
+     - Specification, Bank units and Commit rules
+     - bench run test=workload (``cand_per_cycle``, ``commit_per_cycle``,
+       ``ret_per_cycle``) and bench run test=directed, sequence dr05
+     - awaiting run
+   * - DR-6
+     - A ray finishes before its last accept is written, and its return
+       misses the hit.
+     - serious
+     - A candidate slot stays pending until its response leaves the commit
+       stage, and the finish waits for the last commit write.
+     - Specification, Any-hit protocol and Returns
+     - bench run test=directed, sequence dr06
+     - awaiting run
+   * - DR-7
+     - A kind-3 response on a live tag never frees its candidate slot, so
+       its ray never finishes and the tags run out.
+     - serious
+     - Kind 3 on a valid tag is taken as an ignore and counted as a protocol
+       error.
+     - Specification, Any-hit protocol
+     - bench run test=directed, sequence dr07
+     - awaiting run
+   * - DR-8
+     - A duplicate response in the cycle its index is reissued reads the
+       new table word, commits stale data and frees the new tag.
+     - serious
+     - Outstanding and generation bits in flops, checked before the table
+       is read.
+     - Specification, Any-hit protocol
+     - bench run test=directed, sequence dr08
+     - awaiting run
+   * - DR-9
+     - A 16 um any-hit strip needs 70 to 95% of its vertical tracks at the
+       macro for the request and response buses alone.
+     - serious
+     - The any-hit partition moves to the middle row, east, with the
+       crossbar region west of it.
+     - Specification, Floorplan
+     - global-route congestion of the any-hit partition and of the top,
+       with their layout pictures
+     - awaiting run
+   * - DR-10
+     - IR drop reads near 2.7% at the top alone with one source per bump,
+       and nothing is split between levels.
+     - serious
+     - Sources as points under 16 um bumps, and the limit split between
+       levels as revised by SR-3.
+     - Specification, Power grid and IR drop
+     - signoff ir of each level, and the project's sum across levels
+     - awaiting run
+   * - DR-11
+     - With an obstruction on every third M7 track no M7 strap fits, so the
+       top's grid cannot join M8 to the partitions' M6 straps.
+     - serious
+     - The reservation is three vertical M7 bands, each one ninth of the
+       width, with M7 straps in the free width.
+     - Specification, Floorplan
+     - signoff grid and drc of the top, and the project's check of the
+       reserved bands
+     - awaiting run
+   * - DR-12
+     - An end-only update and another commit's update fall in one cycle on
+       a port without a ready, and one is lost.
+     - lesser
+     - The end rides on the response's own commit update, or waits for a
+       cycle without an update.
+     - Specification, Distance updates
+     - bench run test=directed, sequence dr12
+     - awaiting run
+   * - DR-13
+     - Macro enables stay live in scan shift, so a chain flush writes at
+       random.
+     - lesser
+     - Read and write enables are forced off while ``scan_en`` is 1.
+     - Specification, Scan
+     - the project's scan shift simulation through every chain, with the
+       macro model
+     - awaiting run
+   * - DR-14
+     - The ID chosen a cycle ahead can exceed a lowered limit, and a slot at
+       or above ``RAYS_PER_BANK`` indexes past ``bank_dreg``.
+     - lesser
+     - The limit applies when an ID is chosen (see SR-2), and an out-of-range
+       or inactive slot is a protocol error.
+     - Specification, Ray slots and the ray limit
+     - bench run test=limits, and bench run test=directed, sequence dr14
+     - awaiting run
+   * - DR-15
+     - A core reset while ``rp_req`` stays high serves the request twice.
+     - lesser
+     - The front end serves a request only after seeing ``rp_req`` low once
+       after its reset, and each reset is specified (see SR-5).
+     - Interface, Register port
+     - bench run test=directed, sequence dr15
+     - awaiting run
+   * - DR-16
+     - -0.0 from an intersection pipe is rejected as a protocol error.
+     - lesser
+     - -0.0 is taken as +0.0.
+     - Specification, Hit record
+     - bench run test=directed, sequence dr16
+     - awaiting run
+   * - DR-17
+     - Six macros side by side leave about 4 um for 212 pins and their hold
+       buffers.
+     - lesser
+     - Macros in mirrored pairs whose pin edges face a shared gap.
+     - Specification, Floorplan
+     - bank placement picture and hold-buffer count
+     - awaiting run
+   * - DR-18
+     - The cell estimates omit several thousand hold buffers at macro pins
+       and on scan paths.
+     - lesser
+     - Hold buffers are counted apart in placed-cell figures.
+     - Specification, Sizes
+     - placed-cell report of each level
+     - awaiting run
+   * - DR-19
+     - A bank ready taken from the stage C decision takes about 770 ps at
+       SS.
+     - lesser
+     - A two-entry skid buffer at the bank input, with the ready from a
+       flop.
+     - Specification, Bank units
+     - signoff timing of the bank
+     - awaiting run
+   * - SR-1
+     - A delayed end-of-search update stops the next ray that takes the same
+       ID.
+     - serious
+     - A pending-end bit holds the ray until its end update has left.
+     - Specification, Distance updates
+     - bench run test=directed, sequence rv1
+     - awaiting run
+   * - SR-2
+     - Lowering the ray limit discards valid hits of rays in flight.
+     - serious
+     - The limit applies only when the allocator chooses an ID.
+     - Specification, Ray slots and the ray limit
+     - bench run test=directed, sequence rv2, and bench run test=limits
+     - awaiting run
+   * - SR-3
+     - The IR-drop split allows 5% on a rail where 2.5% is required.
+     - serious
+     - 1.75% for the top and 0.75% in a partition, per rail, VDD and VSS
+       apart.
+     - Specification, Power grid and IR drop
+     - signoff ir of each level, and the project's sum across levels
+     - awaiting run
+   * - SR-4
+     - After a core reset a late any-hit response matches a new request's
+       tag.
+     - serious
+     - ``rst_n`` cancels outstanding requests, and the shader discards them.
+     - Interface, Any-hit requests and responses
+     - bench run test=directed, sequence rv4, and bench run test=resets
+     - awaiting run
+   * - SR-5
+     - A short core reset leaves the register handshake one acknowledge out
+       of step.
+     - serious
+     - The front end drops its request on the acknowledge, each reset alone
+       is specified, and each has a minimum length.
+     - Specification, Clocks, modes and resets, and Interface, Register port
+     - bench run test=directed, sequence rv5, and bench run test=resets
+     - awaiting run
+   * - SR-6
+     - Registering the ready inputs of output ports duplicates or loses
+       transfers.
+     - serious
+     - Those readies drive the output registers' enables directly, budgeted
+       579 and 489 ps.
+     - Specification, Timing plan
+     - bench run test=directed, sequence rv6, bench run test=backpressure,
+       and signoff timing of the top
+     - awaiting run
