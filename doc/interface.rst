@@ -471,7 +471,7 @@ Where requests meet
    * - A register write and an event on the same counter in one cycle
      - The write wins, and the events of that cycle are not counted.
    * - A write to ``ERROR`` and a new protocol error in one cycle
-     - The clear wins. The error is counted but not captured.
+     - The clear acts first, and the new error is captured.
    * - A register read while events arrive
      - The value of one ``clk`` cycle between the rise of ``rp_req`` and the
        rise of ``rp_ack``.
