@@ -444,14 +444,14 @@ register port's ``clk``-side acknowledge.
 ``reg_rst_n`` alone clears only the register port's ``reg_clk`` front end and
 holds ``rp_ack`` at 0.
 
-``rst_n`` lands in a flop at the top and reaches each partition through the
-partition's input register, so it acts within three cycles. Every ready and
-valid output on ``clk`` is 0 from the third rising edge after ``rst_n`` is
-first sampled low until at least the first edge after it is sampled high. A
-transfer in the first two cycles of a reset completes at the port, and what
-it delivered is then cleared with the rest of the state. The readies rise
-within 8 cycles after ``rst_n`` is sampled high. ``rp_ack`` is 0 from the
-first ``reg_clk`` edge at which ``reg_rst_n`` is sampled low.
+``rst_n`` is registered at the top before it reaches the logic, so the logic
+enters and leaves reset one cycle after the port. The ports do not wait for
+that flop. Every ready and valid output on ``clk`` falls to 0 at the first
+rising edge at which ``rst_n`` is sampled low, and stays 0 until at least the
+first edge at which it is sampled high. A transfer at that first edge is
+cleared with the rest of the state. The readies rise within 8 cycles after
+``rst_n`` is sampled high. ``rp_ack`` falls to 0 at the first ``reg_clk`` edge
+at which ``reg_rst_n`` is sampled low.
 
 The register port's behaviour across each reset is given in the interface
 specification. The minimum lengths are:
