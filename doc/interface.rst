@@ -148,8 +148,8 @@ Field        Width Content
 ``end``      1     the ray's search has ended
 ============ ===== ==================================================
 
-Each commit sends one update. The updates of one ray leave in commit order,
-with strictly falling t. After an accept-and-end-search response, the ray's
+Each commit sends one update. The commit updates of one ray leave in commit
+order, with strictly falling t. After an accept-and-end-search response, the ray's
 next update carries ``end = 1``. Updates of a ray can still arrive after its
 end transfer, as accepts resolve. No update of a ray arrives after its ID is
 offered again on ``ray_beg_id``.
