@@ -1,0 +1,71 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clk
+if {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 937
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode: scan_en is held at 1 in scan shift and at 0 in functional timing
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the register file macro has a typical view only, so it takes 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# inputs from top flops
+# A top flop launches every bank-side input: 110 ps of clock-to-output at the slow corner and
+# 70 ps for a repeater and 120 um of wire, the longest run from a bank to the partition. The
+# least arrival is the top flop's clock-to-output at the fast corner, 35 ps.
+set from_top_flop_max 180
+set from_top_flop_min 35
+set top_flop_inputs [get_ports {rst_n ahq*_valid ahq*_slot ahq*_cslot ahq*_rec scan_in*}]
+set_input_delay {*}$outside -max $from_top_flop_max $top_flop_inputs
+set_input_delay {*}$outside -min $from_top_flop_min $top_flop_inputs
+
+# outputs to top flops
+# 70 ps of repeater and wire, and 30 ps of setup at the top flop.
+set to_top_flop 100
+set top_flop_outputs [get_ports {ahq*_ready ahs* st_* scan_out*}]
+set_output_delay {*}$outside -max $to_top_flop $top_flop_outputs
+set_output_delay {*}$outside -min 0 $top_flop_outputs
+
+# shader side
+# These pins reach the top's ports over 135 um of M7 with no top flop between, which takes
+# 45 ps behind the port's buffer. Responses carry the rev B budget of 515 ps from the start, so
+# the ECO needs no change inside the partition. Requests keep 420 ps in both revisions.
+set shader_wire 45
+set response_budget [expr {515 + $shader_wire}]
+set request_budget [expr {420 + $shader_wire}]
+set_input_delay {*}$outside -max $response_budget [get_ports {ah_rsp_valid ah_rsp_tag* ah_rsp_kind*}]
+set_input_delay {*}$outside -min 0 [get_ports {ah_rsp_valid ah_rsp_tag* ah_rsp_kind*}]
+set_output_delay {*}$outside -max $response_budget [get_ports ah_rsp_ready]
+set_output_delay {*}$outside -min 0 [get_ports ah_rsp_ready]
+set_input_delay {*}$outside -max $request_budget [get_ports ah_req_ready]
+set_input_delay {*}$outside -min 0 [get_ports ah_req_ready]
+set_output_delay {*}$outside -max $request_budget [get_ports {ah_req_valid ah_req_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {ah_req_valid ah_req_data*}]
