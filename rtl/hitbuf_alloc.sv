@@ -1,0 +1,165 @@
+module hitbuf_alloc
+  import hitbuf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          port_rst_n,
+
+  // ray begin port
+  input  logic                          ray_beg_valid,
+  output logic                          ray_beg_ready,
+  input  logic [T_W-1:0]                ray_beg_tmax,
+  output logic [ID_W-1:0]               ray_beg_id,
+
+  // control values of the next cycle
+  input  logic                          enable_next,
+  input  logic [LIMIT_W-1:0]            limit_next,
+
+  // slots freed by the banks
+  input  logic [BANKS-1:0]              free_valid,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  free_slot,
+
+  // banks whose command word holds a begin
+  input  logic [BANKS-1:0]              beg_held,
+
+  // begin accepted in the last cycle
+  output logic                          beg_valid,
+  output logic [ID_W-1:0]               beg_id,
+  output logic [T_W-1:0]                beg_tmax,
+
+  // every slot free
+  output logic                          idle
+);
+
+  // port register
+  logic beg_port_valid;
+  logic beg_port_taken;
+
+  always_ff @(posedge clk) begin
+    beg_port_valid <= ray_beg_valid;
+    beg_tmax <= ray_beg_tmax;
+    beg_port_taken <= ray_beg_ready;
+    beg_id <= ray_beg_id;
+  end
+
+  assign beg_valid = beg_port_valid & beg_port_taken;
+
+  // free map
+  logic [BANKS-1:0][RAYS_PER_BANK-1:0] free_map;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < RAYS_PER_BANK; s++) begin
+          if (free_valid[b] && free_slot[b] == SLOT_W'(s)) begin
+            free_map[b][s] <= 1'b1;
+          end else if (beg_valid && beg_id == {2'(b), SLOT_W'(s)}) begin
+            free_map[b][s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // lowest free slot under the limit in each bank
+  logic [RAYS_PER_BANK-1:0]             below_limit;
+  logic [BANKS-1:0]                     bank_found;
+  logic [BANKS-1:0][SLOT_W-1:0]         bank_slot;
+
+  always_comb begin
+    for (int s = 0; s < RAYS_PER_BANK; s++) begin
+      below_limit[s] = LIMIT_W'(s) < limit_next;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [RAYS_PER_BANK-1:0] open_slots;
+    logic [RAYS_PER_BANK-1:0] lowest;
+
+    assign open_slots = free_map[b] & below_limit;
+
+    always_comb begin
+      logic lower_open;
+      lower_open = 1'b0;
+      for (int s = 0; s < RAYS_PER_BANK; s++) begin
+        lowest[s] = open_slots[s] & ~lower_open;
+        lower_open = lower_open | open_slots[s];
+      end
+      bank_slot[b] = '0;
+      for (int s = 0; s < RAYS_PER_BANK; s++) begin
+        bank_slot[b] = bank_slot[b] | ({SLOT_W{lowest[s]}} & SLOT_W'(s));
+      end
+    end
+
+    assign bank_found[b] = |open_slots;
+  end
+
+  // a bank with a begin on its way, or one in its word, is skipped: the next
+  // begin would reach the word before the bank has taken the first
+  logic [BANKS-1:0] bank_busy;
+  logic [BANKS-1:0] bank_eligible;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_busy[b] = beg_held[b];
+      if (beg_valid && beg_id[ID_BANK_MSB:ID_BANK_LSB] == 2'(b)) begin
+        bank_busy[b] = 1'b1;
+      end
+      if (ray_beg_ready && ray_beg_id[ID_BANK_MSB:ID_BANK_LSB] == 2'(b)) begin
+        bank_busy[b] = 1'b1;
+      end
+    end
+  end
+
+  assign bank_eligible = bank_found & ~bank_busy;
+
+  // round-robin from the bank after the last one offered
+  logic [1:0] last_bank;
+  logic [1:0] next_bank;
+  logic       next_found;
+
+  always_comb begin
+    next_bank = last_bank;
+    next_found = 1'b0;
+    for (int step = 1; step <= BANKS; step++) begin
+      logic [1:0] bank;
+      bank = last_bank + 2'(step);
+      if (!next_found && bank_eligible[bank]) begin
+        next_bank = bank;
+        next_found = 1'b1;
+      end
+    end
+  end
+
+  logic ready_next;
+
+  assign ready_next = enable_next & next_found;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      ray_beg_ready <= 1'b0;
+    end else begin
+      ray_beg_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_bank <= 2'(BANKS - 1);
+    end else if (ready_next) begin
+      last_bank <= next_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ray_beg_id <= {next_bank, bank_slot[next_bank]};
+  end
+
+  // idle status
+  always_ff @(posedge clk) begin
+    idle <= (&free_map) & ~beg_valid;
+  end
+
+endmodule

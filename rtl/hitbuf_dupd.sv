@@ -1,0 +1,36 @@
+module hitbuf_dupd
+  import hitbuf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          port_rst_n,
+
+  // distance updates of the banks
+  input  logic [BANKS-1:0]              du_valid,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  du_slot,
+  input  logic [BANKS-1:0][T_W-1:0]     du_t,
+  input  logic [BANKS-1:0]              du_end,
+
+  // update ports, one per bank
+  output logic [BANKS-1:0]              dupd_valid,
+  output logic [BANKS-1:0][ID_W-1:0]    dupd_id,
+  output logic [BANKS-1:0][T_W-1:0]     dupd_t,
+  output logic [BANKS-1:0]              dupd_end
+);
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      dupd_valid <= '0;
+    end else begin
+      dupd_valid <= du_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      dupd_id[b] <= {2'(b), du_slot[b]};
+      dupd_t[b] <= du_t[b];
+      dupd_end[b] <= du_end[b];
+    end
+  end
+
+endmodule
