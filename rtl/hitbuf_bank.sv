@@ -166,6 +166,7 @@ module hitbuf_bank
   // committed distance
   bank_dreg u_dreg (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_a_slot   (read_a_slot),
     .read_a_t      (read_a_t),
