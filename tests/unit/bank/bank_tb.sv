@@ -487,6 +487,75 @@ module bank_tb;
     expect_free(6'd11);
     expect_free(6'd13);
 
+    // an end alone while another ray commits every cycle
+    begin_ray(6'd14, F_100);
+    begin_ray(6'd15, F_100);
+    rec_a = record(1'b0, F_20, 1401);
+    candidate(6'd14, rec_a);
+    expect_request(6'd14, rec_a, cslot_a);
+    rec_b = record(1'b1, F_5, 1402);
+    candidate(6'd14, rec_b);
+    expect_update(6'd14, F_5, 1'b0, "opaque commit on slot 14");
+    fork
+      begin
+        candidate(6'd15, record(1'b1, F_50, 1501));
+        candidate(6'd15, record(1'b1, F_40, 1502));
+        candidate(6'd15, record(1'b1, F_30, 1503));
+        candidate(6'd15, record(1'b1, F_20, 1504));
+      end
+      begin
+        idle(1);
+        respond(6'd14, cslot_a, KIND_ACCEPT_END, F_20);
+      end
+    join
+    expect_update(6'd15, F_50, 1'b0, "commit 1 beside the end");
+    expect_update(6'd15, F_40, 1'b0, "commit 2 beside the end");
+    expect_update(6'd15, F_30, 1'b0, "commit 3 beside the end");
+    expect_update(6'd15, F_20, 1'b0, "commit 4 beside the end");
+    expect_update(6'd14, F_5, 1'b1, "end alone in the next free cycle");
+    end_ray(6'd14);
+    end_ray(6'd15);
+    expect_return(6'd14, committed(rec_b), "return of slot 14");
+    expect_return(6'd15, committed(record(1'b1, F_20, 1504)), "return of slot 15");
+    expect_free(6'd14);
+    expect_free(6'd15);
+
+    // a candidate held behind an accept compares with the accept's distance
+    begin_ray(6'd16, F_100);
+    rec_a = record(1'b0, F_10, 1601);
+    candidate(6'd16, rec_a);
+    expect_request(6'd16, rec_a, cslot_a);
+    culls_before = culls;
+    fork
+      candidate(6'd16, record(1'b1, F_20, 1602));
+      respond(6'd16, cslot_a, KIND_ACCEPT, F_10);
+    join
+    expect_update(6'd16, F_10, 1'b0, "accept goes first");
+    expect_no_update("held candidate is not closer than the accept");
+    check(culls == culls_before + 1, "held candidate is culled");
+    end_ray(6'd16);
+    expect_return(6'd16, committed(rec_a), "return keeps the accept");
+    expect_free(6'd16);
+
+    // an accept read beside a commit compares with the commit's distance
+    begin_ray(6'd17, F_100);
+    rec_a = record(1'b0, F_10, 1701);
+    candidate(6'd17, rec_a);
+    expect_request(6'd17, rec_a, cslot_a);
+    rec_b = record(1'b1, F_5, 1702);
+    fork
+      candidate(6'd17, rec_b);
+      begin
+        idle(1);
+        respond(6'd17, cslot_a, KIND_ACCEPT, F_10);
+      end
+    join
+    expect_update(6'd17, F_5, 1'b0, "candidate commits first");
+    expect_no_update("accept is not closer than the commit");
+    end_ray(6'd17);
+    expect_return(6'd17, committed(rec_b), "return keeps the candidate");
+    expect_free(6'd17);
+
     // back-pressure on the any-hit queue and a fifth candidate
     begin_ray(6'd20, F_100);
     ahq_ready = 1'b0;
