@@ -344,6 +344,9 @@ module bank_tb;
     logic [REC_W-1:0] rec_c;
 
     idle(6);
+    check(!$isunknown({xb_ready, du_valid, du_end, ahq_valid, ret_valid, st_free_valid,
+                       st_ev_commit, st_ev_cull, st_ev_perr, st_perr_code, scan_out}),
+          "control outputs known in reset");
     rst_n = 1'b1;
     idle(2);
 
