@@ -161,8 +161,29 @@ module hitbuf_csr
     end
   end
 
-  assign enable_next = ctrl_write ? held_wdata[0] : enable;
-  assign limit_next = ctrl_write ? limit_written : limit;
+  // a control write first lands in a clk-side register, so the allocator's
+  // choice of the next ID never reads the held word from reg_clk
+  logic               ctrl_pending;
+  logic               pending_enable;
+  logic [LIMIT_W-1:0] pending_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_pending <= 1'b0;
+    end else begin
+      ctrl_pending <= ctrl_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctrl_write) begin
+      pending_enable <= held_wdata[0];
+      pending_limit <= limit_written;
+    end
+  end
+
+  assign enable_next = ctrl_pending ? pending_enable : enable;
+  assign limit_next = ctrl_pending ? pending_limit : limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,0 +1,15 @@
+#!/bin/sh
+set -e
+out=build/top_rtl/smoke
+mkdir -p $out
+
+# lint
+verilator --lint-only -Wall --top-module hitbuf tests/unit/top/lint.vlt \
+  -f tests/unit/top/rtl.f tests/unit/top/smoke_pkg.sv tests/unit/top/ICGx1_ASAP7_75t_R.sv \
+  tests/unit/top/bank_stub.sv tests/unit/top/anyhit_stub.sv
+
+# bench
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module top_smoke_tb \
+  -Mdir $out -f tests/unit/top/rtl.f -f tests/unit/top/bench.f -j 4 > $out/build.log
+$out/Vtop_smoke_tb +verilator+error+limit+1000 | tee $out/run.log
+grep -q "^BENCH PASS" $out/run.log
