@@ -1,0 +1,28 @@
+set utilization 0.55
+
+# outline
+# The height is the middle row's; the width follows from the cell area.
+lassign [netlist_area] cell_area macro_area
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows $middle_row_rows
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+puts [format "anyhit: cells %.1f um2, macros %.1f um2, core %d rows by %d sites" \
+  $cell_area $macro_area $rows $sites]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $partition_margin
+
+# tag table macro
+# It stands at the west end, mirrored so that its pins face the logic, flush with the core's
+# south edge.
+set macro_width 8.360
+set macro_height 33.600
+set core_top [expr {$partition_margin + $rows * $row_height}]
+set macro [lindex [instances_of fakeregfile_128x64] 0]
+place_macro -macro_name [$macro getName] -location [list $partition_margin $partition_margin] \
+  -orientation MY -exact
+$macro setPlacementStatus FIRM
+
+# strip above the macro
+# It is a few rows high and closed in by the macro, the edge and the halo; cells there would sit
+# far from their logic, so it is kept empty.
+set strip_right [expr {$partition_margin + $macro_width + $macro_halo_x}]
+create_blockage -region [list $partition_margin [expr {$partition_margin + $macro_height}] $strip_right $core_top]

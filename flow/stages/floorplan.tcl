@@ -1,0 +1,29 @@
+source flow/common/setup.tcl
+source flow/floorplan/plan.tcl
+
+# outline, macros and keep-outs
+source flow/floorplan/$level.tcl
+
+# tracks
+source $platform_dir/openRoad/make_tracks.tcl
+align_tracks
+
+# taps
+# The tap distance of 25 um keeps every site within the 30 um rule; rows are cut around the
+# macros by the same halo that the placer keeps.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# pins
+source flow/floorplan/${level}_pins.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+report_design_area
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
+
+# abstract for the top, until the partition's own views exist
+if {$level ne "hitbuf"} {
+  file mkdir $results/views
+  write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
+}
