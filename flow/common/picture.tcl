@@ -1,0 +1,17 @@
+source flow/common/libraries.tcl
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set results $::env(RESULTS)
+source flow/settings/$level.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach partition $partitions {
+  read_lef build/flow/$partition/views/$partition.lef
+}
+read_def $results/$stage.def
+
+file mkdir $results/pictures
+save_image -resolution 0.1 $results/pictures/$stage.png

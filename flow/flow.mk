@@ -1,0 +1,68 @@
+# Layout flow: make LEVEL-STAGE builds one level up to that stage in build/flow/LEVEL.
+# A stage runs again only when the content of one of its inputs has changed.
+
+FLOW_DIR = $(BUILD)/flow
+FLOW_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
+FLOW_STAGES = synth floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish views
+
+# runs repeat exactly at a fixed thread count on fixed cores
+FLOW_CPUS ?= 0-7
+FLOW_PIN = taskset -c $(FLOW_CPUS)
+
+previous_floorplan = synth
+previous_power_grid = floorplan
+previous_scan_swap = power_grid
+previous_global_place = scan_swap
+previous_scan_stitch = global_place
+previous_place = scan_stitch
+previous_cts = place
+previous_global_route = cts
+previous_route = global_route
+previous_finish = route
+previous_views = finish
+
+# constraints: the top is synthesized and repaired under rev B's budgets, which bind tighter
+sdc_hitbuf_bank = constraints/hitbuf_bank.sdc
+sdc_hitbuf_anyhit = constraints/hitbuf_anyhit.sdc
+sdc_hitbuf = constraints/hitbuf.sdc constraints/hitbuf_revb.sdc
+synth_sdc_hitbuf_bank = constraints/hitbuf_bank.sdc
+synth_sdc_hitbuf_anyhit = constraints/hitbuf_anyhit.sdc
+synth_sdc_hitbuf = constraints/hitbuf_revb.sdc
+
+# the top reads its partitions' views
+partitions_hitbuf = hitbuf_bank hitbuf_anyhit
+partition_views = $(foreach p,$(partitions_$(1)),$(wildcard $(FLOW_DIR)/$(p)/views/$(p).lef $(FLOW_DIR)/$(p)/views/$(p)_*.lib))
+
+stage_output = $(FLOW_DIR)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1).lef,$(2).odb))
+stage_previous = $(if $(filter floorplan,$(2)),$(FLOW_DIR)/$(1)/synth.v,$(FLOW_DIR)/$(1)/$(previous_$(2)).odb)
+stage_extra_floorplan = $(wildcard flow/floorplan/*)
+stage_extra_power_grid = $(wildcard flow/floorplan/*)
+
+synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl rtl/*.sv $(synth_sdc_$(1)) $(call partition_views,$(1))
+stage_inputs = flow/stages/$(2).tcl flow/common/setup.tcl flow/common/libraries.tcl flow/settings/$(1).tcl \
+  $(sdc_$(1)) $(call stage_previous,$(1),$(2)) $(stage_extra_$(2)) $(call partition_views,$(1))
+
+stage_env = LEVEL=$(1) STAGE=$(2) RESULTS=$(FLOW_DIR)/$(1) THREADS=$(THREADS)
+synth_command = $(call stage_env,$(1),synth) SDC=$(synth_sdc_$(1)) $(FLOW_PIN) $(SYNTH_RUN) > $(FLOW_DIR)/$(1)/logs/synth.log 2>&1
+layout_command = $(call stage_env,$(1),$(2)) $(FLOW_PIN) $(PNR_RUN) flow/stages/$(2).tcl > $(FLOW_DIR)/$(1)/logs/$(2).log 2>&1
+picture_command = $(call stage_env,$(1),$(2)) $(PICTURE_RUN) flow/common/picture.tcl > $(FLOW_DIR)/$(1)/logs/$(2)_picture.log 2>&1
+stage_command = $(if $(filter synth,$(2)),$(call synth_command,$(1)),$(call layout_command,$(1),$(2))$(if $(filter views,$(2)),, && $(call picture_command,$(1),$(2))))
+
+define level_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $(previous_$(2)),$(1)-$(previous_$(2)))
+	@mkdir -p $(FLOW_DIR)/$(1)/logs $(FLOW_DIR)/$(1)/reports $(FLOW_DIR)/$(1)/pictures $(FLOW_DIR)/$(1)/stamps
+	@sh flow/common/run_stage.sh $(FLOW_DIR)/$(1)/stamps/$(2) $(call stage_output,$(1),$(2)) \
+	  $(if $(filter synth,$(2)),$(call synth_inputs,$(1)),$(call stage_inputs,$(1),$(2))) -- "$(call stage_command,$(1),$(2))"
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call level_stage,$(level),$(stage)))))
+
+# early views of a partition for the top: the abstract from its floorplan, timing from its placement
+.PHONY: hitbuf_bank-early_views hitbuf_anyhit-early_views
+hitbuf_bank-early_views hitbuf_anyhit-early_views: %-early_views: %-place
+	@mkdir -p $(FLOW_DIR)/$*/logs
+	$(call stage_env,$*,views) VIEW_SOURCE=place $(FLOW_PIN) $(PNR_RUN) flow/stages/views.tcl > $(FLOW_DIR)/$*/logs/early_views.log 2>&1
+
+.PHONY: flow
+flow: $(foreach level,$(FLOW_LEVELS),$(level)-views)

@@ -1,0 +1,21 @@
+set partitions {}
+set sdc constraints/hitbuf_bank.sdc
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# global placement
+set place_density 0.65
+
+# scan: chains per clock, counted in the package
+set scan_chains {clk SCAN_BANK}
+set scan_chain_limit 1600
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 40
+
+# timing reports: label and constraints
+set report_sdcs {"" constraints/hitbuf_bank.sdc}

@@ -1,0 +1,13 @@
+source flow/common/setup.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_placement_padding -global -left 0 -right 0
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $results/global_place.odb
+write_def $results/global_place.def

@@ -1,0 +1,36 @@
+source flow/common/setup.tcl
+source flow/common/report.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# scan_en reaches every scan flop and clock gate; its port is under case analysis, so its buffer
+# tree needs -case_ports
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# a failed check still leaves the database and reports for diagnosis, and fails the stage at the end
+set placement_failed [catch {check_placement -verbose -report_file_name $results/reports/place_check.txt} placement_error]
+
+estimate_parasitics -placement
+report_stage
+
+# timing under each budget the level is held to
+foreach {label constraints} $report_sdcs {
+  read_sdc $constraints
+  report_checks -path_delay max -group_path_count 50 -format end > $results/reports/place${label}_ends.txt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $results/reports/place${label}_paths.txt
+  report_failing_paths > $results/reports/place${label}_failing.txt
+  report_stage $label
+}
+
+write_db $results/place.odb
+write_def $results/place.def
+
+if {$placement_failed} {
+  error "check_placement: $placement_error"
+}

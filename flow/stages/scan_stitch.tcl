@@ -1,0 +1,143 @@
+source flow/common/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+
+proc tie_low_driver {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# chain counts from the package
+set package_file [open rtl/hitbuf_pkg.sv]
+set package [read $package_file]
+close $package_file
+
+# order by location
+# Each clock's flops are cut into as many columns as it has chains, by x. Inside a column the
+# chain runs in bands of eight rows, left to right and back, so each step is a short hop.
+set band_height [expr {8 * 270}]
+set chain 0
+set report {}
+foreach {clock count_name} $scan_chains {
+  regexp "localparam int $count_name = (\\d+);" $package -> count
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops [list $inst {*}[center $inst]]
+    }
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set per_chain [expr {([llength $flops] + $count - 1) / $count}]
+  if {$per_chain > $scan_chain_limit} {
+    error "$clock needs $per_chain flops a chain, over the limit of $scan_chain_limit"
+  }
+
+  for {set column 0} {$column < $count} {incr column} {
+    set members [lrange $flops [expr {$column * $per_chain}] [expr {($column + 1) * $per_chain - 1}]]
+    set keyed {}
+    foreach member $members {
+      lassign $member inst x y
+      set band [expr {$y / $band_height}]
+      set along [expr {$band % 2 ? -$x : $x}]
+      lappend keyed [list $inst $band $along]
+    }
+    set ordered [lmap entry [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {lindex $entry 0}]
+
+    # A chain may not end on a synchronizer's first stage, which would then drive a port.
+    set last [lindex $ordered end]
+    if {[string match *stage1* [$last getName]] && [llength $ordered] > 1} {
+      set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
+    }
+
+    # stitch
+    set source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$source_net eq "NULL"} {
+      set source_net [odb::dbNet_create $block "scan_in_$chain"]
+      [$block findBTerm "scan_in\[$chain\]"] connect $source_net
+    }
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $source_net
+      set source_net [output_net $inst QN]
+    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    $scan_out disconnect
+    $scan_out connect $source_net
+
+    lappend report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain $clock [llength $ordered] \
+      [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+    incr chain
+  }
+}
+
+# scan enable
+# Scan flops and the clock gates that synthesis inferred had SE tied low; the RTL's gates already
+# have it on scan_en.
+set enables 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match SDFH* $master_name] && ![string match ICG* $master_name]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  if {[tie_low_driver [$se getNet]]} {
+    $se disconnect
+    $se connect $scan_en_net
+    incr enables
+  }
+}
+lappend report "scan enable: $enables pins joined to scan_en"
+
+# tie cells that drive nothing now
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set report_file [open $results/reports/scan_chains.txt w]
+puts $report_file [join $report \n]
+close $report_file
+puts [join $report \n]
+
+global_connect
+write_db $results/scan_stitch.odb
+write_def $results/scan_stitch.def
