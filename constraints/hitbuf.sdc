@@ -89,9 +89,17 @@ set_input_delay {*}$register_outside -min 0 [get_ports {rp_req rp_we rp_addr* rp
 set_output_delay {*}$register_outside -max $register_budget [get_ports {rp_ack rp_rdata*}]
 set_output_delay {*}$register_outside -min 0 [get_ports {rp_ack rp_rdata*}]
 
-# resets and scan, 40% of their clock
-# Chain 3 of the top is the reg_clk chain and reg_rst_n is on reg_clk too.
-set core_budget [expr {0.4 * $clk_period}]
+# resets and scan
+# Resets take 40% of their clock. Chain 3 is the reg_clk chain, and reg_rst_n is on reg_clk too.
+# Scan ports carry nothing in functional mode, so there they keep a tenth of the period, which
+# bounds them; in shift they take 40% of the 10 ns clock.
+set reset_budget [expr {0.4 * $clk_period}]
+set scan_share 0.1
+if {$mode eq "shift"} {
+  set scan_share 0.4
+}
+set scan_budget [expr {$scan_share * $clk_period}]
+set register_scan_budget [expr {$scan_share * $reg_clk_period}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 22} {incr chain} {
@@ -100,13 +108,17 @@ for {set chain 0} {$chain < 22} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
   }
 }
-set_input_delay {*}$outside -max $core_budget [concat [get_ports rst_n] $core_scan_in]
-set_input_delay {*}$outside -min 0 [concat [get_ports rst_n] $core_scan_in]
-set_output_delay {*}$outside -max $core_budget $core_scan_out
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max $scan_budget $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max $scan_budget $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
-set_input_delay {*}$register_outside -max $register_budget [get_ports {reg_rst_n scan_in[3]}]
-set_input_delay {*}$register_outside -min 0 [get_ports {reg_rst_n scan_in[3]}]
-set_output_delay {*}$register_outside -max $register_budget [get_ports {scan_out[3]}]
+set_input_delay {*}$register_outside -max $register_budget [get_ports reg_rst_n]
+set_input_delay {*}$register_outside -min 0 [get_ports reg_rst_n]
+set_input_delay {*}$register_outside -max $register_scan_budget [get_ports {scan_in[3]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$register_outside -max $register_scan_budget [get_ports {scan_out[3]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[3]}]
 
 # clk and reg_clk crossings

@@ -46,7 +46,9 @@ stage_env = LEVEL=$(1) STAGE=$(2) RESULTS=$(FLOW_DIR)/$(1) THREADS=$(THREADS)
 synth_command = $(call stage_env,$(1),synth) SDC=$(synth_sdc_$(1)) $(FLOW_PIN) $(SYNTH_RUN) > $(FLOW_DIR)/$(1)/logs/synth.log 2>&1
 layout_command = $(call stage_env,$(1),$(2)) $(FLOW_PIN) $(PNR_RUN) flow/stages/$(2).tcl > $(FLOW_DIR)/$(1)/logs/$(2).log 2>&1
 picture_command = $(call stage_env,$(1),$(2)) $(PICTURE_RUN) flow/common/picture.tcl > $(FLOW_DIR)/$(1)/logs/$(2)_picture.log 2>&1
-stage_command = $(if $(filter synth,$(2)),$(call synth_command,$(1)),$(call layout_command,$(1),$(2))$(if $(filter views,$(2)),, && $(call picture_command,$(1),$(2))))
+views_command = $(call stage_env,$(1),views) VIEW_CORNER=$(2) $(FLOW_PIN) $(PNR_RUN) flow/stages/views.tcl > $(FLOW_DIR)/$(1)/logs/views_$(2).log 2>&1
+all_views_command = $(call views_command,$(1),slow) && $(call views_command,$(1),fast) && $(call layout_command,$(1),views)
+stage_command = $(if $(filter synth,$(2)),$(call synth_command,$(1)),$(if $(filter views,$(2)),$(call all_views_command,$(1)),$(call layout_command,$(1),$(2)) && $(call picture_command,$(1),$(2))))
 
 define level_stage
 .PHONY: $(1)-$(2)
@@ -62,7 +64,8 @@ $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call leve
 .PHONY: hitbuf_bank-early_views hitbuf_anyhit-early_views
 hitbuf_bank-early_views hitbuf_anyhit-early_views: %-early_views: %-place
 	@mkdir -p $(FLOW_DIR)/$*/logs
-	$(call stage_env,$*,views) VIEW_SOURCE=place $(FLOW_PIN) $(PNR_RUN) flow/stages/views.tcl > $(FLOW_DIR)/$*/logs/early_views.log 2>&1
+	VIEW_SOURCE=place $(call views_command,$*,slow)
+	VIEW_SOURCE=place $(call views_command,$*,fast)
 
 .PHONY: flow
 flow: $(foreach level,$(FLOW_LEVELS),$(level)-views)

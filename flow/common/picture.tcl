@@ -13,5 +13,11 @@ foreach partition $partitions {
 }
 read_def $results/$stage.def
 
+# supply straps hide the cells
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Physical" visible false
+gui::set_display_controls "Shape Types/Routing/Special nets" visible false
+
 file mkdir $results/pictures
 save_image -resolution 0.1 $results/pictures/$stage.png

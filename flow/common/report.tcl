@@ -39,6 +39,10 @@ proc report_stage {{label ""}} {
   }
   lappend lines [format "setup_wns_ps %.1f" [worst_slack -max]]
   lappend lines [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+  if {[info exists ::clock_tree_built]} {
+    lappend lines [format "hold_wns_ps %.1f" [worst_slack -min]]
+    lappend lines [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+  }
   set summary [open $results/reports/${stage}${label}_summary.txt w]
   puts $summary [join $lines \n]
   close $summary

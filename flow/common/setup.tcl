@@ -9,7 +9,10 @@ source flow/settings/$level.tcl
 # stage order
 set stages {synth floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish views}
 set previous_stage [lindex $stages [expr {[lsearch $stages $stage] - 1}]]
-set tree_built [expr {[lsearch $stages $stage] > [lsearch $stages cts]}]
+if {[info exists ::env(VIEW_SOURCE)]} {
+  set previous_stage $::env(VIEW_SOURCE)
+}
+set tree_built [expr {[lsearch $stages $previous_stage] >= [lsearch $stages cts]}]
 
 # liberty
 # Stages that repair hold read the fast corner as well; the macro's typical view serves both.
@@ -46,7 +49,11 @@ if {$stage eq "floorplan"} {
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc
+if {[info exists view_sdc]} {
+  read_sdc $view_sdc
+} else {
+  read_sdc $sdc
+}
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_layout

@@ -17,5 +17,9 @@ set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
 
+# hold repair aims past zero: flat timing reads a partition's hold a few ps worse than alone
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # timing reports: label and constraints
 set report_sdcs {"" constraints/hitbuf_bank.sdc}

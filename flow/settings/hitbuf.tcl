@@ -1,0 +1,28 @@
+set partitions {hitbuf_bank hitbuf_anyhit}
+
+# Layout is built under rev B's budgets, the tighter ones on the candidate and response ports,
+# so the ECO needs no new flop. Reports time both revisions.
+set sdc constraints/hitbuf_revb.sdc
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# global placement
+set place_density 0.65
+
+# scan: chains per clock, counted in the package
+set scan_chains {clk SCAN_TOP_CLK reg_clk SCAN_TOP_REG}
+set scan_chain_limit 1600
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 40
+
+# hold repair aims past zero: flat timing reads a partition's hold a few ps worse than alone
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# timing reports: label and constraints
+set report_sdcs {_revb constraints/hitbuf_revb.sdc _reva constraints/hitbuf.sdc}

@@ -1,0 +1,36 @@
+# Each corner's timing model is written in a session of its own (VIEW_CORNER), since with several
+# corners loaded the fast view takes the slow clock-to-output. Without VIEW_CORNER this writes
+# the abstract.
+set view_dir $::env(RESULTS)/views
+file mkdir $view_dir
+
+# constraints without driving cells
+# A driving cell on the clock port would count its delay into every arc of the model.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+  set full_sdc [open [lindex [glob constraints/$::env(LEVEL).sdc] 0]]
+  set view_sdc $view_dir/$::env(LEVEL)_view.sdc
+  set copy [open $view_sdc w]
+  foreach line [split [read $full_sdc] \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $copy $line
+    }
+  }
+  close $copy
+  close $full_sdc
+}
+
+source flow/common/setup.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  if {$previous_stage in {route finish}} {
+    extract_parasitics -for_timing
+  } else {
+    estimate_parasitics -placement
+  }
+  write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+} else {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
