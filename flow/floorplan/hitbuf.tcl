@@ -75,17 +75,14 @@ proc add_region {name box patterns} {
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]
-  set members 0
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
-        incr members
         break
       }
     }
   }
-  puts "region $name: $members instances"
 }
 set middle_top [expr {$middle_y + $anyhit_height}]
 add_region crossbar [list $block_x $middle_y [expr {$anyhit_x - $macro_halo_x}] $middle_top] \
@@ -94,3 +91,70 @@ add_region return [list [expr {$die_width - $channel_width}] [expr {$middle_y - 
   [expr {$die_width - $partition_margin}] [expr {$middle_top + $row_channel}]] {u_ret.*}
 add_region register_port [list $block_x $partition_margin [expr {$die_width - $block_x}] $y3] \
   {u_csr.*}
+
+# logic between the units' registers
+# Synthesis names registers after their unit but not the gates between them. Round by round, a
+# gate joins the group that its grouped neighbours share; once that settles, gates between two
+# units join the group of most of their neighbours, and the few left, which touch only ports and
+# partitions, join the crossbar's. Registers outside the named units (the distance-update output
+# flops) stay free, to sit beside their ports. Nets of clocks, resets and scan enable reach
+# everything and are passed over.
+proc neighbour_groups {inst} {
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr groups [$group getName]
+      }
+    }
+  }
+  return $groups
+}
+
+proc grow_groups {free rule} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 40} {incr round} {
+    set still_free {}
+    foreach inst $free {
+      set groups [neighbour_groups $inst]
+      set chosen ""
+      if {$rule eq "unanimous" && [dict size $groups] == 1} {
+        set chosen [lindex [dict keys $groups] 0]
+      }
+      if {$rule eq "majority" && [dict size $groups] > 0} {
+        set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+      }
+      if {$chosen ne ""} {
+        [$block findGroup $chosen] addInst $inst
+      } else {
+        lappend still_free $inst
+      }
+    }
+    if {[llength $still_free] == [llength $free]} {
+      break
+    }
+    set free $still_free
+  }
+  return $free
+}
+
+set free {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isSequential] && [$inst getGroup] eq "NULL"} {
+    lappend free $inst
+  }
+}
+set free [grow_groups $free unanimous]
+set free [grow_groups $free majority]
+foreach inst $free {
+  [[ord::get_db_block] findGroup crossbar] addInst $inst
+}
+foreach group [[ord::get_db_block] getGroups] {
+  puts "group [$group getName]: [llength [$group getInsts]] instances"
+}

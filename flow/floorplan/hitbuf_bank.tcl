@@ -8,7 +8,7 @@ set pair_gap 7.560
 
 # height from the top's outline
 # The top stacks four banks, the middle row and six channels, 3 tall by 2 wide. The first row
-# count whose channels come out no wider than the plan's is taken.
+# count whose channels come out 0.1 um under the plan's is taken; the top's snapping uses the rest.
 lassign [netlist_area] cell_area macro_area
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 for {set rows 120} {$rows < 400} {incr rows} {
@@ -19,7 +19,7 @@ for {set rows 120} {$rows < 400} {incr rows} {
   set top_width [expr {$die_width + 2 * $channel_width}]
   set top_height [expr {$top_aspect * $top_width}]
   set row_channel [expr {($top_height - 4 * $die_height - $middle_row_height) / 6.0}]
-  if {$row_channel <= $channel_width} {
+  if {$row_channel <= $channel_width - 0.1} {
     break
   }
 }
