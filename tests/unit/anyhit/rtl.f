@@ -1,0 +1,11 @@
+rtl/hitbuf_pkg.sv
+rtl/hitbuf_skid.sv
+rtl/hitbuf_regfile.sv
+tb/fakeregfile_128x64.sv
+rtl/ah_first_free.sv
+rtl/ah_arb.sv
+rtl/ah_tags.sv
+rtl/ah_out.sv
+rtl/ah_send.sv
+rtl/ah_rsp.sv
+rtl/hitbuf_anyhit.sv
