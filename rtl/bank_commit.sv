@@ -25,28 +25,22 @@ module bank_commit
   output logic [SLOT_W-1:0]                        beg_slot,
   output logic [T_W-1:0]                           beg_t,
 
-  // this cycle's commit on write port 1, from either path
-  input  logic                                     commit_write,
-  input  logic [SLOT_W-1:0]                        commit_slot,
-  input  logic [T_W-1:0]                           commit_t,
-
   // ray state
   input  logic [RAYS_PER_BANK-1:0]                 ray_active,
-  input  logic [RAYS_PER_BANK-1:0]                 ray_ended,
   input  logic [RAYS_PER_BANK-1:0]                 ray_end_search,
   input  logic [RAYS_PER_BANK-1:0][CAND_SLOTS-1:0] ray_cand_pending,
 
   // response compare stage
-  input  logic                                     rsp_valid,
   input  logic [SLOT_W-1:0]                        rsp_slot,
   input  logic                                     rsp_end_search,
   input  logic                                     rsp_commit,
+  input  logic                                     rsp_update,
+  input  logic [T_W-1:0]                           rsp_t,
 
   // any-hit queue can take a request
   input  logic                                     ahq_space,
 
   // stage C: the candidate and its decision
-  output logic                                     cand_valid,
   output logic [SLOT_W-1:0]                        cand_slot,
   output logic [T_W-1:0]                           cand_t,
   output logic [REC_W-1:0]                         cand_rec,
@@ -130,7 +124,7 @@ module bank_commit
 
   // an accept-and-end-search in the response stage this cycle counts as earlier
   assign end_search_now = ray_end_search[c_slot]
-                       || (rsp_valid && rsp_end_search && (rsp_slot == c_slot));
+                       || (rsp_end_search && (rsp_slot == c_slot));
 
   assign take = cand_ok && closer && !end_search_now;
   assign want_commit = take && c_rec[HIT_OPAQUE];
@@ -150,16 +144,17 @@ module bank_commit
     end
   end
 
-  assign end_error = c_valid && c_end
-                  && (c_end_slot_error || !ray_active[c_end_slot] || ray_ended[c_end_slot]);
+  // a slot is active from its begin until its end reaches the bank; a candidate
+  // in the end's own word is checked before the end applies
+  assign end_error = c_valid && c_end && (c_end_slot_error || !ray_active[c_end_slot]);
 
-  // the accept goes first; a fifth any-hit candidate or a full queue waits;
-  // a word with two errors stays one more cycle to report the second
-  assign hold = (want_commit && rsp_commit)
+  // the response's update goes first; a fifth any-hit candidate or a full
+  // queue waits; a word with two errors stays one more cycle to report the second
+  assign hold = (want_commit && rsp_update)
              || (want_ah && !(cslot_free && ahq_space))
              || (cand_error && end_error);
 
-  assign cand_commit = want_commit && !rsp_commit;
+  assign cand_commit = want_commit && !rsp_update;
   assign ah_take = want_ah && cslot_free && ahq_space;
   assign c_advance = !c_valid || !hold;
   assign r_ready = c_advance;
@@ -187,22 +182,36 @@ module bank_commit
   assign beg_slot = r_beg_slot;
   assign beg_t = r_beg_tmax;
 
-  // distance into stage C, with this cycle's writes to the same slot
-  logic [SLOT_W-1:0] next_slot;
-  logic [T_W-1:0]    next_base;
-  logic [T_W-1:0]    next_dist;
+  // distance into stage C, with this cycle's writes to the same slot. the late
+  // decisions only pick between values made ready early. a held word sees no
+  // begin and no commit of its own.
+  logic           advance_rsp_match;
+  logic           advance_cand_match;
+  logic           advance_beg_match;
+  logic           hold_rsp_match;
+  logic [T_W-1:0] advance_base;
+  logic [T_W-1:0] advance_dist;
+  logic [T_W-1:0] hold_dist;
+  logic [T_W-1:0] next_dist;
 
-  assign next_slot = c_advance ? r_cand_slot : c_slot;
-  assign next_base = c_advance ? read_t : c_dist;
+  assign advance_rsp_match = (rsp_slot == r_cand_slot);
+  assign advance_cand_match = (c_slot == r_cand_slot);
+  assign advance_beg_match = r_valid && r_beg && (r_beg_slot == r_cand_slot);
+  assign hold_rsp_match = (rsp_slot == c_slot);
+
+  assign advance_base = advance_beg_match ? r_beg_tmax : read_t;
 
   always_comb begin
-    next_dist = next_base;
-    if (commit_write && (commit_slot == next_slot)) begin
-      next_dist = commit_t;
-    end else if (beg_write && (beg_slot == next_slot)) begin
-      next_dist = beg_t;
+    advance_dist = advance_base;
+    if (rsp_commit && advance_rsp_match) begin
+      advance_dist = rsp_t;
+    end else if (cand_commit && advance_cand_match) begin
+      advance_dist = cand_t;
     end
   end
+
+  assign hold_dist = (rsp_commit && hold_rsp_match) ? rsp_t : c_dist;
+  assign next_dist = c_advance ? advance_dist : hold_dist;
 
   // stage C control
   always_ff @(posedge clk) begin
@@ -232,7 +241,6 @@ module bank_commit
     c_dist <= next_dist;
   end
 
-  assign cand_valid = c_valid && c_cand;
   assign cand_slot = c_slot;
   assign cand_t = c_rec[HIT_T_MSB:HIT_T_LSB];
   assign cand_rec = c_rec;

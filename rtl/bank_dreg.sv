@@ -13,10 +13,6 @@ module bank_dreg
   input  logic [SLOT_W-1:0]        read_b_slot,
   output logic [T_W-1:0]           read_b_t,
 
-  // read port E: distance of a pending end update, one-hot select
-  input  logic [RAYS_PER_BANK-1:0] read_e_select,
-  output logic [T_W-1:0]           read_e_t,
-
   // write port 1: commits
   input  logic                     write_1_en,
   input  logic [SLOT_W-1:0]        write_1_slot,
@@ -93,20 +89,9 @@ module bank_dreg
   // reads: a waiting write takes the place of the entry it will write
   logic [T_W-1:0]    read_a_stored;
   logic [T_W-1:0]    read_b_stored;
-  logic [T_W-1:0]    read_e_stored;
-  logic [SLOT_W-1:0] read_e_slot;
 
   assign read_a_stored = distance[read_a_slot];
   assign read_b_stored = distance[read_b_slot];
-
-  always_comb begin
-    read_e_stored = '0;
-    read_e_slot = '0;
-    for (int s = 0; s < RAYS_PER_BANK; s++) begin
-      read_e_stored = read_e_stored | (distance[s] & {T_W{read_e_select[s]}});
-      read_e_slot = read_e_slot | (SLOT_W'(s) & {SLOT_W{read_e_select[s]}});
-    end
-  end
 
   always_comb begin
     read_a_t = read_a_stored;
@@ -117,21 +102,11 @@ module bank_dreg
     end
   end
 
+  // port B needs no begin: a slot with a response in flight is not free
   always_comb begin
     read_b_t = read_b_stored;
     if (pending_1 && (pending_1_slot == read_b_slot)) begin
       read_b_t = pending_1_t;
-    end else if (pending_2 && (pending_2_slot == read_b_slot)) begin
-      read_b_t = pending_2_t;
-    end
-  end
-
-  always_comb begin
-    read_e_t = read_e_stored;
-    if (pending_1 && (pending_1_slot == read_e_slot)) begin
-      read_e_t = pending_1_t;
-    end else if (pending_2 && (pending_2_slot == read_e_slot)) begin
-      read_e_t = pending_2_t;
     end
   end
 

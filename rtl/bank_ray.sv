@@ -20,13 +20,11 @@ module bank_ray
   input  logic                                     rsp_end_search,
 
   // commits and the work that still holds a ray open
-  input  logic                                     commit_write,
-  input  logic [SLOT_W-1:0]                        commit_slot,
+  input  logic                                     rsp_commit,
+  input  logic                                     cand_commit,
   input  logic                                     buffer_write,
   input  logic [SLOT_W-1:0]                        buffer_slot,
-  input  logic                                     cand_valid,
   input  logic [SLOT_W-1:0]                        cand_slot,
-  input  logic [RAYS_PER_BANK-1:0]                 end_pending,
 
   // finished halves to the return path, and halves that have left it
   input  logic                                     finish_space,
@@ -40,7 +38,6 @@ module bank_ray
 
   // state per slot
   output logic [RAYS_PER_BANK-1:0]                 ray_active,
-  output logic [RAYS_PER_BANK-1:0]                 ray_ended,
   output logic [RAYS_PER_BANK-1:0]                 ray_end_search,
   output logic [RAYS_PER_BANK-1:0]                 ray_half,
   output logic [RAYS_PER_BANK-1:0][CAND_SLOTS-1:0] ray_cand_pending,
@@ -50,6 +47,7 @@ module bank_ray
   output logic [SLOT_W-1:0]                        st_free_slot
 );
 
+  logic [RAYS_PER_BANK-1:0]      ray_ended;
   logic [RAYS_PER_BANK-1:0][1:0] hit;
   logic [RAYS_PER_BANK-1:0][1:0] return_pending;
   logic [RAYS_PER_BANK-1:0]      free_due;
@@ -60,12 +58,9 @@ module bank_ray
 
   always_comb begin
     for (int s = 0; s < RAYS_PER_BANK; s++) begin
-      ready[s] = ray_active[s]
-              && ray_ended[s]
+      ready[s] = ray_ended[s]
               && (ray_cand_pending[s] == '0)
-              && !end_pending[s]
-              && !(buffer_write && (buffer_slot == SLOT_W'(s)))
-              && !(cand_valid && (cand_slot == SLOT_W'(s)));
+              && !(buffer_write && (buffer_slot == SLOT_W'(s)));
     end
   end
 
@@ -108,12 +103,15 @@ module bank_ray
     end
   end
 
-  // control state per slot
+  // control state per slot: active from the begin until the end reaches the
+  // bank, then ended until the ray finishes
   for (genvar s = 0; s < RAYS_PER_BANK; s++) begin : g_slot
     logic begin_here;
+    logic end_here;
     logic finish_here;
 
     assign begin_here = beg_write && (beg_slot == SLOT_W'(s));
+    assign end_here = end_apply && (end_slot == SLOT_W'(s));
     assign finish_here = finish_valid && finish_select[s];
 
     always_ff @(posedge clk) begin
@@ -129,16 +127,16 @@ module bank_ray
         if (begin_here) begin
           ray_active[s] <= 1'b1;
           ray_ended[s] <= 1'b0;
-          ray_end_search[s] <= 1'b0;
-        end else if (finish_here) begin
+        end else if (end_here) begin
           ray_active[s] <= 1'b0;
-        end
-
-        if (end_apply && (end_slot == SLOT_W'(s))) begin
           ray_ended[s] <= 1'b1;
+        end else if (finish_here) begin
+          ray_ended[s] <= 1'b0;
         end
 
-        if (rsp_valid && rsp_end_search && (rsp_slot == SLOT_W'(s))) begin
+        if (begin_here) begin
+          ray_end_search[s] <= 1'b0;
+        end else if (rsp_end_search && (rsp_slot == SLOT_W'(s))) begin
           ray_end_search[s] <= 1'b1;
         end
 
@@ -171,7 +169,8 @@ module bank_ray
     always_ff @(posedge clk) begin
       if (begin_here) begin
         hit[s][ray_half[s]] <= 1'b0;
-      end else if (commit_write && (commit_slot == SLOT_W'(s))) begin
+      end else if ((rsp_commit && (rsp_slot == SLOT_W'(s)))
+                   || (cand_commit && (cand_slot == SLOT_W'(s)))) begin
         hit[s][ray_half[s]] <= 1'b1;
       end
     end

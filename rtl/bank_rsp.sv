@@ -21,24 +21,20 @@ module bank_rsp
   output logic [CSLOT_W-1:0]       store_cslot,
   input  logic [REC_W-1:0]         store_rec,
 
-  // this cycle's writes to the committed distance
-  input  logic                     commit_write,
-  input  logic [SLOT_W-1:0]        commit_slot,
-  input  logic [T_W-1:0]           commit_t,
-  input  logic                     beg_write,
-  input  logic [SLOT_W-1:0]        beg_slot,
-  input  logic [T_W-1:0]           beg_t,
-
-  input  logic [RAYS_PER_BANK-1:0] ray_end_search,
+  // this cycle's commit from stage C
+  input  logic                     cand_commit,
+  input  logic [SLOT_W-1:0]        cand_slot,
+  input  logic [T_W-1:0]           cand_t,
 
   // compare stage
   output logic                     rsp_valid,
   output logic [SLOT_W-1:0]        rsp_slot,
   output logic [CSLOT_W-1:0]       rsp_cslot,
   output logic                     rsp_end_search,
-  output logic                     rsp_end_first,
   output logic                     rsp_commit,
+  output logic                     rsp_update,
   output logic [T_W-1:0]           rsp_t,
+  output logic [T_W-1:0]           rsp_update_t,
   output logic [REC_W-1:0]         rsp_rec
 );
 
@@ -69,29 +65,27 @@ module bank_rsp
   assign store_slot = read_stage_slot;
   assign store_cslot = read_stage_cslot;
 
-  // distance into the compare stage, with this cycle's writes to the same slot
-  logic [T_W-1:0] next_dist;
-
-  always_comb begin
-    next_dist = read_t;
-    if (commit_write && (commit_slot == read_stage_slot)) begin
-      next_dist = commit_t;
-    end else if (beg_write && (beg_slot == read_stage_slot)) begin
-      next_dist = beg_t;
-    end
-  end
-
   // compare stage registers
   logic                compare_valid;
   logic [SLOT_W-1:0]   compare_slot;
   logic [CSLOT_W-1:0]  compare_cslot;
   logic [1:0]          compare_kind;
   logic [T_W-1:0]      compare_t;
-
-  // the sign bit takes no part in the compare
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [T_W-1:0]      compare_dist;
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // distance into the compare stage, with this cycle's commit to the same slot.
+  // the late commit decision only picks between two values made ready early.
+  // no begin can write a slot with a response in flight, since the slot still
+  // has a pending candidate slot.
+  logic           rsp_match;
+  logic           cand_match;
+  logic [T_W-1:0] other_dist;
+  logic [T_W-1:0] next_dist;
+
+  assign rsp_match = (compare_slot == read_stage_slot);
+  assign cand_match = cand_commit && (cand_slot == read_stage_slot);
+  assign other_dist = cand_match ? cand_t : read_t;
+  assign next_dist = (rsp_commit && rsp_match) ? compare_t : other_dist;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,17 +103,24 @@ module bank_rsp
     compare_dist <= next_dist;
   end
 
-  // accept commits only if strictly closer; kind 3 is taken as an ignore
+  // accept commits only if strictly closer, the sign bit aside; kind 3 is
+  // taken as an ignore
   logic accept;
+  logic closer;
 
   assign accept = (compare_kind == KIND_ACCEPT) || (compare_kind == KIND_ACCEPT_END);
+  assign closer = (compare_t[30:0] < compare_dist[30:0]);
   assign rsp_valid = compare_valid;
   assign rsp_slot = compare_slot;
   assign rsp_cslot = compare_cslot;
-  assign rsp_end_search = (compare_kind == KIND_ACCEPT_END);
-  assign rsp_end_first = compare_valid && rsp_end_search && !ray_end_search[compare_slot];
-  assign rsp_commit = compare_valid && accept && (compare_t[30:0] < compare_dist[30:0]);
+  assign rsp_end_search = compare_valid && (compare_kind == KIND_ACCEPT_END);
+  assign rsp_commit = compare_valid && accept && closer;
   assign rsp_t = compare_t;
   assign rsp_rec = store_rec;
+
+  // every accept-and-end-search sends an update with end = 1 in its own cycle:
+  // its commit update, or else an end-only update with the committed distance
+  assign rsp_update = rsp_commit || rsp_end_search;
+  assign rsp_update_t = rsp_commit ? compare_t : compare_dist;
 
 endmodule

@@ -99,8 +99,6 @@ module hitbuf_bank
   logic [T_W-1:0]                           read_a_t;
   logic [SLOT_W-1:0]                        read_b_slot;
   logic [T_W-1:0]                           read_b_t;
-  logic [RAYS_PER_BANK-1:0]                 read_e_select;
-  logic [T_W-1:0]                           read_e_t;
 
   logic                                     beg_write;
   logic [SLOT_W-1:0]                        beg_slot;
@@ -110,13 +108,10 @@ module hitbuf_bank
   logic [T_W-1:0]                           commit_t;
 
   logic [RAYS_PER_BANK-1:0]                 ray_active;
-  logic [RAYS_PER_BANK-1:0]                 ray_ended;
   logic [RAYS_PER_BANK-1:0]                 ray_end_search;
   logic [RAYS_PER_BANK-1:0]                 ray_half;
   logic [RAYS_PER_BANK-1:0][CAND_SLOTS-1:0] ray_cand_pending;
-  logic [RAYS_PER_BANK-1:0]                 end_pending;
 
-  logic                                     cand_valid;
   logic [SLOT_W-1:0]                        cand_slot;
   logic [T_W-1:0]                           cand_t;
   logic [REC_W-1:0]                         cand_rec;
@@ -135,9 +130,10 @@ module hitbuf_bank
   logic [SLOT_W-1:0]                        rsp_slot;
   logic [CSLOT_W-1:0]                       rsp_cslot;
   logic                                     rsp_end_search;
-  logic                                     rsp_end_first;
   logic                                     rsp_commit;
+  logic                                     rsp_update;
   logic [T_W-1:0]                           rsp_t;
+  logic [T_W-1:0]                           rsp_update_t;
   logic [REC_W-1:0]                         rsp_rec;
 
   logic                                     buffer_write;
@@ -172,8 +168,6 @@ module hitbuf_bank
     .read_a_t      (read_a_t),
     .read_b_slot   (read_b_slot),
     .read_b_t      (read_b_t),
-    .read_e_select (read_e_select),
-    .read_e_t      (read_e_t),
     .write_1_en    (commit_write),
     .write_1_slot  (commit_slot),
     .write_1_t     (commit_t),
@@ -201,19 +195,15 @@ module hitbuf_bank
     .beg_write        (beg_write),
     .beg_slot         (beg_slot),
     .beg_t            (beg_t),
-    .commit_write     (commit_write),
-    .commit_slot      (commit_slot),
-    .commit_t         (commit_t),
     .ray_active       (ray_active),
-    .ray_ended        (ray_ended),
     .ray_end_search   (ray_end_search),
     .ray_cand_pending (ray_cand_pending),
-    .rsp_valid        (rsp_valid),
     .rsp_slot         (rsp_slot),
     .rsp_end_search   (rsp_end_search),
     .rsp_commit       (rsp_commit),
+    .rsp_update       (rsp_update),
+    .rsp_t            (rsp_t),
     .ahq_space        (ahq_space),
-    .cand_valid       (cand_valid),
     .cand_slot        (cand_slot),
     .cand_t           (cand_t),
     .cand_rec         (cand_rec),
@@ -243,20 +233,17 @@ module hitbuf_bank
     .store_slot     (store_slot),
     .store_cslot    (store_cslot),
     .store_rec      (store_rec),
-    .commit_write   (commit_write),
-    .commit_slot    (commit_slot),
-    .commit_t       (commit_t),
-    .beg_write      (beg_write),
-    .beg_slot       (beg_slot),
-    .beg_t          (beg_t),
-    .ray_end_search (ray_end_search),
+    .cand_commit    (cand_commit),
+    .cand_slot      (cand_slot),
+    .cand_t         (cand_t),
     .rsp_valid      (rsp_valid),
     .rsp_slot       (rsp_slot),
     .rsp_cslot      (rsp_cslot),
     .rsp_end_search (rsp_end_search),
-    .rsp_end_first  (rsp_end_first),
     .rsp_commit     (rsp_commit),
+    .rsp_update     (rsp_update),
     .rsp_t          (rsp_t),
+    .rsp_update_t   (rsp_update_t),
     .rsp_rec        (rsp_rec)
   );
 
@@ -341,13 +328,11 @@ module hitbuf_bank
     .rsp_slot         (rsp_slot),
     .rsp_cslot        (rsp_cslot),
     .rsp_end_search   (rsp_end_search),
-    .commit_write     (commit_write),
-    .commit_slot      (commit_slot),
+    .rsp_commit       (rsp_commit),
+    .cand_commit      (cand_commit),
     .buffer_write     (buffer_write),
     .buffer_slot      (buffer_write_slot),
-    .cand_valid       (cand_valid),
     .cand_slot        (cand_slot),
-    .end_pending      (end_pending),
     .finish_space     (finish_space),
     .finish_valid     (finish_valid),
     .finish_slot      (finish_slot),
@@ -357,7 +342,6 @@ module hitbuf_bank
     .returned_slot    (returned_slot),
     .returned_half    (returned_half),
     .ray_active       (ray_active),
-    .ray_ended        (ray_ended),
     .ray_end_search   (ray_end_search),
     .ray_half         (ray_half),
     .ray_cand_pending (ray_cand_pending),
@@ -389,22 +373,19 @@ module hitbuf_bank
 
   // distance updates
   bank_du u_du (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rsp_commit    (rsp_commit),
-    .rsp_slot      (rsp_slot),
-    .rsp_t         (rsp_t),
-    .rsp_end_first (rsp_end_first),
-    .cand_commit   (cand_commit),
-    .cand_slot     (cand_slot),
-    .cand_t        (cand_t),
-    .read_select   (read_e_select),
-    .read_t        (read_e_t),
-    .end_pending   (end_pending),
-    .du_valid      (du_valid),
-    .du_slot       (du_slot),
-    .du_t          (du_t),
-    .du_end        (du_end)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rsp_update     (rsp_update),
+    .rsp_slot       (rsp_slot),
+    .rsp_update_t   (rsp_update_t),
+    .rsp_end_search (rsp_end_search),
+    .cand_commit    (cand_commit),
+    .cand_slot      (cand_slot),
+    .cand_t         (cand_t),
+    .du_valid       (du_valid),
+    .du_slot        (du_slot),
+    .du_t           (du_t),
+    .du_end         (du_end)
   );
 
   // counters' events

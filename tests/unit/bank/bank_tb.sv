@@ -342,6 +342,7 @@ module bank_tb;
     logic [REC_W-1:0] rec_a;
     logic [REC_W-1:0] rec_b;
     logic [REC_W-1:0] rec_c;
+    int response_cycle;
 
     idle(6);
     check(!$isunknown({xb_ready, du_valid, du_end, ahq_valid, ret_valid, st_free_valid,
@@ -490,7 +491,8 @@ module bank_tb;
     expect_free(6'd11);
     expect_free(6'd13);
 
-    // an end alone while another ray commits every cycle
+    // an end alone while another ray commits every cycle: the end-only update
+    // leaves as a commit update would, and one candidate of the stream holds
     begin_ray(6'd14, F_100);
     begin_ray(6'd15, F_100);
     rec_a = record(1'b0, F_20, 1401);
@@ -501,27 +503,87 @@ module bank_tb;
     expect_update(6'd14, F_5, 1'b0, "opaque commit on slot 14");
     fork
       begin
-        candidate(6'd15, record(1'b1, F_50, 1501));
-        candidate(6'd15, record(1'b1, F_40, 1502));
-        candidate(6'd15, record(1'b1, F_30, 1503));
-        candidate(6'd15, record(1'b1, F_20, 1504));
+        for (int k = 0; k < 12; k++) begin
+          candidate(6'd15, record(1'b1, 32'h4280_0000 - 32'(k << 18), 1500 + k));
+        end
       end
       begin
-        idle(1);
+        idle(5);
+        response_cycle = cycle;
         respond(6'd14, cslot_a, KIND_ACCEPT_END, F_20);
       end
     join
-    expect_update(6'd15, F_50, 1'b0, "commit 1 beside the end");
-    expect_update(6'd15, F_40, 1'b0, "commit 2 beside the end");
-    expect_update(6'd15, F_30, 1'b0, "commit 3 beside the end");
-    expect_update(6'd15, F_20, 1'b0, "commit 4 beside the end");
-    expect_update(6'd14, F_5, 1'b1, "end alone in the next free cycle");
+    idle(6);
+    begin
+      int stream_seen = 0;
+      int end_seen = 0;
+      logic [31:0] last_t = F_100;
+      check(updates.size() == 13, $sformatf("twelve commits and one end, saw %0d updates",
+                                            updates.size()));
+      check(update_cycles.size() == 13 && update_cycles[12] == update_cycles[0] + 12,
+            $sformatf("an update in every cycle: %p", update_cycles));
+      for (int k = 0; k < updates.size(); k++) begin
+        if (updates[k].slot == 6'd14) begin
+          end_seen++;
+          check(updates[k].t == F_5 && updates[k].end_search,
+                "end alone carries the committed distance");
+          check(update_cycles[k] == response_cycle + 3,
+                $sformatf("end alone %0d cycles after its response, bound 3",
+                          update_cycles[k] - response_cycle));
+        end else begin
+          check(updates[k].slot == 6'd15 && !updates[k].end_search
+                && updates[k].t == 32'h4280_0000 - 32'(stream_seen << 18),
+                $sformatf("stream commit %0d in order", stream_seen));
+          stream_seen++;
+        end
+      end
+      check(end_seen == 1 && stream_seen == 12, "every stream commit and one end");
+    end
+    updates.delete();
+    update_cycles.delete();
     end_ray(6'd14);
     end_ray(6'd15);
     expect_return(6'd14, committed(rec_b), "return of slot 14");
-    expect_return(6'd15, committed(record(1'b1, F_20, 1504)), "return of slot 15");
+    expect_return(6'd15, committed(record(1'b1, 32'h4280_0000 - 32'(11 << 18), 1511)),
+                  "return of slot 15");
     expect_free(6'd14);
     expect_free(6'd15);
+
+    // a candidate in its ray's end word is processed first
+    begin_ray(6'd21, F_100);
+    rec_a = record(1'b1, F_30, 2101);
+    send(1'b1, 6'd21, rec_a, 1'b0, '0, '0, 1'b1, 6'd21, handshake);
+    expect_update(6'd21, F_30, 1'b0, "candidate in the end's word commits");
+    expect_return(6'd21, committed(rec_a), "return holds the candidate of the end's word");
+    expect_free(6'd21);
+
+    begin_ray(6'd22, F_100);
+    rec_a = record(1'b0, F_30, 2201);
+    send(1'b1, 6'd22, rec_a, 1'b0, '0, '0, 1'b1, 6'd22, handshake);
+    expect_request(6'd22, rec_a, cslot_a);
+    idle(4);
+    check(returns.size() == 0, "return waits for the response of the end's word");
+    respond(6'd22, cslot_a, KIND_ACCEPT, F_30);
+    expect_update(6'd22, F_30, 1'b0, "accept of the end's word commits");
+    expect_return(6'd22, committed(rec_a), "return holds the accept");
+    expect_free(6'd22);
+
+    // a candidate in a later word than its ray's end is a protocol error
+    begin_ray(6'd23, F_100);
+    rec_a = record(1'b1, F_30, 2301);
+    candidate(6'd23, rec_a);
+    expect_update(6'd23, F_30, 1'b0, "commit before the end");
+    perrs_before = perrs;
+    culls_before = culls;
+    end_ray(6'd23);
+    candidate(6'd23, record(1'b1, F_10, 2302));
+    idle(4);
+    check(perrs == perrs_before + 1 && last_perr_code == ERR_CAND_SLOT
+          && last_perr_slot == 6'd23, "candidate after its ray's end is an error");
+    check(culls == culls_before, "candidate after the end is not a cull");
+    expect_no_update("candidate after the end sends nothing");
+    expect_return(6'd23, committed(rec_a), "return keeps the hit before the end");
+    expect_free(6'd23);
 
     // a candidate held behind an accept compares with the accept's distance
     begin_ray(6'd16, F_100);
