@@ -9,8 +9,9 @@ module bank_dreg
   input  logic [SLOT_W-1:0]        read_a_slot,
   output logic [T_W-1:0]           read_a_t,
 
-  // read port B: responses in their read stage
+  // read port B: responses in their read stage, the slot also one-hot
   input  logic [SLOT_W-1:0]        read_b_slot,
+  input  logic [RAYS_PER_BANK-1:0] read_b_select,
   output logic [T_W-1:0]           read_b_t,
 
   // write port 1: commits
@@ -91,7 +92,13 @@ module bank_dreg
   logic [T_W-1:0]    read_b_stored;
 
   assign read_a_stored = distance[read_a_slot];
-  assign read_b_stored = distance[read_b_slot];
+
+  always_comb begin
+    read_b_stored = '0;
+    for (int s = 0; s < RAYS_PER_BANK; s++) begin
+      read_b_stored = read_b_stored | (distance[s] & {T_W{read_b_select[s]}});
+    end
+  end
 
   always_comb begin
     read_a_t = read_a_stored;

@@ -76,9 +76,19 @@ module bank_ray
     end
   end
 
+  // half and hit bit of the chosen slot, through the one-hot select so that
+  // they need not wait for the encoded slot
+  logic [RAYS_PER_BANK-1:0] hit_current;
+
+  always_comb begin
+    for (int s = 0; s < RAYS_PER_BANK; s++) begin
+      hit_current[s] = hit[s][ray_half[s]];
+    end
+  end
+
   assign finish_valid = finish_space && (ready != '0);
-  assign finish_half = ray_half[finish_slot];
-  assign finish_hit = hit[finish_slot][finish_half];
+  assign finish_half = |(finish_select & ray_half);
+  assign finish_hit = |(finish_select & hit_current);
 
   // a slot is free once its next half has streamed out
   logic [RAYS_PER_BANK-1:0] free_ready;

@@ -13,6 +13,7 @@ module bank_rsp
 
   // committed distance, read port B
   output logic [SLOT_W-1:0]        read_slot,
+  output logic [RAYS_PER_BANK-1:0] read_select,
   input  logic [T_W-1:0]           read_t,
 
   // candidate store read
@@ -45,6 +46,10 @@ module bank_rsp
   logic [1:0]          read_stage_kind;
   logic [T_W-1:0]      read_stage_t;
 
+  // the read address is decoded ahead of its register, so the read of the
+  // committed distance waits for no decoder
+  logic [RAYS_PER_BANK-1:0] read_stage_select;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -60,7 +65,14 @@ module bank_rsp
     read_stage_t <= ahs_t;
   end
 
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < RAYS_PER_BANK; s++) begin
+      read_stage_select[s] <= (ahs_slot == SLOT_W'(s));
+    end
+  end
+
   assign read_slot = read_stage_slot;
+  assign read_select = read_stage_select;
   assign store_read = read_valid;
   assign store_slot = read_stage_slot;
   assign store_cslot = read_stage_cslot;

@@ -98,6 +98,7 @@ module hitbuf_bank
   logic [SLOT_W-1:0]                        read_a_slot;
   logic [T_W-1:0]                           read_a_t;
   logic [SLOT_W-1:0]                        read_b_slot;
+  logic [RAYS_PER_BANK-1:0]                 read_b_select;
   logic [T_W-1:0]                           read_b_t;
 
   logic                                     beg_write;
@@ -167,6 +168,7 @@ module hitbuf_bank
     .read_a_slot   (read_a_slot),
     .read_a_t      (read_a_t),
     .read_b_slot   (read_b_slot),
+    .read_b_select (read_b_select),
     .read_b_t      (read_b_t),
     .write_1_en    (commit_write),
     .write_1_slot  (commit_slot),
@@ -228,6 +230,7 @@ module hitbuf_bank
     .ahs_kind       (ahs_kind),
     .ahs_t          (ahs_t),
     .read_slot      (read_b_slot),
+    .read_select    (read_b_select),
     .read_t         (read_b_t),
     .store_read     (store_read),
     .store_slot     (store_slot),
