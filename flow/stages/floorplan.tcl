@@ -13,6 +13,7 @@ align_tracks
 # macros by the same halo that the placer keeps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+source flow/floorplan/taps.tcl
 
 # pins
 source flow/floorplan/${level}_pins.tcl
