@@ -148,8 +148,9 @@ module hitbuf
   logic [BANKS-1:0][SLOT_W-1:0]  bank_perr_slot;
 
   // allocator
-  logic                 enable_next;
-  logic [LIMIT_W-1:0]   limit_next;
+  logic                 ctrl_enable;
+  logic [LIMIT_W-1:0]   ctrl_limit;
+  logic                 ctrl_changing;
   logic [BANKS-1:0]     beg_held;
   logic                 beg_valid;
   logic [ID_W-1:0]      beg_id;
@@ -164,8 +165,9 @@ module hitbuf
     .ray_beg_ready (ray_beg_ready),
     .ray_beg_tmax  (ray_beg_tmax),
     .ray_beg_id    (ray_beg_id),
-    .enable_next   (enable_next),
-    .limit_next    (limit_next),
+    .ctrl_enable   (ctrl_enable),
+    .ctrl_limit    (ctrl_limit),
+    .ctrl_changing (ctrl_changing),
     .free_valid    (free_valid),
     .free_slot     (free_slot),
     .beg_held      (beg_held),
@@ -516,8 +518,9 @@ module hitbuf
     .rp_wdata       (rp_wdata),
     .rp_ack         (rp_ack),
     .rp_rdata       (rp_rdata),
-    .enable_next    (enable_next),
-    .limit_next     (limit_next),
+    .ctrl_enable    (ctrl_enable),
+    .ctrl_limit     (ctrl_limit),
+    .ctrl_changing  (ctrl_changing),
     .idle           (idle),
     .cand_count     (cand_count),
     .ret_fire       (ret_fire),

@@ -11,9 +11,10 @@ module hitbuf_alloc
   input  logic [T_W-1:0]                ray_beg_tmax,
   output logic [ID_W-1:0]               ray_beg_id,
 
-  // control values of the next cycle
-  input  logic                          enable_next,
-  input  logic [LIMIT_W-1:0]            limit_next,
+  // control register, and a write to it that lands at the next edge
+  input  logic                          ctrl_enable,
+  input  logic [LIMIT_W-1:0]            ctrl_limit,
+  input  logic                          ctrl_changing,
 
   // slots freed by the banks
   input  logic [BANKS-1:0]              free_valid,
@@ -70,7 +71,7 @@ module hitbuf_alloc
 
   always_comb begin
     for (int s = 0; s < RAYS_PER_BANK; s++) begin
-      below_limit[s] = LIMIT_W'(s) < limit_next;
+      below_limit[s] = LIMIT_W'(s) < ctrl_limit;
     end
   end
 
@@ -135,7 +136,9 @@ module hitbuf_alloc
 
   logic ready_next;
 
-  assign ready_next = enable_next & next_found;
+  // no offer follows a control write, so the next choice is made under the new
+  // limit
+  assign ready_next = ctrl_enable & ~ctrl_changing & next_found;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin

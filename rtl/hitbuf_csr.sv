@@ -15,9 +15,10 @@ module hitbuf_csr
   output logic                          rp_ack,
   output logic [31:0]                   rp_rdata,
 
-  // control values of the next cycle
-  output logic                          enable_next,
-  output logic [LIMIT_W-1:0]            limit_next,
+  // control register, and a write to it that lands at the next edge
+  output logic                          ctrl_enable,
+  output logic [LIMIT_W-1:0]            ctrl_limit,
+  output logic                          ctrl_changing,
 
   // status
   input  logic                          idle,
@@ -161,8 +162,8 @@ module hitbuf_csr
     end
   end
 
-  // a control write first lands in a clk-side register, so the allocator's
-  // choice of the next ID never reads the held word from reg_clk
+  // a control write first lands in a clk-side register, so the allocator
+  // never reads the held word from reg_clk
   logic               ctrl_pending;
   logic               pending_enable;
   logic [LIMIT_W-1:0] pending_limit;
@@ -182,18 +183,19 @@ module hitbuf_csr
     end
   end
 
-  assign enable_next = ctrl_pending ? pending_enable : enable;
-  assign limit_next = ctrl_pending ? pending_limit : limit;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b1;
       limit <= LIMIT_W'(RAYS_PER_BANK);
-    end else begin
-      enable <= enable_next;
-      limit <= limit_next;
+    end else if (ctrl_pending) begin
+      enable <= pending_enable;
+      limit <= pending_limit;
     end
   end
+
+  assign ctrl_enable = enable;
+  assign ctrl_limit = limit;
+  assign ctrl_changing = ctrl_pending;
 
   // first protocol error: lowest bank first, the any-hit partition last
   logic                 error_seen;

@@ -22,9 +22,9 @@ module hitbuf_end_queue
   input  logic [BANKS-1:0]              end_go
 );
 
-  // three entries carry one end per cycle while each waits a cycle for the
-  // candidate that came beside it
-  localparam int DEPTH = 3;
+  // five entries carry one end per cycle while each waits two cycles for the
+  // candidate that came beside it, with ray_end_ready formed from flops alone
+  localparam int DEPTH = 5;
 
   // port register
   logic            port_valid;
@@ -73,33 +73,44 @@ module hitbuf_end_queue
     end
   end
 
+  // sends; the banks' take and go signals arrive late, so they select last
+  logic [DEPTH-1:0] queue_pick_any;
+  logic [DEPTH-1:0] queue_go;
   logic [DEPTH-1:0] queue_sent;
+  logic             port_pick_any;
   logic             port_sent;
 
   always_comb begin
-    queue_sent = '0;
-    port_sent = 1'b0;
+    queue_pick_any = '0;
+    port_pick_any = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      queue_sent = queue_sent | (queue_pick[b] & {DEPTH{end_go[b]}});
-      port_sent = port_sent | (port_pick[b] & end_go[b]);
+      queue_pick_any = queue_pick_any | queue_pick[b];
+      port_pick_any = port_pick_any | port_pick[b];
+    end
+    for (int k = 0; k < DEPTH; k++) begin
+      queue_go[k] = end_go[queue_bank[k]];
     end
   end
 
-  // an unsent port end goes to the first free entry
-  logic [DEPTH-1:0] queue_write;
+  assign queue_sent = queue_pick_any & queue_go;
+  assign port_sent = port_pick_any & end_go[port_bank];
+
+  // the port end's fields go to the first free entry, which keeps them only
+  // if the end was not sent
+  logic [DEPTH-1:0] queue_free_first;
 
   always_comb begin
     logic placed;
     placed = 1'b0;
     for (int k = 0; k < DEPTH; k++) begin
-      queue_write[k] = port_entry & ~port_sent & ~queue_valid[k] & ~placed;
+      queue_free_first[k] = port_entry & ~queue_valid[k] & ~placed;
       placed = placed | ~queue_valid[k];
     end
   end
 
   logic [DEPTH-1:0] queue_valid_next;
 
-  assign queue_valid_next = (queue_valid & ~queue_sent) | queue_write;
+  assign queue_valid_next = (queue_valid & ~queue_sent) | (queue_free_first & {DEPTH{~port_sent}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,25 +120,38 @@ module hitbuf_end_queue
     end
   end
 
+  // fences: a bank's take counts down its fences a cycle later, which keeps the
+  // late xb_ready off these flops and only delays the end
+  logic [BANKS-1:0] take_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_before <= '0;
+    end else begin
+      take_before <= bank_take;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (queue_write[k]) begin
+      if (queue_free_first[k]) begin
         queue_bank[k] <= port_bank;
         queue_slot[k] <= port_id[SLOT_W-1:0];
-        queue_fence[k] <= bank_waiting[port_bank] - COUNT_W'(bank_take[port_bank]);
-      end else if (queue_fence[k] != '0 && bank_take[queue_bank[k]]) begin
+        queue_fence[k] <= bank_waiting[port_bank];
+      end else if (queue_fence[k] != '0 && take_before[queue_bank[k]]) begin
         queue_fence[k] <= queue_fence[k] - 1'b1;
       end
     end
   end
 
-  // ray_end_ready: room for the end now at the port and one more
-  logic [1:0] used;
+  // ray_end_ready: room for the ends now held, the one at the port and one
+  // more, counting none of this cycle's sends
+  logic [2:0] used;
 
   always_comb begin
-    used = '0;
+    used = 3'(port_entry);
     for (int k = 0; k < DEPTH; k++) begin
-      used = used + 2'(queue_valid_next[k]);
+      used = used + 3'(queue_valid[k]);
     end
   end
 
@@ -135,7 +159,7 @@ module hitbuf_end_queue
     if (!port_rst_n) begin
       ray_end_ready <= 1'b0;
     end else begin
-      ray_end_ready <= (3'(used) + 3'(ray_end_ready) + 3'd1) <= 3'(DEPTH);
+      ray_end_ready <= (4'(used) + 4'(ray_end_ready) + 4'd1) <= 4'(DEPTH);
     end
   end
 

@@ -38,9 +38,10 @@ module hitbuf_xbar
   output logic [2:0]                    cand_count
 );
 
-  // two stored entries per port besides the port register: enough for one
-  // candidate per port and cycle with cand_ready taken from a flop
-  localparam int DEPTH = 2;
+  // three stored entries per port besides the port register carry one
+  // candidate per port and cycle while cand_ready is formed from flops alone,
+  // without the banks' late xb_ready
+  localparam int DEPTH = 3;
   localparam int ENTRIES = PORTS * DEPTH;
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
   localparam int WORD_W = SLOT_W + REC_W;
@@ -133,7 +134,6 @@ module hitbuf_xbar
   logic [BANKS-1:0][PORTS-1:0]    port_pick;
   logic [BANKS-1:0]               bank_has;
   logic [BANKS-1:0][WORD_W-1:0]   bank_word;
-  logic [BANKS-1:0][COUNT_W-1:0]  bank_waiting;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -171,13 +171,6 @@ module hitbuf_xbar
         bank_word[b] = bank_word[b] | ({WORD_W{port_pick[b][i]}} & port_hit[i][WORD_W-1:0]);
       end
 
-      bank_waiting[b] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        bank_waiting[b] = bank_waiting[b] + COUNT_W'(store_candidate[b][e]);
-      end
-      for (int i = 0; i < PORTS; i++) begin
-        bank_waiting[b] = bank_waiting[b] + COUNT_W'(port_candidate[b][i]);
-      end
     end
   end
 
@@ -189,14 +182,29 @@ module hitbuf_xbar
   assign bank_load = ~xb_valid | xb_ready;
   assign bank_take = bank_has & bank_load;
 
+  // sends; each entry's bank picks its load, which arrives late, last
+  logic [ENTRIES-1:0] store_pick_any;
+  logic [ENTRIES-1:0] store_load;
+  logic [PORTS-1:0]   port_pick_any;
+  logic [PORTS-1:0]   port_load;
+
   always_comb begin
-    store_sent = '0;
-    port_sent = '0;
+    store_pick_any = '0;
+    port_pick_any = '0;
     for (int b = 0; b < BANKS; b++) begin
-      store_sent = store_sent | (store_pick[b] & {ENTRIES{bank_load[b]}});
-      port_sent = port_sent | (port_pick[b] & {PORTS{bank_load[b]}});
+      store_pick_any = store_pick_any | store_pick[b];
+      port_pick_any = port_pick_any | port_pick[b];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      store_load[e] = bank_load[store_hit[e][BANK_MSB:BANK_LSB]];
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      port_load[i] = bank_load[port_hit[i][BANK_MSB:BANK_LSB]];
     end
   end
+
+  assign store_sent = store_pick_any & store_load;
+  assign port_sent = port_pick_any & port_load;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -212,17 +220,62 @@ module hitbuf_xbar
     end
   end
 
-  // cand_ready: room for the entry now at the port and one more
+  // candidates per bank, kept as a count of stored entries so that the end
+  // queue's fence needs no count over every entry
+  logic [BANKS-1:0][COUNT_W-1:0]  store_count;
+  logic [BANKS-1:0][COUNT_W-1:0]  bank_waiting;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_waiting[b] = store_count[b];
+      for (int i = 0; i < PORTS; i++) begin
+        bank_waiting[b] = bank_waiting[b] + COUNT_W'(port_candidate[b][i]);
+      end
+    end
+  end
+
+  // both next counts are formed ahead and the bank's load picks one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_count <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [COUNT_W-1:0] held;
+        logic [COUNT_W-1:0] loaded;
+        held = store_count[b];
+        loaded = store_count[b];
+        if (store_pick[b] != '0) begin
+          loaded = loaded - 1'b1;
+        end
+        for (int i = 0; i < PORTS; i++) begin
+          if (port_candidate[b][i]) begin
+            held = held + 1'b1;
+          end
+          if (port_candidate[b][i] && !port_pick[b][i]) begin
+            loaded = loaded + 1'b1;
+          end
+        end
+        if (bank_load[b]) begin
+          store_count[b] <= loaded;
+        end else begin
+          store_count[b] <= held;
+        end
+      end
+    end
+  end
+
+  // cand_ready: room for the entries now held, the one at the port and one
+  // more, counting none of this cycle's sends
   logic [PORTS-1:0] ready_next;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      logic [1:0] used;
-      used = '0;
+      logic [2:0] used;
+      used = 3'(port_entry[i]);
       for (int k = 0; k < DEPTH; k++) begin
-        used = used + 2'(store_valid_next[i * DEPTH + k]);
+        used = used + 3'(store_valid[i * DEPTH + k]);
       end
-      ready_next[i] = (3'(used) + 3'(cand_ready[i]) + 3'd1) <= 3'(DEPTH);
+      ready_next[i] = (used + 3'(cand_ready[i]) + 3'd1) <= 3'(DEPTH);
     end
   end
 

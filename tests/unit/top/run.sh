@@ -9,7 +9,7 @@ verilator --lint-only -Wall --top-module hitbuf tests/unit/top/lint.vlt \
   tests/unit/top/bank_stub.sv tests/unit/top/anyhit_stub.sv
 
 # bench
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module top_smoke_tb \
+verilator --binary --timing --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-style --top-module top_smoke_tb \
   -Mdir $out -f tests/unit/top/rtl.f -f tests/unit/top/bench.f -j 4 > $out/build.log
 $out/Vtop_smoke_tb +verilator+error+limit+1000 | tee $out/run.log
 grep -q "^BENCH PASS" $out/run.log

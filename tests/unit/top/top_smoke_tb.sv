@@ -183,10 +183,11 @@ module top_smoke_tb;
   endtask
 
   // crossbar: four candidates a cycle to four different banks, in rotating
-  // port order, give four words a cycle
+  // port order, give four words a cycle; an end beside them each cycle
   task automatic test_four_banks();
     int stalls;
     int longest_gap;
+    int ends;
     clear_logs();
     stalls = 0;
     for (int c = 0; c < 64; c++) begin
@@ -194,31 +195,45 @@ module top_smoke_tb;
         cand_valid[i] = 1'b1;
         cand_hit[i] = make_hit((i + c) % BANKS, c % RAYS_PER_BANK, c * PORTS + i);
       end
+      ray_end_valid = 1'b1;
+      ray_end_id = {2'(c % BANKS), 6'(c % RAYS_PER_BANK)};
       @(posedge clk);
-      if (cand_ready != '1) begin
+      if (cand_ready != '1 || !ray_end_ready) begin
         stalls++;
       end
       #0.2;
-      while (cand_ready != '1) begin
+      while (cand_ready != '1 || !ray_end_ready) begin
         @(posedge clk);
         #0.2;
       end
     end
     cand_valid = '0;
+    ray_end_valid = 1'b0;
     clk_cycles(10);
-    check(stalls == 0, $sformatf("four banks a cycle: %0d cycles without ready", stalls));
+    check(stalls == 0, $sformatf("four banks and an end a cycle: %0d cycles without ready", stalls));
+    ends = 0;
     for (int b = 0; b < BANKS; b++) begin
-      check(smoke_pkg::words[b].size() == 64, $sformatf("bank %0d took %0d words of 64", b, smoke_pkg::words[b].size()));
+      foreach (smoke_pkg::words[b][w]) begin
+        if (smoke_pkg::words[b][w].fin) begin
+          ends++;
+        end
+      end
+    end
+    check(ends == 64, $sformatf("%0d ends of 64 reached the banks", ends));
+    for (int b = 0; b < BANKS; b++) begin
+      smoke_pkg::word_t taken [$];
+      taken = smoke_pkg::words[b].find() with (item.cand);
+      check(taken.size() == 64, $sformatf("bank %0d took %0d candidates of 64", b, taken.size()));
       longest_gap = 0;
-      for (int w = 1; w < smoke_pkg::words[b].size(); w++) begin
+      for (int w = 1; w < taken.size(); w++) begin
         int gap;
-        gap = int'(smoke_pkg::words[b][w].cycle - smoke_pkg::words[b][w - 1].cycle);
+        gap = int'(taken[w].cycle - taken[w - 1].cycle);
         if (gap > longest_gap) begin
           longest_gap = gap;
         end
-        check(smoke_pkg::words[b][w].cand_rec[31:0] / PORTS == 32'(w), $sformatf("bank %0d word %0d out of order", b, w));
+        check(taken[w].cand_rec[31:0] / PORTS == 32'(w), $sformatf("bank %0d candidate %0d out of order", b, w));
       end
-      check(longest_gap == 1, $sformatf("bank %0d took a word every cycle (longest gap %0d)", b, longest_gap));
+      check(longest_gap == 1, $sformatf("bank %0d took a candidate every cycle (longest gap %0d)", b, longest_gap));
     end
   endtask
 
