@@ -128,8 +128,9 @@ A row stays "awaiting run" until that run shows the fix.
      - An end-only update and another commit's update fall in one cycle on
        a port without a ready, and one is lost.
      - lesser
-     - The end rides on the response's own commit update, or waits for a
-       cycle without an update.
+     - The end rides on the response's own commit update, or takes the
+       update port in the response's own cycle while a committing candidate
+       holds for one cycle.
      - Specification, Distance updates
      - bench run test=directed, sequence dr12
      - awaiting run
@@ -195,7 +196,9 @@ A row stays "awaiting run" until that run shows the fix.
      - A delayed end-of-search update stops the next ray that takes the same
        ID.
      - serious
-     - A pending-end bit holds the ray until its end update has left.
+     - The end update leaves in the response's own commit cycle, and the
+       response stays pending work until it has left, so the ray finishes
+       only afterwards.
      - Specification, Distance updates
      - bench run test=directed, sequence rv1
      - awaiting run

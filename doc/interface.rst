@@ -457,9 +457,9 @@ Where requests meet
    * - Two accept-and-end-search responses for one ray
      - Each is followed by an update with ``end = 1`` before the return. They
        may share one update.
-   * - A commit update and an end-only update in one bank in one cycle
-     - The commit update goes. The end-only update waits for a cycle without
-       one.
+   * - A candidate's commit and an end-only update in one bank in one cycle
+     - The end-only update goes. The candidate holds for one cycle and its
+       update follows in the next.
    * - A duplicate response
      - Stale, so it is dropped and counted with code 4. A duplicate that arrives after
        its index has been issued twice more is taken as valid.

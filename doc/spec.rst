@@ -120,8 +120,7 @@ flop.
 port B serves responses. Write port 1 takes commits and write port 2 takes
 tmax at a begin.
 
-``bank_ray`` keeps per slot: active, ended, end-search, pending-end, current
-half, a hit bit per half, two return-pending bits and four candidate-slot
+``bank_ray`` keeps per slot: active, ended, end-search, current half, a hit bit per half, two return-pending bits and four candidate-slot
 pending bits.
 
 ``bank_commit`` is the commit pipeline described under Commit rules.
@@ -186,9 +185,8 @@ at the moment the response reaches the commit stage.
 An accept-and-end-search response is an accept that also puts the ray in
 end-search. Candidates of the ray that reach stage C afterwards are culled
 and counted. The ray's other outstanding responses still resolve, and an
-accept among them still commits if it is closer at that moment. The ray sets
-its pending-end bit, which is described under Distance updates, and finishes
-as usual.
+accept among them still commits if it is closer at that moment. The ray's
+end update is described under Distance updates. The ray finishes as usual.
 
 A fifth closer non-opaque candidate of one ray, while all four candidate
 slots are pending, holds stage C until a slot frees.
@@ -296,13 +294,15 @@ the ID's top two bits. The port has no ready and carries at most one update
 per cycle.
 
 An update carries ``end = 1`` to tell traversal that the ray's search has
-ended. A ray that receives an accept-and-end-search sets its pending-end bit.
-The ray's next update carries ``end = 1`` and clears the bit. That update is
-the response's own commit update if the response commits. Otherwise it is an
-end-only update, sent in the next cycle in which the bank sends no commit
-update, with the ray's committed distance as its t. The pending-end bit
-counts as pending work, so the ray finishes and its slot frees only after
-that update has left. No update of a ray leaves after its ID has been offered
+ended. An accept-and-end-search that commits carries ``end = 1`` on its own
+commit update. One that does not commit sends an end-only update, with the
+ray's committed distance as its t, in the cycle in which it would have
+committed. That cycle has no accept commit, and a candidate that would commit
+in it holds for one cycle, as it does behind an accept. The end-only update
+therefore leaves the bank three cycles after the response reaches it, exactly
+as a commit update would, and never waits for a free cycle. The response stays
+pending work until its update has left, so the ray finishes and its slot frees
+only afterwards. No update of a ray leaves after its ID has been offered
 again.
 
 Memories
