@@ -1,34 +1,54 @@
 module ah_first_free
   import hitbuf_pkg::*;
 (
-  input  logic [TAGS-1:0]         free,
-  output logic                    found,
-  output logic [$clog2(TAGS)-1:0] index
+  input  logic [TAGS-1:0] free,
+  output logic            found,
+  output logic [TAGS-1:0] first
 );
 
-  localparam int INDEX_W = $clog2(TAGS);
+  localparam int GROUP = 8;
+  localparam int GROUPS = TAGS / GROUP;
 
-  // binary tree in heap order: node k has children 2k and 2k+1, and leaf i
-  // is node TAGS+i, so the lowest free index wins in log2(TAGS) mux levels
-  logic               node_found [1:2*TAGS-1];
-  logic [INDEX_W-1:0] node_index [1:2*TAGS-1];
+  // lowest free index as a one-hot word, searched in groups of eight so the
+  // result needs no binary decode on its way back into the tag flops
+  logic [GROUPS-1:0] group_free;
+  logic [GROUPS-1:0] group_below;
+  logic [TAGS-1:0]   local_below;
 
   always_comb begin
-    for (int i = 0; i < TAGS; i++) begin
-      node_found[TAGS + i] = free[i];
-      node_index[TAGS + i] = INDEX_W'(i);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_free[g] = |free[g * GROUP +: GROUP];
     end
-    for (int k = TAGS - 1; k >= 1; k--) begin
-      node_found[k] = node_found[2 * k] | node_found[2 * k + 1];
-      if (node_found[2 * k]) begin
-        node_index[k] = node_index[2 * k];
-      end else begin
-        node_index[k] = node_index[2 * k + 1];
+  end
+
+  // any free group below each group
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_below[g] = seen;
+      seen = seen | group_free[g];
+    end
+  end
+
+  // any free index below each index within its group
+  always_comb begin
+    logic seen;
+    for (int g = 0; g < GROUPS; g++) begin
+      seen = 1'b0;
+      for (int i = 0; i < GROUP; i++) begin
+        local_below[g * GROUP + i] = seen;
+        seen = seen | free[g * GROUP + i];
       end
     end
   end
 
-  assign found = node_found[1];
-  assign index = node_index[1];
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      first[i] = free[i] & ~local_below[i] & ~group_below[i / GROUP];
+    end
+  end
+
+  assign found = |group_free;
 
 endmodule

@@ -23,47 +23,59 @@ module ah_tags
   localparam int INDEX_W = TAG_W - 1;
   localparam int WORD_W = 64;
 
-  logic [TAGS-1:0]    outstanding;
+  // reserved marks an index that is outstanding or is the candidate, so the
+  // search reads flops alone and its one-hot result goes straight back
+  logic [TAGS-1:0]    reserved;
   logic [TAGS-1:0]    generation;
   logic               candidate_valid;
+  logic [TAGS-1:0]    candidate;
+  logic [TAGS-1:0]    candidate_held;
+  logic [TAGS-1:0]    outstanding;
   logic [INDEX_W-1:0] candidate_index;
+  logic               candidate_generation;
 
   // next free index, chosen a cycle ahead
-  logic [TAGS-1:0]    candidate_mask;
-  logic [TAGS-1:0]    search_free;
   logic               search_found;
-  logic [INDEX_W-1:0] search_index;
-
-  // the candidate is masked out because it may be taken in this cycle
-  always_comb begin
-    candidate_mask = '0;
-    candidate_mask[candidate_index] = candidate_valid;
-  end
-
-  assign search_free = ~outstanding & ~candidate_mask;
+  logic [TAGS-1:0]    search_first;
+  logic               search_load;
 
   ah_first_free u_first_free (
-    .free  (search_free),
+    .free  (~reserved),
     .found (search_found),
-    .index (search_index)
+    .first (search_first)
   );
+
+  assign search_load = alloc | ~candidate_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
-    end else if (alloc || !candidate_valid) begin
+    end else if (search_load) begin
       candidate_valid <= search_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc || !candidate_valid) begin
-      candidate_index <= search_index;
+    if (search_load) begin
+      candidate <= search_first;
+    end
+  end
+
+  assign candidate_held = candidate & {TAGS{candidate_valid}};
+  assign outstanding = reserved & ~candidate_held;
+
+  // candidate as index and generation
+  always_comb begin
+    candidate_index = '0;
+    candidate_generation = 1'b0;
+    for (int i = 0; i < TAGS; i++) begin
+      candidate_index = candidate_index | ({INDEX_W{candidate[i]}} & INDEX_W'(i));
+      candidate_generation = candidate_generation | (candidate[i] & generation[i]);
     end
   end
 
   assign next_valid = candidate_valid;
-  assign next_tag = {generation[candidate_index], candidate_index};
+  assign next_tag = {candidate_generation, candidate_index};
 
   // response check against the flops, before the table is read
   logic [INDEX_W-1:0] check_index;
@@ -73,19 +85,21 @@ module ah_tags
   assign check_generation = check_tag[TAG_W-1];
   assign check_hit = check_valid & outstanding[check_index] & (generation[check_index] == check_generation);
 
-  // outstanding and generation per index
-  // alloc needs a free index and a hit needs an outstanding one, so the two
-  // never name the same index in one cycle
+  // reserved and generation per index
+  // a new candidate is free and a hit is outstanding, so the two never name
+  // the same index in one cycle
+  logic [TAGS-1:0] chosen;
+
+  assign chosen = search_first & {TAGS{search_load}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= '0;
+      reserved <= '0;
       generation <= '0;
     end else begin
-      if (alloc) begin
-        outstanding[candidate_index] <= 1'b1;
-      end
+      reserved <= reserved | chosen;
       if (check_hit) begin
-        outstanding[check_index] <= 1'b0;
+        reserved[check_index] <= 1'b0;
         generation[check_index] <= ~generation[check_index];
       end
     end
