@@ -12,7 +12,9 @@ module hitbuf_skid #(
 );
 
   // main register drives the outputs; the skid register catches the one word
-  // that arrives while out_ready is low, so in_ready comes from a flop
+  // that arrives while out_ready is low, so in_ready comes from a flop that
+  // reset holds low
+  logic             ready;
   logic             main_valid;
   logic [WIDTH-1:0] main_data;
   logic             skid_valid;
@@ -20,9 +22,17 @@ module hitbuf_skid #(
   logic             main_load;
   logic             in_take;
 
-  assign in_ready = ~skid_valid;
-  assign in_take = in_valid & ~skid_valid;
+  assign in_ready = ready;
+  assign in_take = in_valid & ready;
   assign main_load = ~main_valid | out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= main_load | ~(skid_valid | in_take);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
