@@ -13,11 +13,14 @@ foreach partition $partitions {
 }
 read_def $results/$stage.def
 
-# supply straps hide the cells
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/Physical" visible false
-gui::set_display_controls "Shape Types/Routing/Special nets" visible false
+# supply straps hide the cells, so this throwaway copy drops them
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
 
 file mkdir $results/pictures
 save_image -resolution 0.1 $results/pictures/$stage.png

@@ -5,6 +5,12 @@ set sdc constraints/hitbuf_anyhit.sdc
 set min_routing_layer M2
 set max_routing_layer M6
 
+# clock nets that reach no register stay on M4 and up, where trunks run
+set min_clock_routing_layer M4
+
+# global routing: a quarter of each layer's capacity is left for detailed routing, as the platform does
+set routing_adjustment 0.25
+
 # global placement
 set place_density 0.65
 
