@@ -1,0 +1,15 @@
+level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,date
+hitbuf_bank,synth,1,0,,,,2733,a8de215,2026-12-23
+hitbuf_anyhit,synth,13,0,,,,936,a8de215,2026-12-23
+hitbuf,synth,5,0,,,,2170,a8de215,2026-12-23
+hitbuf_anyhit,place,141.6,0,,,,1104,b740c3e,2026-12-23
+hitbuf_bank,place,45.4,0,,,,3254,b740c3e,2026-12-23
+hitbuf,place,-31.9,-125.2,,,,3532,b740c3e,2026-12-23
+hitbuf_anyhit,place,33.9,0,,,,1102,18f611e,2026-12-23
+hitbuf_bank,place,35.5,0,,,,3000,18f611e,2026-12-23
+hitbuf_bank,cts,1.8,0,10.1,,,3187,18f611e,2026-12-23
+hitbuf_bank,cts,18.0,0,10.0,,,3109,8a990cc,2026-12-23
+hitbuf_anyhit,cts,10.2,0,10.2,,,1164,8a990cc,2026-12-23
+hitbuf_anyhit,global_route,9.7,0,10.6,28,,1177,8a990cc,2026-12-23
+hitbuf_anyhit,route,,,,,no access to 188 register file pins,,8a990cc,2026-12-23
+hitbuf,place,28.5,0,,,,4495,8a990cc,2026-12-23
