@@ -13,3 +13,9 @@ verilator --binary --timing --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-styl
   -Mdir $out -f tests/unit/top/rtl.f -f tests/unit/top/bench.f -j 4 > $out/build.log
 $out/Vtop_smoke_tb +verilator+error+limit+1000 | tee $out/run.log
 grep -q "^BENCH PASS" $out/run.log
+
+# candidate to update and return path through the partitions' own RTL
+verilator --binary --timing --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-style --top-module top_path_tb \
+  -Mdir $out/path -f tests/unit/top/rtl.f -f tests/unit/top/partitions.f tests/unit/top/top_path_tb.sv -j 4 > $out/path_build.log
+$out/path/Vtop_path_tb +verilator+error+limit+1000 | tee $out/path_run.log
+grep -q "^BENCH PASS" $out/path_run.log
