@@ -24,9 +24,11 @@ proc output_iterm {inst} {
   return "NULL"
 }
 
-# where a net leads on the chain: {flop INST}, {port NAME}, {partition NAME} or {}
-proc next_on_chain {net} {
-  if {$net eq "NULL"} {
+# where a net leads on the chain: {flop INST}, {port NAME}, {partition NAME} or {}; each
+# repeater on the net is followed in turn, since repair may also have buffered the flop's
+# functional loads
+proc next_on_chain {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 32} {
     return {}
   }
   foreach iterm [$net getITerms] {
@@ -49,7 +51,10 @@ proc next_on_chain {net} {
     if {[is_repeater $inst] && [$iterm isInputSignal]} {
       set output [output_iterm $inst]
       if {$output ne "NULL"} {
-        return [next_on_chain [$output getNet]]
+        set step [next_on_chain [$output getNet] [expr {$depth + 1}]]
+        if {$step ne {}} {
+          return $step
+        }
       }
     }
   }

@@ -1,5 +1,10 @@
 source checks/floorplan/load.tcl
 
+if {$level ne "hitbuf"} {
+  puts "$level has no channels: they are the top's"
+  exit 0
+}
+
 # The specification's channels: gaps between partitions, and between a partition and the die
 # edge, at most 12 um wide. The crossbar's placement region in the middle row counts as a floor
 # element beside the partitions.

@@ -52,7 +52,7 @@ foreach row [$block getRows] {
     set worst [expr {max($worst, $distance)}]
     if {$distance > $tap_distance} {
       incr far_sites
-      set example " (first in [$row getName] at $x um)"
+      set example [format " (first in %s at %.2f um)" [$row getName] $x]
     }
   }
   incr rows_checked
