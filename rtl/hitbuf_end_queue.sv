@@ -42,11 +42,16 @@ module hitbuf_end_queue
   assign port_entry = port_valid & port_taken;
   assign port_bank = port_id[ID_BANK_MSB:ID_BANK_LSB];
 
-  // queue entries; the fence counts the bank's candidates still ahead of the end
+  // queue entries; the fence counts the bank's candidates still ahead of the
+  // end. A sent entry is marked gone and freed in the next cycle.
   logic [DEPTH-1:0]               queue_valid;
+  logic [DEPTH-1:0]               queue_gone;
+  logic [DEPTH-1:0]               queue_live;
   logic [DEPTH-1:0][1:0]          queue_bank;
   logic [DEPTH-1:0][SLOT_W-1:0]   queue_slot;
   logic [DEPTH-1:0][COUNT_W-1:0]  queue_fence;
+
+  assign queue_live = queue_valid & ~queue_gone;
 
   // pick per bank: a queued end first, else the port's if no candidate waits
   logic [BANKS-1:0][DEPTH-1:0]    queue_pick;
@@ -59,7 +64,7 @@ module hitbuf_end_queue
       queue_pick[b] = '0;
       port_pick[b] = 1'b0;
       for (int k = 0; k < DEPTH; k++) begin
-        if (!end_pending[b] && queue_valid[k] && queue_bank[k] == 2'(b) && queue_fence[k] == '0) begin
+        if (!end_pending[b] && queue_live[k] && queue_bank[k] == 2'(b) && queue_fence[k] == '0) begin
           queue_pick[b][k] = 1'b1;
           end_pending[b] = 1'b1;
           end_slot[b] = queue_slot[k];
@@ -95,28 +100,26 @@ module hitbuf_end_queue
   assign queue_sent = queue_pick_any & queue_go;
   assign port_sent = port_pick_any & end_go[port_bank];
 
-  // the port end's fields go to the first free entry, which keeps them only
-  // if the end was not sent
+  // the port end goes to the first free entry, where it is gone at once if it
+  // was sent from the port
   logic [DEPTH-1:0] queue_free_first;
 
   always_comb begin
     logic placed;
     placed = 1'b0;
     for (int k = 0; k < DEPTH; k++) begin
-      queue_free_first[k] = port_entry & ~queue_valid[k] & ~placed;
-      placed = placed | ~queue_valid[k];
+      queue_free_first[k] = port_entry & ~queue_live[k] & ~placed;
+      placed = placed | ~queue_live[k];
     end
   end
-
-  logic [DEPTH-1:0] queue_valid_next;
-
-  assign queue_valid_next = (queue_valid & ~queue_sent) | (queue_free_first & {DEPTH{~port_sent}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
+      queue_gone <= '0;
     end else begin
-      queue_valid <= queue_valid_next;
+      queue_valid <= queue_live | queue_free_first;
+      queue_gone <= (queue_live & queue_sent) | (queue_free_first & {DEPTH{port_sent}});
     end
   end
 
@@ -151,7 +154,7 @@ module hitbuf_end_queue
   always_comb begin
     used = 3'(port_entry);
     for (int k = 0; k < DEPTH; k++) begin
-      used = used + 3'(queue_valid[k]);
+      used = used + 3'(queue_live[k]);
     end
   end
 

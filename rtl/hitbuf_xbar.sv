@@ -75,22 +75,28 @@ module hitbuf_xbar
 
   assign port_entry = port_valid & port_taken;
 
-  // stored entries, entry i * DEPTH + k belongs to port i
+  // stored entries, entry i * DEPTH + k belongs to port i. An entry sent in
+  // one cycle is marked gone and freed in the next, so the late xb_ready
+  // reaches only the gone flags.
   logic [ENTRIES-1:0]             store_valid;
-  logic [ENTRIES-1:0]             store_valid_next;
+  logic [ENTRIES-1:0]             store_gone;
+  logic [ENTRIES-1:0]             store_live;
   logic [ENTRIES-1:0][HIT_W-1:0]  store_hit;
   logic [ENTRIES-1:0]             store_write;
   logic [ENTRIES-1:0]             store_sent;
   logic [PAIRS-1:0]               store_age;
 
-  // an unsent port entry goes to the port's first free entry
+  assign store_live = store_valid & ~store_gone;
+
+  // every port entry goes to the port's first free entry, where it is gone at
+  // once if it was sent from the port
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       logic placed;
       placed = 1'b0;
       for (int k = 0; k < DEPTH; k++) begin
-        store_write[i * DEPTH + k] = port_entry[i] & ~store_valid[i * DEPTH + k] & ~placed;
-        placed = placed | ~store_valid[i * DEPTH + k];
+        store_write[i * DEPTH + k] = port_entry[i] & ~store_live[i * DEPTH + k] & ~placed;
+        placed = placed | ~store_live[i * DEPTH + k];
       end
     end
   end
@@ -141,7 +147,7 @@ module hitbuf_xbar
       logic earlier;
 
       for (int e = 0; e < ENTRIES; e++) begin
-        store_candidate[b][e] = store_valid[e] & (store_hit[e][BANK_MSB:BANK_LSB] == 2'(b));
+        store_candidate[b][e] = store_live[e] & (store_hit[e][BANK_MSB:BANK_LSB] == 2'(b));
       end
 
       for (int e = 0; e < ENTRIES; e++) begin
@@ -206,17 +212,15 @@ module hitbuf_xbar
   assign store_sent = store_pick_any & store_load;
   assign port_sent = port_pick_any & port_load;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      store_valid_next[e] = (store_valid[e] & ~store_sent[e]) | (store_write[e] & ~port_sent[e / DEPTH]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid <= '0;
+      store_gone <= '0;
     end else begin
-      store_valid <= store_valid_next;
+      for (int e = 0; e < ENTRIES; e++) begin
+        store_valid[e] <= store_live[e] | store_write[e];
+        store_gone[e] <= (store_live[e] & store_sent[e]) | (store_write[e] & port_sent[e / DEPTH]);
+      end
     end
   end
 
@@ -273,7 +277,7 @@ module hitbuf_xbar
       logic [2:0] used;
       used = 3'(port_entry[i]);
       for (int k = 0; k < DEPTH; k++) begin
-        used = used + 3'(store_valid[i * DEPTH + k]);
+        used = used + 3'(store_live[i * DEPTH + k]);
       end
       ready_next[i] = (used + 3'(cand_ready[i]) + 3'd1) <= 3'(DEPTH);
     end
