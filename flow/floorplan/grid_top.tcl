@@ -54,3 +54,5 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+
+source flow/floorplan/bumps.tcl
