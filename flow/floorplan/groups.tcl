@@ -1,0 +1,72 @@
+# Group membership of the top's gates
+# Synthesis names registers after their unit but not the gates between them, and repair makes
+# new gates under names of its own. Round by round, a free gate joins the group that its grouped
+# neighbours share; once that settles, gates between two units join the group of most of their
+# neighbours, and the few left, which touch only ports and partitions, join the crossbar's.
+# Registers outside the named units (the distance-update output flops) stay free, to sit beside
+# their ports. Nets of clocks, resets and scan enable reach everything and are passed over.
+# Later stages can source this file and call group_free_cells again after repair.
+
+proc neighbour_groups {inst} {
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr groups [$group getName]
+      }
+    }
+  }
+  return $groups
+}
+
+proc grow_groups {free rule} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 40} {incr round} {
+    set still_free {}
+    foreach inst $free {
+      set groups [neighbour_groups $inst]
+      set chosen ""
+      if {$rule eq "unanimous" && [dict size $groups] == 1} {
+        set chosen [lindex [dict keys $groups] 0]
+      }
+      if {$rule eq "majority" && [dict size $groups] > 0} {
+        set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+      }
+      if {$chosen ne ""} {
+        [$block findGroup $chosen] addInst $inst
+      } else {
+        lappend still_free $inst
+      }
+    }
+    if {[llength $still_free] == [llength $free]} {
+      break
+    }
+    set free $still_free
+  }
+  return $free
+}
+
+proc group_free_cells {} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential] && [$inst getGroup] eq "NULL"
+        && ![string match TAPCELL* [$master getName]]} {
+      lappend free $inst
+    }
+  }
+  set free [grow_groups $free unanimous]
+  set free [grow_groups $free majority]
+  foreach inst $free {
+    [$block findGroup crossbar] addInst $inst
+  }
+  foreach group [$block getGroups] {
+    puts "group [$group getName]: [llength [$group getInsts]] instances"
+  }
+}
