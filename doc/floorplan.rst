@@ -1,0 +1,396 @@
+Floorplan and power grid
+========================
+
+The top is a column of five rows: banks 0 and 1, the middle row, banks 2 and 3. The middle row
+holds the any-hit partition in the east and the top's own placement region for the crossbar and
+the allocator in the west, beside the candidate and ray ports. Channels of just under 12 um run
+between the rows and along both sides. Every bank's pins face the middle row, so the crossbar and
+the any-hit partition reach banks 1 and 2 across one channel and banks 0 and 3 over one bank on
+M7. The shader core's three M7 bands cross the whole die from north to south.
+
+The scripts are ``flow/stages/floorplan.tcl`` and ``flow/stages/power_grid.tcl``, with the
+settings of each level in ``flow/floorplan/``. Every size below is worked out by those scripts
+from the synthesized netlist and the partitions' abstracts, so the figures follow the netlist.
+The figures quoted here are those of the netlists of this revision.
+
+Outlines
+--------
+
+A partition's core area is the area of its standard cells and macros, from the synthesized
+netlist, divided by the specification's starting utilization. Taps, scan flops, buffers and the
+clock tree come on top. Rows are 0.27 um high and sites 0.054 um wide, and the row and site
+counts are whole, so the core snaps exactly. Each partition keeps a margin of 0.54 um between
+its core and its edge, which holds its pins clear of its grid straps.
+
+The top's width is a bank's width and two side channels. Its height is one and a half times its
+width, which the specification's 3 by 2 outline requires. That height must take four banks, the
+middle row and six row channels:
+
+.. code-block:: text
+
+   top width   W = Wb + 2 c
+   top height  H = 1.5 W = 4 Hb + Hm + 6 c
+   bank area   Wb Hb = A / 0.52
+
+so the bank's height follows from its area, the middle row's height ``Hm`` and the channel
+``c``: ``4 Hb^2 + (Hm + 3 c) Hb - 1.5 A / 0.52 = 0``. The bank's settings step the row count
+up from 120 and take the first whose row channels come out 0.1 um under 12 um; the top's
+snapping uses the rest. The middle row is 134 rows high: the 33.6 um tag macro and a row of halo
+above and below it. The any-hit partition takes that height, and its width follows from its area.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - level
+     - cells, um2
+     - macros, um2
+     - utilization
+     - core, rows x sites
+     - outline, um
+   * - ``hitbuf_bank``
+     - 2,576.5
+     - 1,685.4 (6)
+     - 52.0%
+     - 174 x 3,231
+     - 175.554 x 48.060
+   * - ``hitbuf_anyhit``
+     - 967.6
+     - 280.9 (1)
+     - 55.0%
+     - 134 x 1,162
+     - 63.828 x 37.260
+   * - ``hitbuf``
+     - 2,562 of its own
+     - 5 partitions
+     - 48.7% in the crossbar region
+     - 1,101 x 3,663
+     - 198.882 x 298.350
+
+The top comes out 1.5001 times as tall as wide. Its own cells fill 48.7% of the crossbar region
+(2,004 um2 in 4,113 um2), 22% of the return unit's and 17% of the register port's before scan
+and repair.
+
+Channels
+--------
+
+A channel is a gap between two partitions, or between a partition and the die edge. Partition
+positions snap to the tracks of their pins: 0.432 um in x (M3, M5 and the sites) and 0.048 um
+in y (M4). The side channels are therefore 27 steps of 0.432 um, 11.664 um, and the row
+channels 11.46 to 11.51 um. The east channel beside the any-hit partition is 11.934 um, since
+the partition's west edge snaps up.
+
+Channels hold repeaters, pipeline flops and wires. Two units of the top stand in them by plan:
+the return unit in the east channel at mid-height and the register port in the south channel.
+Each of the top's units has a placement region: the crossbar and the allocator the middle row
+west of the any-hit partition, the return unit 11.46 um of the east channel from the middle
+row's south channel to its north one, the register port the south channel. Synthesis names
+registers after their unit but not the gates between them, so each gate joins the region of the
+registers it connects to (``flow/floorplan/groups.tcl``). The distance-update output flops stay
+free, to sit beside their ports.
+
+Banks
+-----
+
+The six macros stand in three mirrored pairs at the east end of the bank, flush with the core's
+north and east edges: the two candidate-store pairs, then the committed-buffer pair nearest the
+return port. In each pair the west macro is mirrored, so both pin edges face a shared gap;
+neighbouring pairs touch back to back, so no sliver of rows is left between them. The macro
+block is 72.84 um wide and spans 102.17 to 175.01 um of the bank.
+
+The gap is 7.56 um. A macro has 80 inputs that carry data (read and write enables, two 7-bit
+addresses, 64 bits of write data); the write mask is tied. Five hold buffers an input is 400 a
+macro and 800 a pair, 47 um2 of the smallest hold buffer. The gap keeps 5.40 um of rows between
+the halos, 181 um2 over the macro height, so the buffers take a quarter of it and the rest holds
+the 292 pin wires of the pair (the write masks are tied) on M3 and M5. The placed bank had 674 hold buffers after the clock
+tree.
+
+The macros' halo is 1.08 um beside them and 0.54 um above and below. Under the macros 47 rows
+(12.69 um) run the full width of the macro block; the 0.15 um left above the macros is a
+placement blockage. ``bank_dreg`` and the commit pipeline take the full-height rows west of the
+macros.
+
+.. list-table:: Bank pins (as built; banks 2 and 3 are mirrored about x)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - place
+   * - south
+     - ``clk``, ``rst_n``, ``scan_*``, ``xb_*``, ``st_*``
+     - 214
+     - under the top's second free M7 column, 33.0 to 76.2 um, M5
+   * - south
+     - ``ahq_*``, ``ahs_*``
+     - 181
+     - under the third free M7 column, 99.3 to 142.5 um, M5
+   * - east
+     - ``ret_*``
+     - 136
+     - below the macros, M4 and M6
+   * - west
+     - ``du_*``
+     - 40
+     - middle half of the edge, M4 and M6
+
+Any-hit partition
+-----------------
+
+The tag macro stands at the west end, mirrored so its pins face the logic, flush with the core's
+south and west edges. The strip of rows above it is a placement blockage. Banks 0 and 1's
+request and response ports (362) use the north edge from the macro to 72% of the width; the
+shader-side bus (158) the rest of the north edge, at the east end. Banks 2 and 3's ports (362)
+use the south edge. Events, clock, reset and scan (21) use the west edge on M6, over the macro.
+North and south pins take M3 and M5 in turn.
+
+Top pins
+--------
+
+.. list-table:: Top ports by edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - place
+   * - west
+     - ``cand0`` to ``cand3``, ``ray_beg_*``, ``ray_end_*``
+     - 604
+     - beside the middle row and its two channels, 119.0 to 179.3 um, M4 and M6
+   * - west
+     - ``dupd<b>_*``
+     - 4 x 42
+     - beside bank b, M4 and M6
+   * - east
+     - ``ret_*``
+     - 138
+     - beside the middle row, M4 and M6
+   * - north
+     - ``ah_req_*``, ``ah_rsp_*``
+     - 158
+     - in the east free M7 column, 177.3 to 198.3 um, M5 and M7
+   * - south
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``rp_*``, ``scan_*``
+     - 124
+     - middle half of the edge, M5
+
+The shader core's revised floorplan moves the any-hit bus to the east edge at the height of the
+middle row's north channel, 167.8 to 179.3 um, in the same order. That stretch has about 200
+places at every second track of M4 and M6, and the any-hit partition's shader-side pins lie 12 to 30 um
+west of it, so the move is short.
+
+The M7 bands
+------------
+
+The shader core reserves three vertical M7 bands, each a ninth of the die's width (22.098 um),
+centred at 1/6, 1/2 and 5/6 of it: 22.098 to 44.196, 88.392 to 110.490 and 154.686 to
+176.784 um, full height. Each is a routing obstruction on M7. No strap, via or pin of the top
+touches M7 there. The free M7 width is 132.59 um in four columns.
+
+.. list-table:: M7 tracks (0.064 um pitch)
+   :header-rows: 1
+
+   * - column
+     - width, um
+     - tracks
+     - power straps
+     - tracks left
+   * - west, 0 to 22.1
+     - 22.10
+     - 345
+     - 8
+     - 265
+   * - second, 44.2 to 88.4
+     - 44.20
+     - 690
+     - 16
+     - 530
+   * - third, 110.5 to 154.7
+     - 44.20
+     - 690
+     - 16
+     - 530
+   * - east, 176.8 to 198.9
+     - 22.10
+     - 345
+     - 8
+     - 265
+
+A power strap of 0.544 um and its spacing take about 10 tracks.
+
+How the wires reach the banks
+-----------------------------
+
+.. list-table:: Routes between the top's units and the partitions
+   :header-rows: 1
+
+   * - wires
+     - count
+     - route
+     - share of the tracks
+   * - crossbar to bank 1 (bank 2)
+     - 214
+     - up (down) from the crossbar region across one row channel, M3 and M5
+     - 214 of 2,100 vertical tracks under the column
+   * - crossbar to bank 0 (bank 3)
+     - 214
+     - across the channel, then M7 over bank 1 (bank 2) in the second free column
+     - 214 of 530, 40%
+   * - any-hit partition to bank 1 (bank 2)
+     - 181
+     - one row channel; jogs of up to 25 um on M2, M4 and M6 from the bank's pins to the
+       partition's north (south) pins
+     - at most 362 wires across a cut of the channel, of about 660 horizontal tracks
+   * - any-hit partition to bank 0 (bank 3)
+     - 181
+     - M7 over bank 1 (bank 2) in the third free column, then the same channel
+     - 181 of 530, 34%
+   * - any-hit shader bus to the north edge
+     - 158
+     - east along the channel above the middle row, then M7 over banks 1 and 0 in the east column
+     - 158 of 265, 60%
+   * - returns of banks 0 and 1 (2 and 3)
+     - 272
+     - down (up) the east channel to the return unit, M3 and M5
+     - 272 of about 540, 50%
+   * - distance updates
+     - 4 x 40
+     - west from each bank's west edge across the side channel
+     - 40 wires to 42 ports along a 48 um edge
+
+The any-hit partition's north edge takes 520 pins over 63.8 um, which has 3,100 vertical tracks
+on M3 and M5: 17%. Design review finding DR-9 had 380 to 520 long nets on 780 tracks of a 16 um
+strip; the middle row gives them four times the edge.
+
+Taps
+----
+
+Taps are ``TAPCELL_ASAP7_75t_R`` every 25 um, alternating between rows, so every site lies within
+25 um of a tap along both wells against the rule's 30 um. The tap placer leaves some short row
+pieces without a tap, where a halo's edge cuts a row beside a partition: at the top 144 such
+pieces, in the side channels next to the row channels. ``flow/floorplan/taps.tcl`` puts a tap in
+the middle of each such piece.
+
+Power grid
+----------
+
+The IR-drop limit of 2.5% of 0.63 V per rail is shared: 1.75% (11.0 mV) for the top and 0.75%
+(4.7 mV) inside a partition, VDD and VSS apart.
+
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width, um
+     - pitch per net, um
+     - share of the layer
+   * - every row
+     - M1, M2
+     - 0.018
+     - rails
+     -
+   * - partitions
+     - M5
+     - 0.120
+     - 2.16
+     - 11%
+   * - partitions, over macros
+     - M5
+     - 0.120
+     - 1.08
+     - 22%
+   * - partitions
+     - M6 (supply pins)
+     - 0.544
+     - 2.88
+     - 38%
+   * - top rows
+     - M5
+     - 0.120
+     - 4.32
+     - 6%
+   * - top rows
+     - M6
+     - 0.544
+     - 5.76
+     - 19%
+   * - top, free width only
+     - M7
+     - 0.544
+     - 5.7 to 5.9, by column
+     - 19% of the free tracks
+   * - top
+     - M8
+     - 2.0
+     - 6.0
+     - 67%
+   * - top
+     - M9
+     - 2.0
+     - 6.0
+     - 67%
+
+A partition's grid ends in its M6 straps, which are its supply pins. The top's M7 straps cross
+them and land with vias of cut pitch 0.34 by 0.08 um, which keeps the V6 cuts 45 nm apart. M8 to
+M9 vias have a cut pitch of 0.114 um. M8 and M9 straps are 1.0 um apart, the wide-metal spacing.
+
+The M6 pitch is set by the bands. Under a band there is no M7, so a partition's current there
+runs sideways in M6 to the nearest M7 strap, up to 11 um from the band's middle. Over a row of
+macros that current is six times that of logic (4 mW in 281 um2). Each M7 column places its outer
+straps 0.5 um from the band edges, so M6 is fed from both sides.
+
+Each rail has 16 um bumps on a 50 um grid; the ground grid is offset by 25 um in x and y, and
+both together are centred on the die: 24 bumps a rail. The power-grid stage writes them as
+signoff's power sources, three points on each M9 strap under a bump
+(``reports/power_sources.toml``).
+
+.. list-table:: Static IR drop, estimates
+   :header-rows: 1
+
+   * - level
+     - fed at
+     - power, mW
+     - VDD
+     - VSS
+     - budget
+   * - ``hitbuf_bank``
+     - its M6 pins
+     - 36.8
+     - 0.36%
+     - 0.27%
+     - 0.75%
+   * - ``hitbuf_bank``
+     - the top's M7 straps only
+     - 36.8
+     - 0.54%
+     - 0.64%
+     - 0.75%
+   * - ``hitbuf_anyhit``
+     - the top's M7 straps only
+     - 9.0
+     - 0.29%
+     - 0.28%
+     - 0.75%
+   * - ``hitbuf``
+     - the bumps
+     - 175
+     - 0.94%
+     - 0.99%
+     - 1.75%
+
+These come from the layout tool's static analysis on the placed databases after the clock tree, with
+an activity of 0.2 on every net and each SRAM at 4 mW; the top takes each partition as its total
+power drawn at its M6 pins. They are estimates: the SRAM model is typical-only, and the workload's
+activity replaces 0.2 at sign-off. With M6 at 4.32 um per net the bank read 0.84% fed at the M7
+straps, and with M5 at 4.32 um the hold buffers in the macro gaps read 0.61% fed at the pins.
+
+Checks
+------
+
+``make check-floorplan LEVEL=NAME`` holds a level's layout to these targets: the starting
+utilization (on the floorplan), channel widths and the cells in channels, macro keep-outs, tap
+distance, the edge of every port, macro and partition orientation, routing layers, the M7 bands,
+and the scan chains (at most 1,600 flops, one clock each, every flop on a chain). Each check
+prints one line a figure and fails on a miss. ``make check-floorplan-cases`` runs each check on
+its bad input in ``tests/cases/floorplan``, where it must fail.
