@@ -1,8 +1,5 @@
-# Floorplan and scan checks of one level's layout: make check-floorplan LEVEL=NAME.
 # Utilization is judged on the floorplan, as the specification's starting figure; the other
 # checks on the newest layout of the level, the chains on the newest from stitching on.
-# make check-floorplan-cases runs each check on its bad input in tests/cases/floorplan, where
-# it must fail.
 
 FLOORPLAN_CHECK = $(OPENROAD) -no_init -no_splash -exit
 FLOORPLAN_LAYOUT_STAGES = floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish

@@ -1,6 +1,4 @@
-# Reads the level's settings, the libraries' LEFs and one DEF of the level, for the checks beside
-# this file. Each check prints one line per figure and exits 1 if any figure misses its limit.
-
+# settings and libraries
 source flow/common/libraries.tcl
 set level $::env(LEVEL)
 set def_file $::env(DEF)

@@ -1,7 +1,3 @@
-# Regular wiring of a DEF, as shapes {layer x0 y0 x1 y1} in database units: each wire
-# segment, and each via as a point on both of its metal layers. The file is read line by line,
-# since a routed top runs to tens of megabytes.
-
 proc via_layers {name} {
   if {[dict exists $::via_layer_cache $name]} {
     return [dict get $::via_layer_cache $name]
@@ -19,7 +15,9 @@ proc via_layers {name} {
 }
 set via_layer_cache {}
 
-# calls the command with each shape appended
+# Calls the command with each shape of the regular wiring, {layer x0 y0 x1 y1} in database units:
+# each wire segment, and each via as a point on both of its metal layers. The file is read line
+# by line, since a routed top runs to tens of megabytes.
 proc for_each_route_shape {path command} {
   set file [open $path]
   set in_nets 0

@@ -1,4 +1,4 @@
-# Supply bumps of the top, as signoff's power sources
+# bumps as power sources
 # Each rail has 16 um pads on a 50 um grid; the ground grid is offset by 25 um in x and y, so the
 # pads alternate like a chessboard, and both grids together are centred on the die. A pad feeds
 # every M9 strap of its net that runs under it; each such strap gets three source points, at the

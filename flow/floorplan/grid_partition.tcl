@@ -1,12 +1,11 @@
-# A partition's grid ends in M6 straps, which become its supply pins; the top's M7 straps cross
-# them. doc/floorplan.rst derives the pitches from the share of the IR-drop budget.
-
+# supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps over the rows
+# The grid ends in M6 straps, which become the partition's supply pins for the top's M7 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -1,7 +1,4 @@
-# The top's grid: rails and M5/M6 straps where the top has rows, M7 straps in the free width
-# between the shader core's bands, and M8 and M9 above, fed from the bumps on M9. M7 crosses
-# each partition's M6 supply straps. doc/floorplan.rst derives the pitches.
-
+# supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -1,4 +1,4 @@
-# Group membership of the top's gates
+# group membership of gates
 # Synthesis names registers after their unit but not the gates between them, and repair makes
 # new gates under names of its own. Round by round, a free gate joins the group that its grouped
 # neighbours share; once that settles, gates between two units join the group of most of their

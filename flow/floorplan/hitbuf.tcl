@@ -1,8 +1,3 @@
-# The top is a column of five rows: banks 0 and 1, the middle row, banks 2 and 3. Banks 0 and 1
-# are placed as built, with their pins on the south edge; banks 2 and 3 are mirrored about x, so
-# every bank's pins face the middle row. The middle row holds the any-hit partition in the east
-# and the top's own crossbar and allocator in the west, beside the candidate ports.
-
 set db [ord::get_db]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set bank_master [$db findMaster hitbuf_bank]
@@ -22,6 +17,10 @@ set die_height [expr {$rows * $row_height + 2 * $partition_margin}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $partition_margin
 
 # rows of partitions from the south, with equal channels between them
+# The top is a column of five rows: banks 0 and 1, the middle row, banks 2 and 3. Banks 0 and 1
+# are placed as built, with their pins on the south edge; banks 2 and 3 are mirrored about x, so
+# every bank's pins face the middle row. The middle row holds the any-hit partition in the east
+# and the top's own crossbar and allocator in the west, beside the candidate ports.
 set row_channel [expr {($die_height - 4 * $bank_height - $anyhit_height) / 6.0}]
 puts [format "top: die %.3f x %.3f um, side channels %.3f um, row channels %.3f um" \
   $die_width $die_height $block_x $row_channel]

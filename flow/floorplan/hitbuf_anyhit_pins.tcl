@@ -1,7 +1,3 @@
-# The partition sits in the middle row, east. Banks 0 and 1 are north of it and banks 2 and 3
-# south; the shader-side bus leaves from the north edge's east end, toward the top's north edge
-# (toward its east edge after the shader core's pin move).
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
@@ -10,6 +6,9 @@ set west_end [expr {$partition_margin + 8.360 + $macro_halo_x}]
 set shader_start [expr {$die_width * 0.72}]
 
 # banks 0 and 1, north
+# The partition sits in the middle row, east. Banks 0 and 1 are north of it and banks 2 and 3
+# south; the shader-side bus leaves from the north edge's east end, toward the top's north edge
+# (toward its east edge after the shader core's pin move).
 set north_ports [ports_of {ahq0_* ahs0_* ahq1_* ahs1_*}]
 place_port_row $north_ports top $west_end [expr {$shader_start - 0.5}] {M3 M5}
 

@@ -1,7 +1,3 @@
-# The bank is placed as built above the middle row (banks 0 and 1) and mirrored about x below
-# it (banks 2 and 3), so the south edge always faces the middle row. South pins stand under the
-# top's free M7 columns: bank 0 and bank 3 are reached over their neighbour on M7.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
@@ -10,6 +6,9 @@ set block_x [snap_down $channel_width $block_step_x]
 set top_width [expr {$die_width + 2 * $block_x}]
 
 # free M7 columns over the bank, in its own coordinates
+# The bank is placed as built above the middle row (banks 0 and 1) and mirrored about x below
+# it (banks 2 and 3), so the south edge always faces the middle row. South pins stand under the
+# top's free M7 columns: bank 0 and bank 3 are reached over their neighbour on M7.
 set columns {}
 foreach column [m7_free_columns $top_width] {
   lappend columns [list [expr {[lindex $column 0] - $block_x + 0.5}] [expr {[lindex $column 1] - $block_x - 0.5}]]

@@ -1,5 +1,4 @@
-# Ports by edge, each interface beside the unit that serves it.
-
+# bank rows
 set bank_rows {}
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   set box [[[ord::get_db_block] findInst $name] getBBox]

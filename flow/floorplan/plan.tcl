@@ -1,5 +1,4 @@
-# sizes shared by every level; doc/floorplan.rst derives them
-
+# sites and rows
 set site_width 0.054
 set row_height 0.270
 

@@ -1,4 +1,4 @@
-# Taps for row pieces that the tap placer left bare
+# taps for bare row pieces
 # The placer gives no tap to some short row pieces beside macros and partitions (rows cut by a
 # halo's edge). ASAP7 wants every site within 30 um of a tap along both wells; a row shares one
 # well with the row below and one with the row above. Where a piece misses that, a tap goes in
