@@ -109,6 +109,8 @@ The macros' halo is 1.08 um beside them and 0.54 um above and below. Under the m
 placement blockage. ``bank_dreg`` and the commit pipeline take the full-height rows west of the
 macros.
 
+South pins keep 2 um from a band's edge, where the top's outer M7 power strap stands.
+
 .. list-table:: Bank pins (as built; banks 2 and 3 are mirrored about x)
    :header-rows: 1
 
@@ -119,11 +121,11 @@ macros.
    * - south
      - ``clk``, ``rst_n``, ``scan_*``, ``xb_*``, ``st_*``
      - 214
-     - under the top's second free M7 column, 33.0 to 76.2 um, M5
+     - under the top's second free M7 column, 34.5 to 74.7 um, M5
    * - south
      - ``ahq_*``, ``ahs_*``
      - 181
-     - under the third free M7 column, 99.3 to 142.5 um, M5
+     - under the third free M7 column, 100.8 to 141.0 um, M5
    * - east
      - ``ret_*``
      - 136
@@ -168,7 +170,7 @@ Top pins
    * - north
      - ``ah_req_*``, ``ah_rsp_*``
      - 158
-     - in the east free M7 column, 177.3 to 198.3 um, M5 and M7
+     - in the east free M7 column, 178.8 to 198.3 um, M5 and M7
    * - south
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``rp_*``, ``scan_*``
      - 124

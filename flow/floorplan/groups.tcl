@@ -5,7 +5,35 @@
 # neighbours, and the few left, which touch only ports and partitions, join the crossbar's.
 # Registers outside the named units (the distance-update output flops) stay free, to sit beside
 # their ports. Nets of clocks, resets and scan enable reach everything and are passed over.
-# Later stages can source this file and call group_free_cells again after repair.
+# Later stages can source this file and call group_units and group_free_cells again, after the
+# scan swap makes each flop anew and after repair makes new gates.
+
+# registers and named cells of each unit, by the unit's instance names
+set unit_patterns {
+  crossbar {u_xbar.* u_alloc.*}
+  return {u_ret.*}
+  register_port {u_csr.*}
+}
+
+proc group_units {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    dict for {group_name patterns} $::unit_patterns {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          [$block findGroup $group_name] addInst $inst
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+}
 
 proc neighbour_groups {inst} {
   set groups {}

@@ -66,31 +66,22 @@ foreach band [m7_bands $die_width] {
 # placement regions of the top's own units
 # Crossbar and allocator fill the middle row west of the any-hit partition. The return unit
 # stands in the east channel at mid-height, the register port in the south channel.
-proc add_region {name box patterns} {
+proc add_region {name box} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        break
-      }
-    }
-  }
+  odb::dbGroup_create $region $name
 }
 set middle_top [expr {$middle_y + $anyhit_height}]
-add_region crossbar [list $block_x $middle_y [expr {$anyhit_x - $macro_halo_x}] $middle_top] \
-  {u_xbar.* u_alloc.*}
+add_region crossbar [list $block_x $middle_y [expr {$anyhit_x - $macro_halo_x}] $middle_top]
 add_region return [list [expr {$die_width - $channel_width}] [expr {$middle_y - $row_channel}] \
-  [expr {$die_width - $partition_margin}] [expr {$middle_top + $row_channel}]] {u_ret.*}
-add_region register_port [list $block_x $partition_margin [expr {$die_width - $block_x}] $y3] \
-  {u_csr.*}
+  [expr {$die_width - $partition_margin}] [expr {$middle_top + $row_channel}]]
+add_region register_port [list $block_x $partition_margin [expr {$die_width - $block_x}] $y3]
 
-# logic between the units' registers
+# units and the logic between them
 source flow/floorplan/groups.tcl
+group_units
 group_free_cells

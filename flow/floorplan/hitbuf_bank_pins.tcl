@@ -8,10 +8,11 @@ set top_width [expr {$die_width + 2 * $block_x}]
 # free M7 columns over the bank, in its own coordinates
 # The bank is placed as built above the middle row (banks 0 and 1) and mirrored about x below
 # it (banks 2 and 3), so the south edge always faces the middle row. South pins stand under the
-# top's free M7 columns: bank 0 and bank 3 are reached over their neighbour on M7.
+# top's free M7 columns: bank 0 and bank 3 are reached over their neighbour on M7. The pins keep
+# 2 um from a band's edge, where the top's outer M7 power strap stands.
 set columns {}
 foreach column [m7_free_columns $top_width] {
-  lappend columns [list [expr {[lindex $column 0] - $block_x + 0.5}] [expr {[lindex $column 1] - $block_x - 0.5}]]
+  lappend columns [list [expr {[lindex $column 0] - $block_x + 2.0}] [expr {[lindex $column 1] - $block_x - 2.0}]]
 }
 
 # command words, configuration and clock toward the crossbar, middle-row west

@@ -23,7 +23,7 @@ place_port_row [ports_of {ret_*}] right $middle_y $middle_top {M4 M6}
 # The shader core's revised floorplan moves these ports to the east edge just above the middle
 # row, in the same order.
 lassign [lindex [m7_free_columns $die_width] 3] from to
-place_port_row [ports_of {ah_req_* ah_rsp_*}] top [expr {$from + 0.5}] \
+place_port_row [ports_of {ah_req_* ah_rsp_*}] top [expr {$from + 2.0}] \
   [expr {$to - $partition_margin}] {M5 M7}
 
 # register port, clocks, resets and scan, south edge, over the register port's channel
