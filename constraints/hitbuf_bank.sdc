@@ -50,7 +50,7 @@ set_input_delay {*}$outside -min $from_top_flop_min $top_flop_inputs
 # outputs to top flops
 # 70 ps of repeater and wire, and 30 ps of setup at the top flop.
 set to_top_flop 100
-set top_flop_outputs [get_ports {xb_ready du_* ret_valid ret_slot* ret_rec* st_*}]
+set top_flop_outputs [get_ports {du_* ret_valid ret_slot* ret_rec* st_*}]
 set_output_delay {*}$outside -max $to_top_flop $top_flop_outputs
 set_output_delay {*}$outside -min 0 $top_flop_outputs
 
@@ -67,6 +67,12 @@ set_input_delay {*}$outside -max $from_partition_max $partition_inputs
 set_input_delay {*}$outside -min $from_partition_min $partition_inputs
 set_output_delay {*}$outside -max $to_partition $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs
+
+# crossbar ready
+# The crossbar reads xb_ready in its own logic before a flop, so the bank keeps it to 250 ps at
+# its pin, as on the ports that meet the other partition.
+set_output_delay {*}$outside -max $to_partition [get_ports xb_ready]
+set_output_delay {*}$outside -min 0 [get_ports xb_ready]
 
 # scan
 # The chains run straight to the top's scan ports, up to 330 um away: the port's own 94 ps in

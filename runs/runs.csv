@@ -13,3 +13,11 @@ hitbuf_anyhit,cts,10.2,0,10.2,,,1164,8a990cc,2026-12-23
 hitbuf_anyhit,global_route,9.7,0,10.6,28,,1177,8a990cc,2026-12-23
 hitbuf_anyhit,route,,,,,no access to 188 register file pins,,8a990cc,2026-12-23
 hitbuf,place,28.5,0,,,,4495,8a990cc,2026-12-23
+hitbuf_anyhit,finish,13.1,0,10.2,28,410,1177,8a990cc,2026-12-23
+hitbuf_bank,cts,16.5,0,10.3,,,3126,058f3b3,2026-12-23
+hitbuf_bank,global_route,10.2,0,11.7,5778,,3179,058f3b3,2026-12-23
+hitbuf_bank,route,,,,,no access to 1258 register file pins,,058f3b3,2026-12-23
+hitbuf_anyhit,cts,16.8,0,10.4,,,1206,058f3b3,2026-12-23
+hitbuf,place,40.6,0,,,,4474,058f3b3,2026-12-23
+hitbuf,cts,21.9,0,6.6,,,4865,058f3b3,2026-12-23
+hitbuf_bank,global_route,-14.1,-18.6,11.0,6003,,3183,058f3b3,2026-12-23

@@ -13,6 +13,7 @@ set routing_adjustment 0.25
 
 # global placement
 set place_density 0.65
+set place_options {}
 
 # scan: chains per clock, counted in the package
 set scan_chains {clk SCAN_ANYHIT}

@@ -3,7 +3,7 @@ source flow/common/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_placement_padding -global -left 0 -right 0
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 
 estimate_parasitics -placement
 report_design_area
