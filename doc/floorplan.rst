@@ -105,9 +105,12 @@ the 292 pin wires of the pair (the write masks are tied) on M3 and M5. The place
 tree.
 
 The macros' halo is 1.08 um beside them and 0.54 um above and below. Under the macros 47 rows
-(12.69 um) run the full width of the macro block; the 0.15 um left above the macros is a
-placement blockage. ``bank_dreg`` and the commit pipeline take the full-height rows west of the
-macros.
+(12.69 um) run the full width of the macro block. ``bank_dreg`` and the commit pipeline take the
+full-height rows west of the macros.
+
+Every SRAM stands on a multiple of 0.048 um in y, the M4 pitch, so that its M4 pins lie on M4
+tracks. Placed on the row grid instead (13.77 um), the bank's macros left the router no access
+point for any of their 1,260 pins.
 
 South pins keep 2 um from a band's edge, where the top's outer M7 power strap stands.
 
@@ -139,7 +142,7 @@ Any-hit partition
 -----------------
 
 The tag macro stands at the west end, mirrored so its pins face the logic, flush with the core's
-south and west edges. The strip of rows above it is a placement blockage. Banks 0 and 1's
+west edge and 0.036 um above its south edge, on the M4 pitch. The strip of rows above it is a placement blockage. Banks 0 and 1's
 request and response ports (362) use the north edge from the macro to 72% of the width; the
 shader-side bus (158) the rest of the north edge, at the east end. Banks 2 and 3's ports (362)
 use the south edge. Events, clock, reset and scan (21) use the west edge on M6, over the macro.

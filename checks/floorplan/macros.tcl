@@ -63,5 +63,28 @@ foreach inst $macros {
   }
   figure "$name $orientation room at its pins" [format "%.2f um" $room] ">= $hold_room um" \
     [expr {$room >= $hold_room}]
+
+  # the router reaches an SRAM's M4 pins only along M4 tracks; R0 and MY keep y as drawn
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          incr off_track
+          continue
+        }
+        set centre [expr {[[$inst getBBox] yMin] + ([$geometry yMin] + [$geometry yMax]) / 2}]
+        if {$centre ni [$grid getGridY]} {
+          incr off_track
+        }
+      }
+    }
+  }
+  figure "$name pins off their tracks" $off_track "= 0" [expr {$off_track == 0}]
 }
 finish

@@ -17,7 +17,8 @@ set macro_width 8.360
 set macro_height 33.600
 set core_top [expr {$partition_margin + $rows * $row_height}]
 set macro [lindex [instances_of fakeregfile_128x64] 0]
-place_macro -macro_name [$macro getName] -location [list $partition_margin $partition_margin] \
+set macro_y [snap_up $partition_margin $macro_step_y]
+place_macro -macro_name [$macro getName] -location [list $partition_margin $macro_y] \
   -orientation MY -exact
 $macro setPlacementStatus FIRM
 
@@ -25,4 +26,4 @@ $macro setPlacementStatus FIRM
 # It is a few rows high and closed in by the macro, the edge and the halo; cells there would sit
 # far from their logic, so it is kept empty.
 set strip_right [expr {$partition_margin + $macro_width + $macro_halo_x}]
-create_blockage -region [list $partition_margin [expr {$partition_margin + $macro_height}] $strip_right $core_top]
+create_blockage -region [list $partition_margin [expr {$macro_y + $macro_height}] $strip_right $core_top]

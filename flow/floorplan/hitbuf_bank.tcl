@@ -37,7 +37,7 @@ set macro_width 8.360
 set macro_height 33.600
 set core_right [expr {$partition_margin + $sites * $site_width}]
 set core_top [expr {$partition_margin + $rows * $row_height}]
-set macro_y [snap_down [expr {$core_top - $macro_height}] $row_height]
+set macro_y [snap_down [expr {$core_top - $macro_height}] $macro_step_y]
 set macros [instances_of fakeregfile_128x64]
 set east_x [expr {$core_right - $macro_width}]
 foreach pattern [lreverse $macro_pairs] {

@@ -27,6 +27,10 @@ set m7_band_share [expr {1.0 / 9.0}]
 set macro_halo_x 1.080
 set macro_halo_y 0.540
 
+# SRAMs stand on multiples of the M4 pitch in y, so that their M4 pins lie on M4 tracks, where
+# the router can reach them
+set macro_step_y 0.048
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
