@@ -627,7 +627,7 @@ package hitbuf_model_pkg;
     function void check_quiet(longint cycle);
       expect_true(outstanding_tags == 0, cycle, $sformatf("%0d requests never answered", outstanding_tags));
       foreach (rays[id]) begin
-        foreach (rays[id][k]) begin
+        foreach (rays[id, k]) begin
           ray_state ray = rays[id][k];
           fail(cycle, $sformatf("ray %02x (begun at cycle %0d, ended %0d at cycle %0d, %0d requests out) never returned",
                                 ray.id, ray.begin_cycle, ray.ended, ray.end_cycle, ray.outstanding));

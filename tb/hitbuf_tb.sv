@@ -8,10 +8,10 @@ module hitbuf_tb;
   // clocks and resets
   real period_ns;
   real reg_period_ns;
-  logic clk;
-  logic reg_clk;
-  logic rst_n;
-  logic reg_rst_n;
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
 
   // traversal side
   logic cand_valid [PORTS];
@@ -121,6 +121,8 @@ module hitbuf_tb;
   longint cycle;
   int bench_failures;
   string bench_messages[$];
+  longint watchdog_cycles;
+  bit clocks_on;
 
   function automatic void bench_fail(string text);
     bench_failures++;
@@ -139,13 +141,16 @@ module hitbuf_tb;
   `include "tb_tests.svh"
 
   // clocks
+  // clocks start once the period is read
   initial begin
     clk = 0;
+    wait (clocks_on);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
     reg_clk = 0;
+    wait (clocks_on);
     #(reg_period_ns / 4.0);
     forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
   end
@@ -160,8 +165,6 @@ module hitbuf_tb;
   end
 
   // watchdog
-  longint watchdog_cycles;
-
   initial begin
     wait (watchdog_cycles > 0);
     while (cycle < watchdog_cycles) @(posedge clk);
@@ -182,6 +185,7 @@ module hitbuf_tb;
   endtask
 
   initial begin
+    clocks_on = 0;
     period_ns = 0.937;
     reg_period_ns = 10.0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -197,6 +201,7 @@ module hitbuf_tb;
     cycle = 0;
     watchdog_cycles = 0;
     initialize_inputs();
+    clocks_on = 1;
     run_test();
     finish_run();
   end

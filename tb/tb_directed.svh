@@ -31,7 +31,9 @@
     end
     ids = by_bank[bank];
     for (int b = 0; b < BANKS; b++) begin
-      if (b != bank) foreach (by_bank[b][i]) send_end(by_bank[b][i]);
+      if (b != bank) begin
+        for (int i = 0; i < by_bank[b].size(); i++) send_end(by_bank[b][i]);
+      end
     end
   endtask
 

@@ -230,29 +230,6 @@
 
   // drivers, at the falling edge: readies are flop outputs and settled by now
 
-  // transfers of the last edge free their senders before new traffic is made
-  function automatic void retire_transfers();
-    for (int p = 0; p < PORTS; p++) begin
-      if (cand_taken[p]) begin
-        cand_current[p] = null;
-        cand_valid[p] = 0;
-        cand_taken[p] = 0;
-      end
-    end
-    if (begin_taken) begin
-      ray_beg_valid = 0;
-      begin_taken = 0;
-    end
-    if (end_taken) begin
-      ray_end_valid = 0;
-      end_taken = 0;
-    end
-    if (rsp_taken) begin
-      ah_rsp_valid = 0;
-      rsp_taken = 0;
-    end
-  endfunction
-
   function automatic void drive_candidates();
     for (int p = 0; p < PORTS; p++) begin
       if (cand_current[p] == null && cand_queue[p].size() > 0) cand_current[p] = cand_queue[p].pop_front();
