@@ -20,6 +20,8 @@
     wait_cycles(WINDOW_CYCLES);
     @(negedge clk);
     window_on = 0;
+    $display("window: edges %0d to %0d, %0d cycles from %0d after the phase's first candidate", cycle - window_cycles + 1,
+             cycle, window_cycles, WINDOW_DELAY);
   endtask
 
   // one uncontended opaque candidate: edges from its transfer to its update
