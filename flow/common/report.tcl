@@ -47,4 +47,10 @@ proc report_stage {{label ""}} {
   puts $summary [join $lines \n]
   close $summary
   puts [join $lines \n]
+
+  # the specification's limit on SLVT cells
+  set slvt_share [expr {100.0 * $vt(SL) / max($cells, 1)}]
+  if {$slvt_share > 32.0} {
+    error [format "SLVT is %.1f%% of cells, over the limit of 32%%" $slvt_share]
+  }
 }

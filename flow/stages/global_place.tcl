@@ -5,6 +5,13 @@ set_placement_padding -global -left 0 -right 0
 
 global_placement -timing_driven {*}$place_options -density $place_density
 
+# every endpoint and port is constrained, or the stage fails
+with_output_to_variable setup_gaps {check_setup -verbose}
+if {[string trim $setup_gaps] ne ""} {
+  puts $setup_gaps
+  error "check_setup: the constraints leave gaps"
+}
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
