@@ -8,12 +8,6 @@ set sdc constraints/hitbuf_revb.sdc
 set min_routing_layer M2
 set max_routing_layer M7
 
-# clock nets that reach no register stay on M4 and up, where trunks run
-set min_clock_routing_layer M4
-
-# global routing: a quarter of each layer's capacity is left for detailed routing, as the platform does
-set routing_adjustment 0.25
-
 # global placement
 set place_density 0.65
 set place_options {}
@@ -27,9 +21,15 @@ set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
 
-# hold repair aims past zero: flat timing reads a partition's hold a few ps worse than alone
+# hold repair keeps 10 ps in hand, as in the partitions
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# clock nets that reach no register stay on M4 and up, where trunks run
+set min_clock_routing_layer M4
+
+# global routing: a quarter of each layer's capacity is left for detailed routing, as the platform does
+set routing_adjustment 0.25
 
 # timing reports: label and constraints
 set report_sdcs {_revb constraints/hitbuf_revb.sdc _reva constraints/hitbuf.sdc}

@@ -5,12 +5,6 @@ set sdc constraints/hitbuf_bank.sdc
 set min_routing_layer M2
 set max_routing_layer M6
 
-# clock nets that reach no register stay on M4 and up, where trunks run
-set min_clock_routing_layer M4
-
-# global routing: a quarter of each layer's capacity is left for detailed routing, as the platform does
-set routing_adjustment 0.25
-
 # global placement
 set place_density 0.65
 set place_options {}
@@ -27,6 +21,12 @@ set clock_max_skew 40
 # hold repair aims past zero: flat timing reads a partition's hold a few ps worse than alone
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# clock nets that reach no register stay on M4 and up, where trunks run
+set min_clock_routing_layer M4
+
+# global routing: a quarter of each layer's capacity is left for detailed routing, as the platform does
+set routing_adjustment 0.25
 
 # timing reports: label and constraints
 set report_sdcs {"" constraints/hitbuf_bank.sdc}
