@@ -30,30 +30,40 @@ tree is built with ``-max_skew 40``. The top's tree balances a partition pin aga
 partition's own insertion delay, which the partition's timing model gives as its clock tree
 path.
 
-First trees (slow corner, late derates, placement parasitics)
--------------------------------------------------------------
+First trees (slow corner, placement parasitics)
+-----------------------------------------------
+
+The tree builder's own figures, after each level's clock tree stage. The top's tree counts
+each partition pin with the partition's insertion delay from its timing model, so its
+latency and skew run from the ``clk`` port to every flop of the hierarchy.
 
 .. list-table::
    :header-rows: 1
 
    * - tree
      - insertion (ps)
-     - skew (ps)
+     - tree skew (ps)
+     - skew that routing may add (ps)
    * - ``hitbuf_bank``
-     - 256 to 286
-     - 30
+     - 257 to 278
+     - 20.9
+     - 24.3
    * - ``hitbuf_anyhit``
-     - 203 to 216
-     - 13
-   * - top, to the partition pins
-     - 184 to 245
+     - 206 to 217
+     - 11.3
      -
-   * - top, to its own flops
-     - up to 562
-     -
+   * - ``hitbuf``, ``clk``, across the hierarchy
+     - 199 to 479
+     - 47.5
+     - 29.2
+   * - ``hitbuf``, ``reg_clk``
+     - 308 to 335
+     - 27.2
+     - 17.3
 
-Insertion to a bank's flops is therefore about 440 to 530 ps, and the top's own flops sit
-up to 562 ps, within 595 ps. The top's flops run up to eight buffer levels deep, behind
-the partitions' pins, so the skew across the hierarchy is about 120 ps by these figures,
-over the budget of 100 ps. These figures rest on the partitions' timing models and on
-placement parasitics; only flat timing of the routed levels measures them.
+The lowest top figure, 199 ps, is a partition pin; the flops behind it follow by the
+partition's own tree. Insertion across the hierarchy is 479 ps at most, against 595 ps.
+The tree's skew, 47.5 ps and 29.2 ps for routing, is within 100 ps; timed over all edges
+with the 5% derates, the top reports its flops 110.4 ps apart, over the budget. These
+figures rest on the partitions' timing models and on placement parasitics; flat timing of
+the routed levels measures them.
