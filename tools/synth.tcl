@@ -40,7 +40,8 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
-synthesize
+# the stages and hints guide the equivalence check past the inferred clock gates
+synthesize -stages $results/synth_stages
 
 report_results
 report_results > $results/reports/synth_results.txt
@@ -48,4 +49,5 @@ report_cell_usage > $results/reports/synth_cells.txt
 report_estimate > $results/reports/synth_estimate.txt
 report_checks -path_count 20 > $results/reports/synth_paths.txt
 write_register_record $results/synth_registers.tsv
+write_hints $results/synth_hints
 write_netlist $results/synth.v
