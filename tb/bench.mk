@@ -1,6 +1,3 @@
-# Testbench and reference model: make bench, make bench-one TEST=NAME [SEED=N],
-# make bench-fourstate TEST=NAME, make model-test.
-
 include tools/sim.mk
 
 BENCH_DIR := $(BUILD)/bench
