@@ -1,5 +1,3 @@
-# Simulator command lines for the testbench and the model's own tests.
-
 VERILATOR ?= verilator
 
 # as the sign-off bench check builds it, on at most four threads
