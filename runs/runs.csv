@@ -23,3 +23,4 @@ hitbuf,cts,21.9,0,6.6,,,4865,058f3b3,2026-12-23
 hitbuf_bank,global_route,-14.1,-18.6,11.0,6003,,3183,058f3b3,2026-12-23
 hitbuf_anyhit,route,,,,28,436,1206,1cc5c4d,2026-12-23
 hitbuf,global_route,,,,123473,,4865,1cc5c4d,2026-12-23
+hitbuf_bank,route,,,,6980,13816,,dd22f14,2026-12-23
