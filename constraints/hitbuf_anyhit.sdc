@@ -76,10 +76,11 @@ set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # shader side
-# These pins reach the top's ports over 135 um of M7 with no top flop between, which takes
-# 45 ps behind the port's buffer. Responses carry the rev B budget of 515 ps from the start, so
-# the ECO needs no change inside the partition. Requests keep 420 ps in both revisions.
-set shader_wire 45
+# These pins reach the top's ports with no top flop between: 142 um from the north edge, which
+# the first top placement crossed in 105 ps with four repeaters. Responses carry the rev B
+# budget of 515 ps from the start, so the ECO needs no change inside the partition. Requests
+# keep 420 ps in both revisions.
+set shader_wire 105
 set response_budget [expr {515 + $shader_wire}]
 set request_budget [expr {420 + $shader_wire}]
 set_input_delay {*}$outside -max $response_budget [get_ports {ah_rsp_valid ah_rsp_tag* ah_rsp_kind*}]
