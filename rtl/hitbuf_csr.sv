@@ -229,26 +229,25 @@ module hitbuf_csr
     end
   end
 
-  // a clear wins over an error of the same cycle, which is counted only
+  // a clear and an error of the same cycle capture the new error
   logic error_capture;
 
   assign error_clear = write & (held_addr == REG_ERROR);
-  assign error_capture = error_seen & ~error_valid & ~error_clear;
+  assign error_capture = error_seen & (~error_valid | error_clear);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
-    end else if (error_clear) begin
-      error_valid <= 1'b0;
+      error_code <= ERR_NONE;
+      error_info <= '0;
     end else if (error_capture) begin
       error_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (error_capture) begin
       error_code <= error_code_next;
       error_info <= error_info_next;
+    end else if (error_clear) begin
+      error_valid <= 1'b0;
+      error_code <= ERR_NONE;
+      error_info <= '0;
     end
   end
 
@@ -268,7 +267,7 @@ module hitbuf_csr
     counter_step[REG_CNT_ACCEPT_END - REG_CNT_CAND] = 3'(ah_accept_end_q);
     counter_step[REG_CNT_RSP_ERROR - REG_CNT_CAND] = 3'(ah_rsp_error_q);
     counter_step[REG_CNT_RET - REG_CNT_CAND] = 3'(ret_fire_q);
-    counter_step[REG_CNT_PERR - REG_CNT_CAND] = 3'(ah_stale_q);
+    counter_step[REG_CNT_PERR - REG_CNT_CAND] = 3'(ah_stale_q) + 3'(ah_rsp_error_q);
     for (int b = 0; b < BANKS; b++) begin
       counter_step[REG_CNT_COMMIT - REG_CNT_CAND] = counter_step[REG_CNT_COMMIT - REG_CNT_CAND] + 3'(commit_q[b]);
       counter_step[REG_CNT_CULL - REG_CNT_CAND] = counter_step[REG_CNT_CULL - REG_CNT_CAND] + 3'(cull_q[b]);
