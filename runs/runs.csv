@@ -24,3 +24,11 @@ hitbuf_bank,global_route,-14.1,-18.6,11.0,6003,,3183,058f3b3,2026-12-23
 hitbuf_anyhit,route,,,,28,436,1206,1cc5c4d,2026-12-23
 hitbuf,global_route,,,,123473,,4865,1cc5c4d,2026-12-23
 hitbuf_bank,route,,,,6980,13816,,dd22f14,2026-12-23
+hitbuf_anyhit,place,37.4,0,,,,1156,c5acea1,2026-12-23
+hitbuf_anyhit,cts,0.1,0,10.0,,,1214,c5acea1,2026-12-23
+hitbuf_anyhit,global_route,5.6,0,11.2,20,,1224,c5acea1,2026-12-23
+hitbuf_bank,place,37.6,0,,,,3035,c5acea1,2026-12-23
+hitbuf_bank,cts,17.2,0,10.2,,,3134,c5acea1,2026-12-23
+hitbuf_bank,global_route,3.8,0,13.6,5110,,3175,c5acea1,2026-12-23
+hitbuf,place,-22.3,-22.3,,,,4656,c5acea1,2026-12-23
+hitbuf,cts,-112.2,-112.2,4.4,,,4756,c5acea1,2026-12-23
