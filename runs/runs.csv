@@ -32,3 +32,6 @@ hitbuf_bank,cts,17.2,0,10.2,,,3134,c5acea1,2026-12-23
 hitbuf_bank,global_route,3.8,0,13.6,5110,,3175,c5acea1,2026-12-23
 hitbuf,place,-22.3,-22.3,,,,4656,c5acea1,2026-12-23
 hitbuf,cts,-112.2,-112.2,4.4,,,4756,c5acea1,2026-12-23
+hitbuf,place,-10.9,-10.9,,,,4375,c5acea1+regions,2026-12-23
+hitbuf,cts,-130.0,-478.8,10.0,,,4811,c5acea1+regions,2026-12-23
+hitbuf,global_route,,,,33992,,4811,c5acea1+regions,2026-12-23

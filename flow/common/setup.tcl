@@ -57,3 +57,13 @@ if {[info exists view_sdc]} {
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_layout
+
+# flops made anew by the scan swap join their unit's region again
+# Repair buffers stay free: most of them repeat long wires between regions and partitions.
+proc join_regions {} {
+  if {[llength [[ord::get_db_block] getGroups]] == 0} {
+    return
+  }
+  uplevel #0 source flow/floorplan/groups.tcl
+  group_units
+}

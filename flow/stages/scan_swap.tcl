@@ -51,6 +51,7 @@ if {$plain > 0} {
   error "$plain flops have no scan twin"
 }
 puts "scan swap: $swapped flops"
+join_regions
 
 global_connect
 report_design_area
