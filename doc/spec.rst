@@ -445,11 +445,17 @@ register port's ``clk``-side acknowledge.
 holds ``rp_ack`` at 0.
 
 ``rst_n`` is registered at the top before it reaches the logic, so the logic
-enters and leaves reset one cycle after the port. The ports do not wait for
-that flop. Every ready and valid output on ``clk`` falls to 0 at the first
-rising edge at which ``rst_n`` is sampled low, and stays 0 until at least the
-first edge at which it is sampled high. A transfer at that first edge is
-cleared with the rest of the state. The readies rise within 8 cycles after
+enters and leaves reset one cycle after the port. The top's own ports do not
+wait for that flop. Every ready and valid output on ``clk`` that the top drives
+falls to 0 at the first rising edge at which ``rst_n`` is sampled low, and
+stays 0 until at least the first edge at which it is sampled high. A transfer
+at that first edge is cleared with the rest of the state. The any-hit
+partition's shader-side handshakes, ``ah_req_valid`` and ``ah_rsp_ready``,
+come from the partition's own flops, which take their reset from a top flop
+beside the partition, because the reset port lies 205 um away on the south
+edge. They fall one edge later, at the second rising edge at which ``rst_n``
+is sampled low. A request or response transferred at that edge belongs to
+the requests that ``rst_n`` cancels. The readies rise within 8 cycles after
 ``rst_n`` is sampled high. ``rp_ack`` falls to 0 at the first ``reg_clk`` edge
 at which ``reg_rst_n`` is sampled low.
 

@@ -76,11 +76,11 @@ module hitbuf
 );
 
   // resets: the logic enters and leaves reset a cycle after rst_n, and the
-  // top's port handshakes are held off from the first edge of rst_n until the
-  // logic runs. the any-hit partition takes rst_n straight from the port and
-  // registers it itself, because its shader-side handshakes are top ports
+  // partitions register it once more; the top's port handshakes are held off
+  // from the first edge of rst_n until the logic runs
   logic rst_q;
   logic bank_rst_q;
+  logic anyhit_rst_q;
   logic port_rst_n;
   logic reg_rst_q;
   logic reg_port_rst_n;
@@ -88,6 +88,7 @@ module hitbuf
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
     bank_rst_q <= rst_n;
+    anyhit_rst_q <= rst_n;
   end
 
   always_ff @(posedge reg_clk) begin
@@ -391,7 +392,7 @@ module hitbuf
 
   hitbuf_anyhit u_anyhit (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (anyhit_rst_q),
     .ahq0_valid       (ahq_valid[0]),
     .ahq0_ready       (ahq_ready[0]),
     .ahq0_slot        (ahq_slot[0]),

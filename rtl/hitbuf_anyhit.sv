@@ -90,17 +90,6 @@ module hitbuf_anyhit
   assign ahq2_ready = ahq_ready[2];
   assign ahq3_ready = ahq_ready[3];
 
-  // resets: the logic runs on a registered copy of rst_n, while the
-  // shader-side handshakes fall at the first edge that samples rst_n low
-  logic rst_q;
-  logic port_rst_n;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst_n;
-  end
-
-  assign port_rst_n = rst_n & rst_q;
-
   // input registers, ready from a flop
   logic [BANKS-1:0]   head_valid;
   logic [BANKS-1:0]   grant;
@@ -114,7 +103,7 @@ module hitbuf_anyhit
       .WIDTH (QUEUE_W)
     ) u_skid (
       .clk       (clk),
-      .rst_n     (rst_q),
+      .rst_n     (rst_n),
       .in_valid  (ahq_valid[b]),
       .in_ready  (ahq_ready[b]),
       .in_data   (ahq_word[b]),
@@ -141,7 +130,7 @@ module hitbuf_anyhit
 
   ah_arb u_arb (
     .clk         (clk),
-    .rst_n       (rst_q),
+    .rst_n       (rst_n),
     .head_valid  (head_valid),
     .head_slot   (head_slot),
     .head_cslot  (head_cslot),
@@ -168,7 +157,7 @@ module hitbuf_anyhit
     .ENTRY_W (ENTRY_W)
   ) u_tags (
     .clk         (clk),
-    .rst_n       (rst_q),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .next_valid  (tag_valid),
     .next_tag    (tag),
@@ -187,7 +176,7 @@ module hitbuf_anyhit
 
   ah_out u_out (
     .clk          (clk),
-    .rst_n        (port_rst_n),
+    .rst_n        (rst_n),
     .in_valid     (granted),
     .in_ready     (out_ready),
     .in_data      (request),
@@ -208,7 +197,7 @@ module hitbuf_anyhit
     .ENTRY_W (ENTRY_W)
   ) u_rsp (
     .clk           (clk),
-    .rst_n         (port_rst_n),
+    .rst_n         (rst_n),
     .ah_rsp_valid  (ah_rsp_valid),
     .ah_rsp_ready  (ah_rsp_ready),
     .ah_rsp_tag    (ah_rsp_tag),

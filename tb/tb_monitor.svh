@@ -36,8 +36,9 @@
     for (int b = 0; b < BANKS; b++) if (dupd_valid[b] !== 1'b0) busy = {busy, $sformatf(" dupd%0d_valid", b)};
     if (ray_beg_ready !== 1'b0) busy = {busy, " ray_beg_ready"};
     if (ray_end_ready !== 1'b0) busy = {busy, " ray_end_ready"};
-    if (ah_req_valid !== 1'b0) busy = {busy, " ah_req_valid"};
-    if (ah_rsp_ready !== 1'b0) busy = {busy, " ah_rsp_ready"};
+    // the any-hit partition's shader side falls one edge later than the top's ports
+    if (reset_edges != 2 && ah_req_valid !== 1'b0) busy = {busy, " ah_req_valid"};
+    if (reset_edges != 2 && ah_rsp_ready !== 1'b0) busy = {busy, " ah_rsp_ready"};
     if (ret_valid !== 1'b0) busy = {busy, " ret_valid"};
     if (busy != "") bench_fail($sformatf("not 0 %s (edge %0d of reset):%s", when, reset_edges, busy));
   endfunction
