@@ -76,6 +76,7 @@
       start = cycle;
       begins_on = 0;
       shader_auto = 1;
+      stale_paused = 1;
       foreach (shader_waiting[i]) shader_waiting[i].held = 0;
       while (!traffic_idle() || model.rays_in_flight() != 0 || model.outstanding_tags != 0 || ah_rsp_valid) begin
         @(posedge clk);
@@ -111,6 +112,7 @@
     begins_on = 1;
     traffic_on = 1;
     reg_traffic_quiet = 0;
+    stale_paused = 0;
     wait_cycles(cycles);
   endtask
 

@@ -10,6 +10,7 @@
   logic [TAG_W-1:0] answered_tags [$];
   int answered_issues [$];
   bit shader_auto;
+  bit stale_paused;
   bit rsp_taken;
   int knob_rsp_latency_min;
   int knob_rsp_latency_max;
@@ -120,7 +121,10 @@
       return;
     end
     if (!shader_auto) return;
-    if (knob_stale_percent > 0 && rng.chance(knob_stale_percent)) begin
+
+    // stale responses belong to traffic; a drain and the quiet reads after it see none,
+    // so the counters read there are exact
+    if (!stale_paused && knob_stale_percent > 0 && rng.chance(knob_stale_percent)) begin
       if (present_stale()) return;
     end
     foreach (shader_waiting[i]) begin
