@@ -390,6 +390,53 @@ power drawn at its M6 pins. They are estimates: the SRAM model is typical-only, 
 activity replaces 0.2 at sign-off. With M6 at 4.32 um per net the bank read 0.84% fed at the M7
 straps, and with M5 at 4.32 um the hold buffers in the macro gaps read 0.61% fed at the pins.
 
+Routing
+-------
+
+The floorplans were taken through global and detailed routing with the flow's stages. The
+figures depend on two things outside the floorplan. First, the top's registers must stay in
+their units' regions after the scan swap makes each flop anew, and the gates that repair adds
+must join them (``group_units`` and ``group_free_cells`` in ``flow/floorplan/groups.tcl``).
+Second, scan chains must run band by band; ordered by x alone, a chain hops up and down the
+whole height at every flop.
+
+.. list-table:: Routing figures
+   :header-rows: 1
+
+   * - level
+     - case
+     - global route
+     - detailed route
+   * - ``hitbuf``
+     - register port's flops loose in the west channel
+     - 37,276 gcell edges short of tracks
+     - not run
+   * - ``hitbuf``
+     - units kept in their regions, chains ordered by x
+     - 8 edges short; 17% of the die over 100% of what detailed routing fills
+     - not run
+   * - ``hitbuf``
+     - units kept in their regions, chains band by band
+     - routes; the tightest spot 116%, 1% of the die over 100%
+     - not run
+   * - ``hitbuf_bank``
+     - chains ordered by x
+     - overflow 3,115 tracks after repair
+     - 2,242 violations
+   * - ``hitbuf_bank``
+     - chains band by band
+     - overflow 450 tracks after repair
+     - 1,197 violations, about 1,050 at the SRAMs' pin edges
+   * - ``hitbuf_anyhit``
+     - chains ordered by x
+     - clean
+     - 322 violations, 291 at the SRAM's pin edge
+
+The violations at the pin edges are corner, end-of-line and metal spacing on M4 between the wire
+that lands on a pin and the SRAM's own M4 supply bars, which end 0.024 um inside the pin column.
+Raising the west macro of each pair by one M4 pitch, so that the two pin columns of a gap use
+different tracks, did not change their number, and is not kept.
+
 Checks
 ------
 
