@@ -429,12 +429,12 @@ whole height at every flop.
      - 1,197 violations, about 1,050 at the SRAMs' pin edges
    * - ``hitbuf_anyhit``
      - chains ordered by x
-     - clean
+     - overflow 206 tracks after repair
      - 322 violations, 291 at the SRAM's pin edge
 
 The violations at the pin edges are corner, end-of-line and metal spacing on M4 between the wire
 that lands on a pin and the SRAM's own M4 supply bars, which end 0.024 um inside the pin column.
-Raising the west macro of each pair by one M4 pitch, so that the two pin columns of a gap use
+Lowering the west macro of each pair by one M4 pitch, so that the two pin columns of a gap use
 different tracks, did not change their number, and is not kept.
 
 Checks
