@@ -1,0 +1,3 @@
+# Project checks beside the sign-off command, and the landing checks.
+
+include checks/floorplan/floorplan.mk
