@@ -315,6 +315,110 @@
     sequence_done("dr08");
   endtask
 
+  // requests on new rays until one takes the given tag index; the tag search takes the
+  // lowest free index, so the others stay outstanding and hold the indices below it
+  logic [ID_W-1:0] filler_rays [$];
+  logic [TAG_W-1:0] filler_tags [$];
+
+  task automatic request_on_index(logic [6:0] index, output logic [ID_W-1:0] id, output logic [TAG_W-1:0] tag,
+                                  output logic [31:0] t);
+    logic [HIT_W-1:0] hit;
+    for (int attempt = 0; attempt < TAGS; attempt++) begin
+      begin_ray(T_FAR, id);
+      t = 32'h4600_0000 - 32'h0001_0000 * attempt;
+      hit = make_hit(id, 0, t);
+      send_candidate(attempt % PORTS, hit);
+      wait_request(hit, tag);
+      if (tag[6:0] == index) return;
+      filler_rays.push_back(id);
+      filler_tags.push_back(tag);
+    end
+    bench_fail($sformatf("tag index %0d was not issued again within %0d requests", index, TAGS));
+  endtask
+
+  // the protocol model's late duplicate: a response held back while its index is
+  // issued once more is stale, and after two more issues it answers the newest request
+  task automatic late_duplicate();
+    logic [ID_W-1:0] first_ray;
+    logic [ID_W-1:0] second_ray;
+    logic [ID_W-1:0] third_ray;
+    logic [HIT_W-1:0] hit;
+    logic [TAG_W-1:0] held_tag;
+    logic [TAG_W-1:0] tag;
+    logic [1:0] held_kind;
+    logic [31:0] t;
+    logic [31:0] value;
+    sequence_start("late_duplicate");
+    for (int round = 0; round < 2; round++) begin
+      held_kind = (round == 0) ? KIND_ACCEPT_END : KIND_ACCEPT;
+      shader_auto = 0;
+      filler_rays.delete();
+      filler_tags.delete();
+
+      // R1 answered once, its copy held back
+      begin_ray(T_FAR, first_ray);
+      hit = make_hit(first_ray, 0, 32'h4300_0000);
+      send_candidate(0, hit);
+      wait_request(hit, held_tag);
+      respond(held_tag, KIND_ACCEPT);
+      send_end(first_ray);
+      wait_cycles(20);
+
+      // first reissue: the copy is stale, dropped with code 4, and R2 stays outstanding
+      request_on_index(held_tag[6:0], second_ray, tag, t);
+      model.expect_true(tag === (held_tag ^ 8'h80), cycle,
+                        $sformatf("late duplicate: index %0d issued again with tag %02x, expected %02x",
+                                  held_tag[6:0], tag, held_tag ^ 8'h80));
+      reg_write(REG_ERROR, 0);
+      update_cycle.delete(second_ray);
+      respond(held_tag, held_kind);
+      wait_cycles(30);
+      reg_read(REG_ERROR, value);
+      model.expect_true(value === {1'b1, 3'b0, ERR_RSP_STALE, 16'b0, held_tag}, cycle,
+                        $sformatf("late duplicate within one reissue: ERROR reads %08x, code 4 on tag %02x expected",
+                                  value, held_tag));
+      model.expect_true(!update_cycle.exists(second_ray), cycle,
+                        "late duplicate within one reissue acted on the reissued request");
+      model.expect_true(model.tag_is_live(tag), cycle, "late duplicate within one reissue freed the reissued tag");
+      respond(tag, KIND_IGNORE);
+      send_end(second_ray);
+
+      // second reissue: the copy matches R3 and is taken as its answer
+      request_on_index(held_tag[6:0], third_ray, tag, t);
+      model.expect_true(tag === held_tag, cycle,
+                        $sformatf("late duplicate: index %0d issued twice more with tag %02x, expected %02x",
+                                  held_tag[6:0], tag, held_tag));
+      reg_write(REG_ERROR, 0);
+      update_cycle.delete(third_ray);
+      respond(held_tag, held_kind);
+      wait_cycles(30);
+      reg_read(REG_ERROR, value);
+      model.expect_true(value === 0, cycle,
+                        $sformatf("late duplicate after two reissues: ERROR reads %08x, no error expected", value));
+      model.expect_true(update_cycle.exists(third_ray) && update_t[third_ray] === t, cycle,
+                        $sformatf("late duplicate after two reissues: ray %02x did not commit t %08x", third_ray, t));
+      if (held_kind == KIND_ACCEPT_END) begin
+        model.expect_true(traversal_rays.exists(third_ray) && traversal_rays[third_ray].saw_end_update, cycle,
+                          $sformatf("late duplicate after two reissues: ray %02x did not enter end-search", third_ray));
+      end
+
+      // the shader's own answer to R3 now finds its tag freed
+      reg_write(REG_ERROR, 0);
+      respond(held_tag, KIND_IGNORE);
+      wait_cycles(30);
+      reg_read(REG_ERROR, value);
+      model.expect_true(value === {1'b1, 3'b0, ERR_RSP_STALE, 16'b0, held_tag}, cycle,
+                        $sformatf("answer after a taken duplicate: ERROR reads %08x, code 4 on tag %02x expected",
+                                  value, held_tag));
+      send_end(third_ray);
+      foreach (filler_tags[i]) respond(filler_tags[i], KIND_IGNORE);
+      foreach (filler_rays[i]) send_end(filler_rays[i]);
+      shader_auto = 1;
+      wait_cycles(40);
+    end
+    sequence_done("late_duplicate");
+  endtask
+
   // DR-12: an end-only update and another commit in one cycle of one bank
   task automatic dr12();
     logic [ID_W-1:0] ids [$];
@@ -545,6 +649,7 @@
     dr06();
     dr07();
     dr08();
+    late_duplicate();
     $display("SKIP dr09 dr10 dr11: layout findings, shown by the layout runs");
     dr12();
     dr13();
