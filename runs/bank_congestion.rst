@@ -43,7 +43,36 @@ where routes crowd. It left the patch where it was and cost setup slack.
      - -14.1
      - +11.0
 
-The flow keeps timing-driven placement alone. Whether the overflow routes is not known:
-detailed routing stops first at the register files' pins, which lie off the M4 tracks
-(1,258 pins without an access point), so the patch is judged again once the macros sit on
-the track grid.
+The flow keeps timing-driven placement alone.
+
+Once the register files sat on the M4 tracks, the bank routed with 4,336 violations: about
+3,470 over the same patch and 860 at the register files. The logic west of the register
+files fills about 65% of its own area, although the bank as a whole is at 56%, so a lower
+placement density was tried on the same netlist, to spread the logic toward the register
+files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank, same netlist
+     - overflow (tracks)
+     - tightest area
+     - die above 100%
+     - setup WNS at global route (ps)
+     - router violations (logic / register files)
+   * - density 0.65
+     - 9,178
+     - 138%
+     - 23.2%
+     - -32.1
+     - 4,336 (3,470 / 860)
+   * - density 0.55
+     - 4,465
+     - 120%
+     - 16.0%
+     - -4.7
+     - 2,431 (1,124 / 1,298)
+
+The flow now places the bank at 0.55. About 1,100 violations remain over the distance file's
+logic; the router asks for more room there, which the floorplan or the file's read ports
+must give.

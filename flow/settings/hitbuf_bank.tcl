@@ -6,7 +6,9 @@ set min_routing_layer M2
 set max_routing_layer M6
 
 # global placement
-set place_density 0.65
+# The logic west of the register files fills about 65% of its own area, and the committed distance
+# file's read ports crowd the routes there; a lower target spreads it toward the register files.
+set place_density 0.55
 set place_options {}
 
 # scan: chains per clock, counted in the package
