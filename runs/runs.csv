@@ -36,5 +36,5 @@ hitbuf,place,-10.9,-10.9,,,,4375,c5acea1+regions,2026-12-23
 hitbuf,cts,-130.0,-478.8,10.0,,,4811,c5acea1+regions,2026-12-23
 hitbuf,global_route,,,,33992,,4811,c5acea1+regions,2026-12-23
 hitbuf_anyhit,route,,,,20,380,1224,4799b58,2026-12-23
-hitbuf_bank,route,-32.1,-41.5,12.4,9178,4336,3213,4799b58,2026-12-23
-hitbuf_bank,route,-4.7,-11.1,4.7,4465,2431,3188,4799b58+density0.55,2026-12-23
+hitbuf_bank,route,,,,9178,4336,3213,4799b58,2026-12-23
+hitbuf_bank,route,,,,4465,2431,3188,4799b58+density0.55,2026-12-23
