@@ -38,3 +38,4 @@ hitbuf,global_route,,,,33992,,4811,c5acea1+regions,2026-12-23
 hitbuf_anyhit,route,,,,20,380,1224,4799b58,2026-12-23
 hitbuf_bank,route,,,,9178,4336,3213,4799b58,2026-12-23
 hitbuf_bank,route,,,,4465,2431,3188,4799b58+density0.55,2026-12-23
+hitbuf_anyhit,finish,8.8,0,7.7,443,419,1215,b4f3159,2026-12-23
