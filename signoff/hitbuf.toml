@@ -21,6 +21,72 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# resets and scan are the project's own budgets (Specification, Timing plan):
+# resets take the candidate ports' 40%, and scan ports in functional mode a
+# tenth of their clock's period, since the bank chains run to the south edge
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "reg_rst_n"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0937]
+output_ns = [0.0, 0.0937]
+
+# scan shift keeps the functional budgets on every interface, and the scan
+# ports take 40% of the shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cand*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "ray_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "dupd*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "ah_rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "ah_req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "rp_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]

@@ -21,6 +21,41 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# port budgets in both modes, derived from the top's (Specification,
+# Timing plan): the shader side carries the rev B budgets from the start,
+# since the partition is frozen for the ECO
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.035, 0.18]
+
+[[timing.port]]
+name = "ahq*"
+input_ns = [0.035, 0.4]
+output_ns = [0.0, 0.687]
+
+[[timing.port]]
+name = "ahs*"
+output_ns = [0.0, 0.687]
+
+[[timing.port]]
+name = "st_*"
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "ah_rsp_*"
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "ah_req_*"
+input_ns = [0.0, 0.525]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]

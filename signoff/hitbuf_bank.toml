@@ -21,6 +21,46 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# port budgets in both modes, derived from the top's (Specification,
+# Timing plan): a top flop's launch and wire on inputs, a top flop's capture
+# on outputs, and the partition-to-partition split of 250 ps out, 150 ps of
+# wire and the rest in
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.035, 0.18]
+
+[[timing.port]]
+name = "xb_*"
+input_ns = [0.035, 0.18]
+output_ns = [0.0, 0.687]
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.035, 0.18]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "ahq_*"
+input_ns = [0.035, 0.4]
+output_ns = [0.0, 0.687]
+
+[[timing.port]]
+name = "ahs_*"
+input_ns = [0.035, 0.4]
+
+[[timing.port]]
+name = "du_*"
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "st_*"
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
