@@ -1,3 +1,57 @@
 # Project checks beside the sign-off command, and the landing checks.
 
 include checks/floorplan/floorplan.mk
+
+# landing checks: make ci runs the steps in order and stops at the first that fails
+CI_DIR = $(BUILD)/ci
+CI_STEPS = model bench flow equiv early floorplan
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step; then result=pass; else result=FAIL; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  printf '%-10s %-5s %5d s\n' $$step $$result $$seconds | tee -a $(CI_DIR)/steps.txt; \
+	  if [ $$result = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); break; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-model:
+	$(MAKE) --no-print-directory model-test
+
+# Mutants are judged only once every bench run passes, so a bench run that fails, even one on
+# the pending list, fails this step.
+ci-bench:
+	@status=0; \
+	$(SIGNOFF) run signoff/hitbuf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_bench || status=$$?; \
+	bench=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["bench"]["status"])' \
+	  $(CI_DIR)/signoff_bench/report.json 2> /dev/null) || bench=missing; \
+	echo "bench on the RTL: $$bench"; \
+	if [ "$$bench" != pass ]; then \
+	  echo "mutants: not judged, since they run only once every bench run passes"; \
+	  status=1; \
+	fi; \
+	exit $$status
+
+ci-flow:
+	$(MAKE) --no-print-directory hitbuf_bank-global_place
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv-hitbuf_bank
+
+# the bank on its placed DEF, the any-hit partition and the top on their synthesized netlists
+ci-early:
+	$(MAKE) --no-print-directory hitbuf_anyhit-synth hitbuf-synth
+	$(SIGNOFF) run signoff/hitbuf_bank.toml --early $(FLOW_DIR)/hitbuf_bank/global_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_hitbuf_bank
+	$(SIGNOFF) run signoff/hitbuf_anyhit.toml --early $(FLOW_DIR)/hitbuf_anyhit/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_hitbuf_anyhit
+	$(SIGNOFF) run signoff/hitbuf.toml --early $(FLOW_DIR)/hitbuf/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_hitbuf
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=hitbuf_bank
+	$(MAKE) --no-print-directory check-floorplan-cases
