@@ -66,7 +66,9 @@ foreach {clock count_name} $scan_chains {
       set along [expr {$band % 2 ? -$x : $x}]
       lappend keyed [list $inst $band $along]
     }
-    set ordered [lmap entry [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {lindex $entry 0}]
+    # lsort is stable, so the band, sorted last, is the major key
+    set by_position [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    set ordered [lmap entry $by_position {lindex $entry 0}]
 
     # A chain may not end on a synchronizer's first stage, which would then drive a port.
     set last [lindex $ordered end]
