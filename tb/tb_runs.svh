@@ -49,6 +49,40 @@
     shader_auto = 1;
   endtask
 
+  // every slot of every bank holds a ray three times: its four candidate slots
+  // waiting and every request accepted, then one opaque commit in the other half,
+  // then four requests all ignored, so each slot returns a miss from a half that
+  // holds an older hit
+  task automatic every_slot();
+    logic [ID_W-1:0] ids [$];
+    logic [ID_W-1:0] id;
+    for (int pass = 0; pass < 3; pass++) begin
+      traversal_defaults();
+      shader_defaults();
+      knob_rsp_latency_min = 0;
+      knob_rsp_latency_max = 30;
+      knob_kind_weight[0] = (pass == 0) ? 0 : 1;
+      knob_kind_weight[1] = (pass == 0) ? 70 : 0;
+      knob_kind_weight[2] = (pass == 0) ? 30 : 0;
+      ids.delete();
+      for (int r = 0; r < BANKS * RAYS_PER_BANK; r++) begin
+        begin_ray(T_FAR, id);
+        ids.push_back(id);
+      end
+      foreach (ids[r]) begin
+        if (pass == 1) begin
+          send_candidate(r % PORTS, make_hit(ids[r], 1, T_FAR - 32'h0010_0000));
+        end else begin
+          for (int k = 0; k < CAND_SLOTS; k++) begin
+            send_candidate((r + k) % PORTS, make_hit(ids[r], 0, T_FAR - 32'h0001_0000 * (k + 1)));
+          end
+        end
+        send_end(ids[r]);
+      end
+      settle_and_check(40000);
+    end
+  endtask
+
   task automatic test_anyhit();
     reset_all();
     traversal_defaults();
@@ -72,6 +106,7 @@
     settle_and_check(5000);
     all_tags_out();
     settle_and_check(20000);
+    every_slot();
 
     traversal_defaults();
     shader_defaults();
@@ -222,6 +257,24 @@
     reg_read(REG_CNT_PERR, value);
   endtask
 
+  function automatic bit register_exists(logic [7:0] addr);
+    if (addr <= REG_ID) return 1;
+    return counter_index(addr) >= 0;
+  endfunction
+
+  task automatic alias_sweep();
+    logic [7:0] address;
+    logic [31:0] value;
+    for (int index = 0; index < 4 + COUNTERS; index++) begin
+      for (int bit_number = 0; bit_number < 8; bit_number++) begin
+        address = ((index < 4) ? 8'(index) : REG_CNT_CAND + 8'(index - 4)) ^ (8'd1 << bit_number);
+        if (register_exists(address)) continue;
+        reg_write(address, 32'h5a5a_5a5a ^ {4{address}});
+        reg_read(address, value);
+      end
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [ID_W-1:0] low;
@@ -244,6 +297,12 @@
 
     // counters load the written value
     for (int index = 0; index < COUNTERS; index++) reg_write(REG_CNT_CAND + index, 32'hffff_fff0 + index * 3);
+    check_registers_quiet();
+
+    // every address one bit away from a register reads 0 and ignores writes,
+    // with an error captured so that a write taken as a clear shows
+    single_error(4);
+    alias_sweep();
     check_registers_quiet();
     traversal_defaults();
     shader_defaults();
