@@ -28,5 +28,11 @@ set min_clock_routing_layer M4
 # global routing: a quarter of each layer's capacity is left for detailed routing, as the platform does
 set routing_adjustment 0.25
 
+# detailed routing
+# M5 is kept this far from the register files' M4 pin column, so that no via lands on a pin
+set pin_via_masters {fakeregfile_128x64}
+set pin_via_layer M5
+set pin_via_clearance 0.1
+
 # timing reports: label and constraints
 set report_sdcs {"" constraints/hitbuf_anyhit.sdc}
