@@ -24,7 +24,7 @@ equiv-$(1): $(1)-$(EQUIV_STAGE)
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
-	  $(if $(equiv_boxes_$(1)),--blackbox $(equiv_boxes_$(1))) --remove-port scan_out \
+	  $(foreach box,$(equiv_boxes_$(1)),--blackbox $(box)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/$(1)/in/ref.findings -o $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_RTL) \
 	  > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; false; }
 	LEVEL_DB=$(FLOW_DIR)/$(1)/$(EQUIV_STAGE).odb NETLIST=$(EQUIV_DIR)/$(1)/in/net.v \
