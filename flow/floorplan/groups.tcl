@@ -33,6 +33,29 @@ proc group_units {} {
       }
     }
   }
+  group_clock_gates
+}
+
+# A clock gate that synthesis made carries no unit name. It joins the group of the registers that
+# it gates, or the tree builder finds it wherever the placer left it and runs its leaf net there.
+proc group_clock_gates {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set groups {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set group [[$iterm getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr groups [$group getName]
+      }
+    }
+    if {[dict size $groups] > 0} {
+      set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+      [$block findGroup $chosen] addInst $inst
+    }
+  }
 }
 
 proc neighbour_groups {inst} {

@@ -17,7 +17,9 @@ set scan_chains {clk SCAN_TOP_CLK reg_clk SCAN_TOP_REG}
 set scan_chain_limit 1600
 
 # clock tree
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# no BUFx4: the tree builder used it to pad delay on long channel nets, which left slews over
+# 110 ps at the register port's clock gates
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
 
