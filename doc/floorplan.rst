@@ -85,8 +85,9 @@ Each of the top's units has a placement region: the crossbar and the allocator t
 west of the any-hit partition, the return unit 11.46 um of the east channel from the middle
 row's south channel to its north one, the register port the south channel. Synthesis names
 registers after their unit but not the gates between them, so each gate joins the region of the
-registers it connects to (``flow/floorplan/groups.tcl``). The distance-update output flops stay
-free, to sit beside their ports.
+registers it connects to (``flow/floorplan/groups.tcl``). A clock gate joins the region of
+the registers that it gates, so that its leaf net stays in the unit. The distance-update output
+flops stay free, to sit beside their ports.
 
 Banks
 -----
@@ -418,6 +419,10 @@ whole height at every flop.
    * - ``hitbuf``
      - units kept in their regions, chains band by band
      - routes; the tightest spot 116%, 1% of the die over 100%
+     - not run
+   * - ``hitbuf``
+     - clock gates in their registers' regions, chains band by band
+     - 1 track short, where the south channel meets bank 3 beside the middle band
      - not run
    * - ``hitbuf_bank``
      - chains ordered by x

@@ -39,3 +39,7 @@ hitbuf_anyhit,route,,,,20,380,1224,4799b58,2026-12-23
 hitbuf_bank,route,,,,9178,4336,3213,4799b58,2026-12-23
 hitbuf_bank,route,,,,4465,2431,3188,4799b58+density0.55,2026-12-23
 hitbuf_anyhit,finish,8.8,0,7.7,443,419,1215,b4f3159,2026-12-23
+hitbuf,cts,14.2,0,10.2,,,4189,d17d959+chains by band,2026-12-23
+hitbuf,global_route,25.4,0,10.8,1,,4430,d17d959+chains by band,2026-12-23
+hitbuf,cts,17.3,0,8.2,,,4197,9f05aa6+chains by band,2026-12-23
+hitbuf,global_route,11.5,0,11.6,1,,4434,9f05aa6+chains by band,2026-12-23
