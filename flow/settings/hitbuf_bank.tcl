@@ -11,6 +11,11 @@ set max_routing_layer M6
 set place_density 0.55
 set place_options {}
 
+# The committed distance file's read ports are AND-OR trees of OA22, OA331, OA332 and AND4 gates,
+# which make up half the cells where global routing overflows; a site of padding spreads them.
+set padded_masters {OA22x* OA331x* OA332x* OA333x* AND4x* AND5x*}
+set padding_sites 1
+
 # scan: chains per clock, counted in the package
 set scan_chains {clk SCAN_BANK}
 set scan_chain_limit 1600

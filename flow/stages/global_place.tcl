@@ -3,6 +3,25 @@ source flow/common/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_placement_padding -global -left 0 -right 0
 
+# padding of wide gates
+# Levels that set padded_masters give those gates free sites on both sides, so that a dense read
+# mux spreads and leaves room for its wires.
+if {[info exists padded_masters]} {
+  set padded {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $padded_masters {
+        if {[string match $pattern [$master getName]]} {
+          lappend padded [$master getName]
+          break
+        }
+      }
+    }
+  }
+  set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
+  puts "padding: [llength $padded] masters, $padding_sites sites each side"
+}
+
 global_placement -timing_driven {*}$place_options -density $place_density
 
 # every endpoint and port is constrained, or the stage fails
