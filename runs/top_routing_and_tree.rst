@@ -94,5 +94,9 @@ Not done: the register port's counters still see up to 118 ps of clock slew at t
 the timer, 162 ps, is over the 100 ps budget, and insertion at the latest register, 559 ps,
 is under 595 ps. Detailed routing was not run.
 
+The floorplan check fails on logic cells in channels: 9 before and 18 after, all gates that
+timing repair after the tree rebuilt (``remap*``). They join no region, since the stages
+after the scan swap do not group new gates.
+
 The any-hit shader-side ready (``ah_req_ready``) meets setup at global route by 42.3 ps:
 four repeaters take 94 ps over the 142 um from the north edge to the partition's pin.
