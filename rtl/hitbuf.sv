@@ -77,11 +77,12 @@ module hitbuf
 
   // resets: the logic enters and leaves reset a cycle after rst_n, and the
   // partitions register it once more; the top's port handshakes are held off
-  // from the first edge of rst_n until the logic runs
+  // from the first edge of rst_n until the logic runs. Each port flop group
+  // takes the rst_n port itself and keeps its own copy of rst_q, so the port's
+  // wire ends in one gate beside each group.
   logic rst_q;
   logic bank_rst_q;
   logic anyhit_rst_q;
-  logic port_rst_n;
   logic reg_rst_q;
   logic reg_port_rst_n;
 
@@ -95,7 +96,6 @@ module hitbuf
     reg_rst_q <= reg_rst_n;
   end
 
-  assign port_rst_n = rst_n & rst_q;
   assign reg_port_rst_n = reg_rst_n & reg_rst_q;
 
   // candidate ports as arrays
@@ -160,7 +160,7 @@ module hitbuf
   hitbuf_alloc u_alloc (
     .clk           (clk),
     .rst_n         (rst_q),
-    .port_rst_n    (port_rst_n),
+    .port_rst_n    (rst_n),
     .ray_beg_valid (ray_beg_valid),
     .ray_beg_ready (ray_beg_ready),
     .ray_beg_tmax  (ray_beg_tmax),
@@ -183,7 +183,7 @@ module hitbuf
   hitbuf_xbar u_xbar (
     .clk           (clk),
     .rst_n         (rst_q),
-    .port_rst_n    (port_rst_n),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .cand_valid    (cand_valid),
     .cand_ready    (cand_ready),
@@ -458,7 +458,7 @@ module hitbuf
   hitbuf_ret u_ret (
     .clk        (clk),
     .rst_n      (rst_q),
-    .port_rst_n (port_rst_n),
+    .port_rst_n (rst_n),
     .bank_valid (bank_ret_valid),
     .bank_ready (bank_ret_ready),
     .bank_slot  (bank_ret_slot),
@@ -477,7 +477,7 @@ module hitbuf
 
   hitbuf_dupd u_dupd (
     .clk        (clk),
-    .port_rst_n (port_rst_n),
+    .port_rst_n (rst_n),
     .du_valid   (du_valid),
     .du_slot    (du_slot),
     .du_t       (du_t),

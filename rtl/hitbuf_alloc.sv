@@ -64,16 +64,29 @@ module hitbuf_alloc
     end
   end
 
-  // lowest free slot under the limit in each bank
-  logic [RAYS_PER_BANK-1:0]             below_limit;
-  logic [BANKS-1:0]                     bank_found;
-  logic [BANKS-1:0][SLOT_W-1:0]         bank_slot;
+  // control values, registered beside the allocator; the register port sits
+  // across the die, so its flops reach only these and the offer's hold below
+  logic                     enable_local;
+  logic [RAYS_PER_BANK-1:0] below_limit;
+  logic                     changed;
 
-  always_comb begin
-    for (int s = 0; s < RAYS_PER_BANK; s++) begin
-      below_limit[s] = LIMIT_W'(s) < ctrl_limit;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_local <= 1'b1;
+      below_limit <= '1;
+      changed <= 1'b0;
+    end else begin
+      enable_local <= ctrl_enable;
+      for (int s = 0; s < RAYS_PER_BANK; s++) begin
+        below_limit[s] <= LIMIT_W'(s) < ctrl_limit;
+      end
+      changed <= ctrl_changing;
     end
   end
+
+  // lowest free slot under the limit in each bank
+  logic [BANKS-1:0]                     bank_found;
+  logic [BANKS-1:0][SLOT_W-1:0]         bank_slot;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [RAYS_PER_BANK-1:0] open_slots;
@@ -134,18 +147,24 @@ module hitbuf_alloc
     end
   end
 
+  logic choose;
   logic ready_next;
 
-  // no offer follows a control write, so the next choice is made under the new
-  // limit
-  assign ready_next = ctrl_enable & ~ctrl_changing & next_found;
+  // a control write lands in the local copy a cycle after the register, so
+  // no offer follows it for two cycles and every offer is chosen under the
+  // limit in force when it is taken
+  assign choose = enable_local & ~changed & next_found;
+  assign ready_next = ~ctrl_changing & choose;
+
+  // port_rst_n is the reset port itself; its copy here follows rst_n
+  logic port_rst_q;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      ray_beg_ready <= 1'b0;
-    end else begin
-      ray_beg_ready <= ready_next;
-    end
+    port_rst_q <= port_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    ray_beg_ready <= ready_next & port_rst_q & port_rst_n;
   end
 
   always_ff @(posedge clk) begin

@@ -17,12 +17,16 @@ module hitbuf_dupd
   output logic [BANKS-1:0]              dupd_end
 );
 
+  // port_rst_n is the reset port itself; each bank's port keeps its own copy
+  // of it, so the reset reaches each port beside its bank in one gate
+  logic [BANKS-1:0] port_rst_q;
+
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      dupd_valid <= '0;
-    end else begin
-      dupd_valid <= du_valid;
-    end
+    port_rst_q <= {BANKS{port_rst_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    dupd_valid <= du_valid & port_rst_q & {BANKS{port_rst_n}};
   end
 
   always_ff @(posedge clk) begin

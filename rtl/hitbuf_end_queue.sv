@@ -51,7 +51,13 @@ module hitbuf_end_queue
   logic [DEPTH-1:0][SLOT_W-1:0]   queue_slot;
   logic [DEPTH-1:0][COUNT_W-1:0]  queue_fence;
 
-  assign queue_live = queue_valid & ~queue_gone;
+  // an end sent straight from the port is written to its free entry anyway,
+  // and is gone there through one flag, so the late port pick and go signals
+  // reach a single flop
+  logic             port_gone;
+  logic [DEPTH-1:0] port_slot;
+
+  assign queue_live = queue_valid & ~queue_gone & ~(port_slot & {DEPTH{port_gone}});
 
   // pick per bank: a queued end first, else the port's if no candidate waits
   logic [BANKS-1:0][DEPTH-1:0]    queue_pick;
@@ -78,28 +84,6 @@ module hitbuf_end_queue
     end
   end
 
-  // sends; the banks' take and go signals arrive late, so they select last
-  logic [DEPTH-1:0] queue_pick_any;
-  logic [DEPTH-1:0] queue_go;
-  logic [DEPTH-1:0] queue_sent;
-  logic             port_pick_any;
-  logic             port_sent;
-
-  always_comb begin
-    queue_pick_any = '0;
-    port_pick_any = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      queue_pick_any = queue_pick_any | queue_pick[b];
-      port_pick_any = port_pick_any | port_pick[b];
-    end
-    for (int k = 0; k < DEPTH; k++) begin
-      queue_go[k] = end_go[queue_bank[k]];
-    end
-  end
-
-  assign queue_sent = queue_pick_any & queue_go;
-  assign port_sent = port_pick_any & end_go[port_bank];
-
   // the port end goes to the first free entry, where it is gone at once if it
   // was sent from the port
   logic [DEPTH-1:0] queue_free_first;
@@ -113,14 +97,38 @@ module hitbuf_end_queue
     end
   end
 
+  // an entry is gone once its bank takes the end; the late go signals come
+  // last
+  logic [DEPTH-1:0] gone_next;
+  logic             port_sent;
+
+  always_comb begin
+    port_sent = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      port_sent = port_sent | (port_pick[b] & end_go[b]);
+    end
+    for (int k = 0; k < DEPTH; k++) begin
+      gone_next[k] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        gone_next[k] = gone_next[k] | (queue_pick[b][k] & end_go[b]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      queue_gone <= '0;
     end else begin
       queue_valid <= queue_live | queue_free_first;
-      queue_gone <= (queue_live & queue_sent) | (queue_free_first & {DEPTH{port_sent}});
     end
+  end
+
+  // the gone flags count only while their entry is valid, so they take no
+  // reset
+  always_ff @(posedge clk) begin
+    queue_gone <= gone_next;
+    port_gone <= port_sent;
+    port_slot <= queue_free_first;
   end
 
   // fences: a bank's take counts down its fences a cycle later, which keeps the
@@ -158,12 +166,19 @@ module hitbuf_end_queue
     end
   end
 
+  logic ready_next;
+
+  assign ready_next = (4'(used) + 4'(ray_end_ready) + 4'd1) <= 4'(DEPTH);
+
+  // port_rst_n is the reset port itself; its copy here follows rst_n
+  logic port_rst_q;
+
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      ray_end_ready <= 1'b0;
-    end else begin
-      ray_end_ready <= (4'(used) + 4'(ray_end_ready) + 4'd1) <= 4'(DEPTH);
-    end
+    port_rst_q <= port_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    ray_end_ready <= ready_next & port_rst_q & port_rst_n;
   end
 
 endmodule

@@ -36,11 +36,21 @@ module hitbuf_ret
     end
   end
 
+  // port_rst_n is the reset port itself; its copy here follows rst_n
+  logic port_rst_q;
+  logic skid_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_q <= port_rst_n;
+  end
+
+  assign skid_rst_n = port_rst_n & port_rst_q;
+
   hitbuf_skid #(
     .WIDTH (HIT_W)
   ) u_port_skid (
     .clk       (clk),
-    .rst_n     (port_rst_n),
+    .rst_n     (skid_rst_n),
     .in_valid  (skid_in_valid),
     .in_ready  (skid_in_ready),
     .in_data   (skid_in_data),
@@ -49,10 +59,12 @@ module hitbuf_ret
     .out_data  (ret_data)
   );
 
-  // a grant is given only when the skid entry will be empty next cycle
+  // a grant is given only when the skid entry will be empty next cycle. The
+  // reset port is left out: a grant in the cycle in which it falls is cleared
+  // with the rest of the state.
   logic skid_full_next;
 
-  assign skid_full_next = port_rst_n & ret_valid & ~ret_ready & (~skid_in_ready | skid_in_valid);
+  assign skid_full_next = ret_valid & ~ret_ready & (~skid_in_ready | skid_in_valid);
 
   // grant: a bank that stays valid, round-robin; else the bank taken now,
   // which may present its next word at once

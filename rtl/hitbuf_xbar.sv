@@ -83,7 +83,6 @@ module hitbuf_xbar
   logic [ENTRIES-1:0]             store_live;
   logic [ENTRIES-1:0][HIT_W-1:0]  store_hit;
   logic [ENTRIES-1:0]             store_write;
-  logic [ENTRIES-1:0]             store_sent;
   logic [PAIRS-1:0]               store_age;
 
   assign store_live = store_valid & ~store_gone;
@@ -138,12 +137,12 @@ module hitbuf_xbar
   logic [BANKS-1:0][ENTRIES-1:0]  store_pick;
   logic [BANKS-1:0][PORTS-1:0]    port_candidate;
   logic [BANKS-1:0][PORTS-1:0]    port_pick;
+  logic [BANKS-1:0]               store_any;
   logic [BANKS-1:0]               bank_has;
   logic [BANKS-1:0][WORD_W-1:0]   bank_word;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic stored;
       logic earlier;
 
       for (int e = 0; e < ENTRIES; e++) begin
@@ -159,15 +158,15 @@ module hitbuf_xbar
         end
       end
 
-      stored = |store_candidate[b];
+      store_any[b] = |store_candidate[b];
       earlier = 1'b0;
       for (int i = 0; i < PORTS; i++) begin
         port_candidate[b][i] = port_entry[i] & (port_hit[i][BANK_MSB:BANK_LSB] == 2'(b));
-        port_pick[b][i] = port_candidate[b][i] & ~stored & ~earlier;
+        port_pick[b][i] = port_candidate[b][i] & ~store_any[b] & ~earlier;
         earlier = earlier | port_candidate[b][i];
       end
 
-      bank_has[b] = stored | earlier;
+      bank_has[b] = store_any[b] | earlier;
 
       bank_word[b] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
@@ -183,45 +182,42 @@ module hitbuf_xbar
   // a bank's word loads when it is empty or the bank takes it
   logic [BANKS-1:0] bank_load;
   logic [BANKS-1:0] bank_take;
-  logic [PORTS-1:0] port_sent;
 
   assign bank_load = ~xb_valid | xb_ready;
   assign bank_take = bank_has & bank_load;
 
-  // sends; each entry's bank picks its load, which arrives late, last
-  logic [ENTRIES-1:0] store_pick_any;
-  logic [ENTRIES-1:0] store_load;
-  logic [PORTS-1:0]   port_pick_any;
-  logic [PORTS-1:0]   port_load;
+  // an entry is gone once the bank that picks it, from the store or straight
+  // from the port, loads its word. The late xb_ready comes last. The gone flags
+  // read a copy of each word's valid flag, so that xb_ready drives two small
+  // groups of loads rather than one large one, and they have no reset, since
+  // they count only while the entry is valid.
+  logic [BANKS-1:0]              word_held;
+  logic [BANKS-1:0]              gone_load;
+  logic [BANKS-1:0][ENTRIES-1:0] store_leaving;
+  logic [ENTRIES-1:0]            gone_next;
+
+  assign gone_load = ~word_held | xb_ready;
 
   always_comb begin
-    store_pick_any = '0;
-    port_pick_any = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      store_pick_any = store_pick_any | store_pick[b];
-      port_pick_any = port_pick_any | port_pick[b];
-    end
     for (int e = 0; e < ENTRIES; e++) begin
-      store_load[e] = bank_load[store_hit[e][BANK_MSB:BANK_LSB]];
-    end
-    for (int i = 0; i < PORTS; i++) begin
-      port_load[i] = bank_load[port_hit[i][BANK_MSB:BANK_LSB]];
+      gone_next[e] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        store_leaving[b][e] = store_pick[b][e] | (store_write[e] & port_pick[b][e / DEPTH]);
+        gone_next[e] = gone_next[e] | (store_leaving[b][e] & gone_load[b]);
+      end
     end
   end
-
-  assign store_sent = store_pick_any & store_load;
-  assign port_sent = port_pick_any & port_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid <= '0;
-      store_gone <= '0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        store_valid[e] <= store_live[e] | store_write[e];
-        store_gone[e] <= (store_live[e] & store_sent[e]) | (store_write[e] & port_sent[e / DEPTH]);
-      end
+      store_valid <= store_live | store_write;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    store_gone <= gone_next;
   end
 
   // candidates per bank, kept as a count of stored entries so that the end
@@ -238,31 +234,25 @@ module hitbuf_xbar
     end
   end
 
-  // both next counts are formed ahead and the bank's load picks one
+  // both next counts are formed ahead from the count and the port entries
+  // alone, and the bank's take picks one: a word that loads takes exactly one
+  // candidate when the bank has one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_count <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        logic [COUNT_W-1:0] held;
-        logic [COUNT_W-1:0] loaded;
-        held = store_count[b];
-        loaded = store_count[b];
-        if (store_pick[b] != '0) begin
-          loaded = loaded - 1'b1;
-        end
+        logic [COUNT_W-1:0] port_less;
+        logic [COUNT_W-1:0] fewer;
+        port_less = '1;
         for (int i = 0; i < PORTS; i++) begin
-          if (port_candidate[b][i]) begin
-            held = held + 1'b1;
-          end
-          if (port_candidate[b][i] && !port_pick[b][i]) begin
-            loaded = loaded + 1'b1;
-          end
+          port_less = port_less + COUNT_W'(port_candidate[b][i]);
         end
-        if (bank_load[b]) begin
-          store_count[b] <= loaded;
+        fewer = store_count[b] + port_less;
+        if (bank_take[b]) begin
+          store_count[b] <= fewer;
         end else begin
-          store_count[b] <= held;
+          store_count[b] <= bank_waiting[b];
         end
       end
     end
@@ -283,12 +273,16 @@ module hitbuf_xbar
     end
   end
 
+  // port_rst_n is the reset port itself; each port keeps its own copy of it,
+  // so the reset reaches each ready flop in one gate
+  logic [PORTS-1:0] port_rst_q;
+
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      cand_ready <= '0;
-    end else begin
-      cand_ready <= ready_next;
-    end
+    port_rst_q <= {PORTS{port_rst_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    cand_ready <= ready_next & port_rst_q & {PORTS{port_rst_n}};
   end
 
   // ends, fenced behind the candidates accepted up to their own cycle
@@ -328,6 +322,7 @@ module hitbuf_xbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xb_valid <= '0;
+      word_held <= '0;
       xb_cand <= '0;
       xb_beg <= '0;
       xb_end <= '0;
@@ -335,6 +330,7 @@ module hitbuf_xbar
       for (int b = 0; b < BANKS; b++) begin
         if (bank_load[b]) begin
           xb_valid[b] <= bank_has[b] | beg_here[b] | end_pending[b];
+          word_held[b] <= bank_has[b] | beg_here[b] | end_pending[b];
           xb_cand[b] <= bank_has[b];
           xb_beg[b] <= beg_here[b];
           xb_end[b] <= end_pending[b];
@@ -348,6 +344,7 @@ module hitbuf_xbar
   // command word fields
   for (genvar b = 0; b < BANKS; b++) begin : g_word
     logic              gated_clk;
+    logic              end_clk;
     logic [SLOT_W-1:0] cand_slot;
     logic [REC_W-1:0]  cand_rec;
     logic [SLOT_W-1:0] beg_slot;
@@ -371,9 +368,18 @@ module hitbuf_xbar
         beg_slot <= beg_id[SLOT_W-1:0];
         beg_tmax_word <= beg_tmax;
       end
-      if (end_go[b]) begin
-        end_slot_word <= end_slot[b];
-      end
+    end
+
+    // the late end_go reaches one gate rather than a load per bit
+    hitbuf_clock_gate u_end_gate (
+      .clk       (clk),
+      .enable    (end_go[b]),
+      .scan_en   (scan_en),
+      .gated_clk (end_clk)
+    );
+
+    always_ff @(posedge end_clk) begin
+      end_slot_word <= end_slot[b];
     end
 
     assign xb_cand_slot[b] = cand_slot;
