@@ -7,7 +7,7 @@ working concrete cases through it. DR-1 to DR-19 are the findings of the
 first review, and SR-1 to SR-6 those of the second. Serious findings break
 the function or a requirement. Lesser findings cost margin or a check. Each
 row names the section that answers it and the test or run that covers it.
-A row stays "awaiting run" until that run shows the fix.
+A row stays open until its run shows the fix. The state names the run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ A row stays "awaiting run" until that run shows the fix.
        held distance, on both write paths.
      - Specification, Commit rules
      - bench run test=directed, sequence dr01
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-2
      - A ray's end overtakes its last candidate in the crossbar, and a begin
        followed at once by its end opens a ray that never ends.
@@ -37,7 +37,7 @@ A row stays "awaiting run" until that run shows the fix.
        left the crossbar. A begin is never queued.
      - Specification, Ordering
      - bench run test=directed, sequence dr02
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-3
      - A ray with no hit returns an older ray's record, and a hit from an
        accept returns as a miss.
@@ -46,7 +46,7 @@ A row stays "awaiting run" until that run shows the fix.
        as zeros.
      - Specification, Returns
      - bench run test=directed, sequence dr03
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-4
      - Head-of-line blocking in the crossbar caps candidates near 2.6 per
        cycle under spread traffic.
@@ -56,7 +56,7 @@ A row stays "awaiting run" until that run shows the fix.
      - Specification, Top units and Throughput
      - bench run test=workload (``cand_per_cycle``) and bench run
        test=random_banks (``random_cand_per_cycle``)
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-5
      - Begins, ends and committing accepts take bank slots and write ports
        that candidates need, so four candidates per cycle cannot be met.
@@ -67,7 +67,7 @@ A row stays "awaiting run" until that run shows the fix.
      - Specification, Bank units and Commit rules
      - bench run test=workload (``cand_per_cycle``, ``commit_per_cycle``,
        ``ret_per_cycle``) and bench run test=directed, sequence dr05
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-6
      - A ray finishes before its last accept is written, and its return
        misses the hit.
@@ -76,7 +76,7 @@ A row stays "awaiting run" until that run shows the fix.
        stage, and the finish waits for the last commit write.
      - Specification, Any-hit protocol and Returns
      - bench run test=directed, sequence dr06
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-7
      - A kind-3 response on a live tag never frees its candidate slot, so
        its ray never finishes and the tags run out.
@@ -85,7 +85,7 @@ A row stays "awaiting run" until that run shows the fix.
        error.
      - Specification, Any-hit protocol
      - bench run test=directed, sequence dr07
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-8
      - A duplicate response in the cycle its index is reissued reads the
        new table word, commits stale data and frees the new tag.
@@ -94,7 +94,7 @@ A row stays "awaiting run" until that run shows the fix.
        is read.
      - Specification, Any-hit protocol
      - bench run test=directed, sequence dr08
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-9
      - A 16 um any-hit strip needs 70 to 95% of its vertical tracks at the
        macro for the request and response buses alone.
@@ -104,7 +104,7 @@ A row stays "awaiting run" until that run shows the fix.
      - Specification, Floorplan
      - global-route congestion of the any-hit partition and of the top,
        with their layout pictures
-     - awaiting run
+     - open: any-hit global route 0 overflow; top global route 1 track over (run record "Top routing and clock tree")
    * - DR-10
      - IR drop reads near 2.7% at the top alone with one source per bump,
        and nothing is split between levels.
@@ -113,7 +113,7 @@ A row stays "awaiting run" until that run shows the fix.
        levels as revised by SR-3.
      - Specification, Power grid and IR drop
      - signoff ir of each level, and the project's sum across levels
-     - awaiting run
+     - open: grid estimates 0.54% and 0.64% bank, 0.29% and 0.28% any-hit, 0.94% and 0.99% top (Floorplan, Power grid); signoff ir not yet run
    * - DR-11
      - With an obstruction on every third M7 track no M7 strap fits, so the
        top's grid cannot join M8 to the partitions' M6 straps.
@@ -123,7 +123,7 @@ A row stays "awaiting run" until that run shows the fix.
      - Specification, Floorplan
      - signoff grid and drc of the top, and the project's check of the
        reserved bands
-     - awaiting run
+     - open: top grid built with M7 straps in the free width; signoff grid and drc of the top not yet run
    * - DR-12
      - An end-only update and another commit's update fall in one cycle on
        a port without a ready, and one is lost.
@@ -133,7 +133,7 @@ A row stays "awaiting run" until that run shows the fix.
        holds for one cycle.
      - Specification, Distance updates
      - bench run test=directed, sequence dr12
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-13
      - Macro enables stay live in scan shift, so a chain flush writes at
        random.
@@ -142,7 +142,7 @@ A row stays "awaiting run" until that run shows the fix.
      - Specification, Scan
      - the project's scan shift simulation through every chain, with the
        macro model
-     - awaiting run
+     - open: the bench's dr13 passes at RTL; the gate-level chain flush is not yet written
    * - DR-14
      - The ID chosen a cycle ahead can exceed a lowered limit, and a slot at
        or above ``RAYS_PER_BANK`` indexes past ``bank_dreg``.
@@ -151,7 +151,7 @@ A row stays "awaiting run" until that run shows the fix.
        or inactive slot is a protocol error.
      - Specification, Ray slots and the ray limit
      - bench run test=limits, and bench run test=directed, sequence dr14
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-15
      - A core reset while ``rp_req`` stays high serves the request twice.
      - lesser
@@ -159,14 +159,14 @@ A row stays "awaiting run" until that run shows the fix.
        after its reset, and each reset is specified (see SR-5).
      - Interface, Register port
      - bench run test=directed, sequence dr15
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-16
      - -0.0 from an intersection pipe is rejected as a protocol error.
      - lesser
      - -0.0 is taken as +0.0.
      - Specification, Hit record
      - bench run test=directed, sequence dr16
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - DR-17
      - Six macros side by side leave about 4 um for 212 pins and their hold
        buffers.
@@ -174,7 +174,7 @@ A row stays "awaiting run" until that run shows the fix.
      - Macros in mirrored pairs whose pin edges face a shared gap.
      - Specification, Floorplan
      - bank placement picture and hold-buffer count
-     - awaiting run
+     - open: bank placed with three mirrored pairs (run records); hold-buffer count awaits the routed bank
    * - DR-18
      - The cell estimates omit several thousand hold buffers at macro pins
        and on scan paths.
@@ -182,7 +182,7 @@ A row stays "awaiting run" until that run shows the fix.
      - Hold buffers are counted apart in placed-cell figures.
      - Specification, Sizes
      - placed-cell report of each level
-     - awaiting run
+     - open: placed cells in the run table; final counts await routing
    * - DR-19
      - A bank ready taken from the stage C decision takes about 770 ps at
        SS.
@@ -191,7 +191,7 @@ A row stays "awaiting run" until that run shows the fix.
        flop.
      - Specification, Bank units
      - signoff timing of the bank
-     - awaiting run
+     - shown at placement: bank +37.6 ps placed at SS (run table); signoff timing of the bank not yet run
    * - SR-1
      - A delayed end-of-search update stops the next ray that takes the same
        ID.
@@ -201,14 +201,14 @@ A row stays "awaiting run" until that run shows the fix.
        only afterwards.
      - Specification, Distance updates
      - bench run test=directed, sequence rv1
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - SR-2
      - Lowering the ray limit discards valid hits of rays in flight.
      - serious
      - The limit applies only when the allocator chooses an ID.
      - Specification, Ray slots and the ray limit
      - bench run test=directed, sequence rv2, and bench run test=limits
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - SR-3
      - The IR-drop split allows 5% on a rail where 2.5% is required.
      - serious
@@ -216,7 +216,7 @@ A row stays "awaiting run" until that run shows the fix.
        apart.
      - Specification, Power grid and IR drop
      - signoff ir of each level, and the project's sum across levels
-     - awaiting run
+     - open: per-rail estimates as DR-10; signoff ir not yet run
    * - SR-4
      - After a core reset a late any-hit response matches a new request's
        tag.
@@ -224,7 +224,7 @@ A row stays "awaiting run" until that run shows the fix.
      - ``rst_n`` cancels outstanding requests, and the shader discards them.
      - Interface, Any-hit requests and responses
      - bench run test=directed, sequence rv4, and bench run test=resets
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - SR-5
      - A short core reset leaves the register handshake one acknowledge out
        of step.
@@ -233,7 +233,7 @@ A row stays "awaiting run" until that run shows the fix.
        is specified, and each has a minimum length.
      - Specification, Clocks, modes and resets, and Interface, Register port
      - bench run test=directed, sequence rv5, and bench run test=resets
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
    * - SR-6
      - Registering the ready inputs of output ports duplicates or loses
        transfers.
@@ -243,4 +243,4 @@ A row stays "awaiting run" until that run shows the fix.
      - Specification, Timing plan
      - bench run test=directed, sequence rv6, bench run test=backpressure,
        and signoff timing of the top
-     - awaiting run
+     - passes: make bench, all ten runs, RTL of commit 29458b5
