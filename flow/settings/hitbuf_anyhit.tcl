@@ -13,6 +13,9 @@ set place_options {}
 set scan_chains {clk SCAN_ANYHIT}
 set scan_chain_limit 1600
 
+# placement repair: a buffer at every port
+set buffer_ports 1
+
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R

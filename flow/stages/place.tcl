@@ -4,6 +4,13 @@ source flow/common/report.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# port buffers
+# Each port of a partition meets a buffer of its own, so that the top sees one known load and
+# drive at every pin.
+if {[info exists buffer_ports] && $buffer_ports} {
+  buffer_ports
+}
+
 # scan_en reaches every scan flop and clock gate; its port is under case analysis, so its buffer
 # tree needs -case_ports
 repair_design -case_ports

@@ -26,6 +26,42 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Synthesis drives each scan output from a tie cell through a buffer. Once the port is stitched,
+# that buffer still drives a net of the port's name, which a netlist reads as a second driver of
+# the port, so dead drivers are removed back to their inputs.
+proc remove_dead_drivers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {$used} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_drivers $input
+    }
+  }
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -89,8 +125,10 @@ foreach {clock count_name} $scan_chains {
       set source_net [output_net $inst QN]
     }
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $source_net
+    remove_dead_drivers $old_net
 
     lappend report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain $clock [llength $ordered] \
       [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
