@@ -52,6 +52,9 @@ ci-early:
 	$(SIGNOFF) run signoff/hitbuf_anyhit.toml --early $(FLOW_DIR)/hitbuf_anyhit/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_hitbuf_anyhit
 	$(SIGNOFF) run signoff/hitbuf.toml --early $(FLOW_DIR)/hitbuf/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_hitbuf
 
+# Global placement leaves cells over the macros' keep-outs until they are legalized, and the
+# chains are stitched after it, so these checks judge the bank's detailed placement.
 ci-floorplan:
+	$(MAKE) --no-print-directory hitbuf_bank-place
 	$(MAKE) --no-print-directory check-floorplan LEVEL=hitbuf_bank
 	$(MAKE) --no-print-directory check-floorplan-cases
