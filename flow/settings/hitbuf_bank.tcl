@@ -32,6 +32,9 @@ set clock_max_skew 40
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# global routing repair: slew and load are repaired again once hold cells are in
+set repair_after_hold 1
+
 # clock nets that reach no register stay on M4 and up, where trunks run
 set min_clock_routing_layer M4
 

@@ -17,6 +17,16 @@ repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# slew behind the hold cells
+# A hold cell is weak, and where it lands on a wide net such as scan_en its output slew passes the
+# library's 320 ps limit; a repair of slew and load then buffers behind it, and hold is checked again.
+if {[info exists repair_after_hold] && $repair_after_hold} {
+  repair_design -case_ports
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+}
 detailed_placement
 global_route -end_incremental
 
