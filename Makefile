@@ -9,6 +9,7 @@ all: bench
 include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include tests/scan/scan.mk
 -include tools/equiv.mk
 -include checks/checks.mk
 -include protocol/model.mk
