@@ -21,8 +21,13 @@ set_dont_use $hold_cells
 # slew behind the hold cells
 # A hold cell is weak, and where it lands on a wide net such as scan_en its output slew passes the
 # library's 320 ps limit; a repair of slew and load then buffers behind it, and hold is checked again.
+# Case analysis holds scan_en constant, which hides the slew of its whole tree from repair while
+# sign-off still judges it, so the case is lifted for this repair alone.
 if {[info exists repair_after_hold] && $repair_after_hold} {
-  repair_design -case_ports
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
