@@ -43,3 +43,20 @@ hitbuf,cts,14.2,0,10.2,,,4189,d17d959+chains by band,2026-12-23
 hitbuf,global_route,25.4,0,10.8,1,,4430,d17d959+chains by band,2026-12-23
 hitbuf,cts,17.3,0,8.2,,,4197,9f05aa6+chains by band,2026-12-23
 hitbuf,global_route,11.5,0,11.6,1,,4434,9f05aa6+chains by band,2026-12-23
+hitbuf_anyhit,global_route,4.4,0,11.1,443,,1215,2576b77,2026-12-23
+hitbuf_bank,global_route,0.7,0,12.3,6253,,3235,2576b77,2026-12-23
+hitbuf_anyhit,route,,,,443,419,1215,2576b77,2026-12-23
+hitbuf_bank,route,,,,6253,2946,3235,2576b77,2026-12-23
+hitbuf_anyhit,global_route,31.7,0,11.0,0,,1208,53d1c5c,2026-12-23
+hitbuf_bank,global_route,7.6,0,11.4,757,,3167,53d1c5c,2026-12-23
+hitbuf_anyhit,route,,,,0,411,1208,53d1c5c,2026-12-23
+hitbuf_bank,route,,,,757,1227,3167,53d1c5c,2026-12-23
+hitbuf_anyhit,route,,,,0,0,1208,5a7ebaa,2026-12-23
+hitbuf_bank,route,,,,701,0,3167,5a7ebaa,2026-12-23
+hitbuf_bank,route,,,,595,0,3192,35bc083,2026-12-23
+hitbuf_anyhit,finish,14.0,0,10.0,0,0,1233,798d585,2026-12-23
+hitbuf_bank,finish,19.4,0,8.5,519,0,3200,798d585,2026-12-23
+hitbuf_anyhit,finish,18.9,0,11.0,0,0,1243,194b8c0,2026-12-23
+hitbuf_bank,finish,18.6,0,7.9,515,0,3209,194b8c0,2026-12-23
+hitbuf_anyhit,finish,13.9,0,11.0,0,0,1243,28ca706,2026-12-23
+hitbuf_bank,finish,19.6,0,8.4,515,0,3209,28ca706,2026-12-23
