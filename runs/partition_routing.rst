@@ -1,11 +1,12 @@
 Routing and sign-off of the partitions
 ======================================
 
-Both partitions now route with no router violation. Four faults stood in the way, and each
-was fixed in the flow: the scan chains' order, vias on the register files' pins, the
-distance file's read muxes in global routing, and slew behind hold cells. Figures are at
-SS with scan flops, 5% derates and 28 ps of uncertainty, from the flow's own reports unless
-sign-off is named.
+Both partitions now route with no router violation and meet setup and hold at SS and FF
+in sign-off. The scan chains' order and vias on the register files' pins stood in the way
+of routing. The distance file's read gates crowd global routing in the bank. Sign-off then
+found dead scan-output drivers, ports without buffers and slew behind hold cells. Each was
+fixed in the flow. Figures are at SS with scan flops, 5% derates and 28 ps of uncertainty,
+from the flow's own reports unless sign-off is named.
 
 Scan chain order
 ----------------
