@@ -27,9 +27,20 @@ module fakeregfile_128x64 (
     end
   end
 
-  // the design never reads and writes one word in the same cycle
+  // the design never reads and writes one word in the same cycle. the first
+  // edges after power-up are left out: the enables then come from flops in
+  // their start state, before the reset, whose minimum length is 42 cycles,
+  // has cleared them
+  int unsigned edges_since_start = 0;
+
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in) begin
+    if (edges_since_start < 8) begin
+      edges_since_start <= edges_since_start + 1;
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (edges_since_start >= 8 && ren_in && wen_in) begin
       assert (raddr_in != waddr_in)
         else $error("fakeregfile_128x64: read and write of word %0d in one cycle", raddr_in);
     end
