@@ -37,6 +37,7 @@ stage_output = $(FLOW_DIR)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter 
 stage_previous = $(if $(filter floorplan,$(2)),$(FLOW_DIR)/$(1)/synth.v,$(FLOW_DIR)/$(1)/$(previous_$(2)).odb)
 stage_extra_floorplan = $(wildcard flow/floorplan/*)
 stage_extra_power_grid = $(wildcard flow/floorplan/*)
+stage_extra_global_place = flow/common/checks.tcl
 
 synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl rtl/*.sv $(synth_sdc_$(1)) $(call partition_views,$(1))
 stage_inputs = flow/stages/$(2).tcl flow/common/setup.tcl flow/common/libraries.tcl flow/settings/$(1).tcl \
@@ -69,3 +70,33 @@ hitbuf_bank-early_views hitbuf_anyhit-early_views: %-early_views: %-place
 
 .PHONY: flow
 flow: $(foreach level,$(FLOW_LEVELS),$(level)-views)
+
+# cases of the checks in global placement
+# Each case script breaks the bank's database and the stage must stop on it with the check's
+# own verdict; the constraint case reads a broken SDC beside the bank's database.
+FLOW_CASE_DIR = $(FLOW_DIR)/cases
+FLOW_DATABASE_CASES = unconnected_supply:supplies macro_outside_die:macros macro_not_fixed:macros \
+  macro_overlap:macros macro_off_grid:macros
+
+.PHONY: flow-cases
+flow-cases: hitbuf_bank-scan_swap
+	@status=0; \
+	judge() { \
+	  if [ $$2 -ne 0 ] && grep -q "Error: .*$$3: " $(FLOW_CASE_DIR)/$$1/case.log; then \
+	    echo "caught: $$1: $$(grep -m1 "Error: .*$$3: " $(FLOW_CASE_DIR)/$$1/case.log)"; \
+	  else \
+	    echo "not caught: $$1 exited $$2"; status=1; \
+	  fi; \
+	}; \
+	for entry in $(FLOW_DATABASE_CASES); do \
+	  case=$${entry%%:*}; check=$${entry##*:}; results=$(FLOW_CASE_DIR)/$$case; \
+	  rm -rf $$results; mkdir -p $$results; \
+	  SOURCE=$(FLOW_DIR)/hitbuf_bank/scan_swap.odb RESULTS=$$results $(PNR_RUN) tests/cases/flow/$$case.tcl > $$results/make.log 2>&1 || { echo "not made: $$case"; status=1; continue; }; \
+	  result=0; \
+	  $(call stage_env,hitbuf_bank,global_place) RESULTS=$$results $(FLOW_PIN) $(PNR_RUN) flow/stages/global_place.tcl > $$results/case.log 2>&1 || result=$$?; \
+	  judge $$case $$result $$check; \
+	done; \
+	results=$(FLOW_CASE_DIR)/unmatched_constraint; rm -rf $$results; mkdir -p $$results; result=0; \
+	$(call stage_env,hitbuf_bank,global_place) $(FLOW_PIN) $(PNR_RUN) tests/cases/flow/unmatched_constraint.tcl > $$results/case.log 2>&1 || result=$$?; \
+	judge unmatched_constraint $$result constraints; \
+	exit $$status

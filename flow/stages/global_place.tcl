@@ -22,6 +22,20 @@ if {[info exists padded_masters]} {
   puts "padding: [llength $padded] masters, $padding_sites sites each side"
 }
 
+# landing checks
+source flow/common/checks.tcl
+# the constraints that the stage runs on are read last, so they stay in force
+set checked_sdcs {}
+foreach constraints [dict values $report_sdcs] {
+  if {$constraints ne $sdc} {
+    lappend checked_sdcs $constraints
+  }
+}
+lappend checked_sdcs $sdc
+check_constraints_match $checked_sdcs
+check_supplies_connected
+check_macros_legal
+
 global_placement -timing_driven {*}$place_options -density $place_density
 
 # every endpoint and port is constrained, or the stage fails
