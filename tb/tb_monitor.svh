@@ -2,6 +2,7 @@
 
   int reset_edges;
   int edges_since_reset;
+  bit scan_seen;
   bit ah_req_stalled;
   logic [AH_REQ_W-1:0] ah_req_held;
   bit ret_stalled;
@@ -90,7 +91,14 @@
   function automatic void sample_edge();
     bit activity = 0;
     if (cycle >= trace_from && cycle <= trace_to) trace_edge();
+
+    // the ports are not specified in scan shift, nor after it until a reset
+    // (Specification, Test and scan): in a netlist the chains scramble them
+    if (scan_en === 1'b1) scan_seen = 1;
+    if (scan_seen && rst_n === 1'b1) return;
+
     if (rst_n !== 1'b1) begin
+      scan_seen = 0;
       reset_edges++;
       if (reset_edges == 1) reset_seen();
       else check_quiet_outputs("while rst_n is low");
