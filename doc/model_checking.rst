@@ -144,6 +144,12 @@ either match them or be checked again.
 - An accept-and-end-search sets the pending-end bit in its commit cycle. An
   end-only update leaves no earlier than the next cycle, in a cycle without a
   commit update, lowest slot first, with the ray's ``bank_dreg`` value as t.
+  The RTL took a stricter rule afterwards: the end-only update leaves in the
+  response's own commit cycle while a committing candidate holds for one
+  cycle, so it never waits (Specification, Distance updates). The model keeps
+  the pending-end form, which allows every cycle the RTL's rule allows, so its
+  results cover the RTL's order of updates; it has not been rerun with the
+  stricter rule.
 - An end-only update repeats the last commit's t, so the updates of one ray
   do not strictly fall when an end-only update is counted. Only the commit
   updates strictly fall.
