@@ -147,9 +147,9 @@ either match them or be checked again.
   The RTL took a stricter rule afterwards: the end-only update leaves in the
   response's own commit cycle while a committing candidate holds for one
   cycle, so it never waits (Specification, Distance updates). The model keeps
-  the pending-end form, which allows every cycle the RTL's rule allows, so its
-  results cover the RTL's order of updates; it has not been rerun with the
-  stricter rule.
+  the pending-end form and has not been rerun with the RTL's rule, whose end
+  update leaves one cycle earlier than the model allows. The bench's
+  sequences dr12 and rv1 cover the RTL's rule.
 - An end-only update repeats the last commit's t, so the updates of one ray
   do not strictly fall when an end-only update is counted. Only the commit
   updates strictly fall.
