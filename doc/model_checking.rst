@@ -76,10 +76,21 @@ update port                one update per cycle
 ========================== ======================================================
 
 The pipeline has only the stalls and bypasses of the plan. Stage C holds for
-an accept that commits in the same cycle, for a full ``bank_ahq`` and for a
-non-opaque candidate with no free candidate slot. While a command waits in
-stage C, every write to its slot from either write port replaces its held
-distance, and the response path gets the same forwarding.
+a full ``bank_ahq``, for a non-opaque candidate with no free candidate slot,
+and for an opaque candidate that would commit while the response in the
+commit stage takes the update port. While a command waits in stage C, every
+write to its slot from either write port replaces its held distance, and the
+response path gets the same forwarding.
+
+The update port follows the RTL's rule. An accept that commits sends its
+commit update, with ``end = 1`` for an accept-and-end-search. An
+accept-and-end-search that does not commit sends an end-only update in the
+same cycle, with the distance that it compared against as t. A candidate of
+another ray that would commit in that cycle holds for one cycle. A candidate
+of the same ray is culled, because the end-search of this cycle counts as
+earlier. The response's candidate slot stays pending until the edge at which
+its update leaves, so the finish cannot come earlier. The model has no
+pending-end bit.
 
 The model checks:
 
@@ -88,7 +99,8 @@ The model checks:
   accept that reached the commit stage;
 - the commit updates of a ray strictly fall, and an end-only update carries
   the committed distance;
-- at most one update leaves per cycle and no end update is lost (DR-12);
+- at most one update leaves per cycle, and every accept-and-end-search sends
+  an update with ``end = 1`` in its own commit cycle (DR-12);
 - a command in stage C and a response in the commit stage always compare with
   the current ``bank_dreg`` value of their slot (DR-1);
 - a ray never finishes with a commit unwritten, a response in the response
@@ -106,19 +118,44 @@ Each run used 4 threads on the project's machine.
 =============================== ========== ============= ======== ===============
 Run                             States     Rules fired   Time     Result
 =============================== ========== ============= ======== ===============
-any-hit messages                103,560    495,412       2 s      no error
-commit pipeline                 820,934    3,382,278     54 s     no error
-late duplicate (messages)       18,165     64,903        0 s      error, expected
-pipeline, fault 1 (DR-1)        394,521    980,659       13 s     error, expected
-pipeline, fault 2 (DR-6)        55,051     88,141        1 s      error, expected
-pipeline, fault 3 (DR-12)       494,122    1,404,556     19 s     error, expected
-pipeline, fault 4 (pending end) 357,636    857,340       11 s     error, expected
+any-hit messages                103,560    495,412       1 s      no error
+commit pipeline                 795,718    3,327,150     47 s     no error
+late duplicate (messages)       3,007      8,504         0 s      error, expected
+pipeline, fault 1 (DR-1)        400,806    992,045       11 s     error, expected
+pipeline, fault 2 (DR-6)        48,647     78,856        1 s      error, expected
+pipeline, fault 3 (DR-12)       193,846    401,898       4 s      error, expected
+pipeline, fault 4 (end update)  169,213    328,396       3 s      error, expected
 =============================== ========== ============= ======== ===============
 
-Each fault variant restores one fault of the first plan and is found by the
-property named for it: fault 1 by the stale compare, fault 2 by a finish with
-a response in the read stage, fault 3 by two updates in one cycle and fault 4
-by a finish with the end update unsent.
+The states and rules of a failing run are those explored until the error, so
+they vary from run to run with the threads' order.
+
+Faults 1 to 3 restore faults of the first plan. Fault 1 lets a held command
+see only the previous cycle's commit. Fault 2 frees a candidate slot when its
+response arrives and lets the finish skip the commit write. Fault 3 holds a
+candidate only behind an accept that commits, not behind an end-only update.
+Fault 4 lets the finish ignore an accept-and-end-search in the commit stage,
+whose end update has not left yet. Each is found by the property named for
+it: fault 1 by the stale compare, fault 2 by a finish with a response in the
+read stage, fault 3 by two updates in one cycle and fault 4 by a finish with
+the end update unsent.
+
+Fault 3 at the ports of one bank, with distances 0 and 1 below tmax 2:
+
+1. Ray 1 begins. A non-opaque candidate at t = 0 takes its candidate slot and
+   its request is taken by the any-hit partition. An opaque candidate at
+   t = 0 commits, so ray 1's committed distance is 0.
+2. Ray 0 begins and sends an opaque candidate at t = 0.
+3. The answer to ray 1's request, accept-and-end-search, reaches the commit
+   stage in the cycle in which ray 0's candidate reaches stage C.
+4. The accept is not closer, so it sends an end-only update for ray 1 with
+   t = 0. Ray 0's candidate does not hold and commits, so its update falls in
+   the same cycle, and one of the two is lost at a port without a ready.
+
+Fault 4 at the ports: ray 1 begins, a non-opaque candidate at t = 0 issues a
+request, and ray 1 ends. The shader answers with accept-and-end-search. In the
+cycle in which the response is in the commit stage, the ray finishes before
+the update with ``end = 1`` has left.
 
 The commit pipeline had a liveness property (every ray can finish and the bank
 can drain). Its proof did not finish within 5 minutes, so it was removed, and
@@ -141,15 +178,14 @@ either match them or be checked again.
   candidates in stages R and C.
 - The commit's ``bank_cbuf`` write is registered and lands one cycle after the
   commit. The finish waits for it.
-- An accept-and-end-search sets the pending-end bit in its commit cycle. An
-  end-only update leaves no earlier than the next cycle, in a cycle without a
-  commit update, lowest slot first, with the ray's ``bank_dreg`` value as t.
-  The RTL took a stricter rule afterwards: the end-only update leaves in the
-  response's own commit cycle while a committing candidate holds for one
-  cycle, so it never waits (Specification, Distance updates). The model keeps
-  the pending-end form and has not been rerun with the RTL's rule, whose end
-  update leaves one cycle earlier than the model allows. The bench's
-  sequences dr12 and rv1 cover the RTL's rule.
+- An end-only update takes the update port in its response's own commit
+  cycle and never waits (Specification, Distance updates). Its t is the
+  distance that the response compared against, which the model checks equal
+  to ``bank_dreg``. The first plan set a pending-end bit instead and sent the
+  end-only update in a later cycle without a commit update. The model now
+  holds the RTL's rule only.
+- A candidate in stage C of the same ray as an accept-and-end-search in the
+  commit stage is culled in that cycle, as in the RTL. It does not hold.
 - An end-only update repeats the last commit's t, so the updates of one ray
   do not strictly fall when an end-only update is counted. Only the commit
   updates strictly fall.

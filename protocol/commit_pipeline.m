@@ -13,8 +13,10 @@ const
   -- 1 a held command sees only the previous cycle's commit (DR-1)
   -- 2 a candidate slot frees when its response arrives, and the finish
   --   does not wait for the commit write (DR-6)
-  -- 3 an end-only update goes out in the cycle it is due, port busy or not (DR-12)
-  -- 4 the finish ignores the pending-end bit
+  -- 3 a candidate holds behind an accept's commit only, not behind an
+  --   end-only update, so both take the update port (DR-12)
+  -- 4 an accept-and-end-search in the commit stage is not pending work, so
+  --   the finish ignores its unsent end update
   FAULT: 0;
 
   -- an update of a ray after its end update; off by default, see
@@ -56,7 +58,6 @@ type
   Ray: record
     state: RayState;
     end_search: boolean;
-    pending_end: boolean;
     dreg: Dist;
     hit: boolean;
     written: Dist;
@@ -65,6 +66,7 @@ type
     -- checker state
     best: Dist;
     last_update: Dist;
+    end_owed: boolean;
     end_sent: boolean;
   end;
 
@@ -145,7 +147,6 @@ procedure clear_ray(s: Slot);
 begin
   ray[s].state := FREE;
   ray[s].end_search := false;
-  ray[s].pending_end := false;
   undefine ray[s].dreg;
   ray[s].hit := false;
   undefine ray[s].written;
@@ -155,6 +156,7 @@ begin
   end;
   undefine ray[s].best;
   undefine ray[s].last_update;
+  ray[s].end_owed := false;
   ray[s].end_sent := false;
 end;
 
@@ -204,6 +206,11 @@ begin
   if FAULT = 2 then
     return ray[s].cslot[c].state = QUEUED | ray[s].cslot[c].state = WAITING;
   end;
+  if FAULT = 4 & rsp_commit.valid then
+    if rsp_commit.slot = s & rsp_commit.cslot = c & rsp_commit.kind = ACCEPT_END then
+      return false;
+    end;
+  end;
   return ray[s].cslot[c].state != IDLE;
 end;
 
@@ -213,9 +220,6 @@ begin
     return false;
   end;
   if exists c: Cslot do cslot_pending(s, c) endexists then
-    return false;
-  end;
-  if ray[s].pending_end & FAULT != 4 then
     return false;
   end;
   if cbuf_write.valid & FAULT != 2 then
@@ -238,8 +242,11 @@ begin
   else
     assert t = ray[s].dreg "end-only update does not carry the committed distance";
   end;
-  if end_flag & CHECK_END_LAST then
-    ray[s].end_sent := true;
+  if end_flag then
+    ray[s].end_owed := false;
+    if CHECK_END_LAST then
+      ray[s].end_sent := true;
+    end;
   end;
 end;
 
@@ -247,6 +254,8 @@ procedure cycle(input: Word; rsp_valid: boolean; rsp_slot: Slot; rsp_cslot: Cslo
                 rsp_kind: Kind; drain: boolean);
 var
   commit_rsp: boolean;
+  end_rsp: boolean;
+  update_rsp: boolean;
   commit_cand: boolean;
   hold_c: boolean;
   take_cslot: boolean;
@@ -262,11 +271,8 @@ var
   begin_valid: boolean;
   begin_slot: Slot;
   update_valid: boolean;
-  update_slot: Slot;
-  update_end: boolean;
-  end_rsp_pending: boolean;
-  end_only_sent: boolean;
   finish: array [Slot] of boolean;
+  owed_before: array [Slot] of boolean;
   dreg_before: array [Slot] of Dist;
 begin
   for f: Slot do
@@ -280,11 +286,13 @@ begin
   -- finish, from the state at the start of the cycle
   for f: Slot do
     finish[f] := may_finish(f);
+    owed_before[f] := ray[f].end_owed;
   end;
 
-  -- response commit stage
+  -- response commit stage. an accept-and-end-search takes the update port
+  -- in this cycle, with its commit or with an end-only update.
   commit_rsp := false;
-  end_rsp_pending := false;
+  end_rsp := false;
   if rsp_commit.valid then
     s := rsp_commit.slot;
     assert rsp_commit.held = ray[s].dreg "response compares with a stale distance";
@@ -294,10 +302,9 @@ begin
         commit_rsp := true;
       end;
     end;
-    if rsp_commit.kind = ACCEPT_END then
-      end_rsp_pending := true;
-    end;
+    end_rsp := rsp_commit.kind = ACCEPT_END;
   end;
+  update_rsp := commit_rsp | end_rsp;
 
   -- candidate stage C
   commit_cand := false;
@@ -312,11 +319,11 @@ begin
       end;
     end;
     assert compare = ray[s].dreg "candidate compares with a stale distance";
-    if ray[s].end_search then
-      -- culled
+    if ray[s].end_search | (end_rsp & rsp_commit.slot = s) then
+      -- culled, this cycle's end-search counts as earlier
     elsif stage_c.word.t < compare then
       if stage_c.word.opaque then
-        if commit_rsp then
+        if update_rsp & (FAULT != 3 | commit_rsp) then
           hold_c := true;
         else
           commit_cand := true;
@@ -359,34 +366,23 @@ begin
     end;
   end;
 
-  -- distance update port
+  -- distance update port, the response's update first
   update_valid := false;
-  end_only_sent := false;
-  if write_valid then
+  if update_rsp then
+    if commit_rsp then
+      send_update(rsp_commit.slot, rsp_commit.t, true, end_rsp);
+    else
+      send_update(rsp_commit.slot, rsp_commit.held, false, true);
+    end;
     update_valid := true;
-    update_slot := write_slot;
-    update_end := ray[write_slot].pending_end;
-    if end_rsp_pending & rsp_commit.slot = write_slot then
-      update_end := true;
-      end_rsp_pending := false;
-    end;
-    send_update(write_slot, write_t, true, update_end);
-    ray[write_slot].pending_end := false;
   end;
-  for p: Slot do
-    if ray[p].pending_end & !end_only_sent then
-      if !update_valid | FAULT = 3 then
-        -- fault 3 sends beside a commit update, which the port cannot carry
-        assert !update_valid "two updates in one cycle";
-        send_update(p, ray[p].dreg, false, true);
-        ray[p].pending_end := false;
-        update_valid := true;
-        end_only_sent := true;
-      end;
-    end;
+  if commit_cand then
+    assert !update_valid "two updates in one cycle";
+    send_update(stage_c.word.slot, stage_c.word.t, true, false);
+    update_valid := true;
   end;
-  if end_rsp_pending then
-    ray[rsp_commit.slot].pending_end := true;
+  if end_rsp then
+    assert !ray[rsp_commit.slot].end_owed "end update lost";
   end;
 
   -- commit effects at the edge
@@ -431,9 +427,9 @@ begin
   for f: Slot do
     if finish[f] then
       assert !(rsp_read.valid & rsp_read.slot = f) "finish with a response in the read stage";
+      assert !owed_before[f] "finish with the end update unsent";
       assert !(rsp_commit.valid & rsp_commit.slot = f) "finish with a response in the commit stage";
       assert !(cbuf_write.valid & cbuf_write.slot = f) "finish with a commit unwritten";
-      assert !ray[f].pending_end "finish with the end update unsent";
       if ray[f].hit then
         assert ray[f].written = ray[f].dreg "finish returns a stale record";
       else
@@ -478,6 +474,9 @@ begin
     rsp_read.t := ray[rsp_slot].cslot[rsp_cslot].t;
     undefine rsp_read.held;
     ray[rsp_slot].cslot[rsp_cslot].state := RESPONDING;
+    if rsp_kind = ACCEPT_END then
+      ray[rsp_slot].end_owed := true;
+    end;
   else
     clear_response(rsp_read);
   end;
