@@ -13,6 +13,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include checks/checks.mk
 -include protocol/model.mk
+-include doc/pictures.mk
 
 clean:
 	rm -rf $(BUILD)/*

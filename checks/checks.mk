@@ -58,3 +58,34 @@ ci-floorplan:
 	$(MAKE) --no-print-directory hitbuf_bank-place
 	$(MAKE) --no-print-directory check-floorplan LEVEL=hitbuf_bank
 	$(MAKE) --no-print-directory check-floorplan-cases
+
+# full sign-off: every level rebuilt to its views, the partitions signed off
+# before the top, then the project's own checks beside the command: the
+# floorplan and chain checks, the gate-level scan flush, and four-state runs in
+# which no control output may be unknown after reset
+SIGNOFF_DIR = $(BUILD)/signoff
+SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
+
+.PHONY: signoff signoff-own
+signoff:
+	$(MAKE) --no-print-directory flow
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level || status=1; \
+	done; \
+	for test in workload resets; do \
+	  $(MAKE) --no-print-directory bench-fourstate TEST=$$test SEED=1 > /dev/null 2>&1; \
+	  last=$$(tail -1 $(BUILD)/bench/fourstate/$${test}_1.log 2> /dev/null); \
+	  echo "four-state $$test: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
