@@ -209,9 +209,8 @@
   endtask
 
   // DR-5: four candidates, four commits, a begin, an end and a return per cycle
-  task automatic dr05();
+  task automatic dr05_window(string where);
     longint first;
-    sequence_start("dr05");
     traffic_mode = MODE_WORKLOAD;
     workload_non_opaque = 0;
     begins_on = 1;
@@ -226,13 +225,57 @@
     @(negedge clk);
     window_on = 0;
     model.expect_true(window_cand == 4 * window_cycles, cycle,
-                      $sformatf("dr05: %0d candidates in %0d cycles", window_cand, window_cycles));
+                      $sformatf("dr05, %s: %0d candidates in %0d cycles", where, window_cand, window_cycles));
     model.expect_true(window_update == 4 * window_cycles, cycle,
-                      $sformatf("dr05: %0d commits in %0d cycles", window_update, window_cycles));
+                      $sformatf("dr05, %s: %0d commits in %0d cycles", where, window_update, window_cycles));
     model.expect_true(window_ret == window_cycles, cycle,
-                      $sformatf("dr05: %0d returns in %0d cycles", window_ret, window_cycles));
+                      $sformatf("dr05, %s: %0d returns in %0d cycles", where, window_ret, window_cycles));
+  endtask
+
+  // the workload's rays leave while other rays stay open
+  task automatic dr05_stop();
+    longint start = cycle;
+    bit busy = 1;
+    begins_on = 0;
+    while (busy) begin
+      @(posedge clk);
+      busy = begin_queue.size() > 0 || ray_beg_valid || end_queue.size() > 0 || returns_waiting() > 0;
+      for (int b = 0; b < BANKS; b++) busy |= bank_feed[b].size() > 0;
+      for (int p = 0; p < PORTS; p++) busy |= !port_is_free(p);
+      if (cycle - start > 5000) begin
+        bench_fail("dr05: the workload's rays did not leave within 5000 cycles");
+        break;
+      end
+    end
+    traffic_on = 0;
+    traffic_mode = MODE_IDLE;
+    wait_cycles(20);
+  endtask
+
+  // the workload needs four slots per bank, so it runs once on the lowest
+  // slots and then on every group of four, with an open ray in every other slot
+  task automatic dr05();
+    logic [ID_W-1:0] id;
+    logic [ID_W-1:0] group [$];
+    sequence_start("dr05");
+    dr05_window("lowest slots");
     drain(20000);
     traffic_mode = MODE_IDLE;
+    for (int r = 0; r < BANKS * RAYS_PER_BANK; r++) begin_ray(T_FAR, id);
+    for (int low = 0; low < RAYS_PER_BANK; low += 4) begin
+      group.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = low; s < low + 4; s++) group.push_back({2'(b), 6'(s)});
+      end
+      foreach (group[i]) send_end(group[i]);
+      dr05_stop();
+      dr05_window($sformatf("slots %0d to %0d", low, low + 3));
+      dr05_stop();
+      begin_each(group, $sformatf("dr05, slots %0d to %0d held again", low, low + 3));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < RAYS_PER_BANK; s++) send_end({2'(b), 6'(s)});
+    end
     sequence_done("dr05");
   endtask
 
@@ -533,6 +576,43 @@
     sequence_done("dr16");
   endtask
 
+  // a candidate that does not commit never holds: ten dropped or culled
+  // candidates of one bank, one per cycle on one port, then a closer one
+  // whose update still comes within 7 cycles
+  task automatic no_hold();
+    logic [ID_W-1:0] id;
+    logic [ID_W-1:0] unused;
+    logic [31:0] t;
+    longint start;
+    sequence_start("no_hold");
+    for (int port = 0; port < PORTS; port++) begin
+      begin_ray(32'h4400_0000, id);
+      unused = {id[ID_BANK_MSB:ID_BANK_LSB], 6'(RAYS_PER_BANK - 1)};
+      wait_cycles(12);
+      for (int k = 0; k < 10; k++) begin
+        case ((k + port) % 5)
+          0: t = 32'hbf80_0000;
+          1: t = 32'h7fc0_0000;
+          2: t = 32'hff80_0000;
+          3: t = 32'h4500_0000;
+          default: t = 32'h4300_0000;
+        endcase
+        send_candidate(port, make_hit(((k + port) % 5 == 4) ? unused : id, rng.chance(50), t));
+      end
+      update_cycle.delete(id);
+      send_candidate(port, make_hit(id, 1, 32'h4300_0000));
+      wait_port_empty(port);
+      start = cand_taken_cycle[port];
+      while (!update_cycle.exists(id) && cycle - start < 100) @(posedge clk);
+      model.expect_true(update_cycle.exists(id) && update_cycle[id] - start <= 7, cycle,
+                        $sformatf("no_hold: the candidate behind ten dropped ones took %0d cycles to its update",
+                                  update_cycle.exists(id) ? update_cycle[id] - start : 100));
+      send_end(id);
+      wait_cycles(30);
+    end
+    sequence_done("no_hold");
+  endtask
+
   // rv1: a late end-of-search update and the next ray on the same ID
   task automatic rv1();
     logic [ID_W-1:0] ids [$];
@@ -656,6 +736,7 @@
     dr14();
     dr15();
     dr16();
+    no_hold();
     rv1();
     rv2();
     $display("SKIP rv3: layout finding");

@@ -150,6 +150,9 @@
     end
     if (ret_valid === 1'b1 && ret_ready) begin
       model.on_return(ret_data, cycle);
+      returns_taken++;
+      last_return_id = ret_data[HIT_ID_MSB:HIT_ID_LSB];
+      if (ret_release > 0) ret_release--;
       if (window_on) window_ret++;
       activity = 1;
     end
@@ -268,5 +271,7 @@
     rsp_taken = 0;
     req_stall_left = 0;
     ret_stall_left = 0;
+    ret_release = 0;
+    returns_taken = 0;
     bench_failures = 0;
   endfunction

@@ -5,19 +5,82 @@
   endtask
 
   // begin one ray and wait for its ID
-  task automatic begin_ray(logic [31:0] tmax, output logic [ID_W-1:0] id);
+  task automatic begin_ray(logic [31:0] tmax, output logic [ID_W-1:0] id, input string step = "");
     longint start = cycle;
     begun_ids.delete();
     begin_queue.push_back(tmax);
     while (begun_ids.size() == 0) begin
       @(posedge clk);
       if (cycle - start > 2000) begin
-        bench_fail("a begin was not taken within 2000 cycles");
+        bench_fail($sformatf("a begin was not taken within 2000 cycles%s", (step == "") ? "" : {": ", step}));
         finish_run();
       end
     end
     id = begun_ids.pop_front();
     @(negedge clk);
+  endtask
+
+  // begin rays until each listed ID is taken again; these are the only free slots
+  task automatic begin_each(logic [ID_W-1:0] expected [$], string step);
+    logic [ID_W-1:0] id;
+    int index;
+    while (expected.size() > 0) begin
+      begin_ray(T_FAR, id, step);
+      index = -1;
+      foreach (expected[i]) begin
+        if (expected[i] == id) index = i;
+      end
+      if (index < 0) begin
+        bench_fail($sformatf("%s: ID %02x offered, which holds an open ray", step, id));
+        return;
+      end
+      expected.delete(index);
+    end
+  endtask
+
+  // rays that have ended and not yet returned
+  function automatic int returns_waiting();
+    int count = 0;
+    foreach (model.rays[id, k]) begin
+      if (model.rays[id][k].ended) count++;
+    end
+    return count;
+  endfunction
+
+  // with ret_ready held, let returns go one at a time until one of this ID has left
+  task automatic release_return(logic [ID_W-1:0] id);
+    longint start = cycle;
+    longint count_at_release;
+    bit found = 0;
+    while (!found) begin
+      count_at_release = returns_taken;
+      ret_release = 1;
+      while (returns_taken == count_at_release) begin
+        @(posedge clk);
+        if (cycle - start > 2000) begin
+          bench_fail($sformatf("no return of ID %02x within 2000 cycles", id));
+          ret_release = 0;
+          return;
+        end
+      end
+      found = (last_return_id == id);
+    end
+  endtask
+
+  // every waiting return leaves, then ret_ready is held again
+  task automatic release_all_returns();
+    longint start = cycle;
+    knob_ret_ready_mode = READY_ALWAYS;
+    while (returns_waiting() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        bench_fail($sformatf("%0d returns still waiting after 2000 cycles", returns_waiting()));
+        break;
+      end
+    end
+    @(negedge clk);
+    ret_release = 0;
+    knob_ret_ready_mode = READY_HELD;
   endtask
 
   // wait until a candidate sent on a port is taken

@@ -4,6 +4,7 @@
   localparam int READY_RANDOM = 1;
   localparam int READY_TOGGLE = 2;
   localparam int READY_BURSTS = 3;
+  localparam int READY_HELD = 4;
 
   shader_request shader_waiting [$];
   shader_response shader_manual [$];
@@ -23,6 +24,11 @@
   int knob_ret_ready_percent;
   int req_stall_left;
   int ret_stall_left;
+
+  // returns still to be taken while knob_ret_ready_mode is READY_HELD
+  int ret_release;
+  longint returns_taken;
+  logic [ID_W-1:0] last_return_id;
 
   function automatic void shader_defaults();
     shader_auto = 1;
@@ -153,7 +159,8 @@
 
   function automatic void drive_sinks();
     ah_req_ready = sink_ready(knob_req_ready_mode, knob_req_ready_percent, req_stall_left);
-    ret_ready = sink_ready(knob_ret_ready_mode, knob_ret_ready_percent, ret_stall_left);
+    if (knob_ret_ready_mode == READY_HELD) ret_ready = (ret_release > 0);
+    else ret_ready = sink_ready(knob_ret_ready_mode, knob_ret_ready_percent, ret_stall_left);
   endfunction
 
   function automatic void take_request();

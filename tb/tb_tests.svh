@@ -140,6 +140,72 @@
     reg_read(REG_ERROR, value);
   endtask
 
+  // slot reuse across both halves with ret_ready held. Every slot number in
+  // turn, in a rotating bank, runs three rays while every other slot holds an
+  // open ray. The second must be offered while the first one's return waits
+  // inside the bank, behind two returns of another bank in the port
+  // registers. The third must be offered once the first one's return has left
+  // the port, while the second one's return still waits behind two more of
+  // its bank.
+  task automatic held_returns();
+    logic [ID_W-1:0] id;
+    logic [ID_W-1:0] ray;
+    logic [ID_W-1:0] first_other;
+    logic [ID_W-1:0] second_other;
+    logic [ID_W-1:0] first_plug;
+    logic [ID_W-1:0] second_plug;
+    logic [ID_W-1:0] wanted [$];
+    int bank;
+    traversal_defaults();
+    shader_defaults();
+    for (int r = 0; r < BANKS * RAYS_PER_BANK; r++) begin_ray(T_FAR, id);
+    knob_ret_ready_mode = READY_HELD;
+    ret_release = 0;
+    for (int slot = 0; slot < RAYS_PER_BANK; slot++) begin
+      bank = slot % BANKS;
+      ray = {2'(bank), 6'(slot)};
+      first_other = {2'(bank), 6'((slot + 1) % RAYS_PER_BANK)};
+      second_other = {2'(bank), 6'((slot + 2) % RAYS_PER_BANK)};
+      first_plug = {2'((bank + 2) % BANKS), 6'(RAYS_PER_BANK - 2)};
+      second_plug = {2'((bank + 2) % BANKS), 6'(RAYS_PER_BANK - 1)};
+
+      // two returns fill the port registers
+      send_end(first_plug);
+      send_end(second_plug);
+      wait_cycles(30);
+      wanted = {first_plug, second_plug};
+      begin_each(wanted, "rays after the two held returns");
+
+      // first ray: a hit, held inside its bank
+      send_candidate(0, make_hit(ray, 1, T_FAR - 32'h0010_0000));
+      send_end(ray);
+      wait_cycles(30);
+      wanted = {ray};
+      begin_each(wanted, $sformatf("slot %02x, its next ray while the older return waits", ray));
+
+      // two more returns of the bank, then the second ray's hit
+      send_candidate(1, make_hit(first_other, 1, T_FAR - 32'h0020_0000));
+      send_end(first_other);
+      wait_cycles(20);
+      send_end(second_other);
+      wait_cycles(20);
+      send_candidate(2, make_hit(ray, 1, T_FAR - 32'h0030_0000));
+      send_end(ray);
+      wait_cycles(30);
+
+      // the first ray's return leaves; the slot comes back, the third ray stays open
+      release_return(ray);
+      wanted = {ray, first_other, second_other};
+      begin_each(wanted, $sformatf("slot %02x, once its older return has left", ray));
+      release_all_returns();
+    end
+    knob_ret_ready_mode = READY_ALWAYS;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < RAYS_PER_BANK; s++) send_end({2'(b), 6'(s)});
+    end
+    settle_and_check(20000);
+  endtask
+
   // back-pressure on both outputs and gaps on every input
   task automatic test_backpressure();
     reset_all();
@@ -159,6 +225,7 @@
       run_random(2500);
       settle_and_check(40000);
     end
+    held_returns();
   endtask
 
   task automatic run_test();
