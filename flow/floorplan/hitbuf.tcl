@@ -34,16 +34,20 @@ set y1 [expr {$middle_y + $anyhit_height + $row_channel}]
 set y0 [expr {$y1 + $bank_height + $row_channel}]
 
 # partitions
-# Positions snap to the tracks of the partitions' pins: 0.432 um in x (M3, M5 and sites) and
-# 0.048 um in y (M4). A mirrored bank snaps its top edge instead, where its pin tracks start.
+# Positions snap to the tracks of the partitions' pins: 0.432 um in x (M3, M5 and sites). In y
+# a partition's side pins alternate between M4 (0.048 um) and M6 (0.064 um); placed as built at a
+# multiple of both (0.192 um), both layers are on the top's tracks. Mirrored about x, a pin that
+# stood at a track's offset from the grid lands at twice that offset, and no height puts both
+# layers on track: a mirrored bank snaps its top edge so that its M4 pins are on track, and the
+# top's M6 tracks are shifted over its height (hitbuf_pins.tcl, once the tracks are laid).
 proc place_partition {name x y orientation} {
   set inst [[ord::get_db_block] findInst $name]
   set height [expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
   set x [snap_down $x $::block_step_x]
   if {$orientation eq "MX"} {
-    set y [expr {[snap_down [expr {$y + $height}] 0.048] - $height}]
+    set y [expr {[snap_down [expr {$y + $height - 0.024}] 0.048] + 0.024 - $height}]
   } else {
-    set y [snap_down $y 0.048]
+    set y [snap_down $y 0.192]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
