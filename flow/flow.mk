@@ -31,13 +31,15 @@ synth_sdc_hitbuf = constraints/hitbuf_revb.sdc
 
 # the top reads its partitions' views
 partitions_hitbuf = hitbuf_bank hitbuf_anyhit
-partition_views = $(foreach p,$(partitions_$(1)),$(wildcard $(FLOW_DIR)/$(p)/views/$(p).lef $(FLOW_DIR)/$(p)/views/$(p)_*.lib))
+partition_views = $(foreach p,$(partitions_$(1)),$(wildcard $(FLOW_DIR)/$(p)/views/$(p).lef $(FLOW_DIR)/$(p)/views/$(p)_fast.lib $(FLOW_DIR)/$(p)/views/$(p)_slow.lib))
 
 stage_output = $(FLOW_DIR)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1).lef,$(2).odb))
 stage_previous = $(if $(filter floorplan,$(2)),$(FLOW_DIR)/$(1)/synth.v,$(FLOW_DIR)/$(1)/$(previous_$(2)).odb)
 stage_extra_floorplan = $(wildcard flow/floorplan/*)
 stage_extra_power_grid = $(wildcard flow/floorplan/*)
 stage_extra_global_place = flow/common/checks.tcl
+stage_extra_cts = flow/common/regions.tcl flow/floorplan/groups.tcl
+stage_extra_global_route = flow/common/regions.tcl flow/floorplan/groups.tcl
 
 synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl rtl/*.sv $(synth_sdc_$(1)) $(call partition_views,$(1))
 stage_inputs = flow/stages/$(2).tcl flow/common/setup.tcl flow/common/libraries.tcl flow/settings/$(1).tcl \
@@ -48,7 +50,7 @@ synth_command = $(call stage_env,$(1),synth) SDC=$(synth_sdc_$(1)) $(FLOW_PIN) $
 layout_command = $(call stage_env,$(1),$(2)) $(FLOW_PIN) $(PNR_RUN) flow/stages/$(2).tcl > $(FLOW_DIR)/$(1)/logs/$(2).log 2>&1
 picture_command = $(call stage_env,$(1),$(2)) $(PICTURE_RUN) flow/common/picture.tcl > $(FLOW_DIR)/$(1)/logs/$(2)_picture.log 2>&1
 views_command = $(call stage_env,$(1),views) VIEW_CORNER=$(2) $(FLOW_PIN) $(PNR_RUN) flow/stages/views.tcl > $(FLOW_DIR)/$(1)/logs/views_$(2).log 2>&1
-all_views_command = $(call views_command,$(1),slow) && $(call views_command,$(1),fast) && $(call layout_command,$(1),views)
+all_views_command = $(call views_command,$(1),slow) && $(call views_command,$(1),fast) && $(call views_command,$(1),typical) && $(call layout_command,$(1),views)
 stage_command = $(if $(filter synth,$(2)),$(call synth_command,$(1)),$(if $(filter views,$(2)),$(call all_views_command,$(1)),$(call layout_command,$(1),$(2)) && $(call picture_command,$(1),$(2))))
 
 define level_stage
@@ -99,4 +101,17 @@ flow-cases: hitbuf_bank-scan_swap
 	results=$(FLOW_CASE_DIR)/unmatched_constraint; rm -rf $$results; mkdir -p $$results; result=0; \
 	$(call stage_env,hitbuf_bank,global_place) $(FLOW_PIN) $(PNR_RUN) tests/cases/flow/unmatched_constraint.tcl > $$results/case.log 2>&1 || result=$$?; \
 	judge unmatched_constraint $$result constraints; \
+	exit $$status
+
+# flat timing of the whole hierarchy, from every level's final netlist and parasitics
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLOW_DIR)/hitbuf/reports
+	@status=0; \
+	for corner in slow fast; do \
+	  report=$(FLOW_DIR)/hitbuf/reports/flat_timing_$$corner.txt; \
+	  FLAT_CORNER=$$corner $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
+	  grep -E '^(pass|MISS|level|all|top|u_|pin|spread|parasitics|flat timing)' $$report; \
+	  grep -q '^flat timing: pass' $$report || status=1; \
+	done; \
 	exit $$status

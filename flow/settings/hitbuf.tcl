@@ -21,7 +21,21 @@ set scan_chain_limit 1600
 # 110 ps at the register port's clock gates
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_max_skew 40
+# The builder asks for about 77 ps to balance the top against the partitions' insertion delays.
+# Under 40 ps, a limit it could not reach, it left the top's registers 126 ps apart in flat timing,
+# against 105 ps at 80.
+set clock_max_skew 80
+
+# Sign-off holds register clock pins to 60 ps of slew at the typical corner. The tree is built to
+# that limit at the slow corner, which leaves the typical one a margin.
+set clock_sink_slew 60
+
+# clock gates this far from their driver get a buffer of their own
+set clock_gate_reach 40
+
+# the any-hit partition's own tree is about 50 ps shorter than a bank's
+set partition_clock_delays {hitbuf_anyhit 1}
+set partition_clock_buffer BUFx4_ASAP7_75t_R
 
 # hold repair keeps 10 ps in hand, as in the partitions
 set hold_margin 10

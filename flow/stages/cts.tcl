@@ -1,12 +1,96 @@
 set corners {slow fast}
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/common/regions.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # clock wires are estimated on M5, where the tree's trunks run, not by the platform's mean figure
 set_wire_rc -clock -layer M5
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# Levels that set clock_sink_slew build the tree to that slew at register clock pins, at the slow corner.
+set tree_options {}
+if {[info exists clock_sink_slew]} {
+  lappend tree_options -max_sink_slew $clock_sink_slew
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$tree_options
+
+# clock buffers join the region of their registers before legalization
+join_clock_buffers
+
+# clock gates far from their driver
+# The tree can hang a clock gate on a wide net near the root: the register port's gates in the
+# south channel sat 49 um from the root buffer of reg_clk. Levels that set clock_gate_reach give
+# each group of gates further than that from their driver a buffer of their own beside them.
+if {[info exists clock_gate_reach]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far_gates {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set clock_pin [get_pins [get_full_name $gate]/CLK]
+    set net [get_nets -of_objects $clock_pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set gate_location [[$block findInst [get_full_name $gate]] getLocation]
+    set driver_location [[$block findInst [get_full_name [get_property $driver instance]]] getLocation]
+    set distance [expr {(abs([lindex $gate_location 0] - [lindex $driver_location 0]) \
+      + abs([lindex $gate_location 1] - [lindex $driver_location 1])) / double($dbu)}]
+    if {$distance > $clock_gate_reach} {
+      dict lappend far_gates [get_full_name $net] [list [get_full_name $clock_pin] $gate_location]
+      puts [format "clock gates: [get_full_name $gate] is %.1f um from its driver" $distance]
+    }
+  }
+  dict for {net gates} $far_gates {
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach gate $gates {
+      lassign $gate pin location
+      lappend pins $pin
+      incr x_sum [lindex $location 0]
+      incr y_sum [lindex $location 1]
+    }
+    set x [expr {double($x_sum) / [llength $gates] / $dbu}]
+    set y [expr {double($y_sum) / [llength $gates] / $dbu}]
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name clkgate_buf -net_name clkgate_net]
+
+    # the buffer joins its gates' region, which legalization would else push it out of
+    set group [[$block findInst [get_full_name [get_property [get_pins [lindex $pins 0]] instance]]] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst [$block findInst [get_full_name $buffer]]
+    }
+    puts "clock gates: [llength $gates] on $net get a buffer at [format {%.1f %.1f} $x $y] um"
+  }
+}
+
+# delay before the partitions' clock pins
+# The tree builder balances a partition's clk pin by one insertion delay from its timing model, and
+# leaves the any-hit partition's registers, whose own tree is about 50 ps shorter than a bank's,
+# ahead of the banks'. Levels that set partition_clock_delays put that many buffers, by master,
+# right before each partition's clock pin.
+if {[info exists partition_clock_delays]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $partition_clock_delays $master]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+    if {[llength $clock_pin] != 1} {
+      error "[$inst getName] has [llength $clock_pin] clock pins"
+    }
+    set box [[$inst findITerm [get_property $clock_pin name]] getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+      [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    set load $clock_pin
+    for {set count 0} {$count < [dict get $partition_clock_delays $master]} {incr count} {
+      set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $load -location $location \
+        -buffer_name clkdelay_buf -net_name clkdelay_net]
+      set load [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+    puts "partition clock: [dict get $partition_clock_delays $master] buffers before [get_full_name $clock_pin]"
+  }
+}
 
 # budgets count from the tree from here on
 set ::clock_tree_built 1
@@ -21,6 +105,7 @@ repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+join_new_gates
 detailed_placement
 
 set placement_failed [catch {check_placement -verbose -report_file_name $results/reports/cts_check.txt} placement_error]

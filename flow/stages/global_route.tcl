@@ -1,6 +1,7 @@
 set corners {slow fast}
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/common/regions.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -32,6 +33,7 @@ if {[info exists repair_after_hold] && $repair_after_hold} {
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
 }
+join_new_gates
 detailed_placement
 global_route -end_incremental
 

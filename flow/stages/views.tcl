@@ -20,17 +20,42 @@ if {[info exists ::env(VIEW_CORNER)]} {
   close $full_sdc
 }
 
-source flow/common/setup.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# Sign-off names each view by its library's corner, the flow by its own corner name.
+set corner_names {slow SS typical TT fast FF}
 
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
-  if {$previous_stage in {route finish}} {
-    extract_parasitics -for_timing
-  } else {
-    estimate_parasitics -placement
+# typical view
+# The flow defines no typical corner, so this session reads the typical cell libraries and the
+# partitions' typical views itself; the register file has one view for every corner.
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "typical"} {
+  set level $::env(LEVEL)
+  source flow/common/libraries.tcl
+  source flow/settings/$level.tcl
+  foreach lib $corner_libs(SS) {
+    read_liberty [string map {_SS_ _TT_} $lib]
   }
-  write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+  foreach partition $partitions {
+    read_liberty build/flow/$partition/views/${partition}_TT.lib
+  }
+  read_db $::env(RESULTS)/finish.odb
+  read_sdc $view_sdc
+  source $platform_dir/setRC.tcl
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
+  write_timing_model -library_name ${level}_TT -cell_name $level $view_dir/${level}_TT.lib
 } else {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  source flow/common/setup.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+  if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+    if {$previous_stage in {route finish}} {
+      extract_parasitics -for_timing
+    } else {
+      estimate_parasitics -placement
+    }
+    write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+    file copy -force $view_dir/${level}_$corner.lib $view_dir/${level}_[dict get $corner_names $corner].lib
+  } else {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  }
 }
