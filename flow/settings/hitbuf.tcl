@@ -41,6 +41,9 @@ set partition_clock_buffer BUFx4_ASAP7_75t_R
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# ports that repair leaves wired straight to a gate get a buffer at global routing
+set port_buffer BUFx4_ASAP7_75t_R
+
 # clock nets that reach no register stay on M4 and up, where trunks run
 set min_clock_routing_layer M4
 

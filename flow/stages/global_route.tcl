@@ -14,6 +14,50 @@ estimate_parasitics -global_routing
 report_stage _before_repair
 
 global_route -start_incremental
+
+# ports wired straight to a gate
+# Sign-off wants a buffer at every port. Repair buffers the top's long port nets, but left
+# reg_rst_n wired straight to its gate and flop. Levels that set port_buffer give each such port
+# a buffer beside it, in the region of its loads, before timing is repaired around it.
+if {[info exists port_buffer]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set bare 0
+    set groups {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+      if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+        set bare 1
+      }
+      set group [[$iterm getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr groups [$group getName]
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$port getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+      [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buf -net_name port_net]
+    if {[dict size $groups] == 1} {
+      [$block findGroup [lindex [dict keys $groups] 0]] addInst [$block findInst [get_full_name $buffer]]
+    }
+    puts "port buffer: [$port getName] gets [get_full_name $buffer]"
+  }
+}
+
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -37,6 +37,7 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "typical"} {
     read_liberty build/flow/$partition/views/${partition}_TT.lib
   }
   read_db $::env(RESULTS)/finish.odb
+  set ::clock_tree_built 1
   read_sdc $view_sdc
   source $platform_dir/setRC.tcl
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
