@@ -74,10 +74,15 @@ Channels
 --------
 
 A channel is a gap between two partitions, or between a partition and the die edge. Partition
-positions snap to the tracks of their pins: 0.432 um in x (M3, M5 and the sites) and 0.048 um
-in y (M4). The side channels are therefore 27 steps of 0.432 um, 11.664 um, and the row
-channels 11.46 to 11.51 um. The east channel beside the any-hit partition is 11.934 um, since
-the partition's west edge snaps up.
+positions snap to the tracks of their pins: 0.432 um in x (M3, M5 and the sites). A bank's side
+pins alternate between M4 (pitch 0.048 um) and M6 (pitch 0.064 um), so a partition placed as
+built snaps to 0.192 um in y, where both layers are on the top's tracks. A pin mirrored about x
+lands at twice its offset from the grid, and no height puts both layers of banks 2 and 3 on
+track. Their top edges snap so that their M4 pins are on track, and over their height the top's
+M6 tracks take the offset of their mirrored M6 pins. The distance-update ports beside them keep
+to M4. The side channels are 27 steps of 0.432 um, 11.664 um, and the row channels 11.46 to
+11.51 um. The east channel beside the any-hit partition is 11.934 um, since the partition's
+west edge snaps up.
 
 Channels hold repeaters, pipeline flops and wires. Two units of the top stand in them by plan:
 the return unit in the east channel at mid-height and the register port in the south channel.
@@ -87,7 +92,9 @@ row's south channel to its north one, the register port the south channel. Synth
 registers after their unit but not the gates between them, so each gate joins the region of the
 registers it connects to (``flow/floorplan/groups.tcl``). A clock gate joins the region of
 the registers that it gates, so that its leaf net stays in the unit. The distance-update output
-flops stay free, to sit beside their ports.
+flops stay free, to sit beside their ports. A cell outside a region's group may not sit inside
+the region, so the clock tree's buffers whose loads all lie in one region join it, and the gates
+that repair rebuilds join the region of most of their neighbours (``flow/common/regions.tcl``).
 
 Banks
 -----
@@ -424,6 +431,10 @@ whole height at every flop.
      - clock gates in their registers' regions, chains band by band
      - 1 track short, where the south channel meets bank 3 beside the middle band
      - not run
+   * - ``hitbuf``
+     - partition pins on tracks, clock buffers in their loads' regions
+     - 1 gcell edge 1 track over the adjusted capacity, with free tracks
+     - 0 violations
    * - ``hitbuf_bank``
      - chains ordered by x
      - overflow 3,115 tracks after repair
