@@ -493,7 +493,7 @@
     sequence_done("dr12");
   endtask
 
-  // DR-13: scan enable high for a while: no macro access, normal function after a reset
+  // DR-13: scan enable high for a while: no macro access, normal function after both resets
   task automatic dr13();
     sequence_start("dr13");
     traversal_defaults();
@@ -508,7 +508,10 @@
     end
     scan_en = 0;
     scan_in = 0;
-    pulse_rst(reset_min_cycles());
+    fork
+      pulse_rst(reset_min_cycles());
+      pulse_reg_rst(5);
+    join
     wait_cycles(4);
     run_random(600);
     traffic_mode = MODE_RANDOM;

@@ -10,13 +10,17 @@
   logic ack_before;
   int reg_reset_edges;
   bit reg_traffic_quiet;
+  bit reg_scan_seen;
 
   // acknowledge checks at every rising edge of reg_clk
   always @(posedge reg_clk) begin
+    // the port is not specified in scan shift, nor after it until reg_rst_n
+    if (scan_en === 1'b1) reg_scan_seen = 1;
     if (reg_rst_n !== 1'b1) begin
+      reg_scan_seen = 0;
       reg_reset_edges++;
       if (reg_reset_edges >= 2 && rp_ack !== 1'b0) bench_fail("rp_ack is not 0 while reg_rst_n is low");
-    end else begin
+    end else if (!reg_scan_seen) begin
       reg_reset_edges = 0;
       if ($isunknown(rp_ack)) bench_fail("rp_ack is unknown after reset");
       if (rp_ack === 1'b1 && ack_before !== 1'b1) begin
