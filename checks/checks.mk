@@ -41,6 +41,7 @@ ci-bench:
 
 ci-flow:
 	$(MAKE) --no-print-directory hitbuf_bank-global_place
+	$(MAKE) --no-print-directory flow-cases
 
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-hitbuf_bank

@@ -1,4 +1,7 @@
-include = "signoff/hitbuf.limits.toml"
+# the bump feed points come from the top's power-grid stage, which writes them
+# to build/flow/hitbuf/reports/power_sources.toml; the committed copy is held
+# to that file by [[rebuilt]]
+include = ["signoff/hitbuf.limits.toml", "signoff/hitbuf_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -86,6 +89,30 @@ name = "rp_*"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# register port crossings between reg_clk and clk (Specification, Clocks,
+# modes and resets): the request and its acknowledge pass two-flop
+# synchronisers; address, write data and read data are held words that the
+# synchronised handshake qualifies
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.done", "u_csr.u_reg_port.request"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_hold"]
+to = ["u_csr.u_reg_port.rp_rdata"]
+reason = "read data held on the clk side until the reg_clk side has seen the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_reg_port.held_wdata", "u_csr.u_reg_port.held_addr", "u_csr.u_reg_port.held_we"]
+reason = "address, write data and direction held on the reg_clk side while the synchronised request is high"
+
+[[rebuilt]]
+committed = "signoff/hitbuf_power.toml"
+built = "build/flow/hitbuf/reports/power_sources.toml"
 
 [[macro]]
 name = "fakeregfile_128x64"
