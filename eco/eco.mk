@@ -35,4 +35,4 @@ eco-equiv:
 	mkdir -p $(ECO_DIR)/flow/hitbuf
 	cp $(ECO_DIR)/final.odb $(ECO_DIR)/flow/hitbuf/eco.odb
 	cp -r $(FLOW_DIR)/hitbuf/synth_hints $(ECO_DIR)/flow/hitbuf/synth_hints
-	$(MAKE) equiv-hitbuf FLOW_DIR=$(ECO_DIR)/flow EQUIV_STAGE=eco EQUIV_DIR=$(ECO_DIR)/equiv
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv-hitbuf FLOW_DIR=$(ECO_DIR)/flow EQUIV_STAGE=eco EQUIV_DIR=$(ECO_DIR)/equiv
