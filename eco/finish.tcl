@@ -1,5 +1,7 @@
 set eco_source repair
 source eco/setup.tcl
+source flow/common/report.tcl
+set stage eco_finish
 
 # fill, as the flow's finish stage lays it
 set fill_cells {}
@@ -17,6 +19,7 @@ detailed_route -check_only -output_drc $results/reports/finish_drc.rpt \
 set violations [detailed_route_num_drvs]
 
 extract_parasitics -for_timing
+report_stage
 write_timing_summary $results/reports/finish_timing.txt
 report_checks -path_delay max -group_path_count 50 -format end > $results/reports/finish_ends.txt
 report_checks -path_delay min -group_path_count 50 -format end > $results/reports/finish_hold_ends.txt
