@@ -61,3 +61,4 @@ hitbuf_bank,finish,18.6,0,7.9,515,0,3209,194b8c0,2026-12-23
 hitbuf_anyhit,finish,13.9,0,11.0,0,0,1243,28ca706,2026-12-23
 hitbuf_bank,finish,19.6,0,8.4,515,0,3209,28ca706,2026-12-23
 hitbuf,finish,26.3,0,6.2,1,0,4194,1bda08f,2026-12-24
+hitbuf,eco,26.3,0,8.5,,0,4154,6715238,2026-12-24
