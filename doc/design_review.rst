@@ -104,7 +104,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Floorplan
      - global-route congestion of the any-hit partition and of the top,
        with their layout pictures
-     - open: any-hit global route 0 overflow; top global route 1 track over (run record "Top routing and clock tree")
+     - any-hit global route 0 overflow; top global route 1 track over on one M3 gcell edge, detailed routing 0 violations (top sign-off, layouts of commit 1bda08f)
    * - DR-10
      - IR drop reads near 2.7% at the top alone with one source per bump,
        and nothing is split between levels.
@@ -113,7 +113,7 @@ A row stays open until its run shows the fix. The state names the run.
        levels as revised by SR-3.
      - Specification, Power grid and IR drop
      - signoff ir of each level, and the project's sum across levels
-     - open: grid estimates 0.54% and 0.64% bank, 0.29% and 0.28% any-hit, 0.94% and 0.99% top (Floorplan, Power grid); signoff ir not yet run
+     - sign-off ir: bank 0.22%, any-hit 0.13% (SIGNOFF PASS runs of both partitions); top: see the README
    * - DR-11
      - With an obstruction on every third M7 track no M7 strap fits, so the
        top's grid cannot join M8 to the partitions' M6 straps.
@@ -123,7 +123,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Floorplan
      - signoff grid and drc of the top, and the project's check of the
        reserved bands
-     - open: top grid built with M7 straps in the free width; signoff grid and drc of the top not yet run
+     - passes: grid and drc of the top in sign-off (layouts of commit 1bda08f)
    * - DR-12
      - An end-only update and another commit's update fall in one cycle on
        a port without a ready, and one is lost.
@@ -142,7 +142,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Scan
      - the project's scan shift simulation through every chain, with the
        macro model
-     - open: the bench's dr13 passes at RTL; the gate-level chain flush is not yet written
+     - passes: make scan-flush shifts all 22 chains of the top and its partitions with every macro enable held at 0
    * - DR-14
      - The ID chosen a cycle ahead can exceed a lowered limit, and a slot at
        or above ``RAYS_PER_BANK`` indexes past ``bank_dreg``.
@@ -182,7 +182,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Hold buffers are counted apart in placed-cell figures.
      - Specification, Sizes
      - placed-cell report of each level
-     - open: placed cells in the run table; final counts await routing
+     - placed cells in sign-off: top 29,294, bank 19,810, any-hit 7,533; 116,067 over all levels
    * - DR-19
      - A bank ready taken from the stage C decision takes about 770 ps at
        SS.
@@ -191,7 +191,7 @@ A row stays open until its run shows the fix. The state names the run.
        flop.
      - Specification, Bank units
      - signoff timing of the bank
-     - shown at placement: bank +37.6 ps placed at SS (run table); signoff timing of the bank not yet run
+     - passes: bank sign-off slack +26.7 ps setup, +8.8 ps hold (SIGNOFF PASS)
    * - SR-1
      - A delayed end-of-search update stops the next ray that takes the same
        ID.
@@ -216,7 +216,7 @@ A row stays open until its run shows the fix. The state names the run.
        apart.
      - Specification, Power grid and IR drop
      - signoff ir of each level, and the project's sum across levels
-     - open: per-rail estimates as DR-10; signoff ir not yet run
+     - partitions pass at 0.22% and 0.13% against 0.75%; top: see the README
    * - SR-4
      - After a core reset a late any-hit response matches a new request's
        tag.

@@ -1,4 +1,26 @@
 name,figure,value
+hitbuf,bench_ahreq_per_cycle,1
+hitbuf,bench_ahrsp_per_cycle,1
+hitbuf,bench_cand_per_cycle,4
+hitbuf,bench_commit_per_cycle,4
+hitbuf,bench_dupd_latency_cycles,6
+hitbuf,bench_phase2_cand_per_cycle,2
+hitbuf,bench_random_cand_per_cycle,2.95
+hitbuf,bench_random_commit_per_cycle,2.94
+hitbuf,bench_ret_per_cycle,1
+hitbuf,cell_area_um2,4193.97
+hitbuf,core_area_um2,58800.6
+hitbuf,die_area_um2,59336.4
+hitbuf,excepted_endpoints,1632
+hitbuf,exceptions,6
+hitbuf,hold_slack_ns,0.004374
+hitbuf,max_delays_ns,0.937
+hitbuf,period_ns,0.937
+hitbuf,power_mw,179.208
+hitbuf,setup_slack_ns,0.034627
+hitbuf,synth_cells,16867
+hitbuf,timed_endpoints,22442
+hitbuf,wire_length_um,368340
 hitbuf_anyhit,bench_ahreq_per_cycle,1
 hitbuf_anyhit,bench_ahrsp_per_cycle,1
 hitbuf_anyhit,bench_cand_per_cycle,4
