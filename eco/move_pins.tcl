@@ -21,6 +21,9 @@ set repeaters {}
 foreach port_name $any_hit_ports {
   set net [[$block findBTerm $port_name] getNet]
   set port_buffer [[lindex [$net getITerms] 0] getInst]
+  if {[llength [$net getITerms]] != 1 || ![is_buffer $port_buffer]} {
+    error "$port_name has no buffer of its own beside it"
+  }
   lappend port_buffers $port_buffer
   set inst $port_buffer
   while {1} {
