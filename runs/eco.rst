@@ -77,7 +77,8 @@ Sign-off checks
 ---------------
 
 ``signoff run signoff/hitbuf_revb.toml --only frozen,sdc,constrained,exceptions,routing``
-and ``--only slack``, each with its own output folder under ``build/eco/``:
+then ``--only slack`` and ``--only electrical,clocks``, each with its own output folder under
+``build/eco/``:
 
 =========== ======= ========================================================
 check       result  figures
@@ -88,6 +89,8 @@ sdc         pass    21 of 21, rev B input delays on ``cand*`` and ``ah_rsp_*``
 constrained pass    19 of 19
 exceptions  pass    3 of 3
 slack       pass    36 of 36
+electrical  pass    13 of 13, 0 slew or load over, a buffer at every port
+clocks      pass    16 of 16, port skew at SS 31.3 ps (limit 46.9), TT clock slew 26.0 ps
 =========== ======= ========================================================
 
 Equivalence
@@ -101,6 +104,6 @@ Not run
 -------
 
 The other sign-off checks of rev B were not run: bench, gatesim, crossings, placement,
-grid, antenna, ir, drc, lvs, parasitics, electrical, clocks and the rest. Flat timing
-across the hierarchy with the ECO's netlist was not run. The rev B hand-off views (LEF,
+grid, antenna, ir, drc, lvs, parasitics and the rest. Flat timing across the hierarchy
+with the ECO's netlist was not run. The rev B hand-off views (LEF,
 Liberty) are not written by the ECO.
