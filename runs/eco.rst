@@ -98,7 +98,10 @@ Equivalence
 
 ``make eco-equiv`` runs the top's equivalence recipe on the ECO's database. The ECO's
 netlist was proved equal to the frozen RTL in 14 s, with ``scan_en`` held at 0 and the
-partitions compared at their pins.
+partitions compared at their pins. Sign-off's ``equiv`` also passes against the rev A
+synthesized netlist: 4542 of 4542 registers' next states, 498 of 498 outputs and 1501 of
+1501 partition inputs. Its ``antenna`` check is not applicable, since the kit has no
+antenna rules.
 
 Not run
 -------
