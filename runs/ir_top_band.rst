@@ -1,0 +1,99 @@
+Top IR drop under the middle M7 band
+====================================
+
+The top's sign-off on the layouts of commit 1bda08f failed ir, fed at the 198 bump points a
+rail of ``signoff/hitbuf_power.toml``:
+
+.. code-block:: text
+
+   fail drop/VDD: 3.2759 % (at most 1.75), 22.9 mV at u_bank3 (99.441, 34.916)
+   fail drop/VSS: 3.2607 %, 22.8 mV at u_bank0 (99.441, 261.796)
+
+An earlier run of ir alone, with a copy of the configuration and the same bump points, had read
+0.30% and 0.33%. Its script gave the five partitions 0.0 W, and its total power was 8.94 mW,
+the top's own cells alone. The sign-off run counts each partition with its own run's power (a
+bank 40.6 mW, the any-hit partition 7.7 mW) and reads 179 mW. The partitions' own sign-off runs
+were being redone while that copy ran (their reports date from 01:34 and 01:38, the copy from
+01:18 to 01:24), which is the likely reason it found no power for them. ``build/ir/try0``, ir
+alone on the same layout with ``signoff/hitbuf.toml``, reads 3.28% and 179 mW again. Both runs
+measure against 0.7 V, the typical corner.
+
+Where the drop builds up
+------------------------
+
+The reported place is not a hot spot of the grid. It is the node at which the analysis takes a
+partition's current: each of the partition's M6 supply straps gets it at the point nearest the
+partition's centre. Every bank is centred on the die, so that point lies on the centre line, in
+the middle of the middle band, where the top has no M7. The current then runs sideways in the
+bank's M6 strap (0.544 um, 0.70 ohm/um) to the nearest M7 strap of its net. From
+``ir/VDD.current.csv`` of bank 3, on the strap at y = 16.196 um:
+
+.. list-table:: VDD drop of bank 3, sign-off layout
+   :header-rows: 1
+
+   * - path
+     - length, um
+     - current, mA
+     - drop, mV
+   * - M6, west to the M7 strap at 87.349 um
+     - 12.09
+     - 1.97
+     - 16.7
+   * - M6, east to the M7 strap at 113.833 um
+     - 14.39
+     - 2.11
+     - 21.2
+   * - bumps to the west M7 strap (M9, M8, M7 and vias)
+     -
+     -
+     - 6.2
+   * - bumps to the east M7 strap
+     -
+     -
+     - 1.7
+
+A column of M7 straps started with a ground strap 0.5 um east of a band and ended with a power
+strap 1.044 um west of it, so each net had one near side and one far side (14.4 um for VDD,
+14.9 um for VSS). A bank has 16 straps a net, 3.6 mA each on average. Even with both nets 0.5 um
+outside the band and no drop above M6, the two M6 halves in parallel (4.0 ohm) drop 14.6 mV,
+2.1% of 0.7 V, against the top's 1.75% (12.25 mV). The top's grid cannot reach its share alone.
+
+Trials
+------
+
+.. list-table:: ir alone, fed at the same bump points (``build/ir``)
+   :header-rows: 1
+
+   * - run
+     - top grid
+     - VDD
+     - VSS
+     - router violations
+   * - try0
+     - as signed off
+     - 3.28%
+     - 3.26%
+     - 0
+   * - try2
+     - both nets 0.5 and 1.344 um from every band edge, columns pitched again
+     - 3.03%
+     - 3.02%
+     - 4
+   * - try3
+     - as signed off, and a strap of the other net 0.3 um beside each band's outer strap
+     - 3.06%
+     - 3.06%
+     - 0
+
+In try2 a power strap of the new pitch stood over the any-hit partition's west edge, and the
+router left 4 markers on M6 there. Try3 keeps every strap of the columns where it was and adds
+one strap a net beside each band, so VDD reaches the middle band at 12.09 and 12.39 um from the
+centre line and VSS at 11.55 and 12.94 um. It is kept. The top was placed and routed again from
+the power grid on (1 min 37 s on four threads): setup +38.0 ps, hold +6.0 ps, 0 router
+violations, cell area 4,269.5 um2 (was +26.3 ps, +6.2 ps, 0 and 4,194 um2). The bumps did not
+move, so ``signoff/hitbuf_power.toml`` is unchanged.
+
+Not checked: drc, lvs and the rest of sign-off on the new grid. ir stays open at 3.06%. The
+drop left is in the banks' M6 straps; half their pitch would halve the current a strap
+carries, which is a change to both partitions' grids, or else a different split of the 2.5%
+between the levels.
