@@ -77,8 +77,8 @@ Sign-off checks
 ---------------
 
 ``signoff run signoff/hitbuf_revb.toml --only frozen,sdc,constrained,exceptions,routing``
-then ``--only slack`` and ``--only electrical,clocks``, each with its own output folder under
-``build/eco/``:
+then ``slack``, ``electrical,clocks``, ``antenna,equiv`` and ``placement,crossings``, each
+with its own output folder under ``build/eco/``:
 
 =========== ======= ========================================================
 check       result  figures
@@ -91,6 +91,8 @@ exceptions  pass    3 of 3
 slack       pass    36 of 36
 electrical  pass    13 of 13, 0 slew or load over, a buffer at every port
 clocks      pass    16 of 16, port skew at SS 31.3 ps (limit 46.9), TT clock slew 26.0 ps
+placement   pass    4 of 4, legal, every cell within 30 um of a tap
+crossings   pass    5 of 5, the register port's listed crossings
 =========== ======= ========================================================
 
 Equivalence
@@ -106,7 +108,7 @@ antenna rules.
 Not run
 -------
 
-The other sign-off checks of rev B were not run: bench, gatesim, crossings, placement,
-grid, antenna, ir, drc, lvs, parasitics and the rest. Flat timing across the hierarchy
+The other sign-off checks of rev B were not run: bench, gatesim, rtl, structure, grid, ir,
+drc, lvs, parasitics and the rest. Flat timing across the hierarchy
 with the ECO's netlist was not run. The rev B hand-off views (LEF,
 Liberty) are not written by the ECO.
