@@ -5,8 +5,8 @@ Rev B ECO on the routed top
 writes rev B to ``build/eco/``: ``final.def``, ``final.gds``, ``final.v`` and
 ``final.spef``. The rev A build is not touched. The partitions' databases and the clock
 tree are the frozen ones. The run took 39 s on three cores: 16 s to move the ports and
-route, 14 s to repair and route, 9 s to fill and write. Two runs at two and three threads
-gave byte-identical DEF and netlist.
+route, 14 s to repair and route, 9 s to fill and write. On two cores it took 56 s. Runs on
+two and three cores gave byte-identical DEF and netlist.
 
 What moved
 ----------
