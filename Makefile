@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include tools/equiv.mk
+-include eco/eco.mk
 -include checks/checks.mk
 -include protocol/model.mk
 -include doc/pictures.mk
