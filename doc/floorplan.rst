@@ -351,9 +351,7 @@ M9 vias have a cut pitch of 0.114 um. M8 and M9 straps are 1.0 um apart, the wid
 The M6 pitch is set by the bands. Under a band there is no M7, so a partition's current there
 runs sideways in M6 to the nearest M7 strap, up to 11 um from the band's middle. Over a row of
 macros that current is six times that of logic (4 mW in 281 um2). Each M7 column places its outer
-straps 0.5 um from the band edges, so M6 is fed from both sides. A column ends with a power strap
-1.044 um west of a band and starts with a ground strap 0.5 um east of it. The other net gets a
-second strap 0.3 um beside each of these, so both nets reach a band within 1.9 um of its edge.
+straps 0.5 um from the band edges, so M6 is fed from both sides.
 
 Each rail has 16 um bumps on a 50 um grid; the ground grid is offset by 25 um in x and y, and
 both together are centred on the die: 24 bumps a rail. The power-grid stage writes them as
@@ -399,31 +397,6 @@ an activity of 0.2 on every net and each SRAM at 4 mW; the top takes each partit
 power drawn at its M6 pins. They are estimates: the SRAM model is typical-only, and the workload's
 activity replaces 0.2 at sign-off. With M6 at 4.32 um per net the bank read 0.84% fed at the M7
 straps, and with M5 at 4.32 um the hold buffers in the macro gaps read 0.61% fed at the pins.
-
-Sign-off's static analysis takes each partition at its own run's power (a bank 40.6 mW, the any-hit
-partition 7.7 mW, 179 mW in all at 0.7 V) and puts that current into each of the partition's M6
-supply straps at the point nearest the partition's centre. Every bank is centred on the die, so
-that point lies in the middle of the middle band, 11.05 um from its edges. A bank has 16 straps a
-net, so each carries about 3.6 mA sideways in M6 (0.70 ohm/um) to the nearest M7 straps. With both
-nets' straps 0.5 um outside the band and no drop above M6, that path alone drops 14.6 mV (2.1% of
-0.7 V, the typical corner at which sign-off measures), against the top's 12.25 mV. The top's grid cannot meet its share while the banks' M6 straps keep
-their 2.88 um pitch.
-
-.. list-table:: Static IR drop at sign-off, fed at the bumps
-   :header-rows: 1
-
-   * - top grid
-     - VDD
-     - VSS
-     - limit
-   * - one strap a net at each band edge (1.044 and 0.5 um)
-     - 3.28%
-     - 3.26%
-     - 1.75%
-   * - second strap of the other net beside each band
-     - 3.06%
-     - 3.06%
-     - 1.75%
 
 Routing
 -------

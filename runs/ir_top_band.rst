@@ -97,3 +97,10 @@ Not checked: drc, lvs and the rest of sign-off on the new grid. ir stays open at
 drop left is in the banks' M6 straps; half their pitch would halve the current a strap
 carries, which is a change to both partitions' grids, or else a different split of the 2.5%
 between the levels.
+
+The strap of try3 was taken back. On the top rebuilt with it, the rev B ECO's
+incremental routing left 2 router violations, and the drop still missed the
+limit by 1.3 points. The top stays on the grid of its signed-off layout, with
+3.28% and 3.26%. The drop is closed only by shortening the banks' sideways M6
+path, which changes the signed-off partitions, or by another split of the
+2.5% between the levels; both are open.

@@ -33,20 +33,6 @@ foreach column [m7_free_columns $die_width] {
     -offset [expr {$x0 + 0.5 - $core_left}] -number_of_straps $sets
 }
 
-# second strap beside each band
-# The partitions' current enters their M6 straps under the middle of the die, in the middle
-# band, and runs sideways in M6 to the nearest M7 strap of its net. A column starts with a
-# ground strap at a band's east edge and ends with a power strap at its west edge, so the other
-# net gets a strap there too, 0.3 um beside the first.
-set m7_step [expr {$m7_width + 0.3}]
-foreach band [m7_bands $die_width] {
-  lassign $band x0 x1
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -nets VSS -pitch 5.4 \
-    -offset [expr {$x0 - 1.044 - $m7_step - $core_left}] -number_of_straps 1
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -nets VDD -pitch 5.4 \
-    -offset [expr {$x1 + 0.5 + $m7_step - $core_left}] -number_of_straps 1
-}
-
 # M8 and M9 carry power alone
 # 2.0 um straps at a 6.0 um pitch per net, 1.0 um apart, which the wide-metal spacing allows.
 add_pdn_stripe -grid core -layer M8 -width 2.000 -pitch 6.000 -offset 1.000
