@@ -61,7 +61,7 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan-cases
 
 # full sign-off: every level rebuilt to its views, the partitions signed off
-# before the top, then the project's own checks beside the command: the
+# before the top, the rev B ECO on the routed top, then the project's own checks beside the command: the
 # floorplan and chain checks, the gate-level scan flush, and four-state runs in
 # which no control output may be unknown after reset
 SIGNOFF_DIR = $(BUILD)/signoff
@@ -74,6 +74,8 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco ECO_AFTER= || status=1; \
+	$(SIGNOFF) run signoff/hitbuf_revb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/hitbuf_revb || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
