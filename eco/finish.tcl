@@ -1,6 +1,7 @@
 set eco_source repair
 source eco/setup.tcl
 source flow/common/report.tcl
+source flow/common/final_views.tcl
 set stage eco_finish
 
 # fill, as the flow's finish stage lays it
@@ -83,21 +84,7 @@ puts $summary "limit $limit"
 puts $summary "router_violations $violations"
 close $summary
 
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
-write_spef $results/final.spef
-
-# gds
-set gds_files [list \
-  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
-  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
-foreach partition $partitions {
-  lappend gds_files build/flow/$partition/final.gds
-}
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_files -allow_empty {fakeregfile_128x64} \
-  -blocks $partitions $results/final.gds
+write_final_views $results $platform_dir $partitions
 
 if {$added + $moved > $limit} {
   error "ECO: [expr {$added + $moved}] cells added and moved, over 3% of $start_cells ($limit)"

@@ -1,6 +1,7 @@
 set corners {slow fast}
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/common/final_views.tcl
 
 set_propagated_clock [all_clocks]
 
@@ -26,19 +27,4 @@ foreach {label constraints} $report_sdcs {
 
 write_db $results/finish.odb
 write_def $results/finish.def
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
-write_spef $results/final.spef
-
-# gds
-# The register files have no layout; a partition's GDS comes from its own finish stage.
-set gds_files [list \
-  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
-  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
-foreach partition $partitions {
-  lappend gds_files build/flow/$partition/final.gds
-}
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_files -allow_empty {fakeregfile_128x64} \
-  -blocks $partitions $results/final.gds
+write_final_views $results $platform_dir $partitions

@@ -1,0 +1,17 @@
+# The register files have no layout; a partition's GDS comes from its own finish stage.
+proc write_final_views {results platform_dir partitions} {
+  write_db $results/final.odb
+  write_def $results/final.def
+  write_verilog $results/final.v
+  write_spef $results/final.spef
+
+  set gds_files [list \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+  foreach partition $partitions {
+    lappend gds_files build/flow/$partition/final.gds
+  }
+  write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_files -allow_empty {fakeregfile_128x64} \
+    -blocks $partitions $results/final.gds
+}
