@@ -61,9 +61,10 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan-cases
 
 # full sign-off: every level rebuilt to its views, the partitions signed off
-# before the top, the rev B ECO on the routed top, then the project's own checks beside the command: the
-# floorplan and chain checks, the gate-level scan flush, and four-state runs in
-# which no control output may be unknown after reset
+# before the top, the rev B ECO on the routed top, then the project's own
+# checks beside the command: the floorplan and chain checks, the gate-level
+# scan flush, and four-state runs in which no control output may be unknown
+# after reset
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 
