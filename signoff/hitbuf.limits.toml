@@ -86,6 +86,11 @@ output_pct = [0.0, 40.0]
 [routing]
 top_layer = "M7"
 
+# Static IR drop: 2.5% per rail across the hierarchy, with each SRAM at 4 mW.
+# The drops of the levels add, so the top takes 1.75% and each partition 0.75%.
+[limits]
+ir_drop_pct = 1.75
+
 # Throughput and latency, from the bench's FIGURE lines (tb/ prints them from
 # its throughput run): four candidates and four commits per cycle across the
 # banks, one any-hit response and one return per cycle, each measured over a
@@ -110,3 +115,10 @@ min = 1.0
 [[goal]]
 figure = "bench_dupd_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: four banks at 52% and the any-hit partition at 55%
+# starting utilization, the middle row and channels of at most 12 um, in a
+# 3 by 2 rectangle (198.882 by 298.350 um, 59,336 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 59450

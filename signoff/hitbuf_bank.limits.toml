@@ -25,3 +25,14 @@ uncertainty_ns = [0.008, 0.028]
 # Partitions route signals on M1 to M6.
 [routing]
 top_layer = "M6"
+
+# Static IR drop: the partition's 0.75% share of the 2.5% per rail, with each
+# SRAM at 4 mW.
+[limits]
+ir_drop_pct = 0.75
+
+# Outline at RTL freeze: the bank's cells and six macros at 52% starting
+# utilization (175.554 by 48.060 um, 8,437 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 8455
