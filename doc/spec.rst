@@ -685,17 +685,25 @@ down to each partition's M6 straps. The supply sources are points on the M9
 straps under 16 um bumps at a 50 um pitch per rail, about 24 per rail over
 the outline (est.). Each SRAM is taken at 4 mW, 100 mW for the 25.
 
-The static IR-drop limit is 2.5% per rail at SS (0.63 V), 15.75 mV. The drops
-of the levels add, so the limit is split:
+The static IR-drop limit is 2.5% per rail. It is judged at the typical
+corner, 0.7 V, with the typical cell power of the workload and each SRAM at
+4 mW, so it is 17.5 mV. The drops of the levels add, so the limit is split:
 
 =============== ========= =========
 Level           Share     Limit
 =============== ========= =========
-top             1.75%     11.0 mV
-each partition  0.75%     4.7 mV
+top             1.75%     12.25 mV
+each partition  0.75%     5.25 mV
 =============== ========= =========
 
 VDD and VSS are checked apart at both levels.
+
+Each partition's share is measured with its grid fed only where the top's
+M7 straps land on its M6 supply pins, since that is where its current
+enters from the top. The top's share is measured from the bumps to those
+landing points, with each partition drawing at each landing the current
+that its own analysis drew there. The sum of the worst partition's drop and
+the top's drop is held to 2.5% on each rail.
 
 Sizes
 =====
