@@ -1,6 +1,7 @@
 # Project checks beside the sign-off command, and the landing checks.
 
 include checks/floorplan/floorplan.mk
+include checks/ir/ir.mk
 
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
@@ -60,17 +61,19 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=hitbuf_bank
 	$(MAKE) --no-print-directory check-floorplan-cases
 
-# full sign-off: every level rebuilt to its views, the partitions signed off
-# before the top, the rev B ECO on the routed top, then the project's own
-# checks beside the command: the floorplan and chain checks, the gate-level
-# scan flush, and four-state runs in which no control output may be unknown
-# after reset
+# full sign-off: every level rebuilt to its views, the landing points of the
+# top's grid on the partitions written for their IR runs, the partitions signed
+# off before the top, the rev B ECO on the routed top, then the project's own
+# checks beside the command: the IR drop of the hierarchy in its two shares on
+# both revisions, the floorplan and chain checks, the gate-level scan flush,
+# and four-state runs in which no control output may be unknown after reset
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 
 .PHONY: signoff signoff-own
 signoff:
 	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory ir-landings
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level || status=1; \
@@ -82,6 +85,9 @@ signoff:
 
 signoff-own:
 	@status=0; \
+	$(MAKE) --no-print-directory ir-share-a || status=1; \
+	$(MAKE) --no-print-directory ir-share-b || status=1; \
+	$(MAKE) --no-print-directory ir-share-cases || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level || status=1; \

@@ -1,4 +1,7 @@
-include = "signoff/hitbuf_bank.limits.toml"
+# the partition's IR drop is fed only where the top's M7 straps land on its M6 supply pins;
+# make ir-landings writes those points from the top's power grid to
+# build/flow/hitbuf/reports/landings_hitbuf_bank.toml, and the committed copy is held to it by [[rebuilt]]
+include = ["signoff/hitbuf_bank.limits.toml", "signoff/hitbuf_bank_landings.toml"]
 design = "designs/hitbuf_bank.json"
 patience = 2
 
@@ -71,3 +74,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[rebuilt]]
+committed = "signoff/hitbuf_bank_landings.toml"
+built = "build/flow/hitbuf/reports/landings_hitbuf_bank.toml"
