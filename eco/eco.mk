@@ -36,3 +36,94 @@ eco-equiv:
 	cp $(ECO_DIR)/final.odb $(ECO_DIR)/flow/hitbuf/eco.odb
 	cp -r $(FLOW_DIR)/hitbuf/synth_hints $(ECO_DIR)/flow/hitbuf/synth_hints
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv-hitbuf FLOW_DIR=$(ECO_DIR)/flow EQUIV_STAGE=eco EQUIV_DIR=$(ECO_DIR)/equiv
+
+# The specification's ECO rules, as far as sign-off does not judge them. Sign-off's frozen check
+# judges that no flop is added (keep logic: registers keep their names, and only sizes, buffers,
+# inverter pairs and cloned gates may differ; keep clock_tree: its sinks) and that the clock
+# tree keeps its cells, places and sinks; these checks add the clock nets' wires, the 3% limit,
+# the partitions' files and the ECO's inputs. The partition rule reads both whole sign-off runs.
+ECO_CHECK_DIR = $(ECO_DIR)/checks
+ECO_FROZEN_COMMIT = 29458b5
+ECO_PARTITIONS = hitbuf_bank hitbuf_anyhit
+REVA_REPORT = $(BUILD)/signoff/hitbuf/report.json
+REVB_REPORT = $(BUILD)/signoff/hitbuf_revb/report.json
+
+# one listing of cells and clock nets per database
+eco_list = LAYOUT=$(1) LISTING=$(2) taskset -c $(ECO_CPUS) $(PNR_RUN) checks/eco/list_layout.tcl > $(2).log 2>&1 \
+  || { tail -5 $(2).log; echo "MISS  listing of $(1) failed"; false; }
+
+# each rule with its inputs, so that a case can give it a bad one
+eco_cell_rule = START_LISTING=$(1)/cells.tsv FINAL_LISTING=$(2)/cells.tsv tclsh checks/eco/cell_changes.tcl
+eco_clock_rule = START_LISTING=$(1)/clock_nets.txt FINAL_LISTING=$(2)/clock_nets.txt tclsh checks/eco/clock_nets.tcl
+eco_partition_rule = PARTITIONS="$(ECO_PARTITIONS)" REVA_REPORT=$(REVA_REPORT) REVB_REPORT=$(1) ECO_MANIFEST=$(2) \
+  REVA_STAMP=$(FLOW_DIR)/hitbuf/stamps/$(notdir $(basename $(ECO_START))) tclsh checks/eco/partitions.tcl
+eco_gds_rule = taskset -c $(ECO_CPUS) $(KLAYOUT) -zz -r checks/eco/partition_gds.py \
+  -rd reva=$(FLOW_DIR)/hitbuf/final.gds -rd revb=$(1) -rd partitions="$(ECO_PARTITIONS)"
+eco_input_rule = FROZEN_COMMIT=$(1) RTL_DIR=rtl REVA_FLOW=$(FLOW_DIR)/hitbuf \
+  REVA_STAGES="$(filter-out views,$(FLOW_STAGES))" ECO_START_STAGE=$(notdir $(basename $(ECO_START))) \
+  ECO_MANIFEST=$(2) ECO_SCRIPTS=$(3) tclsh checks/eco/inputs.tcl
+
+.PHONY: eco-checks eco-checks-cases
+eco-checks:
+	@rm -rf $(ECO_CHECK_DIR)
+	@mkdir -p $(ECO_CHECK_DIR)
+	@status=0; \
+	echo "sign-off  no flop added: frozen (keep logic and clock_tree), in $(REVB_REPORT)"; \
+	echo "sign-off  clock tree cells, places and sinks: frozen (keep clock_tree), in $(REVB_REPORT)"; \
+	$(call eco_list,$(ECO_START),$(ECO_CHECK_DIR)/start) || status=1; \
+	$(call eco_list,$(ECO_DIR)/final.odb,$(ECO_CHECK_DIR)/final) || status=1; \
+	$(call eco_cell_rule,$(ECO_CHECK_DIR)/start,$(ECO_CHECK_DIR)/final) || status=1; \
+	$(call eco_clock_rule,$(ECO_CHECK_DIR)/start,$(ECO_CHECK_DIR)/final) || status=1; \
+	$(call eco_partition_rule,$(REVB_REPORT),$(ECO_DIR)/reports/inputs.sha256) || status=1; \
+	$(call eco_gds_rule,$(ECO_DIR)/final.gds) || status=1; \
+	$(call eco_input_rule,$(ECO_FROZEN_COMMIT),$(ECO_DIR)/reports/inputs.sha256,eco) || status=1; \
+	[ $$status -eq 0 ] && echo "eco checks: pass" || echo "eco checks: MISS"; \
+	exit $$status
+
+# Each case gives one rule a bad input, made from the ECO's own results by a script in
+# tests/cases/eco/, and counts as caught only when the rule exits non-zero on a MISS line.
+# The RTL case takes the commit before the freeze as the frozen one; its RTL differs in 7 files.
+ECO_CASE_DIR = $(ECO_DIR)/check_cases
+ECO_CASES = cells_moved clock_net_rerouted partition_lef_changed partition_liberty_changed \
+  partition_gds_changed start_not_route rtl_other_than_frozen patch_in_eco
+
+eco-checks-cases:
+	@rm -rf $(ECO_CASE_DIR)
+	@mkdir -p $(ECO_CASE_DIR)
+	@status=0; \
+	judge() { \
+	  if [ $$2 -ne 0 ] && grep -q '^MISS' $$3; then \
+	    echo "caught: $$1: $$(grep -m1 '^MISS' $$3)"; \
+	  else \
+	    echo "not caught: $$1 exited $$2"; status=1; \
+	  fi; \
+	}; \
+	cases=$(ECO_CASE_DIR); \
+	$(call eco_list,$(ECO_START),$$cases/start) || status=1; \
+	for case in $(ECO_CASES); do \
+	  dir=$$cases/$$case; mkdir -p $$dir; made=0; result=0; \
+	  case $$case in \
+	  cells_moved|clock_net_rerouted) \
+	    SOURCE=$(ECO_DIR)/final.odb RESULTS=$$dir taskset -c $(ECO_CPUS) $(PNR_RUN) tests/cases/eco/$$case.tcl > $$dir/make.log 2>&1 || made=1; \
+	    [ $$made -eq 0 ] && { $(call eco_list,$$dir/final.odb,$$dir/final) || made=1; } ;; \
+	  partition_lef_changed) \
+	    SOURCE=$(REVA_REPORT) RESULTS=$$dir tclsh tests/cases/eco/$$case.tcl > $$dir/make.log 2>&1 || made=1 ;; \
+	  partition_liberty_changed|start_not_route) \
+	    SOURCE=$(ECO_DIR)/reports/inputs.sha256 RESULTS=$$dir tclsh tests/cases/eco/$$case.tcl > $$dir/make.log 2>&1 || made=1 ;; \
+	  partition_gds_changed) \
+	    taskset -c $(ECO_CPUS) $(KLAYOUT) -zz -r tests/cases/eco/$$case.py -rd source=$(ECO_DIR)/final.gds -rd results=$$dir > $$dir/make.log 2>&1 || made=1 ;; \
+	  esac; \
+	  if [ $$made -ne 0 ]; then echo "not made: $$case"; tail -3 $$dir/make.log; status=1; continue; fi; \
+	  case $$case in \
+	  cells_moved) $(call eco_cell_rule,$$cases/start,$$dir/final) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  clock_net_rerouted) $(call eco_clock_rule,$$cases/start,$$dir/final) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  partition_lef_changed) $(call eco_partition_rule,$$dir/report.json,$(ECO_DIR)/reports/inputs.sha256) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  partition_liberty_changed) $(call eco_partition_rule,$(REVA_REPORT),$$dir/inputs.sha256) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  partition_gds_changed) $(call eco_gds_rule,$$dir/final.gds) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  start_not_route) $(call eco_input_rule,$(ECO_FROZEN_COMMIT),$$dir/inputs.sha256,eco) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  rtl_other_than_frozen) $(call eco_input_rule,$(ECO_FROZEN_COMMIT)~1,$(ECO_DIR)/reports/inputs.sha256,eco) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  patch_in_eco) $(call eco_input_rule,$(ECO_FROZEN_COMMIT),$(ECO_DIR)/reports/inputs.sha256,tests/cases/eco/patched) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  esac; \
+	  judge $$case $$result $$dir/check.log; \
+	done; \
+	exit $$status

@@ -86,6 +86,13 @@ close $summary
 
 write_final_views $results $platform_dir $partitions
 
+# the partitions' GDS that the final GDS merges, for the ECO's checks against rev A
+set manifest [open $results/reports/inputs.sha256 a]
+foreach partition $partitions {
+  puts $manifest [exec sha256sum build/flow/$partition/final.gds]
+}
+close $manifest
+
 if {$added + $moved > $limit} {
   error "ECO: [expr {$added + $moved}] cells added and moved, over 3% of $start_cells ($limit)"
 }

@@ -7,13 +7,16 @@ set_thread_count $::env(THREADS)
 set eco_sdc constraints/hitbuf_revb.sdc
 
 # liberty, both corners
+set partition_files {}
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $corner_libs([dict get {slow SS fast FF} $corner]) {
     read_liberty -corner $corner $lib
   }
   foreach partition $partitions {
-    read_liberty -corner $corner build/flow/$partition/views/${partition}_$corner.lib
+    set view build/flow/$partition/views/${partition}_$corner.lib
+    read_liberty -corner $corner $view
+    lappend partition_files $view
   }
 }
 
@@ -27,6 +30,11 @@ source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_layout
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# inputs of each stage by content, for the ECO's checks against rev A
+set manifest [open $results/reports/inputs.sha256 a]
+puts $manifest [exec sha256sum $results/$eco_source.odb $eco_sdc {*}$partition_files]
+close $manifest
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
