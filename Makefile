@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tests/scan/scan.mk
 -include tools/equiv.mk
 -include eco/eco.mk
+-include handoff/handoff.mk
 -include checks/checks.mk
 -include protocol/model.mk
 -include doc/pictures.mk

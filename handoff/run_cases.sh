@@ -1,0 +1,56 @@
+#!/bin/bash
+# Bad copies of rev A's views, each of which its check must refuse with the mismatch named.
+# usage: run_cases.sh VIEWS SOURCE CASES
+# VIEWS is a written hand-off folder, SOURCE the folder of its final DEF, CASES a scratch folder.
+# The environment gives PNR_RUN, PLATFORM_DIR and CPUS.
+set -u
+views=$1
+source_dir=$2
+cases=$3
+status=0
+rm -rf "$cases"
+mkdir -p "$cases"
+
+# judge CASE EXPECTED COMMAND...: caught only if the check fails and names the mismatch
+judge() {
+  local case=$1
+  local expected=$2
+  shift 2
+  local result=0
+  "$@" > "$cases/$case.log" 2>&1 || result=$?
+  if [ $result -ne 0 ] && grep -q -F "$expected" "$cases/$case.log"; then
+    echo "caught: $case: $(grep -m1 -F "$expected" "$cases/$case.log")"
+  else
+    echo "not caught: $case exited $result (log $cases/$case.log)"
+    status=1
+  fi
+}
+
+# make CASE SOURCE COPY: the case's own script writes the bad copy
+make_copy() {
+  if ! tclsh "tests/cases/handoff/$1.tcl" "$2" "$3" > "$cases/$1_make.log" 2>&1; then
+    echo "not made: $1 (log $cases/$1_make.log)"
+    status=1
+    return 1
+  fi
+}
+
+case=pin_order_pin_moved
+if make_copy $case "$views/hitbuf_pins.csv" "$cases/hitbuf_pins.csv"; then
+  judge $case "ret_valid is at" env HANDOFF_PINS=$cases/hitbuf_pins.csv HANDOFF_DEF=$source_dir/final.def \
+    tclsh handoff/check_pin_order.tcl
+fi
+
+case=liberty_pin_renamed
+if make_copy $case "$views/hitbuf_SS.lib" "$cases/hitbuf_SS.lib"; then
+  judge $case "ret_ready_late" env HANDOFF_LEF=$views/hitbuf.lef HANDOFF_NETLIST=$views/hitbuf.v HANDOFF_CELL=hitbuf \
+    HANDOFF_CORNER_NAME=SS HANDOFF_MODEL=$cases/hitbuf_SS.lib taskset -c $CPUS $PNR_RUN handoff/check_liberty.tcl
+fi
+
+case=lef_pin_moved
+if make_copy $case "$views/hitbuf.lef" "$cases/hitbuf.lef"; then
+  judge $case "ret_valid is M4" env HANDOFF_LEF=$cases/hitbuf.lef HANDOFF_DEF=$source_dir/final.def HANDOFF_CELL=hitbuf \
+    taskset -c $CPUS $PNR_RUN handoff/check_lef.tcl
+fi
+
+exit $status

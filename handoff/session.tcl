@@ -1,0 +1,27 @@
+# One level at one corner, loaded from its final database.
+source flow/common/libraries.tcl
+set level $::env(HANDOFF_LEVEL)
+source flow/settings/$level.tcl
+set_thread_count $::env(THREADS)
+set corner $::env(HANDOFF_CORNER)
+set corner_name [dict get {slow SS fast FF typical TT} $corner]
+set revision $::env(HANDOFF_REVISION)
+set out $::env(HANDOFF_OUT)
+
+# liberty of this corner alone
+# The cell libraries have a typical set beside SS and FF; the register file has one view for all.
+if {$corner eq "typical"} {
+  set libs [lmap lib $corner_libs(SS) {string map {_SS_ _TT_} $lib}]
+} else {
+  set libs $corner_libs($corner_name)
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+foreach partition $partitions {
+  read_liberty $::env(HANDOFF_FLOW)/$partition/views/${partition}_$corner_name.lib
+}
+
+read_db $::env(HANDOFF_DATABASE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,82 @@
+#!/bin/bash
+# Hand-off views of one revision of the top, written from its final database into OUT.
+# usage: write_views.sh REVISION SOURCE SDC OUT
+# SOURCE holds final.{odb,def,gds,v} of the top; the partitions come from FLOW_DIR.
+# The environment gives PNR_RUN, FLOW_DIR, CPUS, THREADS and COMMIT.
+set -u
+revision=$1
+source_dir=$2
+sdc=$3
+out=$4
+work=$out/work
+partitions="hitbuf_bank hitbuf_anyhit"
+
+fail() {
+  echo "handoff $revision: $*"
+  exit 1
+}
+
+# inputs, all present before anything is written
+inputs="$source_dir/final.odb $source_dir/final.def $source_dir/final.gds $source_dir/final.v $sdc"
+for partition in $partitions; do
+  inputs="$inputs $FLOW_DIR/$partition/final.odb $FLOW_DIR/$partition/final.v"
+  for corner in SS FF TT; do
+    inputs="$inputs $FLOW_DIR/$partition/views/${partition}_$corner.lib"
+  done
+done
+for input in $inputs; do
+  [ -s "$input" ] || fail "missing input $input"
+done
+
+rm -rf "$out"
+mkdir -p "$work/logs"
+
+# one layout session; a failed one stops the revision
+run() {
+  local name=$1
+  local script=$2
+  shift 2
+  if ! env "$@" HANDOFF_REVISION=$revision HANDOFF_OUT=$out HANDOFF_WORK=$work HANDOFF_FLOW=$FLOW_DIR \
+    HANDOFF_COMMIT=$COMMIT THREADS=$THREADS taskset -c $CPUS $PNR_RUN handoff/$script > "$work/logs/$name.log" 2>&1; then
+    tail -5 "$work/logs/$name.log"
+    fail "session $name failed (log $work/logs/$name.log)"
+  fi
+}
+
+# layout, netlists: the flow's own files
+cp "$source_dir/final.gds" "$out/hitbuf.gds"
+cp "$source_dir/final.v" "$out/hitbuf.v"
+for partition in $partitions; do
+  cp "$FLOW_DIR/$partition/final.v" "$out/$partition.v"
+done
+
+# abstract and pin order
+run abstract abstract.tcl HANDOFF_DATABASE=$source_dir/final.odb
+
+# timing models and parasitics, one corner a session
+for corner in slow fast typical; do
+  run "hitbuf_$corner" corner_views.tcl HANDOFF_LEVEL=hitbuf HANDOFF_CORNER=$corner \
+    HANDOFF_DATABASE=$source_dir/final.odb HANDOFF_SDC=$sdc
+done
+for partition in $partitions; do
+  for corner in slow fast; do
+    run "${partition}_$corner" corner_views.tcl HANDOFF_LEVEL=$partition HANDOFF_CORNER=$corner \
+      HANDOFF_DATABASE=$FLOW_DIR/$partition/final.odb
+  done
+done
+
+# constraints by mode
+for mode in func shift; do
+  run "constraints_$mode" constraints.tcl HANDOFF_LEVEL=hitbuf HANDOFF_CORNER=slow SIGNOFF_MODE=$mode \
+    HANDOFF_DATABASE=$source_dir/final.odb HANDOFF_SDC=$sdc
+done
+
+# sources of this hand-off
+{
+  echo "# hitbuf $revision hand-off, written by handoff/write_views.sh at commit $COMMIT"
+  echo "# source files and their SHA-256"
+  for input in $inputs; do
+    echo "$(sha256sum "$input" | cut -d' ' -f1) $(date -u -r "$input" '+%Y-%m-%dT%H:%M:%SZ') $input"
+  done
+} > "$out/sources.txt"
+echo "handoff $revision: written to $out"
