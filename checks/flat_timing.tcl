@@ -7,6 +7,24 @@ set insertion_limit 595.0
 set flow_dir build/flow
 set partitions {hitbuf_bank hitbuf_anyhit}
 
+# rev A's top and constraints in functional mode, unless another top, its constraints or scan
+# shift are given; rev B's ECO gives its own top and is held to rev A's arrivals per clock pin
+set top_dir $flow_dir/hitbuf
+set sdc constraints/hitbuf.sdc
+set mode func
+set label $corner
+if {[info exists ::env(FLAT_TOP)]} {
+  set top_dir $::env(FLAT_TOP)
+}
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+}
+if {[info exists ::env(FLAT_MODE)]} {
+  set mode $::env(FLAT_MODE)
+  set label "$corner, $mode"
+}
+set arrival_tolerance 1.0
+
 # libraries and netlists
 # The partitions' timing views are not read, so each partition links as its own netlist.
 foreach lib $corner_libs([dict get {slow SS fast FF} $corner]) {
@@ -15,11 +33,11 @@ foreach lib $corner_libs([dict get {slow SS fast FF} $corner]) {
 foreach partition $partitions {
   read_verilog $flow_dir/$partition/final.v
 }
-read_verilog $flow_dir/hitbuf/final.v
+read_verilog $top_dir/final.v
 link_design hitbuf
 
 # parasitics, each partition copy under its instance
-read_spef $flow_dir/hitbuf/final.spef
+read_spef $top_dir/final.spef
 foreach partition $partitions {
   foreach instance [get_cells -filter "ref_name == $partition"] {
     read_spef -path [get_full_name $instance] $flow_dir/$partition/final.spef
@@ -28,9 +46,9 @@ foreach partition $partitions {
 }
 
 # port budgets count from the registers' mean clock arrival, as after the tree
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc constraints/hitbuf.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 set misses 0
@@ -45,8 +63,8 @@ proc judge {name value limit passed} {
 # setup and hold
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-judge "setup worst slack, $corner" [format "%.1f ps" $setup] ">= 0" [expr {$setup >= 0}]
-judge "hold worst slack, $corner" [format "%.1f ps" $hold] ">= 0" [expr {$hold >= 0}]
+judge "setup worst slack, $label" [format "%.1f ps" $setup] ">= 0" [expr {$setup >= 0}]
+judge "hold worst slack, $label" [format "%.1f ps" $hold] ">= 0" [expr {$hold >= 0}]
 
 # registers of clk: flops and register file clocks, in the top and in every partition copy
 # Clock gates are left out, since the tree reaches them ahead of their registers on purpose.
@@ -98,6 +116,25 @@ set derated [arrivals $clock_pins]
 unset_timing_derate
 set nominal [arrivals $clock_pins]
 
+# arrivals without derates at every register's clock pin, of every clock, for the comparison of
+# one revision with another
+set pin_arrivals {}
+foreach pin $clock_pins {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early ne "" && $late ne ""} {
+    dict set pin_arrivals [get_full_name $pin] [list $early $late]
+  }
+}
+if {[info exists ::env(FLAT_ARRIVALS)]} {
+  set listing [open $::env(FLAT_ARRIVALS) w]
+  foreach pin [lsort [dict keys $pin_arrivals]] {
+    lassign [dict get $pin_arrivals $pin] early late
+    puts $listing [format "%s %.3f %.3f" $pin $early $late]
+  }
+  close $listing
+}
+
 puts [format "%-9s %8s %22s %22s" level registers "arrivals (ps)" "with derates (ps)"]
 foreach level [lsort [dict keys $nominal]] {
   lassign [dict get $nominal $level] low high count
@@ -112,12 +149,48 @@ if {[dict exists $nominal all]} {
   lassign [dict get $nominal all] low high count
   lassign [dict get $derated all] derated_low derated_high
   puts [format "spread with derates: %.1f ps" [expr {$derated_high - $derated_low}]]
-  judge "insertion delay, latest register, $corner" [format "%.1f ps" $high] "<= $insertion_limit ps" \
+  judge "insertion delay, latest register, $label" [format "%.1f ps" $high] "<= $insertion_limit ps" \
     [expr {$high <= $insertion_limit}]
-  judge "skew across the hierarchy, $corner" [format "%.1f ps" [expr {$high - $low}]] "<= $skew_limit ps" \
+  judge "skew across the hierarchy, $label" [format "%.1f ps" [expr {$high - $low}]] "<= $skew_limit ps" \
     [expr {$high - $low <= $skew_limit}]
 } else {
   judge "registers of clk" 0 "> 0" 0
+}
+
+# the same arrival at every clock pin as the reference, early and late, within the tolerance
+if {[info exists ::env(FLAT_REFERENCE)]} {
+  set reference {}
+  set listing [open $::env(FLAT_REFERENCE)]
+  while {[gets $listing line] >= 0} {
+    if {![regexp {^(\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> pin early late]} {
+      error "$::env(FLAT_REFERENCE): unparsed line: $line"
+    }
+    dict set reference $pin [list $early $late]
+  }
+  close $listing
+  set largest 0.0
+  set worst_pin ""
+  set missing 0
+  dict for {pin times} $reference {
+    if {![dict exists $pin_arrivals $pin]} {
+      incr missing
+      continue
+    }
+    foreach time $times other [dict get $pin_arrivals $pin] {
+      set difference [expr {abs($other - $time)}]
+      if {$difference > $largest || $worst_pin eq ""} {
+        set largest $difference
+        set worst_pin $pin
+      }
+    }
+  }
+  set matched [expr {[dict size $reference] - $missing}]
+  set unmatched [expr {$missing + [dict size $pin_arrivals] - $matched}]
+  puts [format "arrivals compared at %d clock pins, largest difference %.3f ps at %s" $matched $largest $worst_pin]
+  judge "clock pins without a match in the reference, $label" $unmatched "0" \
+    [expr {$unmatched == 0 && [dict size $reference] > 0}]
+  judge "arrival against the reference, every clock pin, $label" [format "%.3f ps" $largest] \
+    "<= $arrival_tolerance ps" [expr {$largest <= $arrival_tolerance}]
 }
 
 if {$misses > 0} {

@@ -83,9 +83,10 @@ eco-checks:
 # Each case gives one rule a bad input, made from the ECO's own results by a script in
 # tests/cases/eco/, and counts as caught only when the rule exits non-zero on a MISS line.
 # The RTL case takes the commit before the freeze as the frozen one; its RTL differs in 7 files.
+# The arrival case holds rev B's flat timing to a rev A reference with one clock pin moved.
 ECO_CASE_DIR = $(ECO_DIR)/check_cases
 ECO_CASES = cells_moved clock_net_rerouted partition_lef_changed partition_liberty_changed \
-  partition_gds_changed start_not_route rtl_other_than_frozen patch_in_eco
+  partition_gds_changed start_not_route rtl_other_than_frozen patch_in_eco arrival_shifted
 
 eco-checks-cases:
 	@rm -rf $(ECO_CASE_DIR)
@@ -112,6 +113,9 @@ eco-checks-cases:
 	    SOURCE=$(ECO_DIR)/reports/inputs.sha256 RESULTS=$$dir tclsh tests/cases/eco/$$case.tcl > $$dir/make.log 2>&1 || made=1 ;; \
 	  partition_gds_changed) \
 	    taskset -c $(ECO_CPUS) $(KLAYOUT) -zz -r tests/cases/eco/$$case.py -rd source=$(ECO_DIR)/final.gds -rd results=$$dir > $$dir/make.log 2>&1 || made=1 ;; \
+	  arrival_shifted) \
+	    FLAT_ARRIVALS=$$dir/reva.arrivals $(call eco_flat_run,slow,func) > $$dir/reva.txt 2>&1 || made=1; \
+	    [ $$made -eq 0 ] && { SOURCE=$$dir/reva.arrivals RESULTS=$$dir tclsh tests/cases/eco/$$case.tcl > $$dir/make.log 2>&1 || made=1; } ;; \
 	  esac; \
 	  if [ $$made -ne 0 ]; then echo "not made: $$case"; tail -3 $$dir/make.log; status=1; continue; fi; \
 	  case $$case in \
@@ -123,7 +127,35 @@ eco-checks-cases:
 	  start_not_route) $(call eco_input_rule,$(ECO_FROZEN_COMMIT),$$dir/inputs.sha256,eco) > $$dir/check.log 2>&1 || result=$$? ;; \
 	  rtl_other_than_frozen) $(call eco_input_rule,$(ECO_FROZEN_COMMIT)~1,$(ECO_DIR)/reports/inputs.sha256,eco) > $$dir/check.log 2>&1 || result=$$? ;; \
 	  patch_in_eco) $(call eco_input_rule,$(ECO_FROZEN_COMMIT),$(ECO_DIR)/reports/inputs.sha256,tests/cases/eco/patched) > $$dir/check.log 2>&1 || result=$$? ;; \
+	  arrival_shifted) FLAT_TOP=$(ECO_DIR) FLAT_SDC=constraints/hitbuf_revb.sdc FLAT_REFERENCE=$$dir/reference.arrivals \
+	    $(call eco_flat_run,slow,func) > $$dir/check.log 2>&1 || result=$$? ;; \
 	  esac; \
 	  judge $$case $$result $$dir/check.log; \
+	done; \
+	exit $$status
+
+# Flat timing of rev B: the ECO's top with the partitions' own netlists and parasitics, under
+# rev B's budgets, at both corners and in both modes. Each run is held to rev A's arrival at every
+# register's clock pin within 1 ps, from a run of rev A in the same corner and mode, besides the
+# skew and insertion delay limits.
+ECO_FLAT_DIR = $(ECO_DIR)/flat_timing
+eco_flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) taskset -c $(ECO_CPUS) $(PNR_RUN) checks/flat_timing.tcl
+
+.PHONY: flat-timing-revb
+flat-timing-revb:
+	@rm -rf $(ECO_FLAT_DIR)
+	@mkdir -p $(ECO_FLAT_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    reference=$(ECO_FLAT_DIR)/reva_$${mode}_$$corner; \
+	    FLAT_ARRIVALS=$$reference.arrivals $(call eco_flat_run,$$corner,$$mode) > $$reference.txt 2>&1; \
+	    echo "rev A, $$mode, $$corner: $$(grep '^flat timing' $$reference.txt)"; \
+	    report=$(ECO_FLAT_DIR)/revb_$${mode}_$$corner; \
+	    FLAT_TOP=$(ECO_DIR) FLAT_SDC=constraints/hitbuf_revb.sdc FLAT_REFERENCE=$$reference.arrivals \
+	      FLAT_ARRIVALS=$$report.arrivals $(call eco_flat_run,$$corner,$$mode) > $$report.txt 2>&1 || status=1; \
+	    grep -E '^(pass|MISS|level|all|top|u_|pin|spread|arrivals|flat timing)' $$report.txt; \
+	    grep -q '^flat timing: pass' $$report.txt || { tail -3 $$report.txt; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
