@@ -12,18 +12,84 @@ set dbu [$block getDbUnitsPerMicron]
 set abstract $out/$level.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 set handle [open $abstract]
-set text [read $handle]
+set lines [split [read $handle] \n]
 close $handle
+
+# M7 open over the shader core's bands
+# The writer blocks every layer in use over the whole die, M7 too, which would shut the core's
+# bus out of its own bands. The M7 obstruction is cut to the columns between the database's
+# full-height M7 obstructions, which are the bands that the floorplan reserved.
+set die [$block getDieArea]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+if {[llength $bands] == 0} {
+  error "abstract: the database holds no M7 band"
+}
+set columns {}
+set left [$die xMin]
+foreach band [lsort -integer -index 0 $bands] {
+  lassign $band band_left band_right
+  if {$band_left > $left} {
+    lappend columns [list $left $band_left]
+  }
+  set left [expr {max($left, $band_right)}]
+}
+if {$left < [$die xMax]} {
+  lappend columns [list $left [$die xMax]]
+}
+set die_microns [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+set in_obstructions 0
+set cut 0
+set written {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  set text [string trim $line]
+  if {$text eq "OBS"} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && $text eq "LAYER M7 ;"} {
+    set rectangle [string trim [lindex $lines [expr {$index + 1}]]]
+    set next [string trim [lindex $lines [expr {$index + 2}]]]
+    set whole_die [regexp {^RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $rectangle -> left bottom right top]
+    if {$whole_die} {
+      foreach value [list $left $bottom $right $top] edge $die_microns {
+        if {abs($value - $edge) > 0.0005} {
+          set whole_die 0
+        }
+      }
+    }
+    if {!$whole_die || [string match RECT* $next]} {
+      error "abstract: M7 obstruction is not the whole die, but: $rectangle"
+    }
+    lappend written $line
+    foreach column $columns {
+      lassign $column column_left column_right
+      lappend written [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$column_left / double($dbu)}] \
+        [expr {[$die yMin] / double($dbu)}] [expr {$column_right / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    }
+    incr index
+    incr cut
+    continue
+  }
+  lappend written $line
+}
+if {$cut != 1} {
+  error "abstract: found $cut M7 obstructions to cut, not one"
+}
+
 set handle [open $abstract w]
 puts $handle "# $level $revision abstract, written by handoff/abstract.tcl at commit $commit from $database"
-puts -nonewline $handle $text
+puts -nonewline $handle [join $written \n]
 close $handle
 
 # pin order
 # Each signal pin has one shape on the die's edge. Its position is the shape's centre; the
 # offset runs along the edge, west to east on the north and south edges, south to north on the
 # east and west ones.
-set die [$block getDieArea]
 set die_left [$die xMin]
 set die_bottom [$die yMin]
 set die_right [$die xMax]

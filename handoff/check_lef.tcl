@@ -1,6 +1,8 @@
 # Abstract against the final DEF, read as the top's floorplan will read it: the cell's name and
-# size, and every pin with its direction, use, layer and shape.
+# size, every pin with its direction, use, layer and shape, and M7 obstructed only between the
+# shader core's bands.
 source flow/common/libraries.tcl
+source flow/floorplan/plan.tcl
 source handoff/ports.tcl
 set lef_file $::env(HANDOFF_LEF)
 set def_file $::env(HANDOFF_DEF)
@@ -78,5 +80,33 @@ dict for {name entry} $lef_pins {
   }
 }
 
-set summary "$cell_name [format %.3f $width] x [format %.3f $height] um, [dict size $lef_pins] pins ($supply supply) match $def_file"
+# M7: obstructed over the free columns of the plan, full height, and open over the bands
+set tolerance_band 0.002
+set spans {}
+foreach box [$master getObstructions] {
+  if {[[$box getTechLayer] getName] ne "M7"} {
+    continue
+  }
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set top [expr {[$box yMax] / double($dbu)}]
+  if {abs($bottom) > $tolerance || abs($top - $height) > $tolerance} {
+    lappend misses "M7 obstruction from y $bottom to $top um, not the full height"
+  }
+  lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set spans [lsort -real -index 0 $spans]
+set columns [m7_free_columns $width]
+if {[llength $spans] != [llength $columns]} {
+  lappend misses "M7 obstructed in [llength $spans] spans ([join $spans {, }]), the plan has [llength $columns] columns between its bands"
+} else {
+  foreach span $spans column $columns {
+    lassign $span span_left span_right
+    lassign $column column_left column_right
+    if {abs($span_left - $column_left) > $tolerance_band || abs($span_right - $column_right) > $tolerance_band} {
+      lappend misses "M7 obstructed from $span_left to $span_right um, the plan's column is $column_left to $column_right um"
+    }
+  }
+}
+
+set summary "$cell_name [format %.3f $width] x [format %.3f $height] um, [dict size $lef_pins] pins ($supply supply) match $def_file, M7 open over [llength [m7_bands $width]] bands"
 exit [report_view lef $misses $summary]

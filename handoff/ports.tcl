@@ -144,6 +144,7 @@ proc report_view {view misses pass_text} {
     puts "$view: pass: $pass_text"
     return 0
   }
-  puts "$view: MISS: [llength $misses] mismatches, first: [lindex $misses 0]"
+  set count [llength $misses]
+  puts "$view: MISS: $count [expr {$count == 1 ? "mismatch" : "mismatches"}], first: [lindex $misses 0]"
   return 1
 }

@@ -36,21 +36,27 @@ make_copy() {
 }
 
 case=pin_order_pin_moved
-if make_copy $case "$views/hitbuf_pins.csv" "$cases/hitbuf_pins.csv"; then
-  judge $case "ret_valid is at" env HANDOFF_PINS=$cases/hitbuf_pins.csv HANDOFF_DEF=$source_dir/final.def \
+if make_copy $case "$views/hitbuf_pins.csv" "$cases/$case.csv"; then
+  judge $case "ret_valid is at" env HANDOFF_PINS=$cases/$case.csv HANDOFF_DEF=$source_dir/final.def \
     tclsh handoff/check_pin_order.tcl
 fi
 
 case=liberty_pin_renamed
-if make_copy $case "$views/hitbuf_SS.lib" "$cases/hitbuf_SS.lib"; then
+if make_copy $case "$views/hitbuf_SS.lib" "$cases/$case.lib"; then
   judge $case "ret_ready_late" env HANDOFF_LEF=$views/hitbuf.lef HANDOFF_NETLIST=$views/hitbuf.v HANDOFF_CELL=hitbuf \
-    HANDOFF_CORNER_NAME=SS HANDOFF_MODEL=$cases/hitbuf_SS.lib taskset -c $CPUS $PNR_RUN handoff/check_liberty.tcl
+    HANDOFF_CORNER_NAME=SS HANDOFF_MODEL=$cases/$case.lib taskset -c $CPUS $PNR_RUN handoff/check_liberty.tcl
 fi
 
 case=lef_pin_moved
-if make_copy $case "$views/hitbuf.lef" "$cases/hitbuf.lef"; then
-  judge $case "ret_valid is M4" env HANDOFF_LEF=$cases/hitbuf.lef HANDOFF_DEF=$source_dir/final.def HANDOFF_CELL=hitbuf \
+if make_copy $case "$views/hitbuf.lef" "$cases/$case.lef"; then
+  judge $case "ret_valid is M4" env HANDOFF_LEF=$cases/$case.lef HANDOFF_DEF=$source_dir/final.def HANDOFF_CELL=hitbuf \
     taskset -c $CPUS $PNR_RUN handoff/check_lef.tcl
+fi
+
+case=lef_band_blocked
+if make_copy $case "$views/hitbuf.lef" "$cases/$case.lef"; then
+  judge $case "M7 obstructed in 1 spans" env HANDOFF_LEF=$cases/$case.lef HANDOFF_DEF=$source_dir/final.def \
+    HANDOFF_CELL=hitbuf taskset -c $CPUS $PNR_RUN handoff/check_lef.tcl
 fi
 
 exit $status
