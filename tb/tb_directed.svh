@@ -720,6 +720,74 @@
     shader_defaults();
   endtask
 
+  // a repeated end of a finished ray reaches bank 0 ahead of the next begin on
+  // its ID, so it is dropped with code 3 and the next ray runs on. The end
+  // waits in stage C beside a fifth non-opaque candidate of the other ray,
+  // and the begin sits right behind it until a candidate slot frees. The
+  // offset moves the fifth candidate against the end, so that in some trial
+  // both share one command word.
+  task automatic stale_end();
+    logic [ID_W-1:0] ids [$];
+    logic [ID_W-1:0] id;
+    logic [ID_W-1:0] stalled;
+    logic [ID_W-1:0] reused;
+    logic [HIT_W-1:0] hit;
+    logic [TAG_W-1:0] tags [$];
+    logic [TAG_W-1:0] tag;
+    sequence_start("stale_end");
+    shader_auto = 0;
+    stalled = idle_id(0, 0);
+    reused = idle_id(0, 1);
+
+    // with the limit at 2, eight rays hold every slot that can be offered
+    reg_write(REG_CTRL, {9'b0, 7'd2, 15'b0, 1'b1});
+    for (int r = 0; r < 2 * BANKS; r++) begin
+      begin_ray(T_FAR, id);
+      ids.push_back(id);
+    end
+    model.expect_true(stalled inside {ids} && reused inside {ids}, cycle,
+                      "stale_end: the limit of 2 did not give slots 0 and 1 of bank 0");
+
+    // four requests of the stalled ray stay unanswered
+    for (int k = 0; k < CAND_SLOTS; k++) begin
+      hit = make_hit(stalled, 0, T_FAR - 32'h0001_0000 * (k + 1));
+      send_candidate(k, hit);
+      wait_request(hit, tag);
+      tags.push_back(tag);
+    end
+    send_end(reused);
+    wait_cycles(40);
+
+    for (int offset = 0; offset < 5; offset++) begin
+      send_candidate(0, make_hit(stalled, 1, T_FAR + 32'h0080_0000));
+      send_end(reused);
+      wait_cycles(offset);
+      hit = make_hit(stalled, 0, T_FAR - 32'h0010_0000 * (offset + 1));
+      send_candidate(1, hit);
+      wait_cycles(12);
+      begin_ray(T_FAR, id);
+      model.expect_true(id == reused, cycle,
+                        $sformatf("stale_end: ID %02x offered where only %02x is free", id, reused));
+      wait_cycles(8);
+
+      // a freed candidate slot lets the held word go
+      respond(tags.pop_front(), KIND_IGNORE);
+      wait_request(hit, tag);
+      tags.push_back(tag);
+      send_candidate(2, make_hit(reused, 1, T_FAR - 32'h0100_0000 - offset));
+      send_end(reused);
+      wait_cycles(40);
+    end
+
+    foreach (tags[i]) respond(tags[i], KIND_IGNORE);
+    foreach (ids[i]) begin
+      if (ids[i] != reused) send_end(ids[i]);
+    end
+    shader_auto = 1;
+    reg_write(REG_CTRL, {9'b0, 7'(RAYS_PER_BANK), 15'b0, 1'b1});
+    sequence_done("stale_end");
+  endtask
+
   task automatic test_directed();
     reset_all();
     traffic_mode = MODE_IDLE;
@@ -746,4 +814,5 @@
     rv4();
     rv5();
     rv6();
+    stale_end();
   endtask
