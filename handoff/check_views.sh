@@ -37,6 +37,10 @@ for corner in SS FF TT; do
     HANDOFF_CORNER_NAME=$corner HANDOFF_MODEL=$out/hitbuf_$corner.lib \
     taskset -c $CPUS $PNR_RUN handoff/check_liberty.tcl
 done
+for mode in func shift; do
+  check "sdc_$mode" env HANDOFF_VIEWS=$out HANDOFF_REVISION=$revision HANDOFF_MODE=$mode \
+    taskset -c $CPUS $PNR_RUN handoff/check_constraints.tcl
+done
 check pin_order env HANDOFF_PINS=$out/hitbuf_pins.csv HANDOFF_DEF=$source_dir/final.def \
   tclsh handoff/check_pin_order.tcl
 check gds taskset -c $CPUS $KLAYOUT -b -r handoff/check_gds.py -rd gds=$out/hitbuf.gds -rd lef=$out/hitbuf.lef \

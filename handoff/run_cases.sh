@@ -59,4 +59,15 @@ if make_copy $case "$views/hitbuf.lef" "$cases/$case.lef"; then
     HANDOFF_CELL=hitbuf taskset -c $CPUS $PNR_RUN handoff/check_lef.tcl
 fi
 
+# the constraints check reads its netlists beside the copy
+case=sdc_budget_edited
+mkdir -p "$cases/$case"
+for netlist in hitbuf hitbuf_bank hitbuf_anyhit; do
+  ln -s "$(realpath "$views/$netlist.v")" "$cases/$case/$netlist.v"
+done
+if make_copy $case "$views/hitbuf_func.sdc" "$cases/$case/hitbuf_func.sdc"; then
+  judge $case "cand0_valid has an external delay of 469" env HANDOFF_VIEWS=$cases/$case HANDOFF_REVISION=rev_a \
+    HANDOFF_MODE=func taskset -c $CPUS $PNR_RUN handoff/check_constraints.tcl
+fi
+
 exit $status
