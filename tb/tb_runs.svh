@@ -83,6 +83,21 @@
     end
   endtask
 
+  // responses on tags that are not outstanding but carry the generation of
+  // their index's next issue, as if the shader answered before the request;
+  // each is dropped with code 4 and touches no ray
+  task automatic responses_before_request();
+    logic [6:0] index;
+    logic [TAG_W-1:0] tag;
+    for (int k = 0; k < 12; k++) begin
+      index = (k < 8) ? 7'(k) : 7'(rng.below(TAGS));
+      tag = {model.tag_issued[index] ? !model.tag_generation[index] : 1'b0, index};
+      model.expect_true(!model.tag_is_live(tag), cycle, $sformatf("tag %02x is outstanding", tag));
+      respond(tag, 2'(k % 4));
+      wait_cycles(12);
+    end
+  endtask
+
   task automatic test_anyhit();
     reset_all();
     traversal_defaults();
@@ -99,6 +114,8 @@
     knob_oldest_first_percent = 5;
     run_random(4000);
     settle_and_check(40000);
+    responses_before_request();
+    settle_and_check(5000);
 
     traversal_defaults();
     shader_defaults();
@@ -400,6 +417,46 @@
     reg_read(REG_CTRL, value);
   endtask
 
+  // rp_req held high across reg_rst_n, in each phase of an access and after
+  // its acknowledge: the access is abandoned, and no acknowledge rises until
+  // rp_req has been seen low once
+  task automatic request_held_across_reg_rst(int offset, bit write);
+    logic [31:0] before_value = {9'b0, 7'd21, 15'b0, 1'b1};
+    logic [31:0] written = {9'b0, 7'(1 + offset % 30), 15'b0, 1'b1};
+    logic [31:0] after;
+    longint first_cycle;
+    longint last_cycle;
+    bit acked;
+    int rises_before;
+    reg_write(REG_CTRL, before_value);
+
+    @(negedge reg_clk);
+    rp_we = write;
+    rp_addr = REG_CTRL;
+    rp_wdata = written;
+    rp_req = 1;
+    repeat (offset) @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1;
+    rises_before = ack_rises;
+    repeat (2 * ACK_RISE_LIMIT) @(negedge reg_clk);
+    model.expect_true(ack_rises == rises_before && rp_ack === 1'b0, cycle,
+                      $sformatf("rp_ack rose after reg_rst_n at offset %0d while rp_req was never low", offset));
+    rp_req = 0;
+    repeat (ACK_FALL_LIMIT) @(negedge reg_clk);
+
+    reg_access(0, REG_CTRL, 0, after, first_cycle, last_cycle, acked);
+    model.expect_true(acked, cycle, "the access after rp_req held across reg_rst_n was not acknowledged");
+    model.expect_true(after === before_value || (write && after === written), cycle,
+                      $sformatf("CTRL reads %08x after reg_rst_n with rp_req held", after));
+    model.ray_limit = after[22:16];
+    model.enable = after[0];
+    model.old_ray_limit = after[22:16];
+    model.old_enable = after[0];
+    reg_write(REG_CTRL, 32'h0040_0001);
+  endtask
+
   task automatic test_resets();
     int offsets;
     reset_all();
@@ -441,6 +498,7 @@
       access_with_reset(0, 1, offset, offset % 2);
       access_with_reset(1, 1, offset, offset % 2);
     end
+    for (int offset = 0; offset < 16; offset += 2) request_held_across_reg_rst(offset, offset % 4 == 2);
     traversal_defaults();
     run_random(800);
     settle_and_check(30000);
