@@ -6,50 +6,90 @@ These notes are for placing ``hitbuf`` in a shader core. The ports, the
 transfers and the registers are given in the interface specification, and the
 budgets and the floorplan in the specification.
 
+The block is not signed off. The Status section of the project README gives
+the open items of each level and of rev B.
+
 Revisions
 =========
 
 Two revisions are delivered, because the shader core's revised floorplan is
 not yet approved. Rev A has the any-hit bus on the north edge. Rev B, the
-ECO, has it on the east edge, at the same height and in the same order, and
-is timed with the raised input delays of the candidate ports (469 ps) and the
-any-hit responses (515 ps). Everything else is the same: the outline, the
-other pins, the clock tree, both partitions, the function and the registers.
-Rev B is proved equivalent to the RTL of rev A. The integrator uses rev B
-once the revised shader floorplan is approved, and rev A otherwise.
+ECO, has it on the east edge, in the same order, and is timed with the raised
+input delays of the candidate ports and the any-hit responses. Everything
+else is the same: the outline, the other pins, the clock tree, both
+partitions, the function and the registers. Rev B's netlist is proved
+equivalent to the frozen RTL.
 
-Views
-=====
+Rev B is used once the shader core's revised floorplan is approved, and
+rev A until then. The two must not be mixed. Each revision's abstract,
+timing models, constraints and pin order belong to its own layout, and rev
+B's are written from the ECO's database.
 
-Each revision is delivered with these views, built by the Makefile from a
-clean checkout.
+Port budgets
+============
+
+Each budget is the external delay at the port. It binds both directions of
+its interface, so the ready output of an input interface carries the same
+delay as its valid. The specification derives them (section Port budgets).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 50 15 15
 
-   * - View
-     - Content
-   * - GDS
-     - the full layout, with both partitions and the 25 macros merged in
-   * - LEF
-     - the abstract: outline, pins with their layers, routing obstructions
-       on M1 to M7 outside the reserved M7 bands, and the power pins on M9
-   * - Liberty
-     - one timing model per corner, SS (0.63 V, 100 C) for setup and hold,
-       and FF for hold
-   * - netlist
-     - the routed netlist of each level, with the scan chains stitched
-   * - SPEF
-     - parasitics of each level at each corner
-   * - SDC
-     - the block's constraints in the ``func`` and ``shift`` modes, with
-       the port budgets of its revision
-   * - pin order
-     - each pin's edge, layer and position along the edge
+   * - Interface
+     - Ports
+     - Rev A
+     - Rev B
+   * - candidates
+     - ``cand*_valid`` and ``cand*_hit`` in, ``cand*_ready`` out
+     - 375 ps
+     - 469 ps
+   * - ray begin and end
+     - ``ray_beg_*``, ``ray_end_*``
+     - 375 ps
+     - 375 ps
+   * - distance updates
+     - ``dupd*`` out
+     - 375 ps
+     - 375 ps
+   * - any-hit requests
+     - ``ah_req_valid`` and ``ah_req_data`` out, ``ah_req_ready`` in
+     - 420 ps
+     - 420 ps
+   * - any-hit responses
+     - ``ah_rsp_valid``, ``ah_rsp_tag`` and ``ah_rsp_kind`` in,
+       ``ah_rsp_ready`` out
+     - 375 ps
+     - 515 ps
+   * - return
+     - ``ret_valid`` and ``ret_data`` out, ``ret_ready`` in
+     - 330 ps
+     - 330 ps
+   * - register port
+     - ``rp_*`` and ``reg_rst_n``, on ``reg_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - reset
+     - ``rst_n`` in
+     - 40% of the ``clk`` period
+     - the same
+   * - scan
+     - ``scan_in`` in, ``scan_out`` out
+     - 10% of the period in ``func``, 40% in ``shift``
+     - the same
 
-Figures that rest on the macro's typical-only view are estimates, and the
-Liberty models carry its 10% derate.
+``clk`` has a period of 937 ps in the ``func`` mode and 10 ns in the
+``shift`` mode. ``reg_clk`` has 10 ns in both. Setup uncertainty is 28 ps and
+hold uncertainty 8 ps. Cells and nets take 5% derates, early and late, and the
+register file macro takes 10%.
+
+The delays count from the mean clock arrival at the block's registers, not
+from the ``clk`` pin. The hand-off constraints therefore give each port delay
+a ``-reference_pin``, the clock pin of the register whose arrival is nearest
+that mean. It is ``u_xbar.g_store[6].hit[102]$_DFF_P_/CLK`` in both revisions
+and both modes. A core that times the block from its timing model must meet
+the same budgets at the block's pins, with the drivers and loads that the
+block was timed with (``BUFx4_ASAP7_75t_R`` and 10 fF).
 
 Clocks and resets
 =================
@@ -57,17 +97,306 @@ Clocks and resets
 ================= ====================================================
 Input             What to supply
 ================= ====================================================
-``clk``           0.937 ns, with the block's insertion delay of 595 ps
-                  balanced against the core's other loads
+``clk``           937 ps in ``func``, 10 ns in ``shift``
 ``reg_clk``       10 ns, asynchronous to ``clk``
 ``rst_n``         active low, synchronous to ``clk``
 ``reg_rst_n``     active low, synchronous to ``reg_clk``
 ``scan_en``       0 in functional mode, 1 in scan shift
 ================= ====================================================
 
-In scan shift both clocks run at 10 ns. The resets may be applied alone or
-together, in any order, and each must stay low for at least its minimum
-length in the specification.
+The resets may be applied alone or together, in any order, and each must
+stay low for at least its minimum length in the specification.
+
+The clock insertion delay below runs from the ``clk`` pin to each register's
+clock pin, flops and register files in every partition included. It was
+measured by ``make flat-timing-revb`` at commit 29e0dcb, which times both
+revisions flat, with every level's routed netlist and parasitics. Rev A was
+the routed top in place on 2026-12-24 and rev B the ECO of commit c23dc86.
+The README gives the same figures from ``make flat-timing`` on the layouts of
+commit 1bda08f.
+
+========== ======= ================== ================ ============= ==========
+Revision   Corner  Registers (ps)     With derates     Insertion     Skew
+                                      (ps)             (limit 595)   (limit 100)
+========== ======= ================== ================ ============= ==========
+rev A      SS      415.4 to 492.7     394.6 to 517.4   492.7 ps      77.4 ps
+rev A      FF      221.3 to 263.6     210.2 to 276.7   263.6 ps      42.3 ps
+rev B      SS      415.4 to 492.7     394.6 to 517.4   492.7 ps      77.4 ps
+rev B      FF      221.3 to 263.6     210.2 to 276.7   263.6 ps      42.3 ps
+========== ======= ================== ================ ============= ==========
+
+The ECO left the clock tree as it was. The same run compared every clock
+pin's arrival between the revisions, and the largest difference was 0.172 ps
+at SS and 0.087 ps at FF. The timing models carry the tree's delay in their
+arcs, so a core timed with them needs no separate latency for the block.
+
+Views
+=====
+
+``make handoff`` writes each revision into a folder of its own,
+``build/handoff/rev_a`` and ``build/handoff/rev_b``, and then reads every
+view back. Neither layout is rebuilt. Rev A is taken from the routed top in
+``build/flow/hitbuf`` and rev B from ``$(ECO_DIR)`` (``build/eco`` by
+default), with the partitions from ``build/flow`` in both. A file
+``sources.txt`` in each folder lists every file that was read, with its
+SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Content
+   * - ``hitbuf.gds``
+     - The flow's merged layout, copied. The top cell ``hitbuf`` holds the
+       kit's standard cells, four placements of ``hitbuf_bank`` and one of
+       ``hitbuf_anyhit``, each with its own routed layout.
+       ``fakeregfile_128x64`` is placed 25 times (six in each bank, one in the
+       any-hit partition) as an empty cell, since the kit has no layout for
+       the register file. The real macro's layout must replace it.
+   * - ``hitbuf.lef``
+     - The abstract: size, every pin with its layer and shape, the supply
+       pins ``VDD`` and ``VSS`` as 34 M9 straps each, and obstructions on M1
+       to M6, M8 and M9 over the whole die and on M7 between the shader
+       core's bands.
+   * - ``hitbuf_SS.lib``, ``hitbuf_FF.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), libraries
+       ``hitbuf_rev_a_SS`` and so on, cell ``hitbuf``.
+   * - ``hitbuf_TT.lib``
+     - Timing model at TT (0.70 V, 25 C). It is an estimate and says so in
+       its first line and its ``comment`` attribute.
+   * - ``hitbuf.v``, ``hitbuf_bank.v``, ``hitbuf_anyhit.v``
+     - The routed netlists of the three levels, scan chains stitched, fill
+       and tap cells included. The register file is instantiated as
+       ``fakeregfile_128x64``.
+   * - ``hitbuf_SS.spef``, ``hitbuf_FF.spef``, and the same for
+       ``hitbuf_bank`` and ``hitbuf_anyhit``
+     - Parasitics of each level at each corner.
+   * - ``hitbuf_func.sdc``, ``hitbuf_shift.sdc``
+     - The revision's constraints in each mode, as the timer holds them on
+       the final database. They need none of the project's scripts.
+   * - ``hitbuf_pins.csv``
+     - The pin order: each signal pin's edge, offset along the edge, name,
+       direction, layer and the centre of its shape, in um from the die's
+       lower-left corner. Rows run north, east, south, west, and along each
+       edge by offset (west to east on north and south, south to north on
+       east and west).
+   * - ``checks.txt``
+     - The read-back results of the run.
+
+How the views are written
+-------------------------
+
+Each timing model is written in a layout session of its own, with only that
+corner's libraries and the partitions' views of that corner loaded. With
+several corners in one session the fast model takes the slow clock-to-output.
+The model's constraints are the revision's own in the ``func`` mode with
+every ``set_driving_cell`` left out, the file that rev B's constraints source
+included. A driving cell on the clock port would count its delay into every
+arc. The writer warns that it leaves out path exceptions with ``-through`` or
+``-to``, so arcs near the ``clk`` to ``reg_clk`` crossings may be tighter in
+the model than in the block.
+
+The abstract writer obstructs every layer in use over the whole die, M7
+included. That would keep the shader core's bus out of its bands, so the M7
+obstruction is cut to the columns between the database's band obstructions.
+
+The constraints are written by the timer in its compatible form, because its
+usual form leaves out ``set_case_analysis`` on ``scan_en``.
+
+The kit's extraction rules hold one process corner, so the SS and FF
+parasitics have the same total capacitance on every net. A few nets split it
+differently among their nodes from one extraction to the next.
+
+Figures of the views
+--------------------
+
+From ``make handoff`` at commit 1c6de5b on 2026-12-24, with rev A from the
+routed top in place and rev B from ``make eco`` at commit c23dc86 (its DEF,
+netlist and GDS are byte for byte those in ``build/eco`` that day). The run
+took 82 s on two cores, both revisions and the read-back included.
+
+========================= ======================== ========================
+Figure                    Rev A                    Rev B
+========================= ======================== ========================
+die                       198.882 x 298.350 um     198.882 x 298.350 um
+signal pins               1192                     1192
+north edge                158                      0
+east edge                 138                      296
+south edge                124                      124
+west edge                 772                      772
+M7 pins                   69, north edge           none
+GDS size                  101.2 MB                 100.7 MB
+========================= ======================== ========================
+
+The pins by interface, from the two pin orders:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 24 10 24 10
+
+   * - Interface
+     - Pins
+     - Rev A edge, offset (um)
+     - Layers
+     - Rev B edge, offset (um)
+     - Layers
+   * - ``dupd3``
+     - 42
+     - west, 11.4 to 58.4
+     - M4
+     - the same
+     -
+   * - ``dupd2``
+     - 42
+     - west, 71.0 to 117.9
+     - M4
+     - the same
+     -
+   * - ``cand0``
+     - 138
+     - west, 119.1 to 132.7
+     - M4, M6
+     - the same
+     -
+   * - ``cand1``
+     - 138
+     - west, 132.8 to 146.5
+     - M4, M6
+     - the same
+     -
+   * - ``cand2``
+     - 138
+     - west, 146.6 to 160.2
+     - M4, M6
+     - the same
+     -
+   * - ``cand3``
+     - 138
+     - west, 160.3 to 174.0
+     - M4, M6
+     - the same
+     -
+   * - ``ray_beg``
+     - 42
+     - west, 174.1 to 178.2
+     - M4, M6
+     - the same
+     -
+   * - ``ray_end``
+     - 10
+     - west, 178.3 to 179.2
+     - M4, M6
+     - the same
+     -
+   * - ``dupd1``
+     - 42
+     - west, 179.1 to 226.1
+     - M4, M6
+     - the same
+     -
+   * - ``dupd0``
+     - 42
+     - west, 238.7 to 285.6
+     - M4, M6
+     - the same
+     -
+   * - ``ah_req``
+     - 146
+     - north, 178.8 to 196.8
+     - M5, M7
+     - east, 167.6 to 178.1
+     - M4, M6
+   * - ``ah_rsp``
+     - 12
+     - north, 196.9 to 198.2
+     - M5, M7
+     - east, 178.3 to 179.0
+     - M4, M6
+   * - ``ret``
+     - 138
+     - east, 130.6 to 167.5
+     - M4, M6
+     - the same
+     -
+   * - clocks and resets
+     - 4
+     - south, 49.7 to 52.1
+     - M5
+     - the same
+     -
+   * - ``rp``
+     - 75
+     - south, 52.9 to 112.2
+     - M5
+     - the same
+     -
+   * - scan
+     - 45
+     - south, 113.1 to 148.3
+     - M5
+     - the same
+     -
+
+Read-back
+---------
+
+``make handoff`` ends with ``make handoff-check``, which reads each view with
+the tool that will use it and prints one line per view. It fails on any
+mismatch, and on a check that cannot run or prints no verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Check
+   * - abstract
+     - The layout tool reads it. The cell's size is the DEF's die, every pin
+       has the DEF's direction, use, layer and shape, and M7 is obstructed
+       over exactly the plan's four columns between the bands.
+   * - timing models
+     - The timer reads each model in a session of its own. The one cell
+       ``hitbuf`` has the abstract's signal pins and the netlist's ports,
+       with their directions. The TT model says that it is an estimate.
+   * - constraints
+     - The timer reads each mode's file on the hand-off netlists. The clock
+       periods, ``scan_en`` held at 0 or 1, and the external delay of one
+       port of every interface match the revision's budgets.
+   * - pin order
+     - Every signal pin of the DEF is listed once, on its edge and layer, at
+       its position, and the rows are in order.
+   * - GDS
+     - KLayout reads it. ``hitbuf`` is the one top cell, its extent is the
+       abstract's size, the partitions and register files are placed as
+       counted above, no cell but ``fakeregfile_128x64`` is empty, and every
+       row of the pin order has its label and pin shape on its layer at its
+       position.
+
+Every check passed on both revisions in the run above. ``make
+handoff-cases`` holds the checks to five bad copies of rev A's views, and
+each was caught in that run: a pin moved 1.152 um along its edge in the pin
+order and in the abstract, a pin renamed in the SS model, the abstract with
+M7 obstructed over the whole die, and the ``func`` constraints with rev B's
+candidate delay on ``cand0_valid``.
+
+The register file's typical-only model
+======================================
+
+The register file ``fakeregfile_128x64`` has one Liberty view, at the
+typical corner. Every level reads it at SS, FF and TT alike, with a 10%
+derate at every corner. The following rest on it and are estimates:
+
+- every arc of the SS and FF models whose path starts or ends at a register
+  file, and every sign-off figure of such a path;
+- the whole TT model, which also rests on the partitions' TT views and is
+  timed at no sign-off corner;
+- the register file's pin capacitance and clock-pin load, which enter the
+  partitions' clock trees and so the insertion delay above.
+
+The GDS has no layout of the register file, and nothing in the hand-off
+stands for its area, density or supply current but its abstract and the
+4 mW per macro taken for static IR drop.
 
 Scan
 ====
@@ -97,20 +426,20 @@ Routing and the M7 reservation
 
 The block routes signals on M1 to M7 and leaves three vertical M7 bands
 empty for the shader core's L1-to-texture return bus. Each band runs the full
-height and is one ninth of the block's width. The bands are centred at 1/6,
-1/2 and 5/6 of the width. With the estimated width of 209 um they span 23.2
-to 46.4 um, 92.9 to 116.1 um and 162.6 to 185.8 um from the west edge. The
-LEF shows the bands as free of obstructions on M7 and obstructed on M1 to
-M6. No M7 pin of the block lies in a band.
+height and is one ninth of the die's width. On the 198.882 um die they span
+22.099 to 44.197 um, 88.392 to 110.490 um and 154.685 to 176.783 um from the
+west edge, as the layout database holds them. The abstract leaves M7 open over
+the bands and obstructs M1 to M6 under them. No M7 pin of either revision lies
+in a band.
 
 Power
 =====
 
-M8 and M9 carry the block's grid. Its supply is taken from 16 um bumps at a
-50 um pitch per rail, as points on the M9 straps under them, about 24 per
-rail over the block. The block's static IR drop is held to 2.5% of 0.63 V per
-rail, measured from those bumps, so the drop from the package to the bumps is
-the core's to budget. Each SRAM is taken at 4 mW.
+M8 and M9 carry the block's grid. The abstract gives ``VDD`` and ``VSS`` as
+M9 straps over the full height of the die. The static IR-drop limit is 2.5% of
+the supply per rail, shared between the levels, with each SRAM taken at 4 mW.
+The specification gives the bump plan and the shares (section Power grid and
+IR drop).
 
 What the integrator must guarantee
 ==================================
@@ -127,5 +456,6 @@ What the integrator must guarantee
 - The register port's requester follows the four-phase handshake and starts
   with ``rp_req`` low after ``reg_rst_n``.
 - The core meets the port budgets of the delivered revision at the block's
-  pins, with the drivers and loads that the block was timed with
-  (``BUFx4_ASAP7_75t_R`` and 10 fF).
+  pins.
+- The register file's real layout and timing views replace
+  ``fakeregfile_128x64`` before the chip is timed or verified.
