@@ -7,7 +7,7 @@ set -u
 revision=$1
 source_dir=$2
 out=$3
-log_dir=$out/work/logs
+log_dir=$(dirname "$out")/work/$revision/logs
 mkdir -p "$log_dir"
 status=0
 

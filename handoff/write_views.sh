@@ -8,7 +8,7 @@ revision=$1
 source_dir=$2
 sdc=$3
 out=$4
-work=$out/work
+work=$(dirname "$out")/work/$revision
 partitions="hitbuf_bank hitbuf_anyhit"
 
 fail() {
@@ -28,8 +28,16 @@ for input in $inputs; do
   [ -s "$input" ] || fail "missing input $input"
 done
 
-rm -rf "$out"
-mkdir -p "$work/logs"
+rm -rf "$out" "$work"
+mkdir -p "$out" "$work/logs"
+
+# The sources are summed before and after, so a layout rebuilt during the run stops it.
+sum_inputs() {
+  for input in $inputs; do
+    echo "$(sha256sum "$input" | cut -d' ' -f1) $(date -u -r "$input" '+%Y-%m-%dT%H:%M:%SZ') $input"
+  done
+}
+sum_inputs > "$work/sources_before.txt"
 
 # one layout session; a failed one stops the revision
 run() {
@@ -72,11 +80,14 @@ for mode in func shift; do
 done
 
 # sources of this hand-off
+sum_inputs > "$work/sources_after.txt"
+if ! cmp -s "$work/sources_before.txt" "$work/sources_after.txt"; then
+  diff "$work/sources_before.txt" "$work/sources_after.txt"
+  fail "a source changed while the views were written"
+fi
 {
   echo "# hitbuf $revision hand-off, written by handoff/write_views.sh at commit $COMMIT"
-  echo "# source files and their SHA-256"
-  for input in $inputs; do
-    echo "$(sha256sum "$input" | cut -d' ' -f1) $(date -u -r "$input" '+%Y-%m-%dT%H:%M:%SZ') $input"
-  done
+  echo "# source files: SHA-256, time of last change, path"
+  cat "$work/sources_after.txt"
 } > "$out/sources.txt"
 echo "handoff $revision: written to $out"
