@@ -1,19 +1,32 @@
-# Layout pictures for the documents: each level's newest stage picture,
-# scaled down. The pictures in doc/pictures/ are made by this target.
+# Layout pictures for the documents. Each level's newest stage is drawn again by the flow's
+# picture script into build/pictures/LEVEL and scaled down into doc/pictures/, so the pictures
+# follow the committed script and not whatever the flow drew at its last run. The top also
+# gets a picture of its power grid above M6 (hitbuf_grid.png).
 
+PICTURE_LEVELS = hitbuf hitbuf_bank hitbuf_anyhit
 PICTURE_STAGES = finish route global_route cts place floorplan
 PICTURE_WIDTH = 720
+PICTURE_DIR = $(BUILD)/pictures
+
+# without time stamps, so a picture drawn again from the same layout is the same file
+PICTURE_OPTIONS = -define png:exclude-chunks=date,time
 
 .PHONY: pictures
 pictures:
-	mkdir -p doc/pictures
-	@for level in hitbuf hitbuf_bank hitbuf_anyhit; do \
-	  source=""; \
-	  for stage in $(PICTURE_STAGES); do \
-	    candidate=$(BUILD)/flow/$$level/pictures/$$stage.png; \
-	    if [ -z "$$source" ] && [ -e $$candidate ]; then source=$$candidate; fi; \
+	mkdir -p doc/pictures $(PICTURE_DIR)
+	@for level in $(PICTURE_LEVELS); do \
+	  stage=""; \
+	  for candidate in $(PICTURE_STAGES); do \
+	    if [ -z "$$stage" ] && [ -e $(FLOW_DIR)/$$level/$$candidate.def ]; then stage=$$candidate; fi; \
 	  done; \
-	  if [ -z "$$source" ]; then echo "no picture of $$level"; exit 1; fi; \
-	  echo "$$level: $$source"; \
-	  convert "$$source" -resize $(PICTURE_WIDTH)x -colors 64 doc/pictures/$$level.png; \
+	  if [ -z "$$stage" ]; then echo "no layout of $$level"; exit 1; fi; \
+	  echo "$$level: $(FLOW_DIR)/$$level/$$stage.def"; \
+	  rm -rf $(PICTURE_DIR)/$$level; \
+	  LEVEL=$$level STAGE=$$stage RESULTS=$(FLOW_DIR)/$$level PICTURES=$(PICTURE_DIR)/$$level \
+	    $(FLOW_PIN) env $(PICTURE_RUN) flow/common/picture.tcl > $(PICTURE_DIR)/$$level.log 2>&1 || \
+	    { echo "picture of $$level failed: $(PICTURE_DIR)/$$level.log"; exit 1; }; \
+	  convert $(PICTURE_DIR)/$$level/$$stage.png -resize $(PICTURE_WIDTH)x -colors 64 $(PICTURE_OPTIONS) doc/pictures/$$level.png; \
+	  if [ -e $(PICTURE_DIR)/$$level/$${stage}_grid.png ]; then \
+	    convert $(PICTURE_DIR)/$$level/$${stage}_grid.png -resize $(PICTURE_WIDTH)x -colors 64 $(PICTURE_OPTIONS) doc/pictures/$${level}_grid.png; \
+	  fi; \
 	done
