@@ -628,7 +628,24 @@ crossbar search, and the crossbar and any-hit wires.
 
 The clock tree of the top runs in the channels to each partition's ``clk``
 pin and balances the partitions' internal latency. Skew is at most 100 ps and
-insertion delay at most 595 ps across the hierarchy, measured on flat timing.
+insertion delay at most 595 ps across the hierarchy.
+
+Both are judged on flat timing of all three levels (``make flat-timing``),
+once at SS and once at FF. Every level's routed netlist is read with its
+extracted parasitics, each partition linked as a netlist under each of its
+instances, with the top's functional constraints and propagated clocks. The
+judged pins are the clock pins of every register and every register file
+that ``clk`` reaches, in the top and in each partition copy. Clock gates are
+left out, since the tree reaches them ahead of their registers by design.
+The constraints' derates are removed before the arrivals are read, so the
+arrivals are nominal. Insertion delay is the latest rising arrival at these
+pins after the ``clk`` port. Skew is that latest arrival less the earliest.
+
+Note that the same run also reports the spread with the 5% derates applied,
+late arrivals against early ones: 122.8 ps at SS on the layouts of commit
+1bda08f (``spread with derates`` in that run's report). It is not the judged
+figure. The derates' effect on paths is judged by setup and hold, which are
+timed with them.
 
 Floorplan
 =========
