@@ -287,8 +287,11 @@ the middle of each such piece.
 Power grid
 ----------
 
-The IR-drop limit of 2.5% of 0.63 V per rail is shared: 1.75% (11.0 mV) for the top and 0.75%
-(4.7 mV) inside a partition, VDD and VSS apart.
+The specification's static IR-drop limit is 2.5% per rail at the typical corner, 0.7 V, which
+is 17.5 mV. The sign-off runs measure against that supply (their IR logs give 0.7 V for VDD). The
+drops of the levels add, so the limit is shared: 1.75% (12.25 mV) for the top and 0.75%
+(5.25 mV) inside a partition, VDD and VSS apart. The SS corner's 0.63 V is a timing corner
+only and plays no part in these limits.
 
 .. list-table:: Straps
    :header-rows: 1
@@ -348,6 +351,14 @@ A partition's grid ends in its M6 straps, which are its supply pins. The top's M
 them and land with vias of cut pitch 0.34 by 0.08 um, which keeps the V6 cuts 45 nm apart. M8 to
 M9 vias have a cut pitch of 0.114 um. M8 and M9 straps are 1.0 um apart, the wide-metal spacing.
 
+.. figure:: pictures/hitbuf_grid.png
+   :width: 360
+
+   The top's grid above M6: M7 straps in the free columns, M8 and M9 over the whole die, and the
+   bump points of the IR-drop analysis as small squares, three on each M9 strap under a bump.
+   Cells, signal wires and M1 to M6 are hidden. Drawn by ``make pictures`` at commit 4f5242f
+   from the layouts that the flow of commit 90adbe6 built.
+
 The M6 pitch is set by the bands. Under a band there is no M7, so a partition's current there
 runs sideways in M6 to the nearest M7 strap, up to 11 um from the band's middle. Over a row of
 macros that current is six times that of logic (4 mW in 281 um2). Each M7 column places its outer
@@ -395,7 +406,8 @@ signoff's power sources, three points on each M9 strap under a bump
 These come from the layout tool's static analysis on the placed databases after the clock tree, with
 an activity of 0.2 on every net and each SRAM at 4 mW; the top takes each partition as its total
 power drawn at its M6 pins. They are estimates: the SRAM model is typical-only, and the workload's
-activity replaces 0.2 at sign-off. With M6 at 4.32 um per net the bank read 0.84% fed at the M7
+activity replaces 0.2 at sign-off. The supply voltage that this analysis took is not recorded with its
+figures, so they are compared with the shares as percentages only. With M6 at 4.32 um per net the bank read 0.84% fed at the M7
 straps, and with M5 at 4.32 um the hold buffers in the macro gaps read 0.61% fed at the pins.
 
 Routing
