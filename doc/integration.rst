@@ -211,10 +211,12 @@ differently among their nodes from one extraction to the next.
 Figures of the views
 --------------------
 
-From ``make handoff`` at commit 1c6de5b on 2026-12-24, with rev A from the
+From ``make handoff`` at commit 5160b4e on 2026-12-24, with rev A from the
 routed top in place and rev B from ``make eco`` at commit c23dc86 (its DEF,
-netlist and GDS are byte for byte those in ``build/eco`` that day). The run
-took 82 s on two cores, both revisions and the read-back included.
+netlist and GDS are byte for byte those in ``build/eco`` that day). A run with
+``build/eco`` itself gave the same read-back. Four runs at commits 1c6de5b and
+5160b4e took 73 to 86 s on two cores, both revisions and the read-back
+included.
 
 ========================= ======================== ========================
 Figure                    Rev A                    Rev B
