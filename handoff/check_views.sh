@@ -37,6 +37,10 @@ for corner in SS FF TT; do
     HANDOFF_CORNER_NAME=$corner HANDOFF_MODEL=$out/hitbuf_$corner.lib \
     taskset -c $CPUS $PNR_RUN handoff/check_liberty.tcl
 done
+for corner in SS FF; do
+  check "spef_$corner" env HANDOFF_VIEWS=$out HANDOFF_CORNER_NAME=$corner HANDOFF_SPEF=$out/hitbuf_$corner.spef \
+    taskset -c $CPUS $PNR_RUN handoff/check_parasitics.tcl
+done
 for mode in func shift; do
   check "sdc_$mode" env HANDOFF_VIEWS=$out HANDOFF_REVISION=$revision HANDOFF_MODE=$mode \
     taskset -c $CPUS $PNR_RUN handoff/check_constraints.tcl

@@ -59,6 +59,12 @@ if make_copy $case "$views/hitbuf.lef" "$cases/$case.lef"; then
     HANDOFF_CELL=hitbuf taskset -c $CPUS $PNR_RUN handoff/check_lef.tcl
 fi
 
+case=spef_net_dropped
+if make_copy $case "$views/hitbuf_SS.spef" "$cases/$case.spef"; then
+  judge $case "loads without parasitics" env HANDOFF_VIEWS=$views HANDOFF_CORNER_NAME=SS HANDOFF_SPEF=$cases/$case.spef \
+    taskset -c $CPUS $PNR_RUN handoff/check_parasitics.tcl
+fi
+
 # the constraints check reads its netlists beside the copy
 case=sdc_budget_edited
 mkdir -p "$cases/$case"
