@@ -211,12 +211,11 @@ differently among their nodes from one extraction to the next.
 Figures of the views
 --------------------
 
-From ``make handoff`` at commit 5160b4e on 2026-12-24, with rev A from the
+From ``make handoff`` at commit 732eb67 on 2026-12-24, with rev A from the
 routed top in place and rev B from ``make eco`` at commit c23dc86 (its DEF,
 netlist and GDS are byte for byte those in ``build/eco`` that day). A run with
-``build/eco`` itself gave the same read-back. Four runs at commits 1c6de5b and
-5160b4e took 73 to 86 s on two cores, both revisions and the read-back
-included.
+``build/eco`` itself gave the same read-back. The run took 87 s on two cores,
+both revisions and the read-back included.
 
 ========================= ======================== ========================
 Figure                    Rev A                    Rev B
@@ -365,6 +364,13 @@ mismatch, and on a check that cannot run or prints no verdict.
      - The timer reads each mode's file on the hand-off netlists. The clock
        periods, ``scan_en`` held at 0 or 1, and the external delay of one
        port of every interface match the revision's budgets.
+   * - netlists
+     - The timer links the three levels' netlists for the two checks below.
+   * - parasitics
+     - The timer reads each corner's files, each partition's under each of
+       its five placements. Every driver whose net has a load is annotated.
+       45 drivers without a load (unused register file outputs among them)
+       have no parasitics.
    * - pin order
      - Every signal pin of the DEF is listed once, on its edge and layer, at
        its position, and the rows are in order.
@@ -376,11 +382,18 @@ mismatch, and on a check that cannot run or prints no verdict.
        position.
 
 Every check passed on both revisions in the run above. ``make
-handoff-cases`` holds the checks to five bad copies of rev A's views, and
-each was caught in that run: a pin moved 1.152 um along its edge in the pin
-order and in the abstract, a pin renamed in the SS model, the abstract with
-M7 obstructed over the whole die, and the ``func`` constraints with rev B's
-candidate delay on ``cand0_valid``.
+handoff-cases`` holds the checks to six bad copies of rev A's views, and each
+was caught in that run: a pin moved 1.152 um along its edge in the pin order
+and in the abstract, a pin renamed in the SS model, the abstract with M7
+obstructed over the whole die, the top's SS parasitics without one loaded
+net, and the ``func`` constraints with rev B's candidate delay on
+``cand0_valid``.
+
+The checks above do not judge the layout itself. Rev A's GDS and DEF have
+the SHA-256 of the files that the top's last sign-off run read, whose drc and
+lvs checks passed (the run recorded at commit 493c8cf). Sign-off's drc and lvs
+have not been run on rev B's GDS (run record of the rev B ECO, section Not
+run).
 
 The register file's typical-only model
 ======================================
