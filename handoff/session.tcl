@@ -23,5 +23,3 @@ foreach partition $partitions {
 }
 
 read_db $::env(HANDOFF_DATABASE)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
