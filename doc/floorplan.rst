@@ -460,6 +460,10 @@ whole height at every flop.
      - overflow 206 tracks after repair
      - 322 violations, 291 at the SRAM's pin edge
 
+The top's one edge over the adjusted capacity lies in the east channel at bank 1's south-east
+corner. The run record "Top global-route overflow at bank 1's corner" gives its cause and the
+changes that were tried and did not clear it.
+
 The violations at the pin edges are corner, end-of-line and metal spacing on M4 between the wire
 that lands on a pin and the SRAM's own M4 supply bars, which end 0.024 um inside the pin column.
 Lowering the west macro of each pair by one M4 pitch, so that the two pin columns of a gap use
