@@ -215,7 +215,8 @@ From ``make handoff`` at commit 732eb67 on 2026-12-24, with rev A from the
 routed top in place and rev B from ``make eco`` at commit c23dc86 (its DEF,
 netlist and GDS are byte for byte those in ``build/eco`` that day). A run with
 ``build/eco`` itself gave the same read-back. The run took 87 s on two cores,
-both revisions and the read-back included.
+both revisions and the read-back included, and a later run of the same
+scripts 98 s.
 
 ========================= ======================== ========================
 Figure                    Rev A                    Rev B
@@ -382,8 +383,8 @@ mismatch, and on a check that cannot run or prints no verdict.
        position.
 
 Every check passed on both revisions in the run above. ``make
-handoff-cases`` holds the checks to six bad copies of rev A's views, and each
-was caught in that run: a pin moved 1.152 um along its edge in the pin order
+handoff-cases`` holds the checks to six bad copies of the rev A views that
+``make handoff`` last wrote, and each was caught after that run: a pin moved 1.152 um along its edge in the pin order
 and in the abstract, a pin renamed in the SS model, the abstract with M7
 obstructed over the whole die, the top's SS parasitics without one loaded
 net, and the ``func`` constraints with rev B's candidate delay on
