@@ -3,7 +3,7 @@ Top global-route overflow at bank 1's corner
 
 The top's global route ends one track over the adjusted capacity on one gcell edge, where
 the east channel meets bank 1's south-east corner. Detailed routing completes there with no
-violation. The cause was traced and twelve changes of the top's placement and routing set-up
+violation. The cause was traced and fourteen changes of the top's placement and routing set-up
 were tried. None cleared the overflow: each moved it to another corner of the same channel or
 added edges. The flow is unchanged, and the overflow stays open.
 
@@ -164,8 +164,19 @@ after repair. Setup and hold are the flow's own figures at global route at the s
      - over bank 1's corners and elsewhere
      - +36.3 / +11.9
      - 31,243
+   * - return region as built, with boxes added beside the return pins of banks 1 and 2 in the
+       channel's west 5.2 um (x 186.9 to 192.1)
+     - 1 / 1
+     - (46.17, 118.56), bank 2's clock and reset pins; the first route had none
+     - +11.6 / +10.8
+     - 31,656
+   * - the same, with the box beside bank 1 alone
+     - 1 / 1
+     - (188.67, 130.53), the any-hit partition's south-east corner
+     - +10.4 / +11.8
+     - 31,299
 
-The region that reaches the return pins is the one trial that acts on the cause. The first
+The regions that reach the return pins are the trials that act on the cause. The first
 stage of the return unit then stands beside bank 1's return pins (the 134 gates at y 175 to
 193 um), the returns cross the corner merged, and the nets over bank 1's south edge fall from
 366 column crossings to 274. The corner cleared, but the crossings at bank 1's north edge,
@@ -174,14 +185,26 @@ and one track went over there, in a gcell that bank 1 covers in part (capacity 1
 global route improved from +12.4 to +42.3 ps, although the clock-tree stage had ended at
 -60.3 ps (+22.7 ps with no change).
 
+Keeping the channel's east half out of the added boxes leaves it to the repeaters. With boxes
+beside the return pins of both banks 1 and 2, the first global route ended with no edge over
+anywhere, the east channel's tightest spot at 99%. Repair then added 2,895 hold buffers (1,851
+with no change), and the incremental route left one track over at bank 2's north edge, in the
+gcell of its ``clk``, ``rst_n`` and ``scan_en`` pins beside the west band (x 46.2 um). That gcell
+went over in two other trials as well. With the box beside bank 1 alone, the corner of the
+middle row below it went over instead.
+
+Every trial that moved cells changed the cell count at global route by 1,300 to 2,400, most of
+it repair after the tree, and the one track over moved with it.
+
 Why it stays open
 -----------------
 
-The overflow is a property of the east channel, not of one placement. It carries the returns
-of two banks and the rev A any-hit bus past bank 1 on the side where their pins and repeaters
-stand, and two supply straps share one gcell column there. Every trial that moved the return
-unit or spread the cells moved the last track to another corner of the channel. A change that
-clears it needs one of these, and none is open to the top alone:
+The east channel has no margin, whatever the placement. It carries the returns of two banks
+and the rev A any-hit bus past bank 1 on the side where their pins and repeaters stand, and two
+supply straps share one gcell column there. Every trial that moved the return unit or spread
+the cells moved the last track to another corner of the channel, or, once the channel was
+clear, to bank 2's clock and reset pins, which have no more room. A change that gives the
+channel its margin needs one of these, and none is open to the top alone:
 
 - the bank's return pins spread over its east edge, a change to the signed-off partitions;
 - a wider east channel, against the 12 um limit;
@@ -190,8 +213,9 @@ clears it needs one of these, and none is open to the top alone:
 - the any-hit bus off this channel, which the shader core's revised floorplan (rev B) does by
   moving its ports to the east edge beside the middle row.
 
-The region that reaches the return pins is the best start for a later attempt, together with
-a way to keep the any-hit bus's repeaters off bank 1's north-east corner. No trial was taken
+Boxes of the return region beside the return pins of banks 1 and 2 are the best start for a
+later attempt, since they clear the east channel. The gcell of bank 2's clock, reset and scan
+pins then needs room of its own. No trial was taken
 through detailed routing or sign-off, since none cleared the global route. Setup and hold in
 the table are the flow's estimates at global route, not sign-off figures.
 
