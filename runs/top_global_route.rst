@@ -3,7 +3,7 @@ Top global-route overflow at bank 1's corner
 
 The top's global route ends one track over the adjusted capacity on one gcell edge, where
 the east channel meets bank 1's south-east corner. Detailed routing completes there with no
-violation. The cause was traced and fourteen changes of the top's placement and routing set-up
+violation. The cause was traced and eighteen changes of the top's placement and routing set-up
 were tried. None cleared the overflow: each moved it to another corner of the same channel or
 added edges. The flow is unchanged, and the overflow stays open.
 
@@ -193,7 +193,48 @@ gcell of its ``clk``, ``rst_n`` and ``scan_en`` pins beside the west band (x 46.
 went over in two other trials as well. With the box beside bank 1 alone, the corner of the
 middle row below it went over instead.
 
-Every trial that moved cells changed the cell count at global route by 1,300 to 2,400, most of
+The width of those boxes was then varied, with both banks' boxes 13.5 um tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - boxes reach x (um)
+     - overflow, edges / tracks
+     - setup WNS at the clock-tree stage, ps
+     - cells at global route
+   * - 190.4
+     - 1 / 1, bank 2's north-east corner
+     - -377.4
+     - 30,640
+   * - 192.1
+     - 1 / 1, bank 2's clock and reset pins
+     - -60.4
+     - 31,656
+   * - 193.05
+     - 4 / 4, around the any-hit partition's south-east corner
+     - -182.4
+     - 31,361
+   * - 193.8
+     - none
+     - -148.1
+     - 32,514
+   * - 194.5
+     - 2 / 2, bank 2's north-east corner
+     - -226.0
+     - 31,391
+   * - 198.342 (the channel's whole width)
+     - 1 / 1, bank 1's north-east corner
+     - -60.3
+     - 31,414
+
+Only the boxes that reach x 193.8 um gave a global route with no edge over, while their
+neighbours 0.75 um either side gave 4 and 2. The result turns on the placement's draw, not on
+the boxes, so it was not taken into the flow; it also cost 3,220 cells, nearly all repair
+buffers, and was not routed further. Note that the router writes no congestion report when no
+edge is over, so the stage leaves the previous run's report in place; the log's GRT-9010 line
+is the one to read.
+
+Every trial that moved cells changed the cell count at global route by 1,300 to 3,200, most of
 it repair after the tree, and the one track over moved with it.
 
 Why it stays open
