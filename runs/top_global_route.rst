@@ -211,7 +211,7 @@ The width of those boxes was then varied, with both banks' boxes 13.5 um tall:
      - -60.4
      - 31,656
    * - 193.05
-     - 4 / 4, around the any-hit partition's south-east corner
+     - 4 / 4, at the any-hit partition's and bank 2's south-east and north-east corners
      - -182.4
      - 31,361
    * - 193.8
@@ -240,7 +240,7 @@ it repair after the tree, and the one track over moved with it.
 Why it stays open
 -----------------
 
-The east channel has no margin, whatever the placement. It carries the returns of two banks
+The east channel has next to no margin. It carries the returns of two banks
 and the rev A any-hit bus past bank 1 on the side where their pins and repeaters stand, and two
 supply straps share one gcell column there. Every trial that moved the return unit or spread
 the cells moved the last track to another corner of the channel, or, once the channel was
@@ -256,9 +256,11 @@ channel its margin needs one of these, and none is open to the top alone:
 
 Boxes of the return region beside the return pins of banks 1 and 2 are the best start for a
 later attempt, since they clear the east channel. The gcell of bank 2's clock, reset and scan
-pins then needs room of its own. No trial was taken
-through detailed routing or sign-off, since none cleared the global route. Setup and hold in
-the table are the flow's estimates at global route, not sign-off figures.
+pins then needs room of its own.
+
+No trial was taken through detailed routing or sign-off, since the one global route without an
+edge over was not taken into the flow. Setup and hold in the tables are the flow's estimates,
+not sign-off figures.
 
 The guides were counted by a short script on the router's guide file, which is not part of
 the flow and is not kept.
