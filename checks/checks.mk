@@ -63,10 +63,12 @@ ci-floorplan:
 
 # full sign-off: every level rebuilt to its views, the landing points of the
 # top's grid on the partitions written for their IR runs, the partitions signed
-# off before the top, the rev B ECO on the routed top, then the project's own
-# checks beside the command: the IR drop of the hierarchy in its two shares on
-# both revisions, the floorplan and chain checks, the gate-level scan flush,
-# and four-state runs in which no control output may be unknown after reset
+# off before the top, the rev B ECO on the routed top and its sign-off, the
+# hand-off views of both revisions, then the project's own checks beside the
+# command: the IR drop of the hierarchy in its two shares on both revisions,
+# the ECO's own checks, the floorplan and chain checks, the gate-level scan
+# flush, and four-state runs in which no control output may be unknown after
+# reset
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 
@@ -80,6 +82,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory eco ECO_AFTER= || status=1; \
 	$(SIGNOFF) run signoff/hitbuf_revb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/hitbuf_revb || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
@@ -88,6 +91,7 @@ signoff-own:
 	$(MAKE) --no-print-directory ir-share-a || status=1; \
 	$(MAKE) --no-print-directory ir-share-b || status=1; \
 	$(MAKE) --no-print-directory ir-share-cases || status=1; \
+	$(MAKE) --no-print-directory handoff-cases || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level || status=1; \
@@ -97,5 +101,22 @@ signoff-own:
 	  last=$$(tail -1 $(BUILD)/bench/fourstate/$${test}_1.log 2> /dev/null); \
 	  echo "four-state $$test: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+# release bars: every configuration run again with --release, in which any open row fails;
+# the verdict line of each run is kept in build/release/verdicts.txt
+RELEASE_DIR = $(BUILD)/release
+RELEASE_CONFIGS = hitbuf_bank hitbuf_anyhit hitbuf hitbuf_revb
+
+.PHONY: release
+release:
+	@mkdir -p $(RELEASE_DIR)
+	@rm -f $(RELEASE_DIR)/verdicts.txt
+	@status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)/$$config \
+	    > $(RELEASE_DIR)/$$config.log 2>&1 || status=1; \
+	  echo "$$config: $$(grep -E '^SIGNOFF ' $(RELEASE_DIR)/$$config.log | tail -1)" | tee -a $(RELEASE_DIR)/verdicts.txt; \
 	done; \
 	exit $$status
