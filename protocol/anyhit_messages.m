@@ -12,6 +12,16 @@ const
   -- issued twice more. true: it may come at any later time.
   LATE_DUPLICATES: false;
 
+  -- true: traversal may stop sending new work at any step, and from then on
+  -- every order of the remaining steps must drain the unit within
+  -- DRAIN_LIMIT steps
+  PROGRESS: false;
+  DRAIN_LIMIT: 18;
+
+  -- 0 is the plan. 1 leaves a response that fails the tag check on the
+  -- channel, so that it arrives again and again
+  FAULT: 0;
+
 type
   Bank: 0..BANKS-1;
   Cslot: 0..CSLOTS-1;
@@ -68,6 +78,8 @@ var
   shader: array [Index] of ShaderRequest;
   channel: array [Position] of Response;
   resets_left: 0..1;
+  draining: boolean;
+  drain_steps: 0..DRAIN_LIMIT;
 
 procedure clear_cslot(b: Bank; c: Cslot);
 begin
@@ -114,6 +126,22 @@ begin
   end;
 end;
 
+function drained(): boolean;
+begin
+  return forall b: Bank do bank[b].ray = FREE endforall
+         & forall i: Index do !outstanding[i] endforall
+         & forall p: Position do !channel[p].valid endforall;
+end;
+
+-- every step after traffic stops counts toward the drain limit
+procedure step();
+begin
+  if draining then
+    assert drain_steps < DRAIN_LIMIT "the unit does not drain within the limit";
+    drain_steps := drain_steps + 1;
+  end;
+end;
+
 function free_positions(): 0..CHANNEL;
 var
   count: 0..CHANNEL;
@@ -131,15 +159,34 @@ startstate "reset"
 begin
   reset_all();
   resets_left := 1;
+  draining := false;
+  drain_steps := 0;
+end;
+
+-- from here on traversal begins no ray and sends no candidate, but still
+-- ends its rays, and the shader still answers
+rule "traffic stops"
+  PROGRESS & !draining
+==>
+begin
+  draining := true;
+end;
+
+-- keeps a drained unit from counting as stuck
+rule "drained"
+  draining & drained()
+==>
+begin
 end;
 
 -- traversal and the bank's stage C
 
 ruleset b: Bank do
   rule "ray begins"
-    bank[b].ray = FREE
+    bank[b].ray = FREE & !draining
   ==>
   begin
+    step();
     bank[b].ray := ACTIVE;
   end;
 
@@ -147,6 +194,7 @@ ruleset b: Bank do
     bank[b].ray = ACTIVE
   ==>
   begin
+    step();
     bank[b].ray := ENDED;
   end;
 
@@ -154,6 +202,7 @@ ruleset b: Bank do
     bank[b].pending_end
   ==>
   begin
+    step();
     assert bank[b].ray != FREE "end update of a freed slot";
     bank[b].pending_end := false;
   end;
@@ -164,6 +213,7 @@ ruleset b: Bank do
     & forall c: Cslot do bank[b].cslot[c].state = IDLE endforall
   ==>
   begin
+    step();
     bank[b].ray := FREE;
     bank[b].end_search := false;
   end;
@@ -175,8 +225,10 @@ ruleset b: Bank; c: Cslot do
     & !bank[b].end_search
     & bank[b].cslot[c].state = IDLE
     & bank[b].queue_count < CSLOTS
+    & !draining
   ==>
   begin
+    step();
     bank[b].cslot[c].state := QUEUED;
     bank[b].queue[bank[b].queue_count] := c;
     bank[b].queue_count := bank[b].queue_count + 1;
@@ -186,6 +238,7 @@ ruleset b: Bank; c: Cslot do
     bank[b].cslot[c].state = RESPONDING
   ==>
   begin
+    step();
     assert bank[b].ray != FREE "response for a freed slot";
     if bank[b].cslot[c].kind = ACCEPT_END then
       bank[b].end_search := true;
@@ -204,6 +257,7 @@ ruleset b: Bank; i: Index do
   var
     c: Cslot;
   begin
+    step();
     c := bank[b].queue[0];
     assert bank[b].cslot[c].state = QUEUED "queue entry for a slot not queued";
     for q: QueuePosition do
@@ -248,6 +302,7 @@ ruleset i: Index; k: Kind; copies: 1..2 do
   var
     placed: 0..2;
   begin
+    step();
     placed := 0;
     for p: Position do
       if !channel[p].valid & placed < copies then
@@ -276,6 +331,7 @@ ruleset p: Position do
     b: Bank;
     c: Cslot;
   begin
+    step();
     i := channel[p].index;
     if outstanding[i] & generation[i] = channel[p].generation then
       assert channel[p].live "response acts on a reissued request";
@@ -306,6 +362,9 @@ ruleset p: Position do
       end;
     else
       assert !channel[p].live "the answer to an outstanding request is dropped";
+      if FAULT = 1 then
+        return;
+      end;
     end;
     clear_response(p);
   end;
@@ -315,6 +374,7 @@ rule "rst_n"
   resets_left > 0
 ==>
 begin
+  step();
   reset_all();
   resets_left := 0;
 end;
@@ -355,6 +415,4 @@ invariant "the shader holds only outstanding requests"
 -- every request is answered or cancelled and every ray finishes
 
 liveness "unit drains"
-  forall b: Bank do bank[b].ray = FREE endforall
-  & forall i: Index do !outstanding[i] endforall
-  & forall p: Position do !channel[p].valid endforall;
+  drained();

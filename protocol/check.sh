@@ -1,6 +1,7 @@
 #!/bin/sh
 # one model run: generate the checker, compile it and run it.
-# usage: check.sh OUTDIR MODEL NAME THREADS TIMEOUT pass|fail [CONSTANT: VALUE]
+# usage: check.sh OUTDIR MODEL NAME THREADS TIMEOUT EXPECT [CONSTANT: VALUE]...
+# EXPECT is pass, or fail=MESSAGE for a run that must fail on MESSAGE
 set -e
 outdir=$1
 model=$2
@@ -8,21 +9,25 @@ name=$3
 threads=$4
 limit=$5
 expect=$6
-setting=$7
+shift 6
 
 mkdir -p "$outdir"
 source="$outdir/$name.m"
 cp "$model" "$source"
 
-# a variant sets one constant of the model
-if [ -n "$setting" ]; then
+# a variant sets constants of the model
+for setting in "$@"; do
   constant=${setting%%:*}
   sed -i "s/^  $constant: .*;/  $setting;/" "$source"
-  grep -q "^  $setting;" "$source"
-fi
+  if ! grep -q "^  $setting;" "$source"; then
+    echo "$name: FAIL, no constant $constant in $model"
+    exit 1
+  fi
+done
 
-# the unit cannot stop, so deadlock is checked by the liveness property
-rumur --threads "$threads" --deadlock-detection off --output "$outdir/$name.c" "$source"
+# every state must have a next cycle or step: a state with none means that
+# the environment's rules left it nowhere to go, which would hide behaviour
+rumur --threads "$threads" --deadlock-detection stuck --output "$outdir/$name.c" "$source"
 
 # never -march=native
 gcc -O2 -mcx16 -o "$outdir/$name" "$outdir/$name.c" -lpthread
@@ -31,7 +36,7 @@ start=$(date +%s)
 status=0
 timeout "$limit" "$outdir/$name" > "$outdir/$name.log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
-states=$(grep -E '^[[:space:]]*[0-9]+ states, ' "$outdir/$name.log" | tail -1 | sed 's/^[[:space:]]*//')
+states=$(grep -E '^[[:space:]]*[0-9]+ states, ' "$outdir/$name.log" | tail -1 | sed -e 's/^[[:space:]]*//' -e 's/ in [0-9]*s\.$//')
 
 if [ "$status" -eq 124 ]; then
   echo "$name: FAIL, ran past $limit s"
@@ -45,9 +50,19 @@ else
   echo "$name: FAIL, no result in $outdir/$name.log"
   exit 1
 fi
+message=$(grep -E '^[[:space:]]*(Assertion failed:|invariant ".*" failed|liveness property ".*" violated|deadlock$)' "$outdir/$name.log" | head -1 | sed 's/^[[:space:]]*//')
 
-echo "$name: $result ($states, $seconds s)"
-if [ "$result" != "$expect" ]; then
-  echo "$name: expected $expect, see $outdir/$name.log"
-  exit 1
-fi
+echo "$name: $result ($states, $seconds s) $message"
+case "$expect" in
+  pass)
+    [ "$result" = pass ] && exit 0
+    ;;
+  fail=*)
+    wanted=${expect#fail=}
+    if [ "$result" = fail ] && echo "$message" | grep -qF "$wanted"; then
+      exit 0
+    fi
+    ;;
+esac
+echo "$name: expected $expect, see $outdir/$name.log"
+exit 1

@@ -1,6 +1,6 @@
--- one bank, cycle by cycle: skid buffer, stage R, stage C, the response
--- path, the two bank_dreg write ports, the update port and the finish.
--- one rule firing is one rising edge of clk.
+-- one bank, cycle by cycle: the input skid buffer with stage R as its output
+-- register, stage C, the response path, the two bank_dreg write ports, the
+-- update port and the finish. one rule firing is one rising edge of clk.
 
 const
   SLOTS: 2;
@@ -8,8 +8,8 @@ const
   TMAX: 2;
   CANDIDATES: 2;
 
-  -- 0 is the plan. the others restore one fault of the first plan, so that
-  -- a run shows the property that catches it:
+  -- 0 is the plan. 1 to 4 restore one fault of the first plan, so that a
+  -- run shows the property that catches it:
   -- 1 a held command sees only the previous cycle's commit (DR-1)
   -- 2 a candidate slot frees when its response arrives, and the finish
   --   does not wait for the commit write (DR-6)
@@ -17,11 +17,40 @@ const
   --   end-only update, so both take the update port (DR-12)
   -- 4 an accept-and-end-search in the commit stage is not pending work, so
   --   the finish ignores its unsent end update
+  -- 5 bank_ahq does not get its space back when the any-hit partition takes
+  --   its entry, so the next any-hit candidate holds stage C for good
+  -- 6 an ignore leaves its candidate slot pending, so its ray never finishes
   FAULT: 0;
 
   -- an update of a ray after its end update; off by default, see
   -- the model checking document
   CHECK_END_LAST: false;
+
+  -- false: the finish takes the lowest ready slot, as bank_ray does.
+  -- true: it searches from the slot after the last one that finished.
+  ROTATING_FINISH: false;
+
+  -- false: the environment may wait without limit, and only the safety
+  -- properties are checked. true: the environment keeps the bounds below,
+  -- and the progress bounds are checked as well.
+  PROGRESS: false;
+
+  -- the environment's bounds, in cycles: the any-hit partition takes the
+  -- entry of bank_ahq, the shader answers a request that has left, and the
+  -- return path takes a finish
+  AHQ_LIMIT: 1;
+  SHADER_LIMIT: 2;
+  RETURN_LIMIT: 4;
+
+  -- the progress bounds that the model checks. each run checks one of
+  -- them, so that its counters alone add to the states.
+  CHECK_COMMAND: true;
+  COMMAND_LIMIT: 6;
+  CHECK_FINISH: true;
+  FINISH_LIMIT: 16;
+
+  COMMANDS: 1 + 2 * SLOTS + SLOTS * TMAX * 2;
+  RESPONSES: 1 + SLOTS * CSLOTS * 3;
 
 type
   Slot: 0..SLOTS-1;
@@ -29,10 +58,13 @@ type
   Dist: 0..TMAX;
   HitDist: 0..TMAX-1;
 
-  Op: enum { IDLE_WORD, BEGIN_RAY, END_RAY, CAND, CAND_END };
+  Op: enum { IDLE_WORD, BEGIN_RAY, END_RAY, CAND };
   Kind: enum { IGNORE, ACCEPT, ACCEPT_END };
   RayState: enum { FREE, ACTIVE, ENDED };
   CslotState: enum { IDLE, QUEUED, WAITING, RESPONDING };
+
+  CommandIndex: 0..COMMANDS-1;
+  ResponseIndex: 0..RESPONSES-1;
 
   Word: record
     op: Op;
@@ -53,6 +85,9 @@ type
   CandidateSlot: record
     state: CslotState;
     t: HitDist;
+
+    -- environment state: cycles since the request left bank_ahq
+    wait: 0..SHADER_LIMIT + SLOTS * CSLOTS;
   end;
 
   Ray: record
@@ -68,6 +103,7 @@ type
     last_update: Dist;
     end_owed: boolean;
     end_sent: boolean;
+    finish_wait: 0..FINISH_LIMIT;
   end;
 
   Traversal: record
@@ -77,8 +113,11 @@ type
   end;
 
 var
-  skid: array [0..1] of Word;
-  skid_count: 0..2;
+  -- the skid register; stage R is the buffer's output register
+  skid: record
+    valid: boolean;
+    word: Word;
+  end;
   xb_ready: boolean;
 
   stage_r: record
@@ -99,7 +138,11 @@ var
     valid: boolean;
     slot: Slot;
     cslot: Cslot;
+    wait: 0..AHQ_LIMIT;
   end;
+
+  -- fault 5 only
+  ahq_space_lost: boolean;
 
   cbuf_write: record
     valid: boolean;
@@ -113,6 +156,10 @@ var
     slot: Slot;
     t: HitDist;
   end;
+
+  last_finish: Slot;
+  return_wait: 0..RETURN_LIMIT;
+  command_wait: 0..COMMAND_LIMIT;
 
   ray: array [Slot] of Ray;
   traversal: array [Slot] of Traversal;
@@ -153,37 +200,128 @@ begin
   for c: Cslot do
     ray[s].cslot[c].state := IDLE;
     undefine ray[s].cslot[c].t;
+    ray[s].cslot[c].wait := 0;
   end;
   undefine ray[s].best;
   undefine ray[s].last_update;
   ray[s].end_owed := false;
   ray[s].end_sent := false;
+  ray[s].finish_wait := 0;
+end;
+
+-- the inputs of a cycle are numbered, so that a state has few rules to try
+
+function command_word(index: CommandIndex): Word;
+var
+  w: Word;
+  rest: 0..SLOTS * TMAX * 2;
+begin
+  clear_word(w);
+  if index = 0 then
+    return w;
+  end;
+  if index <= SLOTS then
+    w.op := BEGIN_RAY;
+    w.slot := index - 1;
+    return w;
+  end;
+  if index <= 2 * SLOTS then
+    w.op := END_RAY;
+    w.slot := index - 1 - SLOTS;
+    return w;
+  end;
+  rest := index - 1 - 2 * SLOTS;
+  w.op := CAND;
+  w.slot := rest / (TMAX * 2);
+  w.t := (rest / 2) % TMAX;
+  w.opaque := rest % 2 = 1;
+  return w;
+end;
+
+function response_slot(index: ResponseIndex): Slot;
+begin
+  return (index - 1) / (CSLOTS * 3);
+end;
+
+function response_cslot(index: ResponseIndex): Cslot;
+begin
+  return ((index - 1) / 3) % CSLOTS;
+end;
+
+function response_kind(index: ResponseIndex): Kind;
+begin
+  switch (index - 1) % 3
+  case 0:
+    return IGNORE;
+  case 1:
+    return ACCEPT;
+  else
+    return ACCEPT_END;
+  end;
 end;
 
 function has_candidate(w: Word): boolean;
 begin
-  return w.op = CAND | w.op = CAND_END;
+  return w.op = CAND;
 end;
 
 function has_end(w: Word): boolean;
 begin
-  return w.op = END_RAY | w.op = CAND_END;
+  return w.op = END_RAY;
 end;
 
--- words that traversal, the allocator and the crossbar may send
-function legal_word(op: Op; s: Slot): boolean;
+-- words that traversal, the allocator and the crossbar may send, decided
+-- from the number alone because every state tries every number
+function legal_command(index: CommandIndex): boolean;
+var
+  s: Slot;
 begin
-  switch op
-  case IDLE_WORD:
+  if index = 0 then
     return true;
-  case BEGIN_RAY:
-    return !traversal[s].allocated;
-  case CAND:
-    return traversal[s].allocated & !traversal[s].ended
-           & traversal[s].candidates < CANDIDATES;
-  else
+  end;
+  if index <= SLOTS then
+    return !traversal[index - 1].allocated;
+  end;
+  if index <= 2 * SLOTS then
+    s := index - 1 - SLOTS;
     return traversal[s].allocated & !traversal[s].ended;
   end;
+  s := (index - 1 - 2 * SLOTS) / (TMAX * 2);
+  return traversal[s].allocated & !traversal[s].ended
+         & traversal[s].candidates < CANDIDATES;
+end;
+
+-- the shader answers only a request that has left, and answers the oldest
+-- within SHADER_LIMIT cycles of its leaving
+function oldest_wait(): 0..SHADER_LIMIT + SLOTS * CSLOTS;
+var
+  oldest: 0..SHADER_LIMIT + SLOTS * CSLOTS;
+begin
+  oldest := 0;
+  for s: Slot do
+    for c: Cslot do
+      if ray[s].cslot[c].state = WAITING & ray[s].cslot[c].wait > oldest then
+        oldest := ray[s].cslot[c].wait;
+      end;
+    end;
+  end;
+  return oldest;
+end;
+
+function legal_response(index: ResponseIndex): boolean;
+var
+  s: Slot;
+  c: Cslot;
+begin
+  if index = 0 then
+    return !PROGRESS | oldest_wait() < SHADER_LIMIT;
+  end;
+  s := response_slot(index);
+  c := response_cslot(index);
+  if ray[s].cslot[c].state != WAITING then
+    return false;
+  end;
+  return !PROGRESS | oldest_wait() < SHADER_LIMIT | ray[s].cslot[c].wait = oldest_wait();
 end;
 
 function free_cslot_exists(s: Slot): boolean;
@@ -199,6 +337,11 @@ begin
     end;
   end;
   error "no free candidate slot";
+end;
+
+function ahq_space(): boolean;
+begin
+  return !ahq.valid & !ahq_space_lost;
 end;
 
 function cslot_pending(s: Slot; c: Cslot): boolean;
@@ -230,6 +373,35 @@ begin
   return true;
 end;
 
+function finish_ready(): boolean;
+begin
+  return exists s: Slot do may_finish(s) endexists;
+end;
+
+-- bank_ray takes the lowest ready slot; the rotating order starts after the
+-- last slot that finished
+function finish_choice(): Slot;
+var
+  s: Slot;
+begin
+  if ROTATING_FINISH then
+    s := last_finish;
+    for step: 1..SLOTS do
+      s := (last_finish + step) % SLOTS;
+      if may_finish(s) then
+        return s;
+      end;
+    end;
+  else
+    for f: Slot do
+      if may_finish(f) then
+        return f;
+      end;
+    end;
+  end;
+  error "no slot may finish";
+end;
+
 procedure send_update(s: Slot; t: Dist; is_commit: boolean; end_flag: boolean);
 begin
   assert ray[s].state != FREE "update for a freed slot";
@@ -251,7 +423,7 @@ begin
 end;
 
 procedure cycle(input: Word; rsp_valid: boolean; rsp_slot: Slot; rsp_cslot: Cslot;
-                rsp_kind: Kind; drain: boolean);
+                rsp_kind: Kind; drain: boolean; finish_space: boolean);
 var
   commit_rsp: boolean;
   end_rsp: boolean;
@@ -262,7 +434,9 @@ var
   new_cslot: Cslot;
   leave_c: boolean;
   move_r: boolean;
-  pop_skid: boolean;
+  main_load: boolean;
+  input_taken: boolean;
+  words_before: boolean;
   s: Slot;
   compare: Dist;
   write_valid: boolean;
@@ -271,9 +445,11 @@ var
   begin_valid: boolean;
   begin_slot: Slot;
   update_valid: boolean;
-  finish: array [Slot] of boolean;
-  owed_before: array [Slot] of boolean;
+  finish_valid: boolean;
+  finish_slot: Slot;
+  owed_before: boolean;
   dreg_before: array [Slot] of Dist;
+  ahq_wait_before: 0..AHQ_LIMIT;
 begin
   for f: Slot do
     if ray[f].state = FREE then
@@ -282,11 +458,15 @@ begin
       dreg_before[f] := ray[f].dreg;
     end;
   end;
+  words_before := skid.valid | stage_r.valid | stage_c.valid;
 
-  -- finish, from the state at the start of the cycle
-  for f: Slot do
-    finish[f] := may_finish(f);
-    owed_before[f] := ray[f].end_owed;
+  -- finish, from the state at the start of the cycle: one slot, and only
+  -- while the return path has space
+  finish_valid := false;
+  if finish_space & finish_ready() then
+    finish_valid := true;
+    finish_slot := finish_choice();
+    owed_before := ray[finish_slot].end_owed;
   end;
 
   -- response commit stage. an accept-and-end-search takes the update port
@@ -329,7 +509,7 @@ begin
           commit_cand := true;
           ray[s].best := min_dist(ray[s].best, stage_c.word.t);
         end;
-      elsif free_cslot_exists(s) & !ahq.valid then
+      elsif free_cslot_exists(s) & ahq_space() then
         take_cslot := true;
         new_cslot := first_free_cslot(s);
       else
@@ -344,7 +524,7 @@ begin
   end;
   leave_c := stage_c.valid & !hold_c;
   move_r := stage_r.valid & (!stage_c.valid | leave_c);
-  pop_skid := skid_count > 0 & (!stage_r.valid | move_r);
+  main_load := !stage_r.valid | move_r;
 
   -- write port 1, one commit per cycle, the accept first
   write_valid := commit_rsp | commit_cand;
@@ -356,10 +536,10 @@ begin
     write_t := stage_c.word.t;
   end;
 
-  -- write port 2, tmax at a begin entering stage R
-  begin_valid := pop_skid & skid[0].op = BEGIN_RAY;
+  -- write port 2, tmax at a begin leaving stage R
+  begin_valid := move_r & stage_r.word.op = BEGIN_RAY;
   if begin_valid then
-    begin_slot := skid[0].slot;
+    begin_slot := stage_r.word.slot;
     assert ray[begin_slot].state = FREE "begin on a slot in use";
     if write_valid then
       assert write_slot != begin_slot "both write ports on one slot";
@@ -395,8 +575,10 @@ begin
     if rsp_commit.kind = ACCEPT_END then
       ray[s].end_search := true;
     end;
-    ray[s].cslot[rsp_commit.cslot].state := IDLE;
-    undefine ray[s].cslot[rsp_commit.cslot].t;
+    if !(FAULT = 6 & rsp_commit.kind = IGNORE) then
+      ray[s].cslot[rsp_commit.cslot].state := IDLE;
+      undefine ray[s].cslot[rsp_commit.cslot].t;
+    end;
   end;
 
   -- write port 2
@@ -424,30 +606,40 @@ begin
   end;
 
   -- finish
-  for f: Slot do
-    if finish[f] then
-      assert !(rsp_read.valid & rsp_read.slot = f) "finish with a response in the read stage";
-      assert !owed_before[f] "finish with the end update unsent";
-      assert !(rsp_commit.valid & rsp_commit.slot = f) "finish with a response in the commit stage";
-      assert !(cbuf_write.valid & cbuf_write.slot = f) "finish with a commit unwritten";
-      if ray[f].hit then
-        assert ray[f].written = ray[f].dreg "finish returns a stale record";
-      else
-        assert ray[f].dreg = TMAX "finish without a hit below tmax";
-      end;
-      clear_ray(f);
-      traversal[f].allocated := false;
-      traversal[f].ended := false;
-      traversal[f].candidates := 0;
+  if finish_valid then
+    s := finish_slot;
+    assert !(rsp_read.valid & rsp_read.slot = s) "finish with a response in the read stage";
+    assert !owed_before "finish with the end update unsent";
+    assert !(rsp_commit.valid & rsp_commit.slot = s) "finish with a response in the commit stage";
+    assert !(cbuf_write.valid & cbuf_write.slot = s) "finish with a commit unwritten";
+    if ray[s].hit then
+      assert ray[s].written = ray[s].dreg "finish returns a stale record";
+    else
+      assert ray[s].dreg = TMAX "finish without a hit below tmax";
+    end;
+    clear_ray(s);
+    traversal[s].allocated := false;
+    traversal[s].ended := false;
+    traversal[s].candidates := 0;
+    if ROTATING_FINISH then
+      last_finish := s;
     end;
   end;
 
   -- any-hit request queue
+  ahq_wait_before := ahq.wait;
   if ahq.valid & drain then
     ray[ahq.slot].cslot[ahq.cslot].state := WAITING;
+    ray[ahq.slot].cslot[ahq.cslot].wait := 0;
     ahq.valid := false;
     undefine ahq.slot;
     undefine ahq.cslot;
+    ahq.wait := 0;
+    if FAULT = 5 then
+      ahq_space_lost := true;
+    end;
+  elsif ahq.valid & PROGRESS then
+    ahq.wait := ahq_wait_before + 1;
   end;
   if take_cslot then
     s := stage_c.word.slot;
@@ -456,6 +648,18 @@ begin
     ahq.valid := true;
     ahq.slot := s;
     ahq.cslot := new_cslot;
+    ahq.wait := 0;
+  end;
+
+  -- the shader's waiting time, for requests still unanswered after this edge
+  for r: Slot do
+    for c: Cslot do
+      if PROGRESS & ray[r].cslot[c].state = WAITING & !(rsp_valid & rsp_slot = r & rsp_cslot = c) then
+        if ray[r].cslot[c].wait < SHADER_LIMIT + SLOTS * CSLOTS then
+          ray[r].cslot[c].wait := ray[r].cslot[c].wait + 1;
+        end;
+      end;
+    end;
   end;
 
   -- response path: read stage to commit stage, with forwarding
@@ -474,6 +678,7 @@ begin
     rsp_read.t := ray[rsp_slot].cslot[rsp_cslot].t;
     undefine rsp_read.held;
     ray[rsp_slot].cslot[rsp_cslot].state := RESPONDING;
+    ray[rsp_slot].cslot[rsp_cslot].wait := 0;
     if rsp_kind = ACCEPT_END then
       ray[rsp_slot].end_owed := true;
     end;
@@ -509,23 +714,11 @@ begin
     end;
   end;
 
-  -- stage R and the skid buffer
-  if pop_skid then
-    stage_r.valid := true;
-    stage_r.word := skid[0];
-    skid[0] := skid[1];
-    clear_word(skid[1]);
-    skid_count := skid_count - 1;
-  elsif move_r then
-    stage_r.valid := false;
-    clear_word(stage_r.word);
-  end;
-
-  -- command word from the crossbar
-  if input.op != IDLE_WORD then
+  -- the input skid buffer, as hitbuf_skid: stage R loads from the skid
+  -- register or the port while it is empty or moving, and xb_ready is a flop
+  input_taken := input.op != IDLE_WORD;
+  if input_taken then
     assert xb_ready "word sent while xb_ready is 0";
-    skid[skid_count] := input;
-    skid_count := skid_count + 1;
     if input.op = BEGIN_RAY then
       traversal[input.slot].allocated := true;
     end;
@@ -536,7 +729,25 @@ begin
       traversal[input.slot].ended := true;
     end;
   end;
-  xb_ready := skid_count < 2;
+  xb_ready := main_load | !(skid.valid | input_taken);
+  if main_load then
+    if skid.valid then
+      assert !input_taken "word taken while the skid register is full";
+      stage_r.valid := true;
+      stage_r.word := skid.word;
+    elsif input_taken then
+      stage_r.valid := true;
+      stage_r.word := input;
+    else
+      stage_r.valid := false;
+      clear_word(stage_r.word);
+    end;
+    skid.valid := false;
+    clear_word(skid.word);
+  elsif input_taken then
+    skid.valid := true;
+    skid.word := input;
+  end;
 
   if FAULT = 1 then
     forward.valid := write_valid;
@@ -546,6 +757,30 @@ begin
     else
       undefine forward.slot;
       undefine forward.t;
+    end;
+  end;
+
+  -- progress: a word in the bank leaves stage C within COMMAND_LIMIT
+  -- cycles, and an ended ray finishes within FINISH_LIMIT cycles
+  if PROGRESS then
+    if CHECK_COMMAND & words_before & !leave_c then
+      assert command_wait < COMMAND_LIMIT "a command word waits past the limit";
+      command_wait := command_wait + 1;
+    else
+      command_wait := 0;
+    end;
+    for r: Slot do
+      if CHECK_FINISH & ray[r].state = ENDED then
+        assert ray[r].finish_wait < FINISH_LIMIT "an ended ray waits past the limit to finish";
+        ray[r].finish_wait := ray[r].finish_wait + 1;
+      end;
+    end;
+
+    -- the return path's refusals in a row
+    if !finish_space then
+      return_wait := return_wait + 1;
+    else
+      return_wait := 0;
     end;
   end;
 
@@ -559,10 +794,8 @@ end;
 
 startstate "reset"
 begin
-  for i: 0..1 do
-    clear_word(skid[i]);
-  end;
-  skid_count := 0;
+  skid.valid := false;
+  clear_word(skid.word);
   xb_ready := true;
   stage_r.valid := false;
   clear_word(stage_r.word);
@@ -574,12 +807,17 @@ begin
   ahq.valid := false;
   undefine ahq.slot;
   undefine ahq.cslot;
+  ahq.wait := 0;
+  ahq_space_lost := false;
   cbuf_write.valid := false;
   undefine cbuf_write.slot;
   undefine cbuf_write.t;
   forward.valid := false;
   undefine forward.slot;
   undefine forward.t;
+  last_finish := SLOTS - 1;
+  return_wait := 0;
+  command_wait := 0;
   for s: Slot do
     clear_ray(s);
     traversal[s].allocated := false;
@@ -588,37 +826,25 @@ begin
   end;
 end;
 
-ruleset op: Op; s: Slot; t: HitDist; opaque: boolean do
-ruleset rsp_valid: boolean; rsp_slot: Slot; rsp_cslot: Cslot; rsp_kind: Kind do
-ruleset drain: boolean do
+-- one cycle's inputs: a command word, a response, whether the any-hit
+-- partition takes the entry of bank_ahq, and whether the return path has
+-- space for a finish. space is only chosen while a slot may finish. the
+-- cheap terms of the guard come first.
+ruleset command: CommandIndex; response: ResponseIndex; drain: boolean; finish_space: boolean do
   rule "cycle"
-    op != CAND_END
-    & (op = IDLE_WORD -> s = 0)
-    & ((op = IDLE_WORD | op = BEGIN_RAY | op = END_RAY) -> (t = 0 & !opaque))
-    & (op != IDLE_WORD -> xb_ready)
-    & legal_word(op, s)
-    & (rsp_valid -> ray[rsp_slot].cslot[rsp_cslot].state = WAITING)
-    & (!rsp_valid -> (rsp_slot = 0 & rsp_cslot = 0 & rsp_kind = IGNORE))
-    & (drain -> ahq.valid)
+    (drain -> ahq.valid)
+    & (command = 0 | xb_ready)
+    & (!PROGRESS | !ahq.valid | drain | ahq.wait < AHQ_LIMIT)
+    & legal_command(command)
+    & legal_response(response)
+    & (finish_space | (return_wait < RETURN_LIMIT & finish_ready()))
   ==>
-  var
-    input: Word;
   begin
-    input.op := op;
-    if op = IDLE_WORD then
-      undefine input.slot;
+    if response = 0 then
+      cycle(command_word(command), false, 0, 0, IGNORE, drain, finish_space);
     else
-      input.slot := s;
+      cycle(command_word(command), true, response_slot(response), response_cslot(response),
+            response_kind(response), drain, finish_space);
     end;
-    if op = CAND | op = CAND_END then
-      input.t := t;
-      input.opaque := opaque;
-    else
-      undefine input.t;
-      undefine input.opaque;
-    end;
-    cycle(input, rsp_valid, rsp_slot, rsp_cslot, rsp_kind, drain);
   end;
-end;
-end;
 end;

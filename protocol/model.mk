@@ -1,25 +1,50 @@
 # model checking of the any-hit protocol and the bank's commit pipeline.
-# runs outside CI. each model must finish within five minutes.
+# runs outside CI. each run must finish within five minutes on one thread.
 
 RUMUR ?= rumur
 MODEL_DIR := $(BUILD)/protocol
-MODEL_THREADS := 4
+MODEL_THREADS := 1
 MODEL_TIMEOUT := 300
-MODELS := anyhit_messages commit_pipeline
+MODEL_CHECK = sh protocol/check.sh $(MODEL_DIR)
+MODEL_RUN = $(MODEL_THREADS) $(MODEL_TIMEOUT)
+MESSAGES := protocol/anyhit_messages.m
+PIPELINE := protocol/commit_pipeline.m
+
+# the progress runs of the pipeline take one candidate distance below tmax
+PIPELINE_PROGRESS := "PROGRESS: true" "TMAX: 1"
+COMMAND_PROGRESS := $(PIPELINE_PROGRESS) "CHECK_FINISH: false"
+FINISH_PROGRESS := $(PIPELINE_PROGRESS) "CHECK_COMMAND: false"
+COMMAND_WAIT := "a command word waits past the limit"
+FINISH_WAIT := "an ended ray waits past the limit to finish"
 
 .PHONY: model model-faults rumur-install
 
 rumur-install:
 	@command -v $(RUMUR) >/dev/null || (apt-get update && apt-get install -y rumur)
 
+# every run is made, and the target fails at the end if one of them failed.
+# pipeline_finish fails on the RTL's lowest-first finish order; the rotating
+# order passes the same check
 model: rumur-install
-	@for name in $(MODELS); do \
-	  sh protocol/check.sh $(MODEL_DIR) protocol/$$name.m $$name $(MODEL_THREADS) $(MODEL_TIMEOUT) pass || exit 1; \
-	done
+	@failed=0; \
+	$(MODEL_CHECK) $(MESSAGES) messages $(MODEL_RUN) pass || failed=1; \
+	$(MODEL_CHECK) $(MESSAGES) messages_progress $(MODEL_RUN) pass "PROGRESS: true" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline $(MODEL_RUN) pass || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_command $(MODEL_RUN) pass $(COMMAND_PROGRESS) || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_finish $(MODEL_RUN) pass $(FINISH_PROGRESS) || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_finish_rotating $(MODEL_RUN) pass $(FINISH_PROGRESS) "ROTATING_FINISH: true" || failed=1; \
+	exit $$failed
 
-# each fault of the first plan, and a late duplicate, must be found
+# each fault of the first plan, a late duplicate and each progress fault must
+# be found by the property named for it
 model-faults: rumur-install
-	@sh protocol/check.sh $(MODEL_DIR) protocol/anyhit_messages.m late_duplicates $(MODEL_THREADS) $(MODEL_TIMEOUT) fail "LATE_DUPLICATES: true" || exit 1
-	@for fault in 1 2 3 4; do \
-	  sh protocol/check.sh $(MODEL_DIR) protocol/commit_pipeline.m fault_$$fault $(MODEL_THREADS) $(MODEL_TIMEOUT) fail "FAULT: $$fault" || exit 1; \
-	done
+	@failed=0; \
+	$(MODEL_CHECK) $(MESSAGES) late_duplicates $(MODEL_RUN) "fail=response acts on a reissued request" "LATE_DUPLICATES: true" || failed=1; \
+	$(MODEL_CHECK) $(MESSAGES) messages_fault_1 $(MODEL_RUN) "fail=the unit does not drain within the limit" "PROGRESS: true" "FAULT: 1" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_1 $(MODEL_RUN) "fail=compares with a stale distance" "FAULT: 1" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_2 $(MODEL_RUN) "fail=finish with a response in the read stage" "FAULT: 2" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_3 $(MODEL_RUN) "fail=two updates in one cycle" "FAULT: 3" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_4 $(MODEL_RUN) "fail=finish with the end update unsent" "FAULT: 4" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_5 $(MODEL_RUN) "fail="$(COMMAND_WAIT) $(COMMAND_PROGRESS) "FAULT: 5" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_6 $(MODEL_RUN) "fail="$(FINISH_WAIT) $(FINISH_PROGRESS) "ROTATING_FINISH: true" "FAULT: 6" || failed=1; \
+	exit $$failed
