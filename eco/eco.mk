@@ -159,3 +159,14 @@ flat-timing-revb:
 	  done; \
 	done; \
 	exit $$status
+
+# The ECO's own checks beside its sign-off run, for make signoff to call after that run:
+# equivalence with the frozen RTL, flat timing and the ECO rules.
+.PHONY: eco-own
+eco-own:
+	@status=0; \
+	for target in eco-equiv flat-timing-revb eco-checks; do \
+	  if $(MAKE) --no-print-directory $$target; then result=pass; else result=MISS; status=1; fi; \
+	  echo "$$result  $$target"; \
+	done; \
+	exit $$status
