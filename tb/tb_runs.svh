@@ -90,11 +90,39 @@
     logic [6:0] index;
     logic [TAG_W-1:0] tag;
     for (int k = 0; k < 12; k++) begin
-      index = (k < 8) ? 7'(k) : 7'(rng.below(TAGS));
+      index = (k < 8) ? 7'(k) : 7'(37 * k);
       tag = {model.tag_issued[index] ? !model.tag_generation[index] : 1'b0, index};
       model.expect_true(!model.tag_is_live(tag), cycle, $sformatf("tag %02x is outstanding", tag));
       respond(tag, 2'(k % 4));
       wait_cycles(12);
+    end
+  endtask
+
+  // every slot of every bank holds a ray, and one ray of bank 0 commits by an
+  // accept alone: it returns that hit and every other ray a miss. The accepted
+  // ray is on slot 0, then on slot 1, so every slot is seen beside it and as it
+  task automatic lone_accept();
+    logic [ID_W-1:0] ids [$];
+    logic [ID_W-1:0] id;
+    logic [ID_W-1:0] accepted;
+    logic [HIT_W-1:0] hit;
+    logic [TAG_W-1:0] tag;
+    for (int pass = 0; pass < 2; pass++) begin
+      shader_auto = 0;
+      ids.delete();
+      for (int r = 0; r < BANKS * RAYS_PER_BANK; r++) begin
+        begin_ray(T_FAR, id);
+        ids.push_back(id);
+      end
+      accepted = idle_id(0, pass);
+      hit = make_hit(accepted, 0, T_FAR - 32'h0010_0000);
+      send_candidate(pass, hit);
+      wait_request(hit, tag);
+      respond(tag, (pass == 0) ? KIND_ACCEPT : KIND_ACCEPT_END);
+      wait_cycles(20);
+      foreach (ids[r]) send_end(ids[r]);
+      shader_auto = 1;
+      settle_and_check(20000);
     end
   endtask
 
@@ -114,8 +142,6 @@
     knob_oldest_first_percent = 5;
     run_random(4000);
     settle_and_check(40000);
-    responses_before_request();
-    settle_and_check(5000);
 
     traversal_defaults();
     shader_defaults();
@@ -138,6 +164,12 @@
     knob_stale_percent = 8;
     run_random(2500);
     settle_and_check(40000);
+
+    traversal_defaults();
+    shader_defaults();
+    responses_before_request();
+    settle_and_check(5000);
+    lone_accept();
   endtask
 
   // a slot that no ray holds, at or above the limit
@@ -498,8 +530,10 @@
       access_with_reset(0, 1, offset, offset % 2);
       access_with_reset(1, 1, offset, offset % 2);
     end
-    for (int offset = 0; offset < 16; offset += 2) request_held_across_reg_rst(offset, offset % 4 == 2);
     traversal_defaults();
     run_random(800);
     settle_and_check(30000);
+
+    for (int offset = 0; offset < 16; offset += 2) request_held_across_reg_rst(offset, offset % 4 == 2);
+    settle_and_check(5000);
   endtask
