@@ -259,6 +259,16 @@ another bank Liberty read by the ECO, one box added below the bank in the GDS, t
 started from ``cts.odb``, the RTL of the commit before the freeze, a patch in the ECO's
 folder, and a rev A reference with one clock pin 2 ps late.
 
+What the ECO checks leave out, by reasoning rather than by a case:
+
+- The clock nets are the nets that the tree builder marked as clock nets, the two clock ports'
+  nets among them. A net of rev A's tree that was never marked would not be compared.
+- Cells without a signal pin (taps, fill, decaps) are not counted as added or moved.
+- The partition rule reads rev A's whole sign-off report. While that run is being redone its
+  folder is empty, and the rule then fails rather than passes.
+- No flop added rests on sign-off's frozen check: a new register has no name of rev A's and is
+  none of the changes that keep logic allows, and a new sink changes the clock tree.
+
 Equivalence
 -----------
 
@@ -273,3 +283,4 @@ Open
 - ``record`` fails until ``runs/signoff.csv`` holds rev B's figures from a run with
   ``--record``.
 - ``make signoff`` runs the ECO and rev B's sign-off, but not yet ``make eco-own``.
+- Rev B's hand-off views were not built or checked in this work.
