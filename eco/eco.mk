@@ -1,7 +1,7 @@
 # Rev B ECO on the routed top: make eco writes build/eco/final.{def,gds,v,spef}.
 # The stages run on a copy of the routed database, so the rev A build stays as make left it.
 
-ECO_DIR = $(BUILD)/eco
+ECO_DIR ?= $(BUILD)/eco
 ECO_STAGES = move_pins repair finish
 ECO_START = $(FLOW_DIR)/hitbuf/route.odb
 
@@ -53,15 +53,15 @@ eco_list = LAYOUT=$(1) LISTING=$(2) taskset -c $(ECO_CPUS) $(PNR_RUN) checks/eco
   || { tail -5 $(2).log; echo "MISS  listing of $(1) failed"; false; }
 
 # each rule with its inputs, so that a case can give it a bad one
-eco_cell_rule = START_LISTING=$(1)/cells.tsv FINAL_LISTING=$(2)/cells.tsv tclsh checks/eco/cell_changes.tcl
-eco_clock_rule = START_LISTING=$(1)/clock_nets.txt FINAL_LISTING=$(2)/clock_nets.txt tclsh checks/eco/clock_nets.tcl
+eco_cell_rule = START_LISTING=$(1)/cells.tsv FINAL_LISTING=$(2)/cells.tsv tclsh checks/eco/run_rule.tcl "cells added and moved" checks/eco/cell_changes.tcl
+eco_clock_rule = START_LISTING=$(1)/clock_nets.txt FINAL_LISTING=$(2)/clock_nets.txt tclsh checks/eco/run_rule.tcl "clock tree nets" checks/eco/clock_nets.tcl
 eco_partition_rule = PARTITIONS="$(ECO_PARTITIONS)" REVA_REPORT=$(REVA_REPORT) REVB_REPORT=$(1) ECO_MANIFEST=$(2) \
-  REVA_STAMP=$(FLOW_DIR)/hitbuf/stamps/$(notdir $(basename $(ECO_START))) tclsh checks/eco/partitions.tcl
+  REVA_STAMP=$(FLOW_DIR)/hitbuf/stamps/$(notdir $(basename $(ECO_START))) tclsh checks/eco/run_rule.tcl "partitions frozen" checks/eco/partitions.tcl
 eco_gds_rule = taskset -c $(ECO_CPUS) $(KLAYOUT) -zz -r checks/eco/partition_gds.py \
   -rd reva=$(FLOW_DIR)/hitbuf/final.gds -rd revb=$(1) -rd partitions="$(ECO_PARTITIONS)"
 eco_input_rule = FROZEN_COMMIT=$(1) RTL_DIR=rtl REVA_FLOW=$(FLOW_DIR)/hitbuf \
   REVA_STAGES="$(filter-out views,$(FLOW_STAGES))" ECO_START_STAGE=$(notdir $(basename $(ECO_START))) \
-  ECO_MANIFEST=$(2) ECO_SCRIPTS=$(3) tclsh checks/eco/inputs.tcl
+  ECO_MANIFEST=$(2) ECO_SCRIPTS=$(3) tclsh checks/eco/run_rule.tcl "ECO inputs" checks/eco/inputs.tcl
 
 .PHONY: eco-checks eco-checks-cases
 eco-checks:
@@ -81,7 +81,8 @@ eco-checks:
 	exit $$status
 
 # Each case gives one rule a bad input, made from the ECO's own results by a script in
-# tests/cases/eco/, and counts as caught only when the rule exits non-zero on a MISS line.
+# tests/cases/eco/, and counts as caught only when the rule exits non-zero on a MISS line of
+# its own verdict; a rule that could not run catches nothing.
 # The RTL case takes the commit before the freeze as the frozen one; its RTL differs in 7 files.
 # The arrival case holds rev B's flat timing to a rev A reference with one clock pin moved.
 ECO_CASE_DIR = $(ECO_DIR)/check_cases
@@ -93,7 +94,7 @@ eco-checks-cases:
 	@mkdir -p $(ECO_CASE_DIR)
 	@status=0; \
 	judge() { \
-	  if [ $$2 -ne 0 ] && grep -q '^MISS' $$3; then \
+	  if [ $$2 -ne 0 ] && grep '^MISS' $$3 | grep -qv 'could not run'; then \
 	    echo "caught: $$1: $$(grep -m1 '^MISS' $$3)"; \
 	  else \
 	    echo "not caught: $$1 exited $$2"; status=1; \

@@ -5,9 +5,13 @@ import sys
 import klayout.db as db
 
 rev_a = db.Layout()
-rev_a.read(reva)
 rev_b = db.Layout()
-rev_b.read(revb)
+try:
+    rev_a.read(reva)
+    rev_b.read(revb)
+except Exception as error:
+    print(f"MISS  partition cells in the final GDS: could not run: {error}")
+    sys.exit(1)
 
 
 def shapes_on(layout, cell, info):
