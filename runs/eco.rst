@@ -175,11 +175,11 @@ report at finish gave +26.3 ps setup at SS, and hold +33.7 ps at SS and +8.5 ps 
 Flat timing across the hierarchy
 --------------------------------
 
-``make flat-timing-revb`` (commit 48063d5) times the ECO's netlist and parasitics with the
-partitions' own final netlists and SPEFs, under ``constraints/hitbuf_revb.sdc``, at SS and FF
-in both modes. Each run is compared with a run of rev A in the same corner and mode: the
-arrival at each of the 24,508 register clock pins, early and late and without derates, must
-match within 1 ps.
+``make flat-timing-revb`` (commits 48063d5 and 1ac962a, the same figures) times the ECO's
+netlist and parasitics with the partitions' own final netlists and SPEFs, under
+``constraints/hitbuf_revb.sdc``, at SS and FF in both modes. Each run is compared with a run
+of rev A in the same corner and mode: the arrival at each of the 24,508 register clock pins,
+early and late and without derates, must match within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +224,9 @@ run only as the reference, gives +149.4 ps setup and +18.2 ps hold at SS.
 ECO rules
 ---------
 
-``make eco-checks`` (commit 48063d5, on the ECO above and both whole sign-off runs) prints one
-line per rule. Where sign-off's own check judges a rule, the line names that check.
+``make eco-checks`` (commits 48063d5 and 1ac962a, on the ECO above and both whole sign-off
+runs) prints one line per rule. Where sign-off's own check judges a rule, the line names
+that check.
 
 .. list-table::
    :header-rows: 1
@@ -253,10 +254,10 @@ line per rule. Where sign-off's own check judges a rule, the line names that che
      - ``checks/eco/inputs.tcl``: ``rtl/`` equals commit 29458b5, rev A's synthesis read it, its stages lead to ``route.odb``, and the ECO started from that database; no patch in ``eco/``
      - pass
 
-``make eco-checks-cases`` gives each rule a bad input and catches all nine: 900 more cells
-moved (1149 against 878), one clock net unrouted, another bank LEF in rev B's sign-off,
-another bank Liberty read by the ECO, one box added below the bank in the GDS, the ECO
-started from ``cts.odb``, the RTL of the commit before the freeze, a patch in the ECO's
+``make eco-checks-cases`` (commit 1ac962a) gives each rule a bad input and catches all nine:
+900 more cells moved (1149 against 878), one clock net unrouted, another bank LEF in rev B's
+sign-off, another bank Liberty read by the ECO, one box added below the bank in the GDS, the
+ECO started from ``cts.odb``, the RTL of the commit before the freeze, a patch in the ECO's
 folder, and a rev A reference with one clock pin 2 ps late.
 
 What the ECO checks leave out, by reasoning rather than by a case:
@@ -272,9 +273,9 @@ What the ECO checks leave out, by reasoning rather than by a case:
 Equivalence
 -----------
 
-``make eco-equiv`` (commit 48063d5) proved the ECO's netlist equal to the frozen RTL in 11 s,
-with ``scan_en`` held at 0 and the partitions compared at their pins. ``make eco-own`` runs
-it with the flat timing and the ECO rules.
+``make eco-equiv`` (commits 48063d5 and 1ac962a) proved the ECO's netlist equal to the
+frozen RTL in 10 to 11 s, with ``scan_en`` held at 0 and the partitions compared at their
+pins. ``make eco-own`` runs it with the flat timing and the ECO rules.
 
 Open
 ----
