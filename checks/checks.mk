@@ -65,10 +65,11 @@ ci-floorplan:
 # top's grid on the partitions written for their IR runs, the partitions signed
 # off before the top, the rev B ECO on the routed top and its sign-off, the
 # hand-off views of both revisions, then the project's own checks beside the
-# command: the IR drop of the hierarchy in its two shares on both revisions,
-# the ECO's own checks, the floorplan and chain checks, the gate-level scan
-# flush, and four-state runs in which no control output may be unknown after
-# reset
+# command: the ECO's equivalence, flat timing and rules, the IR drop of the
+# hierarchy in its two shares on both revisions, the bad-input cases of those
+# checks and of the hand-off's read-back, the floorplan and chain checks, the
+# gate-level scan flush, and four-state runs in which no control output may be
+# unknown after reset
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 
@@ -82,6 +83,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory eco ECO_AFTER= || status=1; \
 	$(SIGNOFF) run signoff/hitbuf_revb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/hitbuf_revb || status=1; \
+	$(MAKE) --no-print-directory eco-own || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
@@ -92,6 +94,7 @@ signoff-own:
 	$(MAKE) --no-print-directory ir-share-b || status=1; \
 	$(MAKE) --no-print-directory ir-share-cases || status=1; \
 	$(MAKE) --no-print-directory handoff-cases || status=1; \
+	$(MAKE) --no-print-directory eco-checks-cases || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level || status=1; \
