@@ -17,8 +17,8 @@ const
   --   end-only update, so both take the update port (DR-12)
   -- 4 an accept-and-end-search in the commit stage is not pending work, so
   --   the finish ignores its unsent end update
-  -- 5 bank_ahq does not get its space back when the any-hit partition takes
-  --   its entry, so the next any-hit candidate holds stage C for good
+  -- 5 bank_ahq's space flop stays 0 once the any-hit partition has taken an
+  --   entry, so a later any-hit candidate holds stage C for good
   -- 6 an ignore leaves its candidate slot pending, so its ray never finishes
   FAULT: 0;
 
@@ -45,9 +45,9 @@ const
   -- the progress bounds that the model checks. each run checks one of
   -- them, so that its counters alone add to the states.
   CHECK_COMMAND: true;
-  COMMAND_LIMIT: 6;
+  COMMAND_LIMIT: 7;
   CHECK_FINISH: true;
-  FINISH_LIMIT: 16;
+  FINISH_LIMIT: 17;
 
   COMMANDS: 1 + 2 * SLOTS + SLOTS * TMAX * 2;
   RESPONSES: 1 + SLOTS * CSLOTS * 3;
@@ -134,12 +134,20 @@ var
   rsp_read: Response;
   rsp_commit: Response;
 
+  -- bank_ahq is a hitbuf_skid: the output register, its skid register and
+  -- the space flop
   ahq: record
     valid: boolean;
     slot: Slot;
     cslot: Cslot;
     wait: 0..AHQ_LIMIT;
   end;
+  ahq_skid: record
+    valid: boolean;
+    slot: Slot;
+    cslot: Cslot;
+  end;
+  ahq_space: boolean;
 
   -- fault 5 only
   ahq_space_lost: boolean;
@@ -339,11 +347,6 @@ begin
   error "no free candidate slot";
 end;
 
-function ahq_space(): boolean;
-begin
-  return !ahq.valid & !ahq_space_lost;
-end;
-
 function cslot_pending(s: Slot; c: Cslot): boolean;
 begin
   if FAULT = 2 then
@@ -449,7 +452,7 @@ var
   finish_slot: Slot;
   owed_before: boolean;
   dreg_before: array [Slot] of Dist;
-  ahq_wait_before: 0..AHQ_LIMIT;
+  ahq_load: boolean;
 begin
   for f: Slot do
     if ray[f].state = FREE then
@@ -509,7 +512,7 @@ begin
           commit_cand := true;
           ray[s].best := min_dist(ray[s].best, stage_c.word.t);
         end;
-      elsif free_cslot_exists(s) & ahq_space() then
+      elsif free_cslot_exists(s) & ahq_space then
         take_cslot := true;
         new_cslot := first_free_cslot(s);
       else
@@ -626,29 +629,50 @@ begin
     end;
   end;
 
-  -- any-hit request queue
-  ahq_wait_before := ahq.wait;
-  if ahq.valid & drain then
+  -- any-hit request queue: the output register loads while it is empty or
+  -- taken, from the skid register first
+  ahq_load := !ahq.valid | drain;
+  if drain then
     ray[ahq.slot].cslot[ahq.cslot].state := WAITING;
     ray[ahq.slot].cslot[ahq.cslot].wait := 0;
-    ahq.valid := false;
-    undefine ahq.slot;
-    undefine ahq.cslot;
-    ahq.wait := 0;
     if FAULT = 5 then
       ahq_space_lost := true;
     end;
-  elsif ahq.valid & PROGRESS then
-    ahq.wait := ahq_wait_before + 1;
   end;
   if take_cslot then
     s := stage_c.word.slot;
     ray[s].cslot[new_cslot].state := QUEUED;
     ray[s].cslot[new_cslot].t := stage_c.word.t;
-    ahq.valid := true;
-    ahq.slot := s;
-    ahq.cslot := new_cslot;
+  end;
+  ahq_space := (ahq_load | !(ahq_skid.valid | take_cslot)) & !ahq_space_lost;
+  if ahq_load then
     ahq.wait := 0;
+    if ahq_skid.valid then
+      assert !take_cslot "request pushed while the skid register is full";
+      ahq.valid := true;
+      ahq.slot := ahq_skid.slot;
+      ahq.cslot := ahq_skid.cslot;
+    elsif take_cslot then
+      ahq.valid := true;
+      ahq.slot := stage_c.word.slot;
+      ahq.cslot := new_cslot;
+    else
+      ahq.valid := false;
+      undefine ahq.slot;
+      undefine ahq.cslot;
+    end;
+    ahq_skid.valid := false;
+    undefine ahq_skid.slot;
+    undefine ahq_skid.cslot;
+  else
+    if PROGRESS then
+      ahq.wait := ahq.wait + 1;
+    end;
+    if take_cslot then
+      ahq_skid.valid := true;
+      ahq_skid.slot := stage_c.word.slot;
+      ahq_skid.cslot := new_cslot;
+    end;
   end;
 
   -- the shader's waiting time, for requests still unanswered after this edge
@@ -808,6 +832,10 @@ begin
   undefine ahq.slot;
   undefine ahq.cslot;
   ahq.wait := 0;
+  ahq_skid.valid := false;
+  undefine ahq_skid.slot;
+  undefine ahq_skid.cslot;
+  ahq_space := true;
   ahq_space_lost := false;
   cbuf_write.valid := false;
   undefine cbuf_write.slot;
