@@ -112,8 +112,16 @@ A row stays open until its run shows the fix. The state names the run.
      - Sources as points under 16 um bumps, and the limit split between
        levels as revised by SR-3.
      - Specification, Power grid and IR drop
-     - signoff ir of each level, and the project's sum across levels
-     - sign-off ir: bank 0.22%, any-hit 0.13% (SIGNOFF PASS runs of both partitions); top: see the README
+     - signoff ir of each partition, fed at the top's landings; the
+       project's ``make ir-share-a`` and ``make ir-share-b`` for the top and
+       the sum
+     - The command's own ir of the top reads 3.28% VDD and 3.26% VSS, since
+       it draws each partition at one node under the middle M7 band: a
+       ``tool:`` row in ``signoff/pending``. The stand-in, layouts of commit
+       1bda08f: bank 0.621% and 0.687%, any-hit 0.143% and 0.138% (command,
+       fed at the landings); top 1.020% and 0.830% (layout tool, bumps to
+       landings); sums 1.641% and 1.517% against 2.5% (run record "Top IR
+       drop under the middle M7 band")
    * - DR-11
      - With an obstruction on every third M7 track no M7 strap fits, so the
        top's grid cannot join M8 to the partitions' M6 straps.
@@ -215,8 +223,12 @@ A row stays open until its run shows the fix. The state names the run.
      - 1.75% for the top and 0.75% in a partition, per rail, VDD and VSS
        apart.
      - Specification, Power grid and IR drop
-     - signoff ir of each level, and the project's sum across levels
-     - partitions pass at 0.22% and 0.13% against 0.75%; top: see the README
+     - signoff ir of each partition, fed at the top's landings; the
+       project's ``make ir-share-a`` and ``make ir-share-b`` for the top and
+       the sum
+     - partitions 0.687% and 0.143% at worst against 0.75%; top 1.020% at
+       worst against 1.75%; sum 1.641% at worst against 2.5% (same runs as
+       DR-10)
    * - SR-4
      - After a core reset a late any-hit response matches a new request's
        tag.

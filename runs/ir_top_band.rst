@@ -104,3 +104,102 @@ limit by 1.3 points. The top stays on the grid of its signed-off layout, with
 3.28% and 3.26%. The drop is closed only by shortening the banks' sideways M6
 path, which changes the signed-off partitions, or by another split of the
 2.5% between the levels; both are open.
+
+
+Where the command takes a partition's current
+----------------------------------------------
+
+The sign-off run's per-piece current file of the top (``ir/VDD.current.csv``) holds every
+resistor of the grid that the command solved. On bank 3's VDD strap at y = 16.196 um it
+holds these M6 pieces and M6-to-M7 vias between x = 81.662 and 119.520 um:
+
+.. code-block:: text
+
+   M6,81.6620,16.1960,M6,87.3490,16.1960,4.623e-04
+   M6,81.6620,16.1960,M7,81.6620,15.9550,1.309e-04
+   M6,87.3490,16.1960,M6,99.4410,16.1960,1.974e-03
+   M6,87.3490,16.1960,M7,87.3490,15.9550,1.512e-03
+   M6,99.4410,16.1960,M6,113.8330,16.1960,2.113e-03
+   M6,113.8330,16.1960,M6,119.5200,16.1960,3.172e-04
+   M6,113.8330,16.1960,M7,113.8330,15.9550,1.796e-03
+   M6,119.5200,16.1960,M7,119.5200,15.9550,4.105e-04
+
+The strap has a node only at each M7 landing and one more at x = 99.441 um, the bank's
+centre line, where no via stands. The piece from the landing at 87.349 um to that node is
+one resistor of 12.09 um, and the piece from it to the landing at 113.833 um one of
+14.39 um, so no current can leave the strap between a landing and the centre node.
+At each landing the currents balance with nothing drawn: at 87.349 um the via brings
+1.512 mA and the piece from the west 0.462 mA, and 1.974 mA leaves eastward. At the centre
+node 1.974 mA and 2.113 mA arrive and nothing leaves, so the bank's 4.087 mA for this
+strap is drawn there alone. Every one of the bank's 16 VDD straps has such a node. The
+command models a hardened partition as its power drawn at one node of each supply pin,
+the node nearest the partition's centre, and the drop that it reports (22.9 mV at
+(99.441, 34.916)) is that model's.
+
+In the partition the same current is drawn by its cells and register files along the
+whole strap, through M1 to M5, and enters from the top at the landings. The command's
+model cannot serve straps that cross the top's M7 bands. The item stays open as
+``hitbuf:ir`` and ``hitbuf_revb:ir`` in ``signoff/pending``, with a reason that starts
+with ``tool:``.
+
+The project's check that stands in
+----------------------------------
+
+``make ir-share-a`` (rev A) and ``make ir-share-b`` (rev B) judge the drop in the two
+shares of the specification (section "Power grid and IR drop"), which add:
+
+- Each partition's own sign-off run is fed only at the landing points of the top's M7
+  straps on its M6 pins. ``make ir-landings`` writes these points from the top's power
+  grid (320 a rail on a bank, 96 VDD and 91 VSS on the any-hit partition, the same in
+  every bank in its own coordinates); the partitions' configurations include the committed
+  copies, which ``[[rebuilt]]`` holds to the built ones. The command's ir check judges the
+  partition against 0.75%, with its own cells and SRAMs at their power, so the M6 path
+  under each band is counted there.
+- The top's drop from the bumps to the landings comes from the layout tool's static
+  analysis of the routed top (``checks/ir/top_drop.tcl``): the same bump points, the
+  top's cells at their sign-off power, and each partition drawn at each landing with the
+  current that its own run drew there (the sum over the landings matches the partition's
+  power within 0.01%). The partition instance draws nothing; its straps stay in the grid.
+- Per rail: partition at most 0.75%, top at most 1.75%, their sum at most 2.5%.
+
+The check fails on a missing or unreadable input, on landings that differ from those the
+partitions were signed off with, and on an analysed power that differs from the given one
+by more than 1%. ``make ir-share-cases`` runs four bad inputs, and each is caught: a bank
+report at 0.90%, top cells at 40 times their power, one landing moved by 1 um, and a
+missing current file.
+
+The layout tool and the command read the same grid alike when no partition draws: with the
+top's own cells alone, 8.94 mW, the tool reads 0.33% on VDD and 0.41% on VSS
+(``make ir-top-reference``), the command 0.30% and 0.33% (the copy run above). With each
+partition drawn through its own instance the tool reads 0.56% and 0.60%, since it spreads a
+block's current over its pin's nodes, where the command reads 3.28%. The check takes
+neither model of a hardened block: it draws the partitions at the landings itself.
+
+Figures
+-------
+
+.. list-table:: IR drop of the hierarchy, layouts of commit 1bda08f, check of commit 3548023
+   :header-rows: 1
+
+   * - rail
+     - bank (own sign-off, fed at landings)
+     - any-hit (same)
+     - top, bumps to landings
+     - sum, worst partition and top
+     - limits
+   * - VDD
+     - 0.621%
+     - 0.143%
+     - 1.020% (7.13 mV)
+     - 1.641%
+     - 0.75%, 1.75%, 2.5%
+   * - VSS
+     - 0.687%
+     - 0.138%
+     - 0.830% (5.84 mV)
+     - 1.517%
+     - 0.75%, 1.75%, 2.5%
+
+The bank's worst point is at its register file ``u_cbuf.g_macro[0]`` (154.9, 30.9 um), under
+the east M7 band, where the SRAMs' current runs sideways on M6 to the band's landings. Its
+drop was 0.22% when the command fed it over all its pins.
