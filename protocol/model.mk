@@ -10,10 +10,10 @@ MODEL_RUN = $(MODEL_THREADS) $(MODEL_TIMEOUT)
 MESSAGES := protocol/anyhit_messages.m
 PIPELINE := protocol/commit_pipeline.m
 
-# the progress runs of the pipeline take one candidate distance below tmax
-PIPELINE_PROGRESS := "PROGRESS: true" "TMAX: 1"
-COMMAND_PROGRESS := $(PIPELINE_PROGRESS) "CHECK_FINISH: false"
-FINISH_PROGRESS := $(PIPELINE_PROGRESS) "CHECK_COMMAND: false"
+# the finish runs take one candidate distance below tmax, to stay within
+# five minutes
+COMMAND_PROGRESS := "PROGRESS: true" "CHECK_FINISH: false"
+FINISH_PROGRESS := "PROGRESS: true" "TMAX: 1" "CHECK_COMMAND: false"
 COMMAND_WAIT := "a command word waits past the limit"
 FINISH_WAIT := "an ended ray waits past the limit to finish"
 
