@@ -137,6 +137,7 @@ module hitbuf_tb;
   `include "tb_reset.svh"
   `include "tb_sequences.svh"
   `include "tb_runs.svh"
+  `include "seq_pipeline_progress.svh"
   `include "tb_directed.svh"
   `include "tb_tests.svh"
 

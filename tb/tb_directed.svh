@@ -815,4 +815,5 @@
     rv5();
     rv6();
     stale_end();
+    seq_pipeline_progress();
   endtask
