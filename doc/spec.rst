@@ -281,6 +281,12 @@ flips. The old half is read from ``bank_cbuf`` in the next cycle if its hit
 bit is 1, and not read at all if it is 0. The bank streams its returns out
 oldest half first.
 
+Where several rays of a bank are ready to finish in one cycle, the order
+rotates: the lowest ready slot at or above the slot after the last one to
+finish goes first, else the lowest ready slot. A ready ray therefore finishes
+within 64 finishes of its bank, however long lower slots keep becoming ready
+while returns are held.
+
 A hit returns ``{ray ID, 1, t, u, v, primitive, instance, geometry}``, the
 committed record with bit 127 set. A ray with no hit returns ``{ray ID, 0,
 127'b0}``. A begin clears the hit bit of its half and writes nothing to the

@@ -64,15 +64,50 @@ module bank_ray
     end
   end
 
+  // Finish order rotates: the lowest ready slot at or above the slot after
+  // the last one finished goes first, else the lowest ready slot. A ready
+  // slot therefore finishes within RAYS_PER_BANK finishes, however long
+  // lower slots keep becoming ready (bench sequence pipeline_progress).
+  logic [SLOT_W-1:0]        finish_next;
+  logic [RAYS_PER_BANK-1:0] ready_upper;
+  logic [RAYS_PER_BANK-1:0] upper_select;
+  logic [RAYS_PER_BANK-1:0] lower_select;
+  logic [SLOT_W-1:0]        upper_slot;
+  logic [SLOT_W-1:0]        lower_slot;
+
   always_comb begin
-    finish_select = '0;
-    finish_slot = '0;
+    for (int s = 0; s < RAYS_PER_BANK; s++) begin
+      ready_upper[s] = ready[s] && (SLOT_W'(s) >= finish_next);
+    end
+  end
+
+  always_comb begin
+    upper_select = '0;
+    upper_slot = '0;
+    lower_select = '0;
+    lower_slot = '0;
     for (int s = RAYS_PER_BANK - 1; s >= 0; s--) begin
-      if (ready[s]) begin
-        finish_select = '0;
-        finish_select[s] = 1'b1;
-        finish_slot = SLOT_W'(s);
+      if (ready_upper[s]) begin
+        upper_select = '0;
+        upper_select[s] = 1'b1;
+        upper_slot = SLOT_W'(s);
       end
+      if (ready[s]) begin
+        lower_select = '0;
+        lower_select[s] = 1'b1;
+        lower_slot = SLOT_W'(s);
+      end
+    end
+  end
+
+  assign finish_select = (ready_upper != '0) ? upper_select : lower_select;
+  assign finish_slot = (ready_upper != '0) ? upper_slot : lower_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_next <= '0;
+    end else if (finish_valid) begin
+      finish_next <= finish_slot + SLOT_W'(1);
     end
   end
 
