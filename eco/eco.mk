@@ -43,7 +43,9 @@ eco-equiv:
 # tree keeps its cells, places and sinks; these checks add the clock nets' wires, the 3% limit,
 # the partitions' files and the ECO's inputs. The partition rule reads both whole sign-off runs.
 ECO_CHECK_DIR = $(ECO_DIR)/checks
-ECO_FROZEN_COMMIT = 29458b5
+# The RTL was frozen at 29458b5 and changed once after it, in bank_ray for the failing bench
+# sequence pipeline_progress (commit 1c2f27b); rev A is built from that RTL, so the ECO's RTL is it.
+ECO_FROZEN_COMMIT = 1c2f27b
 ECO_PARTITIONS = hitbuf_bank hitbuf_anyhit
 REVA_REPORT = $(BUILD)/signoff/hitbuf/report.json
 REVB_REPORT = $(BUILD)/signoff/hitbuf_revb/report.json
