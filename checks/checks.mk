@@ -72,6 +72,8 @@ ci-floorplan:
 # unknown after reset
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
+# --record writes each run's figures to runs/signoff.csv, for a run that is to be committed
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-own
 signoff:
@@ -79,10 +81,10 @@ signoff:
 	$(MAKE) --no-print-directory ir-landings
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco ECO_AFTER= || status=1; \
-	$(SIGNOFF) run signoff/hitbuf_revb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/hitbuf_revb || status=1; \
+	$(SIGNOFF) run signoff/hitbuf_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hitbuf_revb || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
