@@ -62,3 +62,5 @@ hitbuf_anyhit,finish,13.9,0,11.0,0,0,1243,28ca706,2026-12-23
 hitbuf_bank,finish,19.6,0,8.4,515,0,3209,28ca706,2026-12-23
 hitbuf,finish,26.3,0,6.2,1,0,4194,1bda08f,2026-12-24
 hitbuf,eco,26.3,0,8.5,,0,4154,6715238,2026-12-24
+hitbuf_bank,finish,15.7,0,8.8,516,0,3300,1c2f27b,2026-12-24
+hitbuf,finish,43.5,0,12.6,3,0,4319,1c2f27b,2026-12-24

@@ -1,0 +1,60 @@
+Finish order of the bank
+========================
+
+The commit pipeline model's progress run found that a ray which has ended can wait without
+bound for its return. ``bank_ray`` finished the lowest ready slot first. While returns are
+held, each return that leaves makes room for one finish, and a lower slot that became ready
+again takes it. A high slot then never finishes.
+
+The bench sequence ``pipeline_progress`` (in the directed run) shows it on the RTL of commit
+29458b5. Every slot of the unit holds an open ray, the 24 lowest slots of bank 0 end, then
+slot 63 ends. Each released return lets one finish, and the slot that it frees takes a new
+ray, which ends at once:
+
+.. code-block:: text
+
+   FAIL bench cycle 98902: pipeline_progress: ray 3f ended at cycle 92101 and has not
+   returned after 200 returns of lower slots of its bank
+
+The fix (commit 1c2f27b) is a change of the frozen RTL, for this failing test. The finish
+order rotates: the lowest ready slot at or above the slot after the last one to finish goes
+first, else the lowest ready slot. A six-bit pointer holds the slot after the last finish.
+A ready ray therefore finishes within 64 finishes of its bank. The same sequence then
+passes (``ray 3f returned after 25 rounds``), and all ten bench runs pass, with the same
+figures (candidates 4.00, commits 4.00, any-hit responses 1.00, returns 1.00, update
+latency 6 cycles).
+
+Outline
+-------
+
+Synthesis of the bank rose from 16,488 to 16,633 cells and from 4,227.7 to 4,268.2 um2
+(gatesyn's own count, eight threads). At 52% the floorplan would have
+grown the bank by one row and twelve sites, to 176.202 by 48.330 um (8,516 um2), over the
+outline that the limits hold from the RTL freeze (at most 8,455 um2). The outline stays
+frozen instead: 174 rows by 3231 sites, 175.554 by 48.060 um, which the cells and macros
+now fill to 52.5% of the core. The top's floorplan follows the bank's outline and is
+unchanged.
+
+Layout, flow figures
+--------------------
+
+=============== ============ ============ ============= ============= ==========
+level           setup, ps    hold, ps     cells         cell area     router
+=============== ============ ============ ============= ============= ==========
+bank, before    +19.6        +8.4         19,810        3,209 um2     0
+bank, after     +15.7        +8.8         20,685        3,300 um2     0
+top, before     +26.3        +6.2         29,294        4,194 um2     0
+top, after      +43.5        +12.6        32,205        4,319 um2     0
+=============== ============ ============ ============= ============= ==========
+
+The flow's own timing at finish, SS, functional mode. The any-hit partition's layout is
+unchanged (byte-identical stage outputs). The top was synthesized again, since it reads the
+bank's timing views, and its hold repair at global route inserted 3,066 hold buffers, most
+on scan paths into the crossbar's and the return unit's flops (worst hold ends on ``SI``
+pins). Its final netlist holds 5,787 hold cells, against about 4,160 in the layout before
+(4,252 in that layout's rev B netlist, less the ECO's 92). The top's global route ends with two gcell
+edges 3 tracks over the reduced capacity at bank 1's south-east corner, both with free
+tracks; detailed routing ends with no violation.
+
+Sign-off of these layouts is in the run table of sign-off (``runs/signoff.csv``) and the
+README.
