@@ -14,6 +14,11 @@ PIPELINE := protocol/commit_pipeline.m
 # five minutes
 COMMAND_PROGRESS := "PROGRESS: true" "CHECK_FINISH: false"
 FINISH_PROGRESS := "PROGRESS: true" "TMAX: 1" "CHECK_COMMAND: false"
+
+# with one candidate slot per ray, bank_ahq never holds stage C while the ray
+# has a free candidate slot; two per ray reach that hold
+FULL_QUEUE_PROGRESS := "PROGRESS: true" "TMAX: 1" "CHECK_FINISH: false" "CSLOTS: 2"
+
 COMMAND_WAIT := "a command word waits past the limit"
 FINISH_WAIT := "an ended ray waits past the limit to finish"
 
@@ -31,6 +36,7 @@ model: rumur-install
 	$(MODEL_CHECK) $(MESSAGES) messages_progress $(MODEL_RUN) pass "PROGRESS: true" || failed=1; \
 	$(MODEL_CHECK) $(PIPELINE) pipeline $(MODEL_RUN) pass || failed=1; \
 	$(MODEL_CHECK) $(PIPELINE) pipeline_command $(MODEL_RUN) pass $(COMMAND_PROGRESS) || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_command_full_queue $(MODEL_RUN) pass $(FULL_QUEUE_PROGRESS) || failed=1; \
 	$(MODEL_CHECK) $(PIPELINE) pipeline_finish $(MODEL_RUN) pass $(FINISH_PROGRESS) || failed=1; \
 	$(MODEL_CHECK) $(PIPELINE) pipeline_finish_rotating $(MODEL_RUN) pass $(FINISH_PROGRESS) "ROTATING_FINISH: true" || failed=1; \
 	exit $$failed
