@@ -4,10 +4,13 @@ Model checking
 The any-hit protocol and the bank's commit pipeline are checked with two
 Murphi models before their RTL is written. The models are in ``protocol/``
 and are checked with Rumur. ``make model`` installs Rumur if it is missing,
-compiles each generated checker with ``-O2 -mcx16``, runs it on 4 threads and
-fails when a property fails or a run takes more than 5 minutes.
-``make model-faults`` runs the variants listed under Counterexamples, each of
-which must fail. Neither target runs in CI.
+compiles each generated checker with ``-O2 -mcx16`` and runs it on one
+thread. It makes every run and fails at the end if a property failed or a run
+took more than 5 minutes. A state from which no step is possible is an error
+in every run (Rumur's ``stuck`` deadlock check), so that the environment's
+rules can never hide behaviour by leaving a state without a successor.
+``make model-faults`` runs the fault variants, each of which must fail on the
+property named for it. Neither target runs in CI.
 
 Any-hit messages
 ----------------
@@ -50,14 +53,23 @@ Because ``rst_n`` may be used once, every state reachable without a reset is
 also checked after the reset, where the liveness property cannot be met by a
 reset.
 
+The progress run (``PROGRESS``) adds a step at which traversal stops sending
+new work. From then on no ray begins and no candidate takes a candidate slot,
+but traversal still ends its rays and the shader still answers. Every order of
+the remaining steps must then drain the unit within 18 steps, and no state
+before the drain may be left without a step. This rules out a deadlock and a
+cycle of steps that never drains, whatever the order of the banks, the tag
+indices and the responses. The bound of 18 steps is exact: 17 fails.
+
 Commit pipeline
 ---------------
 
 ``protocol/commit_pipeline.m`` holds one bank cycle by cycle. One rule
 firing is one rising edge of ``clk``. The inputs of the cycle are chosen
 freely: a command word from the crossbar, a response from the any-hit
-partition for any waiting candidate slot, and whether the any-hit partition
-takes the entry of ``bank_ahq``.
+partition for any waiting candidate slot, whether the any-hit partition
+takes the entry of ``bank_ahq``, and whether the return path has space for a
+finish.
 
 ========================== ======================================================
 Part                       Size in the model
@@ -66,14 +78,25 @@ ray slots                  2, reused without limit
 candidate slots            1 per ray
 distances                  candidates 0 and 1, tmax 2
 candidates per ray         2
-command skid buffer        2 entries, ``xb_ready`` from a flop
+input skid buffer          a skid register and stage R as its output register,
+                           ``xb_ready`` from a flop, as ``hitbuf_skid``
 stage R, stage C           one command each, with its held distance in stage C
 response path              read stage (``bank_dreg`` port B), commit stage
 ``bank_dreg``              write port 1 (commits), write port 2 (tmax at begin)
-``bank_ahq``               1 entry, full holds stage C
+``bank_ahq``               output and skid register, space from a flop, as
+                           ``hitbuf_skid``; no space holds stage C
 ``bank_cbuf`` write        registered, one cycle after the commit
 update port                one update per cycle
+finish                     one ray per cycle, the lowest ready slot, while the
+                           return path has space
 ========================== ======================================================
+
+A begin writes tmax through port 2 when its word leaves stage R, as
+``beg_write`` does. The return path is a space signal that the environment
+chooses in every cycle in which a slot may finish. The finish takes the
+lowest ready slot, as ``bank_ray`` does. A constant (``ROTATING_FINISH``)
+makes it search from the slot after the last one to finish instead, which is
+not the RTL.
 
 The pipeline has only the stalls and bypasses of the plan. Stage C holds for
 a full ``bank_ahq``, for a non-opaque candidate with no free candidate slot,
@@ -108,37 +131,117 @@ The model checks:
   ``bank_cbuf`` then holds its committed distance (DR-6);
 - no update is sent for a freed slot, so the end update never follows the
   reuse of the slot;
-- the skid buffer never takes a word while ``xb_ready`` is 0;
+- the skid buffer never takes a word while ``xb_ready`` is 0, and never
+  takes one while its skid register is full.
+
+Progress
+--------
+
+The pipeline's safety run lets the environment wait without limit. The
+progress runs (``PROGRESS``) bound the environment as the interface
+specification allows, and check that the bank's own work completes within a
+bound. A deadlock of the bank, or a cycle of states that makes no progress,
+shows as a wait past the bound. A state that the environment's bounds would
+leave without a next cycle is reported by the stuck check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Environment bound
+     - Cycles of waiting, at most
+   * - the any-hit partition takes the entry of ``bank_ahq``
+     - 1
+   * - the shader answers a request that has left, the oldest first
+     - 2
+   * - the return path refuses a finish, in a row
+     - 4
+
+The interface specification bounds none of these, so each bound is a legal
+environment. The return path's bound covers four banks on one return per
+cycle and a register file that holds ``ret_ready`` low for a short time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Progress bound
+     - Cycles, at most
+   * - cycles in a row with a word in the bank and none leaving stage C
+     - 7
+   * - from a ray's end to its finish
+     - 17
+
+Each bound has its own run, so that only its own counters add to the states.
+The command bound of 7 is exact (6 fails). Command words leave in order, so a
+bound on the time between two words that leave stage C bounds every accepted
+candidate, begin and end. Together with the environment's bounds it covers
+every request in ``bank_ahq``, every waiting candidate slot and every
+response, which leaves the response path two cycles after it arrives. The
+command run has the safety run's distances. With one candidate slot per ray,
+``bank_ahq`` never holds more than the two rays' requests, so stage C never
+holds for a full queue while its ray has a free candidate slot. Run
+``pipeline_command_full_queue`` therefore takes two candidate slots per ray
+and one candidate distance (0) below tmax (1), and reaches that hold. The
+finish runs take one candidate slot per ray and one candidate distance, to
+stay within 5 minutes (two slots per ray took 274 s). Commits, culls and
+holds behind an update or for a full candidate slot all still occur in them.
+
+The finish bound fails with the RTL's lowest-first finish, and is a listed
+miss (Counterexamples). With a rotating order, which searches
+from the slot after the last one to finish, every ended ray finishes within
+17 cycles (16 fails), and run ``pipeline_finish_rotating`` passes.
 
 Results
 -------
 
-Each run used 4 threads on the project's machine.
+The runs below are ``make model`` and ``make model-faults`` on the models of
+commit 4765523, each on one thread pinned to one core of the project's
+machine while other jobs ran on its other cores. On one thread a run explores
+the same states every time. The states and rules of a failing run are those
+explored until the error.
 
-=============================== ========== ============= ======== ===============
-Run                             States     Rules fired   Time     Result
-=============================== ========== ============= ======== ===============
-any-hit messages                103,560    495,412       1 s      no error
-commit pipeline                 795,718    3,327,150     47 s     no error
-late duplicate (messages)       3,007      8,504         0 s      error, expected
-pipeline, fault 1 (DR-1)        400,806    992,045       11 s     error, expected
-pipeline, fault 2 (DR-6)        48,647     78,856        1 s      error, expected
-pipeline, fault 3 (DR-12)       193,846    401,898       4 s      error, expected
-pipeline, fault 4 (end update)  169,213    328,396       3 s      error, expected
-=============================== ========== ============= ======== ===============
+=================================== ========== ============= ======== =================
+Run                                 States     Rules fired   Time     Result
+=================================== ========== ============= ======== =================
+``messages``                        103,560    495,412       3 s      no error
+``messages_progress``               936,745    4,246,749     41 s     no error
+``pipeline``                        338,723    1,556,902     59 s     no error
+``pipeline_command``                775,874    3,248,667     126 s    no error
+``pipeline_command_full_queue``     274,884    1,251,329     56 s     no error
+``pipeline_finish``                 258,730    889,191       26 s     **error, a miss**
+``pipeline_finish_rotating``        513,722    1,773,808     51 s     no error
+``late_duplicates``                 19,394     72,908        1 s      error, expected
+``messages_fault_1``                862,428    3,518,885     18 s     error, expected
+``pipeline_fault_1`` (DR-1)         241,413    918,481       27 s     error, expected
+``pipeline_fault_2`` (DR-6)         53,746     102,127       2 s      error, expected
+``pipeline_fault_3`` (DR-12)        161,936    401,311       9 s      error, expected
+``pipeline_fault_4``                161,593    399,891       9 s      error, expected
+``pipeline_fault_5``                591,925    2,271,677     75 s     error, expected
+``pipeline_fault_6``                313,361    1,054,012     33 s     error, expected
+=================================== ========== ============= ======== =================
 
-The states and rules of a failing run are those explored until the error, so
-they vary from run to run with the threads' order.
+``pipeline_finish`` fails on "an ended ray waits past the limit to finish",
+so ``make model`` fails. Each fault run fails on the property named for it
+below, so ``make model-faults`` passes.
 
-Faults 1 to 3 restore faults of the first plan. Fault 1 lets a held command
-see only the previous cycle's commit. Fault 2 frees a candidate slot when its
-response arrives and lets the finish skip the commit write. Fault 3 holds a
+Faults 1 to 3 of the pipeline restore faults of the first plan. Fault 1 lets
+a held command see only the previous cycle's commit. Fault 2 frees a
+candidate slot when its response arrives and lets the finish skip the commit
+write. Fault 3 holds a
 candidate only behind an accept that commits, not behind an end-only update.
 Fault 4 lets the finish ignore an accept-and-end-search in the commit stage,
 whose end update has not left yet. Each is found by the property named for
 it: fault 1 by the stale compare, fault 2 by a finish with a response in the
 read stage, fault 3 by two updates in one cycle and fault 4 by a finish with
-the end update unsent.
+the end update unsent. They run in the safety configuration.
+
+Faults 5 and 6 lose progress and break no safety property. Fault 5 holds
+the space flop of ``bank_ahq`` at 0 once the any-hit partition has taken an
+entry, so a later closer non-opaque candidate holds stage C for good. The
+command bound finds it. Fault 6 leaves the candidate slot of an ignore
+pending, so its ray never finishes. The finish bound finds it, in the rotating
+finish order, in which the plan passes. Fault 1 of the message model leaves a
+response that fails the tag check on the response channel, so that it
+arrives again without end. The drain bound finds it.
 
 Fault 3 at the ports of one bank, with distances 0 and 1 below tmax 2:
 
@@ -157,10 +260,6 @@ request, and ray 1 ends. The shader answers with accept-and-end-search. In the
 cycle in which the response is in the commit stage, the ray finishes before
 the update with ``end = 1`` has left.
 
-The commit pipeline had a liveness property (every ray can finish and the bank
-can drain). Its proof did not finish within 5 minutes, so it was removed, and
-deadlock freedom of the pipeline is not checked.
-
 Decisions
 ---------
 
@@ -171,13 +270,15 @@ either match them or be checked again.
   specification flips it at issue. Both give alternate generations to
   successive issues of one index, so they detect the same stale responses.
 - The begin of a command word is applied, and writes tmax through port 2, when
-  the word moves from the skid buffer into stage R.
+  the word leaves stage R, as in the RTL.
 - The end of a command word is applied when the word leaves stage C, so it
   stays in order behind every candidate of its ray. If the end were applied
   earlier, the finish condition would also need to wait for the ray's
   candidates in stages R and C.
 - The commit's ``bank_cbuf`` write is registered and lands one cycle after the
   commit. The finish waits for it.
+- One ray finishes per cycle, the lowest ready slot first, as in
+  ``bank_ray``.
 - An end-only update takes the update port in its response's own commit
   cycle and never waits (Specification, Distance updates). Its t is the
   distance that the response compared against, which the model checks equal
@@ -195,6 +296,44 @@ either match them or be checked again.
 
 Counterexamples
 ---------------
+
+The finish order of ``bank_ray`` lets an ended ray wait without limit (run
+``pipeline_finish``, a listed miss). ``bank_ray`` finishes the lowest ready
+slot. With the return path refusing at most 4 finishes in a row, the model
+finds a cycle of 5 cycles in which ray 1 never finishes:
+
+1. Ray 1 begins and ends with no candidate, and is ready to finish.
+2. The return path has no space. Traversal sends ray 0's begin and, one cycle
+   later, its end. Ray 0 is ready 4 cycles after its begin was sent.
+3. The return path takes one finish. Ray 0 is the lowest ready slot and
+   finishes, and its slot is free.
+4. Traversal begins ray 0 again in the next cycle, and the return path
+   refuses the next 4 finishes. Step 3 repeats every 5 cycles, and ray 1
+   waits without end.
+
+With 2 slots the RTL's return path cannot fill its finish queue, so the
+model's space signal stands in for a bank with more rays in flight. With 64
+slots no refusal is needed. Once the return port limits a bank's finishes,
+traversal can keep a lower slot ready at every free place in the finish
+queue, because the allocator offers the lowest free slot again. A high slot
+finishes only in a cycle in which no lower slot is ready, so its ray, and its
+return, can wait as long as such traffic lasts. The interface specification
+requires that each ray returns after its end, so this breaks it.
+
+The bench sequence ``seq_pipeline_progress`` replays the case at the ports of
+the whole unit. All 256 slots hold open rays and returns are held. Slots 0 to
+23 of bank 0 end, then slot 63. Then, 200 times, one return leaves, and the
+slot that it frees takes a new ray, which ends at once. The sequence fails if
+slot 63 has not returned by then. On the RTL of commit 29458b5 (bench of
+commit ba24aaf, with the sequence included and run as its own test) it fails:
+slot 63 ended at cycle 1973 and had not returned at cycle 8774. Once returns
+flow again it returns, and the drain and the reference model report no other
+failure. A trial copy of ``bank_ray`` with a rotating finish order, which is
+not in the repository, passes the same sequence: slot 63 returns after 25
+rounds. The sequence is not yet part of a bench run.
+
+A rotating finish order also passes the model (run
+``pipeline_finish_rotating``). The RTL is frozen, so the miss stays open.
 
 A late duplicate response acts on a reissued request. One generation bit
 detects a duplicate only until its index has been issued twice more, as the
@@ -223,7 +362,8 @@ The default run therefore takes duplicates that arrive within one reissue of
 their index. The testbench can replay the case at the ports through a
 duplicate that it holds back for two reissues of one index.
 
-No other counterexample was found.
+No other counterexample was found. A model run that fails stays in
+``make model``, which then fails.
 
 What the models leave out
 -------------------------
@@ -232,10 +372,22 @@ What the models leave out
   The pipeline model leaves out the candidate records, the halves of
   ``bank_cbuf`` and the return stream. A slot is free again in the cycle its
   ray finishes.
-- Each ray has one candidate slot in both models, not four. So a ray never
-  has two responses outstanding, and an update of a ray after its end update
+- The progress runs of the pipeline bound the environment (Progress). A slower
+  any-hit partition, shader or return path is not covered by them. The
+  finish runs take one candidate slot per ray and one candidate distance
+  below tmax.
+- The message model's progress run checks the drain after traffic stops.
+  Progress under continued traffic is not checked there, because its
+  arbitration is any order and not the RTL's round-robin, so it would starve
+  a bank that the RTL does not.
+- The return path is one space signal. Its queue, the ``bank_cbuf`` read and
+  the return-pending bits of each half are not modelled.
+- Each ray has one candidate slot in both models, not four, except in run
+  ``pipeline_command_full_queue``, which has two. Outside that run a ray never
+  has two responses outstanding, so an update of a ray after its end update
   (an accept that commits after an accept-and-end-search of the same ray)
-  cannot occur in the models. The specification allows that order.
+  cannot occur. The specification allows that order, and no run checks
+  against it.
 - A command word carries one of a begin, an end or a candidate. The word with
   both a candidate and an end, and a begin beside another slot's command, are
   not sent. A ray has at most 2 candidates.
@@ -246,4 +398,6 @@ What the models leave out
 - ``rst_n`` is not modelled in the pipeline, and its model in the message
   model is trivial, because every state is cleared and the shader discards
   every answer of before the reset.
-- Deadlock freedom of the commit pipeline is not checked.
+- Deadlock freedom of the whole unit, with its crossbar, end queue,
+  allocator and return arbiter, is not model-checked. The models cover one
+  bank and the any-hit messages.

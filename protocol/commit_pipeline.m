@@ -42,8 +42,8 @@ const
   SHADER_LIMIT: 2;
   RETURN_LIMIT: 4;
 
-  -- the progress bounds that the model checks. each run checks one of
-  -- them, so that its counters alone add to the states.
+  -- the progress bounds that the model checks. a run may leave one out, so
+  -- that only the other's counters add to the states.
   CHECK_COMMAND: true;
   COMMAND_LIMIT: 7;
   CHECK_FINISH: true;
