@@ -20,15 +20,13 @@ const
   -- 5 bank_ahq's space flop stays 0 once the any-hit partition has taken an
   --   entry, so a later any-hit candidate holds stage C for good
   -- 6 an ignore leaves its candidate slot pending, so its ray never finishes
+  -- 7 the finish takes the lowest ready slot, as bank_ray did before its
+  --   order rotated
   FAULT: 0;
 
   -- an update of a ray after its end update; off by default, see
   -- the model checking document
   CHECK_END_LAST: false;
-
-  -- false: the finish takes the lowest ready slot, as bank_ray does.
-  -- true: it searches from the slot after the last one that finished.
-  ROTATING_FINISH: false;
 
   -- false: the environment may wait without limit, and only the safety
   -- properties are checked. true: the environment keeps the bounds below,
@@ -165,7 +163,7 @@ var
     t: HitDist;
   end;
 
-  last_finish: Slot;
+  finish_next: Slot;
   return_wait: 0..RETURN_LIMIT;
   command_wait: 0..COMMAND_LIMIT;
 
@@ -381,25 +379,20 @@ begin
   return exists s: Slot do may_finish(s) endexists;
 end;
 
--- bank_ray takes the lowest ready slot; the rotating order starts after the
--- last slot that finished
+-- bank_ray takes the lowest ready slot at or above the slot after the last
+-- one to finish, else the lowest ready slot
 function finish_choice(): Slot;
-var
-  s: Slot;
 begin
-  if ROTATING_FINISH then
-    s := last_finish;
-    for step: 1..SLOTS do
-      s := (last_finish + step) % SLOTS;
-      if may_finish(s) then
-        return s;
-      end;
-    end;
-  else
+  if FAULT != 7 then
     for f: Slot do
-      if may_finish(f) then
+      if f >= finish_next & may_finish(f) then
         return f;
       end;
+    end;
+  end;
+  for f: Slot do
+    if may_finish(f) then
+      return f;
     end;
   end;
   error "no slot may finish";
@@ -624,9 +617,7 @@ begin
     traversal[s].allocated := false;
     traversal[s].ended := false;
     traversal[s].candidates := 0;
-    if ROTATING_FINISH then
-      last_finish := s;
-    end;
+    finish_next := (s + 1) % SLOTS;
   end;
 
   -- any-hit request queue: the output register loads while it is empty or
@@ -843,7 +834,7 @@ begin
   forward.valid := false;
   undefine forward.slot;
   undefine forward.t;
-  last_finish := SLOTS - 1;
+  finish_next := 0;
   return_wait := 0;
   command_wait := 0;
   for s: Slot do

@@ -27,9 +27,7 @@ FINISH_WAIT := "an ended ray waits past the limit to finish"
 rumur-install:
 	@command -v $(RUMUR) >/dev/null || (apt-get update && apt-get install -y rumur)
 
-# every run is made, and the target fails at the end if one of them failed.
-# pipeline_finish fails on the RTL's lowest-first finish order; the rotating
-# order passes the same check
+# every run is made, and the target fails at the end if one of them failed
 model: rumur-install
 	@failed=0; \
 	$(MODEL_CHECK) $(MESSAGES) messages $(MODEL_RUN) pass || failed=1; \
@@ -38,11 +36,10 @@ model: rumur-install
 	$(MODEL_CHECK) $(PIPELINE) pipeline_command $(MODEL_RUN) pass $(COMMAND_PROGRESS) || failed=1; \
 	$(MODEL_CHECK) $(PIPELINE) pipeline_command_full_queue $(MODEL_RUN) pass $(FULL_QUEUE_PROGRESS) || failed=1; \
 	$(MODEL_CHECK) $(PIPELINE) pipeline_finish $(MODEL_RUN) pass $(FINISH_PROGRESS) || failed=1; \
-	$(MODEL_CHECK) $(PIPELINE) pipeline_finish_rotating $(MODEL_RUN) pass $(FINISH_PROGRESS) "ROTATING_FINISH: true" || failed=1; \
 	exit $$failed
 
-# each fault of the first plan, a late duplicate and each progress fault must
-# be found by the property named for it
+# each fault of the first plan, a late duplicate, each progress fault and the
+# finish order from before it rotated must be found by the property named for it
 model-faults: rumur-install
 	@failed=0; \
 	$(MODEL_CHECK) $(MESSAGES) late_duplicates $(MODEL_RUN) "fail=response acts on a reissued request" "LATE_DUPLICATES: true" || failed=1; \
@@ -52,5 +49,6 @@ model-faults: rumur-install
 	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_3 $(MODEL_RUN) "fail=two updates in one cycle" "FAULT: 3" || failed=1; \
 	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_4 $(MODEL_RUN) "fail=finish with the end update unsent" "FAULT: 4" || failed=1; \
 	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_5 $(MODEL_RUN) "fail="$(COMMAND_WAIT) $(COMMAND_PROGRESS) "FAULT: 5" || failed=1; \
-	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_6 $(MODEL_RUN) "fail="$(FINISH_WAIT) $(FINISH_PROGRESS) "ROTATING_FINISH: true" "FAULT: 6" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_6 $(MODEL_RUN) "fail="$(FINISH_WAIT) $(FINISH_PROGRESS) "FAULT: 6" || failed=1; \
+	$(MODEL_CHECK) $(PIPELINE) pipeline_fault_7 $(MODEL_RUN) "fail="$(FINISH_WAIT) $(FINISH_PROGRESS) "FAULT: 7" || failed=1; \
 	exit $$failed
