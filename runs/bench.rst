@@ -1,0 +1,306 @@
+Bench runs and mutants
+======================
+
+The testbench in ``tb/`` drives every port of ``hitbuf`` from a traversal
+model, a shader model and a register master, and checks each transfer against
+the reference model in ``model/``. Its ten runs are listed in each level's
+design JSON. All three levels run the same bench on the whole unit, and the
+sign-off ``mutants`` check draws 30 mutants, 20 more in control logic, in the
+level's own modules and runs the bench against each. A survivor is a mutant
+that no run catches.
+
+Bench runs
+----------
+
+``make bench`` (Verilator) on the bench of commit 4ef7a4c, with the RTL frozen
+at 29458b5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+   * - ``test=workload``
+     - BENCH PASS
+     - 0.5
+   * - ``test=random_banks``
+     - BENCH PASS
+     - 0.3
+   * - ``test=directed``
+     - BENCH PASS
+     - 7.8
+   * - ``test=anyhit``
+     - BENCH PASS
+     - 2.7
+   * - ``test=limits``
+     - BENCH PASS
+     - 1.2
+   * - ``test=backpressure``
+     - BENCH PASS
+     - 2.8
+   * - ``test=registers``
+     - BENCH PASS
+     - 3.5
+   * - ``test=resets``
+     - BENCH PASS
+     - 5.9
+   * - ``test=random,seed=1``
+     - BENCH PASS
+     - 2.1
+   * - ``test=random,seed=2``
+     - BENCH PASS
+     - 2.0
+
+The workload run prints ``cand_per_cycle`` 4.00, ``commit_per_cycle`` 4.00,
+``ret_per_cycle`` 1.00, ``ahrsp_per_cycle`` 1.00 and
+``dupd_latency_cycles`` 6. The random-bank run prints
+``random_cand_per_cycle`` 2.95.
+
+This work added four steps, each at the end of its run: ``stale_end`` in the
+directed run, a request held across ``reg_rst_n`` in the resets run, and
+responses before their request and a lone accept in the anyhit run. The
+steps are described under the mutants they catch.
+
+``make bench-fourstate`` (the four-state simulator) on the same bench passes the
+three runs that changed: ``test=directed`` (90,232 cycles), ``test=resets``
+(69,475 cycles) and ``test=anyhit`` (29,933 cycles), each ending in BENCH
+PASS.
+
+Mutants
+-------
+
+The first column is the last whole sign-off run of each level, with the bench
+of commit 77a60ab (reports written at 01:34 for the bank, 02:50 for the top
+and 01:38 for the any-hit partition, UTC on 2026-12-24). The second is
+``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants -j 2``
+with the bench of commit 4ef7a4c, into ``build/mutants_work/bank``, ``top``
+and ``anyhit``. The any-hit run was made in an export of commit 4ef7a4c,
+because the work tree had moved on (see Not run). Design, bench and coverage
+pass in all three, with 100% of lines and branches covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Bar
+     - Whole run, 77a60ab
+     - This work, 4ef7a4c
+     - Survivors now
+   * - ``hitbuf_bank``
+     - all
+     - 26 of 30
+     - 26
+     - 26
+     - 9, 12, 17, 21
+   * - ``hitbuf_bank``
+     - control
+     - 14 of 20
+     - 19
+     - 20
+     - none
+   * - ``hitbuf``
+     - all
+     - 26 of 30
+     - 28
+     - 29
+     - 20
+   * - ``hitbuf``
+     - control
+     - 14 of 20
+     - 20
+     - 20
+     - none
+   * - ``hitbuf_anyhit``
+     - all
+     - 26 of 30
+     - 27
+     - 27
+     - 5, 11, 17
+   * - ``hitbuf_anyhit``
+     - control
+     - 14 of 20
+     - 18
+     - 19
+     - 107
+
+Every mutant that the whole runs caught is caught again: the draw is the same,
+and each level's survivors now are a subset of its survivors then. The
+mutants check took 614 s for the bank, 1,467 s for the top and 480 s for the
+any-hit partition on two cores.
+
+A first run of the bank on commit ce59ad0 gave 26 of 30 and 19 of 20: mutant
+103 was caught, but mutant 110, caught before, survived. Its cause and fix
+are given under mutant 110 below.
+
+Bank survivors
+--------------
+
+The last whole bank run left four survivors in the first draw and one in the
+control draw.
+
+Mutant 103 (control), ``rtl/bank_commit.sv:181``, ``c_advance`` stuck at 1 in
+``r_valid && r_beg && c_advance``. A begin in stage R is applied in every
+cycle in which stage C holds, instead of once as its word leaves stage R. The
+specification makes this visible: a slot is active from its begin until its
+end reaches the bank, and an end on a slot that is not active is dropped with
+code 3. The ``stale_end`` sequence of the directed run repeats the end of a
+finished ray of bank 0 so that it waits in stage C beside a fifth non-opaque
+candidate, while the next begin on the same ID waits right behind it. With the
+mutant the end meets an active slot and applies, and the begin, applied once
+more as its word leaves stage R, keeps the new ray open. The code 3 is lost,
+and the run fails on the count of protocol errors (``counter 19 reads 4,
+expected 5``). Caught.
+
+Mutant 110 (control), ``rtl/bank_ray.sv:182``, ``rsp_slot == SLOT_W'(s)``
+inverted in ``rsp_commit && (rsp_slot == SLOT_W'(s))``, in the logic of
+``u_ray.hit``, at one value of the slot loop. An accept's commit then sets the
+hit bit of that slot whenever another slot of the bank commits by an accept,
+and not when the slot itself does. The last whole run caught it in the anyhit
+run, through its random traffic alone. The first run of this work put the new
+any-hit step in the middle of that run, the random phases behind it drew other
+traffic, and mutant 110 survived (control 19 of 20 again, with 103 caught).
+The new steps now come after every earlier step of their runs, so those steps
+draw what they drew before. The anyhit run also ends with a step aimed at
+this case (Interface, Returns): every slot of every bank holds a ray, one ray
+of bank 0 commits by an accept alone, and every other ray must return a miss.
+With the mutant that step fails by itself (``return for ID 37: a miss must be
+all zero``). Caught.
+
+Mutants 12 and 21 (first draw), ``rtl/bank_ray.sv:63``, ``buffer_slot ==
+SLOT_W'(s)`` stuck at 0 in ``buffer_write && (buffer_slot == SLOT_W'(s))``,
+in the logic of ``u_ray.ready``, at two values of the slot loop. A ray then
+finishes in the cycle in which its last commit is written into
+``bank_cbuf``, one cycle earlier than the design does. The record is still
+read correctly, because the finish queue puts one cycle between the finish
+and the ``bank_cbuf`` read. At the ports the ray's return, and the offer of
+its slot to a new ray, come one cycle earlier. A traced run of ``test=random
++seed=1`` shows it for mutant 21: the return of ID 80 is presented at edge
+362 in place of 363, and the ID is offered again one cycle sooner, while
+every transfer passes the model. In the same run mutant 12 changes no port
+value, since no ray of its slot met that case. These mutants are not
+equivalent, but the only change is in a latency that the specification
+leaves open ("The depth of these paths is not visible as a limit at the
+ports", Specification, Pipelines and latency). A test that pinned that cycle would test the
+implementation, so none was written, and both stay survivors.
+
+Mutant 17 (first draw), ``rtl/bank_ray.sv:137``, ``g_slot[38].begin_here``
+stuck at 0 as the condition of ``if (begin_here)``, in the logic of
+``u_ray.ray_ended``. A begin on slot 38 then no longer clears the slot's
+ended bit. Equivalent: the ended bit is set only by an end that applies and
+cleared by the finish, and a slot is offered again only after its ray has
+finished (Specification, Ray slots and the ray limit). At every begin the bit
+is therefore already 0, and in that cycle neither an end nor a finish can
+name the slot, so both versions leave it at 0. A traced run of ``test=random
++seed=1`` with the mutant gives the same port values at every edge.
+
+Mutant 9 (first draw), ``rtl/bank_write.sv:59``, ``buffer_rec[37]`` stuck at
+1 on the hold input of ``if (commit_write)``. In a cycle without a commit the
+buffer write register's bit 37 turns to 1. Equivalent: that register reaches
+only the write data of the ``bank_cbuf`` macros, and ``buffer_write``, their
+write enable, is 1 only in the cycle after a commit, when the register has
+just been loaded with the commit's record. Reset clears ``buffer_write``. The
+changed bit is never written, so no read and no port can see it. The traced
+run above gives the same port values at every edge.
+
+Top survivors
+-------------
+
+Mutant 22, ``rtl/hitbuf.sv:95``, ``reg_rst_q`` stuck at 1. The register port
+front end is then never reset, and only ``rp_ack`` follows ``reg_rst_n``. The
+interface specification says that after ``reg_rst_n`` the front end serves
+``rp_req`` only after seeing it low once, and that ``reg_rst_n`` abandons an
+access in flight with ``rp_ack`` staying 0. The resets run now holds
+``rp_req`` high across ``reg_rst_n`` in each phase of an access and after its
+acknowledge, and checks that no acknowledge rises until ``rp_req`` has been
+low. The mutant serves the held request again, and the run fails at all
+eight offsets. Caught.
+
+Mutant 20, ``rtl/hitbuf_ret.sv:91``, the value after ``if (take[b])`` stuck
+at 1, in the logic of ``u_ret.pick_found``. When no bank presents a return,
+the arbiter grants the bank it granted last. That bank's next return can then
+leave one cycle earlier, ahead of another bank's. The grant is still given
+only when the port skid will be empty, and a word is taken only with its
+bank's valid, so no return is lost or doubled, and returns of one ID keep
+their order. A traced run of ``test=random +seed=1`` shows it: at edge 117
+the port presents the return of ID 80 where the design presents that of ID
+81, and every transfer passes the model. Only the return path's latency and
+the order between IDs change, and the specification leaves both open, so it
+stays a survivor.
+
+Any-hit survivors
+-----------------
+
+Mutant 105 (control), ``rtl/ah_tags.sv:86``, ``outstanding[check_index]``
+stuck at 1 in the logic of ``check_hit``. The tag check then compares only the
+generation. The interface specification drops a response whose index is not
+outstanding with code 4, and the bench's stale responses had only ever
+differed in generation. The anyhit run now answers, after a drain, twelve tags
+that are not outstanding but carry the generation of their index's next
+issue. The mutant takes them as valid, reads old table entries and commits
+on rays that have none waiting. Caught.
+
+Mutant 17, ``rtl/ah_rsp.sv:122``, ``rsp_error`` stuck at 0 as the condition of
+``read_kind <= KIND_IGNORE``. A kind 3 response then reaches its bank as kind
+3 instead of 0. The bank commits only on kinds 1 and 2 and enters end-search
+only on kind 2, so it frees the candidate slot as for an ignore. No port of
+the unit differs. The partition's own ``ahs_kind`` output does differ, but the
+level's bench is the unit's bench, so no test in it can see that output. It
+stays a survivor. Traced runs of ``test=anyhit`` and ``test=resets`` with the
+mutant give the same port values at every edge, as they do for mutants 107 and
+5 below.
+
+Mutant 107 (control), ``rtl/ah_send.sv:30``, ``load`` stuck at 1 as the
+condition of ``if (load)`` for bank 2. The response register of bank 2 then
+loads its slot, candidate slot, kind and t in every cycle. Its valid flop is
+unchanged, and the bank reads those fields only through stages that its valid
+qualifies, so no port of the unit differs. It stays a survivor for the same
+reason as mutant 17.
+
+Mutant 5, ``rtl/ah_out.sv:35``, reset left out of ``sent <= 1'b0``. The
+request event flop then samples the handshake in reset too, so it can read 1
+for one cycle after the partition's first reset edge. The event counters are
+held in reset then, so no counter and no port of the unit differs for any
+reset of the specified minimum length. It stays a survivor.
+
+Mutant 11, ``rtl/hitbuf_skid.sv:33``, ``skid_valid | in_take`` stuck at 1 in
+the input skid of bank 0's requests. Its ready then follows only whether the
+main register loads, so it falls in cycles in which the skid register is
+empty and could have taken a word. No request is lost or doubled; bank 0's
+requests can wait a cycle longer in the bank's queue. In the traced runs
+of ``test=anyhit`` and ``test=resets`` the request timing changes and every
+transfer passes the model. The workload run with the mutant still prints
+``ahreq_per_cycle`` 1.00 and ``ahrsp_per_cycle`` 1.00, and the specification
+sets no rate per bank, so it stays a survivor.
+
+Not run
+-------
+
+- Gate-level runs of the bench (sign-off ``gatesim``) and every other
+  sign-off check were not run for this work. The new steps have run on RTL
+  only.
+- The seven runs whose steps did not change were not run again in the
+  four-state simulator.
+- From commit aba9a2e on, the directed run ends with the sequence
+  ``pipeline_progress``, which fails on the frozen RTL as a listed miss of the
+  design. The directed run, and with it every level's ``bench``, ``coverage``
+  and ``mutants`` checks, then fail. The any-hit figures above were therefore
+  taken in an export of commit 4ef7a4c, and the bank and top runs had built
+  their bench before that sequence was included.
+- The any-hit unit bench (``tests/unit/anyhit``) checks that a kind 3
+  response leaves the partition as an ignore. Built against the any-hit draw
+  in a scratch folder, it catches mutant 17 and misses 5, 11 and 107. It is
+  not a bench of the level's sign-off configuration, so the figures above do
+  not count it.
+- Bank mutants 12 and 21, top mutant 20 and any-hit mutant 11 change only
+  latencies or orders that the specification leaves open, and stay
+  survivors. Bank mutants 9 and 17 are equivalent at the unit's ports, and
+  any-hit mutants 5, 17 and 107 differ only at the any-hit partition's own
+  outputs. All of them stay in the draw as survivors.
+
+The traced runs named above were made outside the sign-off command. The
+sign-off run's mutant bench was rebuilt in ``build/mutants_work`` from its
+mutated RTL and the work tree's bench, run with ``+signoff_mutant=N`` and
+``+trace_from=0``, and compared edge by edge with the same run with no
+mutant on. These builds are not part of the project.
