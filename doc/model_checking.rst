@@ -87,16 +87,15 @@ response path              read stage (``bank_dreg`` port B), commit stage
                            ``hitbuf_skid``; no space holds stage C
 ``bank_cbuf`` write        registered, one cycle after the commit
 update port                one update per cycle
-finish                     one ray per cycle, the lowest ready slot, while the
-                           return path has space
+finish                     one ray per cycle in ``bank_ray``'s rotating order,
+                           while the return path has space
 ========================== ======================================================
 
 A begin writes tmax through port 2 when its word leaves stage R, as
 ``beg_write`` does. The return path is a space signal that the environment
 chooses in every cycle in which a slot may finish. The finish takes the
-lowest ready slot, as ``bank_ray`` does. A constant (``ROTATING_FINISH``)
-makes it search from the slot after the last one to finish instead, which is
-not the RTL.
+lowest ready slot at or above the slot after the last one to finish, else the
+lowest ready slot, as ``bank_ray`` does from commit 1c2f27b on.
 
 The pipeline has only the stalls and bypasses of the plan. Stage C holds for
 a full ``bank_ahq``, for a non-opaque candidate with no free candidate slot,
@@ -182,46 +181,46 @@ holds for a full queue while its ray has a free candidate slot. Run
 ``pipeline_command_full_queue`` therefore takes two candidate slots per ray
 and one candidate distance (0) below tmax (1), and reaches that hold. The
 finish runs take one candidate slot per ray and one candidate distance, to
-stay within 5 minutes (two slots per ray took 274 s). Commits, culls and
+stay within 5 minutes. With two slots per ray a finish run took 274 s before
+the rotating order's pointer was added to the state. Commits, culls and
 holds behind an update or for a full candidate slot all still occur in them.
 
-The finish bound fails with the RTL's lowest-first finish, and is a listed
-miss (Counterexamples). With a rotating order, which searches
-from the slot after the last one to finish, every ended ray finishes within
-17 cycles (16 fails), and run ``pipeline_finish_rotating`` passes.
+Every ended ray finishes within 17 cycles (16 fails). Before commit 1c2f27b,
+``bank_ray`` took the lowest ready slot, and the finish bound failed
+(Counterexamples). That order is kept as fault 7.
 
 Results
 -------
 
 The runs below are ``make model`` and ``make model-faults`` on the models of
-commit 4765523, each on one thread pinned to one core of the project's
+commit 6a16534, each on one thread pinned to one core of the project's
 machine while other jobs ran on its other cores. On one thread a run explores
 the same states every time. The states and rules of a failing run are those
-explored until the error.
+explored until the error. Both targets pass.
 
 =================================== ========== ============= ======== =================
 Run                                 States     Rules fired   Time     Result
 =================================== ========== ============= ======== =================
-``messages``                        103,560    495,412       3 s      no error
-``messages_progress``               936,745    4,246,749     41 s     no error
-``pipeline``                        338,723    1,556,902     59 s     no error
-``pipeline_command``                775,874    3,248,667     126 s    no error
-``pipeline_command_full_queue``     274,884    1,251,329     56 s     no error
-``pipeline_finish``                 258,730    889,191       26 s     **error, a miss**
-``pipeline_finish_rotating``        513,722    1,773,808     51 s     no error
-``late_duplicates``                 19,394     72,908        1 s      error, expected
-``messages_fault_1``                862,428    3,518,885     18 s     error, expected
-``pipeline_fault_1`` (DR-1)         241,413    918,481       27 s     error, expected
-``pipeline_fault_2`` (DR-6)         53,746     102,127       2 s      error, expected
-``pipeline_fault_3`` (DR-12)        161,936    401,311       9 s      error, expected
-``pipeline_fault_4``                161,593    399,891       9 s      error, expected
-``pipeline_fault_5``                591,925    2,271,677     75 s     error, expected
-``pipeline_fault_6``                313,361    1,054,012     33 s     error, expected
+``messages``                        103,560    495,412       4 s      no error
+``messages_progress``               936,745    4,246,749     30 s     no error
+``pipeline``                        677,446    3,113,804     99 s     no error
+``pipeline_command``                1,551,732  6,497,294     243 s    no error
+``pipeline_command_full_queue``     549,760    2,502,638     125 s    no error
+``pipeline_finish``                 513,722    1,773,808     59 s     no error
+``late_duplicates``                 19,394     72,908        0 s      error, expected
+``messages_fault_1``                862,428    3,518,885     21 s     error, expected
+``pipeline_fault_1`` (DR-1)         262,873    954,598       30 s     error, expected
+``pipeline_fault_2`` (DR-6)         54,455     102,920       3 s      error, expected
+``pipeline_fault_3`` (DR-12)        166,327    407,698       11 s     error, expected
+``pipeline_fault_4``                165,984    406,278       12 s     error, expected
+``pipeline_fault_5``                932,673    3,252,716     102 s    error, expected
+``pipeline_fault_6``                313,361    1,054,012     38 s     error, expected
+``pipeline_fault_7``                498,712    1,701,533     53 s     error, expected
 =================================== ========== ============= ======== =================
 
-``pipeline_finish`` fails on "an ended ray waits past the limit to finish",
-so ``make model`` fails. Each fault run fails on the property named for it
-below, so ``make model-faults`` passes.
+``pipeline_command`` takes 243 s of its 300 s. The pointer of the rotating
+finish order doubled the pipeline's states. Each fault run fails on the
+property named for it below.
 
 Faults 1 to 3 of the pipeline restore faults of the first plan. Fault 1 lets
 a held command see only the previous cycle's commit. Fault 2 frees a
@@ -238,8 +237,9 @@ Faults 5 and 6 lose progress and break no safety property. Fault 5 holds
 the space flop of ``bank_ahq`` at 0 once the any-hit partition has taken an
 entry, so a later closer non-opaque candidate holds stage C for good. The
 command bound finds it. Fault 6 leaves the candidate slot of an ignore
-pending, so its ray never finishes. The finish bound finds it, in the rotating
-finish order, in which the plan passes. Fault 1 of the message model leaves a
+pending, so its ray never finishes. Fault 7 takes the lowest ready slot at
+each finish, the order of the RTL before commit 1c2f27b. The finish bound
+finds both. Fault 1 of the message model leaves a
 response that fails the tag check on the response channel, so that it
 arrives again without end. The drain bound finds it.
 
@@ -277,8 +277,8 @@ either match them or be checked again.
   candidates in stages R and C.
 - The commit's ``bank_cbuf`` write is registered and lands one cycle after the
   commit. The finish waits for it.
-- One ray finishes per cycle, the lowest ready slot first, as in
-  ``bank_ray``.
+- One ray finishes per cycle, in the rotating order of ``bank_ray``
+  (Specification, Returns).
 - An end-only update takes the update port in its response's own commit
   cycle and never waits (Specification, Distance updates). Its t is the
   distance that the response compared against, which the model checks equal
@@ -297,10 +297,10 @@ either match them or be checked again.
 Counterexamples
 ---------------
 
-The finish order of ``bank_ray`` lets an ended ray wait without limit (run
-``pipeline_finish``, a listed miss). ``bank_ray`` finishes the lowest ready
-slot. With the return path refusing at most 4 finishes in a row, the model
-finds a cycle of 5 cycles in which ray 1 never finishes:
+The finish order of ``bank_ray`` before commit 1c2f27b let an ended ray wait
+without limit. It took the lowest ready slot. With the return path refusing
+at most 4 finishes in a row, the finish run (now fault 7) finds a cycle of 5
+cycles in which ray 1 never finishes:
 
 1. Ray 1 begins and ends with no candidate, and is ready to finish.
 2. The return path has no space. Traversal sends ray 0's begin and, one cycle
@@ -316,24 +316,21 @@ model's space signal stands in for a bank with more rays in flight. With 64
 slots no refusal is needed. Once the return port limits a bank's finishes,
 traversal can keep a lower slot ready at every free place in the finish
 queue, because the allocator offers the lowest free slot again. A high slot
-finishes only in a cycle in which no lower slot is ready, so its ray, and its
-return, can wait as long as such traffic lasts. The interface specification
-requires that each ray returns after its end, so this breaks it.
+then finishes only in a cycle in which no lower slot is ready, so its ray,
+and its return, can wait as long as such traffic lasts. This breaks the
+interface specification's rule that each ray returns after its end.
 
-The bench sequence ``seq_pipeline_progress`` replays the case at the ports of
+The bench sequence ``pipeline_progress`` replays the case at the ports of
 the whole unit. All 256 slots hold open rays and returns are held. Slots 0 to
 23 of bank 0 end, then slot 63. Then, 200 times, one return leaves, and the
 slot that it frees takes a new ray, which ends at once. The sequence fails if
-slot 63 has not returned by then. On the RTL of commit 29458b5 (bench of
-commit ba24aaf, with the sequence included and run as its own test) it fails:
-slot 63 ended at cycle 1973 and had not returned at cycle 8774. Once returns
-flow again it returns, and the drain and the reference model report no other
-failure. A trial copy of ``bank_ray`` with a rotating finish order, which is
-not in the repository, passes the same sequence: slot 63 returns after 25
-rounds. The sequence is not yet part of a bench run.
-
-A rotating finish order also passes the model (run
-``pipeline_finish_rotating``). The RTL is frozen, so the miss stays open.
+slot 63 has not returned by then. On the RTL of commit 29458b5 it failed in
+a bench of commit ba24aaf that ran it as a test of its own: slot 63 ended at
+cycle 1973 and had not returned at cycle 8774. Once returns flowed again it
+returned, and the drain and the reference model reported no other failure.
+The sequence is now the last one of the directed run. Commit 1c2f27b rotates
+the finish order. The sequence then passes, as the run record "Finish order
+of the bank" gives, and ``pipeline_finish`` passes on the same order.
 
 A late duplicate response acts on a reissued request. One generation bit
 detects a duplicate only until its index has been issued twice more, as the
