@@ -788,6 +788,60 @@
     sequence_done("stale_end");
   endtask
 
+  // with every slot open and returns held, bank 0's rays end from slot 63
+  // down to 0. The first ones finish as they end and fill the return path; the
+  // rest wait, all ready, and then finish from slot 0 upward, since no ready
+  // slot lies at or above the one after the last to finish
+  task automatic finish_order();
+    logic [ID_W-1:0] id;
+    int order [$];
+    int first_low;
+    bit in_order;
+    longint count_at_release;
+    longint start;
+    sequence_start("finish_order");
+    traversal_defaults();
+    shader_defaults();
+    for (int r = 0; r < BANKS * RAYS_PER_BANK; r++) begin_ray(T_FAR, id);
+    knob_ret_ready_mode = READY_HELD;
+    ret_release = 0;
+    for (int s = RAYS_PER_BANK - 1; s >= 0; s--) send_end({2'd0, 6'(s)});
+    wait_cycles(200);
+
+    // one return at a time
+    while (order.size() < RAYS_PER_BANK) begin
+      count_at_release = returns_taken;
+      start = cycle;
+      ret_release = 1;
+      while (returns_taken == count_at_release && cycle - start < 2000) @(posedge clk);
+      if (returns_taken == count_at_release) begin
+        bench_fail("finish_order: a held return did not leave within 2000 cycles");
+        break;
+      end
+      @(negedge clk);
+      order.push_back(int'(last_return_id[ID_BANK_LSB-1:0]));
+    end
+
+    // slots from 63 down, then from 0 up
+    first_low = -1;
+    foreach (order[i]) begin
+      if (order[i] == 0 && first_low < 0) first_low = i;
+    end
+    in_order = (first_low > 0) && (order.size() == RAYS_PER_BANK);
+    foreach (order[i]) begin
+      if (i < first_low) in_order &= (order[i] == RAYS_PER_BANK - 1 - i);
+      else in_order &= (order[i] == i - first_low);
+    end
+    model.expect_true(in_order, cycle, $sformatf("finish_order: bank 0 returned its slots in the order %p", order));
+
+    knob_ret_ready_mode = READY_ALWAYS;
+    ret_release = 0;
+    for (int b = 1; b < BANKS; b++) begin
+      for (int s = 0; s < RAYS_PER_BANK; s++) send_end({2'(b), 6'(s)});
+    end
+    sequence_done("finish_order");
+  endtask
+
   task automatic test_directed();
     reset_all();
     traffic_mode = MODE_IDLE;
@@ -816,4 +870,5 @@
     rv6();
     stale_end();
     seq_pipeline_progress();
+    finish_order();
   endtask
