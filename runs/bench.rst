@@ -134,11 +134,98 @@ A first run of the bank on commit ce59ad0 gave 26 of 30 and 19 of 20: mutant
 103 was caught, but mutant 110, caught before, survived. Its cause and fix
 are given under mutant 110 below.
 
+After the bank's RTL change
+---------------------------
+
+Commit 1c2f27b changed ``rtl/bank_ray.sv`` after the freeze, so that the
+finish order rotates (Specification, Returns). The draw comes from each
+expression's own text, so two of the bank's 30 mutants now fall in the new
+rotation logic, and the numbers of the others moved. On commit cabb6bf (bench
+of 4ef7a4c with the sequence ``pipeline_progress`` at the end of the directed
+run) the bank read 24 of 30, below its bar of 26, and 20 of 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Fate
+   * - 12
+     - ``rtl/bank_ray.sv:80``, ``ready[31]`` stuck at 0 in ``ready[s] &&
+       (SLOT_W'(s) >= finish_next)``, in the logic of ``ready_upper``
+     - caught by ``finish_order``
+   * - 17
+     - ``rtl/bank_ray.sv:80``, bit 0 of a constant inverted in ``SLOT_W'(s)
+       >= finish_next``
+     - caught by ``finish_order``
+   * - 9, 13, 20, 24
+     - mutants 9, 12, 17 and 21 below, at their new lines
+     - as below
+
+The ``finish_order`` step, added at the end of the directed run in commit
+6d0f67e, holds the returns while every slot holds a ray, ends bank 0's rays
+from slot 63 down to 0, and then lets the returns go one at a time. The rays
+that finish as they end leave from slot 63 down; the others, all ready by
+then, must leave from slot 0 upward, since no ready slot lies at or above
+the one after the last to finish. With mutant 12 slot 31 leaves last, and
+with mutant 17 slot 1 does; both runs fail, and the run with no mutant
+passes (scratch build of the cabb6bf draw). The any-hit partition on
+cabb6bf reads 27 of 30 and 19 of 20, with the same survivors as on 4ef7a4c.
+
+On commit 6d0f67e, with the RTL of that commit, the same sign-off checks
+(into ``build/mutants_work/bank_head2``) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Bar
+     - cabb6bf
+     - 6d0f67e
+     - Survivors on 6d0f67e
+   * - ``hitbuf_bank``
+     - all
+     - 26 of 30
+     - 24
+     - 26
+     - 9, 13, 20, 24
+   * - ``hitbuf_bank``
+     - control
+     - 14 of 20
+     - 20
+     - 20
+     - none
+   * - ``hitbuf_anyhit``
+     - all
+     - 26 of 30
+     - 27
+     - not run
+     - 5, 11, 17 on cabb6bf
+   * - ``hitbuf_anyhit``
+     - control
+     - 14 of 20
+     - 19
+     - not run
+     - 107 on cabb6bf
+
+The top was not run on cabb6bf, and its run on 6d0f67e had not finished when
+this record was written. Its figures are those of 4ef7a4c above.
+
+Design, bench and coverage pass on the bank (310 of 310 lines, 127 of 127
+branches). Its mutants check took 560 s. Every bank mutant caught on cabb6bf
+is caught again on 6d0f67e. The any-hit partition was not run on 6d0f67e;
+its RTL is unchanged there, and the one bench change is the new step at the
+end of the directed run. ``make bench`` passes all ten runs on 6d0f67e
+(directed 10.4 s), and the four-state simulator passes its directed run
+(98,398 cycles).
+
 Bank survivors
 --------------
 
 The last whole bank run left four survivors in the first draw and one in the
-control draw.
+control draw. Mutant numbers and lines in this section are those of the draw
+on the RTL of 29458b5.
 
 Mutant 103 (control), ``rtl/bank_commit.sv:181``, ``c_advance`` stuck at 1 in
 ``r_valid && r_beg && c_advance``. A begin in stage R is applied in every
@@ -283,11 +370,11 @@ Not run
 - The seven runs whose steps did not change were not run again in the
   four-state simulator.
 - From commit aba9a2e on, the directed run ends with the sequence
-  ``pipeline_progress``, which fails on the frozen RTL as a listed miss of the
-  design. The directed run, and with it every level's ``bench``, ``coverage``
-  and ``mutants`` checks, then fail. The any-hit figures above were therefore
-  taken in an export of commit 4ef7a4c, and the bank and top runs had built
-  their bench before that sequence was included.
+  ``pipeline_progress``, which failed on the RTL of 29458b5, and with it
+  every level's ``bench``, ``coverage`` and ``mutants`` checks. The any-hit
+  figures for 4ef7a4c were therefore taken in an export of that commit, and
+  the bank and top runs had built their bench before that sequence was
+  included. The sequence passes from commit 1c2f27b on.
 - The any-hit unit bench (``tests/unit/anyhit``) checks that a kind 3
   response leaves the partition as an ignore. Built against the any-hit draw
   in a scratch folder, it catches mutant 17 and misses 5, 11 and 107. It is
