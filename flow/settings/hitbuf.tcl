@@ -41,6 +41,13 @@ set partition_clock_buffer BUFx4_ASAP7_75t_R
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# slew margin of the placement repair, which builds the scan_en tree: on the layout of commit
+# 1c2f27b a BUFx2 that it placed drove 43 scan enables, which reached 361 ps after routing against
+# the 320 ps limit (sign-off electrical). Two repairs after hold (the partitions' one, and one of
+# the case-analysis trees alone) strung hold cells on the reset and scan paths at the top and left
+# setup 581 and 866 ps short, so the margin is kept where the tree is built instead.
+set place_slew_margin 20
+
 # ports that repair leaves wired straight to a gate get a buffer at global routing
 set port_buffer BUFx4_ASAP7_75t_R
 

@@ -13,7 +13,11 @@ if {[info exists buffer_ports] && $buffer_ports} {
 
 # scan_en reaches every scan flop and clock gate; its port is under case analysis, so its buffer
 # tree needs -case_ports
-repair_design -case_ports
+if {[info exists place_slew_margin]} {
+  repair_design -case_ports -slew_margin $place_slew_margin
+} else {
+  repair_design -case_ports
+}
 detailed_placement
 
 estimate_parasitics -placement
