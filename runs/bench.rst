@@ -209,8 +209,11 @@ On commit 6d0f67e, with the RTL of that commit, the same sign-off checks
      - not run
      - 107 on cabb6bf
 
-The top was not run on cabb6bf, and its run on 6d0f67e had not finished when
-this record was written. Its figures are those of 4ef7a4c above.
+The top on 6d0f67e (into ``build/mutants_work/top_head2``) reads 29 of 30
+and 20 of 20, with mutant 20 the one survivor and every other verdict the
+same as on 4ef7a4c. Its design, bench and coverage pass (909 of 909 lines,
+276 of 276 branches), and its mutants check took 995 s. The top was not run
+on cabb6bf.
 
 Design, bench and coverage pass on the bank (310 of 310 lines, 127 of 127
 branches). Its mutants check took 560 s. Every bank mutant caught on cabb6bf
