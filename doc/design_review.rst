@@ -4,7 +4,8 @@ etrog-hitbuf design review
 
 The plan was reviewed before design work, against the requirements, by
 working concrete cases through it. DR-1 to DR-19 are the findings of the
-first review, and SR-1 to SR-6 those of the second. Serious findings break
+first review, and SR-1 to SR-6 those of the second. PM-1 was found later, by
+the commit pipeline's protocol model. Serious findings break
 the function or a requirement. Lesser findings cost margin or a check. Each
 row names the section that answers it and the test or run that covers it.
 A row stays open until its run shows the fix. The state names the run.
@@ -256,3 +257,16 @@ A row stays open until its run shows the fix. The state names the run.
      - bench run test=directed, sequence rv6, bench run test=backpressure,
        and signoff timing of the top
      - passes: make bench, all ten runs, RTL of commit 29458b5
+   * - PM-1
+     - While returns are held, each return that leaves lets a lower slot of
+       the bank finish again, and a ray in a high slot never returns.
+     - serious
+     - The finish order rotates from the slot after the last one finished,
+       so a ready ray finishes within 64 finishes of its bank (RTL commit
+       1c2f27b).
+     - Specification, Returns
+     - commit pipeline model, run pipeline_finish (fault 7 is the old
+       order); bench run test=directed, sequences pipeline_progress and
+       finish_order
+     - passes: make model; make bench, all ten runs (run record "Finish
+       order of the bank")
