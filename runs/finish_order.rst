@@ -58,3 +58,30 @@ tracks; detailed routing ends with no violation.
 
 Sign-off of these layouts is in the run table of sign-off (``runs/signoff.csv``) and the
 README.
+
+Scan enable slew at the top
+---------------------------
+
+The top's sign-off of that layout (run of 05:43 UTC, commit 808dd6e, not kept) failed
+``electrical``: 43 scan-enable pins of ``u_xbar.g_store`` flops reached 360.6 ps of slew at
+SS against 320 ps. One net, driven by a ``BUFx2`` that the placement repair had put into the
+``scan_en`` tree, carried all 43. The repair had sized it for the placement's wire estimate;
+the routed wires and the 3,066 hold cells around it did the rest.
+
+Three changes were tried on the top alone. Each moved only the top; the partitions' stage
+outputs stayed byte-identical.
+
+=============================================== ============= ========= ======== ======
+change                                          setup, ps     hold, ps  cells    kept
+=============================================== ============= ========= ======== ======
+repair after hold as in the partitions          -581.9 (GR)   +12.4     35,794   no
+repair of the case-analysis trees after hold    -866.4 (GR)   +12.3     35,361   no
+20% slew margin in the placement repair         +21.9         +9.0      32,168   yes
+=============================================== ============= ========= ======== ======
+
+The first two lifted or kept the case on ``scan_en`` and repaired hold again; both strung
+hold cells on the reset and scan paths (``rst_n`` to the port-reset flops through 12 to
+28 buffers, ``scan_out`` through 27). The third keeps a margin where the tree is built
+(commit e670579): the top then passes sign-off ``electrical`` (``--only electrical``, 13 of
+13 items). Setup and hold are the flow's own at finish, SS, functional mode; router
+violations 0; two gcell edges over the reduced capacity by 3 tracks, with free tracks.

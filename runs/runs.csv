@@ -64,3 +64,6 @@ hitbuf,finish,26.3,0,6.2,1,0,4194,1bda08f,2026-12-24
 hitbuf,eco,26.3,0,8.5,,0,4154,6715238,2026-12-24
 hitbuf_bank,finish,15.7,0,8.8,516,0,3300,1c2f27b,2026-12-24
 hitbuf,finish,43.5,0,12.6,3,0,4319,1c2f27b,2026-12-24
+hitbuf,global_route,-581.9,,12.4,,,4590,1c2f27b,2026-12-24
+hitbuf,global_route,-866.4,,12.3,,,4561,1c2f27b,2026-12-24
+hitbuf,finish,21.9,0,9.0,3,0,4330,e670579,2026-12-24
