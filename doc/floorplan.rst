@@ -35,7 +35,10 @@ middle row and six row channels:
 so the bank's height follows from its area, the middle row's height ``Hm`` and the channel
 ``c``: ``4 Hb^2 + (Hm + 3 c) Hb - 1.5 A / 0.52 = 0``. The bank's settings step the row count
 up from 120 and take the first whose row channels come out 0.1 um under 12 um; the top's
-snapping uses the rest. The middle row is 134 rows high: the 33.6 um tag macro and a row of halo
+snapping uses the rest. This sized the bank at the RTL freeze, and the outline stays frozen
+from then on: the finish-order fix of commit 1c2f27b added 40.6 um2 of cells, which fill the
+frozen outline to 52.49% (``make check-floorplan``, limit 52% +-0.5) instead of growing it by a
+row and twelve sites (run record "Finish order of the bank"). The middle row is 134 rows high: the 33.6 um tag macro and a row of halo
 above and below it. The any-hit partition takes that height, and its width follows from its area.
 
 .. list-table:: Outlines
@@ -48,9 +51,9 @@ above and below it. The any-hit partition takes that height, and its width follo
      - core, rows x sites
      - outline, um
    * - ``hitbuf_bank``
-     - 2,576.5
+     - 2,576.5 at the freeze, 2,617.1 from commit 1c2f27b
      - 1,685.4 (6)
-     - 52.0%
+     - 52.0% at the freeze, 52.49% from commit 1c2f27b
      - 174 x 3,231
      - 175.554 x 48.060
    * - ``hitbuf_anyhit``
