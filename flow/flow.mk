@@ -30,8 +30,12 @@ synth_sdc_hitbuf_anyhit = constraints/hitbuf_anyhit.sdc
 synth_sdc_hitbuf = constraints/hitbuf_revb.sdc
 
 # the top reads its partitions' views
+# The layout stages name them outright, so that a clean build records them in its stamps as an
+# incremental one does (make's wildcard is taken before the partitions are built). Synthesis
+# takes them where they exist: the landing checks synthesize the top before any partition's views.
 partitions_hitbuf = hitbuf_bank hitbuf_anyhit
-partition_views = $(foreach p,$(partitions_$(1)),$(wildcard $(FLOW_DIR)/$(p)/views/$(p).lef $(FLOW_DIR)/$(p)/views/$(p)_fast.lib $(FLOW_DIR)/$(p)/views/$(p)_slow.lib))
+partition_view_files = $(foreach p,$(partitions_$(1)),$(FLOW_DIR)/$(p)/views/$(p).lef $(FLOW_DIR)/$(p)/views/$(p)_fast.lib $(FLOW_DIR)/$(p)/views/$(p)_slow.lib)
+partition_views = $(wildcard $(call partition_view_files,$(1)))
 
 stage_output = $(FLOW_DIR)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1).lef,$(2).odb))
 stage_previous = $(if $(filter floorplan,$(2)),$(FLOW_DIR)/$(1)/synth.v,$(FLOW_DIR)/$(1)/$(previous_$(2)).odb)
@@ -43,7 +47,7 @@ stage_extra_global_route = flow/common/regions.tcl flow/floorplan/groups.tcl
 
 synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl rtl/*.sv $(synth_sdc_$(1)) $(call partition_views,$(1))
 stage_inputs = flow/stages/$(2).tcl flow/common/setup.tcl flow/common/libraries.tcl flow/settings/$(1).tcl \
-  $(sdc_$(1)) $(call stage_previous,$(1),$(2)) $(stage_extra_$(2)) $(call partition_views,$(1))
+  $(sdc_$(1)) $(call stage_previous,$(1),$(2)) $(stage_extra_$(2)) $(call partition_view_files,$(1))
 
 stage_env = LEVEL=$(1) STAGE=$(2) RESULTS=$(FLOW_DIR)/$(1) THREADS=$(THREADS)
 synth_command = $(call stage_env,$(1),synth) SDC=$(synth_sdc_$(1)) $(FLOW_PIN) $(SYNTH_RUN) > $(FLOW_DIR)/$(1)/logs/synth.log 2>&1

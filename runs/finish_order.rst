@@ -85,3 +85,23 @@ hold cells on the reset and scan paths (``rst_n`` to the port-reset flops throug
 (commit e670579): the top then passes sign-off ``electrical`` (``--only electrical``, 13 of
 13 items). Setup and hold are the flow's own at finish, SS, functional mode; router
 violations 0; two gcell edges over the reduced capacity by 3 tracks, with free tracks.
+
+Skew across the hierarchy
+-------------------------
+
+The first clean ``make signoff`` of these layouts (commit e670579) passed every check of the
+command but the ``tool:`` rows, and its flat timing of rev A and rev B missed one target:
+
+.. code-block:: text
+
+   pass  insertion delay, latest register, slow, func             513.9 ps  <= 595.0 ps
+   MISS  skew across the hierarchy, slow, func                    103.2 ps  <= 100.0 ps
+
+The banks' registers arrived from 410.6 to 473.0 ps and the top's own from 423.8 to
+513.9 ps: the top's tree, built with a skew limit of 80 ps, spread its own registers by
+90 ps. With a limit of 60 ps (commit of this record) the flow's flat timing of rev A reads
+66.8 ps at SS (412.8 to 479.6 ps) and 37.8 ps at FF, insertion delay 479.6 and 252.5 ps,
+setup +15.7 ps and hold +4.7 ps at worst. Sign-off ``electrical``, ``slack`` and ``clocks``
+pass on that layout (``--only`` runs). The same run's ECO checks also failed on the clean
+build alone: the top's stamps listed no partition views, since the flow took them by a
+wildcard before the partitions were built; the layout stages now name them outright.

@@ -23,8 +23,9 @@ set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 # The builder asks for about 77 ps to balance the top against the partitions' insertion delays.
 # Under 40 ps, a limit it could not reach, it left the top's registers 126 ps apart in flat timing,
-# against 105 ps at 80.
-set clock_max_skew 80
+# against 105 ps at 80. On the layouts of the finish-order fix (commit e670579), 80 gave 103.2 ps
+# across the hierarchy at SS (the top's registers 423.8 to 513.9 ps), and 60 gives 66.8 ps.
+set clock_max_skew 60
 
 # Sign-off holds register clock pins to 60 ps of slew at the typical corner. The tree is built to
 # that limit at the slow corner, which leaves the typical one a margin.
