@@ -67,3 +67,4 @@ hitbuf,finish,43.5,0,12.6,3,0,4319,1c2f27b,2026-12-24
 hitbuf,global_route,-581.9,,12.4,,,4590,1c2f27b,2026-12-24
 hitbuf,global_route,-866.4,,12.3,,,4561,1c2f27b,2026-12-24
 hitbuf,finish,21.9,0,9.0,3,0,4330,e670579,2026-12-24
+hitbuf,finish,37.3,0,7.2,7,0,4270,4025beb,2026-12-24
