@@ -1,0 +1,63 @@
+"""Short excerpts of the sign-off runs of one make signoff, for runs/signoff_excerpts.rst.
+
+Reads the log of a make signoff run and keeps, for each configuration, the result lines of
+the checks named below, the fail lines under them, and the verdict. The header names the
+commit and the log; nothing else is added.
+
+Usage: signoff_excerpts.py MAKE_SIGNOFF_LOG COMMIT > runs/signoff_excerpts.rst
+"""
+import re
+import sys
+
+CHECKS = ("bench", "mutants", "equiv", "crossings", "slack", "clocks", "electrical", "frozen",
+          "routing", "drc", "lvs", "ir", "goals", "levels", "record")
+NAMES = ("hitbuf_bank", "hitbuf_anyhit", "hitbuf", "hitbuf_revb")
+
+
+def main():
+    log_path, commit = sys.argv[1:3]
+    runs = {}
+    current = None
+    keep_fails = False
+    lines = open(log_path, errors="replace").read().splitlines()
+    for line in lines:
+        start = re.match(r"signoff \S+: (\S+) \(block", line)
+        if start:
+            current = start.group(1)
+            runs[current] = []
+            continue
+        if current is None:
+            continue
+        result = re.match(r"(PASS|FAIL|OPEN|N/A|ERROR)\s+(\S+)\s", line)
+        if result and result.group(2) in CHECKS:
+            runs[current].append("   " + line.rstrip())
+            keep_fails = result.group(1) in ("FAIL", "OPEN", "ERROR")
+            continue
+        if re.match(r"\s+fail ", line) and runs[current] and keep_fails:
+            runs[current].append("   " + re.sub(r" \[open: .*\]$", " [open: see signoff/pending]", line.rstrip()))
+            continue
+        if line.startswith("SIGNOFF "):
+            runs[current].append("   " + line.rstrip())
+            current = None
+    missing = [name for name in NAMES if name not in runs or not runs[name] or not runs[name][-1].strip().startswith("SIGNOFF ")]
+    if missing:
+        sys.exit(f"signoff excerpts: no complete run of {', '.join(missing)} in {log_path}")
+    print("Sign-off report excerpts")
+    print("========================")
+    print()
+    print(f"Lines from one ``make signoff`` on a clean checkout of commit {commit}, written by")
+    print("``checks/signoff_excerpts.py`` from that run's log. Check times are the run's own.")
+    print("Each run's figures are in ``runs/signoff.csv``.")
+    for name in NAMES:
+        print()
+        print(name)
+        print("-" * len(name))
+        print()
+        print("::")
+        print()
+        for line in runs[name]:
+            print(line)
+
+
+if __name__ == "__main__":
+    main()
