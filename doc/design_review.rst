@@ -29,7 +29,7 @@ A row stays open until its run shows the fix. The state names the run.
        held distance, on both write paths.
      - Specification, Commit rules
      - bench run test=directed, sequence dr01
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-2
      - A ray's end overtakes its last candidate in the crossbar, and a begin
        followed at once by its end opens a ray that never ends.
@@ -38,7 +38,7 @@ A row stays open until its run shows the fix. The state names the run.
        left the crossbar. A begin is never queued.
      - Specification, Ordering
      - bench run test=directed, sequence dr02
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-3
      - A ray with no hit returns an older ray's record, and a hit from an
        accept returns as a miss.
@@ -47,7 +47,7 @@ A row stays open until its run shows the fix. The state names the run.
        as zeros.
      - Specification, Returns
      - bench run test=directed, sequence dr03
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-4
      - Head-of-line blocking in the crossbar caps candidates near 2.6 per
        cycle under spread traffic.
@@ -57,7 +57,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Top units and Throughput
      - bench run test=workload (``cand_per_cycle``) and bench run
        test=random_banks (``random_cand_per_cycle``)
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-5
      - Begins, ends and committing accepts take bank slots and write ports
        that candidates need, so four candidates per cycle cannot be met.
@@ -68,7 +68,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Bank units and Commit rules
      - bench run test=workload (``cand_per_cycle``, ``commit_per_cycle``,
        ``ret_per_cycle``) and bench run test=directed, sequence dr05
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-6
      - A ray finishes before its last accept is written, and its return
        misses the hit.
@@ -77,7 +77,7 @@ A row stays open until its run shows the fix. The state names the run.
        stage, and the finish waits for the last commit write.
      - Specification, Any-hit protocol and Returns
      - bench run test=directed, sequence dr06
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-7
      - A kind-3 response on a live tag never frees its candidate slot, so
        its ray never finishes and the tags run out.
@@ -86,7 +86,7 @@ A row stays open until its run shows the fix. The state names the run.
        error.
      - Specification, Any-hit protocol
      - bench run test=directed, sequence dr07
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-8
      - A duplicate response in the cycle its index is reissued reads the
        new table word, commits stale data and frees the new tag.
@@ -95,7 +95,7 @@ A row stays open until its run shows the fix. The state names the run.
        is read.
      - Specification, Any-hit protocol
      - bench run test=directed, sequence dr08
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-9
      - A 16 um any-hit strip needs 70 to 95% of its vertical tracks at the
        macro for the request and response buses alone.
@@ -105,7 +105,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Floorplan
      - global-route congestion of the any-hit partition and of the top,
        with their layout pictures
-     - any-hit global route 0 overflow; top global route 1 track over on one M3 gcell edge, detailed routing 0 violations (top sign-off, layouts of commit 1bda08f)
+     - any-hit global route 0 overflow; top global route 7 tracks over the reduced capacity on 6 gcell edges, all with free tracks, detailed routing 0 violations (top flow and sign-off routing, make signoff on a clean checkout of commit 4025beb)
    * - DR-10
      - IR drop reads near 2.7% at the top alone with one source per bump,
        and nothing is split between levels.
@@ -118,11 +118,11 @@ A row stays open until its run shows the fix. The state names the run.
        the sum
      - The command's own ir of the top reads 3.28% VDD and 3.26% VSS, since
        it draws each partition at one node under the middle M7 band: a
-       ``tool:`` row in ``signoff/pending``. The stand-in, layouts of commit
-       1bda08f: bank 0.621% and 0.687%, any-hit 0.143% and 0.138% (command,
-       fed at the landings); top 1.020% and 0.830% (layout tool, bumps to
-       landings); sums 1.641% and 1.517% against 2.5% (run record "Top IR
-       drop under the middle M7 band")
+       ``tool:`` row in ``signoff/pending``. The stand-in, in make signoff
+       on a clean checkout of commit 4025beb: bank 0.621% and 0.687%,
+       any-hit 0.143% and 0.138% (command, fed at the landings); top 1.020%
+       and 0.840% (layout tool, bumps to landings); sums 1.641% and 1.527%
+       against 2.5% (run record "Top IR drop under the middle M7 band")
    * - DR-11
      - With an obstruction on every third M7 track no M7 strap fits, so the
        top's grid cannot join M8 to the partitions' M6 straps.
@@ -132,7 +132,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Floorplan
      - signoff grid and drc of the top, and the project's check of the
        reserved bands
-     - passes: grid and drc of the top in sign-off (layouts of commit 1bda08f)
+     - passes: grid and drc of the top in sign-off (make signoff on a clean checkout of commit 4025beb)
    * - DR-12
      - An end-only update and another commit's update fall in one cycle on
        a port without a ready, and one is lost.
@@ -142,7 +142,7 @@ A row stays open until its run shows the fix. The state names the run.
        holds for one cycle.
      - Specification, Distance updates
      - bench run test=directed, sequence dr12
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-13
      - Macro enables stay live in scan shift, so a chain flush writes at
        random.
@@ -151,7 +151,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Scan
      - the project's scan shift simulation through every chain, with the
        macro model
-     - passes: make scan-flush shifts all 22 chains of the top and its partitions with every macro enable held at 0
+     - passes: make scan-flush shifts all 22 chains of the top and its partitions with every macro enable held at 0 (in make signoff on a clean checkout of commit 4025beb)
    * - DR-14
      - The ID chosen a cycle ahead can exceed a lowered limit, and a slot at
        or above ``RAYS_PER_BANK`` indexes past ``bank_dreg``.
@@ -160,7 +160,7 @@ A row stays open until its run shows the fix. The state names the run.
        or inactive slot is a protocol error.
      - Specification, Ray slots and the ray limit
      - bench run test=limits, and bench run test=directed, sequence dr14
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-15
      - A core reset while ``rp_req`` stays high serves the request twice.
      - lesser
@@ -168,14 +168,14 @@ A row stays open until its run shows the fix. The state names the run.
        after its reset, and each reset is specified (see SR-5).
      - Interface, Register port
      - bench run test=directed, sequence dr15
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-16
      - -0.0 from an intersection pipe is rejected as a protocol error.
      - lesser
      - -0.0 is taken as +0.0.
      - Specification, Hit record
      - bench run test=directed, sequence dr16
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - DR-17
      - Six macros side by side leave about 4 um for 212 pins and their hold
        buffers.
@@ -200,7 +200,7 @@ A row stays open until its run shows the fix. The state names the run.
        flop.
      - Specification, Bank units
      - signoff timing of the bank
-     - passes: bank sign-off slack +26.7 ps setup, +8.8 ps hold (SIGNOFF PASS)
+     - passes: bank sign-off slack +31.2 ps setup, +8.8 ps hold (SIGNOFF PASS, make signoff on a clean checkout of commit 4025beb)
    * - SR-1
      - A delayed end-of-search update stops the next ray that takes the same
        ID.
@@ -210,14 +210,14 @@ A row stays open until its run shows the fix. The state names the run.
        only afterwards.
      - Specification, Distance updates
      - bench run test=directed, sequence rv1
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - SR-2
      - Lowering the ray limit discards valid hits of rays in flight.
      - serious
      - The limit applies only when the allocator chooses an ID.
      - Specification, Ray slots and the ray limit
      - bench run test=directed, sequence rv2, and bench run test=limits
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - SR-3
      - The IR-drop split allows 5% on a rail where 2.5% is required.
      - serious
@@ -228,7 +228,7 @@ A row stays open until its run shows the fix. The state names the run.
        project's ``make ir-share-a`` and ``make ir-share-b`` for the top and
        the sum
      - partitions 0.687% and 0.143% at worst against 0.75%; top 1.020% at
-       worst against 1.75%; sum 1.641% at worst against 2.5% (same runs as
+       worst against 1.75%; sum 1.641% at worst against 2.5% (same run as
        DR-10)
    * - SR-4
      - After a core reset a late any-hit response matches a new request's
@@ -237,7 +237,7 @@ A row stays open until its run shows the fix. The state names the run.
      - ``rst_n`` cancels outstanding requests, and the shader discards them.
      - Interface, Any-hit requests and responses
      - bench run test=directed, sequence rv4, and bench run test=resets
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - SR-5
      - A short core reset leaves the register handshake one acknowledge out
        of step.
@@ -246,7 +246,7 @@ A row stays open until its run shows the fix. The state names the run.
        is specified, and each has a minimum length.
      - Specification, Clocks, modes and resets, and Interface, Register port
      - bench run test=directed, sequence rv5, and bench run test=resets
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - SR-6
      - Registering the ready inputs of output ports duplicates or loses
        transfers.
@@ -256,7 +256,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Timing plan
      - bench run test=directed, sequence rv6, bench run test=backpressure,
        and signoff timing of the top
-     - passes: make bench, all ten runs, RTL of commit 29458b5
+     - passes: sign-off bench, all ten runs, in make signoff on a clean checkout of commit 4025beb
    * - PM-1
      - While returns are held, each return that leaves lets a lower slot of
        the bank finish again, and a ray in a high slot never returns.
@@ -268,5 +268,5 @@ A row stays open until its run shows the fix. The state names the run.
      - commit pipeline model, run pipeline_finish (fault 7 is the old
        order); bench run test=directed, sequences pipeline_progress and
        finish_order
-     - passes: make model; make bench, all ten runs (run record "Finish
-       order of the bank")
+     - passes: make model; sign-off bench in make signoff on a clean
+       checkout of commit 4025beb (run record "Finish order of the bank")

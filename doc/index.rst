@@ -12,3 +12,5 @@ traversal unit, built in ASAP7 for 1.067 GHz. Its documents are:
 - ``design_review.rst``, the findings of the plan's review, their fixes and
   the runs that cover them.
 - ``integration.rst``, notes for placing the block in a shader core.
+- ``release_notes.rst``, release 1.0: the verdicts of one clean sign-off run,
+  the open rows and how to rebuild.

@@ -109,25 +109,23 @@ stay low for at least its minimum length in the specification.
 
 The clock insertion delay below runs from the ``clk`` pin to each register's
 clock pin, flops and register files in every partition included. It was
-measured by ``make flat-timing-revb`` at commit 29e0dcb, which times both
-revisions flat, with every level's routed netlist and parasitics. Rev A was
-the routed top in place on 2026-12-24 and rev B the ECO of commit c23dc86.
-The README gives the same figures from ``make flat-timing`` on the layouts of
-commit 1bda08f.
+measured by ``make flat-timing-revb`` in ``make signoff`` on a clean
+checkout of commit 4025beb, which times both revisions flat, with every
+level's routed netlist and parasitics.
 
 ========== ======= ================== ================ ============= ==========
 Revision   Corner  Registers (ps)     With derates     Insertion     Skew
                                       (ps)             (limit 595)   (limit 100)
 ========== ======= ================== ================ ============= ==========
-rev A      SS      415.4 to 492.7     394.6 to 517.4   492.7 ps      77.4 ps
-rev A      FF      221.3 to 263.6     210.2 to 276.7   263.6 ps      42.3 ps
-rev B      SS      415.4 to 492.7     394.6 to 517.4   492.7 ps      77.4 ps
-rev B      FF      221.3 to 263.6     210.2 to 276.7   263.6 ps      42.3 ps
+rev A      SS      412.8 to 479.6     392.1 to 503.6   479.6 ps      66.8 ps
+rev A      FF      214.7 to 252.5     203.9 to 265.1   252.5 ps      37.8 ps
+rev B      SS      412.8 to 479.6     392.1 to 503.6   479.6 ps      66.8 ps
+rev B      FF      214.7 to 252.5     203.9 to 265.1   252.5 ps      37.8 ps
 ========== ======= ================== ================ ============= ==========
 
 The ECO left the clock tree as it was. The same run compared every clock
-pin's arrival between the revisions, and the largest difference was 0.172 ps
-at SS and 0.087 ps at FF. The timing models carry the tree's delay in their
+pin's arrival between the revisions, and the largest difference was 0.202 ps
+at SS and 0.108 ps at FF. The timing models carry the tree's delay in their
 arcs, so a core timed with them needs no separate latency for the block.
 
 Views
@@ -390,11 +388,9 @@ obstructed over the whole die, the top's SS parasitics without one loaded
 net, and the ``func`` constraints with rev B's candidate delay on
 ``cand0_valid``.
 
-The checks above do not judge the layout itself. Rev A's GDS and DEF have
-the SHA-256 of the files that the top's last sign-off run read, whose drc and
-lvs checks passed (the run recorded at commit 493c8cf). Sign-off's drc and lvs
-have not been run on rev B's GDS (run record of the rev B ECO, section Not
-run).
+The checks above do not judge the layout itself. In the same ``make
+signoff`` run, sign-off's drc and lvs passed on both revisions' GDS
+(``hitbuf`` and ``hitbuf_revb``).
 
 The register file's typical-only model
 ======================================

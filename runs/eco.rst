@@ -1,6 +1,15 @@
 Rev B ECO on the routed top
 ===========================
 
+The sections below record the ECO's development runs on the layouts before the
+finish-order fix (commits 740e5c6 to 1ac962a). On the released layouts, ``make
+signoff`` on a clean checkout of commit 4025beb ran the same script: 0 cells
+added and 158 moved against a limit of 940 (3% of 31,338), 501 repeaters
+removed, 1 resized, no flop added; rev B's sign-off was SIGNOFF OPEN with
+``ir`` alone open (a ``tool:`` row), setup +62.6 ps and hold +6.0 ps; the ECO
+rules, flat timing against rev A (every clock pin within 0.202 ps) and
+equivalence passed.
+
 ``make eco`` takes a copy of the routed rev A top (``build/flow/hitbuf/route.odb``) and
 writes rev B to ``build/eco/``: ``final.def``, ``final.gds``, ``final.v`` and
 ``final.spef``. The rev A build is not touched. The partitions' databases and the clock

@@ -8,19 +8,19 @@ hitbuf,bench_phase2_cand_per_cycle,2
 hitbuf,bench_random_cand_per_cycle,2.95
 hitbuf,bench_random_commit_per_cycle,2.94
 hitbuf,bench_ret_per_cycle,1
-hitbuf,cell_area_um2,4193.97
+hitbuf,cell_area_um2,4270.2
 hitbuf,core_area_um2,58800.6
 hitbuf,die_area_um2,59336.4
 hitbuf,excepted_endpoints,1632
 hitbuf,exceptions,6
-hitbuf,hold_slack_ns,0.004374
+hitbuf,hold_slack_ns,0.00602
 hitbuf,max_delays_ns,0.937
 hitbuf,period_ns,0.937
-hitbuf,power_mw,179.208
-hitbuf,setup_slack_ns,0.034627
-hitbuf,synth_cells,16867
+hitbuf,power_mw,179.517
+hitbuf,setup_slack_ns,0.062583
+hitbuf,synth_cells,16943
 hitbuf,timed_endpoints,22442
-hitbuf,wire_length_um,368340
+hitbuf,wire_length_um,393121
 hitbuf_anyhit,bench_ahreq_per_cycle,1
 hitbuf_anyhit,bench_ahrsp_per_cycle,1
 hitbuf_anyhit,bench_cand_per_cycle,4
@@ -37,7 +37,7 @@ hitbuf_anyhit,excepted_endpoints,0
 hitbuf_anyhit,exceptions,2
 hitbuf_anyhit,hold_slack_ns,0.011083
 hitbuf_anyhit,period_ns,0.937
-hitbuf_anyhit,power_mw,7.73113
+hitbuf_anyhit,power_mw,7.7312
 hitbuf_anyhit,setup_slack_ns,0.044229
 hitbuf_anyhit,synth_cells,5903
 hitbuf_anyhit,timed_endpoints,9278
@@ -51,15 +51,37 @@ hitbuf_bank,bench_phase2_cand_per_cycle,2
 hitbuf_bank,bench_random_cand_per_cycle,2.95
 hitbuf_bank,bench_random_commit_per_cycle,2.94
 hitbuf_bank,bench_ret_per_cycle,1
-hitbuf_bank,cell_area_um2,3209.12
+hitbuf_bank,cell_area_um2,3299.99
 hitbuf_bank,core_area_um2,8196.79
 hitbuf_bank,die_area_um2,8437.13
 hitbuf_bank,excepted_endpoints,0
 hitbuf_bank,exceptions,2
-hitbuf_bank,hold_slack_ns,0.008811
+hitbuf_bank,hold_slack_ns,0.008813
 hitbuf_bank,period_ns,0.937
-hitbuf_bank,power_mw,40.6336
-hitbuf_bank,setup_slack_ns,0.026743
-hitbuf_bank,synth_cells,16482
-hitbuf_bank,timed_endpoints,20154
-hitbuf_bank,wire_length_um,198389
+hitbuf_bank,power_mw,40.6736
+hitbuf_bank,setup_slack_ns,0.031209
+hitbuf_bank,synth_cells,16627
+hitbuf_bank,timed_endpoints,20182
+hitbuf_bank,wire_length_um,192693
+hitbuf_revb,bench_ahreq_per_cycle,1
+hitbuf_revb,bench_ahrsp_per_cycle,1
+hitbuf_revb,bench_cand_per_cycle,4
+hitbuf_revb,bench_commit_per_cycle,4
+hitbuf_revb,bench_dupd_latency_cycles,6
+hitbuf_revb,bench_phase2_cand_per_cycle,2
+hitbuf_revb,bench_random_cand_per_cycle,2.95
+hitbuf_revb,bench_random_commit_per_cycle,2.94
+hitbuf_revb,bench_ret_per_cycle,1
+hitbuf_revb,cell_area_um2,4221.87
+hitbuf_revb,core_area_um2,58800.6
+hitbuf_revb,die_area_um2,59336.4
+hitbuf_revb,excepted_endpoints,1632
+hitbuf_revb,exceptions,6
+hitbuf_revb,hold_slack_ns,0.00602
+hitbuf_revb,max_delays_ns,0.937
+hitbuf_revb,period_ns,0.937
+hitbuf_revb,power_mw,179.345
+hitbuf_revb,setup_slack_ns,0.062583
+hitbuf_revb,synth_cells,16943
+hitbuf_revb,timed_endpoints,22442
+hitbuf_revb,wire_length_um,374398
