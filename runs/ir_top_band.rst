@@ -203,3 +203,9 @@ Figures
 The bank's worst point is at its register file ``u_cbuf.g_macro[0]`` (154.9, 30.9 um), under
 the east M7 band, where the SRAMs' current runs sideways on M6 to the band's landings. Its
 drop was 0.22% when the command fed it over all its pins.
+
+In ``make signoff`` on a clean checkout of commit 4025beb (the released layouts) the same
+checks read: bank 0.621% and 0.687%, any-hit 0.143% and 0.138% (command, fed at the
+landings); top 1.020% and 0.840% on rev A, 1.010% and 0.840% on rev B (layout tool);
+sums 1.641% and 1.527% on rev A, 1.631% and 1.527% on rev B. The command's own ir of
+both tops read 3.2791% and 3.2639%.
