@@ -26,19 +26,21 @@ build folder, gave these verdicts (run of 2026-12-24, 07:47 to 09:09 UTC, eight 
      - ``signoff run --release``
    * - ``hitbuf_bank``
      - SIGNOFF PASS
-     - not ended when this file was written
+     - SIGNOFF PASS (30 checks pass)
    * - ``hitbuf_anyhit``
      - SIGNOFF PASS
-     - not ended when this file was written
+     - SIGNOFF PASS (30 checks pass)
    * - ``hitbuf`` (rev A)
      - SIGNOFF OPEN
-     - not ended when this file was written
+     - SIGNOFF FAIL: ``ir``, the open row (30 checks pass)
    * - ``hitbuf_revb`` (rev B)
      - SIGNOFF OPEN
      - not ended when this file was written
 
-``make release`` runs on the same checkout after ``make signoff``; it had
-not ended when this file was written, and its verdicts are not claimed here.
+``make release`` ran on the same checkout after ``make signoff`` (from
+09:09 UTC). Under the release bars ``record`` is judged too, against the
+figures that the run above recorded. Rev B's release run had not ended when
+this file was last written; its verdict is not claimed here.
 The release bars let no item stay open, so the two tops, each with its
 ``ir`` row, cannot pass them.
 
