@@ -35,12 +35,12 @@ build folder, gave these verdicts (run of 2026-12-24, 07:47 to 09:09 UTC, eight 
      - SIGNOFF FAIL: ``ir``, the open row (30 checks pass)
    * - ``hitbuf_revb`` (rev B)
      - SIGNOFF OPEN
-     - not ended when this file was written
+     - SIGNOFF FAIL: ``ir``, the open row (31 checks pass)
 
 ``make release`` ran on the same checkout after ``make signoff`` (from
 09:09 UTC). Under the release bars ``record`` is judged too, against the
-figures that the run above recorded. Rev B's release run had not ended when
-this file was last written; its verdict is not claimed here.
+figures that the run above recorded. It ended at 10:27 UTC; ``make release``
+exits non-zero, as it must while a row is open.
 The release bars let no item stay open, so the two tops, each with its
 ``ir`` row, cannot pass them.
 
