@@ -2,7 +2,7 @@
 
 Reads the log of a make signoff run and keeps, for each configuration, the result lines of
 the checks named below, the fail lines under them, and the verdict. The header names the
-commit and the log; nothing else is added.
+commit; nothing else is added. A log without a finished run of every configuration fails.
 
 Usage: signoff_excerpts.py MAKE_SIGNOFF_LOG COMMIT > runs/signoff_excerpts.rst
 """
