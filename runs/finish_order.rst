@@ -28,7 +28,7 @@ Outline
 -------
 
 Synthesis of the bank rose from 16,488 to 16,633 cells and from 4,227.7 to 4,268.2 um2
-(gatesyn's own count, eight threads). At 52% the floorplan would have
+(the synthesis report's own count, eight threads). At 52% the floorplan would have
 grown the bank by one row and twelve sites, to 176.202 by 48.330 um (8,516 um2), over the
 outline that the limits hold from the RTL freeze (at most 8,455 um2). The outline stays
 frozen instead: 174 rows by 3231 sites, 175.554 by 48.060 um, which the cells and macros

@@ -12,7 +12,7 @@
 IR_DIR = $(BUILD)/ir_share
 IR_CPUS ?= $(FLOW_CPUS)
 IR_PARTITIONS = --partition hitbuf_bank=$(SIGNOFF_DIR)/hitbuf_bank --partition hitbuf_anyhit=$(SIGNOFF_DIR)/hitbuf_anyhit
-ir_share = taskset -c $(IR_CPUS) python3 checks/ir/ir_share.py --threads $(THREADS) $(IR_PARTITIONS)
+ir_share = taskset -c $(IR_CPUS) python3 checks/ir/ir_share.py --pnr "$(PNR)" --threads $(THREADS) $(IR_PARTITIONS)
 
 .PHONY: ir-landings ir-share-a ir-share-b ir-share-cases
 ir-landings: hitbuf-power_grid

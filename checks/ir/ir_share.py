@@ -35,6 +35,10 @@ VOLTS = 0.7
 NETS = ("VDD", "VSS")
 
 
+# the layout tool's command, given by the make include that names the tools
+PNR_COMMAND = []
+
+
 def fail(message):
     print(f"ir share: FAIL: {message}")
     sys.exit(1)
@@ -88,7 +92,7 @@ def run_landings(top_db, out_dir):
         handle.write(f"read_db {top_db}\nset results {out_dir}\nsource checks/ir/landings.tcl\n")
     log = os.path.join(out_dir, "landings.log")
     with open(log, "w") as handle:
-        result = subprocess.run(["laypnr", "-exit", script], stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run([*PNR_COMMAND, "-exit", script], stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         fail(f"landings run exited {result.returncode}, see {log}")
 
@@ -98,7 +102,7 @@ def run_top(net, top_db, top_power, sinks, sources, out_dir, threads):
                IR_SINKS=sinks, IR_SOURCES=sources, IR_OUT=os.path.join(out_dir, net))
     log = os.path.join(out_dir, f"top_{net}.log")
     with open(log, "w") as handle:
-        result = subprocess.run(["laypnr", "-threads", str(threads), "-exit", "checks/ir/top_drop.tcl"],
+        result = subprocess.run([*PNR_COMMAND, "-threads", str(threads), "-exit", "checks/ir/top_drop.tcl"],
                                 stdout=handle, stderr=subprocess.STDOUT, env=env)
     if result.returncode != 0:
         fail(f"top analysis of {net} exited {result.returncode}, see {log}")
@@ -123,7 +127,9 @@ def main():
                         help="folder of the NAME_landings.toml files that the partitions were signed off with")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--pnr", required=True, help="the layout tool's command, from the tools' make include")
     args = parser.parse_args()
+    PNR_COMMAND[:] = args.pnr.split()
     os.makedirs(args.out, exist_ok=True)
 
     top_limit = limit_of(args.top_limits)
