@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set results $::env(RESULTS)
 source flow/common/libraries.tcl
+source flow/common/settings.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -14,12 +15,8 @@ flow_source $platform_dir/setRC.tcl
 
 # partitions at the top
 # Each partition is a black box until its timing view exists; the view then gives its arcs.
-set partitions {}
-if {$level eq "hitbuf"} {
-  set partitions {hitbuf_bank hitbuf_anyhit}
-}
 foreach partition $partitions {
-  set view build/flow/$partition/views/${partition}_slow.lib
+  set view $flow_dir/$partition/views/${partition}_slow.lib
   if {[file exists $view]} {
     read_liberty $view
   } else {
