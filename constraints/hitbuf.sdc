@@ -12,10 +12,13 @@ if {![info exists response_budget]} {
 }
 
 # clk and reg_clk
+if {![info exists core_period]} {
+  set core_period 937
+}
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 937
+  set clk_period $core_period
 }
 set reg_clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -125,7 +128,7 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[3]}]
 # The register port's request and acknowledge cross through two-flop synchronizers, and its
 # address and data words are held while they cross. Each crossing is bounded to one clk period
 # so that the bits of a word arrive together; hold is not checked between the two clocks.
-set_max_delay 937 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 937 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

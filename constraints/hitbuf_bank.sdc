@@ -4,10 +4,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # clk
+if {![info exists core_period]} {
+  set core_period 937
+}
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 937
+  set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
@@ -58,9 +61,12 @@ set_output_delay {*}$outside -min 0 $top_flop_outputs
 # The any-hit ports meet the other partition with no top flop between. Of the 909 ps left after
 # uncertainty, the launching partition takes 250 ps to its pin, the top's wire 150 ps for up to
 # 160 um with repeaters, and the capturing partition the remaining 509 ps.
-set from_partition_max 400
+if {![info exists partition_launch]} {
+  set partition_launch 250
+  set from_partition_max 400
+}
 set from_partition_min 35
-set to_partition [expr {937 - 250}]
+set to_partition [expr {$core_period - $partition_launch}]
 set partition_inputs [get_ports {ahq_ready ahs_*}]
 set partition_outputs [get_ports {ahq_valid ahq_slot* ahq_cslot* ahq_rec*}]
 set_input_delay {*}$outside -max $from_partition_max $partition_inputs

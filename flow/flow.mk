@@ -1,7 +1,11 @@
 # Layout flow: make LEVEL-STAGE builds one level up to that stage in build/flow/LEVEL.
 # A stage runs again only when the content of one of its inputs has changed.
 
-FLOW_DIR = $(BUILD)/flow
+# GRADE=1200 builds the 1.2 GHz grade from the same scripts, with its own settings and constraints,
+# into a folder of its own
+GRADE ?=
+grade_suffix = $(if $(GRADE),_$(GRADE))
+FLOW_DIR = $(BUILD)/flow$(grade_suffix)
 FLOW_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 FLOW_STAGES = synth floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish views
 
@@ -22,12 +26,15 @@ previous_finish = route
 previous_views = finish
 
 # constraints: the top is synthesized and repaired under rev B's budgets, which bind tighter
-sdc_hitbuf_bank = constraints/hitbuf_bank.sdc
-sdc_hitbuf_anyhit = constraints/hitbuf_anyhit.sdc
-sdc_hitbuf = constraints/hitbuf.sdc constraints/hitbuf_revb.sdc
-synth_sdc_hitbuf_bank = constraints/hitbuf_bank.sdc
-synth_sdc_hitbuf_anyhit = constraints/hitbuf_anyhit.sdc
-synth_sdc_hitbuf = constraints/hitbuf_revb.sdc
+# A grade's constraints source the release's, so a stage reads both.
+sdc_hitbuf_bank = constraints/hitbuf_bank.sdc $(if $(GRADE),constraints/hitbuf_bank$(grade_suffix).sdc)
+sdc_hitbuf_anyhit = constraints/hitbuf_anyhit.sdc $(if $(GRADE),constraints/hitbuf_anyhit$(grade_suffix).sdc)
+sdc_hitbuf = constraints/hitbuf.sdc constraints/hitbuf_revb.sdc \
+  $(if $(GRADE),constraints/hitbuf$(grade_suffix).sdc constraints/hitbuf_revb$(grade_suffix).sdc)
+synth_sdc_hitbuf_bank = constraints/hitbuf_bank$(grade_suffix).sdc
+synth_sdc_hitbuf_anyhit = constraints/hitbuf_anyhit$(grade_suffix).sdc
+synth_sdc_hitbuf = constraints/hitbuf_revb$(grade_suffix).sdc
+synth_sdc_inputs = $(if $(GRADE),$(sdc_$(1)),$(synth_sdc_$(1)))
 
 # the top reads its partitions' views
 # The layout stages name them outright, so that a clean build records them in its stamps as an
@@ -45,11 +52,12 @@ stage_extra_global_place = flow/common/checks.tcl
 stage_extra_cts = flow/common/regions.tcl flow/floorplan/groups.tcl
 stage_extra_global_route = flow/common/regions.tcl flow/floorplan/groups.tcl
 
-synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl rtl/*.sv $(synth_sdc_$(1)) $(call partition_views,$(1))
-stage_inputs = flow/stages/$(2).tcl flow/common/setup.tcl flow/common/libraries.tcl flow/settings/$(1).tcl \
+settings_files = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)$(grade_suffix).tcl)
+synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl flow/common/settings.tcl $(call settings_files,$(1)) rtl/*.sv $(call synth_sdc_inputs,$(1)) $(call partition_views,$(1))
+stage_inputs = flow/stages/$(2).tcl flow/common/setup.tcl flow/common/libraries.tcl $(call settings_files,$(1)) \
   $(sdc_$(1)) $(call stage_previous,$(1),$(2)) $(stage_extra_$(2)) $(call partition_view_files,$(1))
 
-stage_env = LEVEL=$(1) STAGE=$(2) RESULTS=$(FLOW_DIR)/$(1) THREADS=$(THREADS)
+stage_env = LEVEL=$(1) STAGE=$(2) RESULTS=$(FLOW_DIR)/$(1) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE)
 synth_command = $(call stage_env,$(1),synth) SDC=$(synth_sdc_$(1)) $(FLOW_PIN) $(SYNTH_RUN) > $(FLOW_DIR)/$(1)/logs/synth.log 2>&1
 layout_command = $(call stage_env,$(1),$(2)) $(FLOW_PIN) $(PNR_RUN) flow/stages/$(2).tcl > $(FLOW_DIR)/$(1)/logs/$(2).log 2>&1
 picture_command = $(call stage_env,$(1),$(2)) $(PICTURE_RUN) flow/common/picture.tcl > $(FLOW_DIR)/$(1)/logs/$(2)_picture.log 2>&1

@@ -2,7 +2,7 @@
 source flow/common/libraries.tcl
 set level $::env(LEVEL)
 set def_file $::env(DEF)
-source flow/settings/$level.tcl
+source flow/common/settings.tcl
 source flow/floorplan/plan.tcl
 
 read_lef $tech_lef
@@ -16,7 +16,7 @@ if {[info exists ::env(PARTITION_LEFS)]} {
 } else {
   set partition_lefs {}
   foreach partition $partitions {
-    lappend partition_lefs build/flow/$partition/views/$partition.lef
+    lappend partition_lefs $flow_dir/$partition/views/$partition.lef
   }
 }
 foreach lef $partition_lefs {

@@ -10,7 +10,7 @@ proc write_final_views {results platform_dir partitions} {
     $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
     $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
   foreach partition $partitions {
-    lappend gds_files build/flow/$partition/final.gds
+    lappend gds_files $::flow_dir/$partition/final.gds
   }
   write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_files -allow_empty {fakeregfile_128x64} \
     -blocks $partitions $results/final.gds

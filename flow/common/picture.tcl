@@ -2,7 +2,7 @@ source flow/common/libraries.tcl
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 set results $::env(RESULTS)
-source flow/settings/$level.tcl
+source flow/common/settings.tcl
 
 # the documents' pictures go to a folder of their own
 set pictures $results/pictures
@@ -16,7 +16,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 foreach partition $partitions {
-  read_lef build/flow/$partition/views/$partition.lef
+  read_lef $flow_dir/$partition/views/$partition.lef
 }
 read_def $results/$stage.def
 

@@ -4,7 +4,7 @@ set stage $::env(STAGE)
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
-source flow/settings/$level.tcl
+source flow/common/settings.tcl
 
 # stage order
 set stages {synth floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish views}
@@ -25,7 +25,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
   foreach partition $partitions {
-    read_liberty -corner $corner build/flow/$partition/views/${partition}_$corner.lib
+    read_liberty -corner $corner $flow_dir/$partition/views/${partition}_$corner.lib
   }
 }
 
@@ -36,7 +36,7 @@ if {$stage eq "floorplan"} {
     read_lef $lef
   }
   foreach partition $partitions {
-    read_lef build/flow/$partition/views/$partition.lef
+    read_lef $flow_dir/$partition/views/$partition.lef
   }
   read_verilog $results/synth.v
   link_design $level
@@ -53,6 +53,12 @@ if {[info exists view_sdc]} {
   read_sdc $view_sdc
 } else {
   read_sdc $sdc
+}
+if {[info exists signoff_aim] && $signoff_aim} {
+  set_signoff_aim
+}
+if {[info exists effort]} {
+  set_effort $effort
 }
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -5,19 +5,32 @@ set view_dir $::env(RESULTS)/views
 file mkdir $view_dir
 
 # constraints without driving cells
-# A driving cell on the clock port would count its delay into every arc of the model.
+# A driving cell on the clock port would count its delay into every arc of the model. A grade's
+# constraints source the release's file beside them, which is copied in its place.
+proc copy_without_driving_cells {path copy} {
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[string match "set_driving_cell*" [string trim $line]]} {
+      continue
+    }
+    if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> sibling]} {
+      copy_without_driving_cells [file join [file dirname $path] $sibling] $copy
+      continue
+    }
+    puts $copy $line
+  }
+  close $file
+}
 if {[info exists ::env(VIEW_CORNER)]} {
   set corners [list $::env(VIEW_CORNER)]
-  set full_sdc [open [lindex [glob constraints/$::env(LEVEL).sdc] 0]]
+  set level_sdc constraints/$::env(LEVEL).sdc
+  if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set level_sdc constraints/$::env(LEVEL)_$::env(GRADE).sdc
+  }
   set view_sdc $view_dir/$::env(LEVEL)_view.sdc
   set copy [open $view_sdc w]
-  foreach line [split [read $full_sdc] \n] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
-      puts $copy $line
-    }
-  }
+  copy_without_driving_cells $level_sdc $copy
   close $copy
-  close $full_sdc
 }
 
 # Sign-off names each view by its library's corner, the flow by its own corner name.
@@ -29,12 +42,12 @@ set corner_names {slow SS typical TT fast FF}
 if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "typical"} {
   set level $::env(LEVEL)
   source flow/common/libraries.tcl
-  source flow/settings/$level.tcl
+  source flow/common/settings.tcl
   foreach lib $corner_libs(SS) {
     read_liberty [string map {_SS_ _TT_} $lib]
   }
   foreach partition $partitions {
-    read_liberty build/flow/$partition/views/${partition}_TT.lib
+    read_liberty $flow_dir/$partition/views/${partition}_TT.lib
   }
   read_db $::env(RESULTS)/finish.odb
   set ::clock_tree_built 1
