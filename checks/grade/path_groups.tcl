@@ -49,7 +49,7 @@ proc clock_arrival {pin} {
 puts [format "worst setup slack %.1f ps, failing endpoints %d" [sta::worst_slack -max] \
   [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
 
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 40]
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 40 -sort_by_slack]
 set groups {}
 foreach path $paths {
   set start [get_property $path startpoint]
