@@ -1,0 +1,87 @@
+# the grade keeps the release's top floorplan and grid plan, so the partition is fed at the same
+# landing points; make GRADE=1200 ir-landings writes them from the grade's top to
+# build/flow_1200/hitbuf/reports/landings_hitbuf_bank.toml, and [[rebuilt]] holds the committed copy to it
+include = ["signoff/hitbuf_bank_1200.limits.toml", "signoff/hitbuf_bank_landings.toml"]
+design = "designs/hitbuf_bank.json"
+patience = 2
+
+[files]
+synth = "build/flow_1200/hitbuf_bank/synth.v"
+def = "build/flow_1200/hitbuf_bank/final.def"
+gds = "build/flow_1200/hitbuf_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hitbuf_bank_1200.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hitbuf_bank_1200.sdc"]
+
+# the bench's workload at the grade's period; the bench's other runs keep the design's
+[power]
+workload = "test=workload +period_ns=0.833"
+
+# drivers and loads on every port, both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# port budgets in both modes, derived from the top's (Specification,
+# Timing plan): a top flop's launch and wire on inputs, a top flop's capture
+# on outputs, both as in the release, and the partition-to-partition split at
+# 833 ps of 200 ps out, 150 ps of wire, 105 ps held back for the skew and
+# derate between the two partitions' registers, and the rest in: an input
+# delay of 200 - 28 + 150 + 105 = 427 ps and an output delay of
+# 833 - 200 = 633 ps
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.035, 0.18]
+
+[[timing.port]]
+name = "xb_*"
+input_ns = [0.035, 0.18]
+output_ns = [0.0, 0.633]
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.035, 0.18]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "ahq_*"
+input_ns = [0.035, 0.427]
+output_ns = [0.0, 0.633]
+
+[[timing.port]]
+name = "ahs_*"
+input_ns = [0.035, 0.427]
+
+[[timing.port]]
+name = "du_*"
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "st_*"
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+# scan flops, their chains and the scan ports are added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[rebuilt]]
+committed = "signoff/hitbuf_bank_landings.toml"
+built = "build/flow_1200/hitbuf/reports/landings_hitbuf_bank.toml"
