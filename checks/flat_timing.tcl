@@ -4,13 +4,22 @@ source flow/common/libraries.tcl
 set corner $::env(FLAT_CORNER)
 set skew_limit 100.0
 set insertion_limit 595.0
-set flow_dir build/flow
 set partitions {hitbuf_bank hitbuf_anyhit}
+
+# a speed grade's layouts and constraints, else the release's
+set flow_dir build/flow
+set sdc constraints/hitbuf.sdc
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set flow_dir build/flow_$::env(GRADE)
+  set sdc constraints/hitbuf_$::env(GRADE).sdc
+}
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
 
 # rev A's top and constraints in functional mode, unless another top, its constraints or scan
 # shift are given; rev B's ECO gives its own top and is held to rev A's arrivals per clock pin
 set top_dir $flow_dir/hitbuf
-set sdc constraints/hitbuf.sdc
 set mode func
 set label $corner
 if {[info exists ::env(FLAT_TOP)]} {
