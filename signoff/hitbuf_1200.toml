@@ -6,10 +6,15 @@ include = ["signoff/hitbuf_1200.limits.toml", "signoff/hitbuf_power.toml"]
 design = "design.json"
 patience = 4
 
+# the grade's layouts and sign-off runs; make passes the build folder's own by -D
+[vars]
+flow = "build/flow_1200"
+runs = "build/signoff_1200"
+
 [files]
-synth = "build/flow_1200/hitbuf/synth.v"
-def = "build/flow_1200/hitbuf/final.def"
-gds = "build/flow_1200/hitbuf/final.gds"
+synth = "$flow/hitbuf/synth.v"
+def = "$flow/hitbuf/final.def"
+gds = "$flow/hitbuf/final.gds"
 
 # the base revision's budgets; the layout is built under the ECO's, which bind tighter
 [[mode]]
@@ -118,7 +123,7 @@ reason = "address, write data and direction held on the reg_clk side while the s
 
 [[rebuilt]]
 committed = "signoff/hitbuf_power.toml"
-built = "build/flow_1200/hitbuf/reports/power_sources.toml"
+built = "$flow/hitbuf/reports/power_sources.toml"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -127,17 +132,17 @@ model = ["tb/fakeregfile_128x64.sv"]
 # the grade's partitions: their views, and the sign-off runs that judged them
 [[macro]]
 name = "hitbuf_bank"
-lef = "build/flow_1200/hitbuf_bank/views/hitbuf_bank.lef"
-gds = "build/flow_1200/hitbuf_bank/final.gds"
-lib = { slow = "build/flow_1200/hitbuf_bank/views/hitbuf_bank_SS.lib", typical = "build/flow_1200/hitbuf_bank/views/hitbuf_bank_TT.lib", fast = "build/flow_1200/hitbuf_bank/views/hitbuf_bank_FF.lib" }
-report = "build/signoff_1200/hitbuf_bank_1200/report.json"
+lef = "$flow/hitbuf_bank/views/hitbuf_bank.lef"
+gds = "$flow/hitbuf_bank/final.gds"
+lib = { slow = "$flow/hitbuf_bank/views/hitbuf_bank_SS.lib", typical = "$flow/hitbuf_bank/views/hitbuf_bank_TT.lib", fast = "$flow/hitbuf_bank/views/hitbuf_bank_FF.lib" }
+report = "$runs/hitbuf_bank_1200/report.json"
 
 [[macro]]
 name = "hitbuf_anyhit"
-lef = "build/flow_1200/hitbuf_anyhit/views/hitbuf_anyhit.lef"
-gds = "build/flow_1200/hitbuf_anyhit/final.gds"
-lib = { slow = "build/flow_1200/hitbuf_anyhit/views/hitbuf_anyhit_SS.lib", typical = "build/flow_1200/hitbuf_anyhit/views/hitbuf_anyhit_TT.lib", fast = "build/flow_1200/hitbuf_anyhit/views/hitbuf_anyhit_FF.lib" }
-report = "build/signoff_1200/hitbuf_anyhit_1200/report.json"
+lef = "$flow/hitbuf_anyhit/views/hitbuf_anyhit.lef"
+gds = "$flow/hitbuf_anyhit/final.gds"
+lib = { slow = "$flow/hitbuf_anyhit/views/hitbuf_anyhit_SS.lib", typical = "$flow/hitbuf_anyhit/views/hitbuf_anyhit_TT.lib", fast = "$flow/hitbuf_anyhit/views/hitbuf_anyhit_FF.lib" }
+report = "$runs/hitbuf_anyhit_1200/report.json"
 
 # scan flops, their chains and the scan ports are added in layout
 [[inserted]]

@@ -5,10 +5,14 @@ include = ["signoff/hitbuf_anyhit_1200.limits.toml", "signoff/hitbuf_anyhit_land
 design = "designs/hitbuf_anyhit.json"
 patience = 2
 
+# the grade's layouts and sign-off runs; make passes the build folder's own by -D
+[vars]
+flow = "build/flow_1200"
+
 [files]
-synth = "build/flow_1200/hitbuf_anyhit/synth.v"
-def = "build/flow_1200/hitbuf_anyhit/final.def"
-gds = "build/flow_1200/hitbuf_anyhit/final.gds"
+synth = "$flow/hitbuf_anyhit/synth.v"
+def = "$flow/hitbuf_anyhit/final.def"
+gds = "$flow/hitbuf_anyhit/final.gds"
 
 [[mode]]
 name = "func"
@@ -79,4 +83,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[rebuilt]]
 committed = "signoff/hitbuf_anyhit_landings.toml"
-built = "build/flow_1200/hitbuf/reports/landings_hitbuf_anyhit.toml"
+built = "$flow/hitbuf/reports/landings_hitbuf_anyhit.toml"

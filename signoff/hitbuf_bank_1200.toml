@@ -5,10 +5,14 @@ include = ["signoff/hitbuf_bank_1200.limits.toml", "signoff/hitbuf_bank_landings
 design = "designs/hitbuf_bank.json"
 patience = 2
 
+# the grade's layouts and sign-off runs; make passes the build folder's own by -D
+[vars]
+flow = "build/flow_1200"
+
 [files]
-synth = "build/flow_1200/hitbuf_bank/synth.v"
-def = "build/flow_1200/hitbuf_bank/final.def"
-gds = "build/flow_1200/hitbuf_bank/final.gds"
+synth = "$flow/hitbuf_bank/synth.v"
+def = "$flow/hitbuf_bank/final.def"
+gds = "$flow/hitbuf_bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -84,4 +88,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[rebuilt]]
 committed = "signoff/hitbuf_bank_landings.toml"
-built = "build/flow_1200/hitbuf/reports/landings_hitbuf_bank.toml"
+built = "$flow/hitbuf/reports/landings_hitbuf_bank.toml"
