@@ -31,8 +31,12 @@ sdc_hitbuf_bank = constraints/hitbuf_bank.sdc $(if $(GRADE),constraints/hitbuf_b
 sdc_hitbuf_anyhit = constraints/hitbuf_anyhit.sdc $(if $(GRADE),constraints/hitbuf_anyhit$(grade_suffix).sdc)
 sdc_hitbuf = constraints/hitbuf.sdc constraints/hitbuf_revb.sdc \
   $(if $(GRADE),constraints/hitbuf$(grade_suffix).sdc constraints/hitbuf_revb$(grade_suffix).sdc)
-synth_sdc_hitbuf_bank = constraints/hitbuf_bank$(grade_suffix).sdc
-synth_sdc_hitbuf_anyhit = constraints/hitbuf_anyhit$(grade_suffix).sdc
+# The partitions of a grade are synthesized under the release's constraints, so that their
+# netlists, and with them the frozen outlines' starting utilization, are the release's: at
+# 833 ps synthesis gave the bank 52.8% and the any-hit partition 55.9% of those outlines, over
+# the specification's 52% and 55% +-0.5, and placement sizes the logic for the grade's clock anyway.
+synth_sdc_hitbuf_bank = constraints/hitbuf_bank.sdc
+synth_sdc_hitbuf_anyhit = constraints/hitbuf_anyhit.sdc
 synth_sdc_hitbuf = constraints/hitbuf_revb$(grade_suffix).sdc
 synth_sdc_inputs = $(if $(GRADE),$(sdc_$(1)),$(synth_sdc_$(1)))
 

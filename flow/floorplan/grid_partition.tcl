@@ -10,7 +10,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 2.160 -offset 1.000
-add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 2.880 -offset 1.000
+# A grade may widen the M6 straps for a higher current; their centres, where the top's M7 straps
+# land, stay in place.
+if {![info exists partition_m6_width]} {
+  set partition_m6_width 0.544
+}
+set m6_offset [expr {1.000 - ($partition_m6_width - 0.544) / 2.0}]
+add_pdn_stripe -grid core -layer M6 -width $partition_m6_width -pitch 2.880 -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
