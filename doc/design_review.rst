@@ -5,7 +5,8 @@ etrog-hitbuf design review
 The plan was reviewed before design work, against the requirements, by
 working concrete cases through it. DR-1 to DR-19 are the findings of the
 first review, and SR-1 to SR-6 those of the second. PM-1 was found later, by
-the commit pipeline's protocol model. Serious findings break
+the commit pipeline's protocol model. GR-1 to GR-5 are the findings of the
+review of the 1200 speed grade's plan, held against its budgets. Serious findings break
 the function or a requirement. Lesser findings cost margin or a check. Each
 row names the section that answers it and the test or run that covers it.
 A row stays open until its run shows the fix. The state names the run.
@@ -270,3 +271,51 @@ A row stays open until its run shows the fix. The state names the run.
        finish_order
      - passes: make model; sign-off bench in make signoff on a clean
        checkout of commit 4025beb (run record "Finish order of the bank")
+   * - GR-1
+     - The bank's VSS drop passes its 0.75% share at the grade's clock: its
+       logic power rises with the clock, and the drop reaches about 0.77%.
+     - serious
+     - The grade's bank drop is taken from its first layout at the grade's
+       power, and the bank's own grid is strengthened where needed. The split
+       stays 1.75% top and 0.75% partition.
+     - Specification, Speed grade 1200
+     - sign-off ir of hitbuf_bank_1200 fed at the landings, and the grade's
+       IR check of the hierarchy (run record "Bank IR drop at 1.2 GHz")
+     - GR1_STATE
+   * - GR-2
+     - Partition budgets that each use their full share of 805 ps leave no
+       room for the skew between the two partitions' registers and the
+       derate on the split clock branches, which flat timing pays.
+     - serious
+     - The partition budgets hold 105 ps back for them, as measured on the
+       release's layouts.
+     - Specification, Speed grade 1200, Partition port budgets
+     - flat timing of the grade's hierarchy at SS and FF, both modes
+     - GR2_STATE
+   * - GR-3
+     - Port delays scaled by 833/937 sign off the candidate path at 334 ps
+       where the shader core needs 375 ps outside.
+     - serious
+     - Port delays stay at the release's figures in picoseconds.
+     - Specification, Speed grade 1200, Clocks and budgets
+     - sign-off slack of hitbuf_1200 under its locked port budgets
+     - GR3_STATE
+   * - GR-4
+     - The ECO's delays are not timed at the grade, so the ECO could need new
+       flops there.
+     - serious
+     - The grade's top is laid out under the ECO's delays from its first
+       layout. The ECO itself is not built at this grade.
+     - Specification, Speed grade 1200, Clocks and budgets
+     - the grade top's timing under the ECO's constraints in each stage's
+       reports (run record "Closing the 1200 grade")
+     - GR4_STATE
+   * - GR-5
+     - The grade's configuration names match no module, and its views would
+       reuse the release's cell names with other timing.
+     - lesser
+     - Configuration names only. Modules and hand-off cells keep their
+       names, and each grade's views stand in a folder of their own.
+     - Specification, Speed grade 1200, Names; integration notes
+     - hand-off read-back of the grade's views
+     - GR5_STATE

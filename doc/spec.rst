@@ -762,3 +762,107 @@ to the east edge, in the same order, and raises the candidate input delay to
 both partition databases are frozen and no flop is added. Cells added or
 moved stay within 3% of the top's instances, about 360 (est.). The ECO is a
 script on the routed top database and is proved equivalent to the frozen RTL.
+
+Speed grade 1200
+================
+
+The 1200 grade is a second implementation of the released RTL (commit
+1c2f27b) for a 1.2 GHz ``clk``, the LPDDR5X-9600 command clock, so the GPU's
+memory path still needs no ratio. The modules, units, 25 macros,
+``RAYS_PER_BANK``, testbench, outline, partition outlines, pins of the base
+revision, scan chains and power grid plan are those of the 1.067 GHz release.
+The release stays as built and signed off.
+
+Names
+-----
+
+The grade has its own configurations: ``hitbuf_1200``,
+``hitbuf_bank_1200`` and ``hitbuf_anyhit_1200``. These are configuration
+names only. The modules and the cells of the hand-off views keep their names
+(``hitbuf``, ``hitbuf_bank``, ``hitbuf_anyhit``), so a grade is a drop-in set
+of views in a folder of its own. A library holds one grade at a time. The
+grade is built by the same stage scripts with ``GRADE=1200``, which selects
+its settings and constraints and a build folder of its own.
+
+Clocks and budgets
+------------------
+
+=========================================== ============ ============
+Item                                        1.067 GHz    1.2 GHz
+=========================================== ============ ============
+``clk`` period                              937 ps       833 ps
+``reg_clk`` and shift clock period          10 ns        10 ns
+setup and hold uncertainty                  28 ps, 8 ps  28 ps, 8 ps
+OCV derate, cells and nets                  5%           5%
+register file derate                        10%          10%
+skew across the hierarchy                   100 ps       100 ps
+insertion delay across the hierarchy        595 ps       595 ps
+static IR drop, top and partition           1.75%, 0.75% 1.75%, 0.75%
+SLVT cells, every level                     32%          32%
+=========================================== ============ ============
+
+The port delays stay at the release's figures in picoseconds, because the
+shader core's flops and wires outside the block are unchanged. A port path
+therefore loses the whole 104 ps by which the period shrinks.
+
+================= =========== =========== =========== ===========
+Interface         Delay       Inside at   Inside at   ECO delay,
+                                937 ps      833 ps      inside at 833 ps
+================= =========== =========== =========== ===========
+candidates        375 ps      534 ps      430 ps      469 ps, 336 ps
+ray begin, end    375 ps      534 ps      430 ps      375 ps, 430 ps
+distance updates  375 ps      534 ps      430 ps      375 ps, 430 ps
+any-hit requests  420 ps      489 ps      385 ps      420 ps, 385 ps
+any-hit responses 375 ps      534 ps      430 ps      515 ps, 290 ps
+return            330 ps      579 ps      475 ps      330 ps, 475 ps
+register port     4.0 ns      5.97 ns     5.97 ns     4.0 ns, 5.97 ns
+================= =========== =========== =========== ===========
+
+The ECO is not built at this grade. The grade keeps the base revision's pins,
+and its top is laid out under the ECO's delays from its first layout, as the
+release's top is, so that the same ECO script could be applied to the
+grade's routed top with no new flop.
+
+Partition port budgets
+----------------------
+
+The ports that join a bank and the any-hit partition meet no top flop. At
+the release the 909 ps after uncertainty were split 250 ps to the launching
+partition's pin, 150 ps of top wire and the rest to the capturing partition.
+That split leaves out the skew between the two partitions' registers and the
+derate on the clock branches that split, which flat timing pays. On the
+release's layouts at SS these came to 102.5 ps: the any-hit partition's
+latest register at 494.6 ps against a bank's earliest at 392.1 ps, derates
+included. The grade holds 105 ps back for them.
+
+=========================================== ============ ============
+Share of a partition-to-partition path      1.067 GHz    1.2 GHz
+=========================================== ============ ============
+after setup uncertainty                     909 ps       805 ps
+launching partition, to its pin             250 ps       200 ps
+top wire, up to 160 um with repeaters       150 ps       150 ps
+skew and split derate held back             none         105 ps
+input delay at the capturing pin            400 ps       427 ps
+output delay at the launching pin           687 ps       633 ps
+left to the capturing partition             509 ps       378 ps
+=========================================== ============ ============
+
+The launching share of 200 ps is a flop's clock-to-output, the port buffer
+and the flop's clock arriving after the partition's mean, with the
+uncertainty. The other partition budgets (the top flops' 180 ps on inputs and
+100 ps on outputs, the any-hit partition's 105 ps of shader-side wire, the
+scan ports' 350 ps) are delays of flops and wires and stay as they are.
+
+Implementation
+--------------
+
+The partitions are synthesized under the release's constraints, so their
+netlists are the release's and the frozen outlines keep their starting
+utilization of 52% and 55%. Placement and repair size the logic for the
+grade's clock and may use LVT and SLVT cells. The bank's M6 straps are
+0.704 um wide in place of 0.544 um, about the same centres, so the top's M7
+straps land on them at the same points. The bank draws more current at the
+grade's clock, and most of it reaches the M7 straps sideways in M6. The top's
+repairs after the clock tree keep 25 ps of setup slack in hand, because flat
+timing counts its port budgets from the mean clock arrival of every register
+in the hierarchy, about 25 ps before that of the top's own registers.

@@ -100,7 +100,12 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 report_clock_latency > $results/reports/cts_latency_before_repair.txt
-repair_timing -setup
+# a level may keep setup slack in hand that its own timing does not show
+set setup_repair {-setup}
+if {[info exists setup_margin]} {
+  lappend setup_repair -setup_margin $setup_margin
+}
+repair_timing {*}$setup_repair
 # hold cells: the platform bars the delay cells with its fractional drives, and hold repair needs them
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

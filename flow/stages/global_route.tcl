@@ -58,7 +58,12 @@ if {[info exists port_buffer]} {
   }
 }
 
-repair_timing -setup
+# a level may keep setup slack in hand that its own timing does not show
+set setup_repair {-setup}
+if {[info exists setup_margin]} {
+  lappend setup_repair -setup_margin $setup_margin
+}
+repair_timing {*}$setup_repair
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
