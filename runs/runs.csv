@@ -68,3 +68,14 @@ hitbuf,global_route,-581.9,,12.4,,,4590,1c2f27b,2026-12-24
 hitbuf,global_route,-866.4,,12.3,,,4561,1c2f27b,2026-12-24
 hitbuf,finish,21.9,0,9.0,3,0,4330,e670579,2026-12-24
 hitbuf,finish,37.3,0,7.2,7,0,4270,4025beb,2026-12-24
+hitbuf_bank_1200,global_route,-40.7,-2473.2,11.8,,,3294,14868ef,2026-12-24
+hitbuf_anyhit_1200,global_route,-4.9,-181.9,10.1,,,1276,14868ef,2026-12-24
+hitbuf_bank_1200,finish,-16.5,-1218.7,11.4,,0,3266,14868ef,2026-12-24
+hitbuf_bank_1200,finish,-16.9,-1457.7,11.0,,0,3262,14868ef,2026-12-24
+hitbuf_bank_1200,finish,6.9,,8.7,,0,,743a14d,2026-12-24
+hitbuf_anyhit_1200,finish,6.5,,10.3,,0,,743a14d,2026-12-24
+hitbuf_1200,finish,17.1,0,4.4,3,2,,743a14d,2026-12-24
+hitbuf_bank_1200,finish,-1.3,-2.0,10.6,778,0,3316,440aa87,2026-12-24
+hitbuf_anyhit_1200,finish,0.2,0,8.0,1,0,1272,440aa87,2026-12-24
+hitbuf_1200,finish,7.4,0,6.5,,0,,440aa87,2026-12-24
+hitbuf_1200,finish,9.1,0,8.6,0,0,4243,6cbc57e,2026-12-24
