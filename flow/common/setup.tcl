@@ -54,12 +54,6 @@ if {[info exists view_sdc]} {
 } else {
   read_sdc $sdc
 }
-if {[info exists signoff_aim] && $signoff_aim} {
-  set_signoff_aim
-}
-if {[info exists effort]} {
-  set_effort $effort
-}
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_layout
