@@ -6,20 +6,20 @@ FLOORPLAN_LAYOUT_STAGES = floorplan power_grid scan_swap global_place scan_stitc
 FLOORPLAN_STITCHED_STAGES = scan_stitch place cts global_route route finish
 FLOORPLAN_CHECKS = channels keepouts taps pins macros layers bands
 
-newest_def = $(lastword $(foreach stage,$(2),$(wildcard $(BUILD)/flow/$(1)/$(stage).def)))
+newest_def = $(lastword $(foreach stage,$(2),$(wildcard $(FLOW_DIR)/$(1)/$(stage).def)))
 
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan:
 	@test -n "$(LEVEL)" || { echo "check-floorplan needs LEVEL=hitbuf_bank, hitbuf_anyhit or hitbuf"; exit 1; }
-	@test -e $(BUILD)/flow/$(LEVEL)/floorplan.def || { echo "no floorplan of $(LEVEL) in $(BUILD)/flow/$(LEVEL)"; exit 1; }
+	@test -e $(FLOW_DIR)/$(LEVEL)/floorplan.def || { echo "no floorplan of $(LEVEL) in $(FLOW_DIR)/$(LEVEL)"; exit 1; }
 	@status=0; \
 	run_check() { \
 	  echo "== $$1: $$2"; \
-	  output=$$(LEVEL=$(LEVEL) DEF=$$2 $(FLOORPLAN_CHECK) checks/floorplan/$$1.tcl 2>&1); result=$$?; \
+	  output=$$(LEVEL=$(LEVEL) DEF=$$2 FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE) $(FLOORPLAN_CHECK) checks/floorplan/$$1.tcl 2>&1); result=$$?; \
 	  echo "$$output" | grep -v '^\[INFO\|^$$'; \
 	  [ $$result -eq 0 ] || status=1; \
 	}; \
-	run_check utilization $(BUILD)/flow/$(LEVEL)/floorplan.def; \
+	run_check utilization $(FLOW_DIR)/$(LEVEL)/floorplan.def; \
 	for check in $(FLOORPLAN_CHECKS); do \
 	  run_check $$check $(call newest_def,$(LEVEL),$(FLOORPLAN_LAYOUT_STAGES)); \
 	done; \
