@@ -48,3 +48,24 @@ check-floorplan-cases:
 	  fi; \
 	done; \
 	exit $$status
+
+# SLVT share of a level's own cells on its final layout; the case is a bank with two of its three
+# cells in SLVT, which the check must fail on its figure
+.PHONY: check-slvt check-slvt-cases
+check-slvt:
+	@test -n "$(LEVEL)" || { echo "check-slvt needs LEVEL=hitbuf_bank, hitbuf_anyhit or hitbuf"; exit 1; }
+	@test -e $(FLOW_DIR)/$(LEVEL)/final.def || { echo "MISS  no final layout of $(LEVEL) in $(FLOW_DIR)/$(LEVEL)"; exit 1; }
+	@echo "== slvt: $(FLOW_DIR)/$(LEVEL)/final.def"
+	@output=$$(LEVEL=$(LEVEL) DEF=$(FLOW_DIR)/$(LEVEL)/final.def FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE) \
+	  $(FLOORPLAN_CHECK) checks/floorplan/slvt.tcl 2>&1); result=$$?; \
+	echo "$$output" | grep -v '^\[INFO\|^$$'; \
+	exit $$result
+
+check-slvt-cases:
+	@case=tests/cases/slvt/over_limit_bank.def; \
+	output=$$(LEVEL=hitbuf_bank DEF=$$case $(FLOORPLAN_CHECK) checks/floorplan/slvt.tcl 2>&1); result=$$?; \
+	if [ $$result -ne 0 ] && echo "$$output" | grep -q '^MISS'; then \
+	  echo "caught: slvt failed $$case: $$(echo "$$output" | grep -m1 '^MISS' | tr -s ' ')"; \
+	else \
+	  echo "not caught: slvt on $$case exited $$result"; exit 1; \
+	fi
