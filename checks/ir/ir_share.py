@@ -125,6 +125,8 @@ def main():
                         help="NAME=SIGNOFF_DIR, with signoff/NAME_landings.toml and signoff/NAME.limits.toml")
     parser.add_argument("--landings-dir", default="signoff",
                         help="folder of the NAME_landings.toml files that the partitions were signed off with")
+    parser.add_argument("--grade", default="",
+                        help="speed grade, whose partitions are held to signoff/NAME_GRADE.limits.toml")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--pnr", required=True, help="the layout tool's command, from the tools' make include")
@@ -140,6 +142,7 @@ def main():
     # the landings of the analysed top must be the sources that each partition was signed off with
     run_landings(args.top_db, args.out)
     partitions = {}
+    limits_suffix = f"_{args.grade}" if args.grade else ""
     for entry in args.partition:
         name, signoff_dir = entry.split("=", 1)
         built = read_toml(os.path.join(args.out, "reports", f"landings_{name}.toml"))["power"]["sources"]
@@ -149,7 +152,7 @@ def main():
             fail(f"{name}: the top's landings differ from {committed_path}, with which the partition was signed off")
         power_w, drops, status = partition_figures(name, signoff_dir)
         partitions[name] = {"dir": signoff_dir, "power_w": power_w, "drops": drops,
-                            "limit": limit_of(f"signoff/{name}.limits.toml"), "status": status}
+                            "limit": limit_of(f"signoff/{name}{limits_suffix}.limits.toml"), "status": status}
 
     # landing currents of each partition, in its own coordinates
     currents = {}
