@@ -16,7 +16,11 @@ set budgets {
          ah_req_valid 420 ah_req_ready 420 ah_rsp_valid 515 ah_rsp_ready 515 ret_valid 330 ret_ready 330
          rp_req 4000 rp_ack 4000}
 }
-set periods {func {clk 937 reg_clk 10000} shift {clk 10000 reg_clk 10000}}
+
+# the 1.2 GHz grade keeps the base revision's budgets in ps at its own period
+dict set budgets rev_a_1200 [dict get $budgets rev_a]
+set core_periods {rev_a 937 rev_b 937 rev_a_1200 833}
+set periods [dict create func [list clk [dict get $core_periods $revision] reg_clk 10000] shift {clk 10000 reg_clk 10000}]
 set scan_enable {func 0 shift 1}
 
 foreach lib $corner_libs(SS) {

@@ -1,6 +1,8 @@
 # Hand-off views of both revisions: make handoff writes build/handoff/rev_a from the routed top
-# and build/handoff/rev_b from the ECO's database, then reads every view back.
-# Neither revision is rebuilt here; the views come from the layouts that are in place.
+# and build/handoff/rev_b from the ECO's database, then reads every view back. It also writes
+# the 1.2 GHz grade's views of the base revision to build/handoff/rev_a_1200, from the grade's
+# own layouts, and reads them back.
+# Nothing is rebuilt here; the views come from the layouts that are in place.
 
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CPUS ?= $(FLOW_CPUS)
@@ -12,16 +14,26 @@ handoff_source_rev_b = $(ECO_DIR)
 handoff_sdc_rev_a = constraints/hitbuf.sdc
 handoff_sdc_rev_b = constraints/hitbuf_revb.sdc
 
+# the grade keeps the base revision's pins and budgets; its partitions come from its own flow
+handoff_source_rev_a_1200 = $(BUILD)/flow_1200/hitbuf
+handoff_sdc_rev_a_1200 = constraints/hitbuf_1200.sdc
+handoff_flow_rev_a_1200 = FLOW_DIR=$(BUILD)/flow_1200
+
 handoff_env = PNR_RUN="$(PNR_RUN)" KLAYOUT="$(KLAYOUT)" FLOW_DIR=$(FLOW_DIR) CPUS=$(HANDOFF_CPUS) \
   THREADS=$(THREADS) COMMIT=$(HANDOFF_COMMIT)
 
-.PHONY: handoff handoff-rev_a handoff-rev_b handoff-check handoff-cases
-handoff: handoff-rev_a handoff-rev_b
+.PHONY: handoff handoff-release handoff-1200 handoff-rev_a handoff-rev_b handoff-rev_a_1200 handoff-check handoff-cases
+handoff: handoff-release handoff-1200
+
+handoff-release: handoff-rev_a handoff-rev_b
 	@$(MAKE) --no-print-directory handoff-check
 
-handoff-rev_a handoff-rev_b: handoff-%:
+handoff-1200: handoff-rev_a_1200
+	@$(call handoff_check,rev_a_1200)
+
+handoff-rev_a handoff-rev_b handoff-rev_a_1200: handoff-%:
 	@start=$$(date +%s); \
-	$(handoff_env) bash handoff/write_views.sh $* $(handoff_source_$*) $(handoff_sdc_$*) $(HANDOFF_DIR)/$* || exit 1; \
+	$(handoff_env) $(handoff_flow_$*) bash handoff/write_views.sh $* $(handoff_source_$*) $(handoff_sdc_$*) $(HANDOFF_DIR)/$* || exit 1; \
 	echo "handoff $*: $$(( $$(date +%s) - start )) s"
 
 # read back: one line a view, and a failure on any mismatch or on a check that cannot run
