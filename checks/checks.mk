@@ -2,10 +2,11 @@
 
 include checks/floorplan/floorplan.mk
 include checks/ir/ir.mk
+include checks/grade/grade.mk
 
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
-CI_STEPS = model bench flow equiv early floorplan
+CI_STEPS = model bench flow equiv early early-1200 floorplan
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -86,7 +87,7 @@ signoff:
 	$(MAKE) --no-print-directory eco ECO_AFTER= || status=1; \
 	$(SIGNOFF) run signoff/hitbuf_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hitbuf_revb || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
