@@ -1,7 +1,8 @@
-# the grade keeps the release's top floorplan and grid plan, so the partition is fed at the same
-# landing points; make GRADE=1200 ir-landings writes them from the grade's top to
+# the partition's IR drop is fed only where the top's M7 straps land on its M6 supply pins; the
+# grade's wider M6 straps move the via arrays, and so the landing points, by 0.08 um in y;
+# make GRADE=1200 ir-landings writes them from the grade's top to
 # build/flow_1200/hitbuf/reports/landings_hitbuf_bank.toml, and [[rebuilt]] holds the committed copy to it
-include = ["signoff/hitbuf_bank_1200.limits.toml", "signoff/hitbuf_bank_landings.toml"]
+include = ["signoff/hitbuf_bank_1200.limits.toml", "signoff/hitbuf_bank_1200_landings.toml"]
 design = "designs/hitbuf_bank.json"
 patience = 2
 
@@ -87,5 +88,5 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[rebuilt]]
-committed = "signoff/hitbuf_bank_landings.toml"
+committed = "signoff/hitbuf_bank_1200_landings.toml"
 built = "$flow/hitbuf/reports/landings_hitbuf_bank.toml"
