@@ -86,6 +86,17 @@ def partition_figures(name, signoff_dir):
     return power_mw / 1000.0, drops, ir.get("status")
 
 
+def landings_name(config_path):
+    """File name of the landing points that a partition's configuration includes."""
+    included = read_toml(config_path).get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    names = [os.path.basename(path) for path in included if path.endswith("_landings.toml")]
+    if len(names) != 1:
+        fail(f"{config_path} includes no single landings file")
+    return names[0]
+
+
 def run_landings(top_db, out_dir):
     script = os.path.join(out_dir, "landings_run.tcl")
     with open(script, "w") as handle:
@@ -122,11 +133,11 @@ def main():
     parser.add_argument("--top-sources", default="signoff/hitbuf_power.toml")
     parser.add_argument("--top-limits", default="signoff/hitbuf.limits.toml")
     parser.add_argument("--partition", action="append", required=True,
-                        help="NAME=SIGNOFF_DIR, with signoff/NAME_landings.toml and signoff/NAME.limits.toml")
+                        help="NAME=SIGNOFF_DIR, signed off by signoff/NAME.toml under signoff/NAME.limits.toml")
     parser.add_argument("--landings-dir", default="signoff",
-                        help="folder of the NAME_landings.toml files that the partitions were signed off with")
+                        help="folder of the landings files that the partitions' configurations include")
     parser.add_argument("--grade", default="",
-                        help="speed grade, whose partitions are held to signoff/NAME_GRADE.limits.toml")
+                        help="speed grade, whose partitions are signed off by signoff/NAME_GRADE.toml")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--pnr", required=True, help="the layout tool's command, from the tools' make include")
@@ -142,24 +153,24 @@ def main():
     # the landings of the analysed top must be the sources that each partition was signed off with
     run_landings(args.top_db, args.out)
     partitions = {}
-    limits_suffix = f"_{args.grade}" if args.grade else ""
+    grade_suffix = f"_{args.grade}" if args.grade else ""
     for entry in args.partition:
         name, signoff_dir = entry.split("=", 1)
         built = read_toml(os.path.join(args.out, "reports", f"landings_{name}.toml"))["power"]["sources"]
-        committed_path = os.path.join(args.landings_dir, f"{name}_landings.toml")
+        committed_path = os.path.join(args.landings_dir, landings_name(f"signoff/{name}{grade_suffix}.toml"))
         committed = read_toml(committed_path)["power"]["sources"]
         if built != committed:
             fail(f"{name}: the top's landings differ from {committed_path}, with which the partition was signed off")
         power_w, drops, status = partition_figures(name, signoff_dir)
-        partitions[name] = {"dir": signoff_dir, "power_w": power_w, "drops": drops,
-                            "limit": limit_of(f"signoff/{name}{limits_suffix}.limits.toml"), "status": status}
+        partitions[name] = {"dir": signoff_dir, "power_w": power_w, "drops": drops, "landings": committed_path,
+                            "limit": limit_of(f"signoff/{name}{grade_suffix}.limits.toml"), "status": status}
 
     # landing currents of each partition, in its own coordinates
     currents = {}
     for name, part in partitions.items():
         for net in NETS:
             out_csv = os.path.join(args.out, f"currents_{name}_{net}.csv")
-            sys.argv = ["landing_currents.py", os.path.join(args.landings_dir, f"{name}_landings.toml"),
+            sys.argv = ["landing_currents.py", part["landings"],
                         os.path.join(part["dir"], "ir", f"{net}.current.csv"), net,
                         str(part["power_w"]), str(VOLTS), out_csv]
             landing_currents.main()
