@@ -100,17 +100,27 @@ flat timing, functional mode    SS setup    SS hold     FF setup    FF hold
 =============================== =========== =========== =========== ===========
 first top, commit 440aa87       -6.9 ps     +16.6 ps    +194.4 ps   +1.6 ps
 margin 25 ps, commit 6cbc57e    +6.7 ps     +17.5 ps    +196.8 ps   +3.2 ps
+bank grid final, commit 60b379a +7.8 ps     +6.2 ps     +188.9 ps   +0.1 ps
+hold margin 20 ps, trial        -11.1 ps    +16.9 ps    +187.3 ps   +9.3 ps
 =============================== =========== =========== =========== ===========
 
-Skew across the hierarchy is 80.7 ps at SS and 55.8 ps at FF, and insertion delay 499.3 ps
-and 270.7 ps, against 100 ps and 595 ps.
+At commit 60b379a skew across the hierarchy is 78.5 ps at SS and 43.1 ps at FF, and
+insertion delay 483.1 ps and 252.7 ps, against 100 ps and 595 ps.
+
+The same earlier reference makes hold at FF tighter in flat timing than in the top alone on
+the top's input ports, whose hold delay is 0. With the bank's final grid (commit 60b379a)
+flat timing reads +0.1 ps of hold at FF, on ``cand0_hit[65]`` into the crossbar's port flop
+(clock 252.1 ps against the reference's 213.1 ps), where the top alone keeps its 10 ps hold
+margin. A trial with a hold margin of 20 ps in the top's repairs read +9.3 ps there, but
+the hold cells cost setup: -11.1 ps at SS in flat timing and +0.8 ps in the top alone. The
+hold margin stays at 10 ps, and the +0.1 ps is listed as a thin margin.
 
 The ECO's delays
 ----------------
 
 The grade's top is laid out under the ECO's delays (469 ps on the candidate ports, 515 ps
 on the any-hit responses) from its first layout, and each stage reports both revisions. At
-finish both read +9.1 ps setup and +8.6 ps hold in the flow's timing (commit 6cbc57e), so
+finish both read +6.5 ps setup and +3.1 ps hold in the flow's timing (commit 60b379a), so
 the ECO's budgets bind no path that the base budgets leave looser, and the ECO would need
 no new flop at this grade. The ECO itself was not built or signed off at this grade.
 
@@ -120,17 +130,17 @@ Flow figures
 ======================== ========= ========= ========= ========= ========== ======
 level, commit            setup     hold      cells     cell area SLVT share router
 ======================== ========= ========= ========= ========= ========== ======
-bank, 440aa87            -1.3 ps   +10.6 ps  20,692    3,316 um2 10.7%      0
-any-hit, 440aa87         +0.2 ps   +8.0 ps   7,693     1,272 um2 1.6%       0
-top, 6cbc57e             +9.1 ps   +8.6 ps   31,274    4,243 um2 8.0%       0
+bank, 60b379a            +11.1 ps  +10.9 ps  20,561    3,303 um2 12.9%      0
+any-hit, 60b379a         +0.2 ps   +8.0 ps   7,693     1,272 um2 1.6%       0
+top, 60b379a             +6.5 ps   +3.1 ps   30,849    4,236 um2 7.4%       0
 ======================== ========= ========= ========= ========= ========== ======
 
 The flow's own timing at finish, SS, functional mode; the top under the ECO's budgets,
-which read the same as the base ones. The bank's global route ends with 770 gcell edges
-over the reduced capacity by 778 tracks in all, all with free tracks, against 265 edges
+which read the same as the base ones. The bank's global route ends with 753 gcell edges
+over the reduced capacity by 771 tracks in all, all with free tracks, against 265 edges
 at the release; the wider M6 straps (run record "Bank IR drop at 1.2 GHz") take M6
-tracks. The top's global route ends with no overflow, against 6 gcell edges 7 tracks over at
-the release. Detailed routing ends clean at every level.
+tracks. The top's global route ends with 2 gcell edges 2 tracks over, against 6 edges
+7 tracks over at the release. Detailed routing ends clean at every level.
 
 The release
 -----------

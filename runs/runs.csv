@@ -79,3 +79,7 @@ hitbuf_bank_1200,finish,-1.3,-2.0,10.6,778,0,3316,440aa87,2026-12-24
 hitbuf_anyhit_1200,finish,0.2,0,8.0,1,0,1272,440aa87,2026-12-24
 hitbuf_1200,finish,7.4,0,6.5,,0,,440aa87,2026-12-24
 hitbuf_1200,finish,9.1,0,8.6,0,0,4243,6cbc57e,2026-12-24
+hitbuf_1200,finish,0.8,0,11.5,,0,,60b379a,2026-12-24
+hitbuf_bank_1200,finish,11.1,0,10.9,771,0,3303,60b379a,2026-12-24
+hitbuf_anyhit_1200,finish,0.2,0,8.0,1,0,1272,60b379a,2026-12-24
+hitbuf_1200,finish,6.5,0,3.1,2,0,4236,60b379a,2026-12-24
