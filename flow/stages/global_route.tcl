@@ -73,14 +73,22 @@ set_dont_use $hold_cells
 # library's 320 ps limit; a repair of slew and load then buffers behind it, and hold is checked again.
 # Case analysis holds scan_en constant, which hides the slew of its whole tree from repair while
 # sign-off still judges it, so the case is lifted for this repair alone.
+# Hold cells that this second hold repair adds are not repaired for slew; a level may ask for more
+# rounds.
 if {[info exists repair_after_hold] && $repair_after_hold} {
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_cells
+  set hold_rounds 1
+  if {[info exists hold_slew_rounds]} {
+    set hold_rounds $hold_slew_rounds
+  }
+  for {set round 0} {$round < $hold_rounds} {incr round} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+  }
 }
 join_new_gates
 detailed_placement
