@@ -5,6 +5,22 @@ source flow/common/final_views.tcl
 
 set_propagated_clock [all_clocks]
 
+# timing repair on the routed design
+# Levels that set routed_setup_margin repair setup and hold on extracted parasitics, route the
+# changed nets again and keep a round only where it gains; the stage fails if the router is left
+# with a violation.
+if {[info exists routed_setup_margin]} {
+  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin
+  set routed_violations [detailed_route_num_drvs]
+  set summary [open $results/reports/finish_route_summary.txt w]
+  puts $summary "router_violations $routed_violations"
+  close $summary
+  puts "router violations after the routed repair: $routed_violations"
+  if {$routed_violations > 0} {
+    error "$routed_violations router violations after the routed repair"
+  }
+}
+
 # fill
 set fill_cells {}
 foreach flavor {R L SL} {
