@@ -11,13 +11,14 @@ set report_sdcs {_revb constraints/hitbuf_revb_1200.sdc _reva constraints/hitbuf
 set setup_margin 25
 
 # the top's tree limit
-# On the layout of commit f45c1e6 the builder kept back 61 ps of the release's 60 ps limit for what
-# cells, legalizing and routing add (CTS-0911, "a limit of about 74 ps leaves room"), so none was
-# left for balancing: the top's registers spread over 119.2 ps (420.4 to 539.6 ps in flat timing
-# at SS, the crossbar's and the allocator's latest), over the 100 ps across the hierarchy. The
-# grade's limit is 75 ps.
+# On the layout of commit f45c1e6 the tree builder kept back 61 ps of the release's 60 ps limit for
+# what cells, legalizing and routing add, and reported that about 74 ps would leave room, so none
+# was left for balancing: the top's registers spread over 119.2 ps (420.4 to 539.6 ps in flat
+# timing at SS, the crossbar's and the allocator's latest), over the 100 ps across the hierarchy.
+# The grade's limit is 75 ps.
 set clock_max_skew 75
 
-# The repairs before routing leave u_alloc.below_limit[50] 9.2 ps and scan_out[9] 5.7 ps short
-# on the layout of this limit; the routed design is repaired with the same margin as the others.
+# repair on the routed design
+# With that tree the repairs before routing left u_alloc.below_limit[50] 9.2 ps and scan_out[9]
+# 5.7 ps short; the routed design is repaired with the same margin as the others.
 set routed_setup_margin 25
