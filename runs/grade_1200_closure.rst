@@ -113,14 +113,59 @@ flat timing reads +0.1 ps of hold at FF, on ``cand0_hit[65]`` into the crossbar'
 (clock 252.1 ps against the reference's 213.1 ps), where the top alone keeps its 10 ps hold
 margin. A trial with a hold margin of 20 ps in the top's repairs read +9.3 ps there, but
 the hold cells cost setup: -11.1 ps at SS in flat timing and +0.8 ps in the top alone. The
-hold margin stays at 10 ps, and the +0.1 ps is listed as a thin margin.
+hold margin stays at 10 ps. With the final tree (below) flat hold at FF reads +10.0 ps.
+
+Electrical limits of the bank
+-----------------------------
+
+The sign-off command's electrical check of the bank with the final grid (commit 60b379a)
+failed on three items, though setup read +40.0 ps:
+
+.. code-block:: text
+
+    fail slew/func/SS: 2 pins over; worst hold4970/Y 0.3639 ns (at most 0.32), hold4817/Y 0.3538 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: ahs_slot[4]
+
+``hold4970`` and ``hold4817`` are HB1 hold cells that the second hold repair at global
+routing put on register file write data (``wdata_in[27]``, ``wdata_in[29]``) about 36 um
+from the two macros they drive; the slew repair before it had already run. Setup repair had
+rebuilt the logic behind ``ahs_slot[4]`` and left the port wired to four gates. The grade's
+bank now runs the slew repair and the hold repair twice at global routing, and gives a
+buffer to every port left bare, as the top does (commit f45c1e6). Electrical then passes,
+with setup +21.5 ps and hold +10.8 ps in the command's slack check.
+
+The top's clock tree
+--------------------
+
+On that bank the top's tree came out with its registers 119.2 ps apart (420.4 to 539.6 ps
+in flat timing at SS), over the 100 ps across the hierarchy, and flat setup at SS missed by
+6.8 ps. The tree builder reported that it had kept back 61 ps of the 60 ps limit for what
+cells, legalizing and routing add, and that about 74 ps would leave room. Bounding skew on
+purpose to none changed nothing. With a limit of 75 ps the top's registers spread over
+57.7 ps and the hierarchy over 65.7 ps, but the repairs before routing left two ends short,
+``u_alloc.below_limit[50]`` by 9.2 ps and ``scan_out[9]`` by 5.7 ps. The finish stage now
+repairs setup and hold on the routed, extracted design with the same 25 ps margin, routes
+the changed nets again and keeps a round only where it gains (commit 0263042). The router
+ends with no violation.
+
+============================ ========= ========= ========= ========= ========= =========
+flat timing, commit          SS setup  SS hold   FF setup  FF hold   SS skew   FF skew
+============================ ========= ========= ========= ========= ========= =========
+limit 60 ps, f45c1e6         -6.8 ps   +19.0 ps  +189.7 ps +5.1 ps   119.2 ps  66.9 ps
+limit 75 ps, trial           -9.2 ps   +27.2 ps  +197.6 ps +9.4 ps   65.7 ps   41.1 ps
+with routed repair, 0263042  +12.1 ps  +27.2 ps  +196.3 ps +10.0 ps  65.7 ps   41.1 ps
+============================ ========= ========= ========= ========= ========= =========
+
+At commit 0263042 flat timing passes in both modes at both corners; in shift mode setup is
++141.2 ps at SS and +487.1 ps at FF. Insertion delay is 505.1 ps at SS and 268.2 ps at FF.
+The command's slack check of the top alone reads setup +16.0 ps and hold +10.0 ps.
 
 The ECO's delays
 ----------------
 
 The grade's top is laid out under the ECO's delays (469 ps on the candidate ports, 515 ps
 on the any-hit responses) from its first layout, and each stage reports both revisions. At
-finish both read +6.5 ps setup and +3.1 ps hold in the flow's timing (commit 60b379a), so
+finish both read +2.1 ps setup and +10.1 ps hold in the flow's timing (commit 0263042), so
 the ECO's budgets bind no path that the base budgets leave looser, and the ECO would need
 no new flop at this grade. The ECO itself was not built or signed off at this grade.
 
@@ -130,16 +175,16 @@ Flow figures
 ======================== ========= ========= ========= ========= ========== ======
 level, commit            setup     hold      cells     cell area SLVT share router
 ======================== ========= ========= ========= ========= ========== ======
-bank, 60b379a            +11.1 ps  +10.9 ps  20,561    3,303 um2 12.9%      0
-any-hit, 60b379a         +0.2 ps   +8.0 ps   7,693     1,272 um2 1.6%       0
-top, 60b379a             +6.5 ps   +3.1 ps   30,849    4,236 um2 7.4%       0
+bank, 0263042            +9.1 ps   +10.3 ps  20,620    3,301 um2 12.0%      0
+any-hit, 0263042         +0.2 ps   +8.0 ps   7,693     1,272 um2 1.6%       0
+top, 0263042             +2.1 ps   +10.1 ps  31,013    4,261 um2 11.1%      0
 ======================== ========= ========= ========= ========= ========== ======
 
 The flow's own timing at finish, SS, functional mode; the top under the ECO's budgets,
-which read the same as the base ones. The bank's global route ends with 753 gcell edges
-over the reduced capacity by 771 tracks in all, all with free tracks, against 265 edges
+which read the same as the base ones. The bank's global route ends with 780 gcell edges
+over the reduced capacity by 794 tracks in all, all with free tracks, against 265 edges
 at the release; the wider M6 straps (run record "Bank IR drop at 1.2 GHz") take M6
-tracks. The top's global route ends with 2 gcell edges 2 tracks over, against 6 edges
+tracks. The top's global route ends with 5 gcell edges 5 tracks over, against 6 edges
 7 tracks over at the release. Detailed routing ends clean at every level.
 
 The release
