@@ -84,6 +84,6 @@ hitbuf_bank_1200,finish,11.1,0,10.9,771,0,3303,60b379a,2026-12-24
 hitbuf_anyhit_1200,finish,0.2,0,8.0,1,0,1272,60b379a,2026-12-24
 hitbuf_1200,finish,6.5,0,3.1,2,0,4236,60b379a,2026-12-24
 hitbuf_bank_1200,finish,9.1,0,10.3,794,0,3301,f45c1e6,2026-12-24
-hitbuf_1200,finish,-6.8,,5.1,,0,,f45c1e6,2026-12-24
+hitbuf_1200,finish,5.5,0,5.1,,0,,f45c1e6,2026-12-24
 hitbuf_1200,finish,-9.2,,9.4,,0,,f45c1e6,2026-12-24
 hitbuf_1200,finish,2.1,0,10.1,5,0,4261,0263042,2026-12-24
