@@ -10,6 +10,8 @@ GRADE_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 grade_make = $(MAKE) --no-print-directory GRADE=1200
 
 # the configurations read the grade's layouts and runs where this build keeps them
+# A run records only the files under the project's root, and the top's check of levels matches its
+# partitions' runs by their GDS, so BUILD must be build/ or a folder under it.
 grade_signoff_vars = -D flow=$(GRADE_FLOW_DIR)
 grade_signoff_vars_hitbuf = -D flow=$(GRADE_FLOW_DIR) -D runs=$(GRADE_SIGNOFF_DIR)
 
