@@ -5,6 +5,8 @@ the checks named below, the fail lines under them, and the verdict. The header n
 commit; nothing else is added. A log without a finished run of every configuration fails.
 
 Usage: signoff_excerpts.py MAKE_SIGNOFF_LOG COMMIT > runs/signoff_excerpts.rst
+       signoff_excerpts.py MAKE_SIGNOFF_1200_LOG COMMIT 1200 > runs/signoff_excerpts_1200.rst
+A grade's run (make signoff-GRADE) has the three configurations NAME_GRADE.
 """
 import re
 import sys
@@ -16,6 +18,14 @@ NAMES = ("hitbuf_bank", "hitbuf_anyhit", "hitbuf", "hitbuf_revb")
 
 def main():
     log_path, commit = sys.argv[1:3]
+    grade = sys.argv[3] if len(sys.argv) > 3 else ""
+    names = NAMES
+    target = "make signoff"
+    title = "Sign-off report excerpts"
+    if grade:
+        names = tuple(f"{name}_{grade}" for name in NAMES if name != "hitbuf_revb")
+        target = f"make signoff-{grade}"
+        title = f"Sign-off report excerpts, {grade} grade"
     runs = {}
     current = None
     keep_fails = False
@@ -39,16 +49,16 @@ def main():
         if line.startswith("SIGNOFF "):
             runs[current].append("   " + line.rstrip())
             current = None
-    missing = [name for name in NAMES if name not in runs or not runs[name] or not runs[name][-1].strip().startswith("SIGNOFF ")]
+    missing = [name for name in names if name not in runs or not runs[name] or not runs[name][-1].strip().startswith("SIGNOFF ")]
     if missing:
         sys.exit(f"signoff excerpts: no complete run of {', '.join(missing)} in {log_path}")
-    print("Sign-off report excerpts")
-    print("========================")
+    print(title)
+    print("=" * len(title))
     print()
-    print(f"Lines from one ``make signoff`` on a clean checkout of commit {commit}, written by")
+    print(f"Lines from one ``{target}`` on a clean checkout of commit {commit}, written by")
     print("``checks/signoff_excerpts.py`` from that run's log. Check times are the run's own.")
     print("Each run's figures are in ``runs/signoff.csv``.")
-    for name in NAMES:
+    for name in names:
         print()
         print(name)
         print("-" * len(name))
