@@ -863,7 +863,7 @@ grade's clock and may use LVT and SLVT cells. The bank draws more current at
 the grade's clock, and most of it reaches the top's M7 straps sideways in M6,
 so the bank's M6 straps are 0.640 um wide in place of 0.544 um, the widest
 that the deck allows, about the same centres. Their pitch stays 2.88 um. The
-top's M6-to-M7 via arrays on them stand 0.08 um lower, so the grade's bank has
+top's M6-to-M7 via arrays on them stand 0.048 um lower, so the grade's bank has
 landing points of its own for its IR drop. The top's repairs after the clock
 tree keep 25 ps of setup slack in hand, because flat timing counts its port
 budgets from the mean clock arrival of every register in the hierarchy, about

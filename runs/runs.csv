@@ -87,3 +87,6 @@ hitbuf_bank_1200,finish,9.1,0,10.3,794,0,3301,f45c1e6,2026-12-24
 hitbuf_1200,finish,5.5,0,5.1,,0,,f45c1e6,2026-12-24
 hitbuf_1200,finish,-9.2,,9.4,,0,,f45c1e6,2026-12-24
 hitbuf_1200,finish,2.1,0,10.1,5,0,4261,0263042,2026-12-24
+hitbuf_bank_1200,signoff,21.5,0,10.8,794,0,3301,c49894e,2026-12-24
+hitbuf_anyhit_1200,signoff,16.8,0,8.2,1,0,1272,c49894e,2026-12-24
+hitbuf_1200,signoff,16.0,0,10.0,5,0,4261,c49894e,2026-12-24

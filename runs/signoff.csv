@@ -21,6 +21,28 @@ hitbuf,setup_slack_ns,0.062583
 hitbuf,synth_cells,16943
 hitbuf,timed_endpoints,22442
 hitbuf,wire_length_um,393121
+hitbuf_1200,bench_ahreq_per_cycle,1
+hitbuf_1200,bench_ahrsp_per_cycle,1
+hitbuf_1200,bench_cand_per_cycle,4
+hitbuf_1200,bench_commit_per_cycle,4
+hitbuf_1200,bench_dupd_latency_cycles,6
+hitbuf_1200,bench_phase2_cand_per_cycle,2
+hitbuf_1200,bench_random_cand_per_cycle,2.95
+hitbuf_1200,bench_random_commit_per_cycle,2.94
+hitbuf_1200,bench_ret_per_cycle,1
+hitbuf_1200,cell_area_um2,4261.27
+hitbuf_1200,core_area_um2,58800.6
+hitbuf_1200,die_area_um2,59336.4
+hitbuf_1200,excepted_endpoints,1632
+hitbuf_1200,exceptions,6
+hitbuf_1200,hold_slack_ns,0.010013
+hitbuf_1200,max_delays_ns,0.833
+hitbuf_1200,period_ns,0.833
+hitbuf_1200,power_mw,201.862
+hitbuf_1200,setup_slack_ns,0.016004
+hitbuf_1200,synth_cells,16813
+hitbuf_1200,timed_endpoints,22442
+hitbuf_1200,wire_length_um,403981
 hitbuf_anyhit,bench_ahreq_per_cycle,1
 hitbuf_anyhit,bench_ahrsp_per_cycle,1
 hitbuf_anyhit,bench_cand_per_cycle,4
@@ -42,6 +64,27 @@ hitbuf_anyhit,setup_slack_ns,0.044229
 hitbuf_anyhit,synth_cells,5903
 hitbuf_anyhit,timed_endpoints,9278
 hitbuf_anyhit,wire_length_um,49981.2
+hitbuf_anyhit_1200,bench_ahreq_per_cycle,1
+hitbuf_anyhit_1200,bench_ahrsp_per_cycle,1
+hitbuf_anyhit_1200,bench_cand_per_cycle,4
+hitbuf_anyhit_1200,bench_commit_per_cycle,4
+hitbuf_anyhit_1200,bench_dupd_latency_cycles,6
+hitbuf_anyhit_1200,bench_phase2_cand_per_cycle,2
+hitbuf_anyhit_1200,bench_random_cand_per_cycle,2.95
+hitbuf_anyhit_1200,bench_random_commit_per_cycle,2.94
+hitbuf_anyhit_1200,bench_ret_per_cycle,1
+hitbuf_anyhit_1200,cell_area_um2,1271.65
+hitbuf_anyhit_1200,core_area_um2,2272.18
+hitbuf_anyhit_1200,die_area_um2,2380.24
+hitbuf_anyhit_1200,excepted_endpoints,0
+hitbuf_anyhit_1200,exceptions,2
+hitbuf_anyhit_1200,hold_slack_ns,0.008249
+hitbuf_anyhit_1200,period_ns,0.833
+hitbuf_anyhit_1200,power_mw,8.63583
+hitbuf_anyhit_1200,setup_slack_ns,0.016797
+hitbuf_anyhit_1200,synth_cells,5903
+hitbuf_anyhit_1200,timed_endpoints,9278
+hitbuf_anyhit_1200,wire_length_um,52949.6
 hitbuf_bank,bench_ahreq_per_cycle,1
 hitbuf_bank,bench_ahrsp_per_cycle,1
 hitbuf_bank,bench_cand_per_cycle,4
@@ -63,6 +106,27 @@ hitbuf_bank,setup_slack_ns,0.031209
 hitbuf_bank,synth_cells,16627
 hitbuf_bank,timed_endpoints,20182
 hitbuf_bank,wire_length_um,192693
+hitbuf_bank_1200,bench_ahreq_per_cycle,1
+hitbuf_bank_1200,bench_ahrsp_per_cycle,1
+hitbuf_bank_1200,bench_cand_per_cycle,4
+hitbuf_bank_1200,bench_commit_per_cycle,4
+hitbuf_bank_1200,bench_dupd_latency_cycles,6
+hitbuf_bank_1200,bench_phase2_cand_per_cycle,2
+hitbuf_bank_1200,bench_random_cand_per_cycle,2.95
+hitbuf_bank_1200,bench_random_commit_per_cycle,2.94
+hitbuf_bank_1200,bench_ret_per_cycle,1
+hitbuf_bank_1200,cell_area_um2,3300.58
+hitbuf_bank_1200,core_area_um2,8196.79
+hitbuf_bank_1200,die_area_um2,8437.13
+hitbuf_bank_1200,excepted_endpoints,0
+hitbuf_bank_1200,exceptions,2
+hitbuf_bank_1200,hold_slack_ns,0.010817
+hitbuf_bank_1200,period_ns,0.833
+hitbuf_bank_1200,power_mw,45.7827
+hitbuf_bank_1200,setup_slack_ns,0.021474
+hitbuf_bank_1200,synth_cells,16627
+hitbuf_bank_1200,timed_endpoints,20182
+hitbuf_bank_1200,wire_length_um,212594
 hitbuf_revb,bench_ahreq_per_cycle,1
 hitbuf_revb,bench_ahrsp_per_cycle,1
 hitbuf_revb,bench_cand_per_cycle,4

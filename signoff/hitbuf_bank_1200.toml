@@ -1,5 +1,5 @@
 # the partition's IR drop is fed only where the top's M7 straps land on its M6 supply pins; the
-# grade's wider M6 straps move the via arrays, and so the landing points, by 0.08 um in y;
+# grade's wider M6 straps move the via arrays, and so the landing points, by 0.048 um in y;
 # make GRADE=1200 ir-landings writes them from the grade's top to
 # build/flow_1200/hitbuf/reports/landings_hitbuf_bank.toml, and [[rebuilt]] holds the committed copy to it
 include = ["signoff/hitbuf_bank_1200.limits.toml", "signoff/hitbuf_bank_1200_landings.toml"]
