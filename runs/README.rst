@@ -12,3 +12,11 @@ least as tight as rev A's on every port.
 The RTL of these runs was the work tree of the day, which moved between runs, so cell
 counts differ by a few percent from row to row. A record beside the table gives the runs
 that decided something.
+
+Rows whose level ends in ``_1200`` are the 1200 grade's, at 833 ps. Their commit is the
+flow's; a row of a trial that was not committed names the commit it started from, and its
+record says what was changed. Rows of stage ``signoff`` give the sign-off command's setup
+and hold slack of the grade's run, with the flow's own overflow and area.
+
+``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: the release's
+from its run of commit 4025beb, the grade's from its run of commit c49894e.
