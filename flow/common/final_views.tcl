@@ -1,5 +1,7 @@
 # The register files have no layout; a partition's GDS comes from its own finish stage.
-proc write_final_views {results platform_dir partitions} {
+# The partitions' layouts come from the flow folder of the grade being built; the ECO, which
+# reads no grade settings, takes the release's.
+proc write_final_views {results platform_dir partitions {flow_dir build/flow}} {
   write_db $results/final.odb
   write_def $results/final.def
   write_verilog $results/final.v
@@ -10,7 +12,7 @@ proc write_final_views {results platform_dir partitions} {
     $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
     $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
   foreach partition $partitions {
-    lappend gds_files $::flow_dir/$partition/final.gds
+    lappend gds_files $flow_dir/$partition/final.gds
   }
   write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_files -allow_empty {fakeregfile_128x64} \
     -blocks $partitions $results/final.gds

@@ -43,4 +43,4 @@ foreach {label constraints} $report_sdcs {
 
 write_db $results/finish.odb
 write_def $results/finish.def
-write_final_views $results $platform_dir $partitions
+write_final_views $results $platform_dir $partitions $flow_dir
