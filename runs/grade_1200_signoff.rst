@@ -54,5 +54,32 @@ hand-off views of the grade                 written to build/handoff/rev_a_1200 
                                             back, every view passing
 =========================================== =============================================
 
-The release's ``make signoff`` then ran on the same checkout; the release notes give its
-verdicts.
+The release on the same checkout
+--------------------------------
+
+The release's ``make signoff`` then ran on the same checkout (18:46 to 19:48 UTC). The
+partitions passed with 30 checks each, ``record`` among them, so their figures are the
+release's, and ``hitbuf`` was OPEN on ``ir`` alone, as at release 1.0. ``hitbuf_revb``
+failed:
+
+.. code-block:: text
+
+    Error: finish.tcl, 87 can't read "::flow_dir": no such variable
+    make[1]: *** [eco/eco.mk:19: eco] Error 1
+    SIGNOFF FAIL hitbuf_revb (not signed off): 29 passed; failed: drc, lvs; open: ir
+
+The ECO's finish script writes its final views with the flow's procedure, which the grade's
+work had made read the flow folder from the grade's settings; the ECO reads no settings of
+that kind, so it stopped before the GDS. With no GDS, rev B's drc and lvs failed, as did the
+ECO's own checks and its hand-off views. The procedure now takes the flow folder as an
+argument, the release's by default (commit 43cf8b9), and the release's ``make signoff`` ran
+again on a clean checkout of that commit (release notes, release 1.1).
+
+The grade at commit 43cf8b9
+---------------------------
+
+``make GRADE=1200 flow`` on a clean checkout of commit 43cf8b9, eight threads, gave the
+same 39 files as the sign-off run of commit c49894e, byte for byte: every level's
+synthesized netlist, final DEF, netlist, SPEF, database and GDS, and the partitions' and
+the top's views. Commit 43cf8b9 changes no layout of the grade, so the grade's verdicts
+above hold for it; ``make signoff-1200`` itself was not run again on that commit.
