@@ -281,7 +281,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Speed grade 1200
      - sign-off ir of hitbuf_bank_1200 fed at the landings, and the grade's
        IR check of the hierarchy (run record "Bank IR drop at 1.2 GHz")
-     - GR1_STATE
+     - passes: hitbuf_bank_1200 ir 0.619% and 0.681% after the M6 straps were widened (0.771% before), and make ir-share-1200, in make signoff-1200 on a clean checkout of commit c49894e
    * - GR-2
      - Partition budgets that each use their full share of 805 ps leave no
        room for the skew between the two partitions' registers and the
@@ -291,7 +291,7 @@ A row stays open until its run shows the fix. The state names the run.
        release's layouts.
      - Specification, Speed grade 1200, Partition port budgets
      - flat timing of the grade's hierarchy at SS and FF, both modes
-     - GR2_STATE
+     - passes: setup +12.1 ps, hold +10.0 ps, skew 65.7 ps, in make signoff-1200 on a clean checkout of commit c49894e
    * - GR-3
      - Port delays scaled by 833/937 sign off the candidate path at 334 ps
        where the shader core needs 375 ps outside.
@@ -299,7 +299,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Port delays stay at the release's figures in picoseconds.
      - Specification, Speed grade 1200, Clocks and budgets
      - sign-off slack of hitbuf_1200 under its locked port budgets
-     - GR3_STATE
+     - passes: sign-off slack of hitbuf_1200, setup +16.0 ps, in make signoff-1200 on a clean checkout of commit c49894e
    * - GR-4
      - The ECO's delays are not timed at the grade, so the ECO could need new
        flops there.
@@ -309,7 +309,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Speed grade 1200, Clocks and budgets
      - the grade top's timing under the ECO's constraints in each stage's
        reports (run record "Closing the 1200 grade")
-     - GR4_STATE
+     - passes: the top under the ECO's budgets at +2.1 ps at finish, as under the base ones (commit 0263042); the ECO is not built at this grade
    * - GR-5
      - The grade's configuration names match no module, and its views would
        reuse the release's cell names with other timing.
@@ -318,4 +318,4 @@ A row stays open until its run shows the fix. The state names the run.
        names, and each grade's views stand in a folder of their own.
      - Specification, Speed grade 1200, Names; integration notes
      - hand-off read-back of the grade's views
-     - GR5_STATE
+     - passes: the grade's views in build/handoff/rev_a_1200 read back, in make signoff-1200 on a clean checkout of commit c49894e

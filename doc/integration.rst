@@ -25,6 +25,80 @@ rev A until then. The two must not be mixed. Each revision's abstract,
 timing models, constraints and pin order belong to its own layout, and rev
 B's are written from the ECO's database.
 
+Speed grades
+============
+
+Two speed grades of the base revision are delivered. The 1.067 GHz release
+(``clk`` at 937 ps) is the block as first signed off, in rev A and rev B. The
+1200 grade (``clk`` at 833 ps) is the same RTL laid out again for the
+LPDDR5X-9600 command clock, with the same outline, pins, partitions' outlines,
+macros and scan chains as rev A. A core that runs ``clk`` at 1.2 GHz uses the
+1200 grade, and one at 1.067 GHz or slower uses the release.
+
+The grade's views keep the release's cell names (``hitbuf``, ``hitbuf_bank``,
+``hitbuf_anyhit``), so they drop in for rev A's. Each grade's views stand in a
+folder of their own, and a library holds one grade at a time. The two grades
+must not be mixed in one core's timing.
+
+The ECO (rev B) is not built at the 1200 grade. The grade's top was laid out
+under the ECO's delays, so the same ECO script could later be applied to it
+with no new flop, but no rev B views exist at this grade and none is signed
+off.
+
+The port budgets of the 1200 grade are the release's in picoseconds, since the
+shader core's flops and wires outside the block are unchanged. Inside the
+block a port path therefore has 104 ps less than at the release.
+
+================= =========== ===========
+Interface         1.067 GHz   1200 grade
+================= =========== ===========
+candidates        375 ps      375 ps
+ray begin, end    375 ps      375 ps
+distance updates  375 ps      375 ps
+any-hit requests  420 ps      420 ps
+any-hit responses 375 ps      375 ps
+return            330 ps      330 ps
+register port     4.0 ns      4.0 ns
+reset             375 ps      333 ps
+scan, ``func``    94 ps       83 ps
+================= =========== ===========
+
+The reset and the scan ports in ``func`` take a share of the period (40% and
+10%), so their figures follow it.
+
+``clk`` has 833 ps in the grade's ``func`` mode and 10 ns in ``shift``;
+``reg_clk``, the uncertainties and the derates are the release's. The clock
+insertion delay of the grade, from ``make flat-timing-1200`` in
+``make signoff-1200`` on a clean checkout of commit c49894e:
+
+========== ======= ================== ================ ============= ==========
+Grade      Corner  Registers (ps)     With derates     Insertion     Skew
+                                      (ps)             (limit 595)   (limit 100)
+========== ======= ================== ================ ============= ==========
+1200       SS      439.4 to 505.1     417.4 to 530.3   505.1 ps      65.7 ps
+1200       FF      227.0 to 268.2     215.7 to 281.6   268.2 ps      41.1 ps
+========== ======= ================== ================ ============= ==========
+
+``make handoff`` writes the grade's views into ``build/handoff/rev_a_1200``,
+from the grade's layouts in ``build/flow_1200``, with the same files as rev A
+(below). The timing models are libraries ``hitbuf_rev_a_1200_SS``, ``_FF``
+and ``_TT`` (an estimate), and the constraints hold the grade's 833 ps. In that
+run every view was read back and passed.
+
+Each level's power on the bench's workload at TT, from the sign-off runs of
+both grades (``make power-grades``):
+
+================= ============ ============ =====
+Level             1.067 GHz    1200 grade   ratio
+================= ============ ============ =====
+``hitbuf_bank``   40.67 mW     45.78 mW     1.13
+``hitbuf_anyhit`` 7.73 mW      8.64 mW      1.12
+``hitbuf``        179.52 mW    201.86 mW    1.12
+================= ============ ============ =====
+
+The top's figure counts each partition at its own run's power. The register
+files count at their Liberty power, so these are estimates of that kind.
+
 Port budgets
 ============
 

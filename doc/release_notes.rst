@@ -2,6 +2,96 @@
 etrog-hitbuf release notes
 =============================
 
+Release 1.1
+===========
+
+Release 1.1 adds the 1200 speed grade: the released RTL laid out again for a
+1.2 GHz ``clk`` (833 ps), with the base revision's pins and the same outline,
+partitions' outlines, macros and scan chains. Release 1.0 is unchanged. Both
+are built by commands of commit 43cf8b9; the grade was signed off at commit
+c49894e, whose grade flow is the same.
+
+Verdicts of the 1200 grade
+--------------------------
+
+One ``make signoff-1200`` on a clean checkout of commit c49894e, with an
+empty build folder, gave these verdicts (run of 2026-12-24, grade's flow
+17:03 to 17:17 UTC, sign-off 17:58 to 18:46 UTC, eight threads,
+``SIGNOFF_FLAGS=--record``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Configuration
+     - ``signoff run``
+     - Open
+   * - ``hitbuf_bank_1200``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf_anyhit_1200``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf_1200``
+     - SIGNOFF OPEN
+     - ``ir`` (29 checks pass)
+
+The one open row is in ``signoff/pending``:
+
+- ``hitbuf_1200:ir``. Reason: ``tool:``. The command draws each hardened
+  partition's current at one node of each of its M6 supply straps, under the
+  middle M7 band, as at release 1.0, and reads 3.33% on VDD and 3.27% on VSS
+  against the top's 1.75%. The project's check ``make ir-share-1200`` stands
+  in and passes: the bank 0.619% and 0.681% (its own sign-off, fed at the
+  landings), the top 1.120% and 0.920%, their sums 1.739% and 1.601% against
+  2.5%.
+
+Every project check of the grade passed in the same run: flat timing of its
+hierarchy at SS and FF in both modes (setup +12.1 ps, hold +10.0 ps, skew
+65.7 ps, insertion 505.1 ps), the IR check of the hierarchy, the floorplan and
+chain checks, the SLVT share at every level, the gate-level scan flush, and
+the read-back of the grade's hand-off views.
+
+The release's ``make signoff`` on the same checkout of commit c49894e gave
+release 1.0's verdicts for ``hitbuf_bank``, ``hitbuf_anyhit`` (both SIGNOFF
+PASS, 30 checks with ``record`` passing) and ``hitbuf`` (SIGNOFF OPEN on
+``ir``), but ``hitbuf_revb`` failed drc and lvs: the ECO's finish script
+stopped on a variable of the grade's flow before writing rev B's GDS. Commit
+43cf8b9 fixes it; the grade's flow at that commit gives the same 39 layout and
+view files byte for byte (run record "Sign-off of the 1200 grade").
+The release's ``make signoff`` on a clean checkout of commit 43cf8b9 had not
+finished when this was written, so its verdicts are not given here.
+
+What is delivered
+-----------------
+
+``make handoff`` also writes the grade's views into
+``build/handoff/rev_a_1200``: GDS, LEF, Liberty at SS and FF (libraries
+``hitbuf_rev_a_1200_SS`` and ``_FF``) and an estimated TT, the netlists, SPEF
+per corner, SDC per mode at 833 ps, and the pin order. The cells keep their
+names, so the grade's views replace rev A's; one library holds one grade. The
+integration notes say when to use which grade.
+
+Known limits
+------------
+
+- The ECO (rev B) is not built or signed off at the 1200 grade.
+- Timing through the register files, and the whole TT model, rest on the
+  register file's typical view and are estimates.
+- The grade's any-hit partition closes at +16.8 ps in sign-off; in the flow's
+  own timing it ends at +0.2 ps.
+- The grade's bank has wider M6 supply straps, and its global route counts more
+  edges over the reduced capacity, all with free tracks; detailed routing is
+  clean.
+
+Rebuild
+-------
+
+From a clean checkout, with ``build`` an empty folder or a link to one::
+
+   make signoff-1200     # the 1200 grade, about 60 minutes on eight threads
+   make signoff          # release 1.0, about 85 minutes
+
 Release 1.0
 ===========
 
