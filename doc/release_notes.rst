@@ -59,8 +59,15 @@ PASS, 30 checks with ``record`` passing) and ``hitbuf`` (SIGNOFF OPEN on
 stopped on a variable of the grade's flow before writing rev B's GDS. Commit
 43cf8b9 fixes it; the grade's flow at that commit gives the same 39 layout and
 view files byte for byte (run record "Sign-off of the 1200 grade").
-The release's ``make signoff`` on a clean checkout of commit 43cf8b9 had not
-finished when this was written, so its verdicts are not given here.
+The release's ``make signoff`` then ran on a clean checkout of commit 43cf8b9
+(flow 19:49, sign-off to 21:14 UTC, eight threads) and exited 0 with release
+1.0's verdicts: ``hitbuf_bank`` and ``hitbuf_anyhit`` SIGNOFF PASS (30 checks
+each), ``hitbuf`` SIGNOFF OPEN on ``ir`` (30 checks pass) and ``hitbuf_revb``
+SIGNOFF OPEN on ``ir`` (31 checks pass). ``record`` passed at every level, so
+every recorded figure is within 2% of release 1.0's. Every project check
+passed: the IR sums 1.641% and 1.527% (rev A) and 1.631% and 1.527% (rev B),
+flat skew 66.8 ps at SS and 37.8 ps at FF, 158 cells moved by the ECO, and the
+hand-off views of both revisions read back.
 
 What is delivered
 -----------------

@@ -72,8 +72,10 @@ The ECO's finish script writes its final views with the flow's procedure, which 
 work had made read the flow folder from the grade's settings; the ECO reads no settings of
 that kind, so it stopped before the GDS. With no GDS, rev B's drc and lvs failed, as did the
 ECO's own checks and its hand-off views. The procedure now takes the flow folder as an
-argument, the release's by default (commit 43cf8b9), and the release's ``make signoff`` ran
-again on a clean checkout of that commit (release notes, release 1.1).
+argument, the release's by default (commit 43cf8b9). The release's ``make signoff`` on a
+clean checkout of that commit exited 0 with release 1.0's verdicts (``hitbuf_revb`` SIGNOFF
+OPEN on ``ir``, 31 checks passing), ``record`` passing at every level, and every project
+check passing.
 
 The grade at commit 43cf8b9
 ---------------------------
