@@ -67,7 +67,7 @@ SIGNOFF OPEN on ``ir`` (31 checks pass). ``record`` passed at every level, so
 every recorded figure is within 2% of release 1.0's. Every project check
 passed: the IR sums 1.641% and 1.527% (rev A) and 1.631% and 1.527% (rev B),
 flat skew 66.8 ps at SS and 37.8 ps at FF, 158 cells moved by the ECO, and the
-hand-off views of both revisions read back.
+hand-off views of both revisions read back. ``make signoff-1200`` on the same checkout of commit 43cf8b9 then gave hitbuf_bank_1200 and hitbuf_anyhit_1200 SIGNOFF PASS (30 checks each, record passing) and hitbuf_1200 SIGNOFF OPEN on its ir row alone (30 checks pass).
 
 What is delivered
 -----------------
