@@ -85,4 +85,4 @@ same 39 files as the sign-off run of commit c49894e, byte for byte: every level'
 synthesized netlist, final DEF, netlist, SPEF, database and GDS, and the partitions' and
 the top's views. Commit 43cf8b9 changes no layout of the grade, so the grade's verdicts
 above hold for it. ``make signoff-1200`` then ran on that checkout as well (21:14 UTC on),
-without ``--record``: hitbuf_bank_1200 and hitbuf_anyhit_1200 SIGNOFF PASS (30 checks each, record passing) and hitbuf_1200 SIGNOFF OPEN on its ir row alone (30 checks pass).
+without ``--record``: hitbuf_bank_1200 and hitbuf_anyhit_1200 SIGNOFF PASS (30 checks each, record passing) and hitbuf_1200 SIGNOFF OPEN on its ir row alone (30 checks pass). It exited 0 at 22:07 UTC, every project check of the grade passing.
