@@ -12,6 +12,8 @@ include tools/tools.mk
 -include tests/scan/scan.mk
 -include tools/equiv.mk
 -include eco/eco.mk
+-include eco/metalfix/source/source.mk
+-include eco/metalfix/layout/layout.mk
 -include handoff/handoff.mk
 -include checks/checks.mk
 -include protocol/model.mk
