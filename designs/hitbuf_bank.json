@@ -8,6 +8,7 @@
     "rtl/bank_dreg.sv",
     "rtl/bank_ray.sv",
     "rtl/bank_commit.sv",
+    "rtl/bank_kind_decode.sv",
     "rtl/bank_rsp.sv",
     "rtl/bank_write.sv",
     "rtl/bank_cstore.sv",
@@ -40,6 +41,7 @@
       "rtl/ah_tags.sv",
       "rtl/ah_arb.sv",
       "rtl/ah_send.sv",
+      "rtl/ah_kind_decode.sv",
       "rtl/ah_rsp.sv",
       "rtl/ah_out.sv",
       "rtl/hitbuf_anyhit.sv",
@@ -49,6 +51,8 @@
       "rtl/hitbuf_ret.sv",
       "rtl/hitbuf_dupd.sv",
       "rtl/hitbuf_reg_port.sv",
+      "rtl/csr_error_enable.sv",
+      "rtl/hitbuf_revision.sv",
       "rtl/hitbuf_csr.sv",
       "rtl/hitbuf.sv",
       "model/hitbuf_model_pkg.sv",

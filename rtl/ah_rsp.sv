@@ -74,10 +74,26 @@ module ah_rsp
   logic stale;
   logic rsp_error;
 
+  // kind decode, kept for metal fixes
+  logic       is_ignore;
+  logic       is_accept;
+  logic       is_accept_end;
+  logic       is_error;
+  logic [1:0] bank_kind;
+
+  ah_kind_decode u_kind_decode (
+    .kind          (in_kind),
+    .is_ignore     (is_ignore),
+    .is_accept     (is_accept),
+    .is_accept_end (is_accept_end),
+    .is_error      (is_error),
+    .bank_kind     (bank_kind)
+  );
+
   assign check_valid = in_valid & taken_ready;
   assign check_tag = in_tag;
   assign stale = check_valid & ~check_hit;
-  assign rsp_error = check_hit & (in_kind == KIND_ERROR);
+  assign rsp_error = check_hit & is_error;
 
   // events
   always_ff @(posedge clk) begin
@@ -88,9 +104,9 @@ module ah_rsp
       ev_rsp_error <= 1'b0;
       ev_stale <= 1'b0;
     end else begin
-      ev_ignore <= check_hit & (in_kind == KIND_IGNORE);
-      ev_accept <= check_hit & (in_kind == KIND_ACCEPT);
-      ev_accept_end <= check_hit & (in_kind == KIND_ACCEPT_END);
+      ev_ignore <= check_hit & is_ignore;
+      ev_accept <= check_hit & is_accept;
+      ev_accept_end <= check_hit & is_accept_end;
       ev_rsp_error <= rsp_error;
       ev_stale <= stale;
     end
@@ -103,8 +119,8 @@ module ah_rsp
   end
 
   // table read stage
-  // kind 3 on a valid tag goes to the bank as an ignore, so its candidate
-  // slot frees
+  // kind 3 on a valid tag goes to the bank as an ignore (the decode's bank
+  // kind), so its candidate slot frees
   logic       read_valid;
   logic [1:0] read_kind;
 
@@ -118,11 +134,7 @@ module ah_rsp
 
   always_ff @(posedge clk) begin
     if (check_hit) begin
-      if (rsp_error) begin
-        read_kind <= KIND_IGNORE;
-      end else begin
-        read_kind <= in_kind;
-      end
+      read_kind <= bank_kind;
     end
   end
 

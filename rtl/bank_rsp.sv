@@ -118,14 +118,21 @@ module bank_rsp
   // accept commits only if strictly closer, the sign bit aside; kind 3 is
   // taken as an ignore
   logic accept;
+  logic end_search;
   logic closer;
 
-  assign accept = (compare_kind == KIND_ACCEPT) || (compare_kind == KIND_ACCEPT_END);
+  // kind decode, kept for metal fixes
+  bank_kind_decode u_kind_decode (
+    .kind       (compare_kind),
+    .accept     (accept),
+    .end_search (end_search)
+  );
+
   assign closer = (compare_t[30:0] < compare_dist[30:0]);
   assign rsp_valid = compare_valid;
   assign rsp_slot = compare_slot;
   assign rsp_cslot = compare_cslot;
-  assign rsp_end_search = compare_valid && (compare_kind == KIND_ACCEPT_END);
+  assign rsp_end_search = compare_valid && end_search;
   assign rsp_commit = compare_valid && accept && closer;
   assign rsp_t = compare_t;
   assign rsp_rec = store_rec;

@@ -197,6 +197,16 @@ module hitbuf_csr
   assign ctrl_limit = limit;
   assign ctrl_changing = ctrl_pending;
 
+  // kind-3 error enables, kept for metal fixes
+  logic kind_error_count;
+  logic kind_error_capture;
+
+  csr_error_enable u_error_enable (
+    .rsp_kind_event (ah_rsp_error_q),
+    .perr_count     (kind_error_count),
+    .error_capture  (kind_error_capture)
+  );
+
   // first protocol error: lowest bank first, the any-hit partition last
   logic                 error_seen;
   logic [3:0]           error_code_next;
@@ -217,7 +227,7 @@ module hitbuf_csr
         error_info_next = {2'(b), perr_slot_q[b]};
       end
     end
-    if (!error_seen && ah_rsp_error_q) begin
+    if (!error_seen && kind_error_capture) begin
       error_seen = 1'b1;
       error_code_next = ERR_RSP_KIND;
       error_info_next = ah_err_tag_q;
@@ -267,7 +277,7 @@ module hitbuf_csr
     counter_step[REG_CNT_ACCEPT_END - REG_CNT_CAND] = 3'(ah_accept_end_q);
     counter_step[REG_CNT_RSP_ERROR - REG_CNT_CAND] = 3'(ah_rsp_error_q);
     counter_step[REG_CNT_RET - REG_CNT_CAND] = 3'(ret_fire_q);
-    counter_step[REG_CNT_PERR - REG_CNT_CAND] = 3'(ah_stale_q) + 3'(ah_rsp_error_q);
+    counter_step[REG_CNT_PERR - REG_CNT_CAND] = 3'(ah_stale_q) + 3'(kind_error_count);
     for (int b = 0; b < BANKS; b++) begin
       counter_step[REG_CNT_COMMIT - REG_CNT_CAND] = counter_step[REG_CNT_COMMIT - REG_CNT_CAND] + 3'(commit_q[b]);
       counter_step[REG_CNT_CULL - REG_CNT_CAND] = counter_step[REG_CNT_CULL - REG_CNT_CAND] + 3'(cull_q[b]);
@@ -294,6 +304,13 @@ module hitbuf_csr
     );
   end
 
+  // revision from tie cells, kept for metal fixes
+  logic [7:0] revision;
+
+  hitbuf_revision u_revision (
+    .revision (revision)
+  );
+
   // read word, held for the front end
   logic [31:0] read_word;
 
@@ -314,7 +331,7 @@ module hitbuf_csr
         read_word[7:0] = error_info;
       end
       REG_ID: begin
-        read_word = {16'h4842, 8'h01, 8'(RAYS_PER_BANK)};
+        read_word = {16'h4842, revision, 8'(RAYS_PER_BANK)};
       end
       default: begin
         for (int n = 0; n < COUNTERS; n++) begin

@@ -7,7 +7,12 @@ BENCH_SOURCES := model/hitbuf_model_pkg.sv tb/hitbuf_tb_pkg.sv tb/hitbuf_tb.sv
 BENCH_INCLUDES := $(wildcard tb/*.svh)
 
 # the macro model and the clock gate cell stand in for the kit's views
-BENCH_MODELS := tb/fakeregfile_128x64.sv tb/kit/ICGx1_ASAP7_75t_R.sv
+# The kept cells of the metal-fix modules (inverters, gates and ties) take the platform's own
+# models, read in place.
+KIT_CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+BENCH_MODELS := tb/fakeregfile_128x64.sv tb/kit/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS)
 
 TEST ?= workload
 SEED ?= 1
