@@ -1,0 +1,79 @@
+# Route of the touched nets in a scratch session from the patched DEF. Every other net is held:
+# its wires become special wires, clock nets first, so the router can neither move nor reroute
+# them and reads them only as obstructions. Marking wires FIXED or dont_touch holds nothing, and
+# the session starts from the DEF because the held conversion crashes on the database.
+source eco/metalfix/layout/setup.tcl
+
+read_level_lefs
+read_def $results/patched.def
+load_block
+set touched [read_names $results/touched_nets.txt]
+
+# a regular net's wires and vias, shape by shape, as special wires of the same net
+proc hold_as_special {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+
+# held nets: clock nets first, then every other signal net
+set clock_nets {}
+set other_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $touched} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  } else {
+    lappend other_nets $net
+  }
+}
+foreach net [concat $clock_nets $other_nets] {
+  hold_as_special $net
+}
+puts "held as special wiring: [llength $clock_nets] clock nets, [llength $other_nets] other nets"
+
+# the touched nets only
+foreach name $touched {
+  if {[[$block findNet $name] isSpecial]} {
+    error "metal fix: touched net $name is special"
+  }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -verbose
+detailed_route -output_drc $results/reports/route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+set violations [detailed_route_num_drvs]
+
+set file [open $results/reports/route_summary.txt w]
+puts $file "held_clock_nets [llength $clock_nets]"
+puts $file "held_other_nets [llength $other_nets]"
+puts $file "touched_nets [llength $touched]"
+puts $file "router_violations $violations"
+close $file
+puts "router violations: $violations"
+
+write_def $results/scratch.def
+if {$violations > 0} {
+  error "metal fix: $violations router violations on the touched nets"
+}

@@ -1,0 +1,42 @@
+# One level of the metal fix: its settings, the base it starts from and its output folder.
+# LEVEL names the flow's level (hitbuf for both tops), RESULTS the fix's folder, BASE_DIR the
+# folder of the base's finished database, FLOW_DIR the folder whose partitions' views the session reads.
+source flow/common/libraries.tcl
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set base_dir $::env(BASE_DIR)
+set_thread_count $::env(THREADS)
+source flow/common/settings.tcl
+
+set block ""
+set dbu 1000
+
+proc load_block {} {
+  set ::block [ord::get_db_block]
+  set ::dbu [$::block getDbUnitsPerMicron]
+}
+
+# the LEFs of the level, with the partitions' abstracts from FLOW_DIR
+proc read_level_lefs {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach partition $::partitions {
+    read_lef $::flow_dir/$partition/views/$partition.lef
+  }
+}
+
+# one name a line, blank lines and comments aside
+proc read_names {path} {
+  set names {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend names $line
+    }
+  }
+  close $file
+  return $names
+}
