@@ -7,7 +7,7 @@ GRADE ?=
 grade_suffix = $(if $(GRADE),_$(GRADE))
 FLOW_DIR = $(BUILD)/flow$(grade_suffix)
 FLOW_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
-FLOW_STAGES = synth floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish views
+FLOW_STAGES = synth floorplan power_grid scan_swap global_place spares scan_stitch place cts global_route route finish views
 
 # runs repeat exactly at a fixed thread count on fixed cores
 FLOW_CPUS ?= 0-7
@@ -17,7 +17,8 @@ previous_floorplan = synth
 previous_power_grid = floorplan
 previous_scan_swap = power_grid
 previous_global_place = scan_swap
-previous_scan_stitch = global_place
+previous_spares = global_place
+previous_scan_stitch = spares
 previous_place = scan_stitch
 previous_cts = place
 previous_global_route = cts
@@ -53,6 +54,7 @@ stage_previous = $(if $(filter floorplan,$(2)),$(FLOW_DIR)/$(1)/synth.v,$(FLOW_D
 stage_extra_floorplan = $(wildcard flow/floorplan/*)
 stage_extra_power_grid = $(wildcard flow/floorplan/*)
 stage_extra_global_place = flow/common/checks.tcl
+stage_extra_spares = flow/common/settings.tcl
 stage_extra_cts = flow/common/regions.tcl flow/floorplan/groups.tcl
 stage_extra_global_route = flow/common/regions.tcl flow/floorplan/groups.tcl
 

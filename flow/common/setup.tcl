@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 source flow/common/settings.tcl
 
 # stage order
-set stages {synth floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish views}
+set stages {synth floorplan power_grid scan_swap global_place spares scan_stitch place cts global_route route finish views}
 set previous_stage [lindex $stages [expr {[lsearch $stages $stage] - 1}]]
 if {[info exists ::env(VIEW_SOURCE)]} {
   set previous_stage $::env(VIEW_SOURCE)

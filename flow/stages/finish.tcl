@@ -41,6 +41,37 @@ foreach {label constraints} $report_sdcs {
   report_stage $label
 }
 
+# kept and spare cells
+# Every cell listed by the floorplan stage (u_keep_*) and by the spares stage must reach the
+# finished layout under its name with its master; the stage fails otherwise, after writing the
+# database for diagnosis.
+set block [ord::get_db_block]
+set listed 0
+set lost {}
+foreach list_file [list $results/reports/kept_cells.txt $results/reports/spare_cells.txt] {
+  set channel [open $list_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master_name
+    incr listed
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend lost "$name ($master_name) is missing"
+    } elseif {[[$inst getMaster] getName] ne $master_name} {
+      lappend lost "$name is [[$inst getMaster] getName], was $master_name"
+    }
+  }
+  close $channel
+}
+puts "kept and spare cells: [expr {$listed - [llength $lost]}] of $listed with their masters"
+
 write_db $results/finish.odb
 write_def $results/finish.def
 write_final_views $results $platform_dir $partitions $flow_dir
+
+if {[llength $lost] > 0} {
+  puts [join $lost \n]
+  error "[llength $lost] kept or spare cells lost or changed"
+}

@@ -1,6 +1,22 @@
 source flow/common/setup.tcl
 source flow/floorplan/plan.tcl
 
+# kept cells
+# A metal fix reconnects the kept decode and revision cells (u_keep_*) by name, so they are set
+# dont_touch as soon as the netlist is read: timing-driven global placement had already sized
+# the bank's u_keep_accept and removed its u_keep_inv0. The finish stage checks the list.
+set kept_report [open $results/reports/kept_cells.txt w]
+set kept_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_keep_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    puts $kept_report "[$inst getName] [[$inst getMaster] getName]"
+    incr kept_count
+  }
+}
+close $kept_report
+puts "kept cells: $kept_count set dont_touch"
+
 # outline, macros and keep-outs
 source flow/floorplan/$level.tcl
 

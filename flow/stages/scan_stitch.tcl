@@ -155,8 +155,10 @@ foreach inst [$block getInsts] {
 lappend report "scan enable: $enables pins joined to scan_en"
 
 # tie cells that drive nothing now
+# Kept and spare ties are dont_touch and stay: a spare TIEHI drives nothing until a metal fix
+# uses it.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set net [[lindex [$inst getITerms] 0] getNet]
