@@ -7,5 +7,7 @@ rtl/ah_arb.sv
 rtl/ah_tags.sv
 rtl/ah_out.sv
 rtl/ah_send.sv
+rtl/ah_kind_decode.sv
 rtl/ah_rsp.sv
 rtl/hitbuf_anyhit.sv
+-f tests/unit/kit_cells.f

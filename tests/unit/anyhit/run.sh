@@ -1,7 +1,7 @@
 #!/bin/sh
 # run from the repository root
 set -e
-out=build/anyhit_rtl/verilator
+out=${BUILD:-build}/anyhit_rtl/verilator
 mkdir -p $out
 
 # lint

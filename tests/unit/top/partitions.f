@@ -1,6 +1,7 @@
 rtl/ah_arb.sv
 rtl/ah_first_free.sv
 rtl/ah_out.sv
+rtl/ah_kind_decode.sv
 rtl/ah_rsp.sv
 rtl/ah_send.sv
 rtl/ah_tags.sv
@@ -13,6 +14,7 @@ rtl/bank_du.sv
 rtl/bank_events.sv
 rtl/bank_ray.sv
 rtl/bank_ret.sv
+rtl/bank_kind_decode.sv
 rtl/bank_rsp.sv
 rtl/bank_write.sv
 rtl/hitbuf_regfile.sv

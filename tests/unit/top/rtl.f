@@ -4,6 +4,8 @@ rtl/hitbuf_sync.sv
 rtl/hitbuf_skid.sv
 rtl/hitbuf_counter.sv
 rtl/hitbuf_reg_port.sv
+rtl/csr_error_enable.sv
+rtl/hitbuf_revision.sv
 rtl/hitbuf_csr.sv
 rtl/hitbuf_end_queue.sv
 rtl/hitbuf_xbar.sv
@@ -11,3 +13,4 @@ rtl/hitbuf_alloc.sv
 rtl/hitbuf_ret.sv
 rtl/hitbuf_dupd.sv
 rtl/hitbuf.sv
+-f tests/unit/kit_cells.f

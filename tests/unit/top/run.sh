@@ -1,6 +1,6 @@
 #!/bin/sh
 set -e
-out=build/top_rtl/smoke
+out=${BUILD:-build}/top_rtl/smoke
 mkdir -p $out
 
 # lint
