@@ -1,0 +1,81 @@
+# metal fix of the any-hit partition (abort): wires and vias of the base's finished layout change,
+# made by make metalfix-hitbuf_anyhit. The design is the patched copy that make metalfix-source
+# writes, and equiv compares with the patched RTL's synthesis (make metalfix-synth). The grid and
+# its landing points are the base's.
+include = ["signoff/hitbuf_anyhit.limits.toml", "signoff/hitbuf_anyhit_landings.toml"]
+design = "build/metalfix/source/designs/hitbuf_anyhit.json"
+patience = 2
+
+[files]
+synth = "build/metalfix/synth/hitbuf_anyhit/synth.v"
+def = "build/metalfix/layout/hitbuf_anyhit/final.def"
+gds = "build/metalfix/layout/hitbuf_anyhit/final.gds"
+
+# metal only: the base's cells in their places, fill too, its pins and outline, and its tree
+[frozen]
+start = "build/flow/hitbuf_anyhit/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hitbuf_anyhit.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hitbuf_anyhit.sdc"]
+
+# drivers and loads on every port, both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# port budgets in both modes, derived from the top's (Specification,
+# Timing plan): the shader side carries the rev B budgets from the start,
+# since the partition is frozen for the ECO
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.035, 0.18]
+
+[[timing.port]]
+name = "ahq*"
+input_ns = [0.035, 0.4]
+output_ns = [0.0, 0.687]
+
+[[timing.port]]
+name = "ahs*"
+output_ns = [0.0, 0.687]
+
+[[timing.port]]
+name = "st_*"
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "ah_rsp_*"
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "ah_req_*"
+input_ns = [0.0, 0.525]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+# scan flops, their chains and the scan ports are added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[rebuilt]]
+committed = "signoff/hitbuf_anyhit_landings.toml"
+built = "build/flow/hitbuf/reports/landings_hitbuf_anyhit.toml"
