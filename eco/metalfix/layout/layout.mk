@@ -93,3 +93,24 @@ $(addprefix metalfix-,$(METALFIX_LEVELS)): metalfix-%:
 	RESULTS=$(METALFIX_LAYOUT_DIR)/$* LEVEL=$* tclsh eco/metalfix/layout/summary.tcl > $(METALFIX_LAYOUT_DIR)/$*/reports/summary.txt; \
 	cat $(METALFIX_LAYOUT_DIR)/$*/reports/summary.txt; \
 	exit $$result
+
+
+# Flat timing of the fixed hierarchy of each revision at both corners in both modes, beside its
+# base's: the fix must keep the base's clock arrival at every register within 1 ps, besides the
+# skew and insertion delay limits.
+METALFIX_FLAT_ENV = PNR_RUN="$(PNR_RUN)" CPUS=$(METALFIX_CPUS) BASE_FLOW_DIR=$(FLOW_DIR) FIX_FLOW_DIR=$(METALFIX_LAYOUT_DIR)
+
+.PHONY: flat-timing-metalfix flat-timing-metalfix-revb
+flat-timing-metalfix:
+	@$(METALFIX_FLAT_ENV) sh eco/metalfix/layout/flat_timing.sh $(FLOW_DIR)/hitbuf $(METALFIX_LAYOUT_DIR)/hitbuf \
+	  constraints/hitbuf.sdc $(METALFIX_LAYOUT_DIR)/flat_timing
+
+flat-timing-metalfix-revb:
+	@$(METALFIX_FLAT_ENV) sh eco/metalfix/layout/flat_timing.sh $(ECO_DIR) $(METALFIX_LAYOUT_DIR)/hitbuf_revb \
+	  constraints/hitbuf_revb.sdc $(METALFIX_LAYOUT_DIR)/flat_timing_revb
+
+# bad inputs that the fix's own checks must refuse, made from the fixed bank and rev A's flat timing
+.PHONY: metalfix-layout-cases
+metalfix-layout-cases:
+	sh checks/metalfix/cases.sh $(METALFIX_LAYOUT_DIR)/hitbuf_bank $(metalfix_base_hitbuf_bank) \
+	  $(METALFIX_LAYOUT_DIR)/flat_timing $(METALFIX_LAYOUT_DIR)/cases

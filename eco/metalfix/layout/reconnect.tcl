@@ -117,6 +117,15 @@ proc connect_to_pin {inst_name pin_name other_inst other_pin} {
   move_pin [find_pin $inst_name $pin_name] $net
 }
 
+# a pin of the base must sit on the net of another before it moves
+proc expect_same_net {inst_name pin_name other_inst other_pin} {
+  set net [[find_pin $inst_name $pin_name] getNet]
+  set other [[find_pin $other_inst $other_pin] getNet]
+  if {$net eq "NULL" || $net ne $other} {
+    error "metal fix: $inst_name/$pin_name is not on the net of $other_inst/$other_pin in the base"
+  }
+}
+
 # two input pins of a symmetric gate trade nets
 proc swap_pins {inst_name first_pin second_pin} {
   set first [find_pin $inst_name $first_pin]
