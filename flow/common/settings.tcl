@@ -11,11 +11,15 @@ if {[info exists ::env(GRADE)]} {
 
 # spare clusters
 # Every logic cell must have a whole cluster within the specification's distance. The grid keeps
-# an allowance inside it for a cluster's own width and for legalization. A level may change the
-# share of its cells that the grid aims at.
+# an allowance inside it for a cluster's own size and for legalization. The top's cells lie in
+# 12 um channels, where the reach alone asks for a cluster about every 35 um along each channel,
+# so its grid aims at a smaller share of its cells than the partitions'.
 set spare_distance 30.0
 set spare_allowance 5.0
 set spare_share 0.012
+if {$level eq "hitbuf"} {
+  set spare_share 0.009
+}
 
 source flow/settings/$level.tcl
 if {$grade ne ""} {

@@ -12,7 +12,20 @@ set tree_options {}
 if {[info exists clock_sink_slew]} {
   lappend tree_options -max_sink_slew $clock_sink_slew
 }
+# spare flops are free while the tree is built, which stops on a dont_touch sink (ODB-0370), and
+# dont_touch again after it, so that no repair sizes them
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$tree_options
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "spare flops: [llength $spare_flops] free while the tree was built"
 
 # clock buffers join the region of their registers before legalization
 join_clock_buffers

@@ -106,10 +106,23 @@ foreach {clock count_name} $scan_chains {
     set by_position [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
     set ordered [lmap entry $by_position {lindex $entry 0}]
 
-    # A chain may not end on a synchronizer's first stage, which would then drive a port.
-    set last [lindex $ordered end]
-    if {[string match *stage1* [$last getName]] && [llength $ordered] > 1} {
-      set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
+    # A chain may not end on a synchronizer's first stage, which would then drive a port. Nor may
+    # it start or end on a spare flop: a port buffer goes in at the flop's pin, which a dont_touch
+    # flop refuses (RSZ-3003). The nearest flop along the chain that may take the end moves there.
+    set names [lmap inst $ordered {$inst getName}]
+    set first [lsearch -not -glob $names spare_*]
+    if {$first > 0} {
+      set ordered [linsert [lreplace $ordered $first $first] 0 [lindex $ordered $first]]
+      set names [linsert [lreplace $names $first $first] 0 [lindex $names $first]]
+    }
+    for {set last [expr {[llength $names] - 1}]} {$last > 0} {incr last -1} {
+      set name [lindex $names $last]
+      if {![string match spare_* $name] && ![string match *stage1* $name]} {
+        break
+      }
+    }
+    if {$last > 0 && $last < [llength $ordered] - 1} {
+      set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
     }
 
     # stitch
@@ -174,6 +187,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# spare flops
+# Once stitched, each spare flop is set dont_touch, so that repair buffers its scan hop rather
+# than sizing the flop: at the top, repair at placement had sized 34 of 45 spare flops up to
+# SDFHx2 and SDFHx4 on their long hops between channels. The tree stage frees them while the tree
+# is built, since the tree builder stops on a dont_touch sink (ODB-0370).
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+lappend report "spare flops: $spare_flops set dont_touch once stitched"
 
 set report_file [open $results/reports/scan_chains.txt w]
 puts $report_file [join $report \n]

@@ -397,10 +397,29 @@ dict for {index members} $cluster_members {
   }
   lappend cluster_shapes [list $middle_x $middle_y $radius $members]
 }
+# Timing-driven global placement leaves some new buffers over partitions and macros until
+# legalization; they are counted, not measured.
+proc on_rows {x y} {
+  set index [expr {int(floor(($y - $::core_y0) / $::row_height))}]
+  if {![dict exists $::pieces_by_row $index]} {
+    return 0
+  }
+  foreach piece [dict get $::pieces_by_row $index] {
+    if {$x >= [lindex $piece 0] && $x <= [lindex $piece 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 set worst 0.0
 set worst_cell {}
+set off_rows 0
 foreach cell $logic_cells {
   lassign $cell cell_x cell_y
+  if {![on_rows $cell_x $cell_y]} {
+    incr off_rows
+    continue
+  }
   set nearest 1e30
   foreach shape $cluster_shapes {
     lassign $shape middle_x middle_y radius members
@@ -438,6 +457,7 @@ foreach cells $cluster_rows {
 lappend report [format "spare cells %d, %.2f%% of the level's %d cells" $spare_count $share $level_cells]
 lappend report [format "largest distance from a logic cell to a whole cluster %.2f um, at %.2f %.2f um (limit %.1f um)" \
   $worst {*}$worst_cell $spare_distance]
+lappend report "logic cells off the rows until legalization, not measured: $off_rows"
 lappend report {*}$cluster_lines
 set cell_list [open $results/reports/spare_cells.txt w]
 foreach inst $spare_insts {
