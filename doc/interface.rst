@@ -11,7 +11,9 @@ Ports
 =====
 
 The budget is the external delay at the port. Each interface's budget binds
-both of its directions. Rev A is the base revision and rev B the ECO.
+both of its directions. Rev A is the base revision and rev B the ECO. The
+metal fix, which adds the abort, changes no port, pin or budget of either
+revision.
 
 Traversal side (west edge)
 --------------------------
@@ -150,7 +152,10 @@ Field        Width Content
 
 Each commit sends one update. The commit updates of one ray leave in commit
 order, with strictly falling t. After an accept-and-end-search response, the ray's
-next update carries ``end = 1``. Updates of a ray can still arrive after its
+next update carries ``end = 1``. With the metal fix, so does the ray's next
+update after an abort, which is an end-only update with the ray's committed
+distance. Exactly one update with ``end = 1`` follows each abort, before the
+ray's ID is offered again. Updates of a ray can still arrive after its
 end transfer, as accepts resolve. No update of a ray arrives after its ID is
 offered again on ``ray_beg_id``.
 
@@ -172,9 +177,14 @@ Kind  Name                   Effect
 1     accept                 the hit commits if it is closer when it
                              reaches the commit stage
 2     accept-and-end-search  as accept, and the ray's search ends
-3     error                  taken as ignore, and counted as a protocol
+3     error (base)           taken as ignore, and counted as a protocol
                              error
+3     abort (metal fix)      the hit is discarded and the ray's search
+                             ends, without a commit
 ===== ====================== ==============================================
+
+A response on a stale tag is a protocol error of code 4, whatever its kind,
+in the base and with the metal fix.
 
 ``rst_n`` cancels every outstanding request. The shader must discard them
 and present no response to them after ``rst_n`` is released.
@@ -301,13 +311,15 @@ listed read 0 and ignore writes. Other addresses read 0 and ignore writes.
      -
      - [7:0] INFO
      - 0
-     - ray ID for codes 1 to 3, tag for codes 4 and 5
+     - ray ID for codes 1 to 3, tag for codes 4 and 5 (code 5 in the base
+       only)
    * - 0x03
      - ``ID``
      - RO
      - [31:0]
      - constant
-     - [31:16] 16'h4842, [15:8] 8'h01, [7:0] ``RAYS_PER_BANK``
+     - [31:16] 16'h4842, [15:8] revision, 8'h01 in the base and 8'h02
+       with the metal fix, [7:0] ``RAYS_PER_BANK``
    * - 0x10
      - ``CNT_CAND``
      - RW
@@ -351,11 +363,12 @@ listed read 0 and ignore writes. Other addresses read 0 and ignore writes.
      - 0
      - kind 2 responses on valid tags
    * - 0x17
-     - ``CNT_RSP_ERROR``
+     - ``CNT_RSP_ERROR`` (base), ``CNT_ABORT`` (metal fix)
      - RW
      - [31:0]
      - 0
-     - kind 3 responses on valid tags
+     - kind 3 responses on valid tags, which are errors in the base and
+       aborts with the metal fix
    * - 0x18
      - ``CNT_RET``
      - RW
@@ -413,12 +426,15 @@ one after a reset or after a clear, and keeps it until the next clear.
      - none
      - 4
      - tag
-   * - response of kind 3 on a valid tag
+   * - response of kind 3 on a valid tag, in the base only
      - nothing, since it is taken as ignore and frees its tag and
        candidate slot
      - ``CNT_RSP_ERROR``
      - 5
      - tag
+
+With the metal fix, kind 3 on a valid tag is an abort and no protocol error,
+and code 5 is retired. ``CNT_PERR`` and ``ERROR`` do not see an abort.
 
 A slot is active from its begin until its end reaches the bank. A slot that
 was never allocated is not active. A candidate with both faults takes code 2.
@@ -460,6 +476,16 @@ Where requests meet
    * - A candidate's commit and an end-only update in one bank in one cycle
      - The end-only update goes. The candidate holds for one cycle and its
        update follows in the next.
+   * - An abort and a candidate of the same ray at the commit stage in one
+       cycle (metal fix)
+     - The abort goes first and the candidate is culled.
+   * - An abort and another accept-and-end-search or abort for one ray
+       (metal fix)
+     - Each is followed by its own update with ``end = 1``, before the ray's
+       ID is offered again.
+   * - An accept of a ray still outstanding when the ray aborts (metal fix)
+     - It resolves as before, and commits if it is closer when it reaches
+       the commit stage.
    * - A duplicate response
      - Stale, so it is dropped and counted with code 4. A duplicate that arrives after
        its index has been issued twice more is taken as valid.

@@ -34,6 +34,12 @@ ray's other buffer half takes the next ray in the same slot.
 The unit sustains four candidates and four commits per cycle across the
 banks, one any-hit response and one return per cycle.
 
+The base takes any-hit response kind 3 as a protocol error. A metal fix of
+the base adds the abort of inline ray queries: kind 3 ends the ray's search
+without a commit. Both functions are specified here side by side. ``ID[15:8]``
+reads 8'h01 in the base and 8'h02 with the metal fix, so a driver can tell
+them apart. Ports, pins, budgets and timing targets are the same in both.
+
 Hit record
 ==========
 
@@ -188,6 +194,13 @@ and counted. The ray's other outstanding responses still resolve, and an
 accept among them still commits if it is closer at that moment. The ray's
 end update is described under Distance updates. The ray finishes as usual.
 
+With the metal fix, an abort discards the candidate in hand and puts the ray
+in end-search like an accept-and-end-search that does not commit. Its tag
+and candidate slot free as for an ignore. Later candidates of the ray are
+culled and counted, and its other outstanding responses resolve as above. An
+abort is no protocol error. It is counted in ``CNT_ABORT``, and neither
+``CNT_PERR`` nor ``ERROR`` sees it, so code 5 is retired.
+
 A fifth closer non-opaque candidate of one ray, while all four candidate
 slots are pending, holds stage C until a slot frees.
 
@@ -219,10 +232,14 @@ the table is read:
      - commits if closer, then frees the tag and the candidate slot
    * - valid tag, kind 2 accept-and-end-search
      - as accept, and the ray enters end-search
-   * - valid tag, kind 3
+   * - valid tag, kind 3, base
      - taken as an ignore, and a protocol error (code 5)
+   * - valid tag, kind 3, metal fix
+     - an abort: frees the tag and the candidate slot, and the ray enters
+       end-search without a commit
    * - index not outstanding, or generation differs
-     - dropped without reading the table, a protocol error (code 4)
+     - dropped without reading the table, a protocol error (code 4), whatever
+       the kind, in the base and with the metal fix
 
 A valid tag reads the table, frees the tag and sends {slot, candidate slot,
 kind, t} to the owning bank. The response then reads ``bank_cstore`` and
@@ -310,6 +327,15 @@ as a commit update would, and never waits for a free cycle. The response stays
 pending work until its update has left, so the ray finishes and its slot frees
 only afterwards. No update of a ray leaves after its ID has been offered
 again.
+
+With the metal fix, an abort sends its end-only update in the same way. The
+update takes the update slot of the abort's own cycle and carries the
+committed distance, and a candidate commit of another ray in that cycle holds
+for one cycle. The bank
+already holds a candidate behind every response update, so the fix only
+widens the bank's end-search decode to kind 3. Each abort is followed by
+exactly one update with ``end = 1``, and it leaves before the ray's ID is
+offered again.
 
 Memories
 ========
