@@ -18,15 +18,17 @@ load_block
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
-# router check of the whole level
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -check_only -output_drc $results/reports/finish_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-set violations [detailed_route_num_drvs]
+# router check of the whole level against the base's: no violation on a touched net, none added
+set touched [read_names $results/touched_nets.txt]
+check_routing $results/reports/finish_drc.rpt
+lassign [count_violations $results/reports/finish_drc.rpt $touched] violations on_touched
+lassign [count_violations $results/reports/base_drc.rpt $touched] base_violations base_on_touched
 set file [open $results/reports/finish_summary.txt w]
+puts $file "router_violations_base $base_violations"
 puts $file "router_violations $violations"
+puts $file "router_violations_on_touched_nets $on_touched"
 close $file
-puts "router violations in the fixed level: $violations"
+puts "router violations: base $base_violations, fix $violations, $on_touched on touched nets"
 
 extract_parasitics -for_timing
 write_final_views $results $platform_dir $partitions $flow_dir
@@ -34,6 +36,6 @@ write_final_views $results $platform_dir $partitions $flow_dir
 # the flow's views stage reads the finished database by this name
 file copy -force $results/final.odb $results/finish.odb
 
-if {$violations > 0} {
-  error "metal fix: $violations router violations in the fixed level"
+if {$on_touched > 0 || $violations > $base_violations} {
+  error "metal fix: $violations router violations against the base's $base_violations, $on_touched on touched nets"
 }

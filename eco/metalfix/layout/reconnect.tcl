@@ -4,15 +4,24 @@
 source eco/metalfix/layout/setup.tcl
 set changes $::env(CHANGES)
 
-read_db $results/base.odb
+read_db $results/base/final.odb
 load_block
+
+# the base's own router check, for the fix's to be held to
+file mkdir $results/reports
+check_routing $results/reports/base_drc.rpt
 
 set touched {}
 set spares_used {}
 set reconnections {}
 
 # spare ties are found by name; the stand-in list names other ties
+# A spare whose pin the held wiring shuts in is listed by the route stage and passed over here.
 set spare_tie_pattern spare_*
+set excluded_spares {}
+if {[file exists $results/excluded_spares.txt]} {
+  set excluded_spares [read_names $results/excluded_spares.txt]
+}
 set tie_masters {tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R}
 set tie_pins {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H}
 
@@ -74,7 +83,7 @@ proc nearest_tie {kind x y {excluded {}}} {
     if {[[$inst getMaster] getName] ne $master || ![string match $::spare_tie_pattern [$inst getName]]} {
       continue
     }
-    if {[$inst getName] in $excluded} {
+    if {[$inst getName] in $excluded || [$inst getName] in $::excluded_spares} {
       continue
     }
     lassign [center_of $inst] tie_x tie_y

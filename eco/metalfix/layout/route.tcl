@@ -63,17 +63,20 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 global_route -verbose
 detailed_route -output_drc $results/reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-set violations [detailed_route_num_drvs]
 
+# Violations between held wires alone are the base's; the new wiring is judged by those with a
+# touched net among their sources.
+lassign [count_violations $results/reports/route_drc.rpt $touched] violations on_touched
 set file [open $results/reports/route_summary.txt w]
 puts $file "held_clock_nets [llength $clock_nets]"
 puts $file "held_other_nets [llength $other_nets]"
 puts $file "touched_nets [llength $touched]"
 puts $file "router_violations $violations"
+puts $file "router_violations_on_touched_nets $on_touched"
 close $file
-puts "router violations: $violations"
+puts "router violations: $violations, $on_touched on touched nets"
 
 write_def $results/scratch.def
-if {$violations > 0} {
-  error "metal fix: $violations router violations on the touched nets"
+if {$on_touched > 0} {
+  error "metal fix: $on_touched router violations on the touched nets"
 }

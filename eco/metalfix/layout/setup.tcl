@@ -40,3 +40,32 @@ proc read_names {path} {
   close $file
   return $names
 }
+
+# router check report: all violations, and those with a touched net among their sources
+proc count_violations {report touched} {
+  set total 0
+  set on_touched 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr total
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source] && [string range $source 4 end] in $touched} {
+          incr on_touched
+          break
+        }
+      }
+    }
+  }
+  close $file
+  return [list $total $on_touched]
+}
+
+# the router's check of the whole loaded level
+proc check_routing {report} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_routing_layer-$::max_routing_layer
+  detailed_route -check_only -output_drc $report \
+    -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+}

@@ -22,6 +22,12 @@ foreach line [read_lines $reports/spares_used.txt] {
   }
 }
 
+if {[file exists $results/excluded_spares.txt]} {
+  foreach name [read_lines $results/excluded_spares.txt] {
+    puts "  passed over: $name, its pin shut in by the held wiring"
+  }
+}
+
 puts ""
 puts "reconnections"
 foreach line [lrange [read_lines $reports/reconnections.txt] 1 end] {
