@@ -3,17 +3,24 @@
 # writes, and equiv compares with the patched RTL's synthesis (make metalfix-synth). The grid and
 # its landing points are the base's.
 include = ["signoff/hitbuf_anyhit.limits.toml", "signoff/hitbuf_anyhit_landings.toml"]
-design = "build/metalfix/source/designs/hitbuf_anyhit.json"
+design = "$source/designs/hitbuf_anyhit.json"
 patience = 2
 
+# the base's layouts, the fix's and its patched sources; make passes others by -D
+[vars]
+base = "build/flow"
+fix = "build/metalfix/layout"
+source = "build/metalfix/source"
+synth = "build/metalfix/synth"
+
 [files]
-synth = "build/metalfix/synth/hitbuf_anyhit/synth.v"
-def = "build/metalfix/layout/hitbuf_anyhit/final.def"
-gds = "build/metalfix/layout/hitbuf_anyhit/final.gds"
+synth = "$synth/hitbuf_anyhit/synth.v"
+def = "$fix/hitbuf_anyhit/final.def"
+gds = "$fix/hitbuf_anyhit/final.gds"
 
 # metal only: the base's cells in their places, fill too, its pins and outline, and its tree
 [frozen]
-start = "build/flow/hitbuf_anyhit/final.def"
+start = "$base/hitbuf_anyhit/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]

@@ -3,17 +3,24 @@
 # equiv compares with the patched RTL's synthesis (make metalfix-synth). The grid and its landing
 # points are the base's.
 include = ["signoff/hitbuf_bank.limits.toml", "signoff/hitbuf_bank_landings.toml"]
-design = "build/metalfix/source/designs/hitbuf_bank.json"
+design = "$source/designs/hitbuf_bank.json"
 patience = 2
 
+# the base's layouts, the fix's and its patched sources; make passes others by -D
+[vars]
+base = "build/flow"
+fix = "build/metalfix/layout"
+source = "build/metalfix/source"
+synth = "build/metalfix/synth"
+
 [files]
-synth = "build/metalfix/synth/hitbuf_bank/synth.v"
-def = "build/metalfix/layout/hitbuf_bank/final.def"
-gds = "build/metalfix/layout/hitbuf_bank/final.gds"
+synth = "$synth/hitbuf_bank/synth.v"
+def = "$fix/hitbuf_bank/final.def"
+gds = "$fix/hitbuf_bank/final.gds"
 
 # metal only: the base's cells in their places, fill too, its pins and outline, and its tree
 [frozen]
-start = "build/flow/hitbuf_bank/final.def"
+start = "$base/hitbuf_bank/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]

@@ -4,17 +4,24 @@
 # with the patched RTL's synthesis (make metalfix-synth), which both revisions share. The bump
 # feed points are rev A's, which neither the ECO nor the fix touches.
 include = ["signoff/hitbuf.limits.toml", "signoff/hitbuf_power.toml"]
-design = "build/metalfix/source/design.json"
+design = "$source/design.json"
 patience = 4
 
+# the base's layouts, the fix's and its patched sources; make passes others by -D
+[vars]
+eco = "build/eco"
+fix = "build/metalfix/layout"
+source = "build/metalfix/source"
+synth = "build/metalfix/synth"
+
 [files]
-synth = "build/metalfix/synth/hitbuf/synth.v"
-def = "build/metalfix/layout/hitbuf_revb/final.def"
-gds = "build/metalfix/layout/hitbuf_revb/final.gds"
+synth = "$synth/hitbuf/synth.v"
+def = "$fix/hitbuf_revb/final.def"
+gds = "$fix/hitbuf_revb/final.gds"
 
 # metal only: the ECO's cells in their places, fill too, its pins and outline, and its tree
 [frozen]
-start = "build/eco/final.def"
+start = "$eco/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
@@ -140,15 +147,15 @@ model = ["tb/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "hitbuf_bank"
-lef = "build/metalfix/layout/hitbuf_bank/views/hitbuf_bank.lef"
-gds = "build/metalfix/layout/hitbuf_bank/final.gds"
-lib = { slow = "build/metalfix/layout/hitbuf_bank/views/hitbuf_bank_SS.lib", typical = "build/metalfix/layout/hitbuf_bank/views/hitbuf_bank_TT.lib", fast = "build/metalfix/layout/hitbuf_bank/views/hitbuf_bank_FF.lib" }
+lef = "$fix/hitbuf_bank/views/hitbuf_bank.lef"
+gds = "$fix/hitbuf_bank/final.gds"
+lib = { slow = "$fix/hitbuf_bank/views/hitbuf_bank_SS.lib", typical = "$fix/hitbuf_bank/views/hitbuf_bank_TT.lib", fast = "$fix/hitbuf_bank/views/hitbuf_bank_FF.lib" }
 
 [[macro]]
 name = "hitbuf_anyhit"
-lef = "build/metalfix/layout/hitbuf_anyhit/views/hitbuf_anyhit.lef"
-gds = "build/metalfix/layout/hitbuf_anyhit/final.gds"
-lib = { slow = "build/metalfix/layout/hitbuf_anyhit/views/hitbuf_anyhit_SS.lib", typical = "build/metalfix/layout/hitbuf_anyhit/views/hitbuf_anyhit_TT.lib", fast = "build/metalfix/layout/hitbuf_anyhit/views/hitbuf_anyhit_FF.lib" }
+lef = "$fix/hitbuf_anyhit/views/hitbuf_anyhit.lef"
+gds = "$fix/hitbuf_anyhit/final.gds"
+lib = { slow = "$fix/hitbuf_anyhit/views/hitbuf_anyhit_SS.lib", typical = "$fix/hitbuf_anyhit/views/hitbuf_anyhit_TT.lib", fast = "$fix/hitbuf_anyhit/views/hitbuf_anyhit_FF.lib" }
 
 # scan flops, their chains and the scan ports are added in layout
 [[inserted]]
