@@ -169,7 +169,17 @@
    end
 --- a/protocol/anyhit_messages.m
 +++ b/protocol/anyhit_messages.m
-@@ -30,7 +30,7 @@
+@@ -19,7 +19,8 @@
+   DRAIN_LIMIT: 18;
+ 
+   -- 0 is the plan. 1 leaves a response that fails the tag check on the
+-  -- channel, so that it arrives again and again
++  -- channel, so that it arrives again and again. 2 ends the search on an
++  -- abort but owes no end update for it
+   FAULT: 0;
+ 
+ type
+@@ -30,7 +31,7 @@
    Position: scalarset(CHANNEL);
    QueuePosition: 0..CSLOTS-1;
  
@@ -178,26 +188,30 @@
    RayState: enum { FREE, ACTIVE, ENDED };
    CslotState: enum { IDLE, QUEUED, OUTSTANDING, RESPONDING };
  
-@@ -43,7 +43,8 @@
+@@ -43,7 +44,11 @@
    BankState: record
      ray: RayState;
      end_search: boolean;
 -    pending_end: boolean;
 +    -- end updates owed, one per accept-and-end-search or abort
 +    pending_end: 0..CSLOTS;
++
++    -- checker state: end-search responses whose end update has not left
++    ends_unsent: 0..CSLOTS;
      cslot: array [Cslot] of CandidateSlot;
      queue: array [QueuePosition] of Cslot;
      queue_count: 0..CSLOTS;
-@@ -103,7 +104,7 @@
+@@ -103,7 +108,8 @@
    for b: Bank do
      bank[b].ray := FREE;
      bank[b].end_search := false;
 -    bank[b].pending_end := false;
 +    bank[b].pending_end := 0;
++    bank[b].ends_unsent := 0;
      for c: Cslot do
        clear_cslot(b, c);
      end;
-@@ -199,17 +200,17 @@
+@@ -199,21 +205,24 @@
    end;
  
    rule "end update sent"
@@ -208,7 +222,9 @@
      step();
      assert bank[b].ray != FREE "end update of a freed slot";
 -    bank[b].pending_end := false;
++    assert bank[b].ends_unsent > 0 "an end update that no response owes";
 +    bank[b].pending_end := bank[b].pending_end - 1;
++    bank[b].ends_unsent := bank[b].ends_unsent - 1;
    end;
  
    rule "ray finishes"
@@ -218,7 +234,12 @@
      & forall c: Cslot do bank[b].cslot[c].state = IDLE endforall
    ==>
    begin
-@@ -240,9 +241,9 @@
+     step();
++    assert bank[b].ends_unsent = 0 "the ray finishes before the end update of each end-search response";
+     bank[b].ray := FREE;
+     bank[b].end_search := false;
+   end;
+@@ -240,9 +249,12 @@
    begin
      step();
      assert bank[b].ray != FREE "response for a freed slot";
@@ -226,11 +247,14 @@
 +    if bank[b].cslot[c].kind = ACCEPT_END | bank[b].cslot[c].kind = ABORT then
        bank[b].end_search := true;
 -      bank[b].pending_end := true;
-+      bank[b].pending_end := bank[b].pending_end + 1;
++      bank[b].ends_unsent := bank[b].ends_unsent + 1;
++      if !(FAULT = 2 & bank[b].cslot[c].kind = ABORT) then
++        bank[b].pending_end := bank[b].pending_end + 1;
++      end;
      end;
      clear_cslot(b, c);
    end;
-@@ -293,7 +294,7 @@
+@@ -293,7 +305,7 @@
    end;
  end;
  
@@ -239,7 +263,7 @@
  
  ruleset i: Index; k: Kind; copies: 1..2 do
    rule "shader answers"
-@@ -343,12 +344,8 @@
+@@ -343,12 +355,8 @@
        bank[b].cslot[c].state := RESPONDING;
        undefine bank[b].cslot[c].index;
  
@@ -254,7 +278,7 @@
  
        outstanding[i] := false;
        generation[i] := (generation[i] + 1) % GENERATIONS;
-@@ -403,7 +400,7 @@
+@@ -403,7 +411,7 @@
  invariant "a free slot owns nothing"
    forall b: Bank do
      bank[b].ray = FREE ->

@@ -41,7 +41,8 @@ metalfix-bench: metalfix-source
 metalfix-units:
 	BENCH_VERILATOR="$(BENCH_VERILATOR)" $(FLOW_PIN) sh $(METALFIX_SCRIPTS)/run_units.sh $(METALFIX_SOURCE_DIR)
 
-# the patched protocol model of the messages, with the runs and faults of the base's
+# the patched protocol model of the messages, with the runs and faults of the base's, and a
+# fault in which an abort owes no end update (MR-1)
 METALFIX_MODEL_DIR = $(METALFIX_DIR)/protocol
 METALFIX_MESSAGES = $(METALFIX_SOURCE_DIR)/protocol/anyhit_messages.m
 METALFIX_MODEL_CHECK = sh $(METALFIX_SOURCE_DIR)/protocol/check.sh $(METALFIX_MODEL_DIR)
@@ -52,6 +53,7 @@ metalfix-model: metalfix-source rumur-install
 	$(METALFIX_MODEL_CHECK) $(METALFIX_MESSAGES) messages_progress $(MODEL_RUN) pass "PROGRESS: true" || failed=1; \
 	$(METALFIX_MODEL_CHECK) $(METALFIX_MESSAGES) late_duplicates $(MODEL_RUN) "fail=response acts on a reissued request" "LATE_DUPLICATES: true" || failed=1; \
 	$(METALFIX_MODEL_CHECK) $(METALFIX_MESSAGES) messages_fault_1 $(MODEL_RUN) "fail=the unit does not drain within the limit" "PROGRESS: true" "FAULT: 1" || failed=1; \
+	$(METALFIX_MODEL_CHECK) $(METALFIX_MESSAGES) messages_fault_2 $(MODEL_RUN) "fail=the ray finishes before the end update" "FAULT: 2" || failed=1; \
 	exit $$failed
 
 # synthesis of the patched RTL at every level, by the project's script under the base's
