@@ -1,7 +1,8 @@
 # Kept cells of the metal-fix modules in a level's synthesized netlist: make check-kept LEVEL=NAME.
-# make check-kept-cases shows that the check fails on netlists with one fault each.
+# make check-kept-cases and check-kept-synth-case show that the check and the synthesis script's
+# guard fail on inputs with one fault each. GRADE=1200 checks the grade's netlists.
 
-KEPT_DIR = $(BUILD)/kept
+KEPT_DIR = $(BUILD)/kept$(grade_suffix)
 
 .PHONY: check-kept check-kept-cases check-kept-synth-case
 check-kept:
