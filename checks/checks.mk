@@ -3,6 +3,7 @@
 include checks/floorplan/floorplan.mk
 include checks/ir/ir.mk
 include checks/grade/grade.mk
+include checks/kept/kept.mk
 
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
