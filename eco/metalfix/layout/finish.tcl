@@ -1,10 +1,7 @@
-# The fixed level from the spliced DEF: a router check, the final database, DEF, netlist,
-# parasitics and GDS. The top's GDS merges the fixed partitions' GDS. The base's fill is kept as
-# it was placed, since the fix changes no cell.
 source eco/metalfix/layout/setup.tcl
 source flow/common/final_views.tcl
 
-# liberty of the slow corner, for the extraction's hand-over to the timer
+# liberty of the slow corner
 foreach lib $corner_libs(SS) {
   read_liberty $lib
 }
@@ -18,7 +15,7 @@ load_block
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
-# router check of the whole level against the base's: no violation on a touched net, none added
+# router check against the base's: none on a touched net, none added
 set touched [read_names $results/touched_nets.txt]
 check_routing $results/reports/finish_drc.rpt
 lassign [count_violations $results/reports/finish_drc.rpt $touched] violations on_touched

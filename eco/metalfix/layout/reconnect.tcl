@@ -1,13 +1,10 @@
-# Reconnections of the metal fix on the base's finished database, by instance and pin name.
-# No cell is added, moved or resized. The wires of every net whose pins change are destroyed,
-# and only those nets are routed again by the next stage.
 source eco/metalfix/layout/setup.tcl
 set changes $::env(CHANGES)
 
 read_db $results/base/final.odb
 load_block
 
-# the base's own router check, for the fix's to be held to
+# router check of the base
 file mkdir $results/reports
 check_routing $results/reports/base_drc.rpt
 
@@ -15,8 +12,8 @@ set touched {}
 set spares_used {}
 set reconnections {}
 
-# spare ties are found by name; the stand-in list names other ties
-# A spare whose pin the held wiring shuts in is listed by the route stage and passed over here.
+# spare ties
+# A spare whose pin the held wiring shuts in was listed by the route stage and is passed over.
 set spare_tie_pattern spare_*
 set excluded_spares {}
 if {[file exists $results/excluded_spares.txt]} {
@@ -43,7 +40,7 @@ proc mark_touched {net} {
   }
 }
 
-# dont_touch of the kept and spare cells and their nets is lifted for the move alone
+# dont_touch of the kept and spare cells is lifted for the move alone
 proc move_pin {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
@@ -187,6 +184,7 @@ proc move_loads_to_spare_tie {inst_name pin_name kind} {
 source $changes
 
 # wires of the touched nets
+# Only these nets are routed again, so a net that lost a pin loses its old wire too.
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {

@@ -1,7 +1,6 @@
-# Route of the touched nets in a scratch session from the patched DEF. Every other net is held:
-# its wires become special wires, clock nets first, so the router can neither move nor reroute
-# them and reads them only as obstructions. Marking wires FIXED or dont_touch holds nothing, and
-# the session starts from the DEF because the held conversion crashes on the database.
+# Every other net is held as special wiring, clock nets first, since the router moves
+# neighbours and clock trunks in spite of FIXED wires and dont_touch. This runs in a scratch
+# session from the DEF, because the conversion crashes on a database read from .odb.
 source eco/metalfix/layout/setup.tcl
 
 read_level_lefs
@@ -9,7 +8,7 @@ read_def $results/patched.def
 load_block
 set touched [read_names $results/touched_nets.txt]
 
-# a regular net's wires and vias, shape by shape, as special wires of the same net
+# a net's wires and vias, shape by shape, as special wires of the same net
 proc hold_as_special {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

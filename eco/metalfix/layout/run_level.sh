@@ -1,9 +1,7 @@
 #!/bin/sh
 # run_level.sh NAME
-# The metal fix of one level, written to OUT_DIR/NAME: copies of the base, the reconnections, the
-# route of the touched nets, the splice and the finished views, then the figures against the base.
-# Environment: LEVEL (the flow's level), BASE_DIR (the base's finished level), BASE_FLOW_DIR (the
-# base's partitions), OUT_DIR, SDC, CHANGES, THREADS, CPUS, PNR_RUN.
+# One level of the metal fix into OUT_DIR/NAME. Reads LEVEL, BASE_DIR, BASE_FLOW_DIR, OUT_DIR, SDC,
+# CHANGES, THREADS, CPUS and PNR_RUN.
 name=$1
 results=$OUT_DIR/$name
 partition=no
@@ -36,7 +34,8 @@ timing() {
     || fail "timing_${label}_${corner}_$mode"
 }
 
-# copies of the base, taken together, so that a base rebuilt meanwhile cannot mix in
+# copies of the base
+# They are taken together, so that a base rebuilt meanwhile cannot mix into the comparisons.
 rm -rf "$results"
 mkdir -p "$results/logs" "$results/reports" "$results/views" "$results/base/views"
 echo "metal fix $name: $(basename "$CHANGES" .tcl) reconnections of $(dirname "$CHANGES") on $BASE_DIR"
@@ -46,7 +45,8 @@ if [ $partition = yes ]; then
 fi
 start=$(date +%s)
 
-# reconnect and route; a spare tie whose pin the held wiring shuts in is passed over for the next
+# reconnect and route
+# A spare tie whose pin the held wiring shuts in is passed over for the next nearest.
 attempt=1
 while :; do
   stage reconnect || fail reconnect
@@ -64,7 +64,7 @@ RESULTS=$results tclsh eco/metalfix/layout/splice.tcl > "$results/logs/splice.lo
 stage finish || fail finish
 echo "metal fix $name layout: $(( $(date +%s) - start )) s"
 
-# a partition's views, one corner a session, by the flow's views stage, and its abstract against the base's
+# a partition's views by the flow's views stage, and its abstract against the base's
 if [ $partition = yes ]; then
   view _slow VIEW_CORNER=slow
   view _fast VIEW_CORNER=fast
@@ -74,7 +74,7 @@ if [ $partition = yes ]; then
     > "$results/reports/abstract.txt" 2>&1 || { cat "$results/reports/abstract.txt"; fail abstract; }
 fi
 
-# the base and the fix by the same timing script; the fix's sessions write its parasitics per corner
+# timing of the base and the fix, with the fix's parasitics per corner
 for corner in slow fast; do
   for mode in func shift; do
     timing base $corner $mode TIMING_DATABASE=$results/base/final.odb FLOW_DIR=$BASE_FLOW_DIR

@@ -1,6 +1,4 @@
-# One level of the metal fix: its settings, the base it starts from and its output folder.
-# LEVEL names the flow's level (hitbuf for both tops), RESULTS the fix's folder, BASE_DIR the
-# folder of the base's finished database, FLOW_DIR the folder whose partitions' views the session reads.
+# LEVEL is the flow's level (hitbuf for both tops); FLOW_DIR holds the partitions' views to read
 source flow/common/libraries.tcl
 set level $::env(LEVEL)
 set results $::env(RESULTS)
@@ -41,7 +39,7 @@ proc read_names {path} {
   return $names
 }
 
-# router check report: all violations, and those with a touched net among their sources
+# violations of a router check report, all and those with a touched net among their sources
 proc count_violations {report touched} {
   set total 0
   set on_touched 0

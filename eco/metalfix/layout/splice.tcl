@@ -1,6 +1,5 @@
-# Splice of the touched nets' new wiring into the patched DEF. Every other net keeps its entry of
-# the patched DEF as written, so its wires stay regular wires, as in the base. Vias that the
-# router made for the touched nets are added to the VIAS section.
+# The touched nets' entries of the scratch DEF replace theirs in the patched DEF, whose other
+# nets keep their regular wires as the base has them.
 set results $::env(RESULTS)
 
 proc read_lines {path} {

@@ -1,5 +1,3 @@
-# Figures of one fixed level: spares used by type, nets rerouted, router violations, and the worst
-# setup and hold of the base and of the fix at each corner and mode.
 set results $::env(RESULTS)
 set reports $results/reports
 

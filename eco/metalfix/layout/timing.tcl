@@ -1,7 +1,4 @@
-# Worst setup and hold of one database at one corner in one mode, on extracted parasitics. The
-# base and the fix are timed by this same script, one corner a session, as sign-off times them.
-# TIMING_DATABASE names the database, TIMING_SDC its constraints, FLOW_DIR the folder of the
-# partitions' views that a top reads; TIMING_SPEF, if given, receives the parasitics.
+# one corner a session, as sign-off times them; the base and the fix are timed alike
 source flow/common/libraries.tcl
 set level $::env(LEVEL)
 set_thread_count $::env(THREADS)
