@@ -105,6 +105,11 @@ dict for {cluster cells} $whole {
   }
   lappend shapes [list $middle_x $middle_y $radius $cells]
 }
+set widest 0.0
+foreach shape $shapes {
+  set widest [expr {max($widest, [lindex $shape 2])}]
+}
+puts [format "%-5s %-48s %s" info "largest cluster radius" [format "%.2f um" $widest]]
 set worst 0.0
 set far {}
 foreach logic_cell $logic_cells {

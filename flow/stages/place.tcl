@@ -20,6 +20,19 @@ if {[info exists place_slew_margin]} {
 }
 detailed_placement
 
+# spare cells stay where legalization put them
+# Repair after the tree had moved cells of an any-hit spare cluster up to 25 um apart, which left
+# a logic cell 29.99 um from its nearest whole cluster; FIRM keeps the placer and every later
+# step from moving them.
+set spare_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_cells
+  }
+}
+puts "spare cells: $spare_cells held FIRM once legalized"
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
