@@ -72,8 +72,14 @@ dict for {key gap} $channels {
 }
 
 # channels hold only repeaters, pipeline flops and wires, besides the return unit and the
-# register port, which the plan puts there
+# register port, which the plan puts there, and the spare clusters, which the plan lays over every
+# level's standard-cell area; a spare cell is known by its name and its kind's master
+set spare_masters {
+  inv INVx1 buf BUFx2 nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 xor2 XOR2x1 aoi22 AOI22x1
+  oai22 OAI22x1 ao22 AO22x1 tiehi TIEHIx1 tielo TIELOx1 flop SDFHx1
+}
 set logic_in_channels 0
+set spares_in_channels 0
 set example ""
 foreach inst [$block getInsts] {
   if {[is_block $inst] || ![$inst isPlaced]} {
@@ -85,6 +91,11 @@ foreach inst [$block getInsts] {
   }
   set group [$inst getGroup]
   if {$group ne "NULL" && [$group getName] in {return register_port crossbar}} {
+    continue
+  }
+  if {[regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind] && [dict exists $spare_masters $kind]
+      && $master_name eq "[dict get $spare_masters $kind]_ASAP7_75t_R"} {
+    incr spares_in_channels
     continue
   }
   set location [$inst getLocation]
@@ -104,4 +115,5 @@ foreach inst [$block getInsts] {
   }
 }
 figure "logic cells in channels$example" $logic_in_channels "= 0" [expr {$logic_in_channels == 0}]
+puts [format "%-5s %-48s %s" info "spare gates in channels, outside the regions" $spares_in_channels]
 finish
