@@ -5,7 +5,7 @@ copy's design.json and designs/*.json name their RTL, bench and model files
 under the copy's folder. Paths to files that the copy does not hold (the
 specification, flow settings, constraints) stay the base's.
 
-usage: python3 point_designs.py COPY   (COPY relative to the project's root)
+usage: python3 point_designs.py COPY   (run from the project's root; COPY under it)
 """
 import glob
 import json
@@ -26,9 +26,9 @@ def point_list(paths, copy):
 
 
 def main():
-    copy = sys.argv[1].rstrip("/")
-    if os.path.isabs(copy) or copy.startswith(".."):
-        sys.exit("point_designs.py: the copy must lie under the project's root: " + copy)
+    copy = os.path.relpath(sys.argv[1])
+    if copy.startswith(".."):
+        sys.exit("point_designs.py: the copy must lie under the project's root: " + sys.argv[1])
 
     designs = [copy + "/design.json"] + sorted(glob.glob(copy + "/designs/*.json"))
     for name in designs:
