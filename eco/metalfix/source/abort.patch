@@ -561,8 +561,8 @@
 +      end
 +      for (int k = 0; k < CAND_SLOTS; k++) wait_request(hits[k], tags[k]);
 +
-+      // the abort takes the slot of pattern, the others accept before and after it,
-+      // some in the cycles next to it
++      // request number pattern is aborted; those before it are answered first,
++      // those after it in the cycles right after the abort
 +      for (int k = 0; k < CAND_SLOTS; k++) begin
 +        if (k != pattern && k < pattern) respond(tags[k], (k == 1) ? KIND_IGNORE : KIND_ACCEPT);
 +      end
