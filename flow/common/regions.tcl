@@ -10,25 +10,36 @@ proc join_new_gates {} {
   }
   uplevel #0 source flow/floorplan/groups.tcl
 
+  # Gates whose only grouped neighbour is another new gate join in a later round: a NOR2 that
+  # repair at global routing put before a new gate of the register port was left in the east
+  # channel (check-floorplan, top of the spare cells' run).
   set joined 0
   set free 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential] || [$inst isFixed]} {
-      continue
+  for {set round 0} {$round < 20} {incr round} {
+    set joined_in_round 0
+    set free 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential] || [$inst isFixed]} {
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      if {$lib_cell eq "" || [get_property $lib_cell is_buffer]} {
+        continue
+      }
+      set groups [neighbour_groups $inst]
+      if {[dict size $groups] == 0} {
+        incr free
+        continue
+      }
+      set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+      [$block findGroup $chosen] addInst $inst
+      incr joined_in_round
     }
-    set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
-    if {$lib_cell eq "" || [get_property $lib_cell is_buffer]} {
-      continue
+    incr joined $joined_in_round
+    if {$joined_in_round == 0} {
+      break
     }
-    set groups [neighbour_groups $inst]
-    if {[dict size $groups] == 0} {
-      incr free
-      continue
-    }
-    set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
-    [$block findGroup $chosen] addInst $inst
-    incr joined
   }
   puts "new gates: $joined joined their neighbours' regions, $free with no grouped neighbour"
 }
