@@ -50,7 +50,7 @@ if {[dict size $kept_cells] > 0} {
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 # the stages and hints guide the equivalence check past the inferred clock gates
-synthesize -stages $results/synth_stages
+synthesize -effort $synth_effort -stages $results/synth_stages
 
 report_results
 report_results > $results/reports/synth_results.txt

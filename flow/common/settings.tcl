@@ -21,6 +21,9 @@ if {$level eq "hitbuf"} {
   set spare_share 0.009
 }
 
+# synthesis effort: gatesyn's default, unless a level's settings raise it
+set synth_effort medium
+
 source flow/settings/$level.tcl
 if {$grade ne ""} {
   source flow/settings/${level}_$grade.tcl

@@ -8,6 +8,14 @@ set rows $middle_row_rows
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 puts [format "anyhit: cells %.1f um2, macros %.1f um2, core %d rows by %d sites" \
   $cell_area $macro_area $rows $sites]
+
+# The outline stays frozen from release 1.0 on, as the bank's does: the top's grid, channels and
+# pins are drawn around it. The kept kind decode of release 1.2 changed the netlist's area from
+# 967.9 to 975.9 um2, which would have widened the core by 7 sites (0.378 um) onto the top's VSS
+# strap at the partition's west edge; the cells fill the frozen outline instead.
+set sites 1163
+puts [format "anyhit: frozen outline %d rows by %d sites, cells and macros %.1f%% of the core" \
+  $rows $sites [expr {100.0 * ($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $partition_margin
 
 # tag table macro

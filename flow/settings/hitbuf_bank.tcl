@@ -1,4 +1,11 @@
 set partitions {}
+
+# synthesis at high effort
+# The outline is frozen at 174 rows by 3231 sites. With the kept kind decode of release 1.2, the
+# default effort gave 4279.1 um2 of cells, 52.62% of the core against the specification's 52%
+# (the project's tolerance is 0.5 points); high effort gives 4258.9 um2, 52.4%, for the same
+# estimated miss of 34 ps on the port path to xb_ready.
+set synth_effort high
 set sdc constraints/hitbuf_bank.sdc
 
 # routing
@@ -34,6 +41,11 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # global routing repair: slew and load are repaired again once hold cells are in
 set repair_after_hold 1
+
+# routed repair
+# The netlist built at high effort missed setup by 7.7 ps at finish, on one register of the
+# return queue (u_ret.queue_hit); setup and hold are repaired once more on extracted parasitics.
+set routed_setup_margin 5
 
 # clock nets that reach no register stay on M4 and up, where trunks run
 set min_clock_routing_layer M4
