@@ -4,6 +4,7 @@ include checks/floorplan/floorplan.mk
 include checks/ir/ir.mk
 include checks/grade/grade.mk
 include checks/kept/kept.mk
+include checks/spares/spares.mk
 
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
