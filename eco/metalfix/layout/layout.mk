@@ -25,7 +25,7 @@ metalfix_sdc_hitbuf_revb = constraints/hitbuf_revb.sdc
 metalfix_partitions = hitbuf_bank hitbuf_anyhit
 
 # one level by the stage driver
-metalfix_env = LEVEL=$(metalfix_level_$(1)) BASE_DIR=$(metalfix_base_$(1)) BASE_FLOW_DIR=$(FLOW_DIR) \
+metalfix_env = LEVEL=$(metalfix_level_$(1)) BASE_DIR=$(metalfix_base_$(1)) \
   OUT_DIR=$(METALFIX_LAYOUT_DIR) SDC=$(metalfix_sdc_$(1)) THREADS=$(THREADS) CPUS=$(METALFIX_CPUS) PNR_RUN="$(PNR_RUN)" \
   CHANGES=eco/metalfix/layout/$(METALFIX_CHANGES)/$(metalfix_level_$(1)).tcl
 
@@ -43,21 +43,22 @@ $(addprefix metalfix-,$(METALFIX_LEVELS)): metalfix-%:
 	@$(call metalfix_env,$*) sh eco/metalfix/layout/run_level.sh $*
 
 # Flat timing of the fixed hierarchy of each revision at both corners in both modes, beside its
-# base's: the fix must keep the base's clock arrival at every register within 1 ps, besides the
-# skew and insertion delay limits.
-METALFIX_FLAT_ENV = PNR_RUN="$(PNR_RUN)" CPUS=$(METALFIX_CPUS) BASE_FLOW_DIR=$(FLOW_DIR) FIX_FLOW_DIR=$(METALFIX_LAYOUT_DIR)
+# base's copies: the fix must keep the base's clock arrival at every register within 1 ps,
+# besides the skew and insertion delay limits.
+METALFIX_FLAT_ENV = PNR_RUN="$(PNR_RUN)" CPUS=$(METALFIX_CPUS) BASE_FLOW_DIR=$(METALFIX_LAYOUT_DIR)/base \
+  FIX_FLOW_DIR=$(METALFIX_LAYOUT_DIR)
 
 .PHONY: flat-timing-metalfix flat-timing-metalfix-revb
 flat-timing-metalfix:
-	@$(METALFIX_FLAT_ENV) sh eco/metalfix/layout/flat_timing.sh $(FLOW_DIR)/hitbuf $(METALFIX_LAYOUT_DIR)/hitbuf \
-	  constraints/hitbuf.sdc $(METALFIX_LAYOUT_DIR)/flat_timing
+	@$(METALFIX_FLAT_ENV) sh eco/metalfix/layout/flat_timing.sh $(METALFIX_LAYOUT_DIR)/base/hitbuf \
+	  $(METALFIX_LAYOUT_DIR)/hitbuf constraints/hitbuf.sdc $(METALFIX_LAYOUT_DIR)/flat_timing
 
 flat-timing-metalfix-revb:
-	@$(METALFIX_FLAT_ENV) sh eco/metalfix/layout/flat_timing.sh $(ECO_DIR) $(METALFIX_LAYOUT_DIR)/hitbuf_revb \
-	  constraints/hitbuf_revb.sdc $(METALFIX_LAYOUT_DIR)/flat_timing_revb
+	@$(METALFIX_FLAT_ENV) sh eco/metalfix/layout/flat_timing.sh $(METALFIX_LAYOUT_DIR)/base/hitbuf_revb \
+	  $(METALFIX_LAYOUT_DIR)/hitbuf_revb constraints/hitbuf_revb.sdc $(METALFIX_LAYOUT_DIR)/flat_timing_revb
 
 # bad inputs that the fix's own checks must refuse, made from the fixed bank and rev A's flat timing
 .PHONY: metalfix-layout-cases
 metalfix-layout-cases:
-	sh checks/metalfix/cases.sh $(METALFIX_LAYOUT_DIR)/hitbuf_bank $(METALFIX_LAYOUT_DIR)/hitbuf_bank/base \
+	sh checks/metalfix/cases.sh $(METALFIX_LAYOUT_DIR)/hitbuf_bank $(METALFIX_LAYOUT_DIR)/base/hitbuf_bank \
 	  $(METALFIX_LAYOUT_DIR)/flat_timing $(METALFIX_LAYOUT_DIR)/cases

@@ -1,7 +1,7 @@
 source eco/metalfix/layout/setup.tcl
 set changes $::env(CHANGES)
 
-read_db $results/base/final.odb
+read_db $base_dir/final.odb
 load_block
 
 # router check of the base

@@ -1,14 +1,15 @@
 #!/bin/sh
 # run_level.sh NAME
-# One level of the metal fix into OUT_DIR/NAME. Reads LEVEL, BASE_DIR, BASE_FLOW_DIR, OUT_DIR, SDC,
-# CHANGES, THREADS, CPUS and PNR_RUN.
+# One level of the metal fix into OUT_DIR/NAME, from a copy of its base in OUT_DIR/base/NAME.
+# Reads LEVEL, BASE_DIR, OUT_DIR, SDC, CHANGES, THREADS, CPUS and PNR_RUN.
 name=$1
 results=$OUT_DIR/$name
+base=$OUT_DIR/base/$name
 partition=no
 [ "$LEVEL" = hitbuf ] || partition=yes
 
 stage() {
-  LEVEL=$LEVEL RESULTS=$results BASE_DIR=$BASE_DIR FLOW_DIR=$OUT_DIR THREADS=$THREADS CHANGES=$CHANGES \
+  LEVEL=$LEVEL RESULTS=$results BASE_DIR=$base FLOW_DIR=$OUT_DIR THREADS=$THREADS CHANGES=$CHANGES \
     taskset -c "$CPUS" $PNR_RUN eco/metalfix/layout/$1.tcl > "$results/logs/$1.log" 2>&1
 }
 
@@ -35,13 +36,16 @@ timing() {
 }
 
 # copies of the base
-# They are taken together, so that a base rebuilt meanwhile cannot mix into the comparisons.
-rm -rf "$results"
-mkdir -p "$results/logs" "$results/reports" "$results/views" "$results/base/views"
-echo "metal fix $name: $(basename "$CHANGES" .tcl) reconnections of $(dirname "$CHANGES") on $BASE_DIR"
-cp "$BASE_DIR/final.odb" "$BASE_DIR/final.def" "$results/base/" || fail copy
+# Each level's files are taken together, so that a base rebuilt meanwhile cannot mix into the
+# comparisons; the tops' base timing and flat timing read the partitions' copies.
+rm -rf "$results" "$base"
+mkdir -p "$results/logs" "$results/reports" "$results/views" "$base"
+echo "metal fix $name: $CHANGES on $BASE_DIR"
+for file in final.odb final.def final.v final.spef; do
+  cp "$BASE_DIR/$file" "$base/" || fail copy
+done
 if [ $partition = yes ]; then
-  cp "$BASE_DIR/views/$LEVEL.lef" "$results/base/views/" || fail copy
+  cp -R "$BASE_DIR/views" "$base/views" || fail copy
 fi
 start=$(date +%s)
 
@@ -70,14 +74,14 @@ if [ $partition = yes ]; then
   view _fast VIEW_CORNER=fast
   view _typical VIEW_CORNER=typical
   view "" ""
-  BASE_LEF=$results/base/views/$LEVEL.lef FIX_LEF=$results/views/$LEVEL.lef tclsh checks/metalfix/same_abstract.tcl \
+  BASE_LEF=$base/views/$LEVEL.lef FIX_LEF=$results/views/$LEVEL.lef tclsh checks/metalfix/same_abstract.tcl \
     > "$results/reports/abstract.txt" 2>&1 || { cat "$results/reports/abstract.txt"; fail abstract; }
 fi
 
 # timing of the base and the fix, with the fix's parasitics per corner
 for corner in slow fast; do
   for mode in func shift; do
-    timing base $corner $mode TIMING_DATABASE=$results/base/final.odb FLOW_DIR=$BASE_FLOW_DIR
+    timing base $corner $mode TIMING_DATABASE=$base/final.odb FLOW_DIR=$OUT_DIR/base
   done
 done
 timing fix slow func TIMING_DATABASE=$results/final.odb FLOW_DIR=$OUT_DIR TIMING_SPEF=$results/final_SS.spef
@@ -86,7 +90,7 @@ timing fix slow shift TIMING_DATABASE=$results/final.odb FLOW_DIR=$OUT_DIR
 timing fix fast shift TIMING_DATABASE=$results/final.odb FLOW_DIR=$OUT_DIR
 
 # rerouted nets: exactly the touched ones
-BASE_DEF=$results/base/final.def FIX_DEF=$results/final.def TOUCHED=$results/touched_nets.txt \
+BASE_DEF=$base/final.def FIX_DEF=$results/final.def TOUCHED=$results/touched_nets.txt \
   tclsh checks/metalfix/rerouted_nets.tcl > "$results/reports/rerouted_nets.txt" 2>&1
 result=$?
 
