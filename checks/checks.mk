@@ -8,7 +8,7 @@ include checks/spares/spares.mk
 
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
-CI_STEPS = model bench flow equiv early early-1200 floorplan
+CI_STEPS = model bench metalfix flow equiv early early-1200 floorplan
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -42,6 +42,11 @@ ci-bench:
 	  status=1; \
 	fi; \
 	exit $$status
+
+# the metal fix's copy: the abort patch applied to the base's sources, its bench runs and the
+# unit benches of the changed units
+ci-metalfix:
+	$(MAKE) --no-print-directory metalfix-bench
 
 ci-flow:
 	$(MAKE) --no-print-directory hitbuf_bank-global_place
