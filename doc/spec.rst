@@ -793,7 +793,7 @@ Speed grade 1200
 ================
 
 The 1200 grade is a second implementation of the released RTL (commit
-1c2f27b) for a 1.2 GHz ``clk``, the LPDDR5X-9600 command clock, so the GPU's
+1c2f27b; from release 1.2 on, the base's RTL of commit a95caee, Metal fixes) for a 1.2 GHz ``clk``, the LPDDR5X-9600 command clock, so the GPU's
 memory path still needs no ratio. The modules, units, 25 macros,
 ``RAYS_PER_BANK``, testbench, outline, partition outlines, pins of the base
 revision, scan chains and power grid plan are those of the 1.067 GHz release.
@@ -894,3 +894,170 @@ landing points of its own for its IR drop. The top's repairs after the clock
 tree keep 25 ps of setup slack in hand, because flat timing counts its port
 budgets from the mean clock arrival of every register in the hierarchy, about
 25 ps before that of the top's own registers.
+
+Metal fixes
+===========
+
+Release 1.2 lays the block out as a base that a late change can reach in
+wires and vias alone. The base carries spare cells at every level, tie cells
+for the revision and three kept decodes. Its function is the released one:
+the locked bench passes on it unchanged. The first metal fix of this base
+adds the abort of inline ray queries (Function, Any-hit protocol). It is
+built at every level of the 1.067 GHz release, in both revisions. The 1200
+grade is built on the same base, spares and kept decodes included, but its
+metal fix is not built.
+
+Spare clusters
+--------------
+
+A spare cluster holds 13 cells in RVT and small drive. Gate inputs are tied
+low to the cluster's own TIELO, gate outputs are open, and gates and ties are
+kept (``dont_touch``).
+
+====== ======================== ==========================================
+Kind   Cell                     Connections
+====== ======================== ==========================================
+inv    ``INVx1_ASAP7_75t_R``    input tied low
+buf    ``BUFx2_ASAP7_75t_R``    input tied low
+nand2  ``NAND2x1_ASAP7_75t_R``  inputs tied low
+nor2   ``NOR2x1_ASAP7_75t_R``   inputs tied low
+and2   ``AND2x2_ASAP7_75t_R``   inputs tied low
+or2    ``OR2x2_ASAP7_75t_R``    inputs tied low
+xor2   ``XOR2x1_ASAP7_75t_R``   inputs tied low
+aoi22  ``AOI22x1_ASAP7_75t_R``  inputs tied low
+oai22  ``OAI22x1_ASAP7_75t_R``  inputs tied low
+ao22   ``AO22x1_ASAP7_75t_R``   inputs tied low
+tiehi  ``TIEHIx1_ASAP7_75t_R``  output open
+tielo  ``TIELOx1_ASAP7_75t_R``  the cluster's gate inputs and flop data
+flop   ``SDFHx1_ASAP7_75t_R``   scan flop in the level's chains
+====== ======================== ==========================================
+
+The layout's rules bar the xp and x1p drives, so every spare has drive x1 or
+more. A cluster takes about 1.5 um2, in three short rows within 1.2 um of its
+middle. Cells are named ``spare_<cluster>_<kind>``.
+
+The spare flop is a scan flop. Its scan enable is on ``scan_en``, its data is
+tied low and its clock is on the level's clock. It is stitched into the
+level's chains by location, so a fix that uses it keeps full scan. No chain
+starts or ends on a spare flop. The flop is free while the clock tree is
+built, so the tree takes it as a sink, and kept otherwise.
+
+The flow lays the clusters after global placement (stage ``spares``). It
+finds the level's rows and free room by query, over the standard-cell area
+only: the top's channels and middle row, never a macro, partition or keep-out.
+A regular grid takes the larger of two cluster counts: one for the share of
+the level's cells, and one that keeps every point within 30 um of a whole
+cluster, less 5 um for the cluster's size and legalization. A grid point
+with no room moves to the nearest free room. Placement legalizes the
+clusters once and then holds them.
+
+Every placed logic cell has a whole cluster within 30 um. The project check
+``make check-spares`` judges this on the finished layout, with every cluster
+whole and every spare flop on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Grid
+     - Share of the level's cells at finish
+     - Farthest logic cell from a whole cluster
+   * - hitbuf_bank
+     - 17
+     - 221
+     - 9 x 2
+     - 1.05%
+     - 17.1 um
+   * - hitbuf_anyhit
+     - 8
+     - 104
+     - 4 x 2
+     - 1.33%
+     - 12.8 um
+   * - hitbuf
+     - 45
+     - 585
+     - 6 x 9
+     - 1.77%
+     - 24.0 um
+
+The four bank instances carry 884 spare cells between them, and the block
+1,573. The grade has the same clusters. The shares and distances are those
+of the release's layouts (the README names the run).
+
+Spares are counted in the level's cells and placed area. They are not
+counted in the starting utilization, which is the synthesized netlist's cell
+and macro area over the core, before any spare is laid: 52.4% for the bank
+and 55.3% for the any-hit partition in their frozen outlines.
+
+Revision and kept decodes
+-------------------------
+
+Four small modules are kept through synthesis and layout, like the
+clock-gate and register-file wrappers. Each is a few instantiated cells
+whose names start with ``u_keep_``. Synthesis keeps them by ``dont_touch``,
+and so does layout from the floorplan on. The shader's response protocol is
+the interface most likely to change late. Synthesis would otherwise merge each
+decode into its fan-out, and a patch found against a new netlist would be
+whole cones of hundreds of gates, far beyond the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module (instance)
+     - Cells
+     - Function in the base
+   * - ``hitbuf_revision`` (``u_csr.u_revision``)
+     - 8 ties, ``u_keep_rev0`` to ``u_keep_rev7``
+     - ``ID[15:8]`` = 8'h01
+   * - ``ah_kind_decode`` (``u_rsp.u_kind_decode`` in ``hitbuf_anyhit``)
+     - 2 INV, 1 NOR2, 5 AND2
+     - ignore, accept, accept-and-end-search, kind 3, and the kind sent to
+       the bank (kind 3 sent as an ignore)
+   * - ``bank_kind_decode`` (``u_rsp.u_kind_decode`` in ``hitbuf_bank``)
+     - 1 INV, 1 XOR2, 1 AND2
+     - accept (kind 1 or 2) and end-search (kind 2)
+   * - ``csr_error_enable`` (``u_csr.u_error_enable``)
+     - 1 TIEHI, 2 AND2
+     - kind 3 counts in ``CNT_PERR`` and is captured as error code 5
+
+A metal fix flips a revision bit by moving the bit's loads to a spare tie of
+the other value. It changes a decode by moving a kept gate's input to another
+existing net or to a spare tie.
+
+Making a metal fix
+------------------
+
+The base's RTL, bench, models and scripts stay as they are, so make rebuilds
+the base. The fix's changes to RTL, the reference model, the protocol model
+of the messages and the bench are one patch in ``eco/metalfix/source``. Make
+applies it to a copy of the base's sources (``make metalfix-source``). The
+copy's bench runs every base run and the fix's own runs (``make
+metalfix-bench``). The patched RTL is synthesized again with the base's
+script (``make metalfix-synth``), for the equivalence check.
+
+The layout change is a scripted stage on each routed base database, in
+``eco/metalfix/layout``. The bank master is fixed once, for all four
+instances, then the any-hit partition, then the tops of rev A and rev B on the
+fixed partitions' views. The stage reconnects the kept cells, ties and spare
+gates by instance and pin name and adds no cell. It routes only the touched
+nets. Every other net, clock nets first, is held as special wiring while they
+route. The base's fill stays. The stage then writes the layout, the netlist,
+the parasitics of each corner and, for a partition, its abstract and timing
+views.
+
+A metal fix is signed off at every level in a configuration of its own
+(``LEVEL_metalfix``). Each holds the final layout to the base's routed layout
+by ``[frozen]``, with ``base_layers``, ports, pins, pin order, outline and
+clock tree kept. Equivalence is judged against the patched RTL synthesized
+again, and the RTL check against the patched design. The project's own
+figures for each level are the spares used by type, the nets rerouted, the
+worst setup and hold of the base and of the fix, and flat timing of the fixed
+hierarchy at SS and FF in both modes, with skew and insertion delay against
+the base's.
+
+The fix is delivered as views of its own, in a folder apart from the base's
+(Integration notes, Metal fix). The driver tells the two functions apart by
+``ID[15:8]``.
