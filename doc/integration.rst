@@ -99,6 +99,48 @@ Level             1.067 GHz    1200 grade   ratio
 The top's figure counts each partition at its own run's power. The register
 files count at their Liberty power, so these are estimates of that kind.
 
+Metal fix
+=========
+
+Release 1.2 delivers a base and one metal fix of it, each in rev A and rev B
+(Specification, Metal fixes). The base is the released function with spare
+cells and kept decodes laid out at every level. The metal fix adds the abort
+of inline ray queries: any-hit response kind 3 on a valid tag ends the ray's
+search without a commit, where the base takes it as a protocol error
+(interface specification, Any-hit requests and responses).
+
+================================ =================== ===================
+What                             Base                Metal fix
+================================ =================== ===================
+``ID[15:8]``                     8'h01               8'h02
+kind 3 on a valid tag            protocol error,     abort, counted in
+                                 code 5              ``CNT_ABORT``
+register 0x17                    ``CNT_RSP_ERROR``   ``CNT_ABORT``
+kind 3 on a stale tag            code 4              code 4
+ports, pins, budgets, timing     as released         the same
+cells and their places, fill     the base's          the base's
+================================ =================== ===================
+
+An SoC that has taped out with the base takes the metal fix's layouts in a
+metal-only change: the fix keeps every cell of the base where it was, fill
+included, and changes only wires and vias of the nets it touches. An SoC
+that has not yet taped out takes the metal fix's views whole. An SoC keeps the
+base only where its shader core never issues kind 3.
+
+The metal fix's views stand in folders of their own, ``rev_a_metalfix`` and
+``rev_b_metalfix``, beside ``rev_a`` and ``rev_b``, with the same cell names.
+Its abstracts and pins are the base's. Its timing views differ from the
+base's only by the rerouted nets. A library holds the base or the fix, never
+both.
+
+The driver reads ``ID`` and takes bits 15:8 as the revision of the function:
+8'h01 treats kind 3 as an error that the shader core must not send, and 8'h02
+lets the shader core send kind 3 for ``RayQuery::Abort`` and
+``rayQueryTerminateEXT``.
+
+The metal fix is not built at the 1200 grade. That grade's base carries the
+same spares and kept decodes, so the same fix can be made there later.
+
 Port budgets
 ============
 
