@@ -6,7 +6,10 @@ The plan was reviewed before design work, against the requirements, by
 working concrete cases through it. DR-1 to DR-19 are the findings of the
 first review, and SR-1 to SR-6 those of the second. PM-1 was found later, by
 the commit pipeline's protocol model. GR-1 to GR-5 are the findings of the
-review of the 1200 speed grade's plan, held against its budgets. Serious findings break
+review of the 1200 speed grade's plan, held against its budgets. MR-1 to MR-5
+are the findings of the review of the plan for spare cells and the metal fix,
+hunting faults in operation, at limits and mode changes, and against the
+budgets. Serious findings break
 the function or a requirement. Lesser findings cost margin or a check. Each
 row names the section that answers it and the test or run that covers it.
 A row stays open until its run shows the fix. The state names the run.
@@ -319,3 +322,65 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Speed grade 1200, Names; integration notes
      - hand-off read-back of the grade's views
      - passes: the grade's views in build/handoff/rev_a_1200 read back, in make signoff-1200 on a clean checkout of commit c49894e
+   * - MR-1
+     - An abort's end-only update has no cycle of its own: bank 0 commits one
+       opaque candidate a cycle for other rays, an abort for ray 05 waits,
+       slot 5 is offered again, and the owed end = 1 is lost or ends the new
+       ray in slot 5.
+     - serious
+     - The end-only update takes its own cycle's update slot and a
+       candidate commit of another ray holds for one cycle, as the bank
+       already does for every response update; the fix widens the bank's
+       end-search decode to kind 3.
+     - Specification, Distance updates
+     - the metal fix's bench on the patched copy, run abort_traffic: aborts
+       mixed into sustained commits of other rays on one bank, exactly one
+       end = 1 update per abort before the ID is offered again and none
+       after; the patched protocol model's fault 2
+     - open: to be shown by the metal fix's sign-off bench
+   * - MR-2
+     - The patch cannot be made by reconnection: resynthesis renames every
+       gate, and the bank's changed cone is hundreds of gates against the
+       spares.
+     - serious
+     - The kind decodes of the any-hit and bank response paths, the csr's
+       error enables and the revision's ties stand in small modules kept
+       through synthesis and layout; a fix reconnects a few named nets.
+     - Specification, Metal fixes
+     - the patch stage's list of spares used and nets rerouted per level;
+       equiv and frozen of each metal-fix configuration
+     - open: to be shown by the metal fix's sign-off
+   * - MR-3
+     - Editing the RTL, model and bench in place with a define changes the
+       base's sources after its sign-off.
+     - serious
+     - The base's sources stay as they are; the fix is one patch in
+       ``eco/metalfix/source`` that make applies to a copy, named by the
+       metal-fix configurations.
+     - Specification, Metal fixes
+     - signoff lock (the locked bench unchanged); the base configurations'
+       bench and the metal-fix configurations' bench on the copy
+     - open: to be shown by the sign-off of the base and of the fix
+   * - MR-4
+     - A spare flop used by a later fix would hold state outside the chains:
+       data tied, not stitched, so shift can neither load nor observe it.
+     - lesser
+     - Spare flops are scan flops in the level's chains, with scan enable on
+       ``scan_en`` and data tied low.
+     - Specification, Metal fixes, Spare clusters
+     - gate-level scan flush of the base and of the fix, every level;
+       make check-spares (every spare flop on a chain)
+     - open: to be shown by the scan flush of the base and of the fix
+   * - MR-5
+     - The incremental patch route moves neighbouring wires and clock
+       trunks, so a hold miss across partitions at FF shows only in flat
+       timing.
+     - lesser
+     - Every untouched net is held as special wiring during the patch route,
+       clock nets first; skew and insertion delay across the hierarchy are
+       reported before and after.
+     - Specification, Metal fixes, Making a metal fix
+     - flat timing of the fixed hierarchy of both revisions at SS and FF,
+       both modes, with skew and insertion against the base's
+     - open: to be shown by make flat-timing-metalfix and
+       flat-timing-metalfix-revb
