@@ -1,11 +1,9 @@
 # Metal fix, layout side: make metalfix-LEVEL reconnects the kept decodes and spare ties on the
 # level's finished base database, routes only the touched nets with every other net held, and
 # writes the fixed level to build/metalfix/layout/LEVEL (rev B's top: hitbuf_revb). The partitions
-# come first, since the tops read their views. METALFIX_CHANGES=standin takes the stand-in
-# reconnections, which prove the stages on the released layouts before the base with spares.
+# come first, since the tops read their views.
 
 METALFIX_LAYOUT_DIR ?= $(BUILD)/metalfix/layout
-METALFIX_CHANGES ?= reconnections
 METALFIX_CPUS ?= $(ECO_CPUS)
 METALFIX_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf hitbuf_revb
 
@@ -27,7 +25,7 @@ metalfix_partitions = hitbuf_bank hitbuf_anyhit
 # one level by the stage driver
 metalfix_env = LEVEL=$(metalfix_level_$(1)) BASE_DIR=$(metalfix_base_$(1)) \
   OUT_DIR=$(METALFIX_LAYOUT_DIR) SDC=$(metalfix_sdc_$(1)) THREADS=$(THREADS) CPUS=$(METALFIX_CPUS) PNR_RUN="$(PNR_RUN)" \
-  CHANGES=eco/metalfix/layout/$(METALFIX_CHANGES)/$(metalfix_level_$(1)).tcl
+  CHANGES=eco/metalfix/layout/reconnections/$(metalfix_level_$(1)).tcl
 
 .PHONY: metalfix-layout $(addprefix metalfix-,$(METALFIX_LEVELS))
 metalfix-layout:

@@ -132,19 +132,6 @@ proc expect_same_net {inst_name pin_name other_inst other_pin} {
   }
 }
 
-# two input pins of a symmetric gate trade nets
-proc swap_pins {inst_name first_pin second_pin} {
-  set first [find_pin $inst_name $first_pin]
-  set second [find_pin $inst_name $second_pin]
-  set first_net [$first getNet]
-  set second_net [$second getNet]
-  if {$first_net eq "NULL" || $second_net eq "NULL"} {
-    error "metal fix: $inst_name has an open pin"
-  }
-  move_pin $first $second_net
-  move_pin $second $first_net
-}
-
 # the pin moves to the nearest spare tie of the kind
 proc connect_to_spare_tie {inst_name pin_name kind} {
   set iterm [find_pin $inst_name $pin_name]
