@@ -108,7 +108,11 @@ signoff-own:
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory check-spares LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory check-kept LEVEL=$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-spares-cases || status=1; \
+	$(MAKE) --no-print-directory check-kept-cases || status=1; \
 	for test in workload resets; do \
 	  $(MAKE) --no-print-directory bench-fourstate TEST=$$test SEED=1 > /dev/null 2>&1; \
 	  last=$$(tail -1 $(BUILD)/bench/fourstate/$${test}_1.log 2> /dev/null); \

@@ -40,6 +40,8 @@ signoff-1200-own:
 	  $(grade_make) check-floorplan LEVEL=$$level || status=1; \
 	  $(grade_make) check-slvt LEVEL=$$level || status=1; \
 	  $(grade_make) scan-flush LEVEL=$$level SCAN_DIR=$(GRADE_SCAN_DIR) || status=1; \
+	  $(grade_make) check-spares LEVEL=$$level || status=1; \
+	  $(grade_make) check-kept LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-slvt-cases || status=1; \
 	[ $$status -eq 0 ] && echo "grade 1200 own checks: pass" || echo "grade 1200 own checks: MISS"; \
