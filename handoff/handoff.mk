@@ -1,7 +1,9 @@
 # Hand-off views of both revisions: make handoff writes build/handoff/rev_a from the routed top
 # and build/handoff/rev_b from the ECO's database, then reads every view back. It also writes
 # the 1.2 GHz grade's views of the base revision to build/handoff/rev_a_1200, from the grade's
-# own layouts, and reads them back.
+# own layouts, and reads them back. make handoff-metalfix writes the metal fix's views of both
+# revisions to build/handoff/rev_a_metalfix and rev_b_metalfix, from the metal fix's layouts,
+# and reads them back.
 # Nothing is rebuilt here; the views come from the layouts that are in place.
 
 HANDOFF_DIR = $(BUILD)/handoff
@@ -19,11 +21,21 @@ handoff_source_rev_a_1200 = $(BUILD)/flow_1200/hitbuf
 handoff_sdc_rev_a_1200 = constraints/hitbuf_1200.sdc
 handoff_flow_rev_a_1200 = FLOW_DIR=$(BUILD)/flow_1200
 
+# the metal fix: its tops and its fixed partitions, from the metal fix's own layout folder
+METALFIX_LAYOUT_FOLDER = $(BUILD)/metalfix/layout
+handoff_source_rev_a_metalfix = $(METALFIX_LAYOUT_FOLDER)/hitbuf
+handoff_source_rev_b_metalfix = $(METALFIX_LAYOUT_FOLDER)/hitbuf_revb
+handoff_sdc_rev_a_metalfix = constraints/hitbuf.sdc
+handoff_sdc_rev_b_metalfix = constraints/hitbuf_revb.sdc
+handoff_flow_rev_a_metalfix = FLOW_DIR=$(METALFIX_LAYOUT_FOLDER)
+handoff_flow_rev_b_metalfix = FLOW_DIR=$(METALFIX_LAYOUT_FOLDER)
+
 handoff_env = PNR_RUN="$(PNR_RUN)" KLAYOUT="$(KLAYOUT)" FLOW_DIR=$(FLOW_DIR) CPUS=$(HANDOFF_CPUS) \
   THREADS=$(THREADS) COMMIT=$(HANDOFF_COMMIT)
 
-.PHONY: handoff handoff-release handoff-1200 handoff-rev_a handoff-rev_b handoff-rev_a_1200 handoff-check handoff-cases
-handoff: handoff-release handoff-1200
+.PHONY: handoff handoff-release handoff-1200 handoff-metalfix handoff-rev_a handoff-rev_b handoff-rev_a_1200 \
+  handoff-rev_a_metalfix handoff-rev_b_metalfix handoff-check handoff-cases
+handoff: handoff-release handoff-metalfix handoff-1200
 
 handoff-release: handoff-rev_a handoff-rev_b
 	@$(MAKE) --no-print-directory handoff-check
@@ -31,7 +43,13 @@ handoff-release: handoff-rev_a handoff-rev_b
 handoff-1200: handoff-rev_a_1200
 	@$(call handoff_check,rev_a_1200)
 
-handoff-rev_a handoff-rev_b handoff-rev_a_1200: handoff-%:
+handoff-metalfix: handoff-rev_a_metalfix handoff-rev_b_metalfix
+	@status=0; \
+	$(call handoff_check,rev_a_metalfix) || status=1; \
+	$(call handoff_check,rev_b_metalfix) || status=1; \
+	exit $$status
+
+handoff-rev_a handoff-rev_b handoff-rev_a_1200 handoff-rev_a_metalfix handoff-rev_b_metalfix: handoff-%:
 	@start=$$(date +%s); \
 	$(handoff_env) $(handoff_flow_$*) bash handoff/write_views.sh $* $(handoff_source_$*) $(handoff_sdc_$*) $(HANDOFF_DIR)/$* || exit 1; \
 	echo "handoff $*: $$(( $$(date +%s) - start )) s"
