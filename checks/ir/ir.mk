@@ -6,6 +6,8 @@
 #                     [[rebuilt]])
 # make ir-share-a     the top's share on rev A and the sum with the partitions' own runs
 # make ir-share-b     the same on the rev B ECO's database
+# make ir-share-metalfix, ir-share-metalfix-revb
+#                     the same on the metal fix's tops, with its fixed partitions' own runs
 # make ir-share-cases bad inputs on which the check must fail
 # make ir-top-reference  the layout tool's own model of the partitions, for comparison
 
@@ -27,6 +29,21 @@ ir-share-a:
 
 ir-share-b:
 	$(ir_share) --top-db $(ECO_DIR)/final.odb --top-signoff $(SIGNOFF_DIR)/hitbuf_revb --out $(IR_DIR)/rev_b
+
+# the metal fix: its tops and its fixed partitions' own sign-off runs; the fix changes no cell and
+# no supply wire, so the landing points are the base's
+IR_PARTITIONS_METALFIX = --partition hitbuf_bank=$(SIGNOFF_DIR)/hitbuf_bank_metalfix \
+  --partition hitbuf_anyhit=$(SIGNOFF_DIR)/hitbuf_anyhit_metalfix
+ir_share_metalfix = taskset -c $(IR_CPUS) python3 checks/ir/ir_share.py --pnr "$(PNR)" --threads $(THREADS) $(IR_PARTITIONS_METALFIX)
+
+.PHONY: ir-share-metalfix ir-share-metalfix-revb
+ir-share-metalfix:
+	$(ir_share_metalfix) --top-db $(BUILD)/metalfix/layout/hitbuf/final.odb --top-signoff $(SIGNOFF_DIR)/hitbuf_metalfix \
+	  --out $(IR_DIR)/rev_a_metalfix
+
+ir-share-metalfix-revb:
+	$(ir_share_metalfix) --top-db $(BUILD)/metalfix/layout/hitbuf_revb/final.odb --top-signoff $(SIGNOFF_DIR)/hitbuf_revb_metalfix \
+	  --out $(IR_DIR)/rev_b_metalfix
 
 # Each case changes one input of the rev A check and must end in a failure that names it.
 IR_CASE_DIR = $(IR_DIR)/cases
