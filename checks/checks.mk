@@ -96,6 +96,56 @@ signoff:
 	$(MAKE) --no-print-directory eco-own || status=1; \
 	$(MAKE) --no-print-directory handoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-metalfix || status=1; \
+	exit $$status
+
+# the metal fix on the signed-off base: the patched copy and its synthesis, the fix's layout of
+# every level (partitions first), the sign-off of each level's metal-fix configuration (partitions
+# before the tops, whose levels check reads them), the fix's hand-off views, then its own checks
+METALFIX_CONFIGS = hitbuf_bank_metalfix hitbuf_anyhit_metalfix hitbuf_metalfix hitbuf_revb_metalfix
+METALFIX_SCAN_DIR = $(BUILD)/metalfix/scan
+METALFIX_LAYOUT_FOLDER = $(BUILD)/metalfix/layout
+
+.PHONY: signoff-metalfix signoff-metalfix-own scan-flush-metalfix
+signoff-metalfix:
+	@status=0; \
+	$(MAKE) --no-print-directory metalfix-source metalfix-synth || status=1; \
+	$(MAKE) --no-print-directory metalfix-layout || status=1; \
+	for config in $(METALFIX_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$config || status=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff-metalfix || status=1; \
+	$(MAKE) --no-print-directory signoff-metalfix-own || status=1; \
+	exit $$status
+
+# flat timing of the fixed hierarchy of both revisions against the base's, the IR check of the
+# hierarchy on both fixed tops, the fix's bad-input cases, the gate-level scan flush of each fixed
+# level and the spare-cell check on each fixed layout
+signoff-metalfix-own:
+	@status=0; \
+	for target in flat-timing-metalfix flat-timing-metalfix-revb ir-share-metalfix ir-share-metalfix-revb \
+	  metalfix-layout-cases scan-flush-metalfix; do \
+	  if $(MAKE) --no-print-directory $$target; then result=pass; else result=MISS; status=1; fi; \
+	  echo "$$result  $$target"; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory check-spares LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_FOLDER) || status=1; \
+	done; \
+	[ $$status -eq 0 ] && echo "metal fix own checks: pass" || echo "metal fix own checks: MISS"; \
+	exit $$status
+
+# The fix changes no chain, so each fixed level takes its base's stitch report; the flush then
+# shifts through the fixed netlist, spare flops included.
+scan-flush-metalfix:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  mkdir -p $(METALFIX_LAYOUT_FOLDER)/$$level/reports; \
+	  cp $(FLOW_DIR)/$$level/reports/scan_chains.txt $(METALFIX_LAYOUT_FOLDER)/$$level/reports/scan_chains.txt; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_FOLDER) SCAN_DIR=$(METALFIX_SCAN_DIR) \
+	    || status=1; \
+	done; \
 	exit $$status
 
 signoff-own:
