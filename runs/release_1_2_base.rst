@@ -83,9 +83,11 @@ Every project check of ``make signoff`` passed but one:
   spare flops 36, 44 and 43) and by up to 1.236 ps at 13 other registers (7 of ``u_alloc``,
   4 of ``u_ret``, ``rst_q`` and ``anyhit_rst_q``), at SS in functional mode; 2.961 ps at
   FF. The ECO kept every clock net's cells, pins and wires
-  (its own check). The four spare clusters stand in the top's east channel, where the ECO
-  moves the any-hit bus; the arrivals moved with the parasitics of the rerouted signal
-  wires beside the clock wires. The ECO script is frozen. Not closed in this release.
+  (its own check). The four spare flops stand in the top's northern channels (at
+  y = 237 and 287 um, spare 38 at x = 188 um by the east edge), where the ECO reroutes the
+  any-hit bus from rev A's north edge to rev B's east edge. The arrivals moved with the
+  parasitics of the rerouted signal wires beside those flops' clock wires; this was read
+  from the places, not proved by a separate extraction. The ECO script is frozen. Not closed in this release.
 
 Grade's own checks
 ------------------
