@@ -2,6 +2,123 @@
 etrog-hitbuf release notes
 =============================
 
+Release 1.2
+===========
+
+Release 1.2 gives the block what a production block carries at tape-out, and
+its first late change. The base is the released function with spare clusters
+at every level of both grades, the revision ``ID[15:8]`` in tie cells, and
+the any-hit and bank kind decodes and the csr's kind-3 error enables in kept
+modules (Specification, Metal fixes). The metal fix makes the abort of inline
+ray queries (DXR ``RayQuery::Abort``, Vulkan ``rayQueryTerminateEXT``): any-hit
+response kind 3 on a valid tag ends the ray's search without a commit, is
+counted in ``CNT_ABORT`` (0x17) and is no protocol error; ``ID[15:8]`` reads
+8'h02. It changes wires and vias alone, at the bank master, the any-hit
+partition and the tops of rev A and rev B. It is not built at the 1200 grade.
+Ports, pins, budgets and timing targets are unchanged.
+
+The commands that build everything are those of the release's commit (the
+README names it); ``make signoff`` builds and signs off the base of both
+revisions and then the metal fix of every level, and ``make signoff-1200`` the
+grade on the new base.
+
+Verdicts
+--------
+
+The base: ``make signoff`` and ``make signoff-1200`` on two clean checkouts of
+commit 6fce03d, empty build folders, eight threads, ``SIGNOFF_FLAGS=--record``,
+2026-12-25, 00:47 to 02:52 UTC, one sign-off run at a time. The metal fix:
+``make signoff-metalfix`` on the working build of commit a78419f, whose base
+layouts are byte-identical to the clean checkout's, 02:43 to METALFIX_END UTC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Configuration
+     - ``signoff run``
+     - Open or failed
+   * - ``hitbuf_bank``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf_anyhit``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf`` (rev A)
+     - SIGNOFF OPEN
+     - ``ir``, ``tool:`` (29 checks pass)
+   * - ``hitbuf_revb`` (rev B)
+     - SIGNOFF OPEN
+     - ``ir``, ``tool:`` (30 checks pass)
+   * - ``hitbuf_bank_metalfix``
+     - SIGNOFF PASS
+     - none (30 checks pass)
+   * - ``hitbuf_anyhit_metalfix``
+     - SIGNOFF PASS
+     - none (30 checks pass)
+   * - ``hitbuf_metalfix``
+     - METALFIX_TOP_A
+     - METALFIX_TOP_A_OPEN
+   * - ``hitbuf_revb_metalfix``
+     - METALFIX_TOP_B
+     - METALFIX_TOP_B_OPEN
+   * - ``hitbuf_bank_1200``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf_anyhit_1200``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf_1200``
+     - SIGNOFF FAIL
+     - ``electrical`` failed; ``ir``, ``tool:`` (28 checks pass)
+
+Open rows in ``signoff/pending``:
+
+- ``hitbuf:ir``, ``hitbuf_revb:ir``, ``hitbuf_metalfix:ir``,
+  ``hitbuf_revb_metalfix:ir``, ``hitbuf_1200:ir``. Reason: ``tool:``. The
+  command draws each hardened partition's current at one node of each M6
+  supply strap under the middle M7 band, and reads about 3.3% on each rail
+  against the top's 1.75%; signoff 1.6d reads as before. The project's check
+  of the hierarchy stands in and passes: 1.641% and 1.517% on both base
+  revisions, METALFIX_IR_SUM on the metal fix, 1.739% and 1.600% at the grade,
+  against 2.5%.
+- ``hitbuf_1200:electrical``, added after the run: 35 scan-enable pins of the
+  return port's skid register over the slew limit at SS (0.336 ns against
+  0.32 ns). A project miss, not a tool row.
+
+Misses of the project's checks, not closed in this release:
+
+- Rev B's clock arrival moved by up to 5.223 ps against rev A's 1 ps rule
+  (four spare flops in the top's northern channels; up to 1.236 ps at 13
+  other registers). The ECO keeps every clock net's cells, pins and wires.
+- The grade's flat skew is 122.5 ps at SS against 100 ps, and its top has 2
+  repair cells in its channels.
+
+Every other project check passed: the IR checks, flat timing of rev A (setup
++12.9 ps, hold +7.7 ps, skew 91.1 ps, insertion 506.8 ps at SS), the ECO's
+rules (180 cells added and moved against 989), the spare and kept-cell checks,
+floorplan and chains (52.38% and 55.31% starting utilization), the scan flush
+with the spare flops in the chains, four-state runs, and the hand-off
+read-back of both revisions and of the grade. METALFIX_OWN_NOTE
+
+What is delivered
+-----------------
+
+``make handoff`` writes the base's views of both revisions
+(``build/handoff/rev_a``, ``rev_b``), the metal fix's
+(``rev_a_metalfix``, ``rev_b_metalfix``) and the grade's (``rev_a_1200``):
+GDS, LEF, Liberty at SS and FF and an estimated TT, netlists, SPEF per corner,
+SDC per mode and the pin order, each read back. The integration notes say
+which database an SoC takes and how its driver tells the base from the fix by
+``ID[15:8]``.
+
+How to rebuild
+--------------
+
+From a clean checkout with ``build/`` empty: ``make signoff`` (base and metal
+fix), ``make signoff-1200`` (the grade), ``make handoff``. ``bash .ci/run``
+runs the landing checks, the metal fix's copy and bench included.
+
 Release 1.1
 ===========
 

@@ -90,3 +90,10 @@ hitbuf_1200,finish,2.1,0,10.1,5,0,4261,0263042,2026-12-24
 hitbuf_bank_1200,signoff,21.5,0,10.8,794,0,3301,c49894e,2026-12-24
 hitbuf_anyhit_1200,signoff,16.8,0,8.2,1,0,1272,c49894e,2026-12-24
 hitbuf_1200,signoff,16.0,0,10.0,5,0,4261,c49894e,2026-12-24
+hitbuf_bank,signoff,25.3,0,15.4,,0,3316,6fce03d,2026-12-25
+hitbuf_anyhit,signoff,50.2,0,7.7,,0,1282,6fce03d,2026-12-25
+hitbuf,signoff,27.6,0,5.5,,0,4412,6fce03d,2026-12-25
+hitbuf_revb,signoff,27.6,0,9.9,,0,,6fce03d,2026-12-25
+hitbuf_bank_1200,signoff,31.6,0,14.7,,0,3331,6fce03d,2026-12-25
+hitbuf_anyhit_1200,signoff,16.9,0,9.8,,0,1303,6fce03d,2026-12-25
+hitbuf_1200,signoff,3.6,0,8.8,,0,4369,6fce03d,2026-12-25
