@@ -18,5 +18,7 @@ flow's; a row of a trial that was not committed names the commit it started from
 record says what was changed. Rows of stage ``signoff`` give the sign-off command's setup
 and hold slack of the grade's run, with the flow's own overflow and area.
 
-``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: the release's
-from its run of commit 4025beb, the grade's from its run of commit c49894e.
+``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: those of
+release 1.2's base at both grades from the clean-checkout runs of commit 6fce03d, and those
+of the metal fix (``*_metalfix``) from its run of commit a78419f. Rows of stage ``signoff``
+in ``runs.csv`` give the command's setup and hold slack; an empty overflow was not read.
