@@ -110,3 +110,19 @@ The release's top has the same tree structure: its skew rose from 66.8 ps at rel
 91.1 ps, and its insertion delay from 479.6 ps to 506.8 ps, with 45 spare flops added to
 the tree in the channels. These three misses of the grade's top are not closed in this
 release; each is listed in the README.
+
+What was read of them, for the next layout of the grade's top:
+
+- The 35 scan-enable pins hang on one net of 65 loads, driven by
+  ``load_slew9587`` (BUFx10), which the global-route stage's slew repair made
+  with scan enable's case analysis lifted. The repair aims at the library's
+  0.32 ns with no margin, and the routed wire ends 16 ps over it. A slew
+  margin in that repair, as placement already has at the top (20 ps), would
+  be the first step.
+- ``remap10622`` (NOR2x1, SLVT) stands at (155.0, 60.2) um in the routed
+  database already; it comes from a repair before detailed routing, which at
+  the grade's top keeps 25 ps of setup in hand. It did not join its
+  neighbours' region.
+- The late csr registers sit behind a clock gate that the tree fed through a
+  73 ps buffer ahead of the gate and a 43 ps buffer after it; the tree's skew
+  limit (75 ps at the grade's top) does not balance gated branches.
