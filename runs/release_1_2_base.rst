@@ -114,11 +114,14 @@ release; each is listed in the README.
 What was read of them, for the next layout of the grade's top:
 
 - The 35 scan-enable pins hang on one net of 65 loads, driven by
-  ``load_slew9587`` (BUFx10), which the global-route stage's slew repair made
-  with scan enable's case analysis lifted. The repair aims at the library's
-  0.32 ns with no margin, and the routed wire ends 16 ps over it. A slew
-  margin in that repair, as placement already has at the top (20 ps), would
-  be the first step.
+  ``load_slew9587`` (BUFx10), which the placement stage's slew repair made
+  (20 ps of margin); the routed net ends 16 ps over the library's 0.32 ns.
+  The top has no slew repair after its hold repair, which the partitions have
+  (``repair_after_hold``, with scan enable's case analysis lifted). A trial
+  that gave the global-route stage's slew repair a margin changed nothing at
+  the top, since that repair runs only where ``repair_after_hold`` is set: the
+  trial's final DEF was byte-identical to the run's. Turning that repair on at
+  the grade's top is the next step; it was not run.
 - ``remap10622`` (NOR2x1, SLVT) stands at (155.0, 60.2) um in the routed
   database already; it comes from a repair before detailed routing, which at
   the grade's top keeps 25 ps of setup in hand. It did not join its
