@@ -120,8 +120,11 @@ What was read of them, for the next layout of the grade's top:
   (``repair_after_hold``, with scan enable's case analysis lifted). A trial
   that gave the global-route stage's slew repair a margin changed nothing at
   the top, since that repair runs only where ``repair_after_hold`` is set: the
-  trial's final DEF was byte-identical to the run's. Turning that repair on at
-  the grade's top is the next step; it was not run.
+  trial's final DEF was byte-identical to the run's. A second trial turned
+  that repair on at the grade's top (``repair_after_hold 1`` in its grade
+  settings, on a copy of the clean checkout's partitions): its finish ended at
+  -351.5 ps of setup in the flow's own timing, so it was dropped and is not in
+  the release. Its cause was not read.
 - ``remap10622`` (NOR2x1, SLVT) stands at (155.0, 60.2) um in the routed
   database already; it comes from a repair before detailed routing, which at
   the grade's top keeps 25 ps of setup in hand. It did not join its
