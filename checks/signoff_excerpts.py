@@ -6,7 +6,11 @@ commit; nothing else is added. A log without a finished run of every configurati
 
 Usage: signoff_excerpts.py MAKE_SIGNOFF_LOG COMMIT > runs/signoff_excerpts.rst
        signoff_excerpts.py MAKE_SIGNOFF_1200_LOG COMMIT 1200 > runs/signoff_excerpts_1200.rst
-A grade's run (make signoff-GRADE) has the three configurations NAME_GRADE.
+       signoff_excerpts.py MAKE_SIGNOFF_METALFIX_LOG COMMIT metalfix "a working build" \
+           > runs/signoff_excerpts_metalfix.rst
+A grade's run (make signoff-GRADE) has the three configurations NAME_GRADE; the metal fix's
+run (make signoff-metalfix) has the four NAME_metalfix. The last word names where it ran
+(default: a clean checkout).
 """
 import re
 import sys
@@ -19,10 +23,15 @@ NAMES = ("hitbuf_bank", "hitbuf_anyhit", "hitbuf", "hitbuf_revb")
 def main():
     log_path, commit = sys.argv[1:3]
     grade = sys.argv[3] if len(sys.argv) > 3 else ""
+    where = sys.argv[4] if len(sys.argv) > 4 else "a clean checkout"
     names = NAMES
     target = "make signoff"
     title = "Sign-off report excerpts"
-    if grade:
+    if grade == "metalfix":
+        names = tuple(f"{name}_metalfix" for name in NAMES)
+        target = "make signoff-metalfix"
+        title = "Sign-off report excerpts, metal fix"
+    elif grade:
         names = tuple(f"{name}_{grade}" for name in NAMES if name != "hitbuf_revb")
         target = f"make signoff-{grade}"
         title = f"Sign-off report excerpts, {grade} grade"
@@ -55,7 +64,7 @@ def main():
     print(title)
     print("=" * len(title))
     print()
-    print(f"Lines from one ``{target}`` on a clean checkout of commit {commit}, written by")
+    print(f"Lines from one ``{target}`` on {where} of commit {commit}, written by")
     print("``checks/signoff_excerpts.py`` from that run's log. Check times are the run's own.")
     print("Each run's figures are in ``runs/signoff.csv``.")
     for name in names:
