@@ -337,7 +337,7 @@ A row stays open until its run shows the fix. The state names the run.
        mixed into sustained commits of other rays on one bank, exactly one
        end = 1 update per abort before the ID is offered again and none
        after; the patched protocol model's fault 2
-     - open: to be shown by the metal fix's sign-off bench
+     - passes: the metal fix's sign-off bench (16 items, runs abort and abort_traffic) in hitbuf_bank_metalfix and hitbuf_anyhit_metalfix, make signoff-metalfix of commit a78419f; the patched message model's fault 2 fails as it must (commit 055b134)
    * - MR-2
      - The patch cannot be made by reconnection: resynthesis renames every
        gate, and the bank's changed cone is hundreds of gates against the
@@ -349,7 +349,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Metal fixes
      - the patch stage's list of spares used and nets rerouted per level;
        equiv and frozen of each metal-fix configuration
-     - open: to be shown by the metal fix's sign-off
+     - passes: the bank reconnects 1 pin and reroutes 2 nets, the any-hit partition 2 pins and 4 nets, each top 4 pins and 5 nets with 2 spare ties; equiv and frozen pass in hitbuf_bank_metalfix and hitbuf_anyhit_metalfix (SIGNOFF PASS), make signoff-metalfix of commit a78419f; the tops: hitbuf_metalfix and hitbuf_revb_metalfix SIGNOFF OPEN on ir alone, with equiv (4,557 registers) and frozen (base_layers, ports, pins, pin order, outline, clock tree: 0 changes) passing
    * - MR-3
      - Editing the RTL, model and bench in place with a define changes the
        base's sources after its sign-off.
@@ -360,7 +360,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Metal fixes
      - signoff lock (the locked bench unchanged); the base configurations'
        bench and the metal-fix configurations' bench on the copy
-     - open: to be shown by the sign-off of the base and of the fix
+     - passes: signoff lock and the locked bench in every base configuration (clean checkout of commit 6fce03d); the patched copy's bench in every metal-fix configuration (commit a78419f)
    * - MR-4
      - A spare flop used by a later fix would hold state outside the chains:
        data tied, not stitched, so shift can neither load nor observe it.
@@ -370,7 +370,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Metal fixes, Spare clusters
      - gate-level scan flush of the base and of the fix, every level;
        make check-spares (every spare flop on a chain)
-     - open: to be shown by the scan flush of the base and of the fix
+     - passes: gate-level scan flush of the base at every level of both grades (commit 6fce03d) and of the fix at every level (make scan-flush-metalfix); make check-spares finds every spare flop on a chain
    * - MR-5
      - The incremental patch route moves neighbouring wires and clock
        trunks, so a hold miss across partitions at FF shows only in flat
@@ -382,5 +382,4 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Metal fixes, Making a metal fix
      - flat timing of the fixed hierarchy of both revisions at SS and FF,
        both modes, with skew and insertion against the base's
-     - open: to be shown by make flat-timing-metalfix and
-       flat-timing-metalfix-revb
+     - passes: flat timing of the fixed hierarchy of both revisions at SS and FF, both modes: skew 91.1 ps and 50.7 ps and insertion 506.8 ps and 275.2 ps, the base's, every clock pin within 0.047 ps of the base's (make flat-timing-metalfix, flat-timing-metalfix-revb in make signoff-metalfix of commit a78419f)

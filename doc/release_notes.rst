@@ -29,7 +29,7 @@ The base: ``make signoff`` and ``make signoff-1200`` on two clean checkouts of
 commit 6fce03d, empty build folders, eight threads, ``SIGNOFF_FLAGS=--record``,
 2026-12-25, 00:47 to 02:52 UTC, one sign-off run at a time. The metal fix:
 ``make signoff-metalfix`` on the working build of commit a78419f, whose base
-layouts are byte-identical to the clean checkout's, 02:43 to METALFIX_END UTC.
+layouts are byte-identical to the clean checkout's, 02:43 to 03:59 UTC.
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +57,11 @@ layouts are byte-identical to the clean checkout's, 02:43 to METALFIX_END UTC.
      - SIGNOFF PASS
      - none (30 checks pass)
    * - ``hitbuf_metalfix``
-     - METALFIX_TOP_A
-     - METALFIX_TOP_A_OPEN
+     - SIGNOFF OPEN
+     - ``ir`` only, a ``tool:`` row (30 checks pass, ``frozen`` included)
    * - ``hitbuf_revb_metalfix``
-     - METALFIX_TOP_B
-     - METALFIX_TOP_B_OPEN
+     - SIGNOFF OPEN
+     - ``ir`` only, a ``tool:`` row (30 checks pass, ``frozen`` included)
    * - ``hitbuf_bank_1200``
      - SIGNOFF PASS
      - none (29 checks pass)
@@ -80,7 +80,7 @@ Open rows in ``signoff/pending``:
   supply strap under the middle M7 band, and reads about 3.3% on each rail
   against the top's 1.75%; signoff 1.6d reads as before. The project's check
   of the hierarchy stands in and passes: 1.641% and 1.517% on both base
-  revisions, METALFIX_IR_SUM on the metal fix, 1.739% and 1.600% at the grade,
+  revisions, 1.641% and 1.517% on the metal fix, 1.739% and 1.600% at the grade,
   against 2.5%.
 - ``hitbuf_1200:electrical``, added after the run: 35 scan-enable pins of the
   return port's skid register over the slew limit at SS (0.336 ns against
@@ -99,7 +99,7 @@ Every other project check passed: the IR checks, flat timing of rev A (setup
 rules (180 cells added and moved against 989), the spare and kept-cell checks,
 floorplan and chains (52.38% and 55.31% starting utilization), the scan flush
 with the spare flops in the chains, four-state runs, and the hand-off
-read-back of both revisions and of the grade. METALFIX_OWN_NOTE
+read-back of both revisions and of the grade. Every project check of the metal fix passed: flat timing of both fixed revisions against the base's (every clock pin within 0.047 ps), the IR check of the hierarchy on both fixed tops, the rerouted-net and abstract checks with their bad inputs, the scan flush and spare check of every fixed level, and the read-back of the fix's hand-off views; ``make signoff-metalfix`` exited 0.
 
 What is delivered
 -----------------

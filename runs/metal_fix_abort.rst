@@ -62,9 +62,50 @@ hitbuf_revb          17.9           17.9           7.7            7.7
 Sign-off
 --------
 
-METALFIX_RECORD_SIGNOFF
+============================= ================ =========================================
+Configuration                 Verdict          Open
+============================= ================ =========================================
+``hitbuf_bank_metalfix``      SIGNOFF PASS     none (30 checks pass)
+``hitbuf_anyhit_metalfix``    SIGNOFF PASS     none (30 checks pass)
+``hitbuf_metalfix``           SIGNOFF OPEN     ``ir`` only, a ``tool:`` row (30 pass)
+``hitbuf_revb_metalfix``      SIGNOFF OPEN     ``ir`` only, a ``tool:`` row (30 pass)
+============================= ================ =========================================
+
+At every level ``frozen`` found 0 changes in ``base_layers``, ports, pins, pin
+order, outline and clock tree against the base's routed layout, and no cell
+moved, removed or resized; ``nets_rerouted`` read 2, 4, 5 and 5. At the tops
+its ``cells_added`` figure reads 1, while ``base_layers`` finds no change and
+both layouts list the same 112,130 instances; that figure was not explained.
+``equiv`` proved every register and output equal to the patched RTL
+synthesized again (bank 4,507 registers, any-hit 1,988, top 4,557), and
+``rtl`` the patched design. The bench ran the patched copy's runs (16 items);
+mutants on the patched copy caught 26 of 30 and 20 of 20 (bank), 28 of 30 and
+19 of 20 (any-hit), 28 of 30 and 20 of 20 (top); coverage 100% of lines and
+branches at every level. Timing is the base's: setup +25.3, +50.2 and
++27.6 ps, hold +15.4, +7.8 and +5.5 ps (rev B's top +9.9 ps). The tops' ``ir``
+reads 3.29% and 3.27%, the base's ``tool:`` case.
 
 Own checks
 ----------
 
-METALFIX_RECORD_OWN
+``make signoff-metalfix-own`` passed every check, and the target exited 0:
+
+- Flat timing of the fixed hierarchy of rev A and rev B, at SS and FF in both
+  modes, against the base's copies: setup +12.9 ps at SS, hold +7.7 ps at FF,
+  skew 91.1 ps at SS and 50.7 ps at FF, insertion delay 506.8 ps and 275.2 ps,
+  each equal to the base's; every one of 24,653 register clock pins within
+  0.047 ps of the base's arrival (MR-5).
+- IR drop of the hierarchy on both fixed tops: 1.641% on VDD and 1.517% on
+  VSS against 2.5% (fixed bank 0.621% and 0.687% by its own sign-off).
+- The fix's bad inputs were caught: a touched net shorted, the base given as
+  the fix, a pin moved, a flat report without skew.
+- Scan flush of every fixed level, the spare flops in the chains: bank 4 chains
+  and 4,507 flops, any-hit 2 and 1,988, top 22 and 24,603 (MR-4). The chains
+  are the base's stitch reports; the flush shifts through the fixed netlists.
+- Spare check of every fixed layout: pass.
+- Hand-off views of both fixed revisions (``build/handoff/rev_a_metalfix``,
+  ``rev_b_metalfix``) written and read back: LEF, Liberty SS, FF and TT, SPEF
+  SS and FF, SDC in both modes, pin order, GDS.
+
+``runs/signoff_excerpts_metalfix.rst`` has the report lines; the figures are
+in ``runs/signoff.csv``.

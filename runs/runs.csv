@@ -97,3 +97,7 @@ hitbuf_revb,signoff,27.6,0,9.9,,0,,6fce03d,2026-12-25
 hitbuf_bank_1200,signoff,31.6,0,14.7,,0,3331,6fce03d,2026-12-25
 hitbuf_anyhit_1200,signoff,16.9,0,9.8,,0,1303,6fce03d,2026-12-25
 hitbuf_1200,signoff,3.6,0,8.8,,0,4369,6fce03d,2026-12-25
+hitbuf_bank_metalfix,signoff,25.3,0,15.4,,0,3316,a78419f,2026-12-25
+hitbuf_anyhit_metalfix,signoff,50.2,0,7.8,,0,1282,a78419f,2026-12-25
+hitbuf_metalfix,signoff,27.6,0,5.5,,0,4412,a78419f,2026-12-25
+hitbuf_revb_metalfix,signoff,27.6,0,9.9,,0,,a78419f,2026-12-25

@@ -85,6 +85,27 @@ hitbuf_anyhit_1200,setup_slack_ns,0.016918
 hitbuf_anyhit_1200,synth_cells,5875
 hitbuf_anyhit_1200,timed_endpoints,9338
 hitbuf_anyhit_1200,wire_length_um,53679.9
+hitbuf_anyhit_metalfix,bench_ahreq_per_cycle,1
+hitbuf_anyhit_metalfix,bench_ahrsp_per_cycle,1
+hitbuf_anyhit_metalfix,bench_cand_per_cycle,4
+hitbuf_anyhit_metalfix,bench_commit_per_cycle,4
+hitbuf_anyhit_metalfix,bench_dupd_latency_cycles,6
+hitbuf_anyhit_metalfix,bench_phase2_cand_per_cycle,2
+hitbuf_anyhit_metalfix,bench_random_cand_per_cycle,2.95
+hitbuf_anyhit_metalfix,bench_random_commit_per_cycle,2.94
+hitbuf_anyhit_metalfix,bench_ret_per_cycle,1
+hitbuf_anyhit_metalfix,cell_area_um2,1281.6
+hitbuf_anyhit_metalfix,core_area_um2,2272.18
+hitbuf_anyhit_metalfix,die_area_um2,2380.24
+hitbuf_anyhit_metalfix,excepted_endpoints,0
+hitbuf_anyhit_metalfix,exceptions,2
+hitbuf_anyhit_metalfix,hold_slack_ns,0.007829
+hitbuf_anyhit_metalfix,period_ns,0.937
+hitbuf_anyhit_metalfix,power_mw,7.54724
+hitbuf_anyhit_metalfix,setup_slack_ns,0.05017
+hitbuf_anyhit_metalfix,synth_cells,5884
+hitbuf_anyhit_metalfix,timed_endpoints,9338
+hitbuf_anyhit_metalfix,wire_length_um,53271.8
 hitbuf_bank,bench_ahreq_per_cycle,1
 hitbuf_bank,bench_ahrsp_per_cycle,1
 hitbuf_bank,bench_cand_per_cycle,4
@@ -127,6 +148,49 @@ hitbuf_bank_1200,setup_slack_ns,0.03155
 hitbuf_bank_1200,synth_cells,16559
 hitbuf_bank_1200,timed_endpoints,20216
 hitbuf_bank_1200,wire_length_um,191153
+hitbuf_bank_metalfix,bench_ahreq_per_cycle,1
+hitbuf_bank_metalfix,bench_ahrsp_per_cycle,1
+hitbuf_bank_metalfix,bench_cand_per_cycle,4
+hitbuf_bank_metalfix,bench_commit_per_cycle,4
+hitbuf_bank_metalfix,bench_dupd_latency_cycles,6
+hitbuf_bank_metalfix,bench_phase2_cand_per_cycle,2
+hitbuf_bank_metalfix,bench_random_cand_per_cycle,2.95
+hitbuf_bank_metalfix,bench_random_commit_per_cycle,2.94
+hitbuf_bank_metalfix,bench_ret_per_cycle,1
+hitbuf_bank_metalfix,cell_area_um2,3316.41
+hitbuf_bank_metalfix,core_area_um2,8196.79
+hitbuf_bank_metalfix,die_area_um2,8437.13
+hitbuf_bank_metalfix,excepted_endpoints,0
+hitbuf_bank_metalfix,exceptions,2
+hitbuf_bank_metalfix,hold_slack_ns,0.01538
+hitbuf_bank_metalfix,period_ns,0.937
+hitbuf_bank_metalfix,power_mw,40.7682
+hitbuf_bank_metalfix,setup_slack_ns,0.02534
+hitbuf_bank_metalfix,synth_cells,16624
+hitbuf_bank_metalfix,timed_endpoints,20216
+hitbuf_bank_metalfix,wire_length_um,187199
+hitbuf_metalfix,bench_ahreq_per_cycle,1
+hitbuf_metalfix,bench_ahrsp_per_cycle,1
+hitbuf_metalfix,bench_cand_per_cycle,4
+hitbuf_metalfix,bench_commit_per_cycle,4
+hitbuf_metalfix,bench_dupd_latency_cycles,6
+hitbuf_metalfix,bench_phase2_cand_per_cycle,2
+hitbuf_metalfix,bench_random_cand_per_cycle,2.95
+hitbuf_metalfix,bench_random_commit_per_cycle,2.94
+hitbuf_metalfix,bench_ret_per_cycle,1
+hitbuf_metalfix,cell_area_um2,4411.66
+hitbuf_metalfix,core_area_um2,58800.6
+hitbuf_metalfix,die_area_um2,59336.4
+hitbuf_metalfix,excepted_endpoints,1632
+hitbuf_metalfix,exceptions,6
+hitbuf_metalfix,hold_slack_ns,0.00554
+hitbuf_metalfix,max_delays_ns,0.937
+hitbuf_metalfix,period_ns,0.937
+hitbuf_metalfix,power_mw,180.084
+hitbuf_metalfix,setup_slack_ns,0.027563
+hitbuf_metalfix,synth_cells,17037
+hitbuf_metalfix,timed_endpoints,22532
+hitbuf_metalfix,wire_length_um,402482
 hitbuf_revb,bench_ahreq_per_cycle,1
 hitbuf_revb,bench_ahrsp_per_cycle,1
 hitbuf_revb,bench_cand_per_cycle,4
@@ -149,3 +213,25 @@ hitbuf_revb,setup_slack_ns,0.027561
 hitbuf_revb,synth_cells,16956
 hitbuf_revb,timed_endpoints,22532
 hitbuf_revb,wire_length_um,383557
+hitbuf_revb_metalfix,bench_ahreq_per_cycle,1
+hitbuf_revb_metalfix,bench_ahrsp_per_cycle,1
+hitbuf_revb_metalfix,bench_cand_per_cycle,4
+hitbuf_revb_metalfix,bench_commit_per_cycle,4
+hitbuf_revb_metalfix,bench_dupd_latency_cycles,6
+hitbuf_revb_metalfix,bench_phase2_cand_per_cycle,2
+hitbuf_revb_metalfix,bench_random_cand_per_cycle,2.95
+hitbuf_revb_metalfix,bench_random_commit_per_cycle,2.94
+hitbuf_revb_metalfix,bench_ret_per_cycle,1
+hitbuf_revb_metalfix,cell_area_um2,4368.28
+hitbuf_revb_metalfix,core_area_um2,58800.6
+hitbuf_revb_metalfix,die_area_um2,59336.4
+hitbuf_revb_metalfix,excepted_endpoints,1632
+hitbuf_revb_metalfix,exceptions,6
+hitbuf_revb_metalfix,hold_slack_ns,0.009867
+hitbuf_revb_metalfix,max_delays_ns,0.937
+hitbuf_revb_metalfix,period_ns,0.937
+hitbuf_revb_metalfix,power_mw,179.924
+hitbuf_revb_metalfix,setup_slack_ns,0.027561
+hitbuf_revb_metalfix,synth_cells,17037
+hitbuf_revb_metalfix,timed_endpoints,22532
+hitbuf_revb_metalfix,wire_length_um,383579
