@@ -104,7 +104,6 @@ signoff:
 # before the tops, whose levels check reads them), the fix's hand-off views, then its own checks
 METALFIX_CONFIGS = hitbuf_bank_metalfix hitbuf_anyhit_metalfix hitbuf_metalfix hitbuf_revb_metalfix
 METALFIX_SCAN_DIR = $(BUILD)/metalfix/scan
-METALFIX_LAYOUT_FOLDER = $(BUILD)/metalfix/layout
 
 .PHONY: signoff-metalfix signoff-metalfix-own scan-flush-metalfix
 signoff-metalfix:
@@ -129,7 +128,7 @@ signoff-metalfix-own:
 	  echo "$$result  $$target"; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory check-spares LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_FOLDER) || status=1; \
+	  $(MAKE) --no-print-directory check-spares LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_DIR) || status=1; \
 	done; \
 	[ $$status -eq 0 ] && echo "metal fix own checks: pass" || echo "metal fix own checks: MISS"; \
 	exit $$status
@@ -139,11 +138,11 @@ signoff-metalfix-own:
 scan-flush-metalfix:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  mkdir -p $(METALFIX_LAYOUT_FOLDER)/$$level/reports; \
-	  cp $(FLOW_DIR)/$$level/reports/scan_chains.txt $(METALFIX_LAYOUT_FOLDER)/$$level/reports/scan_chains.txt; \
+	  mkdir -p $(METALFIX_LAYOUT_DIR)/$$level/reports; \
+	  cp $(FLOW_DIR)/$$level/reports/scan_chains.txt $(METALFIX_LAYOUT_DIR)/$$level/reports/scan_chains.txt; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_FOLDER) SCAN_DIR=$(METALFIX_SCAN_DIR) \
+	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_DIR) SCAN_DIR=$(METALFIX_SCAN_DIR) \
 	    || status=1; \
 	done; \
 	exit $$status

@@ -22,13 +22,13 @@ handoff_sdc_rev_a_1200 = constraints/hitbuf_1200.sdc
 handoff_flow_rev_a_1200 = FLOW_DIR=$(BUILD)/flow_1200
 
 # the metal fix: its tops and its fixed partitions, from the metal fix's own layout folder
-METALFIX_LAYOUT_FOLDER = $(BUILD)/metalfix/layout
-handoff_source_rev_a_metalfix = $(METALFIX_LAYOUT_FOLDER)/hitbuf
-handoff_source_rev_b_metalfix = $(METALFIX_LAYOUT_FOLDER)/hitbuf_revb
+# (METALFIX_LAYOUT_DIR, eco/metalfix/layout/layout.mk)
+handoff_source_rev_a_metalfix = $(METALFIX_LAYOUT_DIR)/hitbuf
+handoff_source_rev_b_metalfix = $(METALFIX_LAYOUT_DIR)/hitbuf_revb
 handoff_sdc_rev_a_metalfix = constraints/hitbuf.sdc
 handoff_sdc_rev_b_metalfix = constraints/hitbuf_revb.sdc
-handoff_flow_rev_a_metalfix = FLOW_DIR=$(METALFIX_LAYOUT_FOLDER)
-handoff_flow_rev_b_metalfix = FLOW_DIR=$(METALFIX_LAYOUT_FOLDER)
+handoff_flow_rev_a_metalfix = FLOW_DIR=$(METALFIX_LAYOUT_DIR)
+handoff_flow_rev_b_metalfix = FLOW_DIR=$(METALFIX_LAYOUT_DIR)
 
 handoff_env = PNR_RUN="$(PNR_RUN)" KLAYOUT="$(KLAYOUT)" FLOW_DIR=$(FLOW_DIR) CPUS=$(HANDOFF_CPUS) \
   THREADS=$(THREADS) COMMIT=$(HANDOFF_COMMIT)

@@ -14,7 +14,8 @@
 IR_DIR = $(BUILD)/ir_share
 IR_CPUS ?= $(FLOW_CPUS)
 IR_PARTITIONS = --partition hitbuf_bank=$(SIGNOFF_DIR)/hitbuf_bank --partition hitbuf_anyhit=$(SIGNOFF_DIR)/hitbuf_anyhit
-ir_share = taskset -c $(IR_CPUS) python3 checks/ir/ir_share.py --pnr "$(PNR)" --threads $(THREADS) $(IR_PARTITIONS)
+ir_share_command = taskset -c $(IR_CPUS) python3 checks/ir/ir_share.py --pnr "$(PNR)" --threads $(THREADS)
+ir_share = $(ir_share_command) $(IR_PARTITIONS)
 
 .PHONY: ir-landings ir-share-a ir-share-b ir-share-cases
 ir-landings: hitbuf-power_grid
@@ -34,15 +35,15 @@ ir-share-b:
 # no supply wire, so the landing points are the base's
 IR_PARTITIONS_METALFIX = --partition hitbuf_bank=$(SIGNOFF_DIR)/hitbuf_bank_metalfix \
   --partition hitbuf_anyhit=$(SIGNOFF_DIR)/hitbuf_anyhit_metalfix
-ir_share_metalfix = taskset -c $(IR_CPUS) python3 checks/ir/ir_share.py --pnr "$(PNR)" --threads $(THREADS) $(IR_PARTITIONS_METALFIX)
+ir_share_metalfix = $(ir_share_command) $(IR_PARTITIONS_METALFIX)
 
 .PHONY: ir-share-metalfix ir-share-metalfix-revb
 ir-share-metalfix:
-	$(ir_share_metalfix) --top-db $(BUILD)/metalfix/layout/hitbuf/final.odb --top-signoff $(SIGNOFF_DIR)/hitbuf_metalfix \
+	$(ir_share_metalfix) --top-db $(METALFIX_LAYOUT_DIR)/hitbuf/final.odb --top-signoff $(SIGNOFF_DIR)/hitbuf_metalfix \
 	  --out $(IR_DIR)/rev_a_metalfix
 
 ir-share-metalfix-revb:
-	$(ir_share_metalfix) --top-db $(BUILD)/metalfix/layout/hitbuf_revb/final.odb --top-signoff $(SIGNOFF_DIR)/hitbuf_revb_metalfix \
+	$(ir_share_metalfix) --top-db $(METALFIX_LAYOUT_DIR)/hitbuf_revb/final.odb --top-signoff $(SIGNOFF_DIR)/hitbuf_revb_metalfix \
 	  --out $(IR_DIR)/rev_b_metalfix
 
 # Each case changes one input of the rev A check and must end in a failure that names it.
