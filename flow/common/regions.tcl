@@ -28,6 +28,9 @@ proc join_new_gates {} {
         continue
       }
       set groups [neighbour_groups $inst]
+      if {[dict size $groups] == 0 && [info exists ::join_through_buffers] && $::join_through_buffers} {
+        set groups [groups_through_buffers $inst]
+      }
       if {[dict size $groups] == 0} {
         incr free
         continue
@@ -42,6 +45,50 @@ proc join_new_gates {} {
     }
   }
   puts "new gates: $joined joined their neighbours' regions, $free with no grouped neighbour"
+}
+
+# groups of the cells that a gate reaches through free buffers
+# The setup repair of the grade's placement put a NOR2 between three repeaters of a long wire in
+# the south channel, with no grouped cell on its nets. Such a gate takes the groups of the first
+# grouped cells along its buffer chains, up to six buffers away. Large nets are skipped, as in
+# neighbour_groups.
+proc groups_through_buffers {inst} {
+  set groups {}
+  set seen [list [$inst getName]]
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 6 && [dict size $groups] == 0 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {[$other_inst getName] in $seen} {
+            continue
+          }
+          lappend seen [$other_inst getName]
+          set group [$other_inst getGroup]
+          if {$group ne "NULL"} {
+            dict incr groups [$group getName]
+            continue
+          }
+          set master [$other_inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+          if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
+            lappend next $other_inst
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $groups
 }
 
 # clock buffers of a region

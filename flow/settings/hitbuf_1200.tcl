@@ -15,10 +15,29 @@ set setup_margin 25
 # what cells, legalizing and routing add, and reported that about 74 ps would leave room, so none
 # was left for balancing: the top's registers spread over 119.2 ps (420.4 to 539.6 ps in flat
 # timing at SS, the crossbar's and the allocator's latest), over the 100 ps across the hierarchy.
-# The grade's limit is 75 ps.
-set clock_max_skew 75
+# The grade's limit was 75 ps. With the clock gates' buffers hung one stage up (below), 75 ps
+# left the crossbar's store registers at 523.0 ps and the hierarchy's skew at 100.9 ps at SS;
+# 65 ps gives 93.7 ps (flat timing of the trial layout, 2026-12-25).
+set clock_max_skew 65
 
 # repair on the routed design
 # With that tree the repairs before routing left u_alloc.below_limit[50] 9.2 ps and scan_out[9]
 # 5.7 ps short; the routed design is repaired with the same margin as the others.
 set routed_setup_margin 25
+
+# the scan enable's tree through the routed repair
+# On the layout of commit 6fce03d the routed repair, which sees no slew on a net under case
+# analysis, sized load_slew9587 down from BUFx10 to BUFx2; its 34 loads 26 um away then reached
+# 336 ps at SS against the 320 ps limit (sign-off electrical).
+set keep_case_trees 1
+
+# new gates between repeaters join the groups that their buffer chains reach
+# On the layout of commit 6fce03d the placement's setup repair left remap10622, a NOR2 with only
+# repeaters on its nets, and one more gate in the south channel (check-floorplan).
+set join_through_buffers 1
+
+# clock gates' buffers hang one stage up (cts stage)
+# On the grade's layout of commit 6fce03d the buffer of the csr's clock gates (clockgate$_1 and
+# clockgate$_2), 61 ps, came after the tree was balanced and left 14 csr registers at 546.5 ps at
+# SS, 38 ps behind the next latest of the top, and the hierarchy's skew at 123 ps against 100 ps.
+set clock_gate_buffer_up 1

@@ -66,6 +66,21 @@ if {[info exists clock_gate_reach]} {
     set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $pins] -location [list $x $y] \
       -buffer_name clkgate_buf -net_name clkgate_net]
 
+    # The tree builder balanced the gates' branch without this buffer, so it makes them late by its
+    # own delay. Levels that set clock_gate_buffer_up hang it on the net before a leaf buffer, which
+    # takes that stage back out.
+    if {[info exists clock_gate_buffer_up] && $clock_gate_buffer_up} {
+      set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      set leaf_lib_cell [get_lib_cells -of_objects $leaf_driver]
+      if {[llength $leaf_driver] == 1 && [get_property $leaf_lib_cell is_buffer]} {
+        set upper_net [get_nets -of_objects [get_pins -of_objects $leaf_driver -filter "direction == input"]]
+        set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect [$block findNet [get_full_name $upper_net]]
+        puts "clock gates: the buffer of $net hangs on [get_full_name $upper_net], before [get_full_name $leaf_driver]"
+      }
+    }
+
     # the buffer joins its gates' region, which legalization would else push it out of
     set group [[$block findInst [get_full_name [get_property [get_pins [lindex $pins 0]] instance]]] getGroup]
     if {$group ne "NULL"} {

@@ -5,12 +5,47 @@ source flow/common/final_views.tcl
 
 set_propagated_clock [all_clocks]
 
+# buffers and inverters that a port's net reaches through buffers and inverters alone
+proc case_tree_buffers {port_name} {
+  set cells {}
+  set nets [list [get_nets -of_objects [get_ports $port_name]]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+        continue
+      }
+      lappend cells $cell
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  return $cells
+}
+
 # timing repair on the routed design
 # Levels that set routed_setup_margin repair setup and hold on extracted parasitics, route the
 # changed nets again and keep a round only where it gains; the stage fails if the router is left
 # with a violation.
 if {[info exists routed_setup_margin]} {
+  # buffers of the scan enable's tree
+  # Case analysis holds scan_en constant, so the routed repair sees no slew on its tree and sized
+  # its buffers down (BUFx10 to BUFx2), while sign-off judges that slew. Levels that set
+  # keep_case_trees hold the tree's buffers as placement sized them, for the repair alone.
+  set case_tree_cells {}
+  if {[info exists keep_case_trees] && $keep_case_trees} {
+    set case_tree_cells [case_tree_buffers scan_en]
+    set_dont_touch $case_tree_cells
+    puts "scan_en tree: [llength $case_tree_cells] buffers held through the routed repair"
+  }
   repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin
+  if {[llength $case_tree_cells] > 0} {
+    unset_dont_touch $case_tree_cells
+  }
   set routed_violations [detailed_route_num_drvs]
   set summary [open $results/reports/finish_route_summary.txt w]
   puts $summary "router_violations $routed_violations"
