@@ -69,14 +69,14 @@ The reset and the scan ports in ``func`` take a share of the period (40% and
 ``clk`` has 833 ps in the grade's ``func`` mode and 10 ns in ``shift``;
 ``reg_clk``, the uncertainties and the derates are the release's. The clock
 insertion delay of the grade, from ``make flat-timing-1200`` in
-``make signoff-1200`` on a clean checkout of commit c49894e:
+``make signoff-1200`` on a clean checkout of commit e43c1f0:
 
 ========== ======= ================== ================ ============= ==========
 Grade      Corner  Registers (ps)     With derates     Insertion     Skew
                                       (ps)             (limit 595)   (limit 100)
 ========== ======= ================== ================ ============= ==========
-1200       SS      439.4 to 505.1     417.4 to 530.3   505.1 ps      65.7 ps
-1200       FF      227.0 to 268.2     215.7 to 281.6   268.2 ps      41.1 ps
+1200       SS      400.0 to 493.7     380.0 to 518.4   493.7 ps      93.7 ps
+1200       FF      213.0 to 260.8     202.3 to 273.8   260.8 ps      47.8 ps
 ========== ======= ================== ================ ============= ==========
 
 ``make handoff`` writes the grade's views into ``build/handoff/rev_a_1200``,
@@ -86,14 +86,14 @@ and ``_TT`` (an estimate), and the constraints hold the grade's 833 ps. In that
 run every view was read back and passed.
 
 Each level's power on the bench's workload at TT, from the sign-off runs of
-both grades (``make power-grades``):
+both grades on clean checkouts of commit e43c1f0 (``make power-grades``):
 
 ================= ============ ============ =====
 Level             1.067 GHz    1200 grade   ratio
 ================= ============ ============ =====
-``hitbuf_bank``   40.67 mW     45.78 mW     1.13
-``hitbuf_anyhit`` 7.73 mW      8.64 mW      1.12
-``hitbuf``        179.52 mW    201.86 mW    1.12
+``hitbuf_bank``   40.77 mW     45.70 mW     1.12
+``hitbuf_anyhit`` 7.55 mW      8.56 mW      1.13
+``hitbuf``        180.08 mW    201.85 mW    1.12
 ================= ============ ============ =====
 
 The top's figure counts each partition at its own run's power. The register

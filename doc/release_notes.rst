@@ -25,11 +25,11 @@ grade on the new base.
 Verdicts
 --------
 
-The base: ``make signoff`` and ``make signoff-1200`` on two clean checkouts of
-commit 6fce03d, empty build folders, eight threads, ``SIGNOFF_FLAGS=--record``,
-2026-12-25, 00:47 to 02:52 UTC, one sign-off run at a time. The metal fix:
-``make signoff-metalfix`` on the working build of commit a78419f, whose base
-layouts are byte-identical to the clean checkout's, 02:43 to 03:59 UTC.
+One commit, e43c1f0, was signed off whole: ``make signoff`` (the base of both
+revisions, then the metal fix of every level) and ``make signoff-1200`` (the
+grade) on two clean checkouts, empty build folders, eight threads,
+``SIGNOFF_FLAGS=--record``, 2026-12-25, 06:13 to 08:42 UTC, one sign-off run
+at a time (run record "Sign-off of release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -52,16 +52,16 @@ layouts are byte-identical to the clean checkout's, 02:43 to 03:59 UTC.
      - ``ir``, ``tool:`` (30 checks pass)
    * - ``hitbuf_bank_metalfix``
      - SIGNOFF PASS
-     - none (30 checks pass)
+     - none (30 checks pass, ``frozen`` included)
    * - ``hitbuf_anyhit_metalfix``
      - SIGNOFF PASS
-     - none (30 checks pass)
+     - none (30 checks pass, ``frozen`` included)
    * - ``hitbuf_metalfix``
      - SIGNOFF OPEN
-     - ``ir`` only, a ``tool:`` row (30 checks pass, ``frozen`` included)
+     - ``ir``, ``tool:`` (30 checks pass, ``frozen`` included)
    * - ``hitbuf_revb_metalfix``
      - SIGNOFF OPEN
-     - ``ir`` only, a ``tool:`` row (30 checks pass, ``frozen`` included)
+     - ``ir``, ``tool:`` (30 checks pass, ``frozen`` included)
    * - ``hitbuf_bank_1200``
      - SIGNOFF PASS
      - none (29 checks pass)
@@ -69,37 +69,48 @@ layouts are byte-identical to the clean checkout's, 02:43 to 03:59 UTC.
      - SIGNOFF PASS
      - none (29 checks pass)
    * - ``hitbuf_1200``
-     - SIGNOFF FAIL
-     - ``electrical`` failed; ``ir``, ``tool:`` (28 checks pass)
+     - SIGNOFF OPEN
+     - ``ir``, ``tool:`` (29 checks pass)
 
-Open rows in ``signoff/pending``:
+Open rows in ``signoff/pending``, all ``tool:``:
 
 - ``hitbuf:ir``, ``hitbuf_revb:ir``, ``hitbuf_metalfix:ir``,
-  ``hitbuf_revb_metalfix:ir``, ``hitbuf_1200:ir``. Reason: ``tool:``. The
-  command draws each hardened partition's current at one node of each M6
-  supply strap under the middle M7 band, and reads about 3.3% on each rail
-  against the top's 1.75%; signoff 1.6d reads as before. The project's check
-  of the hierarchy stands in and passes: 1.641% and 1.517% on both base
-  revisions, 1.641% and 1.517% on the metal fix, 1.739% and 1.600% at the grade,
-  against 2.5%.
-- ``hitbuf_1200:electrical``, added after the run: 35 scan-enable pins of the
-  return port's skid register over the slew limit at SS (0.336 ns against
-  0.32 ns). A project miss, not a tool row.
+  ``hitbuf_revb_metalfix:ir``, ``hitbuf_1200:ir``. The command draws each
+  hardened partition's current at one node of each M6 supply strap under the
+  middle M7 band, and reads about 3.3% on each rail against the top's 1.75%.
+  signoff 1.6d was tried again in this run and reads as before. The project's
+  check of the hierarchy stands in and passes: 1.641% and 1.517% on both base
+  revisions and on both fixed tops, 1.739% and 1.600% at the grade, against
+  2.5%.
 
-Misses of the project's checks, not closed in this release:
+One project check missed, so ``make signoff`` exited 2:
 
-- Rev B's clock arrival moved by up to 5.223 ps against rev A's 1 ps rule
-  (four spare flops in the top's northern channels; up to 1.236 ps at 13
-  other registers). The ECO keeps every clock net's cells, pins and wires.
-- The grade's flat skew is 122.5 ps at SS against 100 ps, and its top has 2
-  repair cells in its channels.
+- ``make flat-timing-revb``: rev B's clock arrival moved by up to 5.223 ps
+  at SS against rev A's 1 ps rule, at four spare flops in the top's
+  north-east and by 1.24 ps at 15 other clock pins. The ECO keeps every
+  clock net's cells, pins and wires. The arrivals move with the coupling to
+  the any-hit bus's repeater chains, which the ECO removes. A trial with the
+  clock wires at two and three times the spacing left 3.784 ps and was not
+  adopted (run record "Rev B's clock arrival against rev A's").
 
 Every other project check passed: the IR checks, flat timing of rev A (setup
 +12.9 ps, hold +7.7 ps, skew 91.1 ps, insertion 506.8 ps at SS), the ECO's
 rules (180 cells added and moved against 989), the spare and kept-cell checks,
 floorplan and chains (52.38% and 55.31% starting utilization), the scan flush
 with the spare flops in the chains, four-state runs, and the hand-off
-read-back of both revisions and of the grade. Every project check of the metal fix passed: flat timing of both fixed revisions against the base's (every clock pin within 0.047 ps), the IR check of the hierarchy on both fixed tops, the rerouted-net and abstract checks with their bad inputs, the scan flush and spare check of every fixed level, and the read-back of the fix's hand-off views; ``make signoff-metalfix`` exited 0.
+read-back of both revisions, of the fix and of the grade. Every project check
+of the metal fix passed: flat timing of both fixed revisions against the
+base's (every clock pin within 0.047 ps), the IR check of both fixed tops,
+the rerouted-net and abstract checks with their bad inputs, the scan flush and
+spare check of every fixed level, and the read-back of the fix's hand-off
+views. Every project check of the grade passed: flat timing (setup +4.9 ps,
+hold +10.4 ps, skew 93.7 ps, insertion 493.7 ps at SS), IR, floorplan, SLVT
+share, scan flush, spares, kept cells and hand-off.
+
+The grade's top was laid out again with three settings of its own, which
+closed its slew, skew and channel misses of the first run of this release
+(run record "The 1200 grade's top: scan enable slew, channel gates and gated
+skew"). The release's layouts are byte-identical to that first run's.
 
 What is delivered
 -----------------

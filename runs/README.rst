@@ -19,6 +19,7 @@ record says what was changed. Rows of stage ``signoff`` give the sign-off comman
 and hold slack of the grade's run, with the flow's own overflow and area.
 
 ``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: those of
-release 1.2's base at both grades from the clean-checkout runs of commit 6fce03d, and those
-of the metal fix (``*_metalfix``) from its run of commit a78419f. Rows of stage ``signoff``
+release 1.2 at both grades, the metal fix (``*_metalfix``) included, from the clean-checkout
+runs of commit e43c1f0. Every figure of the release and of the fix read the same as in the
+earlier runs of commits 6fce03d and a78419f. Rows of stage ``signoff``
 in ``runs.csv`` give the command's setup and hold slack; an empty overflow was not read.

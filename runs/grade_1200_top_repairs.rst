@@ -25,19 +25,20 @@ limit there, and a large buffer on a net that carries no timing looks like
 wasted area. Sign-off still judges the slew. Its figure at SS was 0.336 ns,
 and the flow read 340.6 ps with the case lifted.
 
-=========================================== ======================================
-trial                                       result
-=========================================== ======================================
-routed repair with ``-case_ports`` and 10%  no change: ``load_slew9587`` stayed
-slew margin for its slew repair              BUFx2
-a routed round of slew repair alone, with   146 nets over the limit with the case
-the case lifted                              lifted; 226 buffers in 209 nets; the
-                                             flow's setup fell to -46.7 ps
-                                             (``scan_out[6]``, ``rst_q``); dropped
-the tree's buffers held (dont_touch)        BUFx10 kept; 397 buffers held; flow
-through the routed repair, released after    setup +2.4 ps; worst slew on the
-                                             tree 215 ps in the flow's timing
-=========================================== ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - trial
+     - result
+   * - routed repair with ``-case_ports`` and 10% slew margin for its slew repair
+     - no change: ``load_slew9587`` stayed BUFx2
+   * - a routed round of slew repair alone, with the case lifted
+     - 146 nets over the limit with the case lifted; 226 buffers in 209 nets; the flow's
+       setup fell to -46.7 ps (``scan_out[6]``, ``rst_q``); dropped
+   * - the tree's buffers held (dont_touch) through the routed repair, released after
+     - BUFx10 kept; 397 buffers held; flow setup +2.4 ps; worst slew on the tree 215 ps in
+       the flow's timing
 
 The third is kept as ``keep_case_trees``. With the tree as placement built it,
 the flow's worst slew on the tree is 262.1 ps on the final layout.
@@ -66,15 +67,30 @@ the tree stage's own buffer for clock gates over 40 um from their driver
 (``clock_gate_reach``). It is inserted after the tree builder has balanced the
 gated branch, so its whole delay makes those registers late.
 
-================================================ =========== ============ =========
-trial                                            skew, SS    latest       setup, SS
-================================================ =========== ============ =========
-base layout (6fce03d), scan tree held            123.0 ps    546.5 ps     -2.5 ps
-``repair_clock_tree -max_skew 75`` after the     no change: the tool changed 0 clock
-gates' buffers                                   cells
-gates' buffer on the net before the leaf buffer  100.9 ps    523.0 ps     +14.1 ps
-as above, tree limit 65 ps                       93.7 ps     493.7 ps     +4.9 ps
-================================================ =========== ============ =========
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - trial
+     - skew, SS
+     - latest
+     - setup, SS
+   * - base layout (6fce03d), scan tree held
+     - 123.0 ps
+     - 546.5 ps
+     - -2.5 ps
+   * - ``repair_clock_tree -max_skew 75`` after the gates' buffers
+     - no change: the tool changed 0 clock cells
+     -
+     -
+   * - gates' buffer on the net before the leaf buffer
+     - 100.9 ps
+     - 523.0 ps
+     - +14.1 ps
+   * - as above, tree limit 65 ps
+     - 93.7 ps
+     - 493.7 ps
+     - +4.9 ps
 
 Skew, latest arrival and setup are from ``make flat-timing-1200`` on the trial
 layouts. With the buffer hung one stage up, the crossbar's store registers
@@ -88,6 +104,36 @@ of skew and +10.4 ps of hold. The flow's own timing of the finished top read
 Result
 ------
 
-The trial layout with all three settings is byte-identical to the layout of
-the clean checkout of commit dfae7e9 (``finish.def`` compared). The sign-off
-figures of that run are in the run record "Sign-off of release 1.2".
+The trial layout with all three settings is byte-identical to the grade top's
+layout in the clean-checkout run of commit e43c1f0 (``finish.def`` compared),
+which gave ``hitbuf_1200`` SIGNOFF OPEN on the ``ir`` ``tool:`` row alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - commit 6fce03d
+     - commit e43c1f0
+   * - ``electrical``, worst slew at SS
+     - fail, 0.336 ns on 35 scan-enable pins
+     - pass, 0.2551 ns (``u_xbar.g_store[5].hit[78]`` SE)
+   * - setup, hold (sign-off)
+     - +3.6 ps, +8.8 ps
+     - +4.8 ps, +9.9 ps
+   * - flat timing, skew at SS and FF
+     - 122.5 ps (miss), 70.2 ps
+     - 93.7 ps, 47.8 ps
+   * - flat timing, insertion at SS
+     - 546.0 ps
+     - 493.7 ps
+   * - logic cells in the channels
+     - 2 (miss)
+     - 0
+   * - power at TT
+     - 201.82 mW
+     - 201.85 mW
+
+The run of commit dfae7e9 gave the same layout and passed every item of
+``electrical``, but the check failed on its pending row, which had nothing
+left to cover; commit e43c1f0 drops the row.

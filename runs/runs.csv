@@ -101,3 +101,19 @@ hitbuf_bank_metalfix,signoff,25.3,0,15.4,,0,3316,a78419f,2026-12-25
 hitbuf_anyhit_metalfix,signoff,50.2,0,7.8,,0,1282,a78419f,2026-12-25
 hitbuf_metalfix,signoff,27.6,0,5.5,,0,4412,a78419f,2026-12-25
 hitbuf_revb_metalfix,signoff,27.6,0,9.9,,0,,a78419f,2026-12-25
+hitbuf_1200,finish,-46.7,-77.3,9.9,,0,4387,6fce03d,2026-12-25
+hitbuf_1200,finish,2.4,0,9.9,,0,,6fce03d,2026-12-25
+hitbuf_1200,finish,-0.9,,10.2,,0,,6fce03d,2026-12-25
+hitbuf_1200,finish,1.1,0,10.4,,0,4408,dfae7e9,2026-12-25
+hitbuf,finish,39.0,0,7.1,,0,4403,dfae7e9,2026-12-25
+hitbuf_bank,signoff,25.3,0,15.4,,0,3316,e43c1f0,2026-12-25
+hitbuf_anyhit,signoff,50.2,0,7.7,,0,1282,e43c1f0,2026-12-25
+hitbuf,signoff,27.6,0,5.5,,0,4412,e43c1f0,2026-12-25
+hitbuf_revb,signoff,27.6,0,9.9,,0,4368,e43c1f0,2026-12-25
+hitbuf_bank_metalfix,signoff,25.3,0,15.4,,0,3316,e43c1f0,2026-12-25
+hitbuf_anyhit_metalfix,signoff,50.2,0,7.8,,0,1282,e43c1f0,2026-12-25
+hitbuf_metalfix,signoff,27.6,0,5.5,,0,4412,e43c1f0,2026-12-25
+hitbuf_revb_metalfix,signoff,27.6,0,9.9,,0,4368,e43c1f0,2026-12-25
+hitbuf_bank_1200,signoff,31.6,0,14.7,,0,3331,e43c1f0,2026-12-25
+hitbuf_anyhit_1200,signoff,16.9,0,9.8,,0,1303,e43c1f0,2026-12-25
+hitbuf_1200,signoff,4.8,0,9.9,,0,4408,e43c1f0,2026-12-25

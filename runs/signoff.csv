@@ -30,19 +30,19 @@ hitbuf_1200,bench_phase2_cand_per_cycle,2
 hitbuf_1200,bench_random_cand_per_cycle,2.95
 hitbuf_1200,bench_random_commit_per_cycle,2.94
 hitbuf_1200,bench_ret_per_cycle,1
-hitbuf_1200,cell_area_um2,4369.38
+hitbuf_1200,cell_area_um2,4407.5
 hitbuf_1200,core_area_um2,58800.6
 hitbuf_1200,die_area_um2,59336.4
 hitbuf_1200,excepted_endpoints,1632
 hitbuf_1200,exceptions,6
-hitbuf_1200,hold_slack_ns,0.008807
+hitbuf_1200,hold_slack_ns,0.009948
 hitbuf_1200,max_delays_ns,0.833
 hitbuf_1200,period_ns,0.833
-hitbuf_1200,power_mw,201.821
-hitbuf_1200,setup_slack_ns,0.003557
+hitbuf_1200,power_mw,201.852
+hitbuf_1200,setup_slack_ns,0.004844
 hitbuf_1200,synth_cells,16956
 hitbuf_1200,timed_endpoints,22532
-hitbuf_1200,wire_length_um,409866
+hitbuf_1200,wire_length_um,411734
 hitbuf_anyhit,bench_ahreq_per_cycle,1
 hitbuf_anyhit,bench_ahrsp_per_cycle,1
 hitbuf_anyhit,bench_cand_per_cycle,4

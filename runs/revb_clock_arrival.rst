@@ -1,0 +1,67 @@
+Rev B's clock arrival against rev A's
+=====================================
+
+``make flat-timing-revb`` times rev B's hierarchy and holds every register's
+clock arrival to rev A's within 1 ps, at SS and FF in both modes. Release 1.1
+passed it. Release 1.2's base missed it in the clean-checkout run of commit
+6fce03d: 5.223 ps at ``spare_38_flop/CLK`` at SS, 19 clock pins over 1 ps.
+
+==================================================================================== ==========
+clock pins                                                                           difference
+==================================================================================== ==========
+``spare_38_flop/CLK``                                                                5.223 ps
+``spare_36_flop/CLK``                                                                4.863 ps
+``spare_44_flop/CLK``, ``spare_43_flop/CLK``                                         3.90 ps
+``rst_q``, ``anyhit_rst_q``, 7 of ``u_alloc``, 4 of ``u_ret``, spare flops 18 and 19 1.24 ps
+==================================================================================== ==========
+
+Differences are at SS in functional mode, without derates, from that run's
+``build/eco/flat_timing``. Rev B's arrivals are all earlier (``spare_38_flop``
+468.283 ps in rev A, 463.060 ps in rev B).
+
+Cause
+-----
+
+The ECO keeps every clock net's cells, pins and wires (its own check). The
+arrivals moved with the wires around them. The flow's extraction of rev A's
+top gives ``clknet_leaf_116_clk``, the leaf net of spare flops 36 and 38,
+7.90 fF, of which 3.28 fF couple to other nets. In rev B the same net reads
+6.70 fF. The nets that it loses are repeater chains of the any-hit bus,
+which the ECO removes where it moves the bus from the north edge to the east
+edge: ``net9365`` alone coupled 0.66 fF to it, and ``net11298``,
+``net15126`` and ``net11388`` ran 9.7, 7.5 and 4.5 um beside it (both
+figures from rev A's layout; the lengths count same-layer wires within
+0.2 um). The 15 clock pins at 1.24 ps share ``clknet_6_6_0_clk``, which ran
+48 um beside ``net3169``; ``clknet_7_11__f_clk`` ran 49 um beside
+``net9385``. Between rev A's and rev B's routed layouts 787 nets differ or
+are gone.
+
+Attempt: wider spacing of the clock wires
+-----------------------------------------
+
+Every clock net of the top got a non-default rule at the tree stage: twice
+the layers' spacing on M2 and M3 and three times on M4 to M7. The release's
+top was laid out again from the tree stage on the layouts of commit dfae7e9,
+the frozen ECO made rev B from it, and ``make flat-timing-revb`` compared the
+two.
+
+============================== ============ ==========================
+figure                         base         clock spacing trial
+============================== ============ ==========================
+worst difference, SS           5.223 ps     3.784 ps (spare 38)
+worst difference, FF           2.961 ps     2.153 ps
+clock pins over 1 ps, SS func  19           20
+the 15 pins of that group      1.24 ps      1.828 ps
+flow setup, finish, rev B      +12.5 ps     +39.0 ps
+============================== ============ ==========================
+
+The spacing took about a quarter off the spare flops' shift and made the
+shared group's worse. About 40% of the leaf net's capacitance is coupling,
+and the bus's chains also cross it on the layers above and below, which a
+spacing rule does not reach. The trial was not adopted, and the miss stands.
+
+What would close it: rev A's clock wires kept off the tracks and crossings of
+the any-hit bus's repeater chains in the north-east of the top, for example
+by routing the bus there before the clock and blocking its corridor to the
+clock, or shielding, which the layout tool does not offer. The ECO script is
+frozen and was not changed.
