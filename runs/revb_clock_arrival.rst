@@ -15,8 +15,14 @@ clock pins                                                                      
 ``rst_q``, ``anyhit_rst_q``, 7 of ``u_alloc``, 4 of ``u_ret``, spare flops 18 and 19 1.24 ps
 ==================================================================================== ==========
 
-Differences are at SS in functional mode, without derates, from that run's
-``build/eco/flat_timing``. Rev B's arrivals are all earlier (``spare_38_flop``
+Rev B's skew and insertion delay across the hierarchy equal rev A's to the
+tenth of a picosecond in the run of commit e43c1f0: 91.1 ps and 506.8 ps at
+SS, 50.7 ps and 275.2 ps at FF. The 19 pins that moved by over 1 ps arrive
+inside that spread, not at its ends. The check holds every pin besides.
+
+Differences are at SS in functional mode, without derates, from the run of
+commit 6fce03d, whose arrival files the run of commit e43c1f0 repeats byte for
+byte. Rev B's arrivals are all earlier (``spare_38_flop``
 468.283 ps in rev A, 463.060 ps in rev B).
 
 Cause
