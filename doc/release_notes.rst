@@ -89,9 +89,9 @@ One project check missed, so ``make signoff`` exited 2:
   at SS against rev A's 1 ps rule, at four spare flops in the top's
   north-east and by 1.24 ps at 15 other clock pins. The ECO keeps every
   clock net's cells, pins and wires. The arrivals move with the coupling to
-  the any-hit bus's repeater chains, which the ECO removes. A trial with the
-  clock wires at two and three times the spacing left 3.784 ps and was not
-  adopted (run record "Rev B's clock arrival against rev A's").
+  the any-hit bus's repeater chains, which the ECO removes. Two trials with
+  non-default rules on the clock wires left 3.784 ps (wider spacing) and
+  9.534 ps (wider spacing and width) and were not adopted (run record "Rev B's clock arrival against rev A's").
 
 Every other project check passed: the IR checks, flat timing of rev A (setup
 +12.9 ps, hold +7.7 ps, skew 91.1 ps, insertion 506.8 ps at SS), the ECO's

@@ -122,5 +122,5 @@ Project checks
      - pass at every level; every bad input caught
 
 The miss of rev B's arrival is that of the base run, to the digit: the layouts
-are the same. Its cause and one trial are in the run record "Rev B's clock
+are the same. Its cause and two trials are in the run record "Rev B's clock
 arrival against rev A's".

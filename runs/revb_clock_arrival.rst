@@ -42,31 +42,53 @@ figures from rev A's layout; the lengths count same-layer wires within
 ``net9385``. Between rev A's and rev B's routed layouts 787 nets differ or
 are gone.
 
-Attempt: wider spacing of the clock wires
------------------------------------------
+Trials on the clock wires
+-------------------------
 
-Every clock net of the top got a non-default rule at the tree stage: twice
-the layers' spacing on M2 and M3 and three times on M4 to M7. The release's
-top was laid out again from the tree stage on the layouts of commit dfae7e9,
+Each trial laid the release's top out again from the tree stage on the layouts
+of commit dfae7e9, with a non-default rule on every clock net of the top;
 the frozen ECO made rev B from it, and ``make flat-timing-revb`` compared the
 two.
 
-============================== ============ ==========================
-figure                         base         clock spacing trial
-============================== ============ ==========================
-worst difference, SS           5.223 ps     3.784 ps (spare 38)
-worst difference, FF           2.961 ps     2.153 ps
-clock pins over 1 ps, SS func  19           20
-the 15 pins of that group      1.24 ps      1.828 ps
-flow setup, finish, rev B      +12.5 ps     +39.0 ps
-============================== ============ ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-The spacing took about a quarter off the spare flops' shift and made the
-shared group's worse. About 40% of the leaf net's capacitance is coupling,
-and the bus's chains also cross it on the layers above and below, which a
-spacing rule does not reach. The trial was not adopted, and the miss stands.
+   * - figure
+     - base
+     - spacing x2 on M2 and M3, x3 on M4 to M7
+     - as before, and width x2 on M4 to M7
+   * - worst difference, SS
+     - 5.223 ps
+     - 3.784 ps (spare 38)
+     - 9.534 ps (spare 38)
+   * - worst difference, FF
+     - 2.961 ps
+     - 2.153 ps
+     - 5.292 ps
+   * - clock pins over 1 ps, SS func
+     - 19
+     - 20
+     - 29
+   * - the 15 pins of the shared group
+     - 1.24 ps
+     - 1.828 ps
+     - 3.880 ps
+   * - flow setup and hold, finish, rev B
+     - +12.5 ps, +4.5 ps
+     - +39.0 ps, +7.1 ps
+     - +18.6 ps, +2.9 ps
 
-What would close it: rev A's clock wires kept off the tracks and crossings of
+Spacing took about a quarter off the spare flops' shift and made the shared
+group's worse. Double width, which adds area facing the layers above and
+below, nearly doubled every shift. So most of the coupling that the ECO
+removes lies across the clock wires, in the bus's wires on the neighbouring
+layers, where a spacing rule does not reach. In the second trial,
+as in the base, every arrival that moved came earlier, and rev B's skew and
+insertion equalled rev A's (87.6 ps and 506.8 ps at SS). Neither
+trial was adopted, and the miss stands.
+
+What would close it: rev A's clock wires kept off the crossings and tracks of
 the any-hit bus's repeater chains in the north-east of the top, for example
 by routing the bus there before the clock and blocking its corridor to the
 clock, or shielding, which the layout tool does not offer. The ECO script is

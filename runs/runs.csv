@@ -117,3 +117,4 @@ hitbuf_revb_metalfix,signoff,27.6,0,9.9,,0,4368,e43c1f0,2026-12-25
 hitbuf_bank_1200,signoff,31.6,0,14.7,,0,3331,e43c1f0,2026-12-25
 hitbuf_anyhit_1200,signoff,16.9,0,9.8,,0,1303,e43c1f0,2026-12-25
 hitbuf_1200,signoff,4.8,0,9.9,,0,4408,e43c1f0,2026-12-25
+hitbuf,finish,18.6,0,2.9,,0,4419,dfae7e9,2026-12-25
