@@ -88,8 +88,13 @@ as in the base, every arrival that moved came earlier, and rev B's skew and
 insertion equalled rev A's (87.6 ps and 506.8 ps at SS). Neither
 trial was adopted, and the miss stands.
 
-What would close it: rev A's clock wires kept off the crossings and tracks of
-the any-hit bus's repeater chains in the north-east of the top, for example
-by routing the bus there before the clock and blocking its corridor to the
-clock, or shielding, which the layout tool does not offer. The ECO script is
-frozen and was not changed.
+What would close it: the bus's repeater chains run in rev A from the any-hit
+partition up the east channel to the north edge's pins, and rev B empties that
+corridor. The four spare flops stand in spare clusters of that channel, so
+their clock wires lie in the corridor whatever rule they get, and
+``clknet_6_6_0_clk`` runs 48 um beside ``net3169`` there. Closing the check
+needs rev A's clock wires out of that corridor: the channel's spare flops
+moved to the edge of the corridor or out of it, and the clock trunk kept out
+of it by a routing blockage for clock nets, or shielding, which the layout
+tool does not offer. Either changes the base's layout and needs its sign-off
+again. The ECO script is frozen and was not changed.
