@@ -55,6 +55,15 @@ set port_buffer BUFx4_ASAP7_75t_R
 # clock nets that reach no register stay on M4 and up, where trunks run
 set min_clock_routing_layer M4
 
+# the any-hit bus on layers apart from the clock
+# Rev B's ECO moves the any-hit bus from the north edge to the east edge and removes its repeater
+# chains from the east channel, where the top's clock trunk to the north-east runs on M6 and M7.
+# In the layout of commit e43c1f0 the bus ran there on M3, M5 and M7, and the clock wires that lost
+# its coupling in rev B arrived up to 5.223 ps earlier than in rev A, against 1 ps. From global
+# routing to detailed routing the bus's nets keep to M2 to M4 (flow/common/net_layers.tcl).
+set bus_ports {ah_req_* ah_rsp_*}
+set bus_layers M2-M4
+
 # global routing: a quarter of each layer's capacity is left for detailed routing, as the platform does
 set routing_adjustment 0.25
 

@@ -2,6 +2,9 @@
 set sdc constraints/hitbuf_revb_1200.sdc
 set report_sdcs {_revb constraints/hitbuf_revb_1200.sdc _reva constraints/hitbuf_1200.sdc}
 
+# the grade has no rev B, so its any-hit bus keeps the router's choice of layers
+unset bus_ports bus_layers
+
 # setup margin of the repairs after the tree
 # Flat timing counts the top's port budgets from the mean clock arrival of every register in the
 # hierarchy, about 25 ps before the mean of the top's own registers, which is all that the top

@@ -2,11 +2,14 @@ set corners {slow fast}
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/regions.tcl
+source flow/common/net_layers.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+# the any-hit bus apart from the clock's layers (flow/common/net_layers.tcl)
+keep_bus_layers
 
 global_route -congestion_report_file $results/reports/global_route_congestion.rpt -verbose
 
@@ -92,6 +95,8 @@ if {[info exists repair_after_hold] && $repair_after_hold} {
 }
 join_new_gates
 detailed_placement
+# the nets behind the buffers that the repairs added, before they are routed
+keep_bus_layers
 global_route -end_incremental
 
 set placement_failed [catch {check_placement -verbose -report_file_name $results/reports/global_route_check.txt} placement_error]

@@ -1,4 +1,5 @@
 source flow/common/setup.tcl
+source flow/common/net_layers.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
@@ -39,6 +40,9 @@ foreach inst [$block getInsts] {
 
 detailed_route -output_drc $results/reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# the any-hit bus's layer range, once it is routed
+drop_bus_layers
 
 set violations [detailed_route_num_drvs]
 set summary [open $results/reports/route_summary.txt w]

@@ -1,0 +1,72 @@
+# The any-hit bus on layers of its own, for levels that set bus_ports and bus_layers.
+#
+# Rev B's ECO moves the any-hit bus from the north edge to the east edge and removes its repeater
+# chains. A clock wire that ran beside or across a bus wire in rev A loses that coupling in rev B
+# alone, and its registers' clock arrives earlier there. keep_bus_layers puts each bus port's net,
+# and every net of the buffer and inverter chains behind it, on bus_layers, apart from the layers
+# where the top's clock trunks run. Repairs make new nets behind the buffers they add, so the
+# global routing stage calls it before each routing pass, and the routing stage drops the ranges
+# once the bus is routed.
+
+# the nets of the ports' buffer and inverter chains, up to the first cell that is neither
+proc bus_chain_nets {port_patterns} {
+  set block [ord::get_db_block]
+  set todo {}
+  foreach pattern $port_patterns {
+    foreach port [get_ports $pattern] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      if {$net ne "NULL"} {
+        lappend todo $net
+      }
+    }
+  }
+  set found [dict create]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+      if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} {
+          lappend todo $other_net
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc keep_bus_layers {} {
+  if {![info exists ::bus_ports]} {
+    return
+  }
+  set nets [bus_chain_nets $::bus_ports]
+  set_net_routing -layers $::bus_layers [get_nets [lmap net $nets {$net getName}]]
+  puts "bus: [llength $nets] nets of the ports and their buffer chains on $::bus_layers"
+}
+
+# The range is the base's routing instruction alone, and is dropped once the bus is routed. An
+# ECO's router takes a net whose wires leave its range (its ways into pins) for one to route
+# again, and rev B's ECO starts from the routed database with every net as the base's router left
+# it. In a trial that kept a range on the clock's trunk nets, the ECO routed 14 clock nets again.
+proc drop_bus_layers {} {
+  if {![info exists ::bus_ports]} {
+    return
+  }
+  set nets [bus_chain_nets $::bus_ports]
+  set_net_routing -reset [get_nets [lmap net $nets {$net getName}]]
+  puts "bus: layer range of [llength $nets] nets dropped once routed"
+}
