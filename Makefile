@@ -3,7 +3,7 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all rtl bench model flow signoff clean
+.PHONY: all rtl bench model flow signoff clean rebuild
 all: bench
 
 include tools/tools.mk
@@ -21,3 +21,14 @@ include tools/tools.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Every result from committed files in one command: the release's base and metal fix with their
+# sign-off and project checks, the 1200 grade's, and the hand-off views of all of them. Each part
+# runs even where one before it misses, and the target fails if any part did.
+.PHONY: rebuild
+rebuild:
+	@status=0; \
+	for target in signoff signoff-1200 handoff; do \
+	  $(MAKE) --no-print-directory $$target || { echo "MISS  make $$target"; status=1; }; \
+	done; \
+	exit $$status

@@ -45,8 +45,8 @@ are gone.
 Trials on the clock wires
 -------------------------
 
-Each trial laid the release's top out again from the tree stage on the layouts
-of commit dfae7e9, with a non-default rule on every clock net of the top;
+Each of these two trials laid the release's top out again from the tree stage
+on the layouts of commit dfae7e9, with a non-default rule on every clock net of the top;
 the frozen ECO made rev B from it, and ``make flat-timing-revb`` compared the
 two.
 
@@ -86,15 +86,99 @@ removes lies across the clock wires, in the bus's wires on the neighbouring
 layers, where a spacing rule does not reach. In the second trial,
 as in the base, every arrival that moved came earlier, and rev B's skew and
 insertion equalled rev A's (87.6 ps and 506.8 ps at SS). Neither
-trial was adopted, and the miss stands.
+trial was adopted.
 
-What would close it: the bus's repeater chains run in rev A from the any-hit
-partition up the east channel to the north edge's pins, and rev B empties that
-corridor. The four spare flops stand in spare clusters of that channel, so
-their clock wires lie in the corridor whatever rule they get, and
-``clknet_6_6_0_clk`` runs 48 um beside ``net3169`` there. Closing the check
-needs rev A's clock wires out of that corridor: the channel's spare flops
-moved to the edge of the corridor or out of it, and the clock trunk kept out
-of it by a routing blockage for clock nets, or shielding, which the layout
-tool does not offer. Either changes the base's layout and needs its sign-off
-again. The ECO script is frozen and was not changed.
+A third attempt, below, takes the bus's wires away from the clock instead.
+
+The any-hit bus on layers of its own
+------------------------------------
+
+The clock wires in the east channel run on M6 and M7: in rev A's layout of
+commit e43c1f0, 160 um on M6 and 473 um on M7 of the 861 um of clock wire
+between x = 183 um and the die's east edge. The nets that the ECO changes or
+removes ran there for 6.9 mm on M3, 6.8 mm on M5 and 5.2 mm on M7. So the bus
+ran beside the clock trunk on M7 and across it on M5 and M7 under the M6
+branches. The layout tool gives a net a range of routing layers
+(``set_net_routing -layers``), which its routers keep and which goes with the
+database. The flow gives the nets of the ports ``ah_req_*`` and ``ah_rsp_*``,
+and every net of the buffer and inverter chains behind them, the range M2 to
+M4, which leaves M5 free between the bus and the clock's M6 and M7.
+
+Each trial laid the release's top out again on the partitions of commit
+e43c1f0, from commit 3c5311b with the change; the frozen ECO made rev B from it,
+and ``make flat-timing-revb`` compared the two. Differences are the largest
+at any clock pin; skew is rev B's across the hierarchy at SS, which equals rev
+A's to within a few picoseconds in each trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - trial
+     - difference, SS
+     - difference, FF
+     - skew, SS
+     - clock nets the ECO routed again
+   * - 1: the ports' own nets on M2 to M4 from placement; every clock net on M6 and M7
+     - 3.330 ps
+     - 1.675 ps
+     - 76.2 ps
+     - not read
+   * - 2: every net of the chains on M2 to M4 from placement; every clock net on M6 and M7
+     - 5.404 ps
+     - 4.951 ps
+     - 130.4 ps
+     - 14
+   * - 3: as 2, the clock's range on its 145 trunk nets alone, dropped once routed
+     - 3.033 ps
+     - 2.722 ps
+     - 125.4 ps
+     - 2
+   * - 4: as 3, the bus's range dropped once routed as well
+     - 0.853 ps
+     - 0.497 ps
+     - 127.1 ps
+     - 1
+   * - 5: the bus's range alone, from placement, dropped once routed
+     - 0.788 ps
+     - 0.429 ps
+     - 129.3 ps
+     - 0
+   * - 6: the bus's range alone, from the tree stage, dropped once routed
+     - 0.462 ps
+     - 0.242 ps
+     - 92.4 ps
+     - 0
+   * - 7: the bus's range alone, from global routing, dropped once routed
+     - 0.703 ps
+     - 0.366 ps
+     - 91.9 ps
+     - 0
+
+Trial 1 left part of each chain free: repair had split the ports' nets behind
+new buffers, and the nets that the ECO removes still ran on M5 and M7 there
+(``net12806`` for 59.3 um on M7). A range on a
+clock net made the ECO's router take that net up again, since the net's ways
+into pins leave the range; the ECO must keep the clock's wires, so every range
+is dropped once the base is routed (trials 3 to 7), and rev B's ECO starts from
+a database like the release's. Trials 4 and 5 met the 1 ps rule but not the
+skew limit: a range set at placement changed the repair's buffers and with
+them the tree, whose buffer ``clkbuf_leaf_7_clk`` drove 11 buffers at 81 ps of
+slew, and the crossbar's registers arrived 38 ps apart early and late. Set
+from the tree stage on (trial 6), the tree is the release's, byte for byte,
+and skew is 92.4 ps; but the repair after the tree, on the slower bus, left
+flat setup at +4.4 ps. Trial 7 sets the range at global routing alone: the
+database up to the tree stage is the release's, flat setup stays at +12.9 ps,
+and the top's own setup at finish is +31.7 ps. Its ECO kept all 558 clock
+nets' wires and added and moved 219 cells against 989. Trial 7 is adopted
+(commit 7356d60): flow/common/net_layers.tcl, called by the global routing
+stage and dropped by the routing stage, with ``bus_ports`` and ``bus_layers``
+in the top's settings. The 1200 grade, which has no rev B, leaves them unset.
+
+Over the east channel in trial 7's layout, the nets that the ECO changes or
+removes run for 19.9 mm on M3, 3.4 mm on M4 and 1.8 mm on M2, and for 0.28 mm
+on M5 and 0.44 mm on M7 (ways into pins and nets beyond the chains). The clock
+runs there for 204 um on M6 and 508 um on M7.
+
+The clean-checkout run of commit 7356d60 is in the run record "Sign-off of
+release 1.2".

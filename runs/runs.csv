@@ -118,3 +118,8 @@ hitbuf_bank_1200,signoff,31.6,0,14.7,,0,3331,e43c1f0,2026-12-25
 hitbuf_anyhit_1200,signoff,16.9,0,9.8,,0,1303,e43c1f0,2026-12-25
 hitbuf_1200,signoff,4.8,0,9.9,,0,4408,e43c1f0,2026-12-25
 hitbuf,finish,18.6,0,2.9,,0,4419,dfae7e9,2026-12-25
+hitbuf,finish,24.2,0,9.1,,0,4399,3c5311b,2026-12-25
+hitbuf,finish,35.7,0,9.9,,,4344,3c5311b,2026-12-25
+hitbuf,finish,24.1,0,11.2,,,4402,3c5311b,2026-12-25
+hitbuf,finish,4.4,0,11.2,,,4401,3c5311b,2026-12-25
+hitbuf,finish,31.7,0,7.4,,,4429,7356d60,2026-12-25
