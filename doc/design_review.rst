@@ -284,7 +284,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Speed grade 1200
      - sign-off ir of hitbuf_bank_1200 fed at the landings, and the grade's
        IR check of the hierarchy (run record "Bank IR drop at 1.2 GHz")
-     - passes: hitbuf_bank_1200 ir 0.619% and 0.680% after the M6 straps were widened (0.771% before), and make ir-share-1200 at 1.739% and 1.600%, in make signoff-1200 on a clean checkout of commit e43c1f0
+     - passes: hitbuf_bank_1200 ir 0.619% and 0.680% after the M6 straps were widened (0.771% before), and make ir-share-1200 at 1.739% and 1.600%, in make signoff-1200 on a clean checkout of commit 7356d60
    * - GR-2
      - Partition budgets that each use their full share of 805 ps leave no
        room for the skew between the two partitions' registers and the
@@ -294,7 +294,7 @@ A row stays open until its run shows the fix. The state names the run.
        release's layouts.
      - Specification, Speed grade 1200, Partition port budgets
      - flat timing of the grade's hierarchy at SS and FF, both modes
-     - passes: setup +4.9 ps, hold +10.4 ps, skew 93.7 ps at SS, in make signoff-1200 on a clean checkout of commit e43c1f0 (65.7 ps at commit c49894e, before the spare flops)
+     - passes: setup +4.9 ps, hold +10.4 ps, skew 93.7 ps at SS, in make signoff-1200 on a clean checkout of commit 7356d60 (65.7 ps at commit c49894e, before the spare flops)
    * - GR-3
      - Port delays scaled by 833/937 sign off the candidate path at 334 ps
        where the shader core needs 375 ps outside.
@@ -302,7 +302,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Port delays stay at the release's figures in picoseconds.
      - Specification, Speed grade 1200, Clocks and budgets
      - sign-off slack of hitbuf_1200 under its locked port budgets
-     - passes: sign-off slack of hitbuf_1200, setup +4.8 ps, in make signoff-1200 on a clean checkout of commit e43c1f0
+     - passes: sign-off slack of hitbuf_1200, setup +4.8 ps, in make signoff-1200 on a clean checkout of commit 7356d60
    * - GR-4
      - The ECO's delays are not timed at the grade, so the ECO could need new
        flops there.
@@ -321,7 +321,7 @@ A row stays open until its run shows the fix. The state names the run.
        names, and each grade's views stand in a folder of their own.
      - Specification, Speed grade 1200, Names; integration notes
      - hand-off read-back of the grade's views
-     - passes: the grade's views in build/handoff/rev_a_1200 read back, in make signoff-1200 on a clean checkout of commit e43c1f0
+     - passes: the grade's views in build/handoff/rev_a_1200 read back, in make signoff-1200 on a clean checkout of commit 7356d60
    * - MR-1
      - An abort's end-only update has no cycle of its own: bank 0 commits one
        opaque candidate a cycle for other rays, an abort for ray 05 waits,
@@ -337,7 +337,7 @@ A row stays open until its run shows the fix. The state names the run.
        mixed into sustained commits of other rays on one bank, exactly one
        end = 1 update per abort before the ID is offered again and none
        after; the patched protocol model's fault 2
-     - passes: the metal fix's sign-off bench (15 items at the partitions and 16 at the tops, runs abort and abort_traffic among them) in every metal-fix configuration, in make signoff on a clean checkout of commit e43c1f0; the patched message model's fault 2 fails as it must (commit 055b134)
+     - passes: the metal fix's sign-off bench (15 items at the partitions and 16 at the tops, runs abort and abort_traffic among them) in every metal-fix configuration, in make signoff on a clean checkout of commit 7356d60; the patched message model's fault 2 fails as it must (commit 055b134)
    * - MR-2
      - The patch cannot be made by reconnection: resynthesis renames every
        gate, and the bank's changed cone is hundreds of gates against the
@@ -349,7 +349,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Metal fixes
      - the patch stage's list of spares used and nets rerouted per level;
        equiv and frozen of each metal-fix configuration
-     - passes: the bank reconnects 1 pin and reroutes 2 nets, the any-hit partition 2 pins and 4 nets, each top 4 pins and 5 nets with 2 spare ties; equiv and frozen pass in hitbuf_bank_metalfix and hitbuf_anyhit_metalfix (SIGNOFF PASS), in make signoff on a clean checkout of commit e43c1f0; the tops: hitbuf_metalfix and hitbuf_revb_metalfix SIGNOFF OPEN on ir alone, with equiv (4,557 registers) and frozen (base_layers, ports, pins, pin order, outline, clock tree: 0 changes) passing
+     - passes: the bank reconnects 1 pin and reroutes 2 nets, the any-hit partition 2 pins and 4 nets, each top 4 pins and 5 nets with 2 spare ties; equiv and frozen pass in hitbuf_bank_metalfix and hitbuf_anyhit_metalfix (SIGNOFF PASS), in make signoff on a clean checkout of commit 7356d60; the tops: hitbuf_metalfix and hitbuf_revb_metalfix SIGNOFF OPEN on ir alone, with equiv (4,557 registers) and frozen (base_layers, ports, pins, pin order, outline, clock tree: 0 changes) passing
    * - MR-3
      - Editing the RTL, model and bench in place with a define changes the
        base's sources after its sign-off.
@@ -360,7 +360,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Metal fixes
      - signoff lock (the locked bench unchanged); the base configurations'
        bench and the metal-fix configurations' bench on the copy
-     - passes: signoff lock and the locked bench in every base configuration and the patched copy's bench in every metal-fix configuration (make signoff on a clean checkout of commit e43c1f0)
+     - passes: signoff lock and the locked bench in every base configuration and the patched copy's bench in every metal-fix configuration (make signoff on a clean checkout of commit 7356d60)
    * - MR-4
      - A spare flop used by a later fix would hold state outside the chains:
        data tied, not stitched, so shift can neither load nor observe it.
@@ -370,7 +370,7 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Metal fixes, Spare clusters
      - gate-level scan flush of the base and of the fix, every level;
        make check-spares (every spare flop on a chain)
-     - passes: gate-level scan flush of the base at every level of both grades (clean checkouts of commit e43c1f0) and of the fix at every level (make scan-flush-metalfix); make check-spares finds every spare flop on a chain
+     - passes: gate-level scan flush of the base at every level of both grades (clean checkouts of commit 7356d60) and of the fix at every level (make scan-flush-metalfix); make check-spares finds every spare flop on a chain
    * - MR-5
      - The incremental patch route moves neighbouring wires and clock
        trunks, so a hold miss across partitions at FF shows only in flat
@@ -382,4 +382,4 @@ A row stays open until its run shows the fix. The state names the run.
      - Specification, Metal fixes, Making a metal fix
      - flat timing of the fixed hierarchy of both revisions at SS and FF,
        both modes, with skew and insertion against the base's
-     - passes: flat timing of the fixed hierarchy of both revisions at SS and FF, both modes: skew 91.1 ps and 50.7 ps and insertion 506.8 ps and 275.2 ps, the base's, every clock pin within 0.047 ps of the base's (make flat-timing-metalfix, flat-timing-metalfix-revb in make signoff on a clean checkout of commit e43c1f0)
+     - passes: flat timing of the fixed hierarchy of both revisions at SS and FF, both modes: skew 91.9 ps and 50.8 ps and insertion 505.8 ps and 274.5 ps, the base's, every clock pin within 0.047 ps of the base's (make flat-timing-metalfix, flat-timing-metalfix-revb in make signoff on a clean checkout of commit 7356d60)

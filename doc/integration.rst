@@ -69,7 +69,8 @@ The reset and the scan ports in ``func`` take a share of the period (40% and
 ``clk`` has 833 ps in the grade's ``func`` mode and 10 ns in ``shift``;
 ``reg_clk``, the uncertainties and the derates are the release's. The clock
 insertion delay of the grade, from ``make flat-timing-1200`` in
-``make signoff-1200`` on a clean checkout of commit e43c1f0:
+``make signoff-1200`` on a clean checkout of commit 7356d60 (the grade's layouts
+byte-identical to those of commit e43c1f0):
 
 ========== ======= ================== ================ ============= ==========
 Grade      Corner  Registers (ps)     With derates     Insertion     Skew
@@ -86,14 +87,14 @@ and ``_TT`` (an estimate), and the constraints hold the grade's 833 ps. In that
 run every view was read back and passed.
 
 Each level's power on the bench's workload at TT, from the sign-off runs of
-both grades on clean checkouts of commit e43c1f0 (``make power-grades``):
+both grades on clean checkouts of commit 7356d60 (``make power-grades``):
 
 ================= ============ ============ =====
 Level             1.067 GHz    1200 grade   ratio
 ================= ============ ============ =====
 ``hitbuf_bank``   40.77 mW     45.70 mW     1.12
 ``hitbuf_anyhit`` 7.55 mW      8.56 mW      1.13
-``hitbuf``        180.08 mW    201.85 mW    1.12
+``hitbuf``        180.15 mW    201.85 mW    1.12
 ================= ============ ============ =====
 
 The top's figure counts each partition at its own run's power. The register
@@ -226,22 +227,22 @@ stay low for at least its minimum length in the specification.
 The clock insertion delay below runs from the ``clk`` pin to each register's
 clock pin, flops and register files in every partition included. It was
 measured by ``make flat-timing-revb`` in ``make signoff`` on a clean
-checkout of commit 4025beb, which times both revisions flat, with every
-level's routed netlist and parasitics.
+checkout of commit 7356d60 (release 1.2's base), which times both revisions
+flat, with every level's routed netlist and parasitics.
 
 ========== ======= ================== ================ ============= ==========
 Revision   Corner  Registers (ps)     With derates     Insertion     Skew
                                       (ps)             (limit 595)   (limit 100)
 ========== ======= ================== ================ ============= ==========
-rev A      SS      412.8 to 479.6     392.1 to 503.6   479.6 ps      66.8 ps
-rev A      FF      214.7 to 252.5     203.9 to 265.1   252.5 ps      37.8 ps
-rev B      SS      412.8 to 479.6     392.1 to 503.6   479.6 ps      66.8 ps
-rev B      FF      214.7 to 252.5     203.9 to 265.1   252.5 ps      37.8 ps
+rev A      SS      413.8 to 505.8     393.2 to 531.0   505.8 ps      91.9 ps
+rev A      FF      223.7 to 274.5     212.5 to 288.2   274.5 ps      50.8 ps
+rev B      SS      413.8 to 505.8     393.2 to 531.0   505.8 ps      91.9 ps
+rev B      FF      223.7 to 274.5     212.5 to 288.2   274.5 ps      50.8 ps
 ========== ======= ================== ================ ============= ==========
 
 The ECO left the clock tree as it was. The same run compared every clock
-pin's arrival between the revisions, and the largest difference was 0.202 ps
-at SS and 0.108 ps at FF. The timing models carry the tree's delay in their
+pin's arrival between the revisions, and the largest difference was 0.703 ps
+at SS and 0.366 ps at FF, against 1 ps. The timing models carry the tree's delay in their
 arcs, so a core timed with them needs no separate latency for the block.
 
 Views

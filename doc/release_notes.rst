@@ -25,11 +25,11 @@ grade on the new base.
 Verdicts
 --------
 
-One commit, e43c1f0, was signed off whole: ``make signoff`` (the base of both
+One commit, 7356d60, was signed off whole: ``make signoff`` (the base of both
 revisions, then the metal fix of every level) and ``make signoff-1200`` (the
 grade) on two clean checkouts, empty build folders, eight threads,
-``SIGNOFF_FLAGS=--record``, 2026-12-25, 06:13 to 08:42 UTC, one sign-off run
-at a time (run record "Sign-off of release 1.2").
+``SIGNOFF_FLAGS=--record``, 2026-12-25, 10:30 to 13:37 UTC, one sign-off run
+at a time (run record "Sign-off of release 1.2"). Both exited 0.
 
 .. list-table::
    :header-rows: 1
@@ -78,24 +78,25 @@ Open rows in ``signoff/pending``, all ``tool:``:
   ``hitbuf_revb_metalfix:ir``, ``hitbuf_1200:ir``. The command draws each
   hardened partition's current at one node of each M6 supply strap under the
   middle M7 band, and reads about 3.3% on each rail against the top's 1.75%.
-  signoff 1.6d was tried again in this run and reads as before. The project's
+  signoff 1.6d was tried again in these runs and reads as before. The project's
   check of the hierarchy stands in and passes: 1.641% and 1.517% on both base
   revisions and on both fixed tops, 1.739% and 1.600% at the grade, against
   2.5%.
 
-One project check missed, so ``make signoff`` exited 2:
+Rev B's clock arrival (``make flat-timing-revb``) missed in this release's
+first runs: it moved by up to 5.223 ps at SS against rev A's 1 ps rule, with
+the coupling to the any-hit bus's repeater chains, which the ECO removes from
+the east channel. Two trials with non-default rules on the clock wires left
+3.784 ps and 9.534 ps. The third attempt keeps the bus's nets on M2 to M4,
+apart from the clock trunk's M6 and M7, from global routing to detailed
+routing, and drops that range once routed. Rev B's arrivals now stay within
+0.703 ps at SS and 0.366 ps at FF (run record "Rev B's clock arrival against
+rev A's"). The ECO script is unchanged.
 
-- ``make flat-timing-revb``: rev B's clock arrival moved by up to 5.223 ps
-  at SS against rev A's 1 ps rule, at four spare flops in the top's
-  north-east and by 1.24 ps at 15 other clock pins. The ECO keeps every
-  clock net's cells, pins and wires. The arrivals move with the coupling to
-  the any-hit bus's repeater chains, which the ECO removes. Two trials with
-  non-default rules on the clock wires left 3.784 ps (wider spacing) and
-  9.534 ps (wider spacing and width) and were not adopted (run record "Rev B's clock arrival against rev A's").
-
-Every other project check passed: the IR checks, flat timing of rev A (setup
-+12.9 ps, hold +7.7 ps, skew 91.1 ps, insertion 506.8 ps at SS), the ECO's
-rules (180 cells added and moved against 989), the spare and kept-cell checks,
+Every project check passed: the IR checks, flat timing of both revisions
+(setup +12.9 ps at SS, hold +7.4 ps at FF, skew 91.9 ps, insertion 505.8 ps
+at SS, rev B's arrivals within 1 ps of rev A's), the ECO's rules (219 cells
+added and moved against 989), the spare and kept-cell checks,
 floorplan and chains (52.38% and 55.31% starting utilization), the scan flush
 with the spare flops in the chains, four-state runs, and the hand-off
 read-back of both revisions, of the fix and of the grade. Every project check
@@ -110,7 +111,9 @@ share, scan flush, spares, kept cells and hand-off.
 The grade's top was laid out again with three settings of its own, which
 closed its slew, skew and channel misses of the first run of this release
 (run record "The 1200 grade's top: scan enable slew, channel gates and gated
-skew"). The release's layouts are byte-identical to that first run's.
+skew"). The grade's layouts of commit 7356d60 are byte-identical to those of
+commit e43c1f0, and the partitions' of the release to those of the first
+run; the release's top changed with the bus's layers.
 
 What is delivered
 -----------------
@@ -126,8 +129,9 @@ which database an SoC takes and how its driver tells the base from the fix by
 How to rebuild
 --------------
 
-From a clean checkout with ``build/`` empty: ``make signoff`` (base and metal
-fix), ``make signoff-1200`` (the grade), ``make handoff``. ``bash .ci/run``
+From a clean checkout with ``build/`` empty: ``make rebuild``, which runs
+``make signoff`` (base and metal fix), ``make signoff-1200`` (the grade) and
+``make handoff`` in turn. ``bash .ci/run``
 runs the landing checks, the metal fix's copy and bench included.
 
 Release 1.1

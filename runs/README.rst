@@ -20,6 +20,7 @@ and hold slack of the grade's run, with the flow's own overflow and area.
 
 ``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: those of
 release 1.2 at both grades, the metal fix (``*_metalfix``) included, from the clean-checkout
-runs of commit e43c1f0. Every figure of the release and of the fix read the same as in the
-earlier runs of commits 6fce03d and a78419f. Rows of stage ``signoff``
+runs of commit 7356d60. The partitions' figures and the grade's read the same as in the
+runs of commit e43c1f0; those of the tops of both revisions, base and fix, changed with the
+any-hit bus's layers (run record "Rev B's clock arrival against rev A's"). Rows of stage ``signoff``
 in ``runs.csv`` give the command's setup and hold slack; an empty overflow was not read.

@@ -107,5 +107,20 @@ Own checks
   ``rev_b_metalfix``) written and read back: LEF, Liberty SS, FF and TT, SPEF
   SS and FF, SDC in both modes, pin order, GDS.
 
-``runs/signoff_excerpts_metalfix.rst`` has the report lines; the figures are
-in ``runs/signoff.csv``.
+On the base of commit 7356d60
+-----------------------------
+
+The clean-checkout run of commit 7356d60 made the fix again on a base whose
+top keeps the any-hit bus on M2 to M4 (run record "Rev B's clock arrival
+against rev A's"); the partitions' layouts, and so their fix, are the same.
+The four configurations gave the verdicts above. ``nets_rerouted`` read 2, 4,
+5 and 5, and ``cells_added`` 1 at each top (the spare tie that gets its first
+net; run record "Sign-off of release 1.2"). The tops' sign-off setup is
++41.5 ps and hold +6.9 ps (rev B +8.6 ps), each the base's. Flat timing of the
+fixed hierarchy of both revisions passed at SS and FF in both modes, within
+0.1 ps of the base's (setup +12.9 ps, hold +7.4 ps, skew 91.9 ps and
+insertion 505.8 ps at SS), every clock pin within 0.047 ps of the base's
+arrival. The IR check of both fixed tops read 1.641% and 1.517%.
+
+``runs/signoff_excerpts_metalfix.rst`` has the report lines of that run; the
+figures are in ``runs/signoff.csv``.

@@ -87,7 +87,9 @@ Every project check of ``make signoff`` passed but one:
   y = 237 and 287 um, spare 38 at x = 188 um by the east edge), where the ECO reroutes the
   any-hit bus from rev A's north edge to rev B's east edge. The arrivals moved with the
   parasitics of the rerouted signal wires beside those flops' clock wires; this was read
-  from the places, not proved by a separate extraction. The ECO script is frozen. Not closed in this release.
+  from the places, not proved by a separate extraction. The ECO script is frozen. Not closed in this run;
+  closed at commit 7356d60 by the any-hit bus on M2 to M4 (run record "Rev B's clock arrival
+  against rev A's").
 
 Grade's own checks
 ------------------

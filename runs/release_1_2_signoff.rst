@@ -1,21 +1,25 @@
 Sign-off of release 1.2
 =======================
 
-One commit, e43c1f0, was signed off whole: the base of both revisions, the
+One commit, 7356d60, was signed off whole: the base of both revisions, the
 metal fix of every level and the 1200 grade. Two clean checkouts of it, each
 with an empty build folder, eight threads and ``SIGNOFF_FLAGS=--record``, ran
-``make signoff`` (06:13 to 08:42 UTC, 2026-12-25) and
-``make signoff-1200`` (06:13 to 07:23 UTC) side by side. Sign-off runs took
-turns, one at a time. ``make signoff`` runs the metal fix's part
-(``make signoff-metalfix``) after the base's, on the layouts that it has just
-built. ``make signoff`` exited 2, for the one project check that missed (below);
-``make signoff-1200`` exited 0.
+``make signoff`` (10:30 to 13:37 UTC, 2026-12-25) and
+``make signoff-1200`` (10:30 to 12:00 UTC) side by side. Sign-off runs took
+turns, one at a time, and CI ran beside them from 12:01. ``make signoff``
+runs the metal fix's part (``make signoff-metalfix``) after the base's, on
+the layouts that it has just built. Both exited 0.
 
-The release's layouts of all three levels are byte-identical to those of the
-clean run of commit 6fce03d (run record "Sign-off of release 1.2's base"),
-and so are the grade's partitions (``final.def`` compared). The grade's top
-changed by the three settings of the run record "The 1200 grade's top: scan
-enable slew, channel gates and gated skew".
+The partitions' layouts of the release are byte-identical to those of the
+clean run of commit 6fce03d (run record "Sign-off of release 1.2's base"), and
+the grade's layouts of all three levels to those of commit e43c1f0
+(``final.def`` compared). The release's top changed with the any-hit bus's
+layers (run record "Rev B's clock arrival against rev A's"); its layout is
+byte-identical to that trial's, and its tree stage to that of commit e43c1f0.
+
+An earlier pair of clean runs, of commit e43c1f0 (06:13 to 08:42 UTC), gave
+the same verdicts, but ``make signoff`` exited 2 on one project check, rev B's
+clock arrival (5.223 ps at SS against 1 ps).
 
 Verdicts
 --------
@@ -37,8 +41,9 @@ Configuration                 Verdict          Open or failed
 ============================= ================ ============================================
 
 The ``ir`` rows read 3.2869% on VDD and 3.2717% on VSS at every top of the
-release (signoff 1.6d, tried again in this run), and 3.3263% and 3.2687% at
-the grade's. The project's check of the hierarchy stands in and passes:
+release (signoff 1.6d, tried again in these runs), and 3.3263% and 3.2687% at
+the grade's, as in the run of commit e43c1f0. The project's check of the
+hierarchy stands in and passes:
 1.641% and 1.517% at rev A and rev B and at both fixed tops, 1.739% and
 1.600% at the grade, against 2.5% per rail.
 
@@ -59,22 +64,22 @@ Figures
    * - setup slack
      - +25.3 ps
      - +50.2 ps
-     - +27.6 ps
-     - +27.6 ps
+     - +41.5 ps
+     - +41.5 ps
      - +4.8 ps
      - +31.6 ps, +16.9 ps
    * - hold slack
      - +15.4 ps
      - +7.7 ps
-     - +5.5 ps
-     - +9.9 ps
+     - +6.9 ps
+     - +8.6 ps
      - +9.9 ps
      - +14.7 ps, +9.8 ps
    * - power, TT
      - 40.77 mW
      - 7.55 mW
-     - 180.08 mW
-     - 179.92 mW
+     - 180.15 mW
+     - 179.96 mW
      - 201.85 mW
      - 45.70 mW, 8.56 mW
 
@@ -105,11 +110,11 @@ Project checks
    * - IR drop of the hierarchy, rev A and rev B
      - pass: 1.641% and 1.517%
    * - ECO rules and equivalence
-     - pass: 180 cells added and moved against 989
+     - pass: 219 cells added and moved against 989 (60 added, 159 moved; 413 removed), all 558 clock nets' wires kept
    * - Flat timing of rev A
-     - pass: setup +12.9 ps, hold +7.7 ps at FF, skew 91.1 ps and insertion 506.8 ps at SS
+     - pass: setup +12.9 ps, hold +7.4 ps at FF, skew 91.9 ps and insertion 505.8 ps at SS
    * - Flat timing of rev B against rev A
-     - **miss**: every limit passes, but the clock arrival moved by 5.223 ps at SS and 2.961 ps at FF against 1 ps
+     - pass: every limit, and every clock pin's arrival within 0.703 ps at SS and 0.366 ps at FF of rev A's, against 1 ps
    * - Metal fix: flat timing of both revisions
      - pass: every clock pin within 0.047 ps of the base's
    * - Metal fix: IR, rerouted nets, scan flush, spares, hand-off
@@ -121,6 +126,5 @@ Project checks
    * - Both grades: floorplan and chains, SLVT share, spares, kept cells, scan flush, hand-off read-back
      - pass at every level; every bad input caught
 
-The miss of rev B's arrival is that of the base run, to the digit: the layouts
-are the same. Its cause and two trials are in the run record "Rev B's clock
-arrival against rev A's".
+The top's own setup at finish, in the flow, is +31.7 ps (+17.9 ps at commit
+e43c1f0); sign-off reads +41.5 ps at both revisions.

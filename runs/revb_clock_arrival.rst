@@ -5,6 +5,7 @@ Rev B's clock arrival against rev A's
 clock arrival to rev A's within 1 ps, at SS and FF in both modes. Release 1.1
 passed it. Release 1.2's base missed it in the clean-checkout run of commit
 6fce03d: 5.223 ps at ``spare_38_flop/CLK`` at SS, 19 clock pins over 1 ps.
+The third attempt below closed it at commit 7356d60: 0.703 ps at SS.
 
 ==================================================================================== ==========
 clock pins                                                                           difference
@@ -180,5 +181,10 @@ removes run for 19.9 mm on M3, 3.4 mm on M4 and 1.8 mm on M2, and for 0.28 mm
 on M5 and 0.44 mm on M7 (ways into pins and nets beyond the chains). The clock
 runs there for 204 um on M6 and 508 um on M7.
 
-The clean-checkout run of commit 7356d60 is in the run record "Sign-off of
-release 1.2".
+The clean-checkout run of commit 7356d60 (run record "Sign-off of release
+1.2") repeated trial 7's layout byte for byte. ``make flat-timing-revb`` passed
+in it at SS and FF in both modes: rev B's arrivals within 0.703 ps of rev A's
+at SS (``spare_43_flop/CLK``) and 0.366 ps at FF (``spare_44_flop/CLK``),
+skew 91.9 ps and 50.8 ps, insertion 505.8 ps and 274.5 ps, flat setup
++12.9 ps and hold +7.4 ps. Sign-off read the top's setup at +41.5 ps (+27.6 ps
+at commit e43c1f0) and hold at +6.9 ps, rev B's at +41.5 ps and +8.6 ps.

@@ -123,3 +123,14 @@ hitbuf,finish,35.7,0,9.9,,,4344,3c5311b,2026-12-25
 hitbuf,finish,24.1,0,11.2,,,4402,3c5311b,2026-12-25
 hitbuf,finish,4.4,0,11.2,,,4401,3c5311b,2026-12-25
 hitbuf,finish,31.7,0,7.4,,,4429,7356d60,2026-12-25
+hitbuf_bank,signoff,25.3,0,15.4,,0,3316,7356d60,2026-12-25
+hitbuf_anyhit,signoff,50.2,0,7.7,,0,1282,7356d60,2026-12-25
+hitbuf,signoff,41.5,0,6.9,,0,4428,7356d60,2026-12-25
+hitbuf_revb,signoff,41.5,0,8.6,,0,4375,7356d60,2026-12-25
+hitbuf_bank_metalfix,signoff,25.3,0,15.4,,0,3316,7356d60,2026-12-25
+hitbuf_anyhit_metalfix,signoff,50.2,0,7.8,,0,1282,7356d60,2026-12-25
+hitbuf_metalfix,signoff,41.5,0,6.9,,0,4428,7356d60,2026-12-25
+hitbuf_revb_metalfix,signoff,41.5,0,8.6,,0,4375,7356d60,2026-12-25
+hitbuf_bank_1200,signoff,31.6,0,14.7,,0,3331,7356d60,2026-12-25
+hitbuf_anyhit_1200,signoff,16.9,0,9.8,,0,1303,7356d60,2026-12-25
+hitbuf_1200,signoff,4.8,0,9.9,,0,4408,7356d60,2026-12-25

@@ -8,19 +8,19 @@ hitbuf,bench_phase2_cand_per_cycle,2
 hitbuf,bench_random_cand_per_cycle,2.95
 hitbuf,bench_random_commit_per_cycle,2.94
 hitbuf,bench_ret_per_cycle,1
-hitbuf,cell_area_um2,4411.66
+hitbuf,cell_area_um2,4428.5
 hitbuf,core_area_um2,58800.6
 hitbuf,die_area_um2,59336.4
 hitbuf,excepted_endpoints,1632
 hitbuf,exceptions,6
-hitbuf,hold_slack_ns,0.00554
+hitbuf,hold_slack_ns,0.006935
 hitbuf,max_delays_ns,0.937
 hitbuf,period_ns,0.937
-hitbuf,power_mw,180.084
-hitbuf,setup_slack_ns,0.027563
+hitbuf,power_mw,180.153
+hitbuf,setup_slack_ns,0.041469
 hitbuf,synth_cells,16956
 hitbuf,timed_endpoints,22532
-hitbuf,wire_length_um,402460
+hitbuf,wire_length_um,404449
 hitbuf_1200,bench_ahreq_per_cycle,1
 hitbuf_1200,bench_ahrsp_per_cycle,1
 hitbuf_1200,bench_cand_per_cycle,4
@@ -178,19 +178,19 @@ hitbuf_metalfix,bench_phase2_cand_per_cycle,2
 hitbuf_metalfix,bench_random_cand_per_cycle,2.95
 hitbuf_metalfix,bench_random_commit_per_cycle,2.94
 hitbuf_metalfix,bench_ret_per_cycle,1
-hitbuf_metalfix,cell_area_um2,4411.66
+hitbuf_metalfix,cell_area_um2,4428.5
 hitbuf_metalfix,core_area_um2,58800.6
 hitbuf_metalfix,die_area_um2,59336.4
 hitbuf_metalfix,excepted_endpoints,1632
 hitbuf_metalfix,exceptions,6
-hitbuf_metalfix,hold_slack_ns,0.00554
+hitbuf_metalfix,hold_slack_ns,0.006935
 hitbuf_metalfix,max_delays_ns,0.937
 hitbuf_metalfix,period_ns,0.937
-hitbuf_metalfix,power_mw,180.084
-hitbuf_metalfix,setup_slack_ns,0.027563
+hitbuf_metalfix,power_mw,180.153
+hitbuf_metalfix,setup_slack_ns,0.041469
 hitbuf_metalfix,synth_cells,17037
 hitbuf_metalfix,timed_endpoints,22532
-hitbuf_metalfix,wire_length_um,402482
+hitbuf_metalfix,wire_length_um,404471
 hitbuf_revb,bench_ahreq_per_cycle,1
 hitbuf_revb,bench_ahrsp_per_cycle,1
 hitbuf_revb,bench_cand_per_cycle,4
@@ -200,19 +200,19 @@ hitbuf_revb,bench_phase2_cand_per_cycle,2
 hitbuf_revb,bench_random_cand_per_cycle,2.95
 hitbuf_revb,bench_random_commit_per_cycle,2.94
 hitbuf_revb,bench_ret_per_cycle,1
-hitbuf_revb,cell_area_um2,4368.28
+hitbuf_revb,cell_area_um2,4374.57
 hitbuf_revb,core_area_um2,58800.6
 hitbuf_revb,die_area_um2,59336.4
 hitbuf_revb,excepted_endpoints,1632
 hitbuf_revb,exceptions,6
-hitbuf_revb,hold_slack_ns,0.009866
+hitbuf_revb,hold_slack_ns,0.008639
 hitbuf_revb,max_delays_ns,0.937
 hitbuf_revb,period_ns,0.937
-hitbuf_revb,power_mw,179.923
-hitbuf_revb,setup_slack_ns,0.027561
+hitbuf_revb,power_mw,179.955
+hitbuf_revb,setup_slack_ns,0.041469
 hitbuf_revb,synth_cells,16956
 hitbuf_revb,timed_endpoints,22532
-hitbuf_revb,wire_length_um,383557
+hitbuf_revb,wire_length_um,384284
 hitbuf_revb_metalfix,bench_ahreq_per_cycle,1
 hitbuf_revb_metalfix,bench_ahrsp_per_cycle,1
 hitbuf_revb_metalfix,bench_cand_per_cycle,4
@@ -222,16 +222,16 @@ hitbuf_revb_metalfix,bench_phase2_cand_per_cycle,2
 hitbuf_revb_metalfix,bench_random_cand_per_cycle,2.95
 hitbuf_revb_metalfix,bench_random_commit_per_cycle,2.94
 hitbuf_revb_metalfix,bench_ret_per_cycle,1
-hitbuf_revb_metalfix,cell_area_um2,4368.28
+hitbuf_revb_metalfix,cell_area_um2,4374.57
 hitbuf_revb_metalfix,core_area_um2,58800.6
 hitbuf_revb_metalfix,die_area_um2,59336.4
 hitbuf_revb_metalfix,excepted_endpoints,1632
 hitbuf_revb_metalfix,exceptions,6
-hitbuf_revb_metalfix,hold_slack_ns,0.009867
+hitbuf_revb_metalfix,hold_slack_ns,0.008639
 hitbuf_revb_metalfix,max_delays_ns,0.937
 hitbuf_revb_metalfix,period_ns,0.937
-hitbuf_revb_metalfix,power_mw,179.924
-hitbuf_revb_metalfix,setup_slack_ns,0.027561
+hitbuf_revb_metalfix,power_mw,179.955
+hitbuf_revb_metalfix,setup_slack_ns,0.041469
 hitbuf_revb_metalfix,synth_cells,17037
 hitbuf_revb_metalfix,timed_endpoints,22532
-hitbuf_revb_metalfix,wire_length_um,383579
+hitbuf_revb_metalfix,wire_length_um,384306
