@@ -160,9 +160,12 @@ Trial 1 left part of each chain free: repair had split the ports' nets behind
 new buffers, and the nets that the ECO removes still ran on M5 and M7 there
 (``net12806`` for 59.3 um on M7). A range on a
 clock net made the ECO's router take that net up again, since the net's ways
-into pins leave the range; the ECO must keep the clock's wires, so every range
-is dropped once the base is routed (trials 3 to 7), and rev B's ECO starts from
-a database like the release's. Trials 4 and 5 met the 1 ps rule but not the
+into pins leave the range; the ECO must keep the clock's wires, so the ranges
+are dropped once the base is routed (the clock's from trial 3 on, the bus's
+from trial 4 on), and rev B's ECO starts from a database like the release's.
+In trials 3 and 4 the ECO still routed 2 and 1 leaf clock nets again, for a
+cause that was not read; with no range on the clock (trials 5 to 7) it routed
+none. Trials 4 and 5 met the 1 ps rule but not the
 skew limit: a range set at placement changed the repair's buffers and with
 them the tree, whose buffer ``clkbuf_leaf_7_clk`` drove 11 buffers at 81 ps of
 slew, and the crossbar's registers arrived 38 ps apart early and late. Set

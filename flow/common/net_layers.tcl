@@ -61,7 +61,7 @@ proc keep_bus_layers {} {
 # The range is the base's routing instruction alone, and is dropped once the bus is routed. An
 # ECO's router takes a net whose wires leave its range (its ways into pins) for one to route
 # again, and rev B's ECO starts from the routed database with every net as the base's router left
-# it. In a trial that kept a range on the clock's trunk nets, the ECO routed 14 clock nets again.
+# it. In a trial that kept a range on every clock net, the ECO routed 14 clock nets again.
 proc drop_bus_layers {} {
   if {![info exists ::bus_ports]} {
     return
