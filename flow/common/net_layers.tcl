@@ -8,7 +8,8 @@
 # global routing stage calls it before each routing pass, and the routing stage drops the ranges
 # once the bus is routed.
 
-# the nets of the ports' buffer and inverter chains, up to the first cell that is neither
+# the names of the nets of the ports' buffer and inverter chains, up to the first cell that is
+# neither
 proc bus_chain_nets {port_patterns} {
   set block [ord::get_db_block]
   set todo {}
@@ -27,7 +28,7 @@ proc bus_chain_nets {port_patterns} {
     if {[dict exists $found [$net getName]]} {
       continue
     }
-    dict set found [$net getName] $net
+    dict set found [$net getName] 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -46,16 +47,16 @@ proc bus_chain_nets {port_patterns} {
       }
     }
   }
-  return [dict values $found]
+  return [dict keys $found]
 }
 
 proc keep_bus_layers {} {
   if {![info exists ::bus_ports]} {
     return
   }
-  set nets [bus_chain_nets $::bus_ports]
-  set_net_routing -layers $::bus_layers [get_nets [lmap net $nets {$net getName}]]
-  puts "bus: [llength $nets] nets of the ports and their buffer chains on $::bus_layers"
+  set names [bus_chain_nets $::bus_ports]
+  set_net_routing -layers $::bus_layers [get_nets $names]
+  puts "bus: [llength $names] nets of the ports and their buffer chains on $::bus_layers"
 }
 
 # The range is the base's routing instruction alone, and is dropped once the bus is routed. An
@@ -66,7 +67,7 @@ proc drop_bus_layers {} {
   if {![info exists ::bus_ports]} {
     return
   }
-  set nets [bus_chain_nets $::bus_ports]
-  set_net_routing -reset [get_nets [lmap net $nets {$net getName}]]
-  puts "bus: layer range of [llength $nets] nets dropped once routed"
+  set names [bus_chain_nets $::bus_ports]
+  set_net_routing -reset [get_nets $names]
+  puts "bus: layer range of [llength $names] nets dropped once routed"
 }
