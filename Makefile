@@ -23,12 +23,13 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Every result from committed files in one command: the release's base and metal fix with their
-# sign-off and project checks, the 1200 grade's, and the hand-off views of all of them. Each part
-# runs even where one before it misses, and the target fails if any part did.
+# sign-off, project checks and hand-off views, then the 1200 grade's. make signoff writes the
+# release's and the fix's views and make signoff-1200 the grade's, so make handoff is not run
+# again. Each part runs even where the one before it misses, and the target fails if either did.
 .PHONY: rebuild
 rebuild:
 	@status=0; \
-	for target in signoff signoff-1200 handoff; do \
+	for target in signoff signoff-1200; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS  make $$target"; status=1; }; \
 	done; \
 	exit $$status

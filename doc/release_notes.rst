@@ -130,8 +130,8 @@ How to rebuild
 --------------
 
 From a clean checkout with ``build/`` empty: ``make rebuild``, which runs
-``make signoff`` (base and metal fix), ``make signoff-1200`` (the grade) and
-``make handoff`` in turn. ``bash .ci/run``
+``make signoff`` (base and metal fix, with their hand-off views) and
+``make signoff-1200`` (the grade, with its hand-off views) in turn. ``bash .ci/run``
 runs the landing checks, the metal fix's copy and bench included.
 
 Release 1.1
