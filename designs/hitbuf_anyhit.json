@@ -2,6 +2,7 @@
   "top": "hitbuf_anyhit",
   "files": [
     "rtl/hitbuf_pkg.sv",
+    "rtl/hitbuf_clock_gate.sv",
     "rtl/hitbuf_regfile.sv",
     "rtl/hitbuf_skid.sv",
     "rtl/ah_first_free.sv",

@@ -114,15 +114,21 @@ module ah_tags
 
   assign write_word = {{(WORD_W - ENTRY_W){1'b0}}, alloc_entry};
 
+  // the read clock opens on check_valid, from flops, since the hit is a
+  // lookup of all entries too late for the gate; alloc is shallow logic on
+  // flops and gates the write clock itself
   hitbuf_regfile u_table (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rd_en   (check_hit),
-    .rd_addr (check_index),
-    .rd_data (read_word),
-    .wr_en   (alloc),
-    .wr_addr (candidate_index),
-    .wr_data (write_word)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .rd_clock_en (check_valid),
+    .rd_en       (check_hit),
+    .rd_addr     (check_index),
+    .rd_data     (read_word),
+    .wr_clock_en (alloc),
+    .wr_en       (alloc),
+    .wr_addr     (candidate_index),
+    .wr_data     (write_word)
   );
 
   assign entry = read_word[ENTRY_W-1:0];

@@ -47,6 +47,7 @@ module bank_commit
   output logic                                     cand_commit,
   output logic                                     ah_take,
   output logic [CSLOT_W-1:0]                       ah_cslot,
+  output logic [1:0]                               ah_write_early,
 
   // end of a ray, applied as its word leaves stage C
   output logic                                     end_apply,
@@ -156,6 +157,20 @@ module bank_commit
 
   assign cand_commit = want_commit && !rsp_update;
   assign ah_take = want_ah && cslot_free && ahq_space;
+
+  // early write enables of the candidate-store pairs, for their clock gates
+  // A live non-opaque candidate that names pair p as its free candidate slot
+  // covers every write of that pair: take, queue space and the forwarded
+  // compare come later in the cycle than a gate's setup allows.
+  logic cand_any_hit;
+  logic low_pair_full;
+  logic high_pair_full;
+
+  assign cand_any_hit = c_valid && c_cand && !c_rec[HIT_OPAQUE];
+  assign low_pair_full = pending[0] && pending[1];
+  assign high_pair_full = pending[2] && pending[3];
+  assign ah_write_early[0] = cand_any_hit && !low_pair_full;
+  assign ah_write_early[1] = cand_any_hit && low_pair_full && !high_pair_full;
   assign c_advance = !c_valid || !hold;
   assign r_ready = c_advance;
 

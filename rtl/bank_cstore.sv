@@ -2,9 +2,12 @@ module bank_cstore
   import hitbuf_pkg::*;
 (
   input  logic                clk,
+  input  logic                rst_n,
   input  logic                scan_en,
 
-  // any-hit candidate write
+  // any-hit candidate write; write_clock_en[p] covers the writes of pair p
+  // and comes early in stage C, ahead of the forwarded compare
+  input  logic [1:0]          write_clock_en,
   input  logic                write_en,
   input  logic [SLOT_W-1:0]   write_slot,
   input  logic [CSLOT_W-1:0]  write_cslot,
@@ -22,17 +25,27 @@ module bank_cstore
   logic [1:0][REC_W-1:0] pair_rec;
   logic                  read_pair;
 
+  // the read enable and candidate slot come from flops, so the exact read
+  // enable of each pair gates its read clock
+  logic [1:0]            pair_read;
+
+  assign pair_read[0] = read_en && !read_cslot[1];
+  assign pair_read[1] = read_en && read_cslot[1];
+
   for (genvar p = 0; p < 2; p++) begin : g_pair
     for (genvar m = 0; m < 2; m++) begin : g_macro
       hitbuf_regfile u_regfile (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .rd_en   (read_en && (read_cslot[1] == 1'(p))),
-        .rd_addr ({read_slot, read_cslot[0]}),
-        .rd_data (pair_rec[p][64*m +: 64]),
-        .wr_en   (write_en && (write_cslot[1] == 1'(p))),
-        .wr_addr ({write_slot, write_cslot[0]}),
-        .wr_data (write_rec[64*m +: 64])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .rd_clock_en (pair_read[p]),
+        .rd_en       (pair_read[p]),
+        .rd_addr     ({read_slot, read_cslot[0]}),
+        .rd_data     (pair_rec[p][64*m +: 64]),
+        .wr_clock_en (write_clock_en[p]),
+        .wr_en       (write_en && (write_cslot[1] == 1'(p))),
+        .wr_addr     ({write_slot, write_cslot[0]}),
+        .wr_data     (write_rec[64*m +: 64])
       );
     end
   end

@@ -11,7 +11,9 @@ module bank_ret
   input  logic                     finish_half,
   input  logic                     finish_hit,
 
-  // committed buffer read
+  // committed buffer read; buffer_read_early covers buffer_read for the
+  // read clock gates
+  output logic                     buffer_read_early,
   output logic                     buffer_read,
   output logic [SLOT_W-1:0]        buffer_slot,
   output logic                     buffer_half,
@@ -80,6 +82,10 @@ module bank_ret
 
   assign pop = queue_valid && (!data_valid || out_space);
   assign buffer_read = pop && queue_hit[read_index];
+
+  // early read enable for the buffer's read clock gates: pop waits on the
+  // output stage's space, which may follow the return port's ready
+  assign buffer_read_early = queue_valid && queue_hit[read_index];
   assign buffer_slot = queue_slot[read_index];
   assign buffer_half = queue_half[read_index];
 

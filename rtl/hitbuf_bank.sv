@@ -119,6 +119,7 @@ module hitbuf_bank
   logic                                     cand_commit;
   logic                                     ah_take;
   logic [CSLOT_W-1:0]                       ah_cslot;
+  logic [1:0]                               ah_write_early;
   logic                                     ahq_space;
   logic                                     end_apply;
   logic [SLOT_W-1:0]                        end_slot;
@@ -141,6 +142,7 @@ module hitbuf_bank
   logic [SLOT_W-1:0]                        buffer_write_slot;
   logic                                     buffer_write_half;
   logic [REC_W-1:0]                         buffer_write_rec;
+  logic                                     buffer_read_early;
   logic                                     buffer_read;
   logic [SLOT_W-1:0]                        buffer_read_slot;
   logic                                     buffer_read_half;
@@ -212,6 +214,7 @@ module hitbuf_bank
     .cand_commit      (cand_commit),
     .ah_take          (ah_take),
     .ah_cslot         (ah_cslot),
+    .ah_write_early   (ah_write_early),
     .end_apply        (end_apply),
     .end_slot         (end_slot),
     .ev_cull          (ev_cull),
@@ -274,30 +277,34 @@ module hitbuf_bank
 
   // candidate store
   bank_cstore u_cstore (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .write_en    (ah_take),
-    .write_slot  (cand_slot),
-    .write_cslot (ah_cslot),
-    .write_rec   (cand_rec),
-    .read_en     (store_read),
-    .read_slot   (store_slot),
-    .read_cslot  (store_cslot),
-    .read_rec    (store_rec)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write_clock_en (ah_write_early),
+    .write_en       (ah_take),
+    .write_slot     (cand_slot),
+    .write_cslot    (ah_cslot),
+    .write_rec      (cand_rec),
+    .read_en        (store_read),
+    .read_slot      (store_slot),
+    .read_cslot     (store_cslot),
+    .read_rec       (store_rec)
   );
 
   // committed buffer
   bank_cbuf u_cbuf (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .write_en   (buffer_write),
-    .write_slot (buffer_write_slot),
-    .write_half (buffer_write_half),
-    .write_rec  (buffer_write_rec),
-    .read_en    (buffer_read),
-    .read_slot  (buffer_read_slot),
-    .read_half  (buffer_read_half),
-    .read_rec   (buffer_read_rec)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .read_clock_en (buffer_read_early),
+    .write_en      (buffer_write),
+    .write_slot    (buffer_write_slot),
+    .write_half    (buffer_write_half),
+    .write_rec     (buffer_write_rec),
+    .read_en       (buffer_read),
+    .read_slot     (buffer_read_slot),
+    .read_half     (buffer_read_half),
+    .read_rec      (buffer_read_rec)
   );
 
   // any-hit request queue
@@ -354,24 +361,25 @@ module hitbuf_bank
 
   // return path
   bank_ret u_ret (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .finish_space  (finish_space),
-    .finish_valid  (finish_valid),
-    .finish_slot   (finish_slot),
-    .finish_half   (finish_half),
-    .finish_hit    (finish_hit),
-    .buffer_read   (buffer_read),
-    .buffer_slot   (buffer_read_slot),
-    .buffer_half   (buffer_read_half),
-    .buffer_rec    (buffer_read_rec),
-    .ret_valid     (ret_valid),
-    .ret_ready     (ret_ready),
-    .ret_slot      (ret_slot),
-    .ret_rec       (ret_rec),
-    .returned      (returned),
-    .returned_slot (returned_slot),
-    .returned_half (returned_half)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .finish_space      (finish_space),
+    .finish_valid      (finish_valid),
+    .finish_slot       (finish_slot),
+    .finish_half       (finish_half),
+    .finish_hit        (finish_hit),
+    .buffer_read_early (buffer_read_early),
+    .buffer_read       (buffer_read),
+    .buffer_slot       (buffer_read_slot),
+    .buffer_half       (buffer_read_half),
+    .buffer_rec        (buffer_read_rec),
+    .ret_valid         (ret_valid),
+    .ret_ready         (ret_ready),
+    .ret_slot          (ret_slot),
+    .ret_rec           (ret_rec),
+    .returned          (returned),
+    .returned_slot     (returned_slot),
+    .returned_half     (returned_half)
   );
 
   // distance updates
