@@ -31,8 +31,20 @@ set clock_max_skew 60
 # that limit at the slow corner, which leaves the typical one a margin.
 set clock_sink_slew 60
 
-# clock gates this far from their driver get a buffer of their own
+# clock gates this far from their driver get a buffer of their own, hung one stage up (cts stage)
+# The tree is balanced before the buffer goes in, so below a leaf buffer it makes its gates'
+# registers late by its own delay: on the gated partitions of release 1.3 the crossbar's gated
+# registers came 25 ps behind their leaf, and the hierarchy's skew was 110.3 ps at SS; hung one
+# stage up, 102.2 ps (run record "Clock skew across the hierarchy, release 1.3"). The 1200 grade
+# met the same cause first (its settings).
 set clock_gate_reach 40
+set clock_gate_buffer_up 1
+
+# the tree evened out again once the gates' buffers and the partitions' delays are in (cts stage)
+# On the same layouts this took the skew from 102.2 to 98.1 ps at SS and the flat hold at the
+# crossbar's port registers from -19.9 to +36.7 ps. A tighter tree (45 ps, evened to 30 ps) gave
+# 76.3 ps but moved rev B's clock arrival 1.16 ps from rev A's (same record).
+set clock_tree_repair_skew 40
 
 # the any-hit partition's own tree is about 50 ps shorter than a bank's
 set partition_clock_delays {hitbuf_anyhit 1}

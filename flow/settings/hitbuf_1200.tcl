@@ -23,6 +23,12 @@ set setup_margin 25
 # 65 ps gives 93.7 ps (flat timing of the trial layout, 2026-12-25).
 set clock_max_skew 65
 
+# no repair of the tree after the gates' buffers (cts stage)
+# On the gated partitions of release 1.3, repair_clock_tree at 30 or 40 ps brought the hierarchy's
+# skew from 96.1 to 85.9 ps at SS but left scan_in[9] to u_bank1's registers 22.1 ps short in
+# flat timing at SS (run record "Clock skew across the hierarchy, release 1.3").
+unset clock_tree_repair_skew
+
 # repair on the routed design
 # With that tree the repairs before routing left u_alloc.below_limit[50] 9.2 ps and scan_out[9]
 # 5.7 ps short; the routed design is repaired with the same margin as the others.

@@ -120,6 +120,12 @@ if {[info exists partition_clock_delays]} {
   }
 }
 
+# the tree evened out once the gates' buffers and the partitions' delays are in
+# Levels that set clock_tree_repair_skew have the tree tuned to that skew, judged by skew alone.
+if {[info exists clock_tree_repair_skew]} {
+  repair_clock_tree -max_skew $clock_tree_repair_skew -judge_by skew
+}
+
 # budgets count from the tree from here on
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
