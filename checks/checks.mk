@@ -5,6 +5,7 @@ include checks/ir/ir.mk
 include checks/grade/grade.mk
 include checks/kept/kept.mk
 include checks/spares/spares.mk
+include checks/power/power.mk
 
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
@@ -162,6 +163,9 @@ signoff-own:
 	done; \
 	$(MAKE) --no-print-directory check-spares-cases || status=1; \
 	$(MAKE) --no-print-directory check-kept-cases || status=1; \
+	for level in hitbuf_bank hitbuf_anyhit; do \
+	  $(MAKE) --no-print-directory macro-clocks LEVEL=$$level || status=1; \
+	done; \
 	for test in workload resets; do \
 	  $(MAKE) --no-print-directory bench-fourstate TEST=$$test SEED=1 > /dev/null 2>&1; \
 	  last=$$(tail -1 $(BUILD)/bench/fourstate/$${test}_1.log 2> /dev/null); \

@@ -44,6 +44,9 @@ signoff-1200-own:
 	  $(grade_make) check-kept LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-slvt-cases || status=1; \
+	for level in hitbuf_bank hitbuf_anyhit; do \
+	  $(grade_make) macro-clocks LEVEL=$$level || status=1; \
+	done; \
 	[ $$status -eq 0 ] && echo "grade 1200 own checks: pass" || echo "grade 1200 own checks: MISS"; \
 	exit $$status
 
