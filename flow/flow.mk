@@ -55,9 +55,11 @@ stage_extra_floorplan = $(wildcard flow/floorplan/*)
 stage_extra_power_grid = $(wildcard flow/floorplan/*)
 stage_extra_global_place = flow/common/checks.tcl
 stage_extra_spares = flow/common/settings.tcl
-stage_extra_route = flow/common/net_layers.tcl
+stage_extra_route = flow/common/buffer_trees.tcl flow/common/net_layers.tcl
 stage_extra_cts = flow/common/regions.tcl flow/floorplan/groups.tcl
-stage_extra_global_route = flow/common/regions.tcl flow/floorplan/groups.tcl flow/common/net_layers.tcl
+stage_extra_global_route = flow/common/regions.tcl flow/floorplan/groups.tcl flow/common/buffer_trees.tcl \
+  flow/common/net_layers.tcl
+stage_extra_finish = flow/common/buffer_trees.tcl
 
 settings_files = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)$(grade_suffix).tcl)
 synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl flow/common/settings.tcl $(call settings_files,$(1)) rtl/*.sv $(call synth_sdc_inputs,$(1)) $(call partition_views,$(1))

@@ -8,53 +8,11 @@
 # global routing stage calls it before each routing pass, and the routing stage drops the ranges
 # once the bus is routed.
 
-# the names of the nets of the ports' buffer and inverter chains, up to the first cell that is
-# neither
-proc bus_chain_nets {port_patterns} {
-  set block [ord::get_db_block]
-  set todo {}
-  foreach pattern $port_patterns {
-    foreach port [get_ports $pattern] {
-      set net [[$block findBTerm [get_full_name $port]] getNet]
-      if {$net ne "NULL"} {
-        lappend todo $net
-      }
-    }
-  }
-  set found [dict create]
-  while {[llength $todo] > 0} {
-    set net [lindex $todo end]
-    set todo [lrange $todo 0 end-1]
-    if {[dict exists $found [$net getName]]} {
-      continue
-    }
-    dict set found [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
-      if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set other_net [$other getNet]
-        if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} {
-          lappend todo $other_net
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
 proc keep_bus_layers {} {
   if {![info exists ::bus_ports]} {
     return
   }
-  set names [bus_chain_nets $::bus_ports]
+  set names [dict get [port_buffer_trees $::bus_ports] nets]
   set_net_routing -layers $::bus_layers [get_nets $names]
   puts "bus: [llength $names] nets of the ports and their buffer chains on $::bus_layers"
 }
@@ -67,7 +25,7 @@ proc drop_bus_layers {} {
   if {![info exists ::bus_ports]} {
     return
   }
-  set names [bus_chain_nets $::bus_ports]
+  set names [dict get [port_buffer_trees $::bus_ports] nets]
   set_net_routing -reset [get_nets $names]
   puts "bus: layer range of [llength $names] nets dropped once routed"
 }

@@ -2,30 +2,9 @@ set corners {slow fast}
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/final_views.tcl
+source flow/common/buffer_trees.tcl
 
 set_propagated_clock [all_clocks]
-
-# buffers and inverters that a port's net reaches through buffers and inverters alone
-proc case_tree_buffers {port_name} {
-  set cells {}
-  set nets [list [get_nets -of_objects [get_ports $port_name]]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-      set cell [get_cells -of_objects $pin]
-      set lib_cell [get_lib_cells -of_objects $cell]
-      if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
-        continue
-      }
-      lappend cells $cell
-      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-        lappend nets [get_nets -of_objects $output]
-      }
-    }
-  }
-  return $cells
-}
 
 # timing repair on the routed design
 # Levels that set routed_setup_margin repair setup and hold on extracted parasitics, route the
@@ -38,7 +17,7 @@ if {[info exists routed_setup_margin]} {
   # keep_case_trees hold the tree's buffers as placement sized them, for the repair alone.
   set case_tree_cells {}
   if {[info exists keep_case_trees] && $keep_case_trees} {
-    set case_tree_cells [case_tree_buffers scan_en]
+    set case_tree_cells [get_cells [dict get [port_buffer_trees scan_en] cells]]
     set_dont_touch $case_tree_cells
     puts "scan_en tree: [llength $case_tree_cells] buffers held through the routed repair"
   }

@@ -2,6 +2,7 @@ set corners {slow fast}
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/regions.tcl
+source flow/common/buffer_trees.tcl
 source flow/common/net_layers.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

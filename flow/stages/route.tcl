@@ -1,4 +1,5 @@
 source flow/common/setup.tcl
+source flow/common/buffer_trees.tcl
 source flow/common/net_layers.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
