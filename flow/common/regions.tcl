@@ -50,8 +50,7 @@ proc join_new_gates {} {
 # groups of the cells that a gate reaches through free buffers
 # The setup repair of the grade's placement put a NOR2 between three repeaters of a long wire in
 # the south channel, with no grouped cell on its nets. Such a gate takes the groups of the first
-# grouped cells along its buffer chains, up to six buffers away. Large nets are skipped, as in
-# neighbour_groups.
+# grouped cells along its buffer chains, up to six buffers away.
 proc groups_through_buffers {inst} {
   set groups {}
   set seen [list [$inst getName]]
@@ -61,7 +60,7 @@ proc groups_through_buffers {inst} {
     foreach cell $frontier {
       foreach iterm [$cell getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+        if {![local_net $net]} {
           continue
         }
         foreach other [$net getITerms] {

@@ -58,11 +58,18 @@ proc group_clock_gates {} {
   }
 }
 
+# nets whose cells share a group
+# Supply nets are passed over, and so are nets of more than 24 pins, such as those of clocks,
+# resets and scan enable, which reach every group.
+proc local_net {net} {
+  return [expr {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] <= 24}]
+}
+
 proc neighbour_groups {inst} {
   set groups {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+    if {![local_net $net]} {
       continue
     }
     foreach other [$net getITerms] {
