@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 # the any-hit bus apart from the clock's layers (flow/common/net_layers.tcl)
-keep_bus_layers
+bus_layer_range keep
 
 global_route -congestion_report_file $results/reports/global_route_congestion.rpt -verbose
 
@@ -97,7 +97,7 @@ if {[info exists repair_after_hold] && $repair_after_hold} {
 join_new_gates
 detailed_placement
 # the nets behind the buffers that the repairs added, before they are routed
-keep_bus_layers
+bus_layer_range keep
 global_route -end_incremental
 
 set placement_failed [catch {check_placement -verbose -report_file_name $results/reports/global_route_check.txt} placement_error]

@@ -43,7 +43,7 @@ detailed_route -output_drc $results/reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # the any-hit bus's layer range, once it is routed
-drop_bus_layers
+bus_layer_range drop
 
 set violations [detailed_route_num_drvs]
 set summary [open $results/reports/route_summary.txt w]
