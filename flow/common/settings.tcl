@@ -21,7 +21,7 @@ if {$level eq "hitbuf"} {
   set spare_share 0.009
 }
 
-# synthesis effort: gatesyn's default, unless a level's settings raise it
+# synthesis effort: medium, unless a level's settings raise it
 set synth_effort medium
 
 source flow/settings/$level.tcl

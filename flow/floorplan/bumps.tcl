@@ -1,9 +1,4 @@
 # bumps as power sources
-# Each rail has 16 um pads on a 50 um grid; the ground grid is offset by 25 um in x and y, so the
-# pads alternate like a chessboard, and both grids together are centred on the die. A pad feeds
-# every M9 strap of its net that runs under it; each such strap gets three source points, at the
-# pad's centre and 5 um above and below it.
-
 set bump_pitch 50.0
 set bump_size 16.0
 set block [ord::get_db_block]
@@ -29,6 +24,7 @@ proc m9_straps {net_name} {
 file mkdir $results/reports
 set sources [open $results/reports/power_sources.toml w]
 puts $sources "\[power\]"
+# the first pad's centre, so that both rails' grids together are centred on the die
 proc first_pad {length} {
   set per_rail [expr {int(floor(($length - $::bump_size - $::bump_pitch / 2) / $::bump_pitch)) + 1}]
   return [expr {($length - $::bump_pitch / 2 - ($per_rail - 1) * $::bump_pitch) / 2}]
@@ -39,6 +35,8 @@ foreach net_name {VDD VSS} {
   set straps [m9_straps $net_name]
   set points {}
   set pads 0
+  # VSS pads sit half a pitch off VDD's in x and y, like a chessboard. Each M9 strap under a pad
+  # gets three source points, at the pad's centre and 5 um above and below it.
   set shift [expr {$net_name eq "VDD" ? 0.0 : $bump_pitch / 2}]
   for {set y [expr {$y_first + $shift}]} {$y + $bump_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
     for {set x [expr {$x_first + $shift}]} {$x + $bump_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {

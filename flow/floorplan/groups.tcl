@@ -1,14 +1,6 @@
-# group membership of gates
-# Synthesis names registers after their unit but not the gates between them, and repair makes
-# new gates under names of its own. Round by round, a free gate joins the group that its grouped
-# neighbours share; once that settles, gates between two units join the group of most of their
-# neighbours, and the few left, which touch only ports and partitions, join the crossbar's.
-# Registers outside the named units (the distance-update output flops) stay free, to sit beside
-# their ports. Nets of clocks, resets and scan enable reach everything and are passed over.
-# Later stages can source this file and call group_units and group_free_cells again, after the
-# scan swap makes each flop anew and after repair makes new gates.
-
 # registers and named cells of each unit, by the unit's instance names
+# Registers outside these units (the distance-update output flops) stay free, to sit beside their
+# ports.
 set unit_patterns {
   crossbar {u_xbar.* u_alloc.*}
   return {u_ret.*}
@@ -109,6 +101,10 @@ proc grow_groups {free rule} {
   return $free
 }
 
+# gates of no unit
+# Synthesis names the gates between registers after no unit. A free gate joins the group that all
+# its grouped neighbours share, round by round. Gates between units then join the group of most
+# of their neighbours, and the few left, which touch only ports and partitions, the crossbar's.
 proc group_free_cells {} {
   set block [ord::get_db_block]
   set free {}

@@ -1,9 +1,6 @@
 # taps for bare row pieces
-# The placer gives no tap to some short row pieces beside macros and partitions (rows cut by a
-# halo's edge). ASAP7 wants every site within 30 um of a tap along both wells; a row shares one
-# well with the row below and one with the row above. Where a piece misses that, a tap goes in
-# the middle of the piece, or every 25 um along a longer one.
-
+# The placer gives no tap to some short row pieces, where a halo's edge cuts a row beside a macro
+# or partition.
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_reach 30.0
 set block [ord::get_db_block]
@@ -37,6 +34,8 @@ set taps [tap_centres_by_row]
 set row_step [expr {round($row_height * $dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
 set reach [expr {round($tap_reach * $dbu)}]
+# ASAP7 wants every site within 30 um of a tap along both wells, which a row shares with the rows
+# below and above. A piece that misses gets a tap in its middle, or one every 25 um.
 set added 0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -43,6 +43,9 @@ detailed_route -output_drc $results/reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # the any-hit bus's layer range, once it is routed
+# Rev B's ECO starts from this database, and its router routes again every net whose wires leave
+# the net's range, its ways into pins included. In a trial that kept a range on every clock net,
+# the ECO routed 14 clock nets again.
 bus_layer_range drop
 
 set violations [detailed_route_num_drvs]

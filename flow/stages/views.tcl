@@ -1,6 +1,3 @@
-# Each corner's timing model is written in a session of its own (VIEW_CORNER), since with several
-# corners loaded the fast view takes the slow clock-to-output. Without VIEW_CORNER this writes
-# the abstract.
 set view_dir $::env(RESULTS)/views
 file mkdir $view_dir
 
@@ -60,6 +57,8 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "typical"} {
   source flow/common/setup.tcl
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+  # Each corner's timing model is written in a session of its own (VIEW_CORNER), since with
+  # several corners loaded the fast view takes the slow clock-to-output.
   if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
     if {$previous_stage in {route finish}} {
