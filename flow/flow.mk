@@ -53,17 +53,14 @@ stage_output = $(FLOW_DIR)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter 
 stage_previous = $(if $(filter floorplan,$(2)),$(FLOW_DIR)/$(1)/synth.v,$(FLOW_DIR)/$(1)/$(previous_$(2)).odb)
 stage_extra_floorplan = $(wildcard flow/floorplan/*)
 stage_extra_power_grid = $(wildcard flow/floorplan/*)
-stage_extra_global_place = flow/common/checks.tcl
-stage_extra_spares = flow/common/settings.tcl
-stage_extra_route = flow/common/buffer_trees.tcl flow/common/net_layers.tcl
-stage_extra_cts = flow/common/regions.tcl flow/floorplan/groups.tcl
-stage_extra_global_route = flow/common/regions.tcl flow/floorplan/groups.tcl flow/common/buffer_trees.tcl \
-  flow/common/net_layers.tcl
-stage_extra_finish = flow/common/buffer_trees.tcl
+
+# every stage reads the common scripts, the unit groups and the layout tool's procedures, whether
+# it sources them or the setup does
+stage_common_inputs = $(wildcard flow/common/*.tcl) flow/floorplan/groups.tcl tools/layout_commands.tcl
 
 settings_files = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)$(grade_suffix).tcl)
-synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl flow/common/settings.tcl $(call settings_files,$(1)) rtl/*.sv $(call synth_sdc_inputs,$(1)) $(call partition_views,$(1))
-stage_inputs = flow/stages/$(2).tcl flow/common/setup.tcl flow/common/libraries.tcl $(call settings_files,$(1)) \
+synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl flow/common/settings.tcl tools/layout_commands.tcl $(call settings_files,$(1)) rtl/*.sv $(call synth_sdc_inputs,$(1)) $(call partition_views,$(1))
+stage_inputs = flow/stages/$(2).tcl $(stage_common_inputs) $(call settings_files,$(1)) \
   $(sdc_$(1)) $(call stage_previous,$(1),$(2)) $(stage_extra_$(2)) $(call partition_view_files,$(1))
 
 stage_env = LEVEL=$(1) STAGE=$(2) RESULTS=$(FLOW_DIR)/$(1) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE)

@@ -14,6 +14,6 @@ proc write_final_views {results platform_dir partitions {flow_dir build/flow}} {
   foreach partition $partitions {
     lappend gds_files $flow_dir/$partition/final.gds
   }
-  write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_files -allow_empty {fakeregfile_128x64} \
-    -blocks $partitions $results/final.gds
+  write_level_gds $platform_dir/KLayout/asap7.lyt $gds_files {fakeregfile_128x64} $partitions \
+    $results/final.gds
 }

@@ -33,3 +33,6 @@ set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef]
 # synthesis; the inferred clock gate is ICGx1 alone.
 set dont_use_layout {*x1p*_ASAP7* *xp*_ASAP7* DFFL* SDFL* DFFASR* DHL* DLL*}
 set dont_use_synthesis [concat $dont_use_layout {SDF* DFFHQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}]
+
+# the layout tool's own commands, behind the project's procedures
+source tools/layout_commands.tcl

@@ -6,16 +6,16 @@ proc bus_layer_range {action} {
   }
   switch $action {
     keep {
-      set option [list -layers $::bus_layers]
+      set layers $::bus_layers
     }
     drop {
-      set option -reset
+      set layers ""
     }
     default {
       error "bus_layer_range: keep or drop, not $action"
     }
   }
   set names [dict get [port_buffer_trees $::bus_ports] nets]
-  set_net_routing {*}$option [get_nets $names]
-  puts "bus: set_net_routing $option on [llength $names] nets of the ports and their buffer chains"
+  route_nets_on_layers $names $layers
+  puts "bus: layer range $action ($layers) on [llength $names] nets of the ports and their buffer chains"
 }

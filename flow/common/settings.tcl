@@ -24,6 +24,18 @@ if {$level eq "hitbuf"} {
 # synthesis effort: medium, unless a level's settings raise it
 set synth_effort medium
 
+# the scan enable's tree through the routed repair (finish stage)
+# Case analysis holds scan_en constant at every level, so the routed repair sees no slew on its
+# tree. On the 1.2 GHz top of commit 6fce03d it sized load_slew9587 down from BUFx10 to BUFx2, and
+# its 34 loads 26 um away reached 336 ps at SS against the 320 ps limit (sign-off electrical).
+set keep_case_trees 1
+
+# new gates between repeaters join the groups that their buffer chains reach (levels with groups)
+# On the 1.2 GHz top of commit 6fce03d the placement's setup repair left remap10622, a NOR2 with only
+# repeaters on its nets, free in the south channel (check-floorplan); the 1.067 GHz top of commit
+# 7356d60 had remap12334, an INVx2 between two repeaters, free in a channel.
+set join_through_buffers 1
+
 source flow/settings/$level.tcl
 if {$grade ne ""} {
   source flow/settings/${level}_$grade.tcl

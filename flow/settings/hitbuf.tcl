@@ -33,10 +33,11 @@ set clock_sink_slew 60
 
 # clock gates this far from their driver get a buffer of their own, hung one stage up (cts stage)
 # The tree is balanced before the buffer goes in, so below a leaf buffer it makes its gates'
-# registers late by its own delay: on the gated partitions of release 1.3 the crossbar's gated
-# registers came 25 ps behind their leaf, and the hierarchy's skew was 110.3 ps at SS; hung one
-# stage up, 102.2 ps (run record "Clock skew across the hierarchy, release 1.3"). The 1200 grade
-# met the same cause first (its settings).
+# registers late by its own delay. On the 1.2 GHz top of commit 6fce03d the buffer of the csr's
+# gates (61 ps) left 14 csr registers 38 ps behind the top's next latest. On the gated partitions
+# of release 1.3 the crossbar's gated registers came 25 ps behind their leaf, and the hierarchy's
+# skew was 110.3 ps at SS; hung one stage up, 102.2 ps (run record "Clock skew across the
+# hierarchy, release 1.3").
 set clock_gate_reach 40
 set clock_gate_buffer_up 1
 

@@ -123,7 +123,7 @@ if {[info exists partition_clock_delays]} {
 # the tree evened out once the gates' buffers and the partitions' delays are in
 # Levels that set clock_tree_repair_skew have the tree tuned to that skew, judged by skew alone.
 if {[info exists clock_tree_repair_skew]} {
-  repair_clock_tree -max_skew $clock_tree_repair_skew -judge_by skew
+  even_out_clock_trees $clock_tree_repair_skew
 }
 
 # budgets count from the tree from here on
@@ -158,7 +158,7 @@ foreach {label constraints} $report_sdcs {
   set_propagated_clock [all_clocks]
   report_checks -path_delay max -group_path_count 50 -format end > $results/reports/cts${label}_ends.txt
   report_checks -path_delay min -group_path_count 50 -format end > $results/reports/cts${label}_hold_ends.txt
-  report_failing_paths > $results/reports/cts${label}_failing.txt
+  report_failing_causes > $results/reports/cts${label}_failing.txt
   report_stage $label
 }
 

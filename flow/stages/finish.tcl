@@ -21,7 +21,7 @@ if {[info exists routed_setup_margin]} {
     set_dont_touch $case_tree_cells
     puts "scan_en tree: [llength $case_tree_cells] buffers held through the routed repair"
   }
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin
+  repair_routed_design $routed_setup_margin $hold_margin
   if {[llength $case_tree_cells] > 0} {
     unset_dont_touch $case_tree_cells
   }

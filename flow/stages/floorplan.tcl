@@ -22,7 +22,7 @@ source flow/floorplan/$level.tcl
 
 # tracks
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 # taps
 # The tap distance of 25 um keeps every site within the 30 um rule; rows are cut around the

@@ -109,7 +109,7 @@ foreach {label constraints} $report_sdcs {
   set_propagated_clock [all_clocks]
   report_checks -path_delay max -group_path_count 50 -format end > $results/reports/global_route${label}_ends.txt
   report_checks -path_delay min -group_path_count 50 -format end > $results/reports/global_route${label}_hold_ends.txt
-  report_failing_paths > $results/reports/global_route${label}_failing.txt
+  report_failing_causes > $results/reports/global_route${label}_failing.txt
   report_stage $label
 }
 

@@ -48,7 +48,7 @@ foreach {label constraints} $report_sdcs {
   read_sdc $constraints
   report_checks -path_delay max -group_path_count 50 -format end > $results/reports/place${label}_ends.txt
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $results/reports/place${label}_paths.txt
-  report_failing_paths > $results/reports/place${label}_failing.txt
+  report_failing_causes > $results/reports/place${label}_failing.txt
   report_stage $label
 }
 
