@@ -12,3 +12,16 @@ macro-clocks:
 	grep -E '^(macro|u_|worst)' $$report.log > $$report; \
 	grep -q '^worst gate enable slack' $$report || { echo "MISS  macro clocks of $(LEVEL): no summary line"; exit 1; }; \
 	cat $$report
+
+# the power breakdown of a finished sign-off: the top, its partitions and every register file,
+# from the command's figures, instances and activity (run record "Power breakdown of release 1.2")
+.PHONY: power-breakdown power-breakdown-1200
+power-breakdown:
+	python3 checks/power/breakdown.py $(SIGNOFF_DIR)/hitbuf_bank $(SIGNOFF_DIR)/hitbuf_anyhit $(SIGNOFF_DIR)/hitbuf \
+	  > $(SIGNOFF_DIR)/power_breakdown.txt
+	@cat $(SIGNOFF_DIR)/power_breakdown.txt
+
+power-breakdown-1200:
+	python3 checks/power/breakdown.py $(GRADE_SIGNOFF_DIR)/hitbuf_bank_1200 $(GRADE_SIGNOFF_DIR)/hitbuf_anyhit_1200 \
+	  $(GRADE_SIGNOFF_DIR)/hitbuf_1200 > $(GRADE_SIGNOFF_DIR)/power_breakdown.txt
+	@cat $(GRADE_SIGNOFF_DIR)/power_breakdown.txt
