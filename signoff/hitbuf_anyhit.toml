@@ -10,6 +10,13 @@ synth = "build/flow/hitbuf_anyhit/synth.v"
 def = "build/flow/hitbuf_anyhit/final.def"
 gds = "build/flow/hitbuf_anyhit/final.gds"
 
+# IR drop is judged with each register file at no less than 4 mW
+# (Specification, Power grid and IR drop): the gated workload draws less, so
+# each register file gets 4 mW on top of its own figure. The workload's own
+# power (internal, switching and leakage) leaves this allowance out.
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hitbuf_anyhit.sdc"]
@@ -73,3 +80,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[rebuilt]]
 committed = "signoff/hitbuf_anyhit_landings.toml"
 built = "build/flow/hitbuf/reports/landings_hitbuf_anyhit.toml"
+
+# Each register file's clock pins pulse in every cycle whose clock enable is
+# high, or in shift, and in no other: the wrapper alone, with every combination
+# of its enables, and the whole partition, whose flattened netlists the mutant
+# runs change. A probe bound into every macro watches its pins.
+[[extra_bench]]
+top = "regfile_gate_tb"
+files = ["tests/regfile_gate/regfile_clock_probe.sv", "tests/regfile_gate/regfile_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "anyhit_gate_tb"
+files = ["tests/regfile_gate/regfile_clock_probe.sv", "tests/regfile_gate/anyhit_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"

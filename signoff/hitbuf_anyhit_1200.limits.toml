@@ -37,3 +37,14 @@ ir_drop_pct = 0.75
 [[goal]]
 figure = "die_area_um2"
 max = 2385
+
+# Workload power after the register files' clock gating: the bench's workload
+# run, whole, at the typical corner (the grade's period); internal, switching and leakage power,
+# which leave out the IR allowance for the SRAMs. Three quarters of release 1.2's 8.56 mW.
+[[goal]]
+figure = "workload_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 6.4
+
+[power]
+workload = "test=workload +period_ns=0.833"

@@ -36,3 +36,14 @@ ir_drop_pct = 0.75
 [[goal]]
 figure = "die_area_um2"
 max = 8455
+
+# Workload power after the register files' clock gating: the bench's workload
+# run, whole, at the typical corner; internal, switching and leakage power,
+# which leave out the IR allowance for the SRAMs. Half of release 1.2's 40.77 mW.
+[[goal]]
+figure = "workload_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 20.4
+
+[power]
+workload = "test=workload"

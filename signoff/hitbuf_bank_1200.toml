@@ -23,9 +23,12 @@ sdc = ["constraints/hitbuf_bank_1200.sdc"]
 name = "shift"
 sdc = ["constraints/hitbuf_bank_1200.sdc"]
 
-# the bench's workload at the grade's period; the bench's other runs keep the design's
+# IR drop is judged with each register file at no less than 4 mW
+# (Specification, Power grid and IR drop): the gated workload draws less, so
+# each register file gets 4 mW on top of its own figure. The workload's own
+# power (internal, switching and leakage) leaves this allowance out.
 [power]
-workload = "test=workload +period_ns=0.833"
+macro_mw.fakeregfile_128x64 = 4.0
 
 # drivers and loads on every port, both modes
 [[timing.port]]
@@ -90,3 +93,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[rebuilt]]
 committed = "signoff/hitbuf_bank_1200_landings.toml"
 built = "$flow/hitbuf/reports/landings_hitbuf_bank.toml"
+
+# Each register file's clock pins pulse in every cycle whose clock enable is
+# high, or in shift, and in no other: the wrapper alone, with every combination
+# of its enables, and the whole partition, whose flattened netlists the mutant
+# runs change. A probe bound into every macro watches its pins.
+[[extra_bench]]
+top = "regfile_gate_tb"
+files = ["tests/regfile_gate/regfile_clock_probe.sv", "tests/regfile_gate/regfile_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "bank_gate_tb"
+files = ["tests/regfile_gate/regfile_clock_probe.sv", "tests/regfile_gate/bank_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
