@@ -1,7 +1,9 @@
 rtl/hitbuf_pkg.sv
 rtl/hitbuf_skid.sv
+rtl/hitbuf_clock_gate.sv
 rtl/hitbuf_regfile.sv
 tb/fakeregfile_128x64.sv
+tb/kit/ICGx1_ASAP7_75t_R.sv
 rtl/ah_first_free.sv
 rtl/ah_arb.sv
 rtl/ah_tags.sv
