@@ -59,9 +59,19 @@ module hitbuf_regfile (
   // An access whose gate stays shut is lost, so each gate enable must cover
   // its exact enable. The design never reads and writes one word in one
   // cycle; the macro's own check counts gated read edges and so arms only
-  // after eight reads.
+  // after eight reads. Before the first reset the enables come from flops in
+  // their start state, so the checks arm once rst_n has been low. reset_seen
+  // loads nothing but the checks, and synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!rd_en_func || rd_clock_en)
         else $error("hitbuf_regfile: read without its clock enable");
       assert (!wr_en_func || wr_clock_en)
