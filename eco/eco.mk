@@ -46,9 +46,9 @@ ECO_CHECK_DIR = $(ECO_DIR)/checks
 # The RTL was frozen at 29458b5 and changed once after it, in bank_ray for the failing bench
 # sequence pipeline_progress (commit 1c2f27b). Release 1.2's base adds the kept decodes and the
 # revision's tie cells for metal fixes, function unchanged (commit a95caee). Release 1.3 gates the
-# register files' clocks, no port cycle changed (commit 1f238f9); rev A is built from that RTL, so
-# the ECO's RTL is it.
-ECO_FROZEN_COMMIT = 1f238f9
+# register files' clocks, no port cycle changed (commit 1f238f9), and arms the wrapper's checks
+# after the first reset (commit 9046cba); rev A is built from that RTL, so the ECO's RTL is it.
+ECO_FROZEN_COMMIT = 9046cba
 ECO_PARTITIONS = hitbuf_bank hitbuf_anyhit
 REVA_REPORT = $(BUILD)/signoff/hitbuf/report.json
 REVB_REPORT = $(BUILD)/signoff/hitbuf_revb/report.json
