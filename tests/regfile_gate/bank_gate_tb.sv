@@ -136,6 +136,7 @@ module bank_gate_tb;
   bit ending = 1'b0;
   int ready_percent = 80;
   int respond_percent = 40;
+  int burst_slot = -1;
 
   // rays, and the any-hit requests waiting for a response
   typedef struct packed {
@@ -218,6 +219,22 @@ module bank_gate_tb;
             xb_end <= 1'b1;
             xb_end_slot <= SLOT_W'(slot);
           end
+        end else if (burst_slot >= 0 && slot_state[burst_slot] == SLOT_FREE) begin
+          slot_state[burst_slot] = SLOT_ACTIVE;
+          active_rays++;
+          busy_slots++;
+          xb_valid <= 1'b1;
+          xb_beg <= 1'b1;
+          xb_beg_slot <= SLOT_W'(burst_slot);
+          xb_beg_tmax <= 32'h4300_0000;
+        end else if (burst_slot >= 0) begin
+          rec = {$urandom(), $urandom(), $urandom(), $urandom()};
+          rec[HIT_OPAQUE] = 1'b0;
+          rec[HIT_T_MSB:HIT_T_LSB] = distance();
+          xb_valid <= 1'b1;
+          xb_cand <= 1'b1;
+          xb_cand_slot <= SLOT_W'(burst_slot);
+          xb_cand_rec <= rec;
         end else if (rays_on && pick < 80) begin
           if (busy_slots < RAYS_PER_BANK && (active_rays < 8 || pick < 10)) begin
             slot = find_slot(SLOT_FREE);
@@ -350,6 +367,18 @@ module bank_gate_tb;
     wait_cycles(QUIET_AFTER + 8);
     reset(6);
     traffic(800);
+
+    // any-hit candidates of a new ray, held back until its four candidate
+    // slots are taken, then answered in shift, so that both candidate store
+    // pairs are read there
+    respond_percent = 0;
+    burst_slot = find_slot(SLOT_FREE);
+    if (burst_slot < 0) begin
+      regfile_probe_pkg::fail("no free slot for the any-hit burst");
+    end
+    wait_cycles(40);
+    burst_slot = -1;
+    respond_percent = 100;
     shift(24);
     traffic(200);
     drain();
