@@ -15,3 +15,6 @@ lint_off -file "*/platforms/asap7/verilog/stdcell/*"
 
 // the macro model is the bench's own, and only its start-up check sets a declared count
 lint_off -rule PROCASSINIT -file "*tb/fakeregfile_128x64.sv"
+
+// the wrapper's checks arm on a declared flag that loads nothing else, which synthesis leaves out
+lint_off -rule PROCASSINIT -file "*rtl/hitbuf_regfile.sv" -match "*reset_seen*"
