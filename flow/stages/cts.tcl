@@ -120,6 +120,40 @@ if {[info exists partition_clock_delays]} {
   }
 }
 
+# slow clock nets
+# A buffer of the tree that drives a wide net can leave a slow edge at the next stage, which then
+# comes late by more than the tree's balance allowed for. Levels that set clock_net_slew give each
+# buffer of the tree whose output slew at the slow corner is over it the largest buffer of
+# clock_buffers, once.
+if {[info exists clock_net_slew]} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set largest [lindex $clock_buffers 0]
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master ni $clock_buffers || $master eq $largest} {
+        continue
+      }
+      set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+      if {$slew > $clock_net_slew} {
+        puts [format "clock net %s: %s at %.1f ps of slew becomes %s" [$net getName] [$inst getName] $slew $largest]
+        replace_cell [$inst getName] $largest
+        incr resized
+      }
+    }
+  }
+  puts "clock nets: $resized buffers over $clock_net_slew ps of slew resized"
+}
+
 # the tree evened out once the gates' buffers and the partitions' delays are in
 # Levels that set clock_tree_repair_skew have the tree tuned to that skew, judged by skew alone.
 if {[info exists clock_tree_repair_skew]} {
