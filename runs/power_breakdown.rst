@@ -352,3 +352,77 @@ repair named ``hold``. Those on a chain of buffers that ends at a register file'
 data or enable pin are counted apart from the rest. Repeaters: every other buffer or delay
 cell, and the inverters that the layout flow added (``rebuffer``). Other logic is the rest,
 spare and tie cells included.
+
+After the gating (release 1.3)
+------------------------------
+
+The same script on the clean-checkout sign-off runs of commit db6bb9c
+(``make signoff``, 1.067 GHz), with the register files' IR allowance of the
+partitions' configurations (4 mW each, 100 mW for the block) left out; it is
+in the command's ``power_mw`` and in no instance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - share (mW)
+     - a bank
+     - any-hit partition
+     - block
+   * - register files' clock pins
+     - 3.536
+     - 1.462
+     - 15.606
+   * - register files' leakage
+     - 0.773
+     - 0.129
+     - 3.222
+   * - clock tree
+     - 2.089
+     - 0.933
+     - 12.022
+   * - registers on an ungated clock
+     - 1.410
+     - 0.243
+     - 8.303
+   * - registers behind a clock gate
+     - 0.888
+     - 0.289
+     - 5.124
+   * - repeaters and port buffers
+     - 0.346
+     - 0.119
+     - 3.314
+   * - hold buffers
+     - 0.103
+     - 0.010
+     - 0.652
+   * - other logic
+     - 0.535
+     - 0.108
+     - 3.030
+   * - register files' other pins, and buffers into them
+     - 0.074
+     - 0.014
+     - 0.310
+   * - total (internal, switching, leakage)
+     - 9.754
+     - 3.307
+     - 51.586
+
+- The register files' clock pins fall from 143.4 to 15.6 mW. A bank's
+  committed buffer now clocks its write pin in 36.2% of cycles and its read pin
+  in 12.7%, a candidate-store pair 6.4% in bank 0's run (pair 1 not at all),
+  the tag table 25.5% for both, which is its access rate.
+- What comes next is the clock tree (12.0 mW), the registers on an ungated
+  clock (8.3 mW, 2.4 mW of it at the top's 1,777) and those behind a gate
+  (5.1 mW). Repeaters draw 3.3 mW, hold buffers 0.7 mW, and the register
+  files' leakage 3.2 mW, which no clock gate touches.
+- No further recovery was made in this release: each partition's workload
+  power is under half of its goal (bank 9.75 mW against 20.4 mW, any-hit
+  3.31 mW against 5.7 mW), and every layout was already to be signed off
+  again. The clock tree and the ungated registers are the next candidates.
+
+The script now takes a partition's IR allowance as its total less its
+internal, switching and leakage power, and says so in its output; the
+figures of release 1.2, which had no allowance, are unchanged.

@@ -441,7 +441,13 @@ def attach_partitions(levels):
                 raise BreakdownError(f"{level['folder']} places {len(names)} of {cell_name}, and no folder of it was given")
             level["partition_mw"] += len(names) * by_top[cell_name]["figures"]["total"]
         expected = level["figures"]["total"]
-        counted = level["own_mw"] + level["partition_mw"]
+        # An IR allowance on the register files (power.macro_mw) is in the command's total but in no
+        # instance and in none of its internal, switching and leakage figures.
+        workload = level["figures"]["internal"] + level["figures"]["switching"] + level["figures"]["leakage"]
+        level["allowance_mw"] = 0.0
+        if not level["partitions"]:
+            level["allowance_mw"] = max(0.0, expected - workload)
+        counted = level["own_mw"] + level["partition_mw"] + level["allowance_mw"]
         if abs(counted - expected) > TOTAL_TOLERANCE * expected:
             raise BreakdownError(f"{level['folder']}: instances and partitions add to {counted:.3f} mW, the report says {expected:.3f} mW")
 
@@ -510,7 +516,10 @@ def print_level(level):
         energies = sorted({(entry["energy_pj_rclk"], entry["energy_pj_wclk"]) for entry in level["register_files"]})
         print(f"    clock pin energy per transition (rclk, wclk) from the power run's Liberty: {energies} pJ")
     if level["partition_mw"] == 0.0:
-        print_shares(level["name"], level["classes"], level["register_file_clock_pins_mw"], figures["total"])
+        if level["allowance_mw"] > 0.0:
+            print(f"  IR allowance on the register files {level['allowance_mw']:.3f} mW, left out of the shares below")
+        print_shares(level["name"], level["classes"], level["register_file_clock_pins_mw"],
+                     figures["total"] - level["allowance_mw"])
     else:
         print_shares(f"{level['name']}'s own cells", level["classes"], level["register_file_clock_pins_mw"], own)
     print()
@@ -522,6 +531,16 @@ def print_block(top, by_top):
         parts.append(f"{len(names)} x {cell_name} {by_top[cell_name]['figures']['total']:.3f}")
     total = top["own_mw"] + top["partition_mw"]
     print(f"block {top['name']}: " + " + ".join(parts) + f" = {total:.3f} mW (command's power_mw {top['figures']['total']:.3f} mW)")
+    # the workload's own power: the top's own cells and each partition's internal, switching and
+    # leakage power, without the register files' IR allowance
+    workload = top["own_mw"]
+    allowance = 0.0
+    for cell_name, names in top["partitions"].items():
+        partition = by_top[cell_name]
+        workload += len(names) * (partition["figures"]["total"] - partition["allowance_mw"])
+        allowance += len(names) * partition["allowance_mw"]
+    print(f"  workload power without the IR allowance {workload:.3f} mW; allowance {allowance:.3f} mW")
+    total = workload
     sums, clock_pins = block_sums(top, by_top)
     register_files = sum(sums["register_file"][:2])
     print(f"  register files {register_files:.3f} mW, everything else {total - register_files:.3f} mW")
