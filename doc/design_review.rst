@@ -9,7 +9,9 @@ the commit pipeline's protocol model. GR-1 to GR-5 are the findings of the
 review of the 1200 speed grade's plan, held against its budgets. MR-1 to MR-5
 are the findings of the review of the plan for spare cells and the metal fix,
 hunting faults in operation, at limits and mode changes, and against the
-budgets. Serious findings break
+budgets. PR-1 to PR-6 are those of the review of the power recovery plan of
+release 1.3, held the same way, and stand in a table of their own below.
+Serious findings break
 the function or a requirement. Lesser findings cost margin or a check. Each
 row names the section that answers it and the test or run that covers it.
 A row stays open until its run shows the fix. The state names the run.
@@ -383,3 +385,104 @@ A row stays open until its run shows the fix. The state names the run.
      - flat timing of the fixed hierarchy of both revisions at SS and FF,
        both modes, with skew and insertion against the base's
      - passes: flat timing of the fixed hierarchy of both revisions at SS and FF, both modes: skew 91.9 ps and 50.8 ps and insertion 505.8 ps and 274.5 ps, the base's, every clock pin within 0.047 ps of the base's (make flat-timing-metalfix, flat-timing-metalfix-revb in make signoff on a clean checkout of commit 7356d60)
+
+Power recovery
+==============
+
+Release 1.3 gates the register files' clocks by their enables
+(Specification, Clock gating of the register files). PR-1 to PR-4 are
+serious and PR-5 and PR-6 lesser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 12 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Answered in
+     - Covered by
+     - State
+   * - PR-1
+     - Two gate enables cannot meet the gate's setup at 0.833 ns. The
+       candidate store's write enable comes late in stage C, behind the
+       forwarded compare, and the tag table's read enable is a lookup of 128
+       entries behind the response input flop. The gate's setup falls 70 to
+       190 ps ahead of the macro's enable setup.
+     - serious
+     - Each gate opens on a clock enable that covers the exact enable and
+       comes from flops or shallow logic (``ah_write_early`` per pair,
+       ``check_valid``, ``buffer_read_early``). The exact enables stay on the
+       macro's pins. Each gate enable has a stated budget, and no cycle is
+       added.
+     - Specification, Clock gating of the register files
+     - sign-off timing of the partitions and tops at both grades, with the
+       gate enables' worst slack in the run record "Register-file clock
+       gating"
+     - passes: every gate enable meets setup, worst +76.2 ps in a bank and +259.9 ps in the any-hit partition at 1.067 GHz, +108.1 ps and +355.7 ps at 1.2 GHz (make macro-clocks on the layouts of the clean sign-off runs of commits db6bb9c and 74064ce); sign-off slack passes at every level of both grades
+   * - PR-2
+     - The gate's delay into the macro clock pin was not budgeted. An ICGx1
+       into a 25 fF pin gives up to about 360 ps of slew at SS, over the
+       library's 320 ps. Balancing that branch pushes the insertion delay
+       past 595 ps, and leaving it unbalanced spends the skew margin.
+     - serious
+     - One gate per macro clock pin, with a ``BUFx12_ASAP7_75t_R`` after each
+       gate at its macro (about 33 ps of slew at SS on the first layouts).
+       The gates' branches are part of the tree's balance and of the skew and
+       insertion budgets.
+     - Specification, Clock gating of the register files
+     - flat timing of the hierarchy with skew and insertion delay at SS and
+       FF at both grades; sign-off ``clocks`` (clock-pin slew) and
+       ``make macro-clocks`` (slew at every macro clock pin at SS)
+     - passes: a BUFx12 after every gate, 32.3 to 33.7 ps of slew at every macro clock pin at SS at both grades (make macro-clocks); sign-off clocks passes at every level; flat skew 98.1 ps and insertion 491.7 ps at SS (1.067 GHz, rev A), 91.9 ps and 479.3 ps at 1.2 GHz, against 100 and 595 ps (clean sign-off runs of commits db6bb9c and 74064ce)
+   * - PR-3
+     - The goals did not test the change. At 70% of release 1.2 a bank
+       passes with all six write clocks running free (about 26 mW), and a
+       window over the any-hit phase alone fails the any-hit partition while
+       the whole run passes it.
+     - serious
+     - The workload is the bench's ``workload`` run, whole, at TT, locked in
+       the partitions' limits. Each bank is held to half of release 1.2's
+       power (20.4 and 22.9 mW) and the any-hit partition to three quarters
+       (5.7 and 6.4 mW), as internal plus switching plus leakage power.
+     - Specification, Clock gating of the register files
+     - the partitions' sign-off goal items ``workload_power_mw`` at both
+       grades
+     - passes: workload_power_mw of every partition at both grades, bank 9.75 and 10.97 mW against 20.4 and 22.9 mW, any-hit partition 3.31 and 3.62 mW against 5.7 and 6.4 mW (clean sign-off runs of commits db6bb9c and 74064ce)
+   * - PR-4
+     - An IR allowance at every level stops the tops' power check. The tops
+       hold partitions, not register files, and an entry for a partition
+       would replace its own run's figure.
+     - serious
+     - The partitions' sign-off configurations of both grades and of the
+       metal fix add 4 mW to each register file (``power.macro_mw``). The
+       tops and the project's IR check of the hierarchy take each partition
+       at its own run's power, allowance included.
+     - Specification, Power grid and IR drop
+     - sign-off ir of every level, and the project's IR check of the
+       hierarchy at both grades and on the metal fix
+     - passes: ir of every partition (bank 0.552% and 0.600% at 1.067 GHz), the tops' ir a tool: row as before, and the project's IR check of the hierarchy at 1.442% and 1.340% (rev A and rev B), 1.394% and 1.244% at 1.2 GHz, 1.442% and 1.340% on the fix, against 2.5%
+   * - PR-5
+     - A gate stuck open changes power and no function, so a mutant on a
+       gate's enable survives every functional run.
+     - lesser
+     - The benches ``regfile_gate_tb`` (the wrapper alone), ``bank_gate_tb``
+       and ``anyhit_gate_tb`` (a whole partition) hold every macro clock pin
+       to a pulse in each cycle whose gate enable is high and none in any
+       other. They are extra benches of the partitions' sign-off
+       configurations.
+     - Specification, Clock gating of the register files
+     - the extra bench, and the partitions' mutants with it
+     - passes: the extra benches in every partition configuration of both grades and of the fix; mutants pass at every level; the gate benches catch the any-hit partition's scan_en mutant in the tag table's read gate, and the bank's in a candidate-store read gate with the bench of commit 2243e8d (a mutants run of that bench; the sign-off run set it aside as a change to idle RAM pins); tests/regfile_gate/cases.sh catches 24 broken gates
+   * - PR-6
+     - The macro model arms its same-word read and write check after eight
+       ``rclk`` edges. With ``rclk`` gated these are reads, so each macro's
+       first eight reads go unchecked.
+     - lesser
+     - An assertion in the wrapper on the free-running clock makes the same
+       check once ``rst_n`` has been low.
+     - Specification, Memories, and Clock gating of the register files
+     - the bench on RTL and netlists; the wrapper's assertion seen to fail
+       once in the wrapper's bad-input cases
+     - passes: the bench on RTL and on every netlist at both grades (sign-off bench and gatesim, after commit 9046cba armed the checks at the first reset); the wrapper's three checks each fail once on a bad input in tests/regfile_gate/cases.sh

@@ -69,16 +69,18 @@ The reset and the scan ports in ``func`` take a share of the period (40% and
 ``clk`` has 833 ps in the grade's ``func`` mode and 10 ns in ``shift``;
 ``reg_clk``, the uncertainties and the derates are the release's. The clock
 insertion delay of the grade, from ``make flat-timing-1200`` in
-``make signoff-1200`` on a clean checkout of commit 7356d60 (the grade's layouts
-byte-identical to those of commit e43c1f0):
+``make signoff-1200`` on a clean checkout of commit 74064ce (release 1.3):
 
 ========== ======= ================== ================ ============= ==========
 Grade      Corner  Registers (ps)     With derates     Insertion     Skew
                                       (ps)             (limit 595)   (limit 100)
 ========== ======= ================== ================ ============= ==========
-1200       SS      400.0 to 493.7     380.0 to 518.4   493.7 ps      93.7 ps
-1200       FF      213.0 to 260.8     202.3 to 273.8   260.8 ps      47.8 ps
+1200       SS      387.4 to 479.3     368.0 to 503.3   479.3 ps      91.9 ps
+1200       FF      203.0 to 261.8     192.8 to 274.9   261.8 ps      58.8 ps
 ========== ======= ================== ================ ============= ==========
+
+Each register file's clock pins sit behind a clock gate and a buffer of their
+own; these branches are part of the figures above.
 
 ``make handoff`` writes the grade's views into ``build/handoff/rev_a_1200``,
 from the grade's layouts in ``build/flow_1200``, with the same files as rev A
@@ -87,18 +89,24 @@ and ``_TT`` (an estimate), and the constraints hold the grade's 833 ps. In that
 run every view was read back and passed.
 
 Each level's power on the bench's workload at TT, from the sign-off runs of
-both grades on clean checkouts of commit 7356d60 (``make power-grades``):
+release 1.3 (commit db6bb9c at 1.067 GHz, commit 74064ce at 1.2 GHz), as
+internal, switching and leakage power, without the register files' IR
+allowance; release 1.2's in brackets:
 
-================= ============ ============ =====
-Level             1.067 GHz    1200 grade   ratio
-================= ============ ============ =====
-``hitbuf_bank``   40.77 mW     45.70 mW     1.12
-``hitbuf_anyhit`` 7.55 mW      8.56 mW      1.13
-``hitbuf``        180.15 mW    201.85 mW    1.12
-================= ============ ============ =====
+================= =================== =================== =====
+Level             1.067 GHz           1200 grade          ratio
+================= =================== =================== =====
+``hitbuf_bank``   9.75 mW (40.77)     10.97 mW (45.70)    1.12
+``hitbuf_anyhit`` 3.31 mW (7.55)      3.62 mW (8.56)      1.09
+block             51.59 mW (180.15)   57.86 mW (201.85)   1.12
+================= =================== =================== =====
 
-The top's figure counts each partition at its own run's power. The register
-files count at their Liberty power, so these are estimates of that kind.
+The block counts the top's own cells, four banks and the any-hit partition,
+each at its own run's power. With the IR allowance of 4 mW on each register
+file, sign-off's ``power_mw`` reads 151.59 mW and 157.86 mW for the block.
+The register files count at their Liberty power, so these are estimates of
+that kind (run records "Register-file clock gating", "Power breakdown of
+release 1.2").
 
 Metal fix
 =========
@@ -227,23 +235,25 @@ stay low for at least its minimum length in the specification.
 The clock insertion delay below runs from the ``clk`` pin to each register's
 clock pin, flops and register files in every partition included. It was
 measured by ``make flat-timing-revb`` in ``make signoff`` on a clean
-checkout of commit 7356d60 (release 1.2's base), which times both revisions
-flat, with every level's routed netlist and parasitics.
+checkout of commit db6bb9c (release 1.3), which times both revisions flat,
+with every level's routed netlist and parasitics.
 
 ========== ======= ================== ================ ============= ==========
 Revision   Corner  Registers (ps)     With derates     Insertion     Skew
                                       (ps)             (limit 595)   (limit 100)
 ========== ======= ================== ================ ============= ==========
-rev A      SS      413.8 to 505.8     393.2 to 531.0   505.8 ps      91.9 ps
-rev A      FF      223.7 to 274.5     212.5 to 288.2   274.5 ps      50.8 ps
-rev B      SS      413.8 to 505.8     393.2 to 531.0   505.8 ps      91.9 ps
-rev B      FF      223.7 to 274.5     212.5 to 288.2   274.5 ps      50.8 ps
+rev A      SS      393.6 to 491.7     374.0 to 516.3   491.7 ps      98.1 ps
+rev A      FF      204.2 to 262.6     194.0 to 275.7   262.6 ps      58.4 ps
+rev B      SS      393.9 to 491.7     374.2 to 516.3   491.7 ps      97.8 ps
+rev B      FF      204.2 to 262.7     194.0 to 275.9   262.7 ps      58.6 ps
 ========== ======= ================== ================ ============= ==========
 
 The ECO left the clock tree as it was. The same run compared every clock
-pin's arrival between the revisions, and the largest difference was 0.703 ps
-at SS and 0.366 ps at FF, against 1 ps. The timing models carry the tree's delay in their
+pin's arrival between the revisions, and the largest difference was 0.503 ps
+at SS and 0.280 ps at FF, against 1 ps. The timing models carry the tree's delay in their
 arcs, so a core timed with them needs no separate latency for the block.
+Each register file's clock pins sit behind a clock gate and a buffer of their
+own; these branches are part of the figures above.
 
 Views
 =====
@@ -525,7 +535,7 @@ derate at every corner. The following rest on it and are estimates:
 
 The GDS has no layout of the register file, and nothing in the hand-off
 stands for its area, density or supply current but its abstract and the
-4 mW per macro taken for static IR drop.
+4 mW per macro of the static IR-drop rule (Power).
 
 Scan
 ====
@@ -566,9 +576,17 @@ Power
 
 M8 and M9 carry the block's grid. The abstract gives ``VDD`` and ``VSS`` as
 M9 straps over the full height of the die. The static IR-drop limit is 2.5% of
-the supply per rail, shared between the levels, with each SRAM taken at 4 mW.
-The specification gives the bump plan and the shares (section Power grid and
-IR drop).
+the supply per rail, shared between the levels, with each SRAM taken at no
+less than 4 mW. The specification gives the bump plan and the shares (section
+Power grid and IR drop).
+
+From release 1.3 the register files' clocks are gated, so a register file can
+draw less than 4 mW on the workload. Each partition's sign-off therefore adds
+4 mW to each register file's own power for static IR drop, at both grades and
+on the metal fix. The top holds no register file and takes each partition at
+its own run's power, allowance included, and so does the project's IR check
+of the hierarchy. The workload power figures of release 1.3 leave the
+allowance out (Speed grades).
 
 What the integrator must guarantee
 ==================================

@@ -7,6 +7,10 @@ The function behind them is in the specification. Widths and codes are those
 of ``hitbuf_pkg``. Cycles are rising edges of ``clk`` unless a port is on
 ``reg_clk``.
 
+Release 1.3 gates the clocks of the memory macros inside the block and
+changes nothing given here. Every transfer at the ports and every register
+access takes the same cycles, with the same outcome, as in release 1.2.
+
 Ports
 =====
 

@@ -2,6 +2,141 @@
 etrog-hitbuf release notes
 =============================
 
+Release 1.3
+===========
+
+Release 1.3 recovers power. The register files' clock pins drew 143.4 mW of
+the block's 180.2 mW on the bench's workload at 1.067 GHz, since both clocks
+of every register file ran free (run record "Power breakdown of release
+1.2"). Each register file's ``rclk`` and ``wclk`` now pass through a clock
+gate of their own in the wrapper, opened by a read or write clock enable that
+covers the macro's exact enable (Specification, Clock gating of the register
+files). No port sees the change: every transfer keeps its cycle and outcome,
+and the locked bench passes unchanged. Both grades, both revisions and the
+metal fix carry it; the metal fix is its patch of release 1.2, reconnected by
+name on the new base.
+
+Beside the gating:
+
+- The 1.067 GHz top hangs its clock gates' buffers one stage up and evens its
+  tree out again once those buffers and the partitions' delay buffers are in.
+  The 1.2 GHz top gives a tree buffer whose output slew is over 60 ps at SS the
+  largest clock buffer. The skew goal of 80 ps was not met (run record "Clock
+  skew across the hierarchy, release 1.3").
+- The 1.2 GHz top's three settings of release 1.2 became every level's
+  defaults where their causes are general: ``keep_case_trees`` and
+  ``join_through_buffers`` in the common settings, ``clock_gate_buffer_up``
+  with the release's top settings.
+- The flow's helpers were merged (one walk of a port's buffer tree, one net
+  filter for the unit groups, one helper for the any-hit bus's layer range),
+  the layout tool's own commands stand behind procedures in
+  ``tools/layout_commands.tcl``, and every stage lists the common scripts
+  among its inputs, so that a change to one runs the stage again.
+- The partitions' limits hold the workload's own power as a goal, and their
+  sign-off configurations add 4 mW to each register file for the IR check.
+
+Verdicts
+--------
+
+``make signoff`` (the base of both revisions, then the metal fix of every
+level) ran on a clean checkout of commit db6bb9c, and ``make signoff-1200`` on
+one of commit 74064ce, side by side, with empty build folders, eight threads
+and ``SIGNOFF_FLAGS=--record``, on 2026-12-25 (run record "Sign-off of release
+1.3"). Both exited 0. Commit 74064ce adds the grade's ``clock_net_slew``; every
+1.067 GHz layout built at 74064ce is byte-identical to the signed-off one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Configuration
+     - ``signoff run``
+     - Open or failed
+   * - ``hitbuf_bank``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf_anyhit``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf`` (rev A)
+     - SIGNOFF OPEN
+     - ``ir``, ``tool:`` (29 checks pass)
+   * - ``hitbuf_revb`` (rev B)
+     - SIGNOFF OPEN
+     - ``ir``, ``tool:`` (30 checks pass)
+   * - ``hitbuf_bank_metalfix``
+     - SIGNOFF PASS
+     - none (30 checks pass, ``frozen`` included)
+   * - ``hitbuf_anyhit_metalfix``
+     - SIGNOFF PASS
+     - none (30 checks pass, ``frozen`` included)
+   * - ``hitbuf_metalfix``
+     - SIGNOFF OPEN
+     - ``ir``, ``tool:`` (30 checks pass, ``frozen`` included)
+   * - ``hitbuf_revb_metalfix``
+     - SIGNOFF OPEN
+     - ``ir``, ``tool:`` (30 checks pass, ``frozen`` included)
+   * - ``hitbuf_bank_1200``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf_anyhit_1200``
+     - SIGNOFF PASS
+     - none (29 checks pass)
+   * - ``hitbuf_1200``
+     - SIGNOFF OPEN
+     - ``ir``, ``tool:`` (29 checks pass)
+
+Open rows in ``signoff/pending``, all ``tool:``:
+
+- ``hitbuf:ir``, ``hitbuf_revb:ir``, ``hitbuf_metalfix:ir``,
+  ``hitbuf_revb_metalfix:ir``, ``hitbuf_1200:ir``. The command draws each
+  hardened partition's current at one node of each M6 supply strap under the
+  middle M7 band, and reads 2.72% and 2.71% at the release's tops and 2.55%
+  and 2.50% at the grade's, against the top's 1.75% (signoff 1.6d, tried
+  again in these runs). The project's check of the hierarchy stands in and
+  passes: 1.442% and 1.340% on both base revisions, 1.442% and 1.340% on the fixed
+  tops, 1.394% and 1.244% at the grade, against 2.5%.
+
+Goals: every partition meets its power goal. Bank 9.75 mW (10.97 mW at
+1.2 GHz) against 20.4 mW (22.9 mW); any-hit partition 3.31 mW (3.62 mW)
+against 5.7 mW (6.4 mW). The block draws 51.59 mW of its own power at
+1.067 GHz and 57.86 mW at 1.2 GHz, against 180.15 mW and 201.85 mW in release
+1.2 (run record "Register-file clock gating"). The skew goal of 80 ps is not
+met: 98.1 ps (rev B 97.8 ps) and 91.9 ps at SS, against the limit of 100 ps
+(run record "Clock skew across the hierarchy, release 1.3").
+
+Every project check passed: flat timing of both revisions (setup +18.0 ps at
+SS, hold +10.2 ps at FF, rev B's arrivals within 0.503 ps of rev A's), the
+ECO's rules (164 cells added and moved against 941), the IR checks, the
+gated clocks' report (worst gate enable +76.2 ps, macro clock slew at most
+33.5 ps), spares, kept cells, floorplan (52.44% and 55.37%), scan flush,
+four-state runs and the hand-off read-back; at the grade flat timing (setup
++11.6 ps, hold +10.5 ps, skew 91.9 ps, insertion 479.3 ps at SS), IR, SLVT,
+floorplan, spares, kept cells, scan flush and hand-off. Every project check of the metal fix passed: flat timing of both fixed revisions (every clock pin within 0.346 ps of the base's), the IR check of both fixed tops, the rerouted-net and abstract checks with their bad inputs, the scan flush and spare check of every fixed level, and the read-back of the fix's hand-off views.
+
+Earlier runs of this release, both stopped or superseded: at commit 6613a14
+the any-hit partition's gate-level runs failed on the wrapper's checks before
+the first reset (mended in 9046cba); at commit db6bb9c the grade's top failed
+sign-off's port skew by 4.4 ps (mended in 74064ce).
+
+What is delivered
+-----------------
+
+``make handoff`` writes the base's views of both revisions
+(``build/handoff/rev_a``, ``rev_b``), the metal fix's (``rev_a_metalfix``,
+``rev_b_metalfix``) and the grade's (``rev_a_1200``), each read back. The
+ports, pins, budgets and outlines are release 1.2's; the timing views carry
+the gated clock branches, and the power figures are the new ones
+(Integration notes).
+
+How to rebuild
+--------------
+
+From a clean checkout with ``build/`` empty: ``make rebuild``, which runs
+``make signoff`` and ``make signoff-1200`` in turn. ``bash .ci/run`` runs the
+landing checks; ``sh tests/regfile_gate/cases.sh`` the gate benches' bad
+inputs.
+
 Release 1.2
 ===========
 

@@ -341,11 +341,17 @@ Memories
 ========
 
 The design holds 25 macros of ``fakeregfile_128x64``, 128 words of 64 bits
-with one read and one write port, both on ``clk``. Each is placed behind
-``hitbuf_regfile``. Read data is registered one cycle after the address. No
-word is read and written in the same cycle. The tag table's read follows the
-flop check, and the slot states keep the other macros' reads and writes
-apart. The macro model asserts this.
+with one read and one write port. Each is placed behind ``hitbuf_regfile``.
+The read clock ``rclk`` and the write clock ``wclk`` are each ``clk`` through
+a clock gate of their own in the wrapper (Clock gating of the register
+files). Read data is registered one cycle after the address. The macro holds
+``rdata_out`` in a cycle without a read.
+
+No word is read and written in the same cycle. The tag table's read follows
+the flop check, and the slot states keep the other macros' reads and writes
+apart. The wrapper asserts this on ``clk`` once ``rst_n`` has been low. The macro
+model makes the same check, but it arms only after eight ``rclk`` edges, and
+with ``rclk`` gated these are the macro's first eight reads.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +378,158 @@ apart. The macro model asserts this.
 With ``RAYS_PER_BANK`` below 64 the maps stay the same and the upper words go
 unused. The macro has a typical view only, so it is timed with a 10% derate
 and every figure that rests on it is an estimate.
+
+Clock gating of the register files
+==================================
+
+A clock pin of ``fakeregfile_128x64`` takes 1.345 pJ on each transition,
+in every cycle, accessed or not. In release 1.2 both clock pins of every
+register file ran on the free-running ``clk``, and the 25 register files'
+clock pins drew 143.4 mW of the block's 180.2 mW on the workload at TT and
+1.067 GHz (run record "Power breakdown of release 1.2", from the sign-off runs of
+commit 7356d60). From release 1.3 each macro's clock pins pulse only in
+cycles that may read or write it. Both grades carry the change.
+
+``hitbuf_regfile`` holds two clock gates, ``u_read_gate`` on ``rclk`` and
+``u_write_gate`` on ``wclk``. Each is a ``hitbuf_clock_gate``
+(``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``), so every macro clock pin
+has a gate of its own, 12 in each bank and 2 in the any-hit partition. The
+layout may give a gate a larger drive.
+
+No port sees the change. Every transfer at the ports and every register
+access keeps its cycle and its outcome (Interface).
+
+Clock enables
+-------------
+
+A gate opens on its clock enable. The macro's exact enable stays on
+``ren_in`` or ``wen_in`` and is held off while ``scan_en`` is 1 (Scan). Each
+clock enable covers its exact enable, so in every cycle in which the exact
+enable is high the clock enable is high too. A clock enable that is high
+without an access costs one clock pulse and changes no function. Where the
+exact enable settles too late in the cycle for the gate's setup, the clock
+enable is an early one, a superset taken from flops or shallow logic on
+flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 16 22 18 12
+
+   * - Clock pin
+     - Macros
+     - Clock enable
+     - Source of the clock enable
+     - Exact enable
+     - Clock enable is
+   * - ``wclk``
+     - committed buffer, ``u_cbuf.g_macro[0]`` and ``[1]``, per bank
+     - ``buffer_write``
+     - a flop in ``bank_write``
+     - ``buffer_write``
+     - exact
+   * - ``rclk``
+     - committed buffer, as above
+     - ``buffer_read_early``
+     - ``bank_ret``: a valid queued return whose half holds a hit
+       (``queue_valid`` and ``queue_hit`` of the entry read), from flops
+     - ``buffer_read``, which also waits for space in the output stage
+     - early
+   * - ``wclk``
+     - candidate store pair p, ``u_cstore.g_pair[p].g_macro[0]`` and
+       ``[1]``, per bank
+     - ``ah_write_early[p]``
+     - ``bank_commit``, stage C: a live non-opaque candidate (``c_valid``,
+       ``c_cand``, ``HIT_OPAQUE`` clear) whose free candidate slot is in
+       pair p
+     - ``ah_take`` with candidate slot[1] = p
+     - early
+   * - ``rclk``
+     - candidate store pair p, as above
+     - ``read_en`` with ``read_cslot[1]`` = p
+     - flops of the response path
+     - the same
+     - exact
+   * - ``wclk``
+     - tag table, ``u_tags.u_table``, any-hit partition
+     - ``alloc``
+     - the granted issue, shallow logic on flops
+     - ``alloc``
+     - exact
+   * - ``rclk``
+     - tag table, as above
+     - ``check_valid``
+     - from the response input flops
+     - ``check_hit``
+     - early
+
+The space in the return path's output stage may follow ``ret_ready``, which
+reaches the bank late in the cycle. The free candidate slot of a candidate
+is found from its ray's pending bits. It is in pair 0 when candidate slots 0
+and 1 are not both pending, and in pair 1 when both of pair 0 are pending and
+not both of pair 1. ``ah_take`` comes later in stage C, after the forwarded
+compare, the closer decision, the end of search and the request queue's
+space. ``check_hit`` is a lookup of the outstanding and generation flops of
+all 128 tag indices.
+
+A gate enable is timed to the gate's clock pin, which the clock reaches ahead
+of the macro's. Its budget is the period less the setup uncertainty (28 ps),
+the gate's setup, and the amount by which the clock reaches the enable's
+launching flop later than the gate. The period less the uncertainty is
+909 ps at 1.067 GHz and 805 ps at 1.2 GHz. No clock enable adds a cycle to
+the update, response or return paths, and none is exempted from timing. The
+worst gate-enable slack at SS is +76.2 ps in a bank and +259.9 ps in the
+any-hit partition at 1.067 GHz, +108.1 ps and +355.7 ps at 1.2 GHz (run record
+"Register-file clock gating").
+
+Clock branches
+--------------
+
+The tree builder places a ``BUFx12_ASAP7_75t_R`` after each gate, at its
+macro. The branch from the gate's clock pin to the macro's takes 77 to 88 ps
+at SS, and the slew at every macro clock pin is 32.3 to 33.7 ps at SS at both
+grades (run record "Register-file clock gating"). The gates and their
+buffers are part of the tree's balance. The register files' clock pins stay
+among the pins judged for skew and insertion delay (Timing plan), so each
+gate's branch counts in both budgets. ``make macro-clocks`` reads the slew at
+every macro clock pin at SS, and sign-off judges clock-pin slew.
+
+Checks
+------
+
+The wrapper asserts, on the free-running ``clk`` once ``rst_n`` has been
+low, that each exact enable is covered by its clock enable, and that no word
+is read and written in one cycle. An access behind a closed gate would be
+lost. Before the first reset the enables come from flops in their start
+state, so the checks wait for it.
+
+The benches in ``tests/regfile_gate`` hold each macro clock pin to one pulse
+in every cycle whose clock enable is high, or in shift, and to none in any
+other: ``regfile_gate_tb`` drives the wrapper alone, ``bank_gate_tb`` and
+``anyhit_gate_tb`` a whole partition. They are extra benches of the
+partitions' sign-off configurations, so their runs count for mutants and
+coverage.
+
+Power goals
+-----------
+
+The goals are the workload's own power: internal plus switching plus leakage
+power, at TT, over the bench's ``workload`` run whole at the grade's period.
+They leave out the IR allowance of the register files (Power grid and IR
+drop). They stand in the partitions' limits.
+
+================= ============================ ============================
+Level             1.067 GHz                    1.2 GHz
+================= ============================ ============================
+``hitbuf_bank``   20.4 mW, half of 40.77 mW    22.9 mW, half of 45.70 mW
+``hitbuf_anyhit`` 5.7 mW, three quarters of    6.4 mW, three quarters of
+                  7.55 mW                      8.56 mW
+================= ============================ ============================
+
+The release 1.2 figures are those of its sign-off runs of both grades at
+commit 7356d60. A bank with only its read clocks gated would draw about
+26 mW (est.), over its goal. The block's total (the top's own power and its
+partitions', without the allowance) is reported and has no goal. Timing,
+skew, insertion delay, IR drop and SLVT targets are unchanged.
 
 Pipelines and latency
 =====================
@@ -459,6 +617,11 @@ Clock            Period      Use
 The mode ``func`` runs both clocks as above. The mode ``shift`` is scan
 shift, with every clock at 10 ns and ``scan_en`` at 1 by case analysis.
 
+Inside the partitions ``clk`` reaches each register file's ``rclk`` and
+``wclk`` through a clock gate of its own, opened by the read or write clock
+enable (Clock gating of the register files). These are gated branches of
+``clk``, not clocks of their own. In ``shift`` the gates pass the clock.
+
 The only crossings are between ``reg_clk`` and ``clk`` in ``hitbuf_csr``,
 through ``hitbuf_sync``. The held words are stable for the whole time their
 qualifier is high.
@@ -520,6 +683,10 @@ location, stay inside one level and one clock, and hold at most 1,600 flops.
 Clock gates are ``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``. Macro read
 and write enables are forced off while ``scan_en`` is 1, so a chain flush
 never writes a macro. After shift, a reset precedes functional use.
+
+The register files' clock gates are of the same kind. In shift they pass the
+clock whatever their clock enables, so every macro clock pin pulses at the
+shift clock, while the macro's enables stay held off.
 
 ================== ====== ================ ================================
 Level and clock    Chains Flops (est.)     Flops per chain (est.)
@@ -732,11 +899,13 @@ Power grid and IR drop
 The top's grid has M7 straps in the free width and M8 and M9 above, joined
 down to each partition's M6 straps. The supply sources are points on the M9
 straps under 16 um bumps at a 50 um pitch per rail, about 24 per rail over
-the outline (est.). Each SRAM is taken at 4 mW, 100 mW for the 25.
+the outline (est.). Each SRAM is taken at no less than 4 mW, at least
+100 mW for the 25.
 
 The static IR-drop limit is 2.5% per rail. It is judged at the typical
 corner, 0.7 V, with the typical cell power of the workload and each SRAM at
-4 mW, so it is 17.5 mV. The drops of the levels add, so the limit is split:
+no less than 4 mW, so it is 17.5 mV. The drops of the levels add, so the
+limit is split:
 
 =============== ========= =========
 Level           Share     Limit
@@ -753,6 +922,15 @@ enters from the top. The top's share is measured from the bumps to those
 landing points, with each partition drawing at each landing the current
 that its own analysis drew there. The sum of the worst partition's drop and
 the top's drop is held to 2.5% on each rail.
+
+From release 1.3 the register files' clocks are gated, so a register file
+can draw less than 4 mW on the workload. The partitions' sign-off
+configurations of both grades and of the metal fix therefore add 4 mW to each
+register file's own figure (``power.macro_mw``).
+The tops hold no register file. They take each partition at its own run's
+power, allowance included, and so does the project's IR check of the
+hierarchy. The power goals leave the allowance out (Clock gating of the
+register files).
 
 Sizes
 =====

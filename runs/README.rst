@@ -19,8 +19,6 @@ record says what was changed. Rows of stage ``signoff`` give the sign-off comman
 and hold slack of the grade's run, with the flow's own overflow and area.
 
 ``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: those of
-release 1.2 at both grades, the metal fix (``*_metalfix``) included, from the clean-checkout
-runs of commit 7356d60. The partitions' figures and the grade's read the same as in the
-runs of commit e43c1f0; those of the tops of both revisions, base and fix, changed with the
-any-hit bus's layers (run record "Rev B's clock arrival against rev A's"). Rows of stage ``signoff``
+release 1.3, the metal fix (``*_metalfix``) included, from the clean-checkout run of commit
+db6bb9c, and the 1200 grade's (``*_1200``) from that of commit 74064ce. Rows of stage ``signoff``
 in ``runs.csv`` give the command's setup and hold slack; an empty overflow was not read.

@@ -39,11 +39,13 @@ release 1.2's (tree limit 60 ps)           110.3     492.1          18.0       -
 gates' buffers hung one stage up           102.2     490.1          18.0       -19.9     --
 and the tree evened out to 40 ps (adopted) 98.1      491.7          18.0       36.7      0.503
 tree limit 45 ps, evened out to 30 ps      76.3      568.1          18.0       12.3      1.156
-tree limit 50 ps, evened out to 30 ps      96.1      491.0          18.0       24.7      0.556
+limit 50 ps, evened out to 30 ps (rev B)   96.1      491.0          18.0       24.7      0.556
 ========================================== ========= ============== ========== ========= ==================
 
-The adopted settings were built twice from the same inputs; the second build gave 97.8 ps
-at SS, 58.6 ps at FF, and rev B within 0.503 ps of rev A at SS and 0.280 ps at FF.
+The skew and insertion figures are rev A's, except the last row's, which is rev B's (that
+trial's rev A was not timed apart). The adopted settings, built again in the clean sign-off
+run of commit db6bb9c, give rev A 98.1 ps at SS and 58.4 ps at FF, rev B 97.8 ps and
+58.6 ps, and rev B within 0.503 ps of rev A at SS and 0.280 ps at FF.
 
 - Hanging the gates' buffers one stage up answers a cause general to every level whose
   gates get a buffer of their own: the tree is balanced before the buffer goes in. The 1200
@@ -67,17 +69,37 @@ at SS, 58.6 ps at FF, and rev B within 0.503 ps of rev A at SS and 0.280 ps at F
 Attempts at the 1.2 GHz top
 ---------------------------
 
-=========================================== ========= ============== ========== =========
-Top settings (cts stage)                    skew (ps) insertion (ps) setup (ps) hold (ps)
-=========================================== ========= ============== ========== =========
-release 1.2's (tree limit 65 ps, adopted)   96.1      484.1          8.8        27.5
-tree limit 45 ps, evened out to 30 ps       106.4     513.5          -8.8       18.1
-tree limit 65 ps, evened out to 30 or 40 ps 85.9      478.8          -22.1      29.5
-=========================================== ========= ============== ========== =========
+============================================= ========= ============== ========== ========= ===========================
+Top settings (cts stage)                      skew (ps) insertion (ps) setup (ps) hold (ps) port skew (ps)
+============================================= ========= ============== ========== ========= ===========================
+release 1.2's (tree limit 65 ps)              96.1      484.1          8.8        27.5      46.0 (sign-off), over 41.65
+tree limit 45 ps, evened out to 30 ps         106.4     513.5          -8.8       18.1      --
+tree limit 65 ps, evened out to 30 or 40 ps   85.9      478.8          -22.1      29.5      37.0 (flow)
+slow clock nets resized, over 75 ps           90.1      483.2          4.1        29.8      42.3 (flow)
+slow clock nets resized, over 60 ps (adopted) 91.9      479.3          11.6       27.2      41.9 (flow)
+============================================= ========= ============== ========== ========= ===========================
 
-- Evening out the grade's tree brought the skew to 85.9 ps but left ``scan_in[9]`` to
-  ``u_bank1``'s registers (their scan inputs, timed in functional mode) 22.1 ps short in
-  flat timing at SS. The grade unsets ``clock_tree_repair_skew``.
+- The first clean run of this release (commit db6bb9c) failed the grade's
+  top on sign-off's port skew: the return port's skid registers came 46.0 ps
+  after the mean of the port registers at SS, against 41.65 ps (5% of the
+  period). They hang below two leaf buffers of ``clkbuf_4_4__f_clk``, a
+  ``BUFx8`` that drove 12 leaf buffers with 91 to 100 ps of slew; the other
+  half of the skid registers hang on another branch, 77 ps earlier. As a
+  ``BUFx12`` that buffer takes 16 ps off them.
+- "Port skew (flow)" is the flow's own reading on the same registers: the
+  largest distance of a port register's clock arrival from their mean, at SS,
+  with the partitions' timing views. On the first clean run it read 52.4 ps
+  where sign-off read 46.0 ps.
+- Evening out the grade's tree brought the skew to 85.9 ps and the port skew
+  under its limit, but left the top's ``ah_rsp_ready`` 0.5 ps short at
+  finish and ``scan_in[9]`` to ``u_bank1``'s registers (their scan inputs,
+  timed in functional mode) 22.1 ps short in flat timing at SS: the tree's
+  mean arrival, from which the port budgets count, moved later.
+- Giving each tree buffer whose output slew is over a limit the largest clock
+  buffer keeps the tree's balance and fixes the slow nets alone. At 75 ps, 4
+  buffers, ``ah_rsp_ready`` missed setup by 3.7 ps at finish; at 60 ps, the
+  slew the tree is built to at register pins, 9 buffers, every check passed
+  in the trial. The grade's sign-off of commit 74064ce reads port skew 32.7 ps at SS against 41.65 ps, and ``clocks`` passes all 16 items.
 
 What limits the skew
 --------------------
@@ -93,5 +115,5 @@ What limits the skew
   mid-level nets stay out of the east channel, where rev B's bus lands.
 
 The goal of 80 ps is not met at either grade. The best figures of layouts that pass every
-other check are 97.8 ps (1.067 GHz, both revisions) and 96.1 ps (1.2 GHz), against the limit
-of 100 ps. The sign-off figures of release 1.3 are in "Sign-off of release 1.3".
+other check are 98.1 ps (1.067 GHz, rev A; rev B 97.8 ps) and, at 1.2 GHz, those of the
+grade's tree with its slow nets resized (below), against the limit of 100 ps. The sign-off figures of release 1.3 are in "Sign-off of release 1.3".

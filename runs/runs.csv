@@ -134,3 +134,14 @@ hitbuf_revb_metalfix,signoff,41.5,0,8.6,,0,4375,7356d60,2026-12-25
 hitbuf_bank_1200,signoff,31.6,0,14.7,,0,3331,7356d60,2026-12-25
 hitbuf_anyhit_1200,signoff,16.9,0,9.8,,0,1303,7356d60,2026-12-25
 hitbuf_1200,signoff,4.8,0,9.9,,0,4408,7356d60,2026-12-25
+hitbuf_bank,signoff,26.5,0,10.8,,0,3294,db6bb9c,2026-12-25
+hitbuf_anyhit,signoff,46.5,0,10.3,,0,1287,db6bb9c,2026-12-25
+hitbuf,signoff,38.5,0,9.9,,0,4315,db6bb9c,2026-12-25
+hitbuf_revb,signoff,38.5,0,9.9,,0,4255,db6bb9c,2026-12-25
+hitbuf_bank_metalfix,signoff,26.5,0,10.8,,0,3294,db6bb9c,2026-12-25
+hitbuf_anyhit_metalfix,signoff,46.3,0,10.3,,0,1287,db6bb9c,2026-12-25
+hitbuf_metalfix,signoff,38.5,0,9.9,,0,4315,db6bb9c,2026-12-25
+hitbuf_revb_metalfix,signoff,38.5,0,9.9,,0,4255,db6bb9c,2026-12-25
+hitbuf_bank_1200,signoff,43.0,0,9.6,,0,3347,74064ce,2026-12-25
+hitbuf_anyhit_1200,signoff,16.6,0,7.3,,0,1302,74064ce,2026-12-25
+hitbuf_1200,signoff,26.3,0,7.6,,0,4444,74064ce,2026-12-25
