@@ -27,8 +27,8 @@ Beside the gating:
   defaults where their causes are general: ``keep_case_trees`` and
   ``join_through_buffers`` in the common settings, ``clock_gate_buffer_up``
   with the release's top settings.
-- The flow's helpers were merged (one walk of a port's buffer tree, one net
-  filter for the unit groups, one helper for the any-hit bus's layer range),
+- The flow's procedures were merged (one walk of a port's buffer tree, one net
+  filter for the unit groups, one procedure for the any-hit bus's layer range),
   the layout tool's own commands stand behind procedures in
   ``tools/layout_commands.tcl``, and every stage lists the common scripts
   among its inputs, so that a change to one runs the stage again.
