@@ -99,6 +99,23 @@ for entry in $benches; do
   echo "clean $bench: BENCH PASS with seeds 1 and 2"
 done
 
+# every bench on a broken wrapper: run_benches CASE COPY MESSAGE, each run must fail with MESSAGE
+run_benches() {
+  for entry in $benches; do
+    bench=${entry%%:*}
+    design=${entry#*:}
+    dir=$out/$1/$bench
+    if ! build "$dir" "$bench" "$design" "$2"; then
+      tail -20 "$dir/build.log"
+      echo "$1 $bench: not run, the bench does not build"
+      missed=1
+      continue
+    fi
+    run "$dir" +seed=1
+    verdict "$1 $bench" "$dir/run.log" "$3"
+  done
+}
+
 # gates stuck open or shut, and gates that ignore scan_en: every bench must
 # fail on the gate's own pin
 for gate in read write; do
@@ -119,19 +136,7 @@ for gate in read write; do
       missed=1
       continue
     fi
-    for entry in $benches; do
-      bench=${entry%%:*}
-      design=${entry#*:}
-      dir=$out/$case_name/$bench
-      if ! build "$dir" "$bench" "$design" "$copy"; then
-        tail -20 "$dir/build.log"
-        echo "$case_name $bench: not run, the bench does not build"
-        missed=1
-        continue
-      fi
-      run "$dir" +seed=1
-      verdict "$case_name $bench" "$dir/run.log" "^error: .*$pin"
-    done
+    run_benches "$case_name" "$copy" "^error: .*$pin"
   done
 done
 
@@ -150,19 +155,7 @@ for gate in read write; do
     missed=1
     continue
   fi
-  for entry in $benches; do
-    bench=${entry%%:*}
-    design=${entry#*:}
-    dir=$out/$case_name/$bench
-    if ! build "$dir" "$bench" "$design" "$copy"; then
-      tail -20 "$dir/build.log"
-      echo "$case_name $bench: not run, the bench does not build"
-      missed=1
-      continue
-    fi
-    run "$dir" +seed=1
-    verdict "$case_name $bench" "$dir/run.log" "^error: .*$pin's exact enable is high in a shift cycle"
-  done
+  run_benches "$case_name" "$copy" "^error: .*$pin's exact enable is high in a shift cycle"
 done
 
 # the wrapper's own checks, right after reset, before the macro's check arms;
