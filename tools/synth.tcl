@@ -27,6 +27,12 @@ foreach partition $partitions {
 # rtl
 # Modules come from rtl/ by name, one per file, so only the level's own files are read.
 read_rtl -top $level -library_dir rtl rtl/hitbuf_pkg.sv rtl/$level.sv
+# the derivative's sizing, as NAME=VALUE words
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    read_rtl -define $define
+  }
+}
 
 # registers and clock gates
 # Registers keep their names, values and polarity, so the RTL check can pair them. Enables of
