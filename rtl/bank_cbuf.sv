@@ -22,17 +22,17 @@ module bank_cbuf
   // one macro per 64-bit half of the record, address {half, slot}; the write
   // enable is a flop, so it gates the write clock itself
   for (genvar m = 0; m < 2; m++) begin : g_macro
-    hitbuf_regfile u_regfile (
+    hitbuf_regfile #(.WORDS(BANK_REGFILE_WORDS)) u_regfile (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .rd_clock_en (read_clock_en),
       .rd_en       (read_en),
-      .rd_addr     ({read_half, read_slot}),
+      .rd_addr     ({read_half, read_slot[SLOT_ADDR_W-1:0]}),
       .rd_data     (read_rec[64*m +: 64]),
       .wr_clock_en (write_en),
       .wr_en       (write_en),
-      .wr_addr     ({write_half, write_slot}),
+      .wr_addr     ({write_half, write_slot[SLOT_ADDR_W-1:0]}),
       .wr_data     (write_rec[64*m +: 64])
     );
   end

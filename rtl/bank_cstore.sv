@@ -21,7 +21,7 @@ module bank_cstore
 );
 
   // pair p holds candidate slots 2p and 2p+1, low and high 64 bits apart,
-  // at address {slot, candidate slot[0]}
+  // at address {slot, candidate slot[0]}, the slot's low bits
   logic [1:0][REC_W-1:0] pair_rec;
   logic                  read_pair;
 
@@ -34,17 +34,17 @@ module bank_cstore
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     for (genvar m = 0; m < 2; m++) begin : g_macro
-      hitbuf_regfile u_regfile (
+      hitbuf_regfile #(.WORDS(BANK_REGFILE_WORDS)) u_regfile (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .rd_clock_en (pair_read[p]),
         .rd_en       (pair_read[p]),
-        .rd_addr     ({read_slot, read_cslot[0]}),
+        .rd_addr     ({read_slot[SLOT_ADDR_W-1:0], read_cslot[0]}),
         .rd_data     (pair_rec[p][64*m +: 64]),
         .wr_clock_en (write_clock_en[p]),
         .wr_en       (write_en && (write_cslot[1] == 1'(p))),
-        .wr_addr     ({write_slot, write_cslot[0]}),
+        .wr_addr     ({write_slot[SLOT_ADDR_W-1:0], write_cslot[0]}),
         .wr_data     (write_rec[64*m +: 64])
       );
     end

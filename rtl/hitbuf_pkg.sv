@@ -1,7 +1,12 @@
+// rays per bank: 64, or 32 for the derivative, set on the compile line
+`ifndef RAYS_PER_BANK
+`define RAYS_PER_BANK 64
+`endif
+
 package hitbuf_pkg;
 
   // sizing
-  localparam int RAYS_PER_BANK = 64;
+  localparam int RAYS_PER_BANK = `RAYS_PER_BANK;
   localparam int BANKS = 4;
   localparam int PORTS = 4;
   localparam int CAND_SLOTS = 4;
@@ -17,6 +22,10 @@ package hitbuf_pkg;
   localparam int TAG_W = 8;
   localparam int AH_REQ_W = 144;
   localparam int LIMIT_W = 7;
+
+  // register files of a bank: two words per ray, addressed by the slot's low bits
+  localparam int SLOT_ADDR_W = $clog2(RAYS_PER_BANK);
+  localparam int BANK_REGFILE_WORDS = 2 * RAYS_PER_BANK;
 
   // hit record fields, bit positions in the 136-bit record
   localparam int HIT_ID_MSB = 135;

@@ -1,4 +1,7 @@
-module hitbuf_regfile (
+module hitbuf_regfile #(
+  // 128 or 64, which picks the macro and its address width
+  parameter int WORDS = 128
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -7,13 +10,13 @@ module hitbuf_regfile (
   // early enough for the gate's setup; rd_en itself goes to the macro
   input  logic        rd_clock_en,
   input  logic        rd_en,
-  input  logic [6:0]  rd_addr,
+  input  logic [$clog2(WORDS)-1:0] rd_addr,
   output logic [63:0] rd_data,
 
   // write: the same with wr_clock_en and wr_en
   input  logic        wr_clock_en,
   input  logic        wr_en,
-  input  logic [6:0]  wr_addr,
+  input  logic [$clog2(WORDS)-1:0] wr_addr,
   input  logic [63:0] wr_data
 );
 
@@ -43,17 +46,31 @@ module hitbuf_regfile (
     .gated_clk (write_clk)
   );
 
-  fakeregfile_128x64 u_macro (
-    .rclk      (read_clk),
-    .ren_in    (rd_en_func),
-    .raddr_in  (rd_addr),
-    .rdata_out (rd_data),
-    .wclk      (write_clk),
-    .wen_in    (wr_en_func),
-    .waddr_in  (wr_addr),
-    .wdata_in  (wr_data),
-    .wmask_in  ({64{1'b1}})
-  );
+  if (WORDS == 64) begin : g_array
+    fakeregfile_64x64 u_macro (
+      .rclk      (read_clk),
+      .ren_in    (rd_en_func),
+      .raddr_in  (rd_addr),
+      .rdata_out (rd_data),
+      .wclk      (write_clk),
+      .wen_in    (wr_en_func),
+      .waddr_in  (wr_addr),
+      .wdata_in  (wr_data),
+      .wmask_in  ({64{1'b1}})
+    );
+  end else begin : g_array
+    fakeregfile_128x64 u_macro (
+      .rclk      (read_clk),
+      .ren_in    (rd_en_func),
+      .raddr_in  (rd_addr),
+      .rdata_out (rd_data),
+      .wclk      (write_clk),
+      .wen_in    (wr_en_func),
+      .waddr_in  (wr_addr),
+      .wdata_in  (wr_data),
+      .wmask_in  ({64{1'b1}})
+    );
+  end
 
   // checks on the free-running clock, from the end of reset
   // An access whose gate stays shut is lost, so each gate enable must cover

@@ -3,7 +3,8 @@ set lib_dir $platform_dir/lib/NLDM
 
 # liberty by corner
 # Flops and clock gates come from the RVT sequential library alone, so they stay RVT.
-# The macro's file comes last because the first file sets the units.
+# The macros' files come last because the first file sets the units. The 64-word register file
+# serves the derivative's banks.
 foreach corner {SS FF} {
   set libs {}
   foreach vt {RVT LVT SLVT} {
@@ -14,6 +15,7 @@ foreach corner {SS FF} {
   }
   lappend libs $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
   lappend libs $lib_dir/fakeregfile_128x64.lib
+  lappend libs $lib_dir/fakeregfile_64x64.lib
   set corner_libs($corner) $libs
 }
 set slow_libs $corner_libs(SS)
@@ -25,7 +27,7 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef]
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeregfile_64x64.lef]
 
 # cells kept out of the netlist
 # Fractional drives are the platform's own bar. Every flop must have an SDFH twin for the scan
