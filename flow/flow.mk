@@ -5,8 +5,20 @@
 # into a folder of its own
 GRADE ?=
 grade_suffix = $(if $(GRADE),_$(GRADE))
-FLOW_DIR = $(BUILD)/flow$(grade_suffix)
-FLOW_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
+
+# DERIVATIVE=r32 builds the 32-ray derivative the same way, from the same RTL under its defines,
+# with the release's constraints and its own settings after the release's. Its top places the
+# release's any-hit partition as it is, from the release's folder.
+DERIVATIVE ?=
+derivative_suffix = $(if $(DERIVATIVE),_$(DERIVATIVE))
+rtl_defines_r32 = RAYS_PER_BANK=32
+released_partitions_r32 = hitbuf_anyhit
+
+flow_suffix = $(grade_suffix)$(derivative_suffix)
+RELEASE_FLOW_DIR = $(BUILD)/flow
+FLOW_DIR = $(BUILD)/flow$(flow_suffix)
+released_partitions = $(released_partitions_$(DERIVATIVE))
+FLOW_LEVELS = $(filter-out $(released_partitions),hitbuf_bank hitbuf_anyhit hitbuf)
 FLOW_STAGES = synth floorplan power_grid scan_swap global_place spares scan_stitch place cts global_route route finish views
 
 # runs repeat exactly at a fixed thread count on fixed cores
@@ -46,7 +58,9 @@ synth_sdc_inputs = $(if $(GRADE),$(sdc_$(1)),$(synth_sdc_$(1)))
 # incremental one does (make's wildcard is taken before the partitions are built). Synthesis
 # takes them where they exist: the landing checks synthesize the top before any partition's views.
 partitions_hitbuf = hitbuf_bank hitbuf_anyhit
-partition_view_files = $(foreach p,$(partitions_$(1)),$(FLOW_DIR)/$(p)/views/$(p).lef $(FLOW_DIR)/$(p)/views/$(p)_fast.lib $(FLOW_DIR)/$(p)/views/$(p)_slow.lib)
+partition_dir = $(if $(filter $(1),$(released_partitions)),$(RELEASE_FLOW_DIR),$(FLOW_DIR))/$(1)
+partition_view_files = $(foreach p,$(partitions_$(1)),$(call partition_dir,$(p))/views/$(p).lef \
+  $(call partition_dir,$(p))/views/$(p)_fast.lib $(call partition_dir,$(p))/views/$(p)_slow.lib)
 partition_views = $(wildcard $(call partition_view_files,$(1)))
 
 stage_output = $(FLOW_DIR)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1).lef,$(2).odb))
@@ -58,13 +72,16 @@ stage_extra_power_grid = $(wildcard flow/floorplan/*)
 # it sources them or the setup does
 stage_common_inputs = $(wildcard flow/common/*.tcl) flow/floorplan/groups.tcl tools/layout_commands.tcl
 
-settings_files = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)$(grade_suffix).tcl)
+settings_files = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)$(grade_suffix).tcl) \
+  $(if $(DERIVATIVE),flow/settings/$(1)$(derivative_suffix).tcl)
 synth_inputs = $(SYNTH_SCRIPT) flow/common/libraries.tcl flow/common/settings.tcl tools/layout_commands.tcl $(call settings_files,$(1)) rtl/*.sv $(call synth_sdc_inputs,$(1)) $(call partition_views,$(1))
 stage_inputs = flow/stages/$(2).tcl $(stage_common_inputs) $(call settings_files,$(1)) \
   $(sdc_$(1)) $(call stage_previous,$(1),$(2)) $(stage_extra_$(2)) $(call partition_view_files,$(1))
 
-stage_env = LEVEL=$(1) STAGE=$(2) RESULTS=$(FLOW_DIR)/$(1) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE)
-synth_command = $(call stage_env,$(1),synth) SDC=$(synth_sdc_$(1)) $(FLOW_PIN) $(SYNTH_RUN) > $(FLOW_DIR)/$(1)/logs/synth.log 2>&1
+stage_env = LEVEL=$(1) STAGE=$(2) RESULTS=$(FLOW_DIR)/$(1) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE) \
+  DERIVATIVE=$(DERIVATIVE) RELEASE_FLOW_DIR=$(RELEASE_FLOW_DIR)
+synth_defines = $(if $(rtl_defines_$(DERIVATIVE)),RTL_DEFINES='$(rtl_defines_$(DERIVATIVE))')
+synth_command = $(call stage_env,$(1),synth) SDC=$(synth_sdc_$(1)) $(synth_defines) $(FLOW_PIN) $(SYNTH_RUN) > $(FLOW_DIR)/$(1)/logs/synth.log 2>&1
 layout_command = $(call stage_env,$(1),$(2)) $(FLOW_PIN) $(PNR_RUN) flow/stages/$(2).tcl > $(FLOW_DIR)/$(1)/logs/$(2).log 2>&1
 picture_command = $(call stage_env,$(1),$(2)) $(PICTURE_RUN) flow/common/picture.tcl > $(FLOW_DIR)/$(1)/logs/$(2)_picture.log 2>&1
 views_command = $(call stage_env,$(1),views) VIEW_CORNER=$(2) $(FLOW_PIN) $(PNR_RUN) flow/stages/views.tcl > $(FLOW_DIR)/$(1)/logs/views_$(2).log 2>&1
@@ -82,11 +99,18 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call level_stage,$(level),$(stage)))))
 
 # early views of a partition for the top: the abstract from its floorplan, timing from its placement
-.PHONY: hitbuf_bank-early_views hitbuf_anyhit-early_views
-hitbuf_bank-early_views hitbuf_anyhit-early_views: %-early_views: %-place
+early_view_levels = $(addsuffix -early_views,$(filter-out hitbuf,$(FLOW_LEVELS)))
+.PHONY: $(early_view_levels)
+$(early_view_levels): %-early_views: %-place
 	@mkdir -p $(FLOW_DIR)/$*/logs
 	VIEW_SOURCE=place $(call views_command,$*,slow)
 	VIEW_SOURCE=place $(call views_command,$*,fast)
+
+# a derivative's top takes the release's partitions from the release's folder, built there when absent
+released_view_files = $(foreach p,$(released_partitions),$(RELEASE_FLOW_DIR)/$(p)/views/$(p).lef)
+$(released_view_files):
+	$(MAKE) --no-print-directory $(notdir $(basename $@))-views DERIVATIVE=
+hitbuf-synth: $(released_view_files)
 
 .PHONY: flow
 flow: $(foreach level,$(FLOW_LEVELS),$(level)-views)

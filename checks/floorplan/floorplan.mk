@@ -15,7 +15,7 @@ check-floorplan:
 	@status=0; \
 	run_check() { \
 	  echo "== $$1: $$2"; \
-	  output=$$(LEVEL=$(LEVEL) DEF=$$2 FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE) $(FLOORPLAN_CHECK) checks/floorplan/$$1.tcl 2>&1); result=$$?; \
+	  output=$$(LEVEL=$(LEVEL) DEF=$$2 FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) RELEASE_FLOW_DIR=$(RELEASE_FLOW_DIR) $(FLOORPLAN_CHECK) checks/floorplan/$$1.tcl 2>&1); result=$$?; \
 	  echo "$$output" | grep -v '^\[INFO\|^$$'; \
 	  [ $$result -eq 0 ] || status=1; \
 	}; \

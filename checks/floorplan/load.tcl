@@ -16,7 +16,7 @@ if {[info exists ::env(PARTITION_LEFS)]} {
 } else {
   set partition_lefs {}
   foreach partition $partitions {
-    lappend partition_lefs $flow_dir/$partition/views/$partition.lef
+    lappend partition_lefs [partition_dir $partition]/views/$partition.lef
   }
 }
 foreach lef $partition_lefs {

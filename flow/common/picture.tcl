@@ -16,7 +16,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 foreach partition $partitions {
-  read_lef $flow_dir/$partition/views/$partition.lef
+  read_lef [partition_dir $partition]/views/$partition.lef
 }
 read_def $results/$stage.def
 

@@ -1,5 +1,6 @@
-# settings of a level, then those of its speed grade, which change only what differs
-# The grade's layouts and views sit in a folder of their own (FLOW_DIR), under the same names.
+# settings of a level, then those of its speed grade or derivative, which change only what differs
+# A grade's or derivative's layouts and views sit in a folder of their own (FLOW_DIR), under the
+# same names.
 set flow_dir build/flow
 if {[info exists ::env(FLOW_DIR)]} {
   set flow_dir $::env(FLOW_DIR)
@@ -7,6 +8,26 @@ if {[info exists ::env(FLOW_DIR)]} {
 set grade ""
 if {[info exists ::env(GRADE)]} {
   set grade $::env(GRADE)
+}
+set derivative ""
+if {[info exists ::env(DERIVATIVE)]} {
+  set derivative $::env(DERIVATIVE)
+}
+
+# the release's layouts, whose partitions a derivative's top can place as they are
+set release_flow_dir build/flow
+if {[info exists ::env(RELEASE_FLOW_DIR)]} {
+  set release_flow_dir $::env(RELEASE_FLOW_DIR)
+}
+set released_partitions {}
+
+# folder of a partition's layout and views: the release's for a partition that the level's
+# settings list in released_partitions, else this build's
+proc partition_dir {partition} {
+  if {$partition in $::released_partitions} {
+    return $::release_flow_dir/$partition
+  }
+  return $::flow_dir/$partition
 }
 
 # spare clusters
@@ -39,4 +60,7 @@ set join_through_buffers 1
 source flow/settings/$level.tcl
 if {$grade ne ""} {
   source flow/settings/${level}_$grade.tcl
+}
+if {$derivative ne ""} {
+  source flow/settings/${level}_$derivative.tcl
 }

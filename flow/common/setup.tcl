@@ -25,7 +25,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
   foreach partition $partitions {
-    read_liberty -corner $corner $flow_dir/$partition/views/${partition}_$corner.lib
+    read_liberty -corner $corner [partition_dir $partition]/views/${partition}_$corner.lib
   }
 }
 
@@ -36,7 +36,7 @@ if {$stage eq "floorplan"} {
     read_lef $lef
   }
   foreach partition $partitions {
-    read_lef $flow_dir/$partition/views/$partition.lef
+    read_lef [partition_dir $partition]/views/$partition.lef
   }
   read_verilog $results/synth.v
   link_design $level

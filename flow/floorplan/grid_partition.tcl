@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # a row of macros, whose current then runs sideways in M6 to the nearest M7 strap: that sets the
 # M6 pitch. The macro grid keeps the rows' halo beside the pin edge but none above and below, so
 # the rails of the rows next to a macro still meet core straps.
-define_pdn_grid -name macro -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+define_pdn_grid -name macro -macro -cells [register_file_masters] -voltage_domains CORE \
   -halo [list $macro_halo_x 0 $macro_halo_x 0]
 add_pdn_stripe -grid macro -layer M5 -width 0.120 -pitch 1.080 -offset 0.300
 add_pdn_connect -grid macro -layers {M4 M5}

@@ -21,10 +21,9 @@ initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $pa
 # tag table macro
 # It stands at the west end, mirrored so that its pins face the logic, flush with the core's
 # south edge.
-set macro_width 8.360
-set macro_height 33.600
+set macro [lindex [register_file_instances] 0]
+lassign [master_size [$macro getMaster]] macro_width macro_height
 set core_top [expr {$partition_margin + $rows * $row_height}]
-set macro [lindex [instances_of fakeregfile_128x64] 0]
 set macro_y [snap_up $partition_margin $macro_step_y]
 place_macro -macro_name [$macro getName] -location [list $partition_margin $macro_y] \
   -orientation MY -exact

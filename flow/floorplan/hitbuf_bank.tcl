@@ -9,8 +9,7 @@ set pair_gap 7.560
 # height from the top's outline
 # The top stacks four banks, the middle row and six channels, 3 tall by 2 wide. The first row
 # count whose channels come out 0.1 um under the plan's is taken; the top's snapping uses the rest.
-# This sized the outline at the RTL freeze (commit 29458b5): 174 rows by 3231 sites, 175.554 by
-# 48.060 um, the outline that the limits hold as a goal. It is printed for each synthesis.
+# It is printed for each synthesis; the level's settings freeze the outline (bank_rows, bank_sites).
 lassign [netlist_area] cell_area macro_area
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 for {set rows 120} {$rows < 400} {incr rows} {
@@ -28,16 +27,15 @@ for {set rows 120} {$rows < 400} {incr rows} {
 puts [format "bank: cells %.1f um2, macros %.1f um2, at %.0f%%: core %d rows by %d sites, die %.3f x %.3f um" \
   $cell_area $macro_area [expr {$utilization * 100}] $rows $sites $die_width $die_height]
 
-# The outline stays frozen from the RTL freeze on. The finish order's fix after the freeze
-# (rotating priority in bank_ray) added about 40 um2 of cells, which would have grown the outline
-# by one row and twelve sites; the cells fill the frozen outline instead.
-set rows 174
-set sites 3231
-set die_width [expr {$sites * $site_width + 2 * $partition_margin}]
-set die_height [expr {$rows * $row_height + 2 * $partition_margin}]
-set frozen_core [expr {$rows * $row_height * $sites * $site_width}]
-puts [format "bank: frozen outline %d rows by %d sites, die %.3f x %.3f um, cells and macros %.1f%% of the core" \
-  $rows $sites $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $frozen_core}]]
+if {[info exists bank_rows]} {
+  set rows $bank_rows
+  set sites $bank_sites
+  set die_width [expr {$sites * $site_width + 2 * $partition_margin}]
+  set die_height [expr {$rows * $row_height + 2 * $partition_margin}]
+  set frozen_core [expr {$rows * $row_height * $sites * $site_width}]
+  puts [format "bank: frozen outline %d rows by %d sites, die %.3f x %.3f um, cells and macros %.1f%% of the core" \
+    $rows $sites $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $frozen_core}]]
+}
 
 # outline
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $partition_margin
@@ -45,13 +43,15 @@ initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $pa
 # macros
 # Pairs stand flush with the north and east edges of the core, placed from the east. In each
 # pair the west macro is mirrored, so both pin edges face the gap; neighbouring pairs touch back
-# to back, so no short row is left between them.
-set macro_width 8.360
-set macro_height 33.600
+# to back, so no short row is left between them. The register files are one master.
+set macros [register_file_instances]
+if {[llength [register_file_masters]] != 1} {
+  error "bank: register files of [llength [register_file_masters]] masters: [register_file_masters]"
+}
+lassign [master_size [[lindex $macros 0] getMaster]] macro_width macro_height
 set core_right [expr {$partition_margin + $sites * $site_width}]
 set core_top [expr {$partition_margin + $rows * $row_height}]
 set macro_y [snap_down [expr {$core_top - $macro_height}] $macro_step_y]
-set macros [instances_of fakeregfile_128x64]
 set east_x [expr {$core_right - $macro_width}]
 foreach pattern [lreverse $macro_pairs] {
   set pair {}

@@ -28,7 +28,7 @@ place_port_row $anyhit_ports bottom $from $to {M5}
 # return stream toward the top's return unit in the east channel, below the macros
 set return_ports [ports_of {ret_*}]
 set macro_bottom $die_height
-foreach inst [instances_of fakeregfile_128x64] {
+foreach inst [register_file_instances] {
   set macro_bottom [expr {min($macro_bottom, double([[$inst getBBox] yMin]) / $dbu - $macro_halo_y)}]
 }
 place_port_row $return_ports right [expr {$partition_margin + 0.5}] $macro_bottom {M4 M6}

@@ -78,14 +78,30 @@ proc netlist_area {} {
   return [list $cells $macros]
 }
 
-proc instances_of {master_name} {
+# the level's register files: its macros that are not partitions, by name
+proc register_file_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $::partitions} {
       lappend found $inst
     }
   }
   return [lsort -command compare_instance_names $found]
+}
+
+proc register_file_masters {} {
+  set masters {}
+  foreach inst [register_file_instances] {
+    lappend masters [[$inst getMaster] getName]
+  }
+  return [lsort -unique $masters]
+}
+
+# width and height of a master in um
+proc master_size {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
 proc compare_instance_names {a b} {

@@ -36,7 +36,6 @@ set routing_adjustment 0.25
 
 # detailed routing
 # M5 is kept this far from the register files' M4 pin column, so that no via lands on a pin
-set pin_via_masters {fakeregfile_128x64}
 set pin_via_layer M5
 set pin_via_clearance 0.1
 

@@ -12,6 +12,13 @@ set sdc constraints/hitbuf_bank.sdc
 set min_routing_layer M2
 set max_routing_layer M6
 
+# outline, frozen at the RTL freeze (commit 29458b5): 174 rows by 3231 sites, 175.554 by 48.060 um,
+# the outline that the limits hold as a goal (flow/floorplan/hitbuf_bank.tcl sized it). The finish
+# order's fix after the freeze (rotating priority in bank_ray) added about 40 um2 of cells, which
+# would have grown the outline by one row and twelve sites; the cells fill the frozen outline instead.
+set bank_rows 174
+set bank_sites 3231
+
 # global placement
 # The logic west of the register files fills about 65% of its own area, and the committed distance
 # file's read ports crowd the routes there; a lower target spreads it toward the register files.
@@ -55,7 +62,6 @@ set routing_adjustment 0.25
 
 # detailed routing
 # M5 is kept this far from the register files' M4 pin column, so that no via lands on a pin
-set pin_via_masters {fakeregfile_128x64}
 set pin_via_layer M5
 set pin_via_clearance 0.1
 

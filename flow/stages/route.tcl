@@ -12,11 +12,9 @@ set_propagated_clock [all_clocks]
 # Levels that set no pin_via_layer (the top) skip this.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-if {![info exists pin_via_layer]} {
-  set pin_via_masters {}
-}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $pin_via_masters} {
+  set master [$inst getMaster]
+  if {![info exists pin_via_layer] || ![$master isBlock] || [$master getName] in $partitions} {
     continue
   }
   set via_layer [[ord::get_db_tech] findLayer $pin_via_layer]

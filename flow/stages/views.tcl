@@ -44,7 +44,7 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "typical"} {
     read_liberty [string map {_SS_ _TT_} $lib]
   }
   foreach partition $partitions {
-    read_liberty $flow_dir/$partition/views/${partition}_TT.lib
+    read_liberty [partition_dir $partition]/views/${partition}_TT.lib
   }
   read_db $::env(RESULTS)/finish.odb
   set ::clock_tree_built 1
