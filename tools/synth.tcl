@@ -16,7 +16,7 @@ flow_source $platform_dir/setRC.tcl
 # partitions at the top
 # Each partition is a black box until its timing view exists; the view then gives its arcs.
 foreach partition $partitions {
-  set view $flow_dir/$partition/views/${partition}_slow.lib
+  set view [partition_dir $partition]/views/${partition}_slow.lib
   if {[file exists $view]} {
     read_liberty $view
   } else {
