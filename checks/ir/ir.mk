@@ -10,6 +10,7 @@
 #                     the same on the metal fix's tops, with its fixed partitions' own runs
 # make ir-share-cases bad inputs on which the check must fail
 # make ir-top-reference  the layout tool's own model of the partitions, for comparison
+# make ir-estimate    an estimate of the top's share before sign-off, on a layout of the top
 
 IR_DIR = $(BUILD)/ir_share
 IR_CPUS ?= $(FLOW_CPUS)
@@ -93,3 +94,20 @@ ir-top-reference:
 	    echo "$$model $$net: $$(grep -h 'Percentage drop' $(IR_DIR)/reference/$${model}_$$net.log)"; \
 	  done; \
 	done
+
+# Estimate of the top's share before the partitions and the top are signed off
+# (checks/ir/estimate_share.py), on the top's layout at IR_ESTIMATE_STAGE and the partitions'
+# final layouts. The powers are release 1.3's sign-off figures (commit db6bb9c): each partition's
+# IR power with its register files' part, and the top's own cells. A derivative takes them for its
+# own partitions, which have the same register files at the same access rates. Not a check; it
+# prints the drops.
+IR_ESTIMATE_STAGE ?= global_route
+IR_ESTIMATE_POWER = hitbuf_bank:33.754,28.337 hitbuf_anyhit:7.307,5.603
+IR_ESTIMATE_TOP_MW = 9.263
+
+.PHONY: ir-estimate
+ir-estimate:
+	taskset -c $(IR_CPUS) python3 checks/ir/estimate_share.py --pnr "$(PNR)" --threads $(THREADS) \
+	  --top-db $(FLOW_DIR)/hitbuf/$(IR_ESTIMATE_STAGE).odb --top-sources $(FLOW_DIR)/hitbuf/reports/power_sources.toml \
+	  $(foreach entry,$(IR_ESTIMATE_POWER),--partition $(word 1,$(subst :, ,$(entry)))=$(call partition_dir,$(word 1,$(subst :, ,$(entry))))/final.odb,$(word 2,$(subst :, ,$(entry)))) \
+	  --top-mw $(IR_ESTIMATE_TOP_MW) --out $(IR_DIR)/estimate$(flow_suffix)_$(IR_ESTIMATE_STAGE)
