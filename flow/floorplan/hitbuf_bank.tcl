@@ -74,7 +74,13 @@ foreach inst $macros {
 set macro_left [expr {$east_x + $macro_width}]
 
 # strip between the macros and the core's north edge
-# It is under one row high, so no cell could sit there.
+# It is under one row high, so no cell could sit there. It is blocked over the macros alone: the
+# top row of each pair's gap holds taps and hold buffers.
 if {$core_top - $macro_y - $macro_height > 0.001} {
-  create_blockage -region [list $macro_left [expr {$macro_y + $macro_height}] $core_right $core_top]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    create_blockage -region [list [expr {double([$box xMin]) / $dbu}] [expr {$macro_y + $macro_height}] \
+      [expr {double([$box xMax]) / $dbu}] $core_top]
+  }
 }
