@@ -31,6 +31,19 @@ set clock_max_skew 60
 # that limit at the slow corner, which leaves the typical one a margin.
 set clock_sink_slew 60
 
+# slow clock nets get the largest clock buffer (cts stage), at the slew that the tree is built to
+# at register pins
+# On the gated partitions of release 1.3, clkbuf_4_4__f_clk (BUFx8) of the 1.2 GHz top drove 12
+# leaf buffers with 91 to 100 ps of slew at SS, and the return port's skid registers below two of
+# them came 46.0 ps after the mean of the port registers, against sign-off's 41.65 ps (5% of the
+# period): clocks port_skew of hitbuf_1200, commit db6bb9c. With 9 such buffers resized at 60 ps
+# the flow's own reading of that spread falls from 52.4 to 41.9 ps, and flat timing passes (setup
+# +11.6 ps, hold +27.2 ps, skew 91.9 ps at SS); at 75 ps, 4 buffers, ah_rsp_ready missed setup by
+# 3.7 ps. A wide net behind a small buffer can arise in any top's tree, so every top sets it; the
+# release's top, signed off before it was seen with its port registers within 32.2 ps of their
+# mean against 46.85 ps, takes it at its next rebuild.
+set clock_net_slew 60
+
 # clock gates this far from their driver get a buffer of their own, hung one stage up (cts stage)
 # The tree is balanced before the buffer goes in, so below a leaf buffer it makes its gates'
 # registers late by its own delay. On the 1.2 GHz top of commit 6fce03d the buffer of the csr's

@@ -29,19 +29,8 @@ set clock_max_skew 65
 # flat timing at SS (run record "Clock skew across the hierarchy, release 1.3").
 unset clock_tree_repair_skew
 
-# slow clock nets get the largest clock buffer (cts stage), at the slew that the tree is built to
-# at register pins (clock_sink_slew)
-# On the gated partitions of release 1.3, clkbuf_4_4__f_clk (BUFx8) drove 12 leaf buffers with
-# 91 to 100 ps of slew at SS, and the return port's skid registers below two of them came 46.0 ps
-# after the mean of the port registers, against sign-off's 41.65 ps (5% of the period): clocks
-# port_skew of hitbuf_1200, commit db6bb9c. With 9 such buffers resized at 60 ps the flow's own
-# reading of that spread falls from 52.4 to 41.9 ps, and flat timing passes (setup +11.6 ps, hold
-# +27.2 ps, skew 91.9 ps at SS); at 75 ps, 4 buffers, ah_rsp_ready missed setup by 3.7 ps. The
-# cause is general; the release's top, signed off before it was seen, has its port registers
-# within 32.2 ps of their mean against 46.85 ps and does not set it.
-set clock_net_slew 60
-
 # repair on the routed design
-# With that tree the repairs before routing left u_alloc.below_limit[50] 9.2 ps and scan_out[9]
-# 5.7 ps short; the routed design is repaired with the same margin as the others.
+# With the slow clock nets' buffers resized (clock_net_slew) the repairs before routing left
+# u_alloc.below_limit[50] 9.2 ps and scan_out[9] 5.7 ps short; the routed design is repaired with
+# the same margin as the others.
 set routed_setup_margin 25
