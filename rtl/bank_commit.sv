@@ -73,12 +73,28 @@ module bank_commit
   assign r_t_error = (r_t[31] && (r_t[30:0] != '0))
                   || ((r_t[30:23] == 8'hff) && (r_t[22:0] != '0));
 
-  if (RAYS_PER_BANK < (1 << SLOT_W)) begin : g_range
+  // ray state over every slot that a ray ID can name. A slot at or above
+  // RAYS_PER_BANK reads as an inactive ray without end-search whose candidate
+  // slots are all taken, so its word opens no candidate-store gate and every
+  // index stays inside the vectors.
+  localparam int NAMED_SLOTS = 1 << SLOT_W;
+
+  logic [NAMED_SLOTS-1:0]                 named_active;
+  logic [NAMED_SLOTS-1:0]                 named_end_search;
+  logic [NAMED_SLOTS-1:0][CAND_SLOTS-1:0] named_pending;
+
+  if (RAYS_PER_BANK < NAMED_SLOTS) begin : g_range
     assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));
     assign r_end_slot_error = (r_end_slot >= SLOT_W'(RAYS_PER_BANK));
+    assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};
+    assign named_end_search = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_end_search};
+    assign named_pending = {{(NAMED_SLOTS - RAYS_PER_BANK){{CAND_SLOTS{1'b1}}}}, ray_cand_pending};
   end else begin : g_full
     assign r_slot_error = 1'b0;
     assign r_end_slot_error = 1'b0;
+    assign named_active = ray_active;
+    assign named_end_search = ray_end_search;
+    assign named_pending = ray_cand_pending;
   end
 
   always_comb begin
@@ -118,13 +134,13 @@ module bank_commit
   logic                c_advance;
 
   assign cand_live = c_valid && c_cand && !c_error_reported;
-  assign slot_ok = !c_slot_error && ray_active[c_slot];
+  assign slot_ok = !c_slot_error && named_active[c_slot];
   assign cand_error = cand_live && (c_t_error || !slot_ok);
   assign cand_ok = cand_live && !c_t_error && slot_ok;
   assign closer = (cand_t[30:0] < c_dist[30:0]);
 
   // an accept-and-end-search in the response stage this cycle counts as earlier
-  assign end_search_now = ray_end_search[c_slot]
+  assign end_search_now = named_end_search[c_slot]
                        || (rsp_end_search && (rsp_slot == c_slot));
 
   assign take = cand_ok && closer && !end_search_now;
@@ -133,7 +149,7 @@ module bank_commit
   assign ev_cull = cand_ok && !take;
 
   // first free candidate slot
-  assign pending = ray_cand_pending[c_slot];
+  assign pending = named_pending[c_slot];
   assign cslot_free = (pending != '1);
 
   always_comb begin
@@ -147,7 +163,7 @@ module bank_commit
 
   // a slot is active from its begin until its end reaches the bank; a candidate
   // in the end's own word is checked before the end applies
-  assign end_error = c_valid && c_end && (c_end_slot_error || !ray_active[c_end_slot]);
+  assign end_error = c_valid && c_end && (c_end_slot_error || !named_active[c_end_slot]);
 
   // the response's update goes first; a fifth any-hit candidate or a full
   // queue waits; a word with two errors stays one more cycle to report the second

@@ -25,7 +25,9 @@ module bank_dreg
   input  logic [T_W-1:0]           write_2_t
 );
 
-  logic [T_W-1:0] distance [RAYS_PER_BANK];
+  // one entry per slot that a ray ID can name; a slot at or above
+  // RAYS_PER_BANK has no entry and reads as distance 0
+  logic [T_W-1:0] distance [1 << SLOT_W];
 
   // writes land one cycle late, so the clock gates see enables from flops;
   // reads take the waiting write in its place
@@ -85,6 +87,10 @@ module bank_dreg
     end
 
     assign distance[s] = entry;
+  end
+
+  for (genvar s = RAYS_PER_BANK; s < (1 << SLOT_W); s++) begin : g_out_of_range
+    assign distance[s] = '0;
   end
 
   // reads: a waiting write takes the place of the entry it will write
