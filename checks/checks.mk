@@ -6,6 +6,7 @@ include checks/grade/grade.mk
 include checks/kept/kept.mk
 include checks/spares/spares.mk
 include checks/power/power.mk
+include checks/netlists/netlists.mk
 
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
