@@ -1,5 +1,10 @@
 source flow/common/libraries.tcl
 
+# the top's settings say where each partition's layout is: a derivative's top places the
+# release's any-hit partition from the release's folder (partition_dir)
+set level hitbuf
+source flow/common/settings.tcl
+
 # one corner a session, as sign-off times them
 set corner $::env(FLAT_CORNER)
 set skew_limit 100.0
@@ -40,7 +45,7 @@ foreach lib $corner_libs([dict get {slow SS fast FF} $corner]) {
   read_liberty $lib
 }
 foreach partition $partitions {
-  read_verilog $flow_dir/$partition/final.v
+  read_verilog [partition_dir $partition]/final.v
 }
 read_verilog $top_dir/final.v
 link_design hitbuf
@@ -49,7 +54,7 @@ link_design hitbuf
 read_spef $top_dir/final.spef
 foreach partition $partitions {
   foreach instance [get_cells -filter "ref_name == $partition"] {
-    read_spef -path [get_full_name $instance] $flow_dir/$partition/final.spef
+    read_spef -path [get_full_name $instance] [partition_dir $partition]/final.spef
     puts "parasitics of [get_full_name $instance]: $partition"
   }
 }
@@ -83,7 +88,8 @@ foreach pin [all_registers -clock_pins] {
     lappend clock_pins $pin
   }
 }
-foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+# the register files are the platform's fakeregfile masters, of 128 or 64 words
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if {[get_property $pin is_clock]} {
       lappend clock_pins $pin

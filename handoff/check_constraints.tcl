@@ -22,7 +22,9 @@ dict set budgets rev_a_1200 [dict get $budgets rev_a]
 # the metal fix keeps each revision's budgets and period
 dict set budgets rev_a_metalfix [dict get $budgets rev_a]
 dict set budgets rev_b_metalfix [dict get $budgets rev_b]
-set core_periods {rev_a 937 rev_b 937 rev_a_1200 833 rev_a_metalfix 937 rev_b_metalfix 937}
+# the 32-ray derivative has the base revision's pins, budgets and period
+dict set budgets rev_a_r32 [dict get $budgets rev_a]
+set core_periods {rev_a 937 rev_b 937 rev_a_1200 833 rev_a_metalfix 937 rev_b_metalfix 937 rev_a_r32 937}
 set periods [dict create func [list clk [dict get $core_periods $revision] reg_clk 10000] shift {clk 10000 reg_clk 10000}]
 set scan_enable {func 0 shift 1}
 

@@ -2,7 +2,8 @@
 # Each hand-off view of one revision read back by the tool that will use it, one line a view.
 # usage: check_views.sh REVISION SOURCE OUT
 # The DEF that the pins are held to is SOURCE/final.def. The environment gives PNR_RUN, KLAYOUT,
-# PLATFORM_DIR and CPUS.
+# PLATFORM_DIR and CPUS, and HANDOFF_PARTS and HANDOFF_EMPTY where the layout's cells differ from
+# the release's: each placed cell with its count, and the cells drawn without layout.
 set -u
 revision=$1
 source_dir=$2
@@ -47,8 +48,11 @@ for mode in func shift; do
 done
 check pin_order env HANDOFF_PINS=$out/hitbuf_pins.csv HANDOFF_DEF=$source_dir/final.def \
   tclsh handoff/check_pin_order.tcl
+# the release's four banks, any-hit partition and 25 register files
+parts=${HANDOFF_PARTS:-"hitbuf_bank:4 hitbuf_anyhit:1 fakeregfile_128x64:25"}
+empty=${HANDOFF_EMPTY:-fakeregfile_128x64}
 check gds taskset -c $CPUS $KLAYOUT -b -r handoff/check_gds.py -rd gds=$out/hitbuf.gds -rd lef=$out/hitbuf.lef \
   -rd pins=$out/hitbuf_pins.csv -rd lyt=$PLATFORM_DIR/KLayout/asap7.lyt -rd cell=hitbuf \
-  -rd parts="hitbuf_bank:4 hitbuf_anyhit:1 fakeregfile_128x64:25" -rd empty=fakeregfile_128x64
+  -rd parts="$parts" -rd empty="$empty"
 
 exit $status

@@ -18,8 +18,17 @@ if {$corner eq "typical"} {
 foreach lib $libs {
   read_liberty $lib
 }
+# a partition that a derivative's top places as released comes from the release's folder
+set released_partitions {}
+if {[info exists ::env(RELEASED_PARTITIONS)]} {
+  set released_partitions $::env(RELEASED_PARTITIONS)
+}
 foreach partition $partitions {
-  read_liberty $::env(HANDOFF_FLOW)/$partition/views/${partition}_$corner_name.lib
+  set partition_flow $::env(HANDOFF_FLOW)
+  if {$partition in $released_partitions} {
+    set partition_flow $::env(RELEASE_FLOW_DIR)
+  }
+  read_liberty $partition_flow/$partition/views/${partition}_$corner_name.lib
 }
 
 read_db $::env(HANDOFF_DATABASE)

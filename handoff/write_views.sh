@@ -1,7 +1,8 @@
 #!/bin/bash
 # Hand-off views of one revision of the top, written from its final database into OUT.
 # usage: write_views.sh REVISION SOURCE SDC OUT
-# SOURCE holds final.{odb,def,gds,v} of the top; the partitions come from FLOW_DIR.
+# SOURCE holds final.{odb,def,gds,v} of the top; the partitions come from FLOW_DIR, but for those
+# in RELEASED_PARTITIONS, which a derivative's top places from RELEASE_FLOW_DIR.
 # The environment gives PNR_RUN, FLOW_DIR, CPUS, THREADS and COMMIT.
 set -u
 revision=$1
@@ -16,12 +17,20 @@ fail() {
   exit 1
 }
 
+partition_dir() {
+  case " ${RELEASED_PARTITIONS:-} " in
+    *" $1 "*) echo "$RELEASE_FLOW_DIR/$1" ;;
+    *) echo "$FLOW_DIR/$1" ;;
+  esac
+}
+
 # inputs, all present before anything is written
 inputs="$source_dir/final.odb $source_dir/final.def $source_dir/final.gds $source_dir/final.v $sdc"
 for partition in $partitions; do
-  inputs="$inputs $FLOW_DIR/$partition/final.odb $FLOW_DIR/$partition/final.v"
+  partition_flow=$(partition_dir $partition)
+  inputs="$inputs $partition_flow/final.odb $partition_flow/final.v"
   for corner in SS FF TT; do
-    inputs="$inputs $FLOW_DIR/$partition/views/${partition}_$corner.lib"
+    inputs="$inputs $partition_flow/views/${partition}_$corner.lib"
   done
 done
 for input in $inputs; do
@@ -55,7 +64,7 @@ run() {
 cp "$source_dir/final.gds" "$out/hitbuf.gds"
 cp "$source_dir/final.v" "$out/hitbuf.v"
 for partition in $partitions; do
-  cp "$FLOW_DIR/$partition/final.v" "$out/$partition.v"
+  cp "$(partition_dir $partition)/final.v" "$out/$partition.v"
 done
 
 # abstract and pin order
@@ -69,7 +78,7 @@ done
 for partition in $partitions; do
   for corner in slow fast; do
     run "${partition}_$corner" corner_views.tcl HANDOFF_LEVEL=$partition HANDOFF_CORNER=$corner \
-      HANDOFF_DATABASE=$FLOW_DIR/$partition/final.odb
+      HANDOFF_DATABASE=$(partition_dir $partition)/final.odb
   done
 done
 

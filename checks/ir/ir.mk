@@ -46,15 +46,23 @@ ir-share-metalfix-revb:
 	$(ir_share_metalfix) --top-db $(METALFIX_LAYOUT_DIR)/hitbuf_revb/final.odb --top-signoff $(SIGNOFF_DIR)/hitbuf_revb_metalfix \
 	  --out $(IR_DIR)/rev_b_metalfix
 
-# Each case changes one input of the rev A check and must end in a failure that names it.
+# Each case changes one input of the rev A check and must end in a failure that names it. A grade
+# or derivative (IR_VARIANT) has its runs under NAME_VARIANT in SIGNOFF_DIR, its top in
+# IR_CASE_TOP_DB, and its own options of the check (IR_CASE_OPTIONS).
 IR_CASE_DIR = $(IR_DIR)/cases
+IR_VARIANT ?=
+IR_CASE_TOP_DB ?= $(FLOW_DIR)/hitbuf/final.odb
+IR_CASE_OPTIONS ?=
+ir_case_run = $(SIGNOFF_DIR)/$(1)$(if $(IR_VARIANT),_$(IR_VARIANT))
+ir_case_partitions = --partition hitbuf_bank=$(call ir_case_run,hitbuf_bank) \
+  --partition hitbuf_anyhit=$(call ir_case_run,hitbuf_anyhit)
 ir-share-cases:
 	@rm -rf $(IR_CASE_DIR) && mkdir -p $(IR_CASE_DIR)
-	@sh checks/ir/make_cases.sh $(IR_CASE_DIR) $(SIGNOFF_DIR) > $(IR_CASE_DIR)/make.log 2>&1 || { cat $(IR_CASE_DIR)/make.log; exit 1; }
+	@sh checks/ir/make_cases.sh $(IR_CASE_DIR) $(SIGNOFF_DIR) $(IR_VARIANT) > $(IR_CASE_DIR)/make.log 2>&1 || { cat $(IR_CASE_DIR)/make.log; exit 1; }
 	@status=0; \
 	judge() { \
 	  result=0; \
-	  $(ir_share) --top-db $(FLOW_DIR)/hitbuf/final.odb "$$@" > $(IR_CASE_DIR)/$$case.log 2>&1 || result=$$?; \
+	  $(ir_share_command) $(IR_CASE_OPTIONS) --top-db $(IR_CASE_TOP_DB) "$$@" > $(IR_CASE_DIR)/$$case.log 2>&1 || result=$$?; \
 	  if [ $$result -ne 0 ] && grep -q "$$expect" $(IR_CASE_DIR)/$$case.log; then \
 	    echo "caught: $$case: $$(grep -m1 "$$expect" $(IR_CASE_DIR)/$$case.log)"; \
 	  else \
@@ -62,16 +70,16 @@ ir-share-cases:
 	  fi; \
 	}; \
 	case=partition_over; expect='hitbuf_bank .*FAIL$$'; \
-	judge --top-signoff $(SIGNOFF_DIR)/hitbuf --partition hitbuf_bank=$(IR_CASE_DIR)/partition_over/hitbuf_bank \
-	  --partition hitbuf_anyhit=$(SIGNOFF_DIR)/hitbuf_anyhit --out $(IR_CASE_DIR)/partition_over/out; \
+	judge --top-signoff $(call ir_case_run,hitbuf) --partition hitbuf_bank=$(IR_CASE_DIR)/partition_over/hitbuf_bank \
+	  --partition hitbuf_anyhit=$(call ir_case_run,hitbuf_anyhit) --out $(IR_CASE_DIR)/partition_over/out; \
 	case=top_power_high; expect='^VDD .*FAIL$$'; \
-	judge --top-signoff $(IR_CASE_DIR)/top_power_high $(IR_PARTITIONS) --out $(IR_CASE_DIR)/top_power_high/out; \
+	judge --top-signoff $(IR_CASE_DIR)/top_power_high $(ir_case_partitions) --out $(IR_CASE_DIR)/top_power_high/out; \
 	case=landing_moved; expect='differ from'; \
-	judge --top-signoff $(SIGNOFF_DIR)/hitbuf $(IR_PARTITIONS) --landings-dir $(IR_CASE_DIR)/landing_moved \
+	judge --top-signoff $(call ir_case_run,hitbuf) $(ir_case_partitions) --landings-dir $(IR_CASE_DIR)/landing_moved \
 	  --out $(IR_CASE_DIR)/landing_moved/out; \
 	case=current_missing; expect='No such file\|missing\|Errno'; \
-	judge --top-signoff $(SIGNOFF_DIR)/hitbuf --partition hitbuf_bank=$(IR_CASE_DIR)/current_missing/hitbuf_bank \
-	  --partition hitbuf_anyhit=$(SIGNOFF_DIR)/hitbuf_anyhit --out $(IR_CASE_DIR)/current_missing/out; \
+	judge --top-signoff $(call ir_case_run,hitbuf) --partition hitbuf_bank=$(IR_CASE_DIR)/current_missing/hitbuf_bank \
+	  --partition hitbuf_anyhit=$(call ir_case_run,hitbuf_anyhit) --out $(IR_CASE_DIR)/current_missing/out; \
 	exit $$status
 
 # Reference runs of the layout tool's analysis of rev A, for the run record: each partition

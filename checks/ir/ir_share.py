@@ -86,15 +86,26 @@ def partition_figures(name, signoff_dir):
     return power_mw / 1000.0, drops, ir.get("status")
 
 
-def landings_name(config_path):
-    """File name of the landing points that a partition's configuration includes."""
+def included_file(config_path, ending, what):
+    """The one file of a kind that a partition's configuration includes."""
     included = read_toml(config_path).get("include", [])
     if isinstance(included, str):
         included = [included]
-    names = [os.path.basename(path) for path in included if path.endswith("_landings.toml")]
-    if len(names) != 1:
-        fail(f"{config_path} includes no single landings file")
-    return names[0]
+    paths = [path for path in included if path.endswith(ending)]
+    if len(paths) != 1:
+        fail(f"{config_path} includes no single {what}")
+    return paths[0]
+
+
+def landings_name(config_path):
+    """File name of the landing points that a partition's configuration includes."""
+    return os.path.basename(included_file(config_path, "_landings.toml", "landings file"))
+
+
+def limits_path(config_path):
+    """The limits that a partition's configuration includes; a derivative's configuration of a
+    released partition includes the release's."""
+    return included_file(config_path, ".limits.toml", "limits file")
 
 
 def run_landings(top_db, out_dir):
@@ -136,8 +147,8 @@ def main():
                         help="NAME=SIGNOFF_DIR, signed off by signoff/NAME.toml under signoff/NAME.limits.toml")
     parser.add_argument("--landings-dir", default="signoff",
                         help="folder of the landings files that the partitions' configurations include")
-    parser.add_argument("--grade", default="",
-                        help="speed grade, whose partitions are signed off by signoff/NAME_GRADE.toml")
+    parser.add_argument("--grade", "--derivative", dest="variant", default="",
+                        help="speed grade or derivative, whose partitions are signed off by signoff/NAME_VARIANT.toml")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--pnr", required=True, help="the layout tool's command, from the tools' make include")
@@ -153,17 +164,18 @@ def main():
     # the landings of the analysed top must be the sources that each partition was signed off with
     run_landings(args.top_db, args.out)
     partitions = {}
-    grade_suffix = f"_{args.grade}" if args.grade else ""
+    variant_suffix = f"_{args.variant}" if args.variant else ""
     for entry in args.partition:
         name, signoff_dir = entry.split("=", 1)
         built = read_toml(os.path.join(args.out, "reports", f"landings_{name}.toml"))["power"]["sources"]
-        committed_path = os.path.join(args.landings_dir, landings_name(f"signoff/{name}{grade_suffix}.toml"))
+        config_path = f"signoff/{name}{variant_suffix}.toml"
+        committed_path = os.path.join(args.landings_dir, landings_name(config_path))
         committed = read_toml(committed_path)["power"]["sources"]
         if built != committed:
             fail(f"{name}: the top's landings differ from {committed_path}, with which the partition was signed off")
         power_w, drops, status = partition_figures(name, signoff_dir)
         partitions[name] = {"dir": signoff_dir, "power_w": power_w, "drops": drops, "landings": committed_path,
-                            "limit": limit_of(f"signoff/{name}{grade_suffix}.limits.toml"), "status": status}
+                            "limit": limit_of(limits_path(config_path)), "status": status}
 
     # landing currents of each partition, in its own coordinates
     currents = {}

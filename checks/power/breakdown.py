@@ -10,7 +10,8 @@ import os
 import re
 import sys
 
-REGISTER_FILE_CELL = "fakeregfile_128x64"
+# the platform's register files, of 128 words (release) or 64 (derivative r32)
+REGISTER_FILE_CELL_PREFIX = "fakeregfile_"
 REGISTER_FILE_CLOCKS = ("rclk", "wclk")
 REGISTER_FILE_ENABLES = ("ren_in", "wen_in")
 
@@ -272,12 +273,12 @@ def classify(instances, aliases, cells):
         if kinds[name] == "register":
             gated = walk_clock(clock_input(instances[name], cells[cell_name]))
             classes[name] = "register_gated" if gated else "register_ungated"
-        elif cell_name == REGISTER_FILE_CELL:
+        elif cell_name.startswith(REGISTER_FILE_CELL_PREFIX):
             classes[name] = "register_file"
 
     # buffers and delay cells on the nets into the register files' other pins
     for name, (cell_name, pins) in instances.items():
-        if cell_name != REGISTER_FILE_CELL:
+        if not cell_name.startswith(REGISTER_FILE_CELL_PREFIX):
             continue
         cell = cells[cell_name]
         pending = [net for pin, nets in pins.items()

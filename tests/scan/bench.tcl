@@ -44,7 +44,8 @@ proc count_cells {module pattern} {
 }
 
 set flops [count_cells $level SDFH*]
-set macros [count_cells $level fakeregfile_128x64]
+# register files of every size, 128 words in the release and 64 in the derivative's banks
+set macros [count_cells $level fakeregfile_*]
 
 # chain lengths, as stitched
 set lengths {}

@@ -1,9 +1,11 @@
 # Scan shift simulation of a level's newest stitched layout: make scan-flush LEVEL=NAME.
 # The top's run takes its partitions' newest netlists too, so every chain at its ports is flushed.
+# Each level's layout is where the flow keeps it (partition_dir): a derivative's top takes the
+# release's any-hit partition from the release's folder.
 
 SCAN_DIR = $(BUILD)/scan
 SCAN_STITCHED_STAGES = scan_stitch place cts global_route route finish
-scan_newest_db = $(lastword $(foreach stage,$(SCAN_STITCHED_STAGES),$(wildcard $(FLOW_DIR)/$(1)/$(stage).odb)))
+scan_newest_db = $(lastword $(foreach stage,$(SCAN_STITCHED_STAGES),$(wildcard $(call partition_dir,$(1))/$(stage).odb)))
 
 scan_partitions_hitbuf = hitbuf_bank hitbuf_anyhit
 scan_clocks_hitbuf = clk reg_clk
@@ -15,12 +17,15 @@ scan_clocks_hitbuf_anyhit = clk
 scan_reports_hitbuf = hitbuf hitbuf_bank hitbuf_bank hitbuf_bank hitbuf_bank hitbuf_anyhit
 scan_reports_hitbuf_bank = hitbuf_bank
 scan_reports_hitbuf_anyhit = hitbuf_anyhit
-scan_report_files = $(foreach level,$(scan_reports_$(1)),$(FLOW_DIR)/$(level)/reports/scan_chains.txt)
+scan_report_files = $(foreach level,$(scan_reports_$(1)),$(call partition_dir,$(level))/reports/scan_chains.txt)
 
 # cell models from the slow corner's Liberty; the clock gates come from tb/kit
 SCAN_LIBERTY = $(shell echo 'source flow/common/libraries.tcl; puts [lsearch -all -inline -not $$slow_libs *fakeregfile*]' | \
   PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 SCAN_CELLS = $(SCAN_DIR)/cells.v
+
+# models of both register file sizes; the flush binds its watch into each
+SCAN_MACRO_MODELS = tb/fakeregfile_128x64.sv model/fakeregfile_64x64.sv
 
 $(SCAN_CELLS): flow/common/libraries.tcl
 	@mkdir -p $(SCAN_DIR)
@@ -43,7 +48,7 @@ scan-flush:
 scan-simulate: $(SCAN_CELLS)
 	@tclsh tests/scan/bench.tcl $(LEVEL) $(SCAN_RUN) "$(NETLISTS)" "$(call scan_report_files,$(LEVEL))" "$(scan_clocks_$(LEVEL))"
 	@printf '%s\n' +incdir+$(SCAN_RUN) $(SCAN_CELLS) tb/kit/ICGx1_ASAP7_75t_R.sv $(SCAN_RUN)/clock_gates.sv \
-	  tb/fakeregfile_128x64.sv $(NETLISTS) tests/scan/scan_flush.sv > $(SCAN_RUN)/files.f
+	  $(SCAN_MACRO_MODELS) $(NETLISTS) tests/scan/scan_flush.sv > $(SCAN_RUN)/files.f
 	@start=$$(date +%s); \
 	$(BENCH_FOURSTATE) -f $(SCAN_RUN)/files.f --top scan_flush > $(SCAN_RUN)/sim.log 2>&1; result=$$?; \
 	grep '^scan \|^chain \|^macro ' $(SCAN_RUN)/sim.log; \
@@ -51,22 +56,24 @@ scan-simulate: $(SCAN_CELLS)
 	[ $$result -eq 0 ] && grep -q '^scan flush of .*: pass$$' $(SCAN_RUN)/sim.log || \
 	  { grep -q '^scan flush of ' $(SCAN_RUN)/sim.log || tail -20 $(SCAN_RUN)/sim.log; exit 1; }
 
-# The bad input is the any-hit partition's netlist with one flop taken out of chain 1. The case
-# counts as caught only when the bench ran to its verdict and missed that chain.
+# The bad input is a level's netlist with one flop taken out of chain 1: the any-hit partition's,
+# or SCAN_CASE_LEVEL's (the derivative's bank). The case counts as caught only when the bench ran
+# to its verdict and missed that chain.
+SCAN_CASE_LEVEL ?= hitbuf_anyhit
 SCAN_CASE_DIR = $(SCAN_DIR)/case_short_chain
 scan-flush-cases:
 	@mkdir -p $(SCAN_CASE_DIR)
-	@db=$(call scan_newest_db,hitbuf_anyhit); test -n "$$db" || { echo "no stitched layout of hitbuf_anyhit"; exit 1; }; \
-	LEVEL_DB=$$db NETLIST=$(SCAN_CASE_DIR)/hitbuf_anyhit_stitched.v \
+	@db=$(call scan_newest_db,$(SCAN_CASE_LEVEL)); test -n "$$db" || { echo "no stitched layout of $(SCAN_CASE_LEVEL)"; exit 1; }; \
+	LEVEL_DB=$$db NETLIST=$(SCAN_CASE_DIR)/$(SCAN_CASE_LEVEL)_stitched.v \
 	  $(PNR_RUN) tests/scan/netlist.tcl > $(SCAN_CASE_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_CASE_DIR)/netlist.log; exit 1; }
-	@tclsh tests/cases/scan/short_chain.tcl $(SCAN_CASE_DIR)/hitbuf_anyhit_stitched.v $(SCAN_CASE_DIR)/hitbuf_anyhit.v 1
-	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-simulate LEVEL=hitbuf_anyhit SCAN_RUN=$(SCAN_CASE_DIR) \
-	    NETLISTS=$(SCAN_CASE_DIR)/hitbuf_anyhit.v > $(SCAN_CASE_DIR)/verdict.txt 2>&1; then \
+	@tclsh tests/cases/scan/short_chain.tcl $(SCAN_CASE_DIR)/$(SCAN_CASE_LEVEL)_stitched.v $(SCAN_CASE_DIR)/$(SCAN_CASE_LEVEL).v 1
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-simulate LEVEL=$(SCAN_CASE_LEVEL) SCAN_RUN=$(SCAN_CASE_DIR) \
+	    NETLISTS=$(SCAN_CASE_DIR)/$(SCAN_CASE_LEVEL).v > $(SCAN_CASE_DIR)/verdict.txt 2>&1; then \
 	  echo "not caught: the flush passed a chain with a flop taken out"; exit 1; \
 	fi; \
-	if grep -q '^scan hitbuf_anyhit chain 1 .*: MISS' $(SCAN_CASE_DIR)/verdict.txt && \
-	    grep -q '^scan hitbuf_anyhit chain 0 .*: pass' $(SCAN_CASE_DIR)/verdict.txt; then \
-	  echo "caught: $$(grep -m1 '^scan hitbuf_anyhit chain 1' $(SCAN_CASE_DIR)/verdict.txt)"; \
+	if grep -q '^scan $(SCAN_CASE_LEVEL) chain 1 .*: MISS' $(SCAN_CASE_DIR)/verdict.txt && \
+	    grep -q '^scan $(SCAN_CASE_LEVEL) chain 0 .*: pass' $(SCAN_CASE_DIR)/verdict.txt; then \
+	  echo "caught: $$(grep -m1 '^scan $(SCAN_CASE_LEVEL) chain 1' $(SCAN_CASE_DIR)/verdict.txt)"; \
 	else \
 	  cat $(SCAN_CASE_DIR)/verdict.txt; echo "not caught: the flush failed, but not on chain 1 alone"; exit 1; \
 	fi

@@ -47,6 +47,7 @@ module scan_flush_macro_watch (
 endmodule
 
 bind fakeregfile_128x64 scan_flush_macro_watch macro_watch (.rclk, .wclk, .ren_in, .wen_in);
+bind fakeregfile_64x64 scan_flush_macro_watch macro_watch (.rclk, .wclk, .ren_in, .wen_in);
 
 module scan_flush;
 
