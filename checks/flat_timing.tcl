@@ -17,6 +17,17 @@ if {[info exists ::env(FLOW_DIR)]} {
   set flow_dir $::env(FLOW_DIR)
 }
 
+# a derivative's top places some of the release's partitions as they are, from the release's folder
+set partition_dirs {}
+foreach partition $partitions {
+  dict set partition_dirs $partition $flow_dir/$partition
+}
+if {[info exists ::env(RELEASED_PARTITIONS)]} {
+  foreach partition $::env(RELEASED_PARTITIONS) {
+    dict set partition_dirs $partition $::env(RELEASE_FLOW_DIR)/$partition
+  }
+}
+
 # rev A's top and constraints in functional mode, unless another top, its constraints or scan
 # shift are given; rev B's ECO gives its own top and is held to rev A's arrivals per clock pin
 set top_dir $flow_dir/hitbuf
@@ -40,7 +51,7 @@ foreach lib $corner_libs([dict get {slow SS fast FF} $corner]) {
   read_liberty $lib
 }
 foreach partition $partitions {
-  read_verilog $flow_dir/$partition/final.v
+  read_verilog [dict get $partition_dirs $partition]/final.v
 }
 read_verilog $top_dir/final.v
 link_design hitbuf
@@ -49,7 +60,7 @@ link_design hitbuf
 read_spef $top_dir/final.spef
 foreach partition $partitions {
   foreach instance [get_cells -filter "ref_name == $partition"] {
-    read_spef -path [get_full_name $instance] $flow_dir/$partition/final.spef
+    read_spef -path [get_full_name $instance] [dict get $partition_dirs $partition]/final.spef
     puts "parasitics of [get_full_name $instance]: $partition"
   }
 }
@@ -83,7 +94,7 @@ foreach pin [all_registers -clock_pins] {
     lappend clock_pins $pin
   }
 }
-foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+foreach macro [get_cells -hierarchical -filter "is_memory"] {
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if {[get_property $pin is_clock]} {
       lappend clock_pins $pin

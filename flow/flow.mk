@@ -152,7 +152,8 @@ flat-timing:
 	@status=0; \
 	for corner in slow fast; do \
 	  report=$(FLOW_DIR)/hitbuf/reports/flat_timing_$$corner.txt; \
-	  FLAT_CORNER=$$corner $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
+	  FLAT_CORNER=$$corner FLOW_DIR=$(FLOW_DIR) RELEASE_FLOW_DIR=$(RELEASE_FLOW_DIR) RELEASED_PARTITIONS="$(released_partitions)" \
+	    $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
 	  grep -E '^(pass|MISS|level|all|top|u_|pin|spread|parasitics|flat timing)' $$report; \
 	  grep -q '^flat timing: pass' $$report || status=1; \
 	done; \

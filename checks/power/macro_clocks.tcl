@@ -12,7 +12,7 @@ extract_parasitics -for_timing
 puts [format "%-50s %-4s %-18s %7s %9s %9s %8s %9s" macro pin gate buffers "gate (ps)" "pin (ps)" "slew" "enable"]
 set worst_slack ""
 set worst_slew 0
-foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+foreach macro [get_cells -hierarchical -filter "is_memory"] {
   foreach pin [get_pins -of_objects $macro -filter "name =~ *clk"] {
     # walk up through the tree's buffers to the gate
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
