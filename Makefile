@@ -23,13 +23,14 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Every result from committed files in one command: the release's base and metal fix with their
-# sign-off, project checks and hand-off views, then the 1200 grade's. make signoff writes the
-# release's and the fix's views and make signoff-1200 the grade's, so make handoff is not run
-# again. Each part runs even where the one before it misses, and the target fails if either did.
+# sign-off, project checks and hand-off views, then the 1200 grade's, then the 32-ray derivative's.
+# make signoff writes the release's and the fix's views, make signoff-1200 the grade's and make
+# signoff-r32 the derivative's, so make handoff is not run again. Each part runs even where the one
+# before it misses, and the target fails if any did.
 .PHONY: rebuild
 rebuild:
 	@status=0; \
-	for target in signoff signoff-1200; do \
+	for target in signoff signoff-1200 signoff-r32; do \
 	  $(MAKE) --no-print-directory $$target || { echo "MISS  make $$target"; status=1; }; \
 	done; \
 	exit $$status

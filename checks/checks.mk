@@ -3,13 +3,14 @@
 include checks/floorplan/floorplan.mk
 include checks/ir/ir.mk
 include checks/grade/grade.mk
+include checks/derivative/derivative.mk
 include checks/kept/kept.mk
 include checks/spares/spares.mk
 include checks/power/power.mk
 
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
-CI_STEPS = model bench metalfix flow equiv early early-1200 floorplan
+CI_STEPS = model bench bench-r32 metalfix flow equiv early early-1200 early-r32 floorplan
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))

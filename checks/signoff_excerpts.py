@@ -8,9 +8,10 @@ Usage: signoff_excerpts.py MAKE_SIGNOFF_LOG COMMIT > runs/signoff_excerpts.rst
        signoff_excerpts.py MAKE_SIGNOFF_1200_LOG COMMIT 1200 > runs/signoff_excerpts_1200.rst
        signoff_excerpts.py MAKE_SIGNOFF_METALFIX_LOG COMMIT metalfix "a working build" \
            > runs/signoff_excerpts_metalfix.rst
-A grade's run (make signoff-GRADE) has the three configurations NAME_GRADE; the metal fix's
-run (make signoff-metalfix) has the four NAME_metalfix. The last word names where it ran
-(default: a clean checkout).
+       signoff_excerpts.py MAKE_SIGNOFF_R32_LOG COMMIT r32 > runs/signoff_excerpts_r32.rst
+A grade's run (make signoff-GRADE) has the three configurations NAME_GRADE, and so has the
+32-ray derivative's (make signoff-r32); the metal fix's run (make signoff-metalfix) has the four
+NAME_metalfix. The last word names where it ran (default: a clean checkout).
 """
 import re
 import sys
@@ -35,6 +36,8 @@ def main():
         names = tuple(f"{name}_{grade}" for name in NAMES if name != "hitbuf_revb")
         target = f"make signoff-{grade}"
         title = f"Sign-off report excerpts, {grade} grade"
+        if grade == "r32":
+            title = "Sign-off report excerpts, derivative r32"
     runs = {}
     current = None
     keep_fails = False

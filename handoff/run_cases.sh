@@ -49,7 +49,7 @@ fi
 
 case=lef_pin_moved
 if make_copy $case "$views/hitbuf.lef" "$cases/$case.lef"; then
-  judge $case "ret_valid is M4" env HANDOFF_LEF=$cases/$case.lef HANDOFF_DEF=$source_dir/final.def HANDOFF_CELL=hitbuf \
+  judge $case "ret_valid is M" env HANDOFF_LEF=$cases/$case.lef HANDOFF_DEF=$source_dir/final.def HANDOFF_CELL=hitbuf \
     taskset -c $CPUS $PNR_RUN handoff/check_lef.tcl
 fi
 

@@ -1,4 +1,5 @@
 # M7 obstructed over the whole die in a copy of the abstract, bands included, as the writer leaves it
+# The die's size is the abstract's own, so that any outline's copy is blocked edge to edge.
 lassign $argv source copy
 set input [open $source]
 set output [open $copy w]
@@ -15,8 +16,11 @@ while {[gets $input line] >= 0} {
   if {$text eq "OBS"} {
     set in_obstructions 1
   }
+  if {[regexp {^SIZE (\S+) BY (\S+) ;$} $text -> width height]} {
+    set die [list $width $height]
+  }
   if {$in_obstructions && $text eq "LAYER M7 ;"} {
-    puts $output "     RECT  0 0 198.882 298.35 ;"
+    puts $output "     RECT  0 0 [join $die { }] ;"
     set in_m7 1
     incr blocked
   }
