@@ -80,7 +80,8 @@ flat-timing-r32:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    report=$(DERIVATIVE_FLAT_DIR)/$${mode}_$$corner.txt; \
-	    DERIVATIVE=r32 FLOW_DIR=$(DERIVATIVE_FLOW_DIR) RELEASE_FLOW_DIR=$(RELEASE_FLOW_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    DERIVATIVE=r32 FLOW_DIR=$(DERIVATIVE_FLOW_DIR) RELEASE_FLOW_DIR=$(RELEASE_FLOW_DIR) RELEASED_PARTITIONS=hitbuf_anyhit \
+	      FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	      $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
 	    grep -E '^(pass|MISS|level|all|top|u_|spread|flat timing)' $$report; \
 	    grep -q '^flat timing: pass' $$report || { status=1; echo "MISS  flat timing, $$corner, $$mode did not pass (report $$report)"; }; \
