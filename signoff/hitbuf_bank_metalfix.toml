@@ -114,3 +114,15 @@ top = "bank_gate_tb"
 files = ["tests/regfile_gate/regfile_clock_probe.sv", "tests/regfile_gate/bank_gate_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
+
+# Every slot through two rays with the return port held, then a response of
+# kind 3, on the bank alone. Each step checks the outcome that the
+# specification gives at the bank's ports: a slot freed only once the half of
+# its next ray has streamed out, an end that leaves its slot inactive, a new
+# ray compared with its own tmax, and kind 3 as an ignore in the base and an
+# abort with the metal fix (run record "Bank mutants for release 1.4").
+[[extra_bench]]
+top = "bank_faults_tb"
+files = ["tests/bank_faults/bank_faults_tb.sv"]
+plusargs = ["+kind3=abort"]
+timescale = "1ns/1ps"
