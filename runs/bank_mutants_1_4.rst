@@ -279,5 +279,6 @@ Not run
 - Coverage, gate-level runs and every other sign-off check were not run for
   this work. Extra benches do not run on netlists.
 - The bank of the 32-ray derivative was not drawn. The bench takes its slot
-  count from ``RAYS_PER_BANK`` and was not built at 32.
+  count from ``RAYS_PER_BANK``. Built with ``RAYS_PER_BANK=32`` on the RTL of
+  714734a and ``model/fakeregfile_64x64.sv``, it passes in 1,999 cycles.
 - Mutant 17 is equivalent by the argument above, not by a finished proof.
