@@ -13,10 +13,12 @@ The RTL of these runs was the work tree of the day, which moved between runs, so
 counts differ by a few percent from row to row. A record beside the table gives the runs
 that decided something.
 
-Rows whose level ends in ``_1200`` are the 1200 grade's, at 833 ps. Their commit is the
-flow's; a row of a trial that was not committed names the commit it started from, and its
-record says what was changed. Rows of stage ``signoff`` give the sign-off command's setup
-and hold slack of the grade's run, with the flow's own overflow and area.
+Rows whose level ends in ``_1200`` are the 1200 grade's, at 833 ps, and rows whose level
+ends in ``_r32`` the 32-ray derivative's (``DERIVATIVE=r32``), at 1.067 GHz under the
+release's budgets. Their commit is the flow's; a row of a trial that was not committed names
+the commit it started from, and its record says what was changed. Rows of stage ``signoff``
+give the sign-off command's setup and hold slack of the grade's run, with the flow's own
+overflow and area.
 
 ``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: those of
 release 1.3, the metal fix (``*_metalfix``) included, from the clean-checkout run of commit

@@ -145,3 +145,9 @@ hitbuf_revb_metalfix,signoff,38.5,0,9.9,,0,4255,db6bb9c,2026-12-25
 hitbuf_bank_1200,signoff,43.0,0,9.6,,0,3347,74064ce,2026-12-25
 hitbuf_anyhit_1200,signoff,16.6,0,7.3,,0,1302,74064ce,2026-12-25
 hitbuf_1200,signoff,26.3,0,7.6,,0,4444,74064ce,2026-12-25
+hitbuf_bank_r32,finish,6.5,0,13.1,34,0,2175,6f617c0,2026-12-25
+hitbuf_r32,global_route,25.1,0,10.8,2,,4113,6f617c0,2026-12-25
+hitbuf_bank_r32,finish,6.5,0,13.1,34,0,2175,cb369e7,2026-12-25
+hitbuf_r32,finish,23.1,0,6.8,,43,4076,cb369e7,2026-12-25
+hitbuf_r32,finish,35.5,0,9.9,1,0,4085,1b8f6ae,2026-12-25
+hitbuf,finish,39.5,0,7.0,5,0,4385,cb369e7,2026-12-25
