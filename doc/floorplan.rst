@@ -365,10 +365,17 @@ M9 vias have a cut pitch of 0.114 um. M8 and M9 straps are 1.0 um apart, the wid
 The M6 pitch is set by the bands. Under a band there is no M7, so a partition's current there
 runs sideways in M6 to the nearest M7 strap, up to 11 um from the band's middle. Over a row of
 macros that current is six times that of logic (4 mW in 281 um2). Each M7 column places its outer
-straps 0.5 um from the band edges, so M6 is fed from both sides.
+straps 0.5 um from the band edges, so M6 is fed from both sides. No M7 strap crosses a partition's side edge or
+stands outside it closer than 0.45 um, since the channel's M6 straps end 0.1 um outside the
+partition. A column that would break this widens its outer margins a site at a time. The
+release's columns already keep it.
 
 Each rail has 16 um bumps on a 50 um grid; the ground grid is offset by 25 um in x and y, and
-both together are centred on the die: 24 bumps a rail. The power-grid stage writes them as
+both together are centred on the die: 24 bumps a rail. No point of the die may lie farther
+than 37 um in x or in y from a bump of each rail, the release's reach (36.95 and 36.68 um).
+Where the chessboard leaves a rail farther from an edge, one more line is tried on that axis,
+and where that does not fit, both rails share the axis's lines at the full pitch while the
+other axis keeps them apart (``flow/floorplan/bumps.tcl``). The power-grid stage writes them as
 signoff's power sources, three points on each M9 strap under a bump
 (``reports/power_sources.toml``).
 
@@ -475,9 +482,71 @@ different tracks, did not change their number, and is not kept.
 Checks
 ------
 
-``make check-floorplan LEVEL=NAME`` holds a level's layout to these targets: the starting
+``make check-floorplan LEVEL=NAME`` (with ``DERIVATIVE=r32`` for the derivative) holds a level's layout to these targets: the starting
 utilization (on the floorplan), channel widths and the cells in channels, macro keep-outs, tap
 distance, the edge of every port, macro and partition orientation, routing layers, the M7 bands,
 and the scan chains (at most 1,600 flops, one clock each, every flop on a chain). Each check
 prints one line a figure and fails on a miss. ``make check-floorplan-cases`` runs each check on
 its bad input in ``tests/cases/floorplan``, where it must fail.
+
+Derivative r32
+--------------
+
+The 32-ray derivative is built by the same scripts with ``DERIVATIVE=r32`` into
+``build/flow_r32``. Its top places the release's any-hit partition as built. The bank's six
+64-word register files (8.36 x 28.0 um) stand as the release's do, in three mirrored pairs on
+the M4 pitch, flush with the core's north-east corner. The core's north edge lies 0.014 um
+above them, and that strip is blocked over the macros alone.
+
+.. list-table:: Derivative outlines
+   :header-rows: 1
+
+   * - level
+     - core, um
+     - core, um2
+     - die, um
+     - die, um2
+     - starting utilization
+   * - ``hitbuf_bank``
+     - 152.982 x 38.610 (143 rows x 2,833 sites)
+     - 5,906.6
+     - 154.062 x 39.690
+     - 6,114.7
+     - 52.0% (1,666.2 um2 of cells, 1,404.5 um2 of register files)
+   * - ``hitbuf_anyhit`` (the release's)
+     - 62.802 x 36.180
+     - 2,272.2
+     - 63.882 x 37.260
+     - 2,380.2
+     - 55.4%
+   * - ``hitbuf``
+     - 176.310 x 265.140
+     - 46,746.8
+     - 177.390 x 266.220
+     - 47,224.8
+     - 57.1% of the crossbar region (1,888.4 um2 in 88.78 x 37.26 um)
+
+The bank's outline is the sizing rule's result on the derivative's netlist, frozen in
+``flow/settings/hitbuf_bank_r32.tcl`` after a trial placement and global route of the top
+(run record "Derivative r32: trial placement of the top"). The middle row keeps the any-hit
+partition's height, so the crossbar region narrows from 110.38 to 88.78 um and its share rises
+from 49.3% to 57.1%; the trial routed with no edge short of tracks and met timing. Side
+channels are 11.664 um and the others 11.574 to 11.988 um.
+
+The M7 bands are 19.71 um wide: 19.71 to 39.42, 78.84 to 98.55 and 137.97 to 157.68 um. The
+bank's south pins stand under the derivative's second and third free columns. The third and
+fourth columns of M7 straps start 0.27 and 0.86 um further east than the 0.5 um margin, to keep
+clear of the any-hit partition's west edge and the banks' east edge.
+
+The die is 20% smaller, while the IR run draws about as much power, so the bumps follow the
+rule above. The chessboard's three columns a rail would leave 51 um at one side, and a fourth
+does not fit, so both rails share four columns at 13.7, 63.7, 113.7 and 163.7 um and take turns
+on eleven rows 25 um apart. VDD has 24 bumps and VSS 20, where the release's rule would give 15
+a rail. The estimate of the top's share on the trial grid is 0.850% on VDD and 0.650% on VSS
+against 1.75% (run record "Derivative r32: bump plan and trial grid").
+
+.. figure:: pictures/hitbuf_r32.png
+   :width: 360
+
+   The derivative's top after the finish stage. Drawn by ``make pictures DERIVATIVE=r32`` at
+   commit 3b2dc7b.

@@ -932,6 +932,38 @@ power, allowance included, and so does the project's IR check of the
 hierarchy. The power goals leave the allowance out (Clock gating of the
 register files).
 
+Derivative r32 outline
+----------------------
+
+The 32-ray derivative keeps the rules above. The bank is sized by the same
+rule from its own netlist, six 64-word register files (8.36 x 28.0 um) in
+three mirrored pairs on the M4 pitch, and frozen at 143 rows by 2,833 sites.
+The middle row stays at the any-hit partition's height, since that partition
+is the release's own layout. The top is a bank's width and two side channels
+wide and one and a half times that tall.
+
+================= ======================== ========= ================= ========= ===========
+Level             Core, um                 Core, um2 Die, um           Die, um2  Starting
+                                                                                 utilization
+================= ======================== ========= ================= ========= ===========
+``hitbuf_bank``   152.982 x 38.610         5,906.6   154.062 x 39.690  6,114.7   52.0%
+``hitbuf_anyhit`` 62.802 x 36.180          2,272.2   63.882 x 37.260   2,380.2   55.4%
+``hitbuf``        176.310 x 265.140        46,746.8  177.390 x 266.220 47,224.8  57.1%
+================= ======================== ========= ================= ========= ===========
+
+The bank's 52.0% is 1,666.2 um2 of cells and 1,404.5 um2 of register files
+over its core. The any-hit partition's figure is that of the release's
+layout. The top's figure is its own crossbar and allocator cells (1,888.4
+um2) over the crossbar region, 88.78 x 37.26 um; the release's is 49.3% on
+the same measure. The channels are 11.574 to 11.988 um. The M7 bands are
+19.71 um wide, at 19.71 to 39.42, 78.84 to 98.55 and 137.97 to 157.68 um.
+
+The die is 20% smaller than the release's 59,336.4 um2, while the IR run
+draws about as much power. The bumps are therefore planned with the outline:
+no point of the die lies farther than 37 um in x or in y from a bump of each
+rail, as in the release. Both rails share four columns at a 50 um pitch and
+take turns on eleven rows 25 um apart, which gives VDD 24 bumps and VSS 20.
+
 Sizes
 =====
 
