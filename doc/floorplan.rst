@@ -534,7 +534,8 @@ from 49.3% to 57.1%; the trial routed with no edge short of tracks and met timin
 channels are 11.664 um and the others 11.574 to 11.988 um.
 
 The M7 bands are 19.71 um wide: 19.71 to 39.42, 78.84 to 98.55 and 137.97 to 157.68 um. The
-bank's south pins stand under the derivative's second and third free columns. The third and
+bank's south pins stand under the derivative's second and third free columns, 41.4 to 76.7 um
+(214 pins) and 100.6 to 135.7 um (181 pins) of the top's width. The third and
 fourth columns of M7 straps start 0.27 and 0.86 um further east than the 0.5 um margin, to keep
 clear of the any-hit partition's west edge and the banks' east edge.
 
