@@ -107,6 +107,14 @@ module bank_gate_tb;
     .wen_in (wen_in)
   );
 
+  // the bank's register files at 32 rays per bank
+  bind fakeregfile_64x64 regfile_clock_probe u_clock_probe (
+    .rclk   (rclk),
+    .wclk   (wclk),
+    .ren_in (ren_in),
+    .wen_in (wen_in)
+  );
+
   initial begin
     wait (clocks_on);
     forever #(period_ns / 2.0) clk = ~clk;
@@ -373,6 +381,14 @@ module bank_gate_tb;
     // pairs are read there
     respond_percent = 0;
     burst_slot = find_slot(SLOT_FREE);
+    // at 32 rays per bank the traffic can hold every slot, and the burst then
+    // waits for the bank to drain
+    if (burst_slot < 0) begin
+      drain();
+      respond_percent = 0;
+      ready_percent = 80;
+      burst_slot = find_slot(SLOT_FREE);
+    end
     if (burst_slot < 0) begin
       regfile_probe_pkg::fail("no free slot for the any-hit burst");
     end

@@ -9,23 +9,29 @@ wrapper=rtl/hitbuf_regfile.sv
 probe=tests/regfile_gate/regfile_clock_probe.sv
 
 # each bench with the partition whose files it is built from, as in its
-# sign-off configuration
-benches="regfile_gate_tb:hitbuf_anyhit anyhit_gate_tb:hitbuf_anyhit bank_gate_tb:hitbuf_bank"
+# sign-off configuration, and a define of its own; the derivative's bank takes
+# its design's RAYS_PER_BANK and the wrapper at its 64 words
+benches="regfile_gate_tb:hitbuf_anyhit anyhit_gate_tb:hitbuf_anyhit bank_gate_tb:hitbuf_bank
+  regfile_gate_tb:hitbuf_bank_r32:REGFILE_WORDS=64 bank_gate_tb:hitbuf_bank_r32"
 
 rm -rf "$out"
 mkdir -p "$out"
 
 # models of the macro and of every clock gate cell the project keeps
-models="tb/fakeregfile_128x64.sv $(ls tb/kit/ICG*.sv tests/kit/ICG*.sv 2>/dev/null)"
+models="tb/fakeregfile_128x64.sv model/fakeregfile_64x64.sv $(ls tb/kit/ICG*.sv tests/kit/ICG*.sv 2>/dev/null)"
 kit_cells=$(grep -v '^//' tests/unit/kit_cells.f | grep -v '^-' | sed "s|\$FLOW_HOME|$FLOW_HOME|")
 missed=0
 
-# build DIR BENCH DESIGN WRAPPER: a bench on a partition's files, with WRAPPER
-# in place of the wrapper, in DIR
+# build DIR BENCH DESIGN WRAPPER DEFINE: a bench on a partition's files, with
+# WRAPPER in place of the wrapper, the design's defines and DEFINE, in DIR
 build() {
   dir=$1
   bench=$2
   design=$3
+  defines=$(python3 -c "import json; print(' '.join(f'+define+{name}={value}' for name, value in json.load(open('designs/$design.json')).get('defines', {}).items()))")
+  if [ -n "$5" ]; then
+    defines="$defines +define+$5"
+  fi
   files=""
   for file in $(python3 -c "import json; print(' '.join(json.load(open('designs/$design.json'))['files']))"); do
     if [ "$file" = "$wrapper" ]; then
@@ -36,7 +42,7 @@ build() {
   done
   mkdir -p "$dir"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique $defines \
     --top-module "$bench" --build-jobs "$threads" -Mdir "$dir/obj" -o bench \
     $models $kit_cells $files $probe "tests/regfile_gate/$bench.sv" > "$dir/build.log" 2>&1
 }
@@ -79,40 +85,50 @@ verdict() {
 }
 
 # the wrapper as it is: both seeds of sign-off must pass, or no case below means anything
+# parse ENTRY: bench, design, define, and a label that tells the derivative's runs apart
+parse() {
+  bench=${1%%:*}
+  rest=${1#*:}
+  design=${rest%%:*}
+  define=""
+  if [ "$rest" != "$design" ]; then
+    define=${rest#*:}
+  fi
+  label=$bench${design#${design%_r32}}
+}
+
 for entry in $benches; do
-  bench=${entry%%:*}
-  design=${entry#*:}
-  dir=$out/clean/$bench
-  if ! build "$dir" "$bench" "$design" $wrapper; then
+  parse "$entry"
+  dir=$out/clean/$label
+  if ! build "$dir" "$bench" "$design" $wrapper "$define"; then
     tail -20 "$dir/build.log"
-    echo "clean $bench: does not build"
+    echo "clean $label: does not build"
     exit 1
   fi
   for seed in 1 2; do
     run "$dir" +seed=$seed
     if ! grep -q '^BENCH PASS$' "$dir/run.log"; then
       tail -10 "$dir/run.log"
-      echo "clean $bench: seed $seed fails on the wrapper as it is"
+      echo "clean $label: seed $seed fails on the wrapper as it is"
       exit 1
     fi
   done
-  echo "clean $bench: BENCH PASS with seeds 1 and 2"
+  echo "clean $label: BENCH PASS with seeds 1 and 2"
 done
 
 # every bench on a broken wrapper: run_benches CASE COPY MESSAGE, each run must fail with MESSAGE
 run_benches() {
   for entry in $benches; do
-    bench=${entry%%:*}
-    design=${entry#*:}
-    dir=$out/$1/$bench
-    if ! build "$dir" "$bench" "$design" "$2"; then
+    parse "$entry"
+    dir=$out/$1/$label
+    if ! build "$dir" "$bench" "$design" "$2" "$define"; then
       tail -20 "$dir/build.log"
-      echo "$1 $bench: not run, the bench does not build"
+      echo "$1 $label: not run, the bench does not build"
       missed=1
       continue
     fi
     run "$dir" +seed=1
-    verdict "$1 $bench" "$dir/run.log" "$3"
+    verdict "$1 $label" "$dir/run.log" "$3"
   done
 }
 

@@ -28,7 +28,7 @@ package regfile_probe_pkg;
 
 endpackage
 
-// Bound into every fakeregfile_128x64, so that it finds the macros in the RTL
+// Bound into every register file macro, so that it finds the macros in the RTL
 // and in the flattened netlists of the mutant runs alike.
 module regfile_clock_probe (
   input logic rclk,

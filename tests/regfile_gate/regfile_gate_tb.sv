@@ -1,8 +1,16 @@
 `timescale 1ns / 1ps
 
+// the wrapper's word count: the bank's 64 at 32 rays per bank, else 128
+`ifndef REGFILE_WORDS
+`define REGFILE_WORDS 128
+`endif
+
 // Cycles that drive an exact enable without its clock enable hold rst_n low,
 // where the wrapper's checks are disarmed. No cycle reads and writes one word.
 module regfile_gate_tb;
+
+  localparam int WORDS = `REGFILE_WORDS;
+  localparam int ADDR_W = $clog2(WORDS);
 
   real period_ns;
   int unsigned seed;
@@ -13,14 +21,16 @@ module regfile_gate_tb;
   logic        scan_en;
   logic        rd_clock_en;
   logic        rd_en;
-  logic [6:0]  rd_addr;
+  logic [ADDR_W-1:0] rd_addr;
   logic [63:0] rd_data;
   logic        wr_clock_en;
   logic        wr_en;
-  logic [6:0]  wr_addr;
+  logic [ADDR_W-1:0] wr_addr;
   logic [63:0] wr_data;
 
-  hitbuf_regfile dut (
+  hitbuf_regfile #(
+    .WORDS (WORDS)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -48,6 +58,13 @@ module regfile_gate_tb;
     .wen_in (wen_in)
   );
 
+  bind fakeregfile_64x64 regfile_clock_probe u_clock_probe (
+    .rclk   (rclk),
+    .wclk   (wclk),
+    .ren_in (ren_in),
+    .wen_in (wen_in)
+  );
+
   // the probes' cycle: checked at the falling edge, sampled a quarter period
   // later, once the inputs driven at that edge have settled
   always @(negedge clk) begin
@@ -57,8 +74,8 @@ module regfile_gate_tb;
   end
 
   // reference of the stored words and the read data
-  logic [63:0] words [128];
-  logic        word_known [128];
+  logic [63:0] words [WORDS];
+  logic        word_known [WORDS];
   logic [63:0] expected_rd_data;
   logic        rd_data_known = 1'b0;
 
@@ -81,8 +98,8 @@ module regfile_gate_tb;
   // probe counts the cycle's pulses up to the next falling edge, glitches
   // included, against the number expected here.
   task automatic step(input logic reset_n, input logic shift, input logic read_clock, input logic read,
-                      input logic write_clock, input logic write, input logic [6:0] read_addr,
-                      input logic [6:0] write_addr, input logic [63:0] write_data);
+                      input logic write_clock, input logic write, input logic [ADDR_W-1:0] read_addr,
+                      input logic [ADDR_W-1:0] write_addr, input logic [63:0] write_data);
     logic read_done;
     logic write_done;
 
@@ -130,7 +147,7 @@ module regfile_gate_tb;
   endtask
 
   task automatic idle(input logic reset_n);
-    step(reset_n, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 7'd0, 7'd0, 64'd0);
+    step(reset_n, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, '0, '0, 64'd0);
   endtask
 
   function automatic logic [63:0] random_word();
@@ -138,8 +155,8 @@ module regfile_gate_tb;
   endfunction
 
   // a write address other than the read address
-  function automatic logic [6:0] other_addr(input logic [6:0] addr);
-    return addr + 7'($urandom_range(1, 127));
+  function automatic logic [ADDR_W-1:0] other_addr(input logic [ADDR_W-1:0] addr);
+    return addr + ADDR_W'($urandom_range(1, WORDS - 1));
   endfunction
 
   // one cycle of random inputs
@@ -151,7 +168,7 @@ module regfile_gate_tb;
     logic read;
     logic write_clock;
     logic write;
-    logic [6:0] read_addr;
+    logic [ADDR_W-1:0] read_addr;
 
     shift = ($urandom_range(0, 7) == 0);
     read_clock = $urandom_range(0, 1) != 0;
@@ -162,14 +179,14 @@ module regfile_gate_tb;
       read = read && read_clock;
       write = write && write_clock;
     end
-    read_addr = 7'($urandom());
+    read_addr = ADDR_W'($urandom());
     step(reset_n, shift, read_clock, read, write_clock, write, read_addr, other_addr(read_addr), random_word());
   endtask
 
   // every word read back
   task automatic read_all();
-    for (int word = 0; word < 128; word++) begin
-      step(1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 7'(word), 7'd0, 64'd0);
+    for (int word = 0; word < WORDS; word++) begin
+      step(1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, ADDR_W'(word), '0, 64'd0);
     end
     idle(1'b1);
   endtask
@@ -177,9 +194,9 @@ module regfile_gate_tb;
   // one illegal cycle right after reset, before the macro's own check arms
   task automatic inject_fault(input string name);
     case (name)
-      "same_word": step(1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 7'd5, 7'd5, random_word());
-      "read_without_clock_enable": step(1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 7'd5, 7'd0, 64'd0);
-      "write_without_clock_enable": step(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 7'd0, 7'd5, random_word());
+      "same_word": step(1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, ADDR_W'(5), ADDR_W'(5), random_word());
+      "read_without_clock_enable": step(1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, ADDR_W'(5), '0, 64'd0);
+      "write_without_clock_enable": step(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, '0, ADDR_W'(5), random_word());
       default: fail($sformatf("unknown fault %s", name));
     endcase
   endtask
@@ -193,7 +210,7 @@ module regfile_gate_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    for (int word = 0; word < 128; word++) begin
+    for (int word = 0; word < WORDS; word++) begin
       word_known[word] = 1'b0;
     end
 
@@ -201,10 +218,10 @@ module regfile_gate_tb;
     scan_en = 1'b0;
     rd_clock_en = 1'b0;
     rd_en = 1'b0;
-    rd_addr = 7'd0;
+    rd_addr = '0;
     wr_clock_en = 1'b0;
     wr_en = 1'b0;
-    wr_addr = 7'd0;
+    wr_addr = '0;
     wr_data = 64'd0;
     clocks_on = 1'b1;
     @(negedge clk);
@@ -219,8 +236,8 @@ module regfile_gate_tb;
     end
 
     // every word written, then read back
-    for (int word = 0; word < 128; word++) begin
-      step(1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 7'd0, 7'(word), random_word());
+    for (int word = 0; word < WORDS; word++) begin
+      step(1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, '0, ADDR_W'(word), random_word());
     end
     read_all();
 
@@ -228,8 +245,8 @@ module regfile_gate_tb;
     // reset since some drive an exact enable without its clock enable
     for (int shift = 0; shift < 2; shift++) begin
       for (int combination = 0; combination < 16; combination++) begin
-        logic [6:0] read_addr;
-        read_addr = 7'($urandom());
+        logic [ADDR_W-1:0] read_addr;
+        read_addr = ADDR_W'($urandom());
         step(1'b0, shift[0], combination[3], combination[2], combination[1], combination[0],
              read_addr, other_addr(read_addr), random_word());
         idle(1'b0);
@@ -239,11 +256,11 @@ module regfile_gate_tb;
     // the legal combinations after reset
     for (int shift = 0; shift < 2; shift++) begin
       for (int combination = 0; combination < 16; combination++) begin
-        logic [6:0] read_addr;
+        logic [ADDR_W-1:0] read_addr;
         if (shift == 0 && ((combination[2] && !combination[3]) || (combination[0] && !combination[1]))) begin
           continue;
         end
-        read_addr = 7'($urandom());
+        read_addr = ADDR_W'($urandom());
         step(1'b1, shift[0], combination[3], combination[2], combination[1], combination[0],
              read_addr, other_addr(read_addr), random_word());
         idle(1'b1);
