@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include tests/scan/scan.mk
+-include tests/derivative/derivative.mk
 -include tools/equiv.mk
 -include eco/eco.mk
 -include eco/metalfix/source/source.mk
