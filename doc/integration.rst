@@ -150,6 +150,50 @@ lets the shader core send kind 3 for ``RayQuery::Abort`` and
 The metal fix is not built at the 1200 grade. That grade's base carries the
 same spares and kept decodes, so the same fix can be made there later.
 
+Derivative r32
+==============
+
+The derivative r32 is the same block with 32 rays per bank, for a GPU that
+needs fewer rays in flight (Specification, Derivative r32). It has the
+release's rev A pins, edges, port budgets, modes, clocks and resets at
+1.067 GHz, so a shader core wired for rev A takes it without change at its
+ports. Rev B, the metal fix and the 1200 grade are not built for it.
+
+================================ ========================= =========================
+What                             Release (rev A)           Derivative r32
+================================ ========================= =========================
+rays in flight                   256, 64 a bank            128, 32 a bank
+slots offered on ``ray_beg_id``  0 to 63                   0 to 31
+``CTRL`` after ``rst_n``         32'h0040_0001             32'h0020_0001
+``ID``                           32'h4842_0140             32'h4842_0120
+register files                   25 ``fakeregfile_128x64`` 24 ``fakeregfile_64x64``
+                                                           and 1 ``fakeregfile_128x64``
+bank configuration               ``hitbuf_bank``           ``hitbuf_bank_r32``
+any-hit partition                ``hitbuf_anyhit``         the release's, signed off
+                                                           again as
+                                                           ``hitbuf_anyhit_r32``
+top configuration                ``hitbuf``                ``hitbuf_r32``
+================================ ========================= =========================
+
+The RTL is the release's with the define ``RAYS_PER_BANK=32``. A simulation
+of the block at 32 rays needs that define on every file, the bench's
+included, and the 64-word register file's model beside the 128-word one. The
+modules and the cells of the views keep their names (``hitbuf``,
+``hitbuf_bank``, ``hitbuf_anyhit``), so the derivative's views stand in a
+folder of their own, and a library holds the release or the derivative,
+never both. Its any-hit partition is the release's own layout and views.
+
+The driver reads ``ID[7:0]`` for the rays per bank, and a ``CTRL.RAY_LIMIT``
+above it is clamped to it. Traversal uses only the IDs that it received on
+``ray_beg_id``. A candidate or an end that names slot 32 to 63 is dropped as
+a protocol error and changes no ray.
+
+Each ``fakeregfile_64x64`` is taken at no less than 4 mW for static IR drop,
+as the release's register files are. Its typical-only model is the
+128-word macro's in every timing and power table, so the same caution about
+estimates applies, and the real register file's views replace it before the
+chip is timed.
+
 Port budgets
 ============
 

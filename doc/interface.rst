@@ -524,3 +524,51 @@ Where requests meet
      - Allowed. The returns of the two rays leave in order.
    * - An end while the ray has requests outstanding
      - Taken. The return waits for every response.
+
+At 32 rays per bank
+===================
+
+The derivative r32 has the release's rev A ports, widths and transfers, with
+``RAYS_PER_BANK`` at 32. The ray ID keeps its format, ``{bank[1:0],
+slot[5:0]}``, so slots 32 to 63 can be named at the ports but are never
+allocated. What differs at the ports and registers is listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Item
+     - Release
+     - Derivative r32
+   * - rays in flight
+     - 64 a bank, 256 in all
+     - 32 a bank, 128 in all
+   * - slot of ``ray_beg_id``
+     - 0 to 63
+     - 0 to 31
+   * - ``CTRL`` after ``rst_n``
+     - 32'h0040_0001
+     - 32'h0020_0001
+   * - ``CTRL.RAY_LIMIT`` after a write
+     - the written value clamped to 1 to 64
+     - the written value clamped to 1 to 32, so 33 to 127 read back 32
+   * - ``ID``
+     - 32'h4842_0140
+     - 32'h4842_0120
+   * - ``STATUS.IDLE``
+     - every one of 256 slots free
+     - every one of 128 slots free
+
+A candidate whose ID names slot 32 to 63 is dropped with code 2 and counted in
+``CNT_CAND`` and ``CNT_PERR``. An end that names one is dropped with code 3 and
+counted in ``CNT_PERR``. ``ERROR.INFO`` holds the ID as it came, for example
+8'hA8 for slot 40 of bank 2. Neither changes any ray, whatever ray holds the
+slot 32 lower: that ray commits, culls, finishes and returns as if the word
+had not come. No ``dupd<b>_id``, no hit ID in ``ah_req_data`` and no return
+carries a slot above 31.
+
+A candidate and an end on one such ID in one cycle give two errors, and
+``ERROR`` captures code 2.
+
+The metal fix is not built for the derivative, so ``ID[15:8]`` reads 8'h01
+and kind 3 on a valid tag is the base's protocol error 5.

@@ -18,7 +18,8 @@ Traversal begins a ray on the ray-begin interface with its maximum distance
 tmax, and receives the ray's ID. Four intersection pipes then send candidate
 hits for the ray on four candidate ports, out of order. A crossbar steers each
 candidate by ray ID to one of four bank partitions. Each bank serves
-``RAYS_PER_BANK`` rays, 64 in this plan. The sizing accepts 32 to 64.
+``RAYS_PER_BANK`` rays, 64 in this plan. The sizing accepts 32 to 64, and the
+derivative r32 takes 32 (Derivative r32).
 
 A bank keeps a committed hit and a committed distance for each ray. An opaque
 candidate commits if it is closer than the committed hit. A non-opaque
@@ -301,7 +302,7 @@ oldest half first.
 Where several rays of a bank are ready to finish in one cycle, the order
 rotates: the lowest ready slot at or above the slot after the last one to
 finish goes first, else the lowest ready slot. A ready ray therefore finishes
-within 64 finishes of its bank, however long lower slots keep becoming ready
+within ``RAYS_PER_BANK`` finishes of its bank, however long lower slots keep becoming ready
 while returns are held.
 
 A hit returns ``{ray ID, 1, t, u, v, primitive, instance, geometry}``, the
@@ -375,9 +376,9 @@ with ``rclk`` gated these are the macro's first eight reads.
      - {bank, slot, candidate slot, t}, 42 bits, the rest 0
      - tag index[6:0]
 
-With ``RAYS_PER_BANK`` below 64 the maps stay the same and the upper words go
-unused. The macro has a typical view only, so it is timed with a 10% derate
-and every figure that rests on it is an estimate.
+At 32 rays per bank the banks take a 64-word macro with the same maps on
+``slot[4:0]`` (Derivative r32). The macro has a typical view only, so it is
+timed with a 10% derate and every figure that rests on it is an estimate.
 
 Clock gating of the register files
 ==================================
@@ -1239,3 +1240,125 @@ the base's.
 The fix is delivered as views of its own, in a folder apart from the base's
 (Integration notes, Metal fix). The driver tells the two functions apart by
 ``ID[15:8]``.
+
+Derivative r32
+==============
+
+The derivative r32 is the released RTL built with 32 rays per bank, the low
+end of the accepted range, for a smaller GPU. It runs ``clk`` at 1.067 GHz
+with the release's rev A pins, port budgets, modes and limits. Rev B, the
+metal fix and the 1200 grade are not built for it.
+
+Its configurations are ``hitbuf_r32`` (top), ``hitbuf_bank_r32`` (bank,
+placed four times) and ``hitbuf_anyhit_r32``. These are configuration names
+only, and the modules keep theirs. The any-hit partition does not depend on
+the ray count, since its ports carry the 6-bit slot as the release's do. The
+derivative's top therefore places the released ``hitbuf_anyhit`` as hardened,
+with its netlist, layout and views. Synthesized under the derivative's define,
+the partition gives the release's netlist byte for byte (``make
+release-netlists``). ``hitbuf_anyhit_r32`` signs the same layout off again
+where the derivative feeds it differently: its IR drop at the landing points
+of the derivative's top grid, and its bench in the 32-ray hierarchy.
+
+Sizing parameter
+----------------
+
+``RAYS_PER_BANK`` is set by the define of that name and is 64 when none is
+given. The derivative's designs (``designs/hitbuf_r32.json``,
+``designs/hitbuf_bank_r32.json``, ``designs/hitbuf_anyhit_r32.json``) set it
+to 32 for the RTL, the reference model and the bench, and synthesis takes it
+from ``RTL_DEFINES``. ``hitbuf_pkg`` derives two sizes from it:
+``SLOT_ADDR_W``, the slot bits that address a bank's register files, and
+``BANK_REGFILE_WORDS``, their word count.
+
+============================ ========================== ==========================
+Item                         Release                    Derivative r32
+============================ ========================== ==========================
+rays per bank                64                         32
+rays in flight in the block  256                        128
+``bank_dreg``                64 x 32 flops              32 x 32 flops
+register files of a bank     6 ``fakeregfile_128x64``   6 ``fakeregfile_64x64``
+``SLOT_ADDR_W``              6                          5
+``BANK_REGFILE_WORDS``       128                        64
+============================ ========================== ==========================
+
+The ray ID keeps its format, ``{bank[1:0], slot[5:0]}``, so every port keeps
+its width, edge and order. The release's levels are unchanged by the
+parameter: at 64 rays every level of the release and of the 1200 grade
+synthesizes to release 1.3's netlist, with the register files' instances one
+block deeper (``make release-netlists``).
+
+Memories of the derivative
+--------------------------
+
+Each bank holds six ``fakeregfile_64x64``, four in the candidate store and two
+in the committed buffer, 24 in the block. The tag table stays one
+``fakeregfile_128x64`` in the any-hit partition. ``hitbuf_regfile`` takes the
+word count as its parameter ``WORDS`` (64 or 128), which picks the macro and
+the address width. At either size the macro instance stands in the wrapper's
+generate block ``g_array`` (``u_regfile.g_array.u_macro``).
+
+============================ ======= ===================================
+Memory                       Macros  Address [5:0]
+============================ ======= ===================================
+candidate store, per bank    4       {slot[4:0], candidate slot[0]}
+committed buffer, per bank   2       {half, slot[4:0]}
+============================ ======= ===================================
+
+The contents are those of the release (Memories). The 64-word macro's Liberty
+equals the 128-word one in every timing and power table: 1.345 pJ on a clock
+edge and 128.9 uW of leakage. It differs in its area, 8.36 x 28.0 um against
+8.36 x 33.6 um, and in its address width. The clock gating of the register
+files carries over unchanged, with 12 gates in each bank. IR drop is judged
+with each register file at no less than 4 mW, which the bank's configuration
+adds to each ``fakeregfile_64x64``.
+
+Slots out of range
+------------------
+
+Slots 32 to 63 are out of range. The allocator's free map and its limit
+compare cover slots 0 to 31 alone, so a ray begin never receives one. A
+candidate that names one is dropped as protocol error 2, and an end that names
+one as protocol error 3, as for any slot that is not active.
+
+In the bank, stage C reads the ray state over all 64 slot codes. A slot at or
+above ``RAYS_PER_BANK`` reads as an inactive ray without end-search whose four
+candidate slots are taken, and ``bank_dreg`` reads its committed distance as
+0. A word that names such a slot therefore commits nothing, takes no
+candidate slot, queues no request, opens no register file's clock gate and
+changes the state of no ray. No index reaches past an array, so slot 40 never
+reads or writes the state of slot 8. No distance update, any-hit request,
+return or slot release carries a slot out of range. The finish order rotates
+over slots 0 to 31.
+
+The ray limit resets to 32, and a write of ``CTRL.RAY_LIMIT`` is clamped to 1
+to 32. ``ID[7:0]`` reads 32.
+
+Function and targets
+--------------------
+
+The throughput and latency targets are the release's. The locked bench and
+model run at 32 rays with the define, and nothing in ``tb/`` changes. Two of
+its runs expect the 64-ray reset value of ``CTRL`` and fail at 32 rays
+(``signoff/pending``). The extra bench ``tests/derivative/bank_range_tb.sv``
+drives candidates and ends on slots 32 to 63 beside live rays on slots 0 to
+31, which the locked runs do only on idle banks, and on slots below 32 that
+hold no ray, which the locked runs name only above 32.
+``tests/derivative/bank_release_tb.sv`` holds the slot release, the finish
+order and held returns to the rules of this specification at every slot.
+
+The derivative is laid out by the release's flow and checked as the release
+is, with spare clusters, scan, the register files' gating checks, flat timing
+of the hierarchy, the hierarchy's IR check, four-state runs and hand-off
+views.
+
+Size of the derivative
+----------------------
+
+The plan estimated the bank at about 12,000 cells at first synthesis, half of
+its distance register file and ray state gone. The first synthesis of the
+bank at 32 rays gave 10,582 cells, of which 3,018 registers, 283 clock gates
+and six macros, and 3,049.6 um2, of which 1,375.9 um2 of macros (commit
+4d5e9ef, ``tools/synth.tcl`` with ``RAYS_PER_BANK=32``). The same script gives
+16,656 cells for release 1.3's bank. The bank's limit is 24,000 cells, and its
+workload power at most release 1.3's 9.75 mW.
