@@ -29,9 +29,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the register file macro has a typical view only, so it takes 10%
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# the register files have a typical view only, so they take 10%: 128 words in the release, 64 in
+# the derivative
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
