@@ -60,8 +60,8 @@ above and below it. The any-hit partition takes that height, and its width follo
      - 967.6
      - 280.9 (1)
      - 55.0%
-     - 134 x 1,162
-     - 63.828 x 37.260
+     - 134 x 1,163
+     - 63.882 x 37.260
    * - ``hitbuf``
      - 2,562 of its own
      - 5 partitions
