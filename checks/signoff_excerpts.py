@@ -21,6 +21,11 @@ CHECKS = ("bench", "mutants", "equiv", "crossings", "slack", "clocks", "electric
 NAMES = ("hitbuf_bank", "hitbuf_anyhit", "hitbuf", "hitbuf_revb")
 
 
+# A fail line names its log by the absolute path of the build folder, which is a link to a cache
+# folder of the machine that ran it; the excerpt names it under build/ instead.
+BUILD_PATH = re.compile(r"/(?:[^\s/]+/)+?(?=signoff(?:_[a-z0-9]+)?/)")
+
+
 def main():
     log_path, commit = sys.argv[1:3]
     grade = sys.argv[3] if len(sys.argv) > 3 else ""
@@ -56,7 +61,8 @@ def main():
             keep_fails = result.group(1) in ("FAIL", "OPEN", "ERROR")
             continue
         if re.match(r"\s+fail ", line) and runs[current] and keep_fails:
-            runs[current].append("   " + re.sub(r" \[open: .*\]$", " [open: see signoff/pending]", line.rstrip()))
+            line = BUILD_PATH.sub("build/", line.rstrip())
+            runs[current].append("   " + re.sub(r" \[open: .*\]$", " [open: see signoff/pending]", line))
             continue
         if line.startswith("SIGNOFF "):
             runs[current].append("   " + line.rstrip())

@@ -11,6 +11,8 @@ are the findings of the review of the plan for spare cells and the metal fix,
 hunting faults in operation, at limits and mode changes, and against the
 budgets. PR-1 to PR-6 are those of the review of the power recovery plan of
 release 1.3, held the same way, and stand in a table of their own below.
+DV-1 to DV-3 are those of the review of the plan for the derivative r32, 32
+rays per bank, held against its budgets, in the last table.
 Serious findings break
 the function or a requirement. Lesser findings cost margin or a check. Each
 row names the section that answers it and the test or run that covers it.
@@ -486,3 +488,66 @@ serious and PR-5 and PR-6 lesser.
      - the bench on RTL and netlists; the wrapper's assertion seen to fail
        once in the wrapper's bad-input cases
      - passes: the bench on RTL and on every netlist at both grades (sign-off bench and gatesim, after commit 9046cba armed the checks at the first reset); the wrapper's three checks each fail once on a bad input in tests/regfile_gate/cases.sh
+
+Derivative r32
+==============
+
+The derivative r32 builds the same RTL with 32 rays per bank on 64-word
+register files, at the release's rev A pins, budgets and modes
+(Specification, Derivative r32). DV-1 and DV-2 are serious and DV-3 lesser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 12 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Answered in
+     - Covered by
+     - State
+   * - DV-1
+     - The middle row cannot hold both the hardened any-hit partition and
+       the top's own cells at the release's density. At a 175 um width the
+       crossbar region is 86.6 x 37.26 um for about 1,930 um2 of the top's
+       cells, 60%. Sizing the row at the release's 48.7% needs 45.8 um, which
+       leaves 14 um channels beside the 37.26 um partition against 12 um. The
+       first outline estimate was also 5 to 7% low.
+     - serious
+     - The middle row stays at the any-hit partition's height, and the
+       crossbar region starts at about 60%. The outline is taken from the
+       release's sizing rule.
+     - Specification, Floorplan: Derivative r32 outline
+     - a trial placement and global route of the derivative's top before its
+       outline was frozen; ``make check-floorplan`` on the channels; the
+       first full pass's sign-off and flat timing
+     - passes: at the trial the top's own cells filled 57.1% of the crossbar region, global route left 2 gcell edges one track over the adjusted capacity with free tracks, setup +25.1 ps and hold +10.8 ps (run record "Derivative r32: trial placement of the top", commit 6f617c0); channels 11.574 to 11.988 um and every floorplan check passes, the top's sign-off slack passes in both modes at every corner (setup +91.7 ps, hold +5.1 ps), and flat timing of the hierarchy passes (setup +35.6 ps at SS, hold +6.6 ps at FF) (make signoff-r32 at commit b09b3df)
+   * - DV-2
+     - The top's IR share fails with the bump array that the smaller outline
+       gets. The release's bump rule gives 15 bumps a rail, and the corner
+       over bank 0's committed-buffer macros lies 50 um east and 44 um north
+       of the last VDD bump (37 um each way in the release). A sheet model
+       puts the top's share at about 2.4% on VDD and 2.0% on VSS against
+       1.75%.
+     - serious
+     - The bump array is planned with the outline at the release's pitch a
+       rail, so that no point lies farther from a bump of each rail than in
+       the release, and the top's IR share is estimated on a trial grid
+       before the outline is frozen.
+     - Specification, Floorplan: Derivative r32 outline, and Power grid and IR drop
+     - the top's sign-off ``ir``; the project's IR check of the
+       derivative's hierarchy (``make ir-share-r32``)
+     - passes in the project's check: 24 VDD and 20 VSS bumps in four shared columns and 11 rows, the trial grid's estimate 0.850% and 0.650% (run record "Derivative r32: bump plan and trial grid"); on the routed layout the top's share is 0.810% and 0.640% against 1.75%, and the sums with the bank's own run 1.448% and 1.341% against 2.5% (make ir-share-r32 at commit b09b3df). The top's sign-off ``ir`` stays a ``tool:`` row, as at every release top: the command's one-node model of each partition reads 2.95% and 2.83%
+   * - DV-3
+     - The reused any-hit partition's IR sign-off was fed where the release
+       top's M7 straps land. In the derivative the 5/6 band covers 36.7 to
+       56.2 um of its width, so its feed points move and its 0.158% is not
+       measured at them.
+     - lesser
+     - ``hitbuf_anyhit_r32`` signs off the released any-hit layout again,
+       with ``hitbuf_anyhit``'s limits and the derivative top's landings;
+       the hierarchy's IR check takes its figure.
+     - Specification, Derivative r32
+     - ``hitbuf_anyhit_r32`` sign-off, ``ir`` item
+     - passes: ``ir`` of hitbuf_anyhit_r32 0.156% and 0.149% against 0.75%, fed at the derivative top's 108 VDD and 117 VSS landings (make signoff-r32 at commit b09b3df); its verdict is SIGNOFF OPEN on the locked bench's two 32-ray runs alone

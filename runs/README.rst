@@ -22,5 +22,6 @@ overflow and area.
 
 ``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: those of
 release 1.3, the metal fix (``*_metalfix``) included, from the clean-checkout run of commit
-db6bb9c, and the 1200 grade's (``*_1200``) from that of commit 74064ce. Rows of stage ``signoff``
+db6bb9c, the 1200 grade's (``*_1200``) from that of commit 74064ce, and the derivative's
+(``*_r32``) from ``make signoff-r32`` on a clean worktree of commit b09b3df. Rows of stage ``signoff``
 in ``runs.csv`` give the command's setup and hold slack; an empty overflow was not read.

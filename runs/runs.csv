@@ -151,3 +151,10 @@ hitbuf_bank_r32,finish,6.5,0,13.1,34,0,2175,cb369e7,2026-12-25
 hitbuf_r32,finish,23.1,0,6.8,,43,4076,cb369e7,2026-12-25
 hitbuf_r32,finish,35.5,0,9.9,1,0,4085,1b8f6ae,2026-12-25
 hitbuf,finish,39.5,0,7.0,5,0,4385,cb369e7,2026-12-25
+hitbuf_bank_r32,global_route,8.9,0,10.9,72,,2154,b09b3df,2026-12-26
+hitbuf_bank_r32,finish,8.8,0,15.1,,0,2170,b09b3df,2026-12-26
+hitbuf_r32,global_route,14.1,0,12.5,2,,4198,b09b3df,2026-12-26
+hitbuf_r32,finish,40.0,0,7.2,,0,4198,b09b3df,2026-12-26
+hitbuf_bank_r32,signoff,44.9,0,14.8,,0,2170,b09b3df,2026-12-26
+hitbuf_anyhit_r32,signoff,46.5,0,10.3,,0,1287,b09b3df,2026-12-26
+hitbuf_r32,signoff,91.7,0,5.1,,0,4198,b09b3df,2026-12-26
