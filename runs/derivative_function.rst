@@ -120,6 +120,16 @@ the ray state ("opaque candidate for slot 32: 0 protocol errors, expected 1"),
 in the distance ("distance update for slot 32") and in an end ("end of slot
 32: a return").
 
+A later commit binds ``tests/derivative/commit_probe.sv`` into the bank's
+committed-buffer writer in every run of ``cases.sh``. The writer reads
+``ray_half``, 32 bits at 32 rays, at the commit's 6-bit slot, which Verilator
+warns of; the probe fails a run at any commit of a slot of 32 or more. Both
+benches pass with it on seeds 1 and 2, and a twelfth copy, in which slot 32's
+candidate commits, is caught by the probe: twelve of twelve
+(``make derivative-cases``, 2026-12-26). The probe is not an extra bench of the
+sign-off configurations: their mutant runs flatten the bank, and a bench that
+names ``dut.u_write`` does not build there.
+
 Four survivors of the bank's first draw stand unanswered, each with a reason
 found by reading the RTL rather than a proof:
 

@@ -1,8 +1,9 @@
 #!/bin/sh
 # Bad inputs for the derivative's extra benches: copies of the bank's RTL in
-# which a slot at or above RAYS_PER_BANK reaches a live ray (bank_range_tb), or
-# with one of the faults that the derivative's mutants left alive
-# (bank_release_tb). Each must fail its run with the message named below.
+# which a slot at or above RAYS_PER_BANK reaches a live ray or a commit
+# (bank_range_tb, and the commit probe bound into every run), or with one of the
+# faults that the derivative's mutants left alive (bank_release_tb). Each must
+# fail its run with the message named below.
 # usage, from the repository root: sh tests/derivative/cases.sh
 set -u
 out=${BUILD:-build}/derivative/cases
@@ -19,7 +20,8 @@ kit_cells=$(grep -v '^//' tests/unit/kit_cells.f | grep -v '^-' | sed "s|\$FLOW_
 files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 missed=0
 
-# build DIR BENCH: a bench on the RTL copy in DIR/rtl
+# build DIR BENCH: a bench on the RTL copy in DIR/rtl, with the commit probe bound into the
+# bank's committed-buffer writer
 build() {
   dir=$1
   bench=$2
@@ -30,12 +32,19 @@ build() {
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique $defines \
     --top-module $bench --build-jobs "$threads" -Mdir "$dir/obj_$bench" -o bench \
-    $models $kit_cells $sources tests/derivative/$bench.sv > "$dir/build_$bench.log" 2>&1
+    $models $kit_cells $sources tests/derivative/commit_probe.sv tests/derivative/$bench.sv \
+    > "$dir/build_$bench.log" 2>&1
 }
 
-# run DIR BENCH SEED: one run, logged, without the simulator's report lines
+# run DIR BENCH SEED: one run, logged, without the simulator's report lines. The commit probe's
+# errors do not stop the run, so that the bench's own checks still report.
 run() {
-  "$1/obj_$2/bench" +seed=$3 +period_ns=0.937 2>&1 | grep -v '^- ' > "$1/run_$2.log"
+  "$1/obj_$2/bench" +seed=$3 +period_ns=0.937 +verilator+error+limit+1000 2>&1 | grep -v '^- ' > "$1/run_$2.log"
+}
+
+# passed LOG: the bench passed and the commit probe never fired
+passed() {
+  grep -q '^BENCH PASS$' "$1" && ! grep -q 'Assertion failed' "$1"
 }
 
 # copy DIR: the RTL as it is, in DIR/rtl
@@ -58,7 +67,7 @@ verdict() {
   name=$1
   log=$2
   message=$3
-  if grep -q '^BENCH PASS$' "$log"; then
+  if passed "$log"; then
     echo "$name: not caught, the bench passed"
     missed=1
   elif grep -q "$message" "$log"; then
@@ -81,13 +90,13 @@ for bench in $benches; do
   fi
   for seed in 1 2; do
     run "$dir" $bench $seed
-    if ! grep -q '^BENCH PASS$' "$dir/run_$bench.log"; then
+    if ! passed "$dir/run_$bench.log"; then
       tail -10 "$dir/run_$bench.log"
       echo "clean $bench: seed $seed fails on the RTL as it is"
       exit 1
     fi
   done
-  echo "clean $bench: BENCH PASS with seeds 1 and 2"
+  echo "clean $bench: BENCH PASS with seeds 1 and 2, no commit out of range"
 done
 
 # case NAME BENCH MESSAGE: build and run the copy that the edits above made
@@ -122,6 +131,19 @@ if edit "$out/$name" bank_commit.sv \
   "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
   && edit "$out/$name" bank_dreg.sv "s/assign distance\[s\] = '0;/assign distance[s] = distance[s - RAYS_PER_BANK];/" 1; then
   case_run $name bank_range_tb "^error: .*distance update for slot"
+else
+  echo "$name: not run, bank_commit or bank_dreg has no such lines"
+  missed=1
+fi
+
+# the same copy seen inside the bank: the committed-buffer writer commits slot 40, whose
+# ray_half read lies outside its RAYS_PER_BANK bits
+name=commit_out_of_range
+copy "$out/$name"
+if edit "$out/$name" bank_commit.sv \
+  "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
+  && edit "$out/$name" bank_dreg.sv "s/assign distance\[s\] = '0;/assign distance[s] = distance[s - RAYS_PER_BANK];/" 1; then
+  case_run $name bank_range_tb "commit for slot .*, at or above RAYS_PER_BANK"
 else
   echo "$name: not run, bank_commit or bank_dreg has no such lines"
   missed=1
