@@ -99,7 +99,7 @@ for bench in $benches; do
   echo "clean $bench: BENCH PASS with seeds 1 and 2, no commit out of range"
 done
 
-# case NAME BENCH MESSAGE: build and run the copy that the edits above made
+# case NAME BENCH MESSAGE: build and run the copy that the edits made
 case_run() {
   if ! build "$out/$1" $2; then
     tail -20 "$out/$1/build_$2.log"
@@ -111,141 +111,82 @@ case_run() {
   verdict "$1" "$out/$1/run_$2.log" "$3"
 }
 
+# one_case NAME BENCH MESSAGE FILE EXPRESSION COUNT [FILE EXPRESSION COUNT ...]: a copy of the
+# RTL with each edit made, then its run. An edit that does not change COUNT lines leaves the case
+# not run, which counts as a miss.
+one_case() {
+  name=$1
+  bench=$2
+  message=$3
+  shift 3
+  copy "$out/$name"
+  while [ $# -gt 0 ]; do
+    if ! edit "$out/$name" "$1" "$2" "$3"; then
+      echo "$name: not run, $1 has no such lines"
+      missed=1
+      return
+    fi
+    shift 3
+  done
+  case_run "$name" "$bench" "$message"
+}
+
 # slots 32 to 63 read the state of slots 0 to 31, and no candidate is out of range;
 # the candidate is then culled against the out-of-range distance 0, and not reported
-name=alias_candidate
-copy "$out/$name"
-if edit "$out/$name" bank_commit.sv \
-  "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2; then
-  case_run $name bank_range_tb "^error: .*opaque candidate for slot .*: 0 protocol errors, expected 1"
-else
-  echo "$name: not run, bank_commit has no such lines"
-  missed=1
-fi
+one_case alias_candidate bank_range_tb "^error: .*opaque candidate for slot .*: 0 protocol errors, expected 1" \
+  bank_commit.sv "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2
 
 # with slots 32 to 63 reading the distances of slots 0 to 31 too, the candidate commits
 # and its update names slot 40
-name=alias_distance
-copy "$out/$name"
-if edit "$out/$name" bank_commit.sv \
-  "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
-  && edit "$out/$name" bank_dreg.sv "s/assign distance\[s\] = '0;/assign distance[s] = distance[s - RAYS_PER_BANK];/" 1; then
-  case_run $name bank_range_tb "^error: .*distance update for slot"
-else
-  echo "$name: not run, bank_commit or bank_dreg has no such lines"
-  missed=1
-fi
+one_case alias_distance bank_range_tb "^error: .*distance update for slot" \
+  bank_commit.sv "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
+  bank_dreg.sv "s/assign distance\[s\] = '0;/assign distance[s] = distance[s - RAYS_PER_BANK];/" 1
 
 # the same copy seen inside the bank: the committed-buffer writer commits slot 40, whose
 # ray_half read lies outside its RAYS_PER_BANK bits
-name=commit_out_of_range
-copy "$out/$name"
-if edit "$out/$name" bank_commit.sv \
-  "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
-  && edit "$out/$name" bank_dreg.sv "s/assign distance\[s\] = '0;/assign distance[s] = distance[s - RAYS_PER_BANK];/" 1; then
-  case_run $name bank_range_tb "commit for slot .*, at or above RAYS_PER_BANK"
-else
-  echo "$name: not run, bank_commit or bank_dreg has no such lines"
-  missed=1
-fi
+one_case commit_out_of_range bank_range_tb "commit for slot .*, at or above RAYS_PER_BANK" \
+  bank_commit.sv "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
+  bank_dreg.sv "s/assign distance\[s\] = '0;/assign distance[s] = distance[s - RAYS_PER_BANK];/" 1
 
 # the same for ends: an end of slot 40 finds slot 8 active, and no error is reported
-name=alias_end
-copy "$out/$name"
-if edit "$out/$name" bank_commit.sv \
-  "s/assign r_end_slot_error = (r_end_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_end_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2; then
-  case_run $name bank_range_tb "^error: .*end of slot .*: 0 protocol errors, expected 1"
-else
-  echo "$name: not run, bank_commit has no such lines"
-  missed=1
-fi
+one_case alias_end bank_range_tb "^error: .*end of slot .*: 0 protocol errors, expected 1" \
+  bank_commit.sv "s/assign r_end_slot_error = (r_end_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_end_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2
 
 # and the ray state matches an end on the slot's low bits, so slot 40's end ends ray 8
-name=end_low_bits
-copy "$out/$name"
-if edit "$out/$name" bank_commit.sv \
-  "s/assign r_end_slot_error = (r_end_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_end_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
-  && edit "$out/$name" bank_ray.sv \
-  "s/assign end_here = end_apply \&\& (end_slot == SLOT_W'(s));/assign end_here = end_apply \&\& (end_slot[SLOT_ADDR_W-1:0] == SLOT_ADDR_W'(s));/" 1; then
-  case_run $name bank_range_tb "^error: .*end of slot .*: a return"
-else
-  echo "$name: not run, bank_commit or bank_ray has no such lines"
-  missed=1
-fi
+one_case end_low_bits bank_range_tb "^error: .*end of slot .*: a return" \
+  bank_commit.sv "s/assign r_end_slot_error = (r_end_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_end_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
+  bank_ray.sv "s/assign end_here = end_apply \&\& (end_slot == SLOT_W'(s));/assign end_here = end_apply \&\& (end_slot[SLOT_ADDR_W-1:0] == SLOT_ADDR_W'(s));/" 1
 
 # the derivative's surviving mutants, each as an edit of the RTL
 
 # a return still held no longer blocks the release of slot 8 (mutant 15 of the bank's second draw)
-name=release_before_return
-copy "$out/$name"
-if edit "$out/$name" bank_ray.sv "s/return_pending\[s\]\[h\] <= 1'b1;/return_pending[s][h] <= (s != 8);/" 1; then
-  case_run $name bank_release_tb "^error: .*released for its ray .* while the return of ray .* is held"
-else
-  echo "$name: not run, bank_ray has no such line"
-  missed=1
-fi
+one_case release_before_return bank_release_tb "^error: .*released for its ray .* while the return of ray .* is held" \
+  bank_ray.sv "s/return_pending\[s\]\[h\] <= 1'b1;/return_pending[s][h] <= (s != 8);/" 1
 
 # a release of any slot also clears slot 9's pending release (mutant 31 of the bank's second draw)
-name=release_lost
-copy "$out/$name"
-if edit "$out/$name" bank_ray.sv "s/^        free_select = '0;$/        free_select = 32'h0000_0200;/" 1; then
-  case_run $name bank_release_tb "^error: .*slot 9"
-else
-  echo "$name: not run, bank_ray has no such line"
-  missed=1
-fi
+one_case release_lost bank_release_tb "^error: .*slot 9" \
+  bank_ray.sv "s/^        free_select = '0;$/        free_select = 32'h0000_0200;/" 1
 
 # kind 3 on a valid tag ends the search (mutant 7 of the bank's second draw)
-name=kind3_ends_search
-copy "$out/$name"
-if edit "$out/$name" bank_kind_decode.sv "s/u_keep_inv0 (.A (kind\[0\])/u_keep_inv0 (.A (1'b0)/" 1; then
-  case_run $name bank_release_tb "^error: .*kind 3 on a valid tag: 1 updates, 1 with end"
-else
-  echo "$name: not run, bank_kind_decode has no such line"
-  missed=1
-fi
+one_case kind3_ends_search bank_release_tb "^error: .*kind 3 on a valid tag: 1 updates, 1 with end" \
+  bank_kind_decode.sv "s/u_keep_inv0 (.A (kind\[0\])/u_keep_inv0 (.A (1'b0)/" 1
 
 # every slot active from reset (mutant 28 of the bank's first draw)
-name=active_from_reset
-copy "$out/$name"
-if edit "$out/$name" bank_ray.sv "s/^        ray_active\[s\] <= 1'b0;$/        ray_active[s] <= 1'b1;/" 1; then
-  case_run $name bank_range_tb "^error: .*candidate and end of slot 3 before any begin: 0 protocol errors"
-else
-  echo "$name: not run, bank_ray has no such line"
-  missed=1
-fi
+one_case active_from_reset bank_range_tb "^error: .*candidate and end of slot 3 before any begin: 0 protocol errors" \
+  bank_ray.sv "s/^        ray_active\[s\] <= 1'b0;$/        ray_active[s] <= 1'b1;/" 1
 
 # slot 13 taken as at or above the slot after the last to finish when it is below it, and the
 # reverse (mutant 29 of the bank's first draw, at one slot)
-name=finish_order_inverted
-copy "$out/$name"
-if edit "$out/$name" bank_ray.sv "s/ready_upper\[s\] = ready\[s\] \&\& (SLOT_W'(s) >= finish_next);/ready_upper[s] = ready[s] \&\& ((SLOT_W'(s) >= finish_next) != (s == 13));/" 1; then
-  case_run $name bank_release_tb "^error: .*finish order"
-else
-  echo "$name: not run, bank_ray has no such line"
-  missed=1
-fi
-
+one_case finish_order_inverted bank_release_tb "^error: .*finish order" \
+  bank_ray.sv "s/ready_upper\[s\] = ready\[s\] \&\& (SLOT_W'(s) >= finish_next);/ready_upper[s] = ready[s] \&\& ((SLOT_W'(s) >= finish_next) != (s == 13));/" 1
 
 # a word with a candidate error holds, as if it had two (mutant 93 of the bank's first draw)
-name=error_holds
-copy "$out/$name"
-if edit "$out/$name" bank_commit.sv "s/|| (cand_error \\&\\& end_error);/|| cand_error;/" 1; then
-  case_run $name bank_range_tb "^error: .*ten words with slot errors took"
-else
-  echo "$name: not run, bank_commit has no such line"
-  missed=1
-fi
+one_case error_holds bank_range_tb "^error: .*ten words with slot errors took" \
+  bank_commit.sv "s/|| (cand_error \\&\\& end_error);/|| cand_error;/" 1
 
 # a begin writes while its word is held in stage R (mutant 103 of the bank's first draw)
-name=begin_while_held
-copy "$out/$name"
-if edit "$out/$name" bank_commit.sv "s/assign beg_write = r_valid \\&\\& r_beg \\&\\& c_advance;/assign beg_write = r_valid \\&\\& r_beg;/" 1; then
-  case_run $name bank_range_tb "^error: .*a held word with two errors and a begin behind it"
-else
-  echo "$name: not run, bank_commit has no such line"
-  missed=1
-fi
+one_case begin_while_held bank_range_tb "^error: .*a held word with two errors and a begin behind it" \
+  bank_commit.sv "s/assign beg_write = r_valid \\&\\& r_beg \\&\\& c_advance;/assign beg_write = r_valid \\&\\& r_beg;/" 1
 
 if [ $missed -ne 0 ]; then
   echo "derivative cases: MISS"
