@@ -9,6 +9,25 @@ include checks/spares/spares.mk
 include checks/power/power.mk
 include checks/netlists/netlists.mk
 
+# flat_timing_recipe DIR,ENVIRONMENT: flat timing of a hierarchy at SS and FF in both modes, a
+# report each in DIR, with ENVIRONMENT naming the grade's or derivative's layouts; the grade's
+# and the derivative's targets share it. A run that does not end in a pass is a miss.
+define flat_timing_recipe
+	@mkdir -p $(1)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    report=$(1)/$${mode}_$$corner.txt; \
+	    $(2) \
+	      FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	      $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
+	    grep -E '^(pass|MISS|level|all|top|u_|spread|flat timing)' $$report; \
+	    grep -q '^flat timing: pass' $$report || { status=1; echo "MISS  flat timing, $$corner, $$mode did not pass (report $$report)"; }; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
 # landing checks: make ci runs the steps in order and stops at the first that fails
 CI_DIR = $(BUILD)/ci
 CI_STEPS = model bench bench-r32 metalfix flow equiv early early-1200 early-r32 floorplan

@@ -75,19 +75,7 @@ signoff-r32-own:
 # rev A budgets, which the derivative is signed off with
 DERIVATIVE_FLAT_DIR = $(DERIVATIVE_SIGNOFF_DIR)/flat_timing
 flat-timing-r32:
-	@mkdir -p $(DERIVATIVE_FLAT_DIR)
-	@status=0; \
-	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    report=$(DERIVATIVE_FLAT_DIR)/$${mode}_$$corner.txt; \
-	    DERIVATIVE=r32 FLOW_DIR=$(DERIVATIVE_FLOW_DIR) RELEASE_FLOW_DIR=$(RELEASE_FLOW_DIR) RELEASED_PARTITIONS=hitbuf_anyhit \
-	      FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	      $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
-	    grep -E '^(pass|MISS|level|all|top|u_|spread|flat timing)' $$report; \
-	    grep -q '^flat timing: pass' $$report || { status=1; echo "MISS  flat timing, $$corner, $$mode did not pass (report $$report)"; }; \
-	  done; \
-	done; \
-	exit $$status
+	$(call flat_timing_recipe,$(DERIVATIVE_FLAT_DIR),DERIVATIVE=r32 FLOW_DIR=$(DERIVATIVE_FLOW_DIR) RELEASE_FLOW_DIR=$(RELEASE_FLOW_DIR) RELEASED_PARTITIONS=hitbuf_anyhit)
 
 # the hierarchy's IR drop in its two shares: the derivative's bank and the release's any-hit
 # partition, each signed off at the derivative top's landings, and the top from its own bumps

@@ -54,18 +54,7 @@ signoff-1200-own:
 # budgets, which the grade is signed off with
 GRADE_FLAT_DIR = $(GRADE_SIGNOFF_DIR)/flat_timing
 flat-timing-1200:
-	@mkdir -p $(GRADE_FLAT_DIR)
-	@status=0; \
-	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    report=$(GRADE_FLAT_DIR)/$${mode}_$$corner.txt; \
-	    GRADE=1200 FLOW_DIR=$(GRADE_FLOW_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	      $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
-	    grep -E '^(pass|MISS|level|all|top|u_|spread|flat timing)' $$report; \
-	    grep -q '^flat timing: pass' $$report || { status=1; echo "MISS  flat timing, $$corner, $$mode did not pass (report $$report)"; }; \
-	  done; \
-	done; \
-	exit $$status
+	$(call flat_timing_recipe,$(GRADE_FLAT_DIR),GRADE=1200 FLOW_DIR=$(GRADE_FLOW_DIR))
 
 # the hierarchy's IR drop in its two shares, on the grade's runs and its partitions' limits
 ir-share-1200:
