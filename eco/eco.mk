@@ -47,8 +47,11 @@ ECO_CHECK_DIR = $(ECO_DIR)/checks
 # sequence pipeline_progress (commit 1c2f27b). Release 1.2's base adds the kept decodes and the
 # revision's tie cells for metal fixes, function unchanged (commit a95caee). Release 1.3 gates the
 # register files' clocks, no port cycle changed (commit 1f238f9), and arms the wrapper's checks
-# after the first reset (commit 9046cba); rev A is built from that RTL, so the ECO's RTL is it.
-ECO_FROZEN_COMMIT = 9046cba
+# after the first reset (commit 9046cba); rev A was built from that RTL. The 32-ray derivative
+# makes the ray count a define (commits fc2b6f5 and 4d5e9ef, the derivative's RTL freeze); at the
+# default of 64 every level's netlist is byte-identical to release 1.3's after the register
+# files' g_array rename (make release-netlists), so the ECO's RTL is commit 4d5e9ef's.
+ECO_FROZEN_COMMIT = 4d5e9ef
 ECO_PARTITIONS = hitbuf_bank hitbuf_anyhit
 REVA_REPORT = $(BUILD)/signoff/hitbuf/report.json
 REVB_REPORT = $(BUILD)/signoff/hitbuf_revb/report.json
