@@ -56,3 +56,43 @@ The skew falls by 0.4 ps and the register clock pins keep their slews. The relea
 registers were already within 32.2 ps of their mean against sign-off's 46.85 ps, so the
 setting is not expected to move a sign-off figure there; no sign-off run of the rebuilt top was
 made. The hold margin at FF falls by 3.2 ps and stays positive.
+
+Sign-off at commit c1dd8fb
+--------------------------
+
+``make signoff`` (the base of both revisions, then the metal fix) ran on a worktree of commit
+c1dd8fb with an empty build folder, eight threads and without ``--record``, 2026-12-26 01:12 to
+03:51 UTC, beside CI. Its top sets ``clock_net_slew``; its partitions' layouts are release
+1.3's. It exited with an error on two causes, neither a fault of the layout.
+
+=========================== ============= =============================================
+Configuration               Verdict       Failed or open
+=========================== ============= =============================================
+``hitbuf_bank``             SIGNOFF PASS  none (30 checks pass)
+``hitbuf_anyhit``           SIGNOFF PASS  none (30 checks pass)
+``hitbuf`` (rev A)          SIGNOFF FAIL  ``record`` (wire length); ``ir``, a ``tool:`` row
+``hitbuf_revb``             SIGNOFF FAIL  ``record`` (wire length); ``ir``, a ``tool:`` row
+``hitbuf_bank_metalfix``    SIGNOFF PASS  none (31 checks pass)
+``hitbuf_anyhit_metalfix``  SIGNOFF PASS  none (31 checks pass)
+``hitbuf_metalfix``         SIGNOFF FAIL  ``record`` (wire length); ``ir``, a ``tool:`` row
+``hitbuf_revb_metalfix``    SIGNOFF FAIL  ``record`` (wire length); ``ir``, a ``tool:`` row
+=========================== ============= =============================================
+
+- ``record`` compares each figure with the one recorded from release 1.3's run of commit
+  db6bb9c. At each top only the wire length moved beyond its 2%: 400,229 um against 410,840 um at
+  rev A, -2.6%; 380,874 against 390,710 um at rev B, -2.5%; the fixed tops -2.6% and -2.5%.
+  Setup at rev A is +48.5 ps (+38.5 ps recorded) and hold +7.1 ps (+9.9 ps), within record's
+  tolerance. ``signoff/pending`` lists the four rows until release 1.4's recorded run.
+- ``ir`` reads 2.7224% on VDD and 2.7089% on VSS at rev A, as before (signoff 1.6d).
+- The project's checks: the ECO's equivalence, its cell and clock-net rules (245 cells added and
+  moved against 974, 485 clock nets kept), flat timing of both revisions (setup +18.0 ps at SS,
+  hold +7.1 ps at FF, skew 97.5 ps and insertion 488.9 ps at SS, rev B's clock arrival within
+  0.569 ps of rev A's), the IR check of the hierarchy (1.442% and 1.340%), scan flush, spare and
+  kept cells, the four-state runs, the hand-off views and the metal fix's own checks pass. The
+  ECO's input rule missed: it compared the RTL with commit 9046cba file by file, and the
+  derivative's define changed five files whose release netlists are byte-identical to release
+  1.3's. Its frozen RTL is now commit 4d5e9ef, and ``make eco-checks`` then passes on this build,
+  its bad inputs caught (commit 7212f5c).
+
+Flat timing of the rebuilt top reads 97.5 ps of skew at SS, against 97.7 ps in the rebuild above
+and 98.1 ps at release 1.3; the 80 ps goal stays unmet at the release's top.
