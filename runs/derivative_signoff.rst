@@ -173,7 +173,10 @@ Project checks
 Not run
 -------
 
-The release's levels were not signed off again in this session; the release's netlists and the
-bank's layout are shown unchanged by ``make release-netlists`` and by the bank's flow at commit
-efaa088. The command's ``ir`` of the release's tops was not tried again, since the command is
-still signoff 1.6d, with which it was last tried.
+``make signoff-r32`` does not sign off the release's levels. They were signed off after these
+runs by ``make signoff`` at commit c1dd8fb, without ``--record``: every partition passes, and the
+tops, which now set ``clock_net_slew``, fail ``record`` on their wire length alone and keep their
+``ir`` row, which reads 2.7224% and 2.7089% as before (run record "Release top with
+clock_net_slew"). The release's netlists are shown unchanged by ``make release-netlists``, and
+the bank's layout by its flow at commit efaa088. Rev B, the metal fix and the 1200 grade are not
+built for the derivative.
