@@ -96,3 +96,8 @@ Configuration               Verdict       Failed or open
 
 Flat timing of the rebuilt top reads 97.5 ps of skew at SS, against 97.7 ps in the rebuild above
 and 98.1 ps at release 1.3; the 80 ps goal stays unmet at the release's top.
+
+With the four ``record`` rows in ``signoff/pending`` and the ECO rule's frozen RTL at commit
+4d5e9ef, ``signoff run`` of ``hitbuf`` and ``hitbuf_revb`` at commit 93383d3, on the same build,
+gives SIGNOFF OPEN at both (29 and 30 checks pass; open: ``ir`` and ``record``), 2026-12-26 04:17
+to 05:09 UTC. The fixed tops were not run again at that commit.
