@@ -42,7 +42,7 @@ run() {
   "$1/obj_$2/bench" +seed=$3 +period_ns=0.937 +verilator+error+limit+1000 2>&1 | grep -v '^- ' > "$1/run_$2.log"
 }
 
-# passed LOG: the bench passed and the commit probe never fired
+# passed LOG: the bench passed and no assertion failed, the commit probe's among them
 passed() {
   grep -q '^BENCH PASS$' "$1" && ! grep -q 'Assertion failed' "$1"
 }
@@ -131,30 +131,33 @@ one_case() {
   case_run "$name" "$bench" "$message"
 }
 
+# the edits of bank_commit that most cases below share: a candidate's or an end's slot at or
+# above RAYS_PER_BANK is no longer an error, and slots 32 to 63 read the activity of 0 to 31
+candidate_alias="s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/"
+end_alias="s/assign r_end_slot_error = (r_end_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_end_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/"
+
 # slots 32 to 63 read the state of slots 0 to 31, and no candidate is out of range;
 # the candidate is then culled against the out-of-range distance 0, and not reported
 one_case alias_candidate bank_range_tb "^error: .*opaque candidate for slot .*: 0 protocol errors, expected 1" \
-  bank_commit.sv "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2
+  bank_commit.sv "$candidate_alias" 2
 
 # with slots 32 to 63 reading the distances of slots 0 to 31 too, the candidate commits
 # and its update names slot 40
 one_case alias_distance bank_range_tb "^error: .*distance update for slot" \
-  bank_commit.sv "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
+  bank_commit.sv "$candidate_alias" 2 \
   bank_dreg.sv "s/assign distance\[s\] = '0;/assign distance[s] = distance[s - RAYS_PER_BANK];/" 1
 
 # the same copy seen inside the bank: the committed-buffer writer commits slot 40, whose
-# ray_half read lies outside its RAYS_PER_BANK bits
-one_case commit_out_of_range bank_range_tb "commit for slot .*, at or above RAYS_PER_BANK" \
-  bank_commit.sv "s/assign r_slot_error = (r_cand_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
-  bank_dreg.sv "s/assign distance\[s\] = '0;/assign distance[s] = distance[s - RAYS_PER_BANK];/" 1
+# ray_half read lies outside its RAYS_PER_BANK bits; the probe's message in alias_distance's run
+verdict commit_out_of_range "$out/alias_distance/run_bank_range_tb.log" "commit for slot .*, at or above RAYS_PER_BANK"
 
 # the same for ends: an end of slot 40 finds slot 8 active, and no error is reported
 one_case alias_end bank_range_tb "^error: .*end of slot .*: 0 protocol errors, expected 1" \
-  bank_commit.sv "s/assign r_end_slot_error = (r_end_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_end_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2
+  bank_commit.sv "$end_alias" 2
 
 # and the ray state matches an end on the slot's low bits, so slot 40's end ends ray 8
 one_case end_low_bits bank_range_tb "^error: .*end of slot .*: a return" \
-  bank_commit.sv "s/assign r_end_slot_error = (r_end_slot >= SLOT_W'(RAYS_PER_BANK));/assign r_end_slot_error = 1'b0;/; s/assign named_active = {{(NAMED_SLOTS - RAYS_PER_BANK){1'b0}}, ray_active};/assign named_active = {ray_active, ray_active};/" 2 \
+  bank_commit.sv "$end_alias" 2 \
   bank_ray.sv "s/assign end_here = end_apply \&\& (end_slot == SLOT_W'(s));/assign end_here = end_apply \&\& (end_slot[SLOT_ADDR_W-1:0] == SLOT_ADDR_W'(s));/" 1
 
 # the derivative's surviving mutants, each as an edit of the RTL

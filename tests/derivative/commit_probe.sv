@@ -3,7 +3,8 @@
 // Bound into every bank_write by the derivative's bad-input cases (cases.sh). The
 // committed-buffer writer reads ray_half, RAYS_PER_BANK bits, at the commit's 6-bit slot, and
 // the linter warns of that index (WIDTHTRUNC) at 32 rays. The read is safe only if no slot at
-// or above RAYS_PER_BANK ever commits; this probe stops the run at the first commit that does.
+// or above RAYS_PER_BANK ever commits; this probe fails the run at each commit that does (an
+// assertion error; cases.sh lets the run go on, so that the bench's own checks still report).
 // It is not an extra bench of the sign-off configurations, whose mutant runs flatten the bank.
 module bank_commit_probe
   import hitbuf_pkg::*;
