@@ -124,9 +124,10 @@ A later commit binds ``tests/derivative/commit_probe.sv`` into the bank's
 committed-buffer writer in every run of ``cases.sh``. The writer reads
 ``ray_half``, 32 bits at 32 rays, at the commit's 6-bit slot, which Verilator
 warns of; the probe fails a run at any commit of a slot of 32 or more. Both
-benches pass with it on seeds 1 and 2, and a twelfth copy, in which slot 32's
-candidate commits, is caught by the probe: twelve of twelve
-(``make derivative-cases``, 2026-12-26). The probe is not an extra bench of the
+benches pass with it on seeds 1 and 2, and a twelfth case reads the probe's
+message in the run of the copy in which slot 32's candidate commits (the
+distance case above): twelve of twelve caught (``make derivative-cases``,
+2026-12-26). The probe is not an extra bench of the
 sign-off configurations: their mutant runs flatten the bank, and a bench that
 names ``dut.u_write`` does not build there.
 
