@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include tests/derivative/derivative.mk
+-include tests/begin_spread/begin_spread.mk
 -include tools/equiv.mk
 -include eco/eco.mk
 -include eco/metalfix/source/source.mk

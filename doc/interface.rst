@@ -98,7 +98,9 @@ Every input lands in a flop with no logic ahead of it, and every output comes
 from a flop, so no path runs through the unit from an input to an output in
 one cycle. ``ret_ready`` and ``ah_req_ready`` drive the enables of their
 output register and its skid register directly. The output itself still comes
-from a flop.
+from a flop. ``ray_beg_valid``, with ``ray_beg_ready``, also selects the
+allocator's next offer at the inputs of the ``ray_beg_ready`` and
+``ray_beg_id`` flops, so that the next begin goes to the next bank.
 
 ============================ =================================================
 Ready                        Meaning when 1

@@ -101,7 +101,15 @@ own cycle or earlier, buffered ones included, has left the crossbar.
 
 ``hitbuf_alloc`` keeps a free map of the slots below the ray limit and
 chooses the next ID one cycle ahead, so ``ray_beg_ready`` and ``ray_beg_id``
-come from flops. Banks are filled round-robin.
+come from flops. Banks are filled round-robin on the begins taken. Each begin
+goes to the first bank, counting from the one after the previous begin's
+bank, that has a free slot below the limit and can take a begin. A bank
+cannot take a begin in the three cycles after it took one, nor while its
+command word still holds one. From an empty unit with no other traffic,
+successive begins therefore go to successive banks at any spacing, and each
+bank receives every fourth begin. Two offers are formed from flops, one for a
+begin taken in the current cycle and one for none, and ``ray_beg_valid``
+selects between them at the flops' inputs.
 
 ``hitbuf_ret`` serves the four banks' return streams round-robin, one record
 per cycle, through an output register and a skid register at the port.

@@ -110,51 +110,77 @@ module hitbuf_alloc
     assign bank_found[b] = |open_slots;
   end
 
-  // a bank with a begin on its way, or one in its word, is skipped: the next
-  // begin would reach the word before the bank has taken the first
-  logic [BANKS-1:0] bank_busy;
-  logic [BANKS-1:0] bank_eligible;
+  // a bank with a begin in its word, or one taken in the last cycle, is
+  // skipped: the next begin would reach the word before the bank has taken
+  // the first
+  logic [BANKS-1:0] bank_open;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_busy[b] = beg_held[b];
+      bank_open[b] = bank_found[b] & ~beg_held[b];
       if (beg_valid && beg_id[ID_BANK_MSB:ID_BANK_LSB] == 2'(b)) begin
-        bank_busy[b] = 1'b1;
-      end
-      if (ray_beg_ready && ray_beg_id[ID_BANK_MSB:ID_BANK_LSB] == 2'(b)) begin
-        bank_busy[b] = 1'b1;
+        bank_open[b] = 1'b0;
       end
     end
   end
 
-  assign bank_eligible = bank_found & ~bank_busy;
+  // banks are filled round-robin on the begins taken, whatever their spacing:
+  // one offer is formed for a begin taken in this cycle, which skips the bank
+  // on offer, and one for none, which keeps to the bank after the last begin
+  // taken, and the begin port's valid picks between them
+  logic [1:0]       offer_bank;
+  logic [1:0]       after_offer;
+  logic [1:0]       rr_bank;
+  logic [BANKS-1:0] open_if_taken;
+  logic [1:0]       bank_if_taken;
+  logic [1:0]       bank_if_idle;
+  logic             found_if_taken;
+  logic             found_if_idle;
 
-  // round-robin from the bank after the last one offered
-  logic [1:0] last_bank;
-  logic [1:0] next_bank;
-  logic       next_found;
+  assign offer_bank = ray_beg_id[ID_BANK_MSB:ID_BANK_LSB];
+  assign after_offer = offer_bank + 2'd1;
 
   always_comb begin
-    next_bank = last_bank;
-    next_found = 1'b0;
-    for (int step = 1; step <= BANKS; step++) begin
+    open_if_taken = bank_open;
+    open_if_taken[offer_bank] = 1'b0;
+  end
+
+  always_comb begin
+    bank_if_taken = after_offer;
+    found_if_taken = 1'b0;
+    for (int step = 0; step < BANKS; step++) begin
       logic [1:0] bank;
-      bank = last_bank + 2'(step);
-      if (!next_found && bank_eligible[bank]) begin
-        next_bank = bank;
-        next_found = 1'b1;
+      bank = after_offer + 2'(step);
+      if (!found_if_taken && open_if_taken[bank]) begin
+        bank_if_taken = bank;
+        found_if_taken = 1'b1;
       end
     end
   end
 
-  logic choose;
-  logic ready_next;
+  always_comb begin
+    bank_if_idle = rr_bank;
+    found_if_idle = 1'b0;
+    for (int step = 0; step < BANKS; step++) begin
+      logic [1:0] bank;
+      bank = rr_bank + 2'(step);
+      if (!found_if_idle && bank_open[bank]) begin
+        bank_if_idle = bank;
+        found_if_idle = 1'b1;
+      end
+    end
+  end
 
   // a control write lands in the local copy a cycle after the register, so
   // no offer follows it for two cycles and every offer is chosen under the
   // limit in force when it is taken
-  assign choose = enable_local & ~changed & next_found;
-  assign ready_next = ~ctrl_changing & choose;
+  logic offer_allowed;
+  logic ready_if_taken;
+  logic ready_if_idle;
+
+  assign offer_allowed = enable_local & ~changed & ~ctrl_changing;
+  assign ready_if_taken = offer_allowed & found_if_taken;
+  assign ready_if_idle = offer_allowed & found_if_idle;
 
   // port_rst_n is the reset port itself; its copy here follows rst_n
   logic port_rst_q;
@@ -163,20 +189,34 @@ module hitbuf_alloc
     port_rst_q <= port_rst_n;
   end
 
-  always_ff @(posedge clk) begin
-    ray_beg_ready <= ready_next & port_rst_q & port_rst_n;
-  end
+  // ray_beg_valid arrives at its 40% budget and only selects between the two
+  // offers; the allocator is placed at the west edge beside the port
+  logic taken;
+
+  assign taken = ray_beg_valid & ray_beg_ready;
+
+  logic [ID_W-1:0] id_if_taken;
+  logic [ID_W-1:0] id_if_idle;
+
+  assign id_if_taken = {bank_if_taken, bank_slot[bank_if_taken]};
+  assign id_if_idle = {bank_if_idle, bank_slot[bank_if_idle]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_bank <= 2'(BANKS - 1);
-    end else if (ready_next) begin
-      last_bank <= next_bank;
+    if (taken) begin
+      ray_beg_ready <= ready_if_taken & port_rst_q & port_rst_n;
+      ray_beg_id <= id_if_taken;
+    end else begin
+      ray_beg_ready <= ready_if_idle & port_rst_q & port_rst_n;
+      ray_beg_id <= id_if_idle;
     end
   end
 
   always_ff @(posedge clk) begin
-    ray_beg_id <= {next_bank, bank_slot[next_bank]};
+    if (!rst_n) begin
+      rr_bank <= '0;
+    end else if (taken) begin
+      rr_bank <= after_offer;
+    end
   end
 
   // idle status

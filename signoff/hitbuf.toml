@@ -136,3 +136,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Begins from an empty unit at every steady spacing of 1 to 8 cycles and at
+# random gaps go to successive banks (Specification, Top units)
+[[extra_bench]]
+top = "begin_spread_tb"
+files = ["tests/begin_spread/begin_spread_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
+# the allocator from before the mend, whose round-robin followed the offers:
+# the begin-spread bench must fail on it
+[[fault]]
+name = "begins_follow_offers"
+patch = "tests/cases/begin_spread/offers_rotate.patch"
+command = "make begin-spread BEGIN_SPREAD_VARIANTS=release"
+says = "BENCH FAIL"

@@ -30,3 +30,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Begins from an empty unit at every steady spacing of 1 to 8 cycles and at
+# random gaps go to successive banks (Specification, Top units)
+[[extra_bench]]
+top = "begin_spread_tb"
+files = ["tests/begin_spread/begin_spread_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"

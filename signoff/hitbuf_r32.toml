@@ -171,3 +171,19 @@ top = "bank_release_tb"
 files = ["tests/derivative/bank_release_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
+
+# Begins from an empty unit at every steady spacing of 1 to 8 cycles and at
+# random gaps go to successive banks (Specification, Top units)
+[[extra_bench]]
+top = "begin_spread_tb"
+files = ["tests/begin_spread/begin_spread_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
+# the allocator from before the mend, whose round-robin followed the offers:
+# the begin-spread bench must fail on it at 32 rays per bank
+[[fault]]
+name = "begins_follow_offers"
+patch = "tests/cases/begin_spread/offers_rotate.patch"
+command = "make begin-spread BEGIN_SPREAD_VARIANTS=r32"
+says = "BENCH FAIL"

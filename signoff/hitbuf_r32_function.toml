@@ -48,3 +48,11 @@ top = "bank_release_tb"
 files = ["tests/derivative/bank_release_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
+
+# Begins from an empty unit at every steady spacing of 1 to 8 cycles and at
+# random gaps go to successive banks (Specification, Top units)
+[[extra_bench]]
+top = "begin_spread_tb"
+files = ["tests/begin_spread/begin_spread_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
