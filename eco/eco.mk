@@ -50,8 +50,9 @@ ECO_CHECK_DIR = $(ECO_DIR)/checks
 # after the first reset (commit 9046cba); rev A was built from that RTL. The 32-ray derivative
 # makes the ray count a define (commits fc2b6f5 and 4d5e9ef, the derivative's RTL freeze); at the
 # default of 64 every level's netlist is byte-identical to release 1.3's after the register
-# files' g_array rename (make release-netlists), so the ECO's RTL is commit 4d5e9ef's.
-ECO_FROZEN_COMMIT = 4d5e9ef
+# files' g_array rename (make release-netlists). The allocator then fills the banks round-robin on
+# the begins taken (commit b55a79d), so the ECO's RTL is that commit's.
+ECO_FROZEN_COMMIT = b55a79d
 ECO_PARTITIONS = hitbuf_bank hitbuf_anyhit
 REVA_REPORT = $(BUILD)/signoff/hitbuf/report.json
 REVB_REPORT = $(BUILD)/signoff/hitbuf_revb/report.json
@@ -91,7 +92,7 @@ eco-checks:
 # Each case gives one rule a bad input, made from the ECO's own results by a script in
 # tests/cases/eco/, and counts as caught only when the rule exits non-zero on a MISS line of
 # its own verdict; a rule that could not run catches nothing.
-# The RTL case takes the commit before the freeze as the frozen one; its RTL differs in 7 files.
+# The RTL case takes the commit before the freeze as the frozen one; its allocator differs.
 # The arrival case holds rev B's flat timing to a rev A reference with one clock pin moved.
 ECO_CASE_DIR = $(ECO_DIR)/check_cases
 ECO_CASES = cells_moved clock_net_rerouted partition_lef_changed partition_liberty_changed \
