@@ -66,6 +66,13 @@ set partition_clock_buffer BUFx4_ASAP7_75t_R
 
 # hold repair keeps 10 ps in hand, as in the partitions
 set hold_margin 10
+
+# repair on the routed design
+# The begin port's valid also selects the allocator's next offer (commit b55a79d), so the repairs
+# before routing give its net strong buffers. On the first layout of that RTL, routing then left
+# ray_beg_valid to u_alloc.beg_port_valid 15.2 ps short of hold at SS, where the flop's clock comes
+# 76 ps after the reference register's. The routed design is repaired as the 1200 grade's is.
+set routed_setup_margin 25
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # slew margin of the placement repair, which builds the scan_en tree: on the layout of commit
