@@ -165,7 +165,8 @@ What                             Release (rev A)           Derivative r32
 rays in flight                   256, 64 a bank            128, 32 a bank
 slots offered on ``ray_beg_id``  0 to 63                   0 to 31
 ``CTRL`` after ``rst_n``         32'h0040_0001             32'h0020_0001
-``ID``                           32'h4842_0140             32'h4842_0120
+``ID``                           32'h4842_0140 (base),     32'h4842_0120
+                                 32'h4842_0240 (metal fix)
 register files                   25 ``fakeregfile_128x64`` 24 ``fakeregfile_64x64``
                                                            and 1 ``fakeregfile_128x64``
 bank configuration               ``hitbuf_bank``           ``hitbuf_bank_r32``

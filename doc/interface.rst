@@ -107,8 +107,15 @@ Ready                        Meaning when 1
 ============================ =================================================
 ``cand<i>_ready``            port i's buffer has room for one candidate
 ``ray_beg_ready``            an ID is chosen, on ``ray_beg_id``, and
-                             ``CTRL.ENABLE`` is 1
-``ray_end_ready``            the unit can hold one more end
+                             ``CTRL.ENABLE`` is 1. No ID is chosen in a bank
+                             that cannot take a begin in the next cycle, nor
+                             for two cycles after a write to ``CTRL``, so
+                             ``ray_beg_ready`` can be 0 while slots are free.
+``ray_end_ready``            the unit can hold one more end. The unit holds
+                             five ends for all banks together, and an end
+                             waits there for its bank's earlier candidates,
+                             so ends behind a held bank can keep
+                             ``ray_end_ready`` at 0 for every bank.
 ``ah_rsp_ready``             in every cycle out of reset, because responses
                              are never back-pressured
 ``ah_req_ready`` (input)     the shader takes the request
@@ -153,7 +160,8 @@ Field        Width Content
 ``id``       8     ray ID, with [7:6] = b
 ``t``        32    new committed distance, or for an end-only update
                    the ray's committed distance
-``end``      1     the ray's search has ended
+``end``      1     this update tells traversal that the ray's search
+                   has ended
 ============ ===== ==================================================
 
 Each commit sends one update. The commit updates of one ray leave in commit
@@ -161,7 +169,8 @@ order, with strictly falling t. After an accept-and-end-search response, the ray
 next update carries ``end = 1``. With the metal fix, so does the ray's next
 update after an abort, which is an end-only update with the ray's committed
 distance. Exactly one update with ``end = 1`` follows each abort, before the
-ray's ID is offered again. Updates of a ray can still arrive after its
+ray's ID is offered again. Every other update carries ``end = 0``, a later
+accept's commit included. Updates of a ray can still arrive after its
 end transfer, as accepts resolve. No update of a ray arrives after its ID is
 offered again on ``ray_beg_id``.
 
@@ -169,8 +178,8 @@ Any-hit requests and responses
 ------------------------------
 
 ``ah_req_data`` is ``{tag[7:0], hit[135:0]}``, where hit is the non-opaque
-candidate as received. The tag is ``{generation, index[6:0]}``. At most 128
-requests are outstanding.
+candidate as received, with a t of -0.0 sent as +0.0. The tag is
+``{generation, index[6:0]}``. At most 128 requests are outstanding.
 
 The shader answers every request exactly once, with the request's tag and a
 kind, at any time after the request's transfer and in any order. It never
@@ -243,8 +252,9 @@ acknowledge. It lowers it when the synchronised request is low.
 
 Across resets:
 
-- After ``reg_rst_n``, the front end serves ``rp_req`` only after seeing it
-  low once.
+- ``rp_req`` must be low at the first ``reg_clk`` edge at which
+  ``reg_rst_n`` is sampled high. A request raised after that edge is served.
+  One that is high at that edge is not served until ``rp_req`` has been low.
 - ``reg_rst_n`` alone abandons an access in flight. ``rp_ack`` stays 0, and a
   write may or may not have taken effect.
 - ``rst_n`` alone clears the ``clk`` side's acknowledge. An access in flight is
@@ -389,9 +399,30 @@ listed read 0 and ignore writes. Other addresses read 0 and ignore writes.
      - protocol errors of every code, stale responses included
 
 A counter adds every event of a cycle, up to four candidates, commits or
-culls and up to five protocol errors. It wraps at 32 bits. A write loads the
-written value. A stale response counts only in ``CNT_PERR``, whatever its
-kind.
+culls and up to five protocol errors. It shows an event a fixed number of
+``clk`` cycles after the edge of the event at the ports, given here without
+contention. Culls and the banks' protocol errors are counted at stage C, so
+each cycle that a candidate or end waits in the crossbar or behind a held
+stage C adds one cycle.
+
+=============================== ================================== =======
+Counter                         Event at the ports                 Cycles
+=============================== ================================== =======
+``CNT_CAND``                    the candidate's transfer           2
+``CNT_COMMIT``                  the commit's distance update       0
+``CNT_CULL``                    the culled candidate's transfer    6
+``CNT_AHREQ``                   the request's transfer             2
+``CNT_IGNORE``                  the response's transfer            3
+``CNT_ACCEPT``                  the response's transfer            3
+``CNT_ACCEPT_END``              the response's transfer            3
+``CNT_RSP_ERROR``               the response's transfer            3
+``CNT_RET``                     the return's transfer              2
+``CNT_PERR``, codes 1 to 3      the candidate's or end's transfer  6
+``CNT_PERR``, codes 4 and 5     the response's transfer            3
+=============================== ================================== =======
+
+A counter wraps at 32 bits. A write loads the written value. A stale response
+counts only in ``CNT_PERR``, whatever its kind.
 
 A free slot can still hold a return that has not left, so ``STATUS.IDLE``
 can be 1 while ``ret_valid`` is 1.
@@ -520,8 +551,10 @@ Where requests meet
    * - An end in the cycle after its begin
      - Taken. The ray returns a miss.
    * - A candidate after its ray's end
-     - Dropped as a protocol error, code 2, unless the ID has been offered
-       again, when it belongs to the new ray.
+     - Dropped as a protocol error, code 2, once the end has reached the
+       bank. One transferred while the end still waits in the crossbar can be
+       processed as the ray's own. Once the ID has been offered again it
+       belongs to the new ray.
    * - A begin on an ID whose previous ray's return has not left
      - Allowed. The returns of the two rays leave in order.
    * - An end while the ray has requests outstanding
@@ -555,7 +588,7 @@ allocated. What differs at the ports and registers is listed here.
      - the written value clamped to 1 to 64
      - the written value clamped to 1 to 32, so 33 to 127 read back 32
    * - ``ID``
-     - 32'h4842_0140
+     - 32'h4842_0140 (base), 32'h4842_0240 (metal fix)
      - 32'h4842_0120
    * - ``STATUS.IDLE``
      - every one of 256 slots free

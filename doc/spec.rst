@@ -61,8 +61,10 @@ Bits        Width  Field
 
 Distances are compared on bits [30:0] of t as an unsigned integer. One
 distance is closer than another when it is strictly smaller. The sign bit
-takes no part, so -0.0 is taken as +0.0. +Inf is a legal t. A t with the sign
-set and a non-zero magnitude, or a NaN (exponent all ones and a non-zero
+takes no part, so -0.0 is taken as +0.0, and it is kept and sent on
+as +0.0, in the committed distance, the distance update, the any-hit request
+and the returned record. +Inf is a legal t. A t with the sign set and a
+non-zero magnitude, or a NaN (exponent all ones and a non-zero
 fraction), is a protocol error. The same comparison applies to tmax, which is
 used as given.
 
@@ -217,7 +219,7 @@ Any-hit protocol
 ================
 
 A request is ``{tag[7:0], hit[135:0]}``, where hit is the candidate as it was
-received. The tag is ``{generation, index[6:0]}``. At most 128 requests are
+received, with a t of -0.0 sent as +0.0. The tag is ``{generation, index[6:0]}``. At most 128 requests are
 outstanding. When no tag is free, requests wait in the banks' queues.
 
 At issue, the tag's index is taken from the free list, its outstanding bit is
