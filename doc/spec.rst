@@ -103,15 +103,16 @@ own cycle or earlier, buffered ones included, has left the crossbar.
 
 ``hitbuf_alloc`` keeps a free map of the slots below the ray limit and
 chooses the next ID one cycle ahead, so ``ray_beg_ready`` and ``ray_beg_id``
-come from flops. Banks are filled round-robin on the begins taken. Each begin
-goes to the first bank, counting from the one after the previous begin's
-bank, that has a free slot below the limit and can take a begin. A bank
-cannot take a begin in the three cycles after it took one, nor while its
-command word still holds one. From an empty unit with no other traffic,
-successive begins therefore go to successive banks at any spacing, and each
-bank receives every fourth begin. Two offers are formed from flops, one for a
-begin taken in the current cycle and one for none, and ``ray_beg_valid``
-selects between them at the flops' inputs.
+come from flops. Banks are filled round-robin on the begins taken. The ID on
+``ray_beg_id`` is chosen in the cycle before it appears, in the first bank,
+counting from the one after the last begin's bank, that in that cycle has a
+free slot below the limit and holds no begin in its command word, and that
+took no begin at the edge at which the ID appears or at the edge before. The
+first begin after ``rst_n`` goes to bank 0. From an empty unit with no other
+traffic, successive begins therefore go to successive banks at any spacing,
+and each bank receives every fourth begin. Two offers are formed from flops,
+one for a begin taken at the coming edge and one for none, and
+``ray_beg_valid`` selects between them at the flops' inputs.
 
 ``hitbuf_ret`` serves the four banks' return streams round-robin, one record
 per cycle, through an output register and a skid register at the port.
@@ -726,8 +727,10 @@ from a flop. The exceptions are the ready inputs of output interfaces
 (``ret_ready`` and ``ah_req_ready`` at the top, ``ret_ready`` and
 ``ahq_ready`` at the partitions). They drive the enables of the output
 register and its skid register directly, because a flop on the ready would
-duplicate or lose transfers. Their budget is what the port's input delay
-leaves of the period.
+duplicate or lose transfers. ``ray_beg_valid`` also selects between the
+allocator's two offers, at the inputs of the ``ray_beg_ready``, ``ray_beg_id``
+and round-robin flops, so that the next begin goes to the next bank. Their
+budget is what the port's input delay leaves of the period.
 
 Port budgets
 ------------

@@ -152,3 +152,11 @@ name = "begins_follow_offers"
 patch = "tests/cases/begin_spread/offers_rotate.patch"
 command = "make begin-spread BEGIN_SPREAD_VARIANTS=release"
 says = "BENCH FAIL"
+
+# an allocator that offers a bank whose command word still holds a begin: the
+# begin-spread bench sees begins go to the held bank and two rays lost
+[[fault]]
+name = "held_word_offered"
+patch = "tests/cases/begin_spread/held_word_offered.patch"
+command = "make begin-spread BEGIN_SPREAD_VARIANTS=release"
+says = "BENCH FAIL"

@@ -27,7 +27,7 @@ begin-spread: $(foreach variant,$(BEGIN_SPREAD_VARIANTS),$(BEGIN_SPREAD_DIR)/$(v
 	done; \
 	exit $$status
 
-$(BEGIN_SPREAD_DIR)/%/obj/begin_spread_tb: $(BENCH_RTL) $(BEGIN_SPREAD_SOURCES) $(BENCH_MODELS)
+$(BEGIN_SPREAD_DIR)/%/obj/begin_spread_tb: $(BENCH_RTL) $(BEGIN_SPREAD_SOURCES) $(BENCH_MODELS) model/fakeregfile_64x64.sv
 	mkdir -p $(BEGIN_SPREAD_DIR)/$*
 	$(BENCH_VERILATOR) --top-module begin_spread_tb $(begin_spread_defines_$*) -Mdir $(BEGIN_SPREAD_DIR)/$*/obj \
 	  -o begin_spread_tb $(begin_spread_models_$*) $(BENCH_RTL) $(BEGIN_SPREAD_SOURCES) \
