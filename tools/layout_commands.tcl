@@ -12,9 +12,10 @@ proc even_out_clock_trees {max_skew} {
   repair_clock_tree -max_skew $max_skew -judge_by skew
 }
 
-# setup and hold repaired on a routed design, rerouting what changes (finish stage)
-proc repair_routed_design {setup_margin hold_margin} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+# setup and hold repaired on a routed design, rerouting what changes (finish stage); -skip_design
+# leaves slew and capacitance to the repairs before routing
+proc repair_routed_design {setup_margin hold_margin args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$args
 }
 
 # failing paths by register, with the part that logic, wire or skew takes (reports of stages);

@@ -71,8 +71,12 @@ set hold_margin 10
 # The begin port's valid also selects the allocator's next offer (commit b55a79d), so the repairs
 # before routing give its net strong buffers. On the first layout of that RTL, routing then left
 # ray_beg_valid to u_alloc.beg_port_valid 15.2 ps short of hold at SS, where the flop's clock comes
-# 76 ps after the reference register's. The routed design is repaired as the 1200 grade's is.
+# 76 ps after the reference register's. The routed design is repaired on the port budgets that
+# sign-off takes. The repair of slew and capacitance stays out: on the next layout it added 695
+# buffers to long wires, and ah_req_data[29] fell from 50.4 to 5.4 ps of setup slack.
 set routed_setup_margin 25
+set routed_repair_rereads_sdc 1
+set routed_repair_skips_design 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # slew margin of the placement repair, which builds the scan_en tree: on the layout of commit

@@ -34,3 +34,4 @@ unset clock_tree_repair_skew
 # u_alloc.below_limit[50] 9.2 ps and scan_out[9] 5.7 ps short; the routed design is repaired with
 # the same margin as the others.
 set routed_setup_margin 25
+unset routed_repair_rereads_sdc routed_repair_skips_design

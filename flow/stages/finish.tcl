@@ -21,7 +21,22 @@ if {[info exists routed_setup_margin]} {
     set_dont_touch $case_tree_cells
     puts "scan_en tree: [llength $case_tree_cells] buffers held through the routed repair"
   }
-  repair_routed_design $routed_setup_margin $hold_margin
+
+  # port budgets from the routed clock arrivals
+  # The SDC counts port budgets from the clock arrival of the register nearest the mean, which
+  # setup.tcl picked before the routed parasitics were read. Levels that set
+  # routed_repair_rereads_sdc pick it again on the extracted design, as sign-off does, so the
+  # repair sees the port paths that sign-off sees.
+  if {[info exists routed_repair_rereads_sdc] && $routed_repair_rereads_sdc} {
+    extract_parasitics -for_timing
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  set routed_repair_options {}
+  if {[info exists routed_repair_skips_design] && $routed_repair_skips_design} {
+    lappend routed_repair_options -skip_design
+  }
+  repair_routed_design $routed_setup_margin $hold_margin {*}$routed_repair_options
   if {[llength $case_tree_cells] > 0} {
     unset_dont_touch $case_tree_cells
   }
