@@ -98,8 +98,8 @@ ci-floorplan:
 # command: the ECO's equivalence, flat timing and rules, the IR drop of the
 # hierarchy in its two shares on both revisions, the bad-input cases of those
 # checks and of the hand-off's read-back, the floorplan and chain checks, the
-# gate-level scan flush, and four-state runs in which no control output may be
-# unknown after reset
+# SLVT share of every level, rev B's top included, the gate-level scan flush,
+# and four-state runs in which no control output may be unknown after reset
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 # --record writes each run's figures to runs/signoff.csv, for a run that is to be committed
@@ -141,7 +141,7 @@ signoff-metalfix:
 
 # flat timing of the fixed hierarchy of both revisions against the base's, the IR check of the
 # hierarchy on both fixed tops, the fix's bad-input cases, the gate-level scan flush of each fixed
-# level and the spare-cell check on each fixed layout
+# level, and the spare-cell and SLVT checks on each fixed layout, rev B's top included
 signoff-metalfix-own:
 	@status=0; \
 	for target in flat-timing-metalfix flat-timing-metalfix-revb ir-share-metalfix ir-share-metalfix-revb \
@@ -151,7 +151,10 @@ signoff-metalfix-own:
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-spares LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_DIR) || status=1; \
+	  $(MAKE) --no-print-directory check-slvt LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_DIR) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-slvt LEVEL=hitbuf FLOW_DIR=$(METALFIX_LAYOUT_DIR) \
+	  SLVT_DEF=$(METALFIX_LAYOUT_DIR)/hitbuf_revb/final.def || status=1; \
 	[ $$status -eq 0 ] && echo "metal fix own checks: pass" || echo "metal fix own checks: MISS"; \
 	exit $$status
 
@@ -181,7 +184,10 @@ signoff-own:
 	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory check-spares LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory check-kept LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory check-slvt LEVEL=$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-slvt LEVEL=hitbuf SLVT_DEF=$(ECO_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-slvt-cases || status=1; \
 	$(MAKE) --no-print-directory check-spares-cases || status=1; \
 	$(MAKE) --no-print-directory check-kept-cases || status=1; \
 	for level in hitbuf_bank hitbuf_anyhit; do \

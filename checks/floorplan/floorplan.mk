@@ -51,12 +51,15 @@ check-floorplan-cases:
 
 # SLVT share of a level's own cells on its final layout; the case is a bank with two of its three
 # cells in SLVT, which the check must fail on its figure
+# SLVT_DEF names another final layout of the level: rev B's top comes from the ECO, not the flow.
+SLVT_DEF ?= $(FLOW_DIR)/$(LEVEL)/final.def
+
 .PHONY: check-slvt check-slvt-cases
 check-slvt:
 	@test -n "$(LEVEL)" || { echo "check-slvt needs LEVEL=hitbuf_bank, hitbuf_anyhit or hitbuf"; exit 1; }
-	@test -e $(FLOW_DIR)/$(LEVEL)/final.def || { echo "MISS  no final layout of $(LEVEL) in $(FLOW_DIR)/$(LEVEL)"; exit 1; }
-	@echo "== slvt: $(FLOW_DIR)/$(LEVEL)/final.def"
-	@output=$$(LEVEL=$(LEVEL) DEF=$(FLOW_DIR)/$(LEVEL)/final.def FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE) \
+	@test -e $(SLVT_DEF) || { echo "MISS  no final layout of $(LEVEL) at $(SLVT_DEF)"; exit 1; }
+	@echo "== slvt: $(SLVT_DEF)"
+	@output=$$(LEVEL=$(LEVEL) DEF=$(SLVT_DEF) FLOW_DIR=$(FLOW_DIR) GRADE=$(GRADE) \
 	  $(FLOORPLAN_CHECK) checks/floorplan/slvt.tcl 2>&1); result=$$?; \
 	echo "$$output" | grep -v '^\[INFO\|^$$'; \
 	exit $$result
