@@ -51,18 +51,24 @@ ci:
 ci-model:
 	$(MAKE) --no-print-directory model-test
 
-# Mutants are judged only once every bench run passes, so a bench run that fails, even one on
-# the pending list, fails this step.
+# Mutants and coverage are judged only once every bench run passes, so a bench run that fails,
+# even one on the pending list, fails this step. Coverage binds from the RTL freeze on, so the
+# step also fails when its status is not pass, pending or missing alike.
+ci_check_status = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"][sys.argv[2]]["status"])' \
+  $(CI_DIR)/signoff_bench/report.json $(1) 2> /dev/null
+
 ci-bench:
 	@status=0; \
-	$(SIGNOFF) run signoff/hitbuf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_bench || status=$$?; \
-	bench=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["bench"]["status"])' \
-	  $(CI_DIR)/signoff_bench/report.json 2> /dev/null) || bench=missing; \
+	$(SIGNOFF) run signoff/hitbuf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_bench || status=$$?; \
+	bench=$$($(call ci_check_status,bench)) || bench=missing; \
 	echo "bench on the RTL: $$bench"; \
 	if [ "$$bench" != pass ]; then \
-	  echo "mutants: not judged, since they run only once every bench run passes"; \
+	  echo "mutants and coverage: not judged, since they run only once every bench run passes"; \
 	  status=1; \
 	fi; \
+	coverage=$$($(call ci_check_status,coverage)) || coverage=missing; \
+	echo "coverage on the RTL: $$coverage"; \
+	[ "$$coverage" = pass ] || status=1; \
 	exit $$status
 
 # the metal fix's copy: the abort patch applied to the base's sources, its bench runs and the
