@@ -10,17 +10,21 @@ include checks/power/power.mk
 include checks/netlists/netlists.mk
 
 # flat_timing_recipe DIR,ENVIRONMENT: flat timing of a hierarchy at SS and FF in both modes, a
-# report each in DIR, with ENVIRONMENT naming the grade's or derivative's layouts; the grade's
-# and the derivative's targets share it. A run that does not end in a pass is a miss.
+# report each in DIR, with ENVIRONMENT naming the release's, grade's or derivative's layouts; rev
+# A's, the grade's and the derivative's targets share it. A run that does not end in a pass is a
+# miss. Each run lists every register's clock arrival in MODE_CORNER.arrivals, rev B's reference;
+# the old listing goes first, so a run that stops early leaves none.
+flat_timing_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl
+
 define flat_timing_recipe
 	@mkdir -p $(1)
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    report=$(1)/$${mode}_$$corner.txt; \
-	    $(2) \
-	      FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	      $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
+	    arrivals=$(1)/$${mode}_$$corner.arrivals; \
+	    rm -f $$arrivals; \
+	    $(2) FLAT_ARRIVALS=$$arrivals $(call flat_timing_run,$$corner,$$mode) > $$report 2>&1 || status=1; \
 	    grep -E '^(pass|MISS|level|all|top|u_|spread|flat timing)' $$report; \
 	    grep -q '^flat timing: pass' $$report || { status=1; echo "MISS  flat timing, $$corner, $$mode did not pass (report $$report)"; }; \
 	  done; \
@@ -101,11 +105,12 @@ ci-floorplan:
 # top's grid on the partitions written for their IR runs, the partitions signed
 # off before the top, the rev B ECO on the routed top and its sign-off, the
 # hand-off views of both revisions, then the project's own checks beside the
-# command: the ECO's equivalence, flat timing and rules, the IR drop of the
-# hierarchy in its two shares on both revisions, the bad-input cases of those
-# checks and of the hand-off's read-back, the floorplan and chain checks, the
-# SLVT share of every level, rev B's top included, the gate-level scan flush,
-# and four-state runs in which no control output may be unknown after reset
+# command: the ECO's equivalence, flat timing of rev A and of rev B against it
+# and the ECO's rules, the IR drop of the hierarchy in its two shares on both
+# revisions, the bad-input cases of those checks and of the hand-off's
+# read-back, the floorplan and chain checks, the SLVT share of every level, rev
+# B's top included, the gate-level scan flush, and four-state runs in which no
+# control output may be unknown after reset; then the metal fix
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 # --record writes each run's figures to runs/signoff.csv, for a run that is to be committed

@@ -92,7 +92,9 @@ eco-checks:
 # tests/cases/eco/, and counts as caught only when the rule exits non-zero on a MISS line of
 # its own verdict; a rule that could not run catches nothing.
 # The RTL case takes the commit before the freeze as the frozen one; its RTL differs in 7 files.
-# The arrival case holds rev B's flat timing to a rev A reference with one clock pin moved.
+# The arrival case holds rev B's flat timing to a rev A reference with one clock pin moved, made
+# from the listing of rev A's run at SS in functional mode (make flat-timing, which
+# flat-timing-revb runs before these cases in make signoff).
 ECO_CASE_DIR = $(ECO_DIR)/check_cases
 ECO_CASES = cells_moved clock_net_rerouted partition_lef_changed partition_liberty_changed \
   partition_gds_changed start_not_route rtl_other_than_frozen patch_in_eco arrival_shifted
@@ -123,8 +125,9 @@ eco-checks-cases:
 	  partition_gds_changed) \
 	    taskset -c $(ECO_CPUS) $(KLAYOUT) -zz -r tests/cases/eco/$$case.py -rd source=$(ECO_DIR)/final.gds -rd results=$$dir > $$dir/make.log 2>&1 || made=1 ;; \
 	  arrival_shifted) \
-	    FLAT_ARRIVALS=$$dir/reva.arrivals $(call eco_flat_run,slow,func) > $$dir/reva.txt 2>&1 || made=1; \
-	    [ $$made -eq 0 ] && { SOURCE=$$dir/reva.arrivals RESULTS=$$dir tclsh tests/cases/eco/$$case.tcl > $$dir/make.log 2>&1 || made=1; } ;; \
+	    listing=$(REVA_FLAT_DIR)/func_slow.arrivals; \
+	    [ $$listing -nt $(FLOW_DIR)/hitbuf/final.spef ] || { echo "no listing of rev A's arrivals newer than its top" > $$dir/make.log; made=1; }; \
+	    [ $$made -eq 0 ] && { SOURCE=$$listing RESULTS=$$dir tclsh tests/cases/eco/$$case.tcl > $$dir/make.log 2>&1 || made=1; } ;; \
 	  esac; \
 	  if [ $$made -ne 0 ]; then echo "not made: $$case"; tail -3 $$dir/make.log; status=1; continue; fi; \
 	  case $$case in \
@@ -145,8 +148,9 @@ eco-checks-cases:
 
 # Flat timing of rev B: the ECO's top with the partitions' own netlists and parasitics, under
 # rev B's budgets, at both corners and in both modes. Each run is held to rev A's arrival at every
-# register's clock pin within 1 ps, from a run of rev A in the same corner and mode, besides the
-# skew and insertion delay limits.
+# register's clock pin within 1 ps, besides the skew and insertion delay limits. Rev A's flat
+# timing runs first (make flat-timing): its four runs are both rev A's verdict and rev B's
+# reference, and a miss of rev A fails this target.
 ECO_FLAT_DIR = $(ECO_DIR)/flat_timing
 eco_flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) taskset -c $(ECO_CPUS) $(PNR_RUN) checks/flat_timing.tcl
 
@@ -155,13 +159,19 @@ flat-timing-revb:
 	@rm -rf $(ECO_FLAT_DIR)
 	@mkdir -p $(ECO_FLAT_DIR)
 	@status=0; \
+	echo "== flat timing of rev A"; \
+	$(MAKE) --no-print-directory flat-timing || { echo "MISS  flat timing of rev A"; status=1; }; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    reference=$(ECO_FLAT_DIR)/reva_$${mode}_$$corner; \
-	    FLAT_ARRIVALS=$$reference.arrivals $(call eco_flat_run,$$corner,$$mode) > $$reference.txt 2>&1; \
-	    echo "rev A, $$mode, $$corner: $$(grep '^flat timing' $$reference.txt)"; \
+	    echo "== flat timing of rev B, $$mode, $$corner"; \
+	    reference=$(REVA_FLAT_DIR)/$${mode}_$$corner.arrivals; \
+	    if [ ! -s $$reference ]; then \
+	      echo "MISS  rev B, $$mode, $$corner: no clock arrivals of rev A to compare with"; \
+	      status=1; \
+	      continue; \
+	    fi; \
 	    report=$(ECO_FLAT_DIR)/revb_$${mode}_$$corner; \
-	    FLAT_TOP=$(ECO_DIR) FLAT_SDC=constraints/hitbuf_revb.sdc FLAT_REFERENCE=$$reference.arrivals \
+	    FLAT_TOP=$(ECO_DIR) FLAT_SDC=constraints/hitbuf_revb.sdc FLAT_REFERENCE=$$reference \
 	      FLAT_ARRIVALS=$$report.arrivals $(call eco_flat_run,$$corner,$$mode) > $$report.txt 2>&1 || status=1; \
 	    grep -E '^(pass|MISS|level|all|top|u_|pin|spread|arrivals|flat timing)' $$report.txt; \
 	    grep -q '^flat timing: pass' $$report.txt || { tail -3 $$report.txt; status=1; }; \

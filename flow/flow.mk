@@ -145,15 +145,10 @@ flow-cases: hitbuf_bank-scan_swap
 	judge unmatched_constraint $$result constraints; \
 	exit $$status
 
-# flat timing of the whole hierarchy, from every level's final netlist and parasitics
+# flat timing of rev A's whole hierarchy at SS and FF in both modes, from every level's final
+# netlist and parasitics; its clock arrivals are rev B's reference
+REVA_FLAT_DIR = $(FLOW_DIR)/hitbuf/flat_timing
+
 .PHONY: flat-timing
 flat-timing:
-	@mkdir -p $(FLOW_DIR)/hitbuf/reports
-	@status=0; \
-	for corner in slow fast; do \
-	  report=$(FLOW_DIR)/hitbuf/reports/flat_timing_$$corner.txt; \
-	  FLAT_CORNER=$$corner FLOW_DIR=$(FLOW_DIR) $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
-	  grep -E '^(pass|MISS|level|all|top|u_|pin|spread|parasitics|flat timing)' $$report; \
-	  grep -q '^flat timing: pass' $$report || status=1; \
-	done; \
-	exit $$status
+	$(call flat_timing_recipe,$(REVA_FLAT_DIR),FLOW_DIR=$(FLOW_DIR))
