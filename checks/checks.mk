@@ -8,6 +8,7 @@ include checks/kept/kept.mk
 include checks/spares/spares.mk
 include checks/power/power.mk
 include checks/netlists/netlists.mk
+include checks/flat_timing.mk
 
 # flat_timing_recipe DIR,ENVIRONMENT: flat timing of a hierarchy at SS and FF in both modes, a
 # report each in DIR, with ENVIRONMENT naming the release's, grade's or derivative's layouts; rev
@@ -110,7 +111,8 @@ ci-floorplan:
 # revisions, the bad-input cases of those checks and of the hand-off's
 # read-back, the floorplan and chain checks, the SLVT share of every level, rev
 # B's top included, the gate-level scan flush, and four-state runs in which no
-# control output may be unknown after reset; then the metal fix
+# control output may be unknown after reset; then the metal fix, and last the
+# bad inputs of rev A's and the metal fix base's flat timing, which read both
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 # --record writes each run's figures to runs/signoff.csv, for a run that is to be committed
@@ -130,6 +132,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory signoff-metalfix || status=1; \
+	$(MAKE) --no-print-directory flat-timing-cases || status=1; \
 	exit $$status
 
 # the metal fix on the signed-off base: the patched copy and its synthesis, the fix's layout of
