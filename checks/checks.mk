@@ -8,19 +8,24 @@ include checks/kept/kept.mk
 include checks/spares/spares.mk
 include checks/power/power.mk
 include checks/netlists/netlists.mk
+include checks/flat_timing.mk
 
 # flat_timing_recipe DIR,ENVIRONMENT: flat timing of a hierarchy at SS and FF in both modes, a
-# report each in DIR, with ENVIRONMENT naming the grade's or derivative's layouts; the grade's
-# and the derivative's targets share it. A run that does not end in a pass is a miss.
+# report each in DIR, with ENVIRONMENT naming the release's, grade's or derivative's layouts; rev
+# A's, the grade's and the derivative's targets share it. A run that does not end in a pass is a
+# miss. Each run lists every register's clock arrival in MODE_CORNER.arrivals, rev B's reference;
+# the old listing goes first, so a run that stops early leaves none.
+flat_timing_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl
+
 define flat_timing_recipe
 	@mkdir -p $(1)
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    report=$(1)/$${mode}_$$corner.txt; \
-	    $(2) \
-	      FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	      $(FLOW_PIN) $(PNR_RUN) checks/flat_timing.tcl > $$report 2>&1 || status=1; \
+	    arrivals=$(1)/$${mode}_$$corner.arrivals; \
+	    rm -f $$arrivals; \
+	    $(2) FLAT_ARRIVALS=$$arrivals $(call flat_timing_run,$$corner,$$mode) > $$report 2>&1 || status=1; \
 	    grep -E '^(pass|MISS|level|all|top|u_|spread|flat timing)' $$report; \
 	    grep -q '^flat timing: pass' $$report || { status=1; echo "MISS  flat timing, $$corner, $$mode did not pass (report $$report)"; }; \
 	  done; \
@@ -51,18 +56,24 @@ ci:
 ci-model:
 	$(MAKE) --no-print-directory model-test
 
-# Mutants are judged only once every bench run passes, so a bench run that fails, even one on
-# the pending list, fails this step.
+# Mutants and coverage are judged only once every bench run passes, so a bench run that fails,
+# even one on the pending list, fails this step. Coverage binds from the RTL freeze on, so the
+# step also fails when its status is not pass, pending or missing alike.
+ci_check_status = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"][sys.argv[2]]["status"])' \
+  $(CI_DIR)/signoff_bench/report.json $(1) 2> /dev/null
+
 ci-bench:
 	@status=0; \
-	$(SIGNOFF) run signoff/hitbuf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_bench || status=$$?; \
-	bench=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["bench"]["status"])' \
-	  $(CI_DIR)/signoff_bench/report.json 2> /dev/null) || bench=missing; \
+	$(SIGNOFF) run signoff/hitbuf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_bench || status=$$?; \
+	bench=$$($(call ci_check_status,bench)) || bench=missing; \
 	echo "bench on the RTL: $$bench"; \
 	if [ "$$bench" != pass ]; then \
-	  echo "mutants: not judged, since they run only once every bench run passes"; \
+	  echo "mutants and coverage: not judged, since they run only once every bench run passes"; \
 	  status=1; \
 	fi; \
+	coverage=$$($(call ci_check_status,coverage)) || coverage=missing; \
+	echo "coverage on the RTL: $$coverage"; \
+	[ "$$coverage" = pass ] || status=1; \
 	exit $$status
 
 # the metal fix's copy: the abort patch applied to the base's sources, its bench runs and the
@@ -95,11 +106,13 @@ ci-floorplan:
 # top's grid on the partitions written for their IR runs, the partitions signed
 # off before the top, the rev B ECO on the routed top and its sign-off, the
 # hand-off views of both revisions, then the project's own checks beside the
-# command: the ECO's equivalence, flat timing and rules, the IR drop of the
-# hierarchy in its two shares on both revisions, the bad-input cases of those
-# checks and of the hand-off's read-back, the floorplan and chain checks, the
-# gate-level scan flush, and four-state runs in which no control output may be
-# unknown after reset
+# command: the ECO's equivalence, flat timing of rev A and of rev B against it
+# and the ECO's rules, the IR drop of the hierarchy in its two shares on both
+# revisions, the bad-input cases of those checks and of the hand-off's
+# read-back, the floorplan and chain checks, the SLVT share of every level, rev
+# B's top included, the gate-level scan flush, and four-state runs in which no
+# control output may be unknown after reset; then the metal fix, and last the
+# bad inputs of rev A's and the metal fix base's flat timing, which read both
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = hitbuf_bank hitbuf_anyhit hitbuf
 # --record writes each run's figures to runs/signoff.csv, for a run that is to be committed
@@ -119,6 +132,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory signoff-metalfix || status=1; \
+	$(MAKE) --no-print-directory flat-timing-cases || status=1; \
 	exit $$status
 
 # the metal fix on the signed-off base: the patched copy and its synthesis, the fix's layout of
@@ -141,7 +155,7 @@ signoff-metalfix:
 
 # flat timing of the fixed hierarchy of both revisions against the base's, the IR check of the
 # hierarchy on both fixed tops, the fix's bad-input cases, the gate-level scan flush of each fixed
-# level and the spare-cell check on each fixed layout
+# level, and the spare-cell and SLVT checks on each fixed layout, rev B's top included
 signoff-metalfix-own:
 	@status=0; \
 	for target in flat-timing-metalfix flat-timing-metalfix-revb ir-share-metalfix ir-share-metalfix-revb \
@@ -151,7 +165,10 @@ signoff-metalfix-own:
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-spares LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_DIR) || status=1; \
+	  $(MAKE) --no-print-directory check-slvt LEVEL=$$level FLOW_DIR=$(METALFIX_LAYOUT_DIR) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-slvt LEVEL=hitbuf FLOW_DIR=$(METALFIX_LAYOUT_DIR) \
+	  SLVT_DEF=$(METALFIX_LAYOUT_DIR)/hitbuf_revb/final.def || status=1; \
 	[ $$status -eq 0 ] && echo "metal fix own checks: pass" || echo "metal fix own checks: MISS"; \
 	exit $$status
 
@@ -181,7 +198,10 @@ signoff-own:
 	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory check-spares LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory check-kept LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory check-slvt LEVEL=$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-slvt LEVEL=hitbuf SLVT_DEF=$(ECO_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-slvt-cases || status=1; \
 	$(MAKE) --no-print-directory check-spares-cases || status=1; \
 	$(MAKE) --no-print-directory check-kept-cases || status=1; \
 	for level in hitbuf_bank hitbuf_anyhit; do \
