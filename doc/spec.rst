@@ -844,7 +844,7 @@ pin and balances the partitions' internal latency. Skew is at most 100 ps and
 insertion delay at most 595 ps across the hierarchy.
 
 Both are judged on flat timing of all three levels (``make flat-timing``),
-once at SS and once at FF. Every level's routed netlist is read with its
+at SS and at FF in both modes. Every level's routed netlist is read with its
 extracted parasitics, each partition linked as a netlist under each of its
 instances, with the top's functional constraints and propagated clocks. The
 judged pins are the clock pins of every register and every register file
