@@ -35,3 +35,9 @@ unset clock_tree_repair_skew
 # the same margin as the others.
 set routed_setup_margin 25
 unset routed_repair_rereads_sdc routed_repair_skips_design
+
+# The layout is built to rev B's budgets, which the grade is not signed off with. On the first
+# layout of commit b55a79d the routed repair stopped at ah_rsp_tag[5], 14.8 ps short under rev B's
+# 515 ps response budget, and left ah_req_data[49] 3.0 ps short, which flat timing under rev A's
+# budgets read 12.8 ps short. The repair goes on to the ends within reach.
+set routed_repair_closes_reachable 1

@@ -36,6 +36,9 @@ if {[info exists routed_setup_margin]} {
   if {[info exists routed_repair_skips_design] && $routed_repair_skips_design} {
     lappend routed_repair_options -skip_design
   }
+  if {[info exists routed_repair_closes_reachable] && $routed_repair_closes_reachable} {
+    set_opt_config -close_reachable 1
+  }
   repair_routed_design $routed_setup_margin $hold_margin {*}$routed_repair_options
   if {[llength $case_tree_cells] > 0} {
     unset_dont_touch $case_tree_cells
