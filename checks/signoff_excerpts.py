@@ -17,7 +17,7 @@ import re
 import sys
 
 CHECKS = ("bench", "mutants", "equiv", "crossings", "slack", "clocks", "electrical", "frozen",
-          "routing", "drc", "lvs", "ir", "goals", "levels", "record")
+          "routing", "drc", "lvs", "ir", "goals", "levels", "faults", "record")
 NAMES = ("hitbuf_bank", "hitbuf_anyhit", "hitbuf", "hitbuf_revb")
 
 

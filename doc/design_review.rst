@@ -12,7 +12,9 @@ hunting faults in operation, at limits and mode changes, and against the
 budgets. PR-1 to PR-6 are those of the review of the power recovery plan of
 release 1.3, held the same way, and stand in a table of their own below.
 DV-1 to DV-3 are those of the review of the plan for the derivative r32, 32
-rays per bank, held against its budgets, in the last table.
+rays per bank, held against its budgets, in their own table. AL-1 to AL-5 are
+those of the review of the allocator's round-robin on the begins taken, in the
+last table.
 Serious findings break
 the function or a requirement. Lesser findings cost margin or a check. Each
 row names the section that answers it and the test or run that covers it.
@@ -551,3 +553,87 @@ register files, at the release's rev A pins, budgets and modes
      - Specification, Derivative r32
      - ``hitbuf_anyhit_r32`` sign-off, ``ir`` item
      - passes: ``ir`` of hitbuf_anyhit_r32 0.156% and 0.149% against 0.75%, fed at the derivative top's 108 VDD and 117 VSS landings (make signoff-r32 at commit b09b3df); its verdict is SIGNOFF OPEN on the locked bench's two 32-ray runs alone
+
+Allocator round-robin
+=====================
+
+The allocator fills the banks round-robin on the begins taken, and the begin
+port's valid selects the next of two offers formed from flops (Specification,
+Top units). Before, the round-robin followed every offer, so 40 begins at a
+steady spacing of 4 went to one bank and at 2 or 6 to two. The change was
+reviewed by working cycle-by-cycle cases through the allocator and the
+crossbar's begin fields, with random stalls, frees, ``CTRL`` writes and resets
+at 64 and 32 rays per bank. No begin was lost, no ID given twice and no slot
+above the limit offered, and with ``valid`` always 1 one begin was taken per
+cycle. AL-1 is serious for the plan, the others lesser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 12 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Answered in
+     - Covered by
+     - State
+   * - AL-1
+     - The first wording judged a bank's state at the transfer. Bank 1's
+       word holds a begin behind a held stage in cycles 3 to 6 and is free
+       in cycle 7, when the next begin is taken, yet that begin goes to
+       bank 2, because its ID was chosen in cycle 6. A checker written from
+       the text fails on correct RTL in 233 of 11,456 begins with 30% stalls.
+     - serious
+     - The rule is stated in the cycle in which the ID is chosen, the cycle
+       before it appears, and the first begin after ``rst_n`` goes to bank 0.
+     - Specification, Top units
+     - the begin-spread bench's held-bank phase, which holds bank 0's word
+       behind a fifth non-opaque candidate
+     - passes: make begin-spread, 4 of 4 runs (commit f2f814d)
+   * - AL-2
+     - The plan said that every input but the output interfaces' readies
+       lands in a flop with no logic ahead of it. ``ray_beg_valid`` now
+       drives the selects of 11 flops, and a synthesis of the allocator alone
+       left it 201 ps of its 534 ps inside the block.
+     - lesser
+     - The Timing plan and the interface's Transfers name ``ray_beg_valid``
+       among those inputs. The allocator is placed at the west edge beside
+       the port.
+     - Specification, Timing plan
+     - the top's sign-off ``slack`` in both modes at every corner
+     - passes: release top, setup +94.7 ps and hold +9.4 ps on the layout of
+       commit 02c3980 (sign-off slack and electrical alone)
+   * - AL-3
+     - The first begin-spread bench had no stalls, frees or full banks. An
+       allocator that offers a bank whose command word still holds a begin,
+       and loses that begin, passed it in 4 of 4 runs. The locked bench
+       catches that allocator in 8 of 10 runs.
+     - lesser
+     - The bench adds a refill that must skip full banks in order, a bank
+       held with a begin in its word, one begin per cycle at spacing 1, and
+       a count of returns. Both faulty allocators are planted as
+       ``[[fault]]`` rows of the top's configuration.
+     - tests/begin_spread
+     - ``faults`` of the top's sign-off: ``begins_follow_offers`` and
+       ``held_word_offered``
+     - passes: make begin-spread fails on both faulty allocators (commit f2f814d)
+   * - AL-4
+     - The derivative's build of the begin-spread bench reads the 64-word
+       register-file model, which its make rule did not list, so an edit of
+       the model left a stale bench.
+     - lesser
+     - The rule lists the model.
+     - tests/begin_spread
+     - ``make -n begin-spread`` after the model changes
+     - passes (commit f2f814d)
+   * - AL-5
+     - The ECO's frozen RTL moved to the new allocator before any top was
+       laid out on it, so the tops' timing, the new input path's included,
+       was unmeasured.
+     - lesser
+     - Every top built from this RTL is laid out and signed off again.
+     - README, Status
+     - make signoff, make signoff-1200 and make signoff-r32
+     - open until those runs are recorded
+

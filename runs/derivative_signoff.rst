@@ -180,3 +180,60 @@ tops, which now set ``clock_net_slew``, fail ``record`` on their wire length alo
 clock_net_slew"). The release's netlists are shown unchanged by ``make release-netlists``, and
 the bank's layout by its flow at commit efaa088. Rev B, the metal fix and the 1200 grade are not
 built for the derivative.
+
+Sign-off with the allocator's round-robin, commit 02c3980
+---------------------------------------------------------
+
+The allocator fills the banks round-robin on the begins taken from commit b55a79d (run record
+"Allocator round-robin on the begins taken"), and the derivative's top takes the release top's
+routed repair (commit 02c3980). ``make signoff-r32`` ran in a worktree of commit 02c3980 on
+2026-12-26, 14:12 to 14:57 UTC, with ``SIGNOFF_FLAGS=--record``, eight threads for the flow (cores
+7 to 14) and eight jobs for the command; its layouts were built by ``make flow DERIVATIVE=r32`` in
+the same worktree just before, so the target found every stage unchanged. Short excerpts of its
+reports are in ``runs/signoff_excerpts_r32.rst`` and its figures in ``runs/signoff.csv``.
+
+The verdicts are those of the run of commit b09b3df: SIGNOFF OPEN at each configuration, open on
+the locked bench's two 32-ray runs and on what they hold back, and at the top on the ``ir``
+``tool:`` row and ``levels``. The top's ``faults`` check plants the allocator from before the
+mend at 32 rays, and the begin-spread bench fails on it.
+
+.. list-table:: Derivative r32 before and after the mend
+   :header-rows: 1
+
+   * - figure
+     - commit b09b3df
+     - commit 02c3980
+   * - top setup, hold (sign-off)
+     - +91.7 ps, +5.1 ps
+     - +46.3 ps, +10.0 ps
+   * - bank and any-hit setup, hold (sign-off)
+     - +44.9 and +14.8 ps, +46.5 and +10.3 ps
+     - the same
+   * - flat timing: setup at SS, hold at FF
+     - +35.6 ps, +6.6 ps
+     - +35.2 ps, +10.8 ps
+   * - skew at SS and FF, insertion delay at SS
+     - 77.6 ps, 52.6 ps, 462.1 ps
+     - 67.0 ps, 47.7 ps, 440.4 ps
+   * - top's own cells (sign-off ``size``), placed cells
+     - 15,622, 29,942
+     - 15,620, 29,256
+   * - bank's workload power, block's power without the IR allowance
+     - 8.41 mW, 45.94 mW
+     - 8.46 mW, 45.84 mW
+   * - random runs of the locked bench, candidates and commits per cycle
+     - 2.89, 2.88
+     - 2.92, 2.91
+   * - IR of the hierarchy (``make ir-share-r32``)
+     - 1.448%, 1.341%
+     - 1.449%, 1.343%
+   * - the command's ``ir`` at the top (``tool:`` row)
+     - 2.95%, 2.83%
+     - 2.9527%, 2.8289%
+
+The own checks read as before: every one passes but the four-state ``resets`` run, on the locked
+bench's 64-ray ``CTRL`` value, so the target exits 2. SLVT is 0.8% at the bank, 0.0% at the
+any-hit partition and 3.3% at the top. ``make derivative-function`` on the working tree of
+commit 633ac5a (the same RTL and benches) gave the stand-ins' figures of before: lines and
+branches 100%, mutants 26 of 30 and 20 of 20 at the bank, 28 of 30 and 19 of 20 at the any-hit
+partition, 28 of 30 and 20 of 20 at the top.

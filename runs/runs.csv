@@ -158,3 +158,12 @@ hitbuf_r32,finish,40.0,0,7.2,,0,4198,b09b3df,2026-12-26
 hitbuf_bank_r32,signoff,44.9,0,14.8,,0,2170,b09b3df,2026-12-26
 hitbuf_anyhit_r32,signoff,46.5,0,10.3,,0,1287,b09b3df,2026-12-26
 hitbuf_r32,signoff,91.7,0,5.1,,0,4198,b09b3df,2026-12-26
+hitbuf,finish,50.4,0,-15.2,,0,4481,b55a79d,2026-12-26
+hitbuf,finish,5.4,0,3.1,,0,,a6697fa,2026-12-26
+hitbuf,finish,50.4,0,10.3,,0,4532,02c3980,2026-12-26
+hitbuf_r32,finish,35.2,0,11.0,,0,4017,02c3980,2026-12-26
+hitbuf_1200,finish,-11.3,-25.2,10.8,,0,4396,b55a79d,2026-12-26
+hitbuf_1200,finish,-11.6,-11.6,10.8,,0,4398,633ac5a,2026-12-26
+hitbuf_r32,signoff,46.3,0,10.0,,0,4017,02c3980,2026-12-26
+hitbuf_bank_r32,signoff,44.9,0,14.8,,0,2170,02c3980,2026-12-26
+hitbuf_anyhit_r32,signoff,46.5,0,10.3,,0,1287,02c3980,2026-12-26

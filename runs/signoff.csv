@@ -115,8 +115,8 @@ hitbuf_anyhit_r32,bench_cand_per_cycle,4
 hitbuf_anyhit_r32,bench_commit_per_cycle,4
 hitbuf_anyhit_r32,bench_dupd_latency_cycles,6
 hitbuf_anyhit_r32,bench_phase2_cand_per_cycle,2
-hitbuf_anyhit_r32,bench_random_cand_per_cycle,2.89
-hitbuf_anyhit_r32,bench_random_commit_per_cycle,2.88
+hitbuf_anyhit_r32,bench_random_cand_per_cycle,2.92
+hitbuf_anyhit_r32,bench_random_commit_per_cycle,2.91
 hitbuf_anyhit_r32,bench_ret_per_cycle,1
 hitbuf_anyhit_r32,cell_area_um2,1287.21
 hitbuf_anyhit_r32,core_area_um2,2272.18
@@ -125,12 +125,12 @@ hitbuf_anyhit_r32,excepted_endpoints,0
 hitbuf_anyhit_r32,exceptions,2
 hitbuf_anyhit_r32,hold_slack_ns,0.010337
 hitbuf_anyhit_r32,period_ns,0.937
-hitbuf_anyhit_r32,power_mw,7.30697
+hitbuf_anyhit_r32,power_mw,7.31087
 hitbuf_anyhit_r32,setup_slack_ns,0.046478
 hitbuf_anyhit_r32,synth_cells,5890
 hitbuf_anyhit_r32,timed_endpoints,9342
 hitbuf_anyhit_r32,wire_length_um,51880.3
-hitbuf_anyhit_r32,workload_power_mw,3.30697
+hitbuf_anyhit_r32,workload_power_mw,3.31087
 hitbuf_bank,bench_ahreq_per_cycle,1
 hitbuf_bank,bench_ahrsp_per_cycle,1
 hitbuf_bank,bench_cand_per_cycle,4
@@ -203,8 +203,8 @@ hitbuf_bank_r32,bench_cand_per_cycle,4
 hitbuf_bank_r32,bench_commit_per_cycle,4
 hitbuf_bank_r32,bench_dupd_latency_cycles,6
 hitbuf_bank_r32,bench_phase2_cand_per_cycle,2
-hitbuf_bank_r32,bench_random_cand_per_cycle,2.89
-hitbuf_bank_r32,bench_random_commit_per_cycle,2.88
+hitbuf_bank_r32,bench_random_cand_per_cycle,2.92
+hitbuf_bank_r32,bench_random_commit_per_cycle,2.91
 hitbuf_bank_r32,bench_ret_per_cycle,1
 hitbuf_bank_r32,cell_area_um2,2170.2
 hitbuf_bank_r32,core_area_um2,5906.64
@@ -213,12 +213,12 @@ hitbuf_bank_r32,excepted_endpoints,0
 hitbuf_bank_r32,exceptions,2
 hitbuf_bank_r32,hold_slack_ns,0.014804
 hitbuf_bank_r32,period_ns,0.937
-hitbuf_bank_r32,power_mw,32.4125
+hitbuf_bank_r32,power_mw,32.4591
 hitbuf_bank_r32,setup_slack_ns,0.044892
 hitbuf_bank_r32,synth_cells,10599
 hitbuf_bank_r32,timed_endpoints,14250
 hitbuf_bank_r32,wire_length_um,118176
-hitbuf_bank_r32,workload_power_mw,8.41254
+hitbuf_bank_r32,workload_power_mw,8.45913
 hitbuf_metalfix,bench_ahreq_per_cycle,1
 hitbuf_metalfix,bench_ahrsp_per_cycle,1
 hitbuf_metalfix,bench_cand_per_cycle,4
@@ -247,22 +247,22 @@ hitbuf_r32,bench_cand_per_cycle,4
 hitbuf_r32,bench_commit_per_cycle,4
 hitbuf_r32,bench_dupd_latency_cycles,6
 hitbuf_r32,bench_phase2_cand_per_cycle,2
-hitbuf_r32,bench_random_cand_per_cycle,2.89
-hitbuf_r32,bench_random_commit_per_cycle,2.88
+hitbuf_r32,bench_random_cand_per_cycle,2.92
+hitbuf_r32,bench_random_commit_per_cycle,2.91
 hitbuf_r32,bench_ret_per_cycle,1
-hitbuf_r32,cell_area_um2,4197.79
+hitbuf_r32,cell_area_um2,4017.17
 hitbuf_r32,core_area_um2,46746.8
 hitbuf_r32,die_area_um2,47224.8
 hitbuf_r32,excepted_endpoints,1632
 hitbuf_r32,exceptions,6
-hitbuf_r32,hold_slack_ns,0.005075
+hitbuf_r32,hold_slack_ns,0.009986
 hitbuf_r32,max_delays_ns,0.937
 hitbuf_r32,period_ns,0.937
-hitbuf_r32,power_mw,145.942
-hitbuf_r32,setup_slack_ns,0.091663
-hitbuf_r32,synth_cells,15637
+hitbuf_r32,power_mw,145.838
+hitbuf_r32,setup_slack_ns,0.046325
+hitbuf_r32,synth_cells,15635
 hitbuf_r32,timed_endpoints,21878
-hitbuf_r32,wire_length_um,356623
+hitbuf_r32,wire_length_um,354132
 hitbuf_revb,bench_ahreq_per_cycle,1
 hitbuf_revb,bench_ahrsp_per_cycle,1
 hitbuf_revb,bench_cand_per_cycle,4
