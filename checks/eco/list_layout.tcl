@@ -27,46 +27,68 @@ if {$count == 0} {
   error "no cell with a signal pin in $::env(LAYOUT)"
 }
 
-# clock nets: their pins and every element of their routed wire
+# clock nets: their pins and the metal of their routed wire
 # The tree builder marks the nets that it builds, and the clock ports' nets, as clock nets.
-proc wire_text {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set words {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    switch -- $opcode \
-      $odb::dbWireDecoder_PATH - \
-      $odb::dbWireDecoder_JUNCTION - \
-      $odb::dbWireDecoder_SHORT - \
-      $odb::dbWireDecoder_VWIRE {
-        lappend words "path [[$decoder getLayer] getName] [$decoder getWireType]"
-      } \
-      $odb::dbWireDecoder_POINT {
-        lappend words "point [$decoder getPoint]"
-      } \
-      $odb::dbWireDecoder_POINT_EXT {
-        lappend words "point [$decoder getPoint_ext]"
-      } \
-      $odb::dbWireDecoder_VIA {
-        lappend words "via [[$decoder getVia] getName]"
-      } \
-      $odb::dbWireDecoder_TECH_VIA {
-        lappend words "via [[$decoder getTechVia] getName]"
-      } \
-      $odb::dbWireDecoder_RECT {
-        lappend words "rect [$decoder getRect]"
-      } \
-      $odb::dbWireDecoder_RULE {
-        set rule [$decoder getRule]
-        lappend words "rule [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName] [$rule getWidth]"
-      } \
-      default {
-        lappend words "element $opcode"
+# A wire is listed by its shapes, layer by layer, with the rectangles of one straight run of
+# metal joined, so that a route that keeps the metal and only splits a run into pieces of the same
+# width, as the router may when it writes a net back, lists the same.
+proc join_runs {boxes} {
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $boxes]]
+    set result {}
+    foreach box $sorted {
+      lassign $box x1 y1 x2 y2
+      set merged 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        lassign [lindex $result $i] a1 b1 a2 b2
+        # one vertical run: the same x extent, overlapping or touching in y
+        if {$a1 == $x1 && $a2 == $x2 && $y1 <= $b2 && $b1 <= $y2} {
+          lset result $i [list $a1 [expr {min($b1, $y1)}] $a2 [expr {max($b2, $y2)}]]
+          set merged 1
+          break
+        }
+        # one horizontal run: the same y extent, overlapping or touching in x
+        if {$b1 == $y1 && $b2 == $y2 && $x1 <= $a2 && $a1 <= $x2} {
+          lset result $i [list [expr {min($a1, $x1)}] $b1 [expr {max($a2, $x2)}] $b2]
+          set merged 1
+          break
+        }
       }
+      if {$merged} {
+        set joined 1
+      } else {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+proc wire_shapes {wire} {
+  set by_layer {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      set layer "via [[$shape getTechVia] getName]"
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    dict lappend by_layer $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set words {}
+  foreach layer [lsort [dict keys $by_layer]] {
+    foreach box [lsort [join_runs [dict get $by_layer $layer]]] {
+      lappend words "shape $layer $box"
+    }
+  }
+  if {[llength $words] == 0} {
+    error "a clock net's wire has no shape"
   }
   return $words
 }
@@ -99,7 +121,7 @@ foreach name [lsort [dict keys $by_name]] {
   if {$wire eq "NULL"} {
     puts $listing "  no wire"
   } else {
-    foreach word [wire_text $wire] {
+    foreach word [wire_shapes $wire] {
       puts $listing "  $word"
     }
   }
