@@ -602,8 +602,10 @@ cycle. AL-1 is serious for the plan, the others lesser.
        the port.
      - Specification, Timing plan
      - the top's sign-off ``slack`` in both modes at every corner
-     - passes: release top, setup +94.7 ps and hold +9.4 ps on the layout of
-       commit 02c3980 (sign-off slack and electrical alone)
+     - passes: sign-off ``slack`` of every top, setup and hold at rev A
+       +94.7 and +9.4 ps (make signoff at commit 633ac5a), rev B +84.4 and
+       +9.4 ps, the 1200 grade +20.7 and +10.0 ps (commit 42bf2b5), the
+       derivative +46.3 and +10.0 ps (commit 02c3980)
    * - AL-3
      - The first begin-spread bench had no stalls, frees or full banks. An
        allocator that offers a bank whose command word still holds a begin,
@@ -617,7 +619,9 @@ cycle. AL-1 is serious for the plan, the others lesser.
      - tests/begin_spread
      - ``faults`` of the top's sign-off: ``begins_follow_offers`` and
        ``held_word_offered``
-     - passes: make begin-spread fails on both faulty allocators (commit f2f814d)
+     - passes: make begin-spread fails on both faulty allocators (commit
+       f2f814d), and the top's ``faults`` check catches both (make signoff at
+       commit 633ac5a) and the first at 32 rays (commit 02c3980)
    * - AL-4
      - The derivative's build of the begin-spread bench reads the 64-word
        register-file model, which its make rule did not list, so an edit of
@@ -635,5 +639,8 @@ cycle. AL-1 is serious for the plan, the others lesser.
      - Every top built from this RTL is laid out and signed off again.
      - README, Status
      - make signoff, make signoff-1200 and make signoff-r32
-     - open until those runs are recorded
+     - passes but for each top's ``ir`` ``tool:`` row, and for ``record`` at
+       rev A and its fix, which failed on the stale pending rows that commit
+       42bf2b5 removes; flat timing of every hierarchy passes (run record
+       "Sign-off of release 1.4"; make signoff-r32 at commit 02c3980)
 

@@ -2,6 +2,68 @@
 etrog-hitbuf release notes
 =============================
 
+Release 1.4
+===========
+
+Release 1.4 fills the banks round-robin on the begins taken. In release 1.3
+the allocator's round-robin pointer followed every offer, taken or not, so
+begins at a steady spacing of 4 cycles all went to one bank and at 2 or 6 to
+two banks, and such a traversal ran at a quarter or a half of the unit's
+candidate rate. The allocator now forms two offers from flops, one for a begin
+taken at the coming edge and one for none, and ``ray_beg_valid`` selects
+between them (Specification, Top units). From an empty unit each bank receives
+every fourth begin at any spacing. No transfer changes its cycle, and the
+locked bench passes unchanged. ``ray_beg_valid`` now has logic ahead of its
+flops, within its 40% input budget (Specification, Timing plan).
+
+Beside the allocator:
+
+- The begin-spread bench (``tests/begin_spread``) checks the spread at every
+  spacing of 1 to 8 cycles and at random gaps, a full unit and its refill, and
+  a bank held behind a fifth non-opaque candidate. The tops' configurations
+  plant the allocator from before the mend, and one that offers a held bank, as
+  ``[[fault]]`` rows.
+- The release's top and the derivative's repair the routed design, on port
+  budgets taken again on the extracted design; the 1200 grade's routed repair
+  goes on to the ends within reach. The rev B ECO takes its budgets the same
+  way and keeps the flow's 10 ps hold margin, and its clock-net rule compares
+  the nets' metal (run record "Sign-off of release 1.4").
+- ``make signoff`` judges rev A's flat timing and that of the metal fix's base,
+  with bad inputs, and the SLVT share of every level, rev B's top included. CI
+  judges coverage.
+- The interface and the specification state the allocator's rule, when
+  ``ray_beg_ready`` is 0 with slots free, how many ends the unit holds, the
+  ``end`` flag of later updates, ``rp_req`` at ``reg_rst_n``, the counters'
+  delays, a t of -0.0 sent on as +0.0, and the ID of the release with the
+  metal fix.
+
+Verdicts
+--------
+
+``make signoff`` ran on a worktree of commit 633ac5a, and rev B and its metal
+fix again at commit 42bf2b5 after the ECO was mended; ``make signoff-1200``
+ran at commit 42bf2b5. Every run had ``SIGNOFF_FLAGS=--record`` and eight
+threads, 2026-12-26 (run record "Sign-off of release 1.4"). ``ir`` at every
+top is the ``tool:`` row of release 1.3; the project's IR check of the
+hierarchy stands in and passes.
+
+========================== =============== ==================================================
+Configuration              Verdict         Open or failed
+========================== =============== ==================================================
+``hitbuf_bank``            SIGNOFF PASS    none (29 checks pass)
+``hitbuf_anyhit``          SIGNOFF PASS    none (29 checks pass)
+``hitbuf`` (rev A)         SIGNOFF FAIL    ``record`` on the stale pending row; ``ir``
+``hitbuf_revb`` (rev B)    SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
+``hitbuf_bank_metalfix``   SIGNOFF PASS    none (30 checks pass)
+``hitbuf_anyhit_metalfix`` SIGNOFF PASS    none (30 checks pass)
+``hitbuf_metalfix``        SIGNOFF FAIL    ``record`` on the stale pending row; ``ir``
+``hitbuf_revb_metalfix``   SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
+``hitbuf_bank_1200``       SIGNOFF PASS    none (29 checks pass)
+``hitbuf_anyhit_1200``     SIGNOFF PASS    none (29 checks pass)
+``hitbuf_1200``            SIGNOFF OPEN    ``ir``, a ``tool:`` row (29 checks pass)
+========================== =============== ==================================================
+
+
 Release 1.3
 ===========
 

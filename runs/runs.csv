@@ -167,3 +167,10 @@ hitbuf_1200,finish,-11.6,-11.6,10.8,,0,4398,633ac5a,2026-12-26
 hitbuf_r32,signoff,46.3,0,10.0,,0,4017,02c3980,2026-12-26
 hitbuf_bank_r32,signoff,44.9,0,14.8,,0,2170,02c3980,2026-12-26
 hitbuf_anyhit_r32,signoff,46.5,0,10.3,,0,1287,02c3980,2026-12-26
+hitbuf_bank,signoff,26.5,0,10.8,,0,,633ac5a,2026-12-26
+hitbuf_anyhit,signoff,46.5,0,10.3,,0,1287,633ac5a,2026-12-26
+hitbuf,signoff,94.7,0,9.4,,0,4532,633ac5a,2026-12-26
+hitbuf_revb,signoff,84.4,0,9.4,,0,,42bf2b5,2026-12-26
+hitbuf_bank_1200,signoff,43.0,0,9.6,,0,,42bf2b5,2026-12-26
+hitbuf_anyhit_1200,signoff,16.6,0,7.3,,0,,42bf2b5,2026-12-26
+hitbuf_1200,signoff,20.7,0,10.0,,0,4398,42bf2b5,2026-12-26

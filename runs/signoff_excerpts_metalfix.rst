@@ -1,7 +1,7 @@
 Sign-off report excerpts, metal fix
 ===================================
 
-Lines from one ``make signoff-metalfix`` on a clean checkout of commit db6bb9c, written by
+Lines from one ``make signoff-metalfix`` on a worktree of commit 633ac5a (the fixed rev B at commit 42bf2b5), written by
 ``checks/signoff_excerpts.py`` from that run's log. Check times are the run's own.
 Each run's figures are in ``runs/signoff.csv``.
 
@@ -10,20 +10,21 @@ hitbuf_bank_metalfix
 
 ::
 
-   PASS  electrical   13 of 13 items passed, 86 s
+   PASS  electrical   13 of 13 items passed, 76 s
+   PASS  slack        36 of 36 items passed, 78 s
    PASS  frozen       6 of 6 items passed, 89 s
-   PASS  crossings    2 of 2 items passed, 93 s
-   PASS  slack        36 of 36 items passed, 93 s
-   PASS  lvs          7 of 7 items passed, 138 s
-   PASS  routing      5 of 5 items passed, 166 s
-   PASS  equiv        6 of 6 items passed, 179 s
-   PASS  clocks       10 of 10 items passed, 292 s
-   PASS  bench        15 of 15 items passed, 336 s
-   PASS  drc          3 of 3 items passed, 511 s
-   PASS  mutants      2 of 2 items passed, 693 s
-   PASS  ir           2 of 2 items passed, 743 s
+   PASS  equiv        6 of 6 items passed, 95 s
+   PASS  crossings    2 of 2 items passed, 122 s
+   PASS  routing      5 of 5 items passed, 132 s
+   PASS  lvs          7 of 7 items passed, 136 s
+   PASS  bench        15 of 15 items passed, 268 s
+   PASS  clocks       10 of 10 items passed, 275 s
+   PASS  drc          3 of 3 items passed, 550 s
+   PASS  ir           2 of 2 items passed, 700 s
+   PASS  mutants      2 of 2 items passed, 750 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS hitbuf_bank_metalfix: 30 passed; not applicable: antenna, levels, faults, record
 
@@ -32,20 +33,21 @@ hitbuf_anyhit_metalfix
 
 ::
 
-   PASS  electrical   13 of 13 items passed, 28 s
-   PASS  slack        36 of 36 items passed, 28 s
-   PASS  frozen       6 of 6 items passed, 33 s
-   PASS  routing      5 of 5 items passed, 52 s
-   PASS  lvs          7 of 7 items passed, 54 s
-   PASS  crossings    2 of 2 items passed, 58 s
-   PASS  equiv        6 of 6 items passed, 90 s
-   PASS  clocks       10 of 10 items passed, 111 s
-   PASS  bench        15 of 15 items passed, 229 s
-   PASS  ir           2 of 2 items passed, 308 s
-   PASS  drc          3 of 3 items passed, 313 s
-   PASS  mutants      2 of 2 items passed, 345 s
+   PASS  electrical   13 of 13 items passed, 31 s
+   PASS  slack        36 of 36 items passed, 31 s
+   PASS  frozen       6 of 6 items passed, 36 s
+   PASS  crossings    2 of 2 items passed, 47 s
+   PASS  routing      5 of 5 items passed, 64 s
+   PASS  lvs          7 of 7 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 67 s
+   PASS  clocks       10 of 10 items passed, 108 s
+   PASS  bench        15 of 15 items passed, 306 s
+   PASS  drc          3 of 3 items passed, 331 s
+   PASS  ir           2 of 2 items passed, 342 s
+   PASS  mutants      2 of 2 items passed, 411 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS hitbuf_anyhit_metalfix: 30 passed; not applicable: antenna, levels, faults, record
 
@@ -54,45 +56,48 @@ hitbuf_metalfix
 
 ::
 
-   PASS  crossings    5 of 5 items passed, 104 s
-   PASS  frozen       6 of 6 items passed, 112 s
-   PASS  electrical   13 of 13 items passed, 149 s
-   PASS  slack        36 of 36 items passed, 150 s
-   PASS  equiv        6 of 6 items passed, 205 s
-   PASS  bench        16 of 16 items passed, 372 s
-   PASS  routing      5 of 5 items passed, 456 s
-   PASS  clocks       16 of 16 items passed, 623 s
-   PASS  lvs          7 of 7 items passed, 749 s
-   OPEN  ir           0 of 2 items passed, 756 s
-           fail drop/VDD: 2.7223 % (at most 1.75), 19.1 mV at u_bank3 (99.441, 34.916) [open: see signoff/pending]
-           fail drop/VSS: 2.7089 % (at most 1.75), 19 mV at u_bank0 (99.441, 261.796) [open: see signoff/pending]
-   PASS  mutants      2 of 2 items passed, 1416 s
-   PASS  drc          3 of 3 items passed, 1616 s
+   PASS  equiv        6 of 6 items passed, 99 s
+   PASS  electrical   13 of 13 items passed, 135 s
+   PASS  slack        36 of 36 items passed, 139 s
+   PASS  frozen       6 of 6 items passed, 144 s
+   PASS  crossings    5 of 5 items passed, 231 s
+   PASS  bench        16 of 16 items passed, 396 s
+   PASS  routing      5 of 5 items passed, 423 s
+   PASS  clocks       16 of 16 items passed, 685 s
+   PASS  lvs          7 of 7 items passed, 745 s
+   OPEN  ir           0 of 2 items passed, 1170 s
+           fail drop/VDD: 2.7263 % (at most 1.75), 19.1 mV at u_bank3 (99.441, 34.916) [open: see signoff/pending]
+           fail drop/VSS: 2.713 % (at most 1.75), 19 mV at u_bank0 (99.441, 261.796) [open: see signoff/pending]
+   PASS  mutants      2 of 2 items passed, 1866 s
+   PASS  drc          3 of 3 items passed, 2049 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        6 of 6 items passed, 0 s
-   N/A   record       22 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN hitbuf_metalfix (not signed off): 30 passed; open: ir; not applicable: antenna, faults, record
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/wire_length_um: nothing fails under the pending row hitbuf_metalfix:record:wire_length_um: remove the row
+   SIGNOFF FAIL hitbuf_metalfix (not signed off): 30 passed; failed: record; open: ir; not applicable: antenna, faults
 
 hitbuf_revb_metalfix
 --------------------
 
 ::
 
-   PASS  crossings    5 of 5 items passed, 61 s
-   PASS  frozen       6 of 6 items passed, 79 s
-   PASS  equiv        6 of 6 items passed, 88 s
-   PASS  electrical   13 of 13 items passed, 91 s
-   PASS  slack        36 of 36 items passed, 92 s
-   PASS  bench        16 of 16 items passed, 247 s
-   PASS  routing      5 of 5 items passed, 306 s
-   PASS  clocks       16 of 16 items passed, 389 s
-   PASS  lvs          7 of 7 items passed, 504 s
-   OPEN  ir           0 of 2 items passed, 520 s
-           fail drop/VDD: 2.7223 % (at most 1.75), 19.1 mV at u_bank3 (99.441, 34.916) [open: see signoff/pending]
-           fail drop/VSS: 2.7087 % (at most 1.75), 19 mV at u_bank0 (99.441, 261.796) [open: see signoff/pending]
-   PASS  mutants      2 of 2 items passed, 1060 s
-   PASS  drc          3 of 3 items passed, 1223 s
+   PASS  frozen       6 of 6 items passed, 115 s
+   PASS  crossings    5 of 5 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 179 s
+   PASS  electrical   13 of 13 items passed, 195 s
+   PASS  slack        36 of 36 items passed, 199 s
+   PASS  bench        16 of 16 items passed, 475 s
+   PASS  clocks       16 of 16 items passed, 635 s
+   PASS  lvs          7 of 7 items passed, 694 s
+   PASS  routing      5 of 5 items passed, 779 s
+   OPEN  ir           0 of 2 items passed, 893 s
+           fail drop/VDD: 2.7263 % (at most 1.75), 19.1 mV at u_bank3 (99.441, 34.916) [open: see signoff/pending]
+           fail drop/VSS: 2.713 % (at most 1.75), 19 mV at u_bank0 (99.441, 261.796) [open: see signoff/pending]
+   PASS  mutants      2 of 2 items passed, 1828 s
+   PASS  drc          3 of 3 items passed, 2101 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN hitbuf_revb_metalfix (not signed off): 30 passed; open: ir; not applicable: antenna, faults, record
