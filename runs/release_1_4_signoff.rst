@@ -2,9 +2,10 @@ Sign-off of release 1.4
 =======================
 
 Release 1.4 carries the allocator's round-robin on the begins taken (run record "Allocator
-round-robin on the begins taken"). Every level was laid out again from it in worktrees with
-empty build folders, eight threads and ``SIGNOFF_FLAGS=--record``, one sign-off command at a
-time, on 2026-12-26:
+round-robin on the begins taken"). Every level was laid out again from it by ``make flow``
+from an empty build folder, and signed off with eight threads and ``SIGNOFF_FLAGS=--record``,
+one sign-off command at a time, on 2026-12-26. The layouts were copied between worktrees of the
+same flow files, whose stages the targets then found unchanged:
 
 - ``make flow`` and ``make ir-landings`` on commit 633ac5a, then ``make signoff`` from 14:52
   UTC; every stage of the flow was found unchanged. The run was stopped at 17:16, after the
