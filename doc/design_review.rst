@@ -639,8 +639,8 @@ cycle. AL-1 is serious for the plan, the others lesser.
      - Every top built from this RTL is laid out and signed off again.
      - README, Status
      - make signoff, make signoff-1200 and make signoff-r32
-     - passes but for each top's ``ir`` ``tool:`` row, and for ``record`` at
-       rev A and its fix, which failed on the stale pending rows that commit
-       42bf2b5 removes; flat timing of every hierarchy passes (run record
-       "Sign-off of release 1.4"; make signoff-r32 at commit 02c3980)
+     - passes but for each top's ``ir`` ``tool:`` row and the derivative's
+       rows on the locked bench's 64-ray ``CTRL``; rev A and its fix signed
+       off at commit cbd916c; flat timing of every hierarchy passes (run
+       record "Sign-off of release 1.4"; make signoff-r32 at commit 02c3980)
 

@@ -40,23 +40,24 @@ Beside the allocator:
 Verdicts
 --------
 
-``make signoff`` ran on a worktree of commit 633ac5a, and rev B and its metal
-fix again at commit 42bf2b5 after the ECO was mended; ``make signoff-1200``
-ran at commit 42bf2b5. Every run had ``SIGNOFF_FLAGS=--record`` and eight
-threads, 2026-12-26 (run record "Sign-off of release 1.4"). ``ir`` at every
-top is the ``tool:`` row of release 1.3; the project's IR check of the
-hierarchy stands in and passes.
+The partitions and the fixed partitions were signed off by ``make signoff``
+at commit 633ac5a, rev B and the fixed rev B at commit 42bf2b5, rev A and the
+fixed rev A at commit cbd916c on the layouts of commit 633ac5a, and the grade
+by ``make signoff-1200`` at commit 42bf2b5. Every run had
+``SIGNOFF_FLAGS=--record`` and eight threads, 2026-12-26 (run record
+"Sign-off of release 1.4"). ``ir`` at every top is the ``tool:`` row of
+release 1.3; the project's IR check of the hierarchy stands in and passes.
 
 ========================== =============== ==================================================
 Configuration              Verdict         Open or failed
 ========================== =============== ==================================================
 ``hitbuf_bank``            SIGNOFF PASS    none (29 checks pass)
 ``hitbuf_anyhit``          SIGNOFF PASS    none (29 checks pass)
-``hitbuf`` (rev A)         SIGNOFF FAIL    ``record`` on the stale pending row; ``ir``
+``hitbuf`` (rev A)         SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
 ``hitbuf_revb`` (rev B)    SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
 ``hitbuf_bank_metalfix``   SIGNOFF PASS    none (30 checks pass)
 ``hitbuf_anyhit_metalfix`` SIGNOFF PASS    none (30 checks pass)
-``hitbuf_metalfix``        SIGNOFF FAIL    ``record`` on the stale pending row; ``ir``
+``hitbuf_metalfix``        SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
 ``hitbuf_revb_metalfix``   SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
 ``hitbuf_bank_1200``       SIGNOFF PASS    none (29 checks pass)
 ``hitbuf_anyhit_1200``     SIGNOFF PASS    none (29 checks pass)
@@ -174,7 +175,7 @@ gated clocks' report (worst gate enable +76.2 ps, macro clock slew at most
 33.5 ps), spares, kept cells, floorplan (52.44% and 55.37%), scan flush,
 four-state runs and the hand-off read-back; at the grade flat timing (setup
 +11.6 ps, hold +10.5 ps, skew 91.9 ps, insertion 479.3 ps at SS), IR, SLVT,
-floorplan, spares, kept cells, scan flush and hand-off. Every project check of the metal fix passed: flat timing of both fixed revisions (every clock pin within 0.346 ps of the base's), the IR check of both fixed tops, the rerouted-net and abstract checks with their bad inputs, the scan flush and spare check of every fixed level, and the read-back of the fix's hand-off views.
+floorplan, spares, kept cells, scan flush and hand-off. The 1.067 GHz levels' SLVT share was not measured, base or metal fix: ``make signoff`` had no SLVT step until release 1.4. Every project check of the metal fix passed: flat timing of both fixed revisions (every clock pin within 0.346 ps of the base's), the IR check of both fixed tops, the rerouted-net and abstract checks with their bad inputs, the scan flush and spare check of every fixed level, and the read-back of the fix's hand-off views.
 
 Earlier runs of this release, both stopped or superseded: at commit 6613a14
 the any-hit partition's gate-level runs failed on the wrapper's checks before
@@ -296,8 +297,9 @@ at SS, rev B's arrivals within 1 ps of rev A's), the ECO's rules (219 cells
 added and moved against 989), the spare and kept-cell checks,
 floorplan and chains (52.38% and 55.31% starting utilization), the scan flush
 with the spare flops in the chains, four-state runs, and the hand-off
-read-back of both revisions, of the fix and of the grade. Every project check
-of the metal fix passed: flat timing of both fixed revisions against the
+read-back of both revisions, of the fix and of the grade. The 1.067 GHz
+levels' SLVT share was not measured: ``make signoff`` had no SLVT step until
+release 1.4. Every project check of the metal fix passed: flat timing of both fixed revisions against the
 base's (every clock pin within 0.047 ps), the IR check of both fixed tops,
 the rerouted-net and abstract checks with their bad inputs, the scan flush and
 spare check of every fixed level, and the read-back of the fix's hand-off

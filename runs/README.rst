@@ -22,7 +22,7 @@ overflow and area.
 
 ``signoff.csv`` holds the figures that sign-off runs with ``--record`` wrote: those of
 release 1.4, the metal fix (``*_metalfix``) included, from ``make signoff`` at commit 633ac5a
-with rev B and its fix at commit 42bf2b5, the 1200 grade's (``*_1200``) from ``make
+with rev B and its fix at commit 42bf2b5 and rev A and its fix at commit cbd916c, the 1200 grade's (``*_1200``) from ``make
 signoff-1200`` at commit 42bf2b5, and the derivative's (``*_r32``) from ``make signoff-r32`` at
 commit 02c3980 (run record "Sign-off of release 1.4"). Rows of stage ``signoff``
 in ``runs.csv`` give the command's setup and hold slack; an empty overflow was not read.

@@ -123,8 +123,12 @@ Project checks
      - pass: setup +4.9 ps, hold +10.4 ps at FF; skew 93.7 ps and insertion 493.7 ps at SS, 47.8 ps and 260.8 ps at FF
    * - Grade: IR drop of the hierarchy
      - pass: 1.739% and 1.600%
-   * - Both grades: floorplan and chains, SLVT share, spares, kept cells, scan flush, hand-off read-back
+   * - Both grades: floorplan and chains, spares, kept cells, scan flush, hand-off read-back
      - pass at every level; every bad input caught
+   * - Grade: SLVT share
+     - pass at every level (``make signoff-1200``); the over-limit case caught
+   * - 1.067 GHz release: SLVT share
+     - not run: ``make signoff`` of commit 7356d60 had no SLVT step at any level, base or metal fix; the release's SLVT share was first measured in release 1.4's sign-off
 
 The top's own setup at finish, in the flow, is +31.7 ps (+17.9 ps at commit
 e43c1f0); sign-off reads +41.5 ps at both revisions.

@@ -112,5 +112,9 @@ Project checks
      - pass: 1.394% and 1.244% (bank 0.504% and 0.544%, top 0.890% and 0.700%)
    * - Grade: gated clocks
      - worst gate enable +108.1 ps (bank), +355.7 ps (any-hit); macro clock slew 32.7 to 33.7 ps
-   * - Both grades: floorplan and chains, SLVT share, spares, kept cells, scan flush, four-state runs, hand-off read-back
+   * - Both grades: floorplan and chains, spares, kept cells, scan flush, four-state runs, hand-off read-back
      - pass at every level; every bad input caught
+   * - Grade: SLVT share
+     - pass at every level (``make signoff-1200``); the over-limit case caught
+   * - 1.067 GHz release: SLVT share
+     - not run: ``make signoff`` of commit db6bb9c had no SLVT step at any level, base or metal fix; the release's SLVT share was first measured in release 1.4's sign-off

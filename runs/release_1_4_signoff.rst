@@ -16,10 +16,13 @@ same flow files, whose stages the targets then found unchanged:
   ``make flat-timing-cases``, from 17:16.
 - ``make signoff-1200`` at commit 42bf2b5 in a worktree of its own, from 17:52, on the grade's
   layouts of commit 633ac5a's flow files.
+- At commit cbd916c, on the layouts of the first item: ``signoff run`` of ``hitbuf`` from 20:22
+  and of ``hitbuf_metalfix`` from 20:55 to 21:29 UTC, one after the other, each with ``-j 8``
+  and ``--record``.
 
 The commits between 633ac5a and 42bf2b5 change the ECO's repair and the listing of the ECO's
 clock-net rule (0e37e48), ``signoff/pending`` (42bf2b5) and documents. No stage of the flow has
-another input.
+another input. The commits between 42bf2b5 and cbd916c change documents and run records alone.
 
 The ECO of commit 633ac5a
 -------------------------
@@ -77,25 +80,37 @@ The pending ``record`` rows
 1.3's recorded figure. With ``--record`` the run wrote release 1.4's figures, and the command then
 failed ``record`` at ``hitbuf``, ``hitbuf_revb`` and ``hitbuf_metalfix``: "nothing fails under
 the pending row ...: remove the row". Commit 42bf2b5 removes the four rows. ``hitbuf_revb`` and
-``hitbuf_revb_metalfix`` were signed off after it; ``hitbuf`` and ``hitbuf_metalfix`` were not
-signed off again.
+``hitbuf_revb_metalfix`` were signed off after it, at that commit.
+
+Rev A and its metal fix at commit cbd916c
+-----------------------------------------
+
+``hitbuf`` and ``hitbuf_metalfix`` were signed off again at commit cbd916c, on rev A's and the
+fixed rev A's layouts of commit 633ac5a, with no pending ``record`` row. Each ended SIGNOFF OPEN
+on ``ir`` alone, with 30 checks passing; ``record`` wrote 22 figures each. The
+``runs/signoff.csv`` that the command wrote is the committed file byte for byte, so the rows
+that had been written again from the reports of commit 633ac5a (below) are the command's own.
+The 22 figures of each are therefore those of commit 633ac5a, setup +94.7 ps and hold +9.4 ps
+at the top among them, and ``ir`` read 2.7263% on VDD and 2.713% on VSS, as then. ``mutants`` leaves the same survivors: the top's
+``u_ret.pick_found`` held at 1, and at the fixed top also ``kind[1]`` at ``u_keep_bank1``.
 
 Verdicts
 --------
 
-The partitions, rev A and the metal fix's partitions and rev A from the run of commit 633ac5a;
-rev B and the fixed rev B from commit 42bf2b5; the grade from its run of commit 42bf2b5.
+The partitions and the metal fix's partitions from the run of commit 633ac5a; rev B and the
+fixed rev B from commit 42bf2b5; rev A and the fixed rev A from commit cbd916c; the grade from
+its run of commit 42bf2b5.
 
 ========================== =============== ==================================================
 Configuration              Verdict         Open or failed
 ========================== =============== ==================================================
 ``hitbuf_bank``            SIGNOFF PASS    none (29 checks pass)
 ``hitbuf_anyhit``          SIGNOFF PASS    none (29 checks pass)
-``hitbuf`` (rev A)         SIGNOFF FAIL    ``record`` on the stale pending row; ``ir``
+``hitbuf`` (rev A)         SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
 ``hitbuf_revb`` (rev B)    SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
 ``hitbuf_bank_metalfix``   SIGNOFF PASS    none (30 checks pass)
 ``hitbuf_anyhit_metalfix`` SIGNOFF PASS    none (30 checks pass)
-``hitbuf_metalfix``        SIGNOFF FAIL    ``record`` on the stale pending row; ``ir``
+``hitbuf_metalfix``        SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
 ``hitbuf_revb_metalfix``   SIGNOFF OPEN    ``ir``, a ``tool:`` row (30 checks pass)
 ``hitbuf_bank_1200``       SIGNOFF PASS    none (29 checks pass)
 ``hitbuf_anyhit_1200``     SIGNOFF PASS    none (29 checks pass)
@@ -146,4 +161,5 @@ skew 140.7 ps at SS, hold -12.6 ps at FF in shift, and the metal fix base's skew
 ``runs/signoff.csv`` holds each run's figures. The rows of the configurations signed off at
 commit 633ac5a were written again from those runs' ``report.json``, in the command's own format,
 since that worktree's copy of the file was reset when it moved to commit 42bf2b5; rows written
-that way for ``hitbuf_revb`` and the grade equal the ones that the command wrote.
+that way for ``hitbuf_revb`` and the grade equal the ones that the command wrote, and the runs of
+``hitbuf`` and ``hitbuf_metalfix`` at commit cbd916c wrote their rows unchanged.

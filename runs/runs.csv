@@ -174,3 +174,5 @@ hitbuf_revb,signoff,84.4,0,9.4,,0,,42bf2b5,2026-12-26
 hitbuf_bank_1200,signoff,43.0,0,9.6,,0,,42bf2b5,2026-12-26
 hitbuf_anyhit_1200,signoff,16.6,0,7.3,,0,,42bf2b5,2026-12-26
 hitbuf_1200,signoff,20.7,0,10.0,,0,4398,42bf2b5,2026-12-26
+hitbuf,signoff,94.7,0,9.4,,0,4532,cbd916c,2026-12-26
+hitbuf_metalfix,signoff,94.7,0,9.4,,0,4532,cbd916c,2026-12-26

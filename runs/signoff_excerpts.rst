@@ -1,7 +1,7 @@
 Sign-off report excerpts
 ========================
 
-Lines from one ``make signoff`` on a worktree of commit 633ac5a (rev B at commit 42bf2b5), written by
+Lines from one ``make signoff`` on a worktree of commit 633ac5a, with rev B signed off again at commit 42bf2b5 and rev A at commit cbd916c, written by
 ``checks/signoff_excerpts.py`` from that run's log. Check times are the run's own.
 Each run's figures are in ``runs/signoff.csv``.
 
@@ -57,25 +57,24 @@ hitbuf
 ::
 
    N/A   frozen       the configuration freezes nothing
-   PASS  equiv        6 of 6 items passed, 84 s
-   PASS  electrical   13 of 13 items passed, 129 s
-   PASS  slack        36 of 36 items passed, 130 s
-   PASS  crossings    5 of 5 items passed, 133 s
-   PASS  bench        14 of 14 items passed, 353 s
-   PASS  routing      5 of 5 items passed, 480 s
-   OPEN  ir           0 of 2 items passed, 593 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  electrical   13 of 13 items passed, 143 s
+   PASS  slack        36 of 36 items passed, 146 s
+   PASS  crossings    5 of 5 items passed, 150 s
+   PASS  bench        14 of 14 items passed, 388 s
+   OPEN  ir           0 of 2 items passed, 579 s
            fail drop/VDD: 2.7263 % (at most 1.75), 19.1 mV at u_bank3 (99.441, 34.916) [open: see signoff/pending]
            fail drop/VSS: 2.713 % (at most 1.75), 19 mV at u_bank0 (99.441, 261.796) [open: see signoff/pending]
-   PASS  lvs          7 of 7 items passed, 619 s
-   PASS  clocks       16 of 16 items passed, 764 s
-   PASS  mutants      2 of 2 items passed, 1598 s
-   PASS  drc          3 of 3 items passed, 1791 s
+   PASS  lvs          7 of 7 items passed, 624 s
+   PASS  routing      5 of 5 items passed, 628 s
+   PASS  clocks       16 of 16 items passed, 727 s
+   PASS  mutants      2 of 2 items passed, 1676 s
+   PASS  drc          3 of 3 items passed, 1872 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        6 of 6 items passed, 0 s
-   PASS  faults       2 of 2 items passed, 64 s
-   FAIL  record       0 of 1 items passed, 0 s
-           fail pending/wire_length_um: nothing fails under the pending row hitbuf:record:wire_length_um: remove the row
-   SIGNOFF FAIL hitbuf (not signed off): 30 passed; failed: record; open: ir; not applicable: frozen, antenna
+   PASS  faults       2 of 2 items passed, 71 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hitbuf (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, record
 
 hitbuf_revb
 -----------

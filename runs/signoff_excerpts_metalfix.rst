@@ -1,7 +1,7 @@
 Sign-off report excerpts, metal fix
 ===================================
 
-Lines from one ``make signoff-metalfix`` on a worktree of commit 633ac5a (the fixed rev B at commit 42bf2b5), written by
+Lines from one ``make signoff-metalfix`` on a worktree of commit 633ac5a, with the fixed rev B signed off again at commit 42bf2b5 and the fixed rev A at commit cbd916c, written by
 ``checks/signoff_excerpts.py`` from that run's log. Check times are the run's own.
 Each run's figures are in ``runs/signoff.csv``.
 
@@ -56,26 +56,25 @@ hitbuf_metalfix
 
 ::
 
-   PASS  equiv        6 of 6 items passed, 99 s
-   PASS  electrical   13 of 13 items passed, 135 s
-   PASS  slack        36 of 36 items passed, 139 s
-   PASS  frozen       6 of 6 items passed, 144 s
-   PASS  crossings    5 of 5 items passed, 231 s
-   PASS  bench        16 of 16 items passed, 396 s
-   PASS  routing      5 of 5 items passed, 423 s
-   PASS  clocks       16 of 16 items passed, 685 s
-   PASS  lvs          7 of 7 items passed, 745 s
-   OPEN  ir           0 of 2 items passed, 1170 s
+   PASS  equiv        6 of 6 items passed, 93 s
+   PASS  frozen       6 of 6 items passed, 110 s
+   PASS  electrical   13 of 13 items passed, 138 s
+   PASS  slack        36 of 36 items passed, 143 s
+   PASS  bench        16 of 16 items passed, 381 s
+   PASS  crossings    5 of 5 items passed, 386 s
+   PASS  routing      5 of 5 items passed, 538 s
+   PASS  clocks       16 of 16 items passed, 710 s
+   PASS  lvs          7 of 7 items passed, 731 s
+   OPEN  ir           0 of 2 items passed, 959 s
            fail drop/VDD: 2.7263 % (at most 1.75), 19.1 mV at u_bank3 (99.441, 34.916) [open: see signoff/pending]
            fail drop/VSS: 2.713 % (at most 1.75), 19 mV at u_bank0 (99.441, 261.796) [open: see signoff/pending]
-   PASS  mutants      2 of 2 items passed, 1866 s
-   PASS  drc          3 of 3 items passed, 2049 s
+   PASS  mutants      2 of 2 items passed, 1799 s
+   PASS  drc          3 of 3 items passed, 2048 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        6 of 6 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
-   FAIL  record       0 of 1 items passed, 0 s
-           fail pending/wire_length_um: nothing fails under the pending row hitbuf_metalfix:record:wire_length_um: remove the row
-   SIGNOFF FAIL hitbuf_metalfix (not signed off): 30 passed; failed: record; open: ir; not applicable: antenna, faults
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hitbuf_metalfix (not signed off): 30 passed; open: ir; not applicable: antenna, faults, record
 
 hitbuf_revb_metalfix
 --------------------
