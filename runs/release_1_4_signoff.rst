@@ -88,11 +88,12 @@ Rev A and its metal fix at commit cbd916c
 ``hitbuf`` and ``hitbuf_metalfix`` were signed off again at commit cbd916c, on rev A's and the
 fixed rev A's layouts of commit 633ac5a, with no pending ``record`` row. Each ended SIGNOFF OPEN
 on ``ir`` alone, with 30 checks passing; ``record`` wrote 22 figures each. The
-``runs/signoff.csv`` that the command wrote is the committed file byte for byte, so the rows
-that had been written again from the reports of commit 633ac5a (below) are the command's own.
-The 22 figures of each are therefore those of commit 633ac5a, setup +94.7 ps and hold +9.4 ps
-at the top among them, and ``ir`` read 2.7263% on VDD and 2.713% on VSS, as then. ``mutants`` leaves the same survivors: the top's
-``u_ret.pick_found`` held at 1, and at the fixed top also ``kind[1]`` at ``u_keep_bank1``.
+``runs/signoff.csv`` that the command wrote is the committed file byte for byte, so the rows that
+had been written again from the reports of commit 633ac5a (below) are the command's own. The 22
+figures of each are therefore those of commit 633ac5a, setup +94.7 ps and hold +9.4 ps at the top
+among them, and ``ir`` read 2.7263% on VDD and 2.713% on VSS, as then. ``mutants`` leaves the same
+survivors: the top's ``u_ret.pick_found`` held at 1, and at the fixed top also ``kind[1]`` at
+``u_keep_bank1``.
 
 Verdicts
 --------
@@ -151,12 +152,14 @@ Figures
      - top 4.5%
      - 10.4%, 5.3%, 11.2%
 
-The partitions' sign-off figures are those of release 1.3 but for the bank's workload power,
-9.80 mW against 9.75 mW, since the bench's traffic reaches the banks in another order; the
-locked bench's random runs read 2.94 and 2.93 candidates and commits a cycle against 2.95 and
-2.94. Every project check of ``make signoff`` passed at the two commits but the two that the ECO
-of commit 633ac5a missed; the bad inputs of flat timing were caught (``make flat-timing-cases``:
-skew 140.7 ps at SS, hold -12.6 ps at FF in shift, and the metal fix base's skew 140.7 ps). The metal fix's own checks: flat timing of both fixed revisions within 0.159 ps of the base's clock arrival, IR, rerouted nets, scan flush, spares and SLVT pass, and four bad inputs are caught.
+The partitions' sign-off figures are those of release 1.3 but for the bank's workload power, 9.80
+mW against 9.75 mW, since the bench's traffic reaches the banks in another order; the locked
+bench's random runs read 2.94 and 2.93 candidates and commits a cycle against 2.95 and 2.94. Every
+project check of ``make signoff`` passed at the two commits but the two that the ECO of commit
+633ac5a missed; the bad inputs of flat timing were caught (``make flat-timing-cases``: skew 140.7
+ps at SS, hold -12.6 ps at FF in shift, and the metal fix base's skew 140.7 ps). The metal fix's
+own checks: flat timing of both fixed revisions within 0.159 ps of the base's clock arrival, IR,
+rerouted nets, scan flush, spares and SLVT pass, and four bad inputs are caught.
 
 ``runs/signoff.csv`` holds each run's figures. The rows of the configurations signed off at
 commit 633ac5a were written again from those runs' ``report.json``, in the command's own format,
